@@ -1,0 +1,318 @@
+Niamey-SIC interface
+====================
+
+This chapter gives everything that is seen at the block's ports and registers. Formats of the data are those of
+*Niamey-SIC arithmetic*. All ports are synchronous to ``clk`` unless the table says otherwise.
+
+Ports
+-----
+
+.. list-table:: Block ports
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 941 ps, at the southwest corner
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - block reset, active low, at least 16 cycles
+   * - ``cell_in<c>_tdata``
+     - in
+     - 32
+     - ``clk``
+     - received cell of channel c (I in bits 15:0, Q in 31:16)
+   * - ``cell_in<c>_tvalid``, ``_tlast``, ``_tuser``
+     - in
+     - 1
+     - ``clk``
+     - ``tlast`` on cell 4,095 of a CPI, ``tuser`` marks an overranged cell
+   * - ``cell_in<c>_tready``
+     - out
+     - 1
+     - ``clk``
+     -
+   * - ``txref_tdata``
+     - in
+     - 40
+     - ``clk``
+     - transmit symbol (I in bits 19:0, Q in 39:20)
+   * - ``txref_tvalid``, ``txref_tlast``
+     - in
+     - 1
+     - ``clk``
+     - ``tlast`` on symbol 4,095 of a CPI
+   * - ``txref_tready``
+     - out
+     - 1
+     - ``clk``
+     -
+   * - ``res_out<c>_tdata``
+     - out
+     - 32
+     - ``clk``
+     - residual of channel c (I in bits 15:0, Q in 31:16)
+   * - ``res_out<c>_tvalid``, ``_tlast``, ``_tuser``
+     - out
+     - 1
+     - ``clk``
+     - no ``tready``: the sink takes one cell a cycle; ``tuser`` marks an excluded cell
+   * - ``s_axil_*``
+     - in/out
+     - AXI4-Lite, 12-bit address, 32-bit data
+     - ``clk_axil``
+     - register access
+   * - ``axil_phase``
+     - out
+     - 1
+     - ``clk``
+     - 1 in the core cycle before each rising edge of ``clk_axil``
+   * - ``sns_iso_en``
+     - in
+     - 1
+     - asynchronous
+     - request to isolate and power down the partitions
+   * - ``sns_pgood``
+     - in
+     - 1
+     - asynchronous
+     - ``VDD_SNS`` is good
+   * - ``sns_iso_ack``
+     - out
+     - 1
+     - ``clk``
+     - the partitions are clamped and in reset, the rail may drop
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk``
+     - scan shift enable, low in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 36
+     - ``clk``
+     - chains 4c to 4c+3 in partition c, chains 32 to 35 in the top
+
+The AXI4-Lite port has ``awaddr``, ``awvalid``, ``awready``, ``wdata``, ``wstrb``, ``wvalid``, ``wready``,
+``bresp``, ``bvalid``, ``bready``, ``araddr``, ``arvalid``, ``arready``, ``rdata``, ``rresp``, ``rvalid`` and
+``rready``, without ``prot``. ``clk_axil`` is not a port. A master on a half-rate clock aligns itself by
+``axil_phase``, which it reads as a steady 1 when aligned and a steady 0 when a core cycle off.
+
+Port timing
+~~~~~~~~~~~
+
+Every port budget counts from the mean arrival of ``clk`` at the block's registers, not from the ``clk`` pin.
+The block's neighbours must therefore receive a clock that is delayed by the block's insertion delay, within the
+block's skew. The insertion delay at each corner is given with the hand-off constraints and is at most 595 ps.
+
+.. list-table:: Port budgets (``func``, SS)
+   :header-rows: 1
+
+   * - Ports
+     - Input delay
+     - Output delay
+   * - ``cell_in*``
+     - 376 ps
+     - 376 ps
+   * - ``txref_*``
+     - 470 ps
+     - 470 ps
+   * - ``res_out*``, ``axil_phase``
+     -
+     - 423 ps
+   * - ``s_axil_*`` (against ``clk_axil``)
+     - 847 ps
+     - 847 ps
+
+Streams
+-------
+
+The cell inputs and the reference are AXI4-Stream: a transfer happens in a cycle where ``tvalid`` and ``tready``
+are both high. The block accepts at most one symbol every two cycles on the reference and on each channel in the
+join. A source that offers a cell every cycle is held back by ``tready``. A channel outside the join keeps taking
+cells into its eight-cell FIFO while it discards, and holds them, with ``tready`` low, while it waits.
+
+A residual burst is 4,096 cells in index order with ``tvalid`` high in every cycle and ``tlast`` on the last. The
+bursts of all member channels of a CPI start in the same cycle. An excluded cell leaves as zero with ``tuser``
+high.
+
+``cell_in<c>_tready`` and ``txref_tready`` are low while ``rst_n`` or the channel's partition is in reset, while the
+partitions are clamped, and from ``sns_iso_en`` until the recovery has ended.
+
+Registers
+---------
+
+The registers are 32 bits wide at word addresses. Unmapped addresses read 0 and ignore writes. Every response is
+OKAY. A write takes the bytes whose ``wstrb`` bit is set. Writable values take effect in the core within four
+core cycles of the write response.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4E53_0100
+     - identification
+   * - 0x004
+     - ``CHAN_ENABLE``
+     - RW
+     - 0
+     - [7:0] channel enables
+   * - 0x008
+     - ``PWR_SHIFT``
+     - RW
+     - 16
+     - [5:0] shift of P for the power code
+   * - 0x00C
+     - ``STALL_LIMIT``
+     - RW
+     - 256
+     - [15:0] join time-out in core cycles; 0 disables the time-out
+   * - 0x010
+     - ``STATUS``
+     - W1C
+     - 0
+     - [7:0] framing error of channel c, [8] framing error on the reference, [23:16] stall time-out of channel c
+   * - 0x014
+     - ``PIVOT_STATUS``
+     - W1C
+     - 0
+     - [7:0] pivot failure of channel c
+   * - 0x018
+     - ``OVERRUN``
+     - W1C (bits 1:0), RO (31:16)
+     - 0
+     - [0] a grid or power-store write was held, [1] a CPI closed before the previous build ended, [31:16] hold
+       events, saturating; a write with bit 0 or 1 set also clears the count
+   * - 0x01C
+     - ``CPI_IN``
+     - RO
+     - 0
+     - CPIs closed by at least one channel, wrapping
+   * - 0x020
+     - ``CPI_OUT``
+     - RO
+     - 0
+     - CPIs whose subtraction has ended, wrapping
+   * - 0x024
+     - ``POWER``
+     - RO
+     - see text
+     - [0] ``sns_iso_ack``, [1] clamps closed, [2] partitions in reset, [6:4] sequencer state (0 ``RUN``,
+       1 ``DRAIN``, 2 ``CLAMP``, 3 ``OFF``, 4 ``WAKE``, 5 ``OPEN``)
+   * - 0x040 + 4c
+     - ``LOAD<c>``
+     - RW
+     - 0
+     - [23:0] diagonal loading of channel c
+
+Meeting requests
+~~~~~~~~~~~~~~~~
+
+.. list-table:: Outcome where requests meet
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - A read and a write of one register accepted in the same ``clk_axil`` cycle
+     - the read returns the value from before the write
+   * - A W1C write and a hardware set of the same status bit in the same cycle
+     - the bit stays set
+   * - Write address before write data, or data before address
+     - either order is accepted; the write happens when both are held, and ``bvalid`` follows
+   * - A second write or read before the first response is taken
+     - not accepted (``awready``, ``wready`` or ``arready`` stays low) until ``bready`` or ``rready`` takes it
+   * - Clearing a ``CHAN_ENABLE`` bit in the cycle in which the channel's time-out is reached
+     - the channel leaves once, and the stall bit is set
+   * - A time-out and a framing error of one channel in the same cycle
+     - the channel leaves once, both bits are set, and it renumbers as after a framing error
+   * - Two channels' coefficients, or two channels' statistics
+     - never meet: the solver takes the members in channel order
+   * - ``sns_iso_en`` rising while a CPI closes
+     - a CPI whose cell 4,095 was issued before the join closed is processed; any other is dropped
+   * - ``sns_iso_en`` falling before ``sns_iso_ack`` rises
+     - the drain completes, the ack rises, and recovery follows at once if ``sns_pgood`` is high
+
+Partition interface
+-------------------
+
+The partition's ports are used only by the top. They are listed for integration and for the partition's own
+constraints. All partition outputs are registered inside the partition and pass a clamp and a register in the top.
+
+.. list-table:: Partition ports
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - ``clk``, ``chan_rst_n``
+     - in
+     - 1
+     - clock, synchronous reset (active low)
+   * - ``chan_id``
+     - in
+     - 3
+     - channel number, tied in the top
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     - scan
+   * - ``cell_tdata``, ``cell_tvalid``, ``cell_tlast``, ``cell_tuser``, ``cell_tready``
+     - in, out
+     - 32, 1
+     - cell stream
+   * - ``take_valid``, ``take_last``
+     - out
+     - 1
+     - a cell entered the FIFO, with its ``tlast``
+   * - ``pop_valid``, ``pop_drop``
+     - in
+     - 1
+     - consume the FIFO head; 1 discards, 0 divides it by the symbol
+   * - ``sym_x``, ``sym_recip``, ``sym_exp``, ``sym_zero``, ``sym_cell``
+     - in
+     - 40, 16, 6, 1, 12
+     - the symbol, R, e, P = 0, and the cell index
+   * - ``closed``
+     - out
+     - 1
+     - the last grid write of a CPI is done
+   * - ``stat_start``, ``pstat_valid``, ``pstat_code``
+     - in
+     - 1, 1, 32
+     - start the statistics pass; one word and its four power codes
+   * - ``stat_done``, ``stat_req``, ``stat_valid``, ``stat_data``
+     - out, in, out, out
+     - 1, 1, 1, 40
+     - results held; stream request; 80 beats
+   * - ``coef_valid``, ``coef_chan``, ``coef_index``, ``coef_re``, ``coef_im``
+     - in
+     - 1, 3, 4, 24, 24
+     - coefficient return
+   * - ``table_ready``
+     - out
+     - 1
+     - the table of the oldest unsubtracted CPI is built
+   * - ``pregen_valid``, ``pregen_code``
+     - in
+     - 1, 8
+     - one residual for this cycle's cell, with its power code
+   * - ``res_tdata``, ``res_tvalid``, ``res_tlast``, ``res_tuser``
+     - out
+     - 32, 1, 1, 1
+     - residual stream
