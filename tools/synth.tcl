@@ -1,0 +1,91 @@
+# gatesyn tools/synth.tcl LEVEL OUT [NAME=VALUE ..]
+# LEVEL is niamey_chan or niamey; NAME=VALUE words are parameters of the level's top (LANES=3).
+lassign $argv level out
+set parameters [lrange $argv 2 end]
+file mkdir $out
+set platform $env(FLOW_HOME)/platforms/asap7
+set threads [expr {[info exists env(FLOW_THREADS)] ? $env(FLOW_THREADS) : 8}]
+set_thread_count $threads
+
+# libraries: SS corner, standard cells first for the units, SRAMs last
+set vts {RVT LVT SLVT}
+foreach vt $vts {
+    foreach group {INVBUF SIMPLE AO OA} {
+        read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+    }
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+if {$level eq "niamey_chan"} {
+    read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+}
+if {$level eq "niamey"} {
+    read_liberty build/flow/niamey_chan/niamey_chan_SS.lib
+}
+
+# DFFHQx4 has no scan twin; the rest as the platform bars them
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* SDF*_ASAP7_* ICGx*DC_ASAP7_*}
+
+# wires
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $vts {
+    set tag [string map {VT ""} $vt]
+    read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x128.lef
+if {$level eq "niamey_chan"} {
+    read_lef $platform/lef/fakeram_256x64.lef
+}
+if {$level eq "niamey"} {
+    read_lef build/flow/niamey_chan/niamey_chan.lef
+}
+flow_source $platform/setRC.tcl
+
+# sources
+set sources [lsort [glob rtl/lib/*.sv]]
+if {$level eq "niamey_chan"} {
+    lappend sources {*}[lsort [glob rtl/chan/*.sv]]
+} else {
+    lappend sources {*}[lsort [glob rtl/chan/*.sv]] {*}[lsort [glob rtl/top/*.sv]]
+    read_rtl -blackbox niamey_chan
+}
+foreach parameter $parameters {
+    read_rtl -parameter $parameter
+}
+read_rtl -top $level {*}$sources
+
+# Registers keep their names, polarity and count, so that equivalence and the register
+# checks pair them with the RTL; the instantiated clock gate stays as written.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_sdc -read_dir /opt/signoff flow/sdc/${level}_func.sdc
+synthesize -effort medium -stages $out/stages
+
+# reports
+report_results > $out/synth_results.txt
+report_checks -path_count 5 > $out/synth_paths.txt
+report_cell_usage > $out/synth_cells.txt
+write_netlist $out/synth.v
+write_register_record $out/synth_registers.tsv
+
+# cells by unit, from the flattened names (u_unit.u_sub.cell)
+set counts {}
+set areas {}
+foreach cell [get_cells *] {
+    set path [split [get_full_name $cell] .]
+    set unit [expr {[llength $path] > 1 ? [lindex $path 0] : "(top)"}]
+    set sub [expr {[llength $path] > 2 ? "[lindex $path 0].[lindex $path 1]" : $unit}]
+    set area [get_property [get_lib_cells -of_objects $cell] area]
+    foreach key [list $unit $sub] {
+        dict incr counts $key
+        dict set areas $key [expr {[dict exists $areas $key] ? [dict get $areas $key] + $area : $area}]
+    }
+}
+set file [open $out/synth_units.txt w]
+puts $file [format "%-48s %8s %12s" unit cells area_um2]
+foreach key [lsort [dict keys $counts]] {
+    puts $file [format "%-48s %8d %12.1f" $key [dict get $counts $key] [dict get $areas $key]]
+}
+close $file

@@ -1,0 +1,12 @@
+# Tools of the flow. Everything that names them stays in tools/; the Makefile calls
+# these variables only.
+FLOW_THREADS ?= 8
+
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null)
+
+# synthesis: tools/synth.tcl LEVEL OUT [PARAMETER=VALUE ..]
+SYNTHESIZE = FLOW_THREADS=$(FLOW_THREADS) gatesyn tools/synth.tcl
+
+# floorplan, placement and views: a Tcl script in OpenROAD's commands
+LAYOUT = FLOW_THREADS=$(FLOW_THREADS) laypnr -threads $(FLOW_THREADS) -no_splash -exit
