@@ -11,9 +11,10 @@ from .reference import Symbol, fits_signed, pack_symbol, reciprocal, symbols
 # stated bounds
 RECIP_REL_ERROR = 2.0 ** -15
 DEPTH_NOISELESS_DB = 60.0
-EXCESS_POWER = 1.0
+EXCESS_FLOOR_DB = 60.0
 EXCESS_SHARE = 0.002
 COEF_REL_ERROR = 1e-2
+DEPTH_LOADED_DB = 50.0
 
 failures = []
 
@@ -242,15 +243,37 @@ def fit_accuracy(rng):
         error = max(_relative(got[:TAPS], solution[:TAPS]), _relative(got[TAPS:], solution[TAPS:]))
         print(f"      {label}: depth {depth:.1f} dB, floating-point least squares {depth_float:.1f} dB")
         check(f"fit {label}: solved", not result["fail"], "no pivot failure")
-        allowed = EXCESS_POWER + EXCESS_SHARE * power_float
-        check(f"fit {label}: excess residual power", power_fixed - power_float <= allowed,
-              f"{power_fixed - power_float:.3f} LSB^2 per cell over {power_float:.1f} "
-              f"(bound {EXCESS_POWER} + {EXCESS_SHARE} of it = {allowed:.3f})")
+        # the fixed-point path may add noise 60 dB under the input, plus a small share of the noise it fits
+        excess = power_fixed - power_float
+        allowed = power_in * 10 ** (-EXCESS_FLOOR_DB / 10) + EXCESS_SHARE * power_float
+        check(f"fit {label}: excess residual power", excess <= allowed,
+              f"{excess:.3f} LSB^2 per cell, {10 * math.log10(power_in / max(excess, 1e-9)):.1f} dB under the "
+              f"input, over {power_float:.1f} of floating point (bound {allowed:.3f})")
         check(f"fit {label}: coefficients", error <= COEF_REL_ERROR,
               f"relative error {error:.2e} (bound {COEF_REL_ERROR:.0e})")
         if noise == 0.0:
             check(f"fit {label}: cancellation depth", depth >= DEPTH_NOISELESS_DB,
                   f"{depth:.1f} dB (bound {DEPTH_NOISELESS_DB} dB)")
+
+
+def collinear_fit(rng):
+    pwr_shift = 24
+    taps1 = synthetic.scaled_taps(rng, 8000.0, 0.7)
+    response1 = [synthetic.response(taps1, k) for k in range(SUBCARRIERS)]
+    words = []
+    cells = []
+    for i in range(CELLS):
+        x = synthetic.constant_symbol(rng, 1 << 15)
+        words.append(synthetic.symbol_word(x))
+        cells.append(synthetic.cell(complex(*x) * response1[i % SUBCARRIERS] / 65536))
+    syms = symbols(words, pwr_shift)
+    unloaded = channel_cpi(cells, syms, 0)
+    check("fit at constant power without loading fails the pivot", unloaded["fail"],
+          f"fail {int(unloaded['fail'])}, coefficients all zero {all(c == (0, 0) for c in unloaded['coefs'])}")
+    loaded = channel_cpi(cells, syms, 1 << 12)
+    depth = cancellation_db(loaded)
+    check("fit at constant power with loading 4096 solves", not loaded["fail"] and depth >= DEPTH_LOADED_DB,
+          f"fail {int(loaded['fail'])}, depth {depth:.1f} dB (bound {DEPTH_LOADED_DB} dB)")
 
 
 def _relative(got, want):
@@ -266,6 +289,7 @@ def main():
     projection_accuracy(rng)
     table_accuracy(rng)
     fit_accuracy(rng)
+    collinear_fit(rng)
     if failures:
         print(f"selftest: {len(failures)} failed")
         return 1
