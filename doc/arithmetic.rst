@@ -358,3 +358,46 @@ The self-test checks the arithmetic against floating point and exits with 1 when
 checked on one CPI of synthetic leakage (eight taps in each order, H1 of 8,000 LSB and p H3 of 4,000 LSB at their
 peaks, symbols of 16-QAM and 64-QAM over 18 dB of power, ``PWR_SHIFT`` = 25) against a floating-point
 least-squares fit of the same quotients Z.
+
+.. list-table:: Self-test results (with the solver's model)
+   :header-rows: 1
+
+   * - Check
+     - Bound
+     - Measured
+   * - Reciprocal, all 32,768 mantissas and 20,000 random P
+     - \|d\| < 2^-15 (3.05e-5)
+     - 3.03e-5
+   * - Division, 20,000 random X and Y
+     - 0.5 LSB plus 2^-15 of \|Z\|
+     - 0.494 LSB beyond the reciprocal's share
+   * - Projection against the exact transform, four grids including the largest
+     - 0.5 plus 2^-15 sum \|S\|
+     - 0.5 plus 6% of the twiddle term
+   * - Projection fold, table fold
+     - equal to the sums
+     - equal
+   * - Table against the exact sum, 20 coefficient sets
+     - 0.5 plus 2^-23 sum \|A\|
+     - 0.5 plus 37% of the twiddle term
+   * - Cancellation without noise
+     - at least 60 dB
+     - 66.1 dB (floating point 66.6 dB)
+   * - Cancellation without noise, 3% of cells excluded
+     - at least 60 dB
+     - 65.0 dB (floating point 66.4 dB)
+   * - Residual power added by the fixed-point path
+     - 60 dB under the input, plus 0.2% of the floating-point residual
+     - 70.8 dB under the input at most
+   * - Coefficients against floating-point least squares
+     - 1e-2 relative
+     - 2.1e-3
+   * - Noise of 20 LSB in Y
+     - as above
+     - 29.5 dB, equal to floating point
+   * - Constant power, no loading
+     - the pivot fails
+     - fails, coefficients zero
+   * - Constant power, loading 4,096
+     - solves, at least 50 dB
+     - 73.6 dB

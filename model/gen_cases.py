@@ -58,7 +58,7 @@ def workload_symbols(rng, zero_cells):
 def case_workload():
     rng = random.Random(4101)
     pwr_shift = 24
-    loads = [0] * CHANNELS
+    loads = [0, 0, 0, 0, 0, 4, 0, 16]
     leaks = [Leakage(rng, rng.uniform(4000, 12000), rng.uniform(0.1, 0.3), rng.uniform(1.0, 8.0), pwr_shift)
              for _ in range(CHANNELS)]
     cpis = []
@@ -74,7 +74,8 @@ def case_workload():
              "symbols) with a power that varies over about 21 dB, so p spans most of 0..255 and",
              "saturates on a few cells. Each channel has its own eight-tap linear leakage, a third-order",
              "term at 10 to 30% of it, a slow drift between CPIs and noise of 1 to 8 LSB in Y. Every CPI",
-             "has 3 cells with P = 0 and 2 to 11 overranged cells per channel."]
+             "has 3 cells with P = 0 and 2 to 11 overranged cells per channel. Channels 5 and 7 carry a",
+             "small loading."]
     return pwr_shift, loads, cpis, notes
 
 

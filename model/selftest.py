@@ -50,6 +50,7 @@ def reciprocal_accuracy(rng):
 
 def division_accuracy(rng):
     worst = 0.0
+    unsaturated = 0
     for _ in range(20000):
         xi, xq = rng.randrange(-(1 << 19), 1 << 19), rng.randrange(-(1 << 19), 1 << 19)
         scale = rng.randrange(1, 20)
@@ -64,10 +65,11 @@ def division_accuracy(rng):
         for got, want in ((z[0], exact.real), (z[1], exact.imag)):
             if abs(want) < 32766:
                 worst = max(worst, abs(got - want) - abs(want) * RECIP_REL_ERROR)
-            else:
-                assert abs(got) == 32767
-    check("division Z against (Y/X)*2^16", worst <= 0.5,
-          f"max error beyond the reciprocal's share {worst:.3f} LSB (bound 0.5)")
+            elif abs(want) >= 32768 and got != math.copysign(32767, want):
+                unsaturated += 1
+    check("division Z against (Y/X)*2^16", worst <= 0.5 and unsaturated == 0,
+          f"max error beyond the reciprocal's share {worst:.3f} LSB (bound 0.5), "
+          f"{unsaturated} quotients beyond full scale not saturated")
 
 
 def random_grid(rng, excluded_share):

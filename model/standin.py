@@ -5,7 +5,7 @@ from .reference import saturate
 
 
 def float_solve_stand_in(stream, load):
-    # floating-point stand-in for model/solver.py; loading is added in lag units
+    # floating-point stand-in for model/solver.py, with the loading added in lag units
     gram, rhs = normal_equations(stream)
     size = len(rhs)
     for i in range(size):
