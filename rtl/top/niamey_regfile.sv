@@ -1,0 +1,230 @@
+module niamey_regfile (
+  input  logic         clk,
+  input  logic         clk_axil,
+  input  logic         rst_n,
+  input  logic         axil_phase,
+
+  // AXI4-Lite slave
+  input  logic [11:0]  s_axil_awaddr,
+  input  logic         s_axil_awvalid,
+  output logic         s_axil_awready,
+  input  logic [31:0]  s_axil_wdata,
+  input  logic [3:0]   s_axil_wstrb,
+  input  logic         s_axil_wvalid,
+  output logic         s_axil_wready,
+  output logic [1:0]   s_axil_bresp,
+  output logic         s_axil_bvalid,
+  input  logic         s_axil_bready,
+  input  logic [11:0]  s_axil_araddr,
+  input  logic         s_axil_arvalid,
+  output logic         s_axil_arready,
+  output logic [31:0]  s_axil_rdata,
+  output logic [1:0]   s_axil_rresp,
+  output logic         s_axil_rvalid,
+  input  logic         s_axil_rready,
+
+  // settings
+  output logic [7:0]   chan_enable,
+  output logic [5:0]   pwr_shift,
+  output logic [15:0]  stall_limit,
+  output logic [191:0] loads,
+
+  // core events
+  input  logic [7:0]   framing_event,
+  input  logic         ref_framing_event,
+  input  logic [7:0]   stall_event,
+  input  logic [7:0]   pivot_event,
+  input  logic         write_hold_event,
+  input  logic         late_close_event,
+  input  logic         hold_event,
+  input  logic         cpi_in_event,
+  input  logic         cpi_out_event,
+
+  // power status
+  input  logic         power_ack,
+  input  logic         clamps_closed,
+  input  logic         chan_in_reset,
+  input  logic [2:0]   power_state
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h4E53_0100;
+
+  // core side: events wait until the next clk_axil edge takes them
+  localparam int EVENTS = 27;
+
+  logic [EVENTS-1:0] event_now;
+  logic [EVENTS-1:0] event_pending;
+  logic [31:0]       cpi_in_count;
+  logic [31:0]       cpi_out_count;
+  logic [15:0]       hold_count;
+  logic              count_clear;
+
+  assign event_now = {late_close_event, write_hold_event, pivot_event, stall_event, ref_framing_event, framing_event};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_pending <= '0;
+      cpi_in_count  <= '0;
+      cpi_out_count <= '0;
+      hold_count    <= '0;
+    end else begin
+      event_pending <= event_now | (event_pending & ~{EVENTS{axil_phase}});
+      cpi_in_count  <= cpi_in_count + 32'(cpi_in_event);
+      cpi_out_count <= cpi_out_count + 32'(cpi_out_event);
+
+      // the clear is held for a whole clk_axil cycle, so act in its first core cycle only
+      if (count_clear && !axil_phase) begin
+        hold_count <= 16'(hold_event);
+      end else if (hold_event && (hold_count != 16'hFFFF)) begin
+        hold_count <= hold_count + 16'd1;
+      end
+    end
+  end
+
+  // AXI4-Lite handshakes
+  logic        live;
+  logic        address_held;
+  logic [9:0]  write_word;
+  logic        data_held;
+  logic [31:0] write_data;
+  logic [3:0]  write_strobe;
+  logic        write_now;
+
+  assign s_axil_awready = live && !address_held && !s_axil_bvalid;
+  assign s_axil_wready  = live && !data_held && !s_axil_bvalid;
+  assign s_axil_arready = live && !s_axil_rvalid;
+  assign s_axil_bresp   = 2'b00;
+  assign s_axil_rresp   = 2'b00;
+  assign write_now      = address_held && data_held;
+
+  always_ff @(posedge clk_axil) begin
+    if (!rst_n) begin
+      live          <= 1'b0;
+      address_held  <= 1'b0;
+      data_held     <= 1'b0;
+      s_axil_bvalid <= 1'b0;
+      s_axil_rvalid <= 1'b0;
+    end else begin
+      live <= 1'b1;
+      if (write_now) begin
+        address_held  <= 1'b0;
+        data_held     <= 1'b0;
+        s_axil_bvalid <= 1'b1;
+      end else begin
+        if (s_axil_awvalid && s_axil_awready) begin
+          address_held <= 1'b1;
+        end
+        if (s_axil_wvalid && s_axil_wready) begin
+          data_held <= 1'b1;
+        end
+      end
+      if (s_axil_bvalid && s_axil_bready) begin
+        s_axil_bvalid <= 1'b0;
+      end
+      if (s_axil_arvalid && s_axil_arready) begin
+        s_axil_rvalid <= 1'b1;
+      end else if (s_axil_rvalid && s_axil_rready) begin
+        s_axil_rvalid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_axil) begin
+    if (s_axil_awvalid && s_axil_awready) begin
+      write_word <= s_axil_awaddr[11:2];
+    end
+    if (s_axil_wvalid && s_axil_wready) begin
+      write_data   <= s_axil_wdata;
+      write_strobe <= s_axil_wstrb;
+    end
+  end
+
+  // register writes
+  logic [31:0] strobe_mask;
+  logic [31:0] clear_mask;
+  logic [23:0] status;
+  logic [7:0]  pivot_status;
+  logic [1:0]  overrun;
+  logic [EVENTS-1:0] taken;
+
+  assign strobe_mask = {{8{write_strobe[3]}}, {8{write_strobe[2]}}, {8{write_strobe[1]}}, {8{write_strobe[0]}}};
+  assign clear_mask  = write_data & strobe_mask;
+  assign taken       = event_pending;
+
+  function automatic logic [31:0] merge(input logic [31:0] old_value, input logic [31:0] data, input logic [31:0] mask);
+    return (old_value & ~mask) | (data & mask);
+  endfunction
+
+  always_ff @(posedge clk_axil) begin
+    if (!rst_n) begin
+      chan_enable  <= '0;
+      pwr_shift    <= 6'd16;
+      stall_limit  <= 16'd256;
+      loads        <= '0;
+      status       <= '0;
+      pivot_status <= '0;
+      overrun      <= '0;
+      count_clear  <= 1'b0;
+    end else begin
+      count_clear <= 1'b0;
+      if (write_now) begin
+        case (write_word)
+          10'h001: chan_enable <= 8'(merge(32'(chan_enable), write_data, strobe_mask));
+          10'h002: pwr_shift   <= 6'(merge(32'(pwr_shift), write_data, strobe_mask));
+          10'h003: stall_limit <= 16'(merge(32'(stall_limit), write_data, strobe_mask));
+          default: begin
+            for (int c = 0; c < 8; c++) begin
+              if (write_word == 10'(16 + c)) begin
+                loads[24*c +: 24] <= 24'(merge(32'(loads[24*c +: 24]), write_data, strobe_mask));
+              end
+            end
+          end
+        endcase
+      end
+
+      // a hardware set in the same cycle as a clear keeps the bit
+      status       <= (status & ~((write_now && (write_word == 10'h004)) ? clear_mask[23:0] : 24'h0))
+                      | {taken[16:9], 7'b0, taken[8:0]};
+      pivot_status <= (pivot_status & ~((write_now && (write_word == 10'h005)) ? clear_mask[7:0] : 8'h0))
+                      | taken[24:17];
+      overrun      <= (overrun & ~((write_now && (write_word == 10'h006)) ? clear_mask[1:0] : 2'h0))
+                      | taken[26:25];
+      if (write_now && (write_word == 10'h006) && (clear_mask[1:0] != '0)) begin
+        count_clear <= 1'b1;
+      end
+    end
+  end
+
+  // reads return the value from before a write in the same cycle
+  logic [31:0] read_value;
+
+  always_comb begin
+    read_value = '0;
+    case (s_axil_araddr[11:2])
+      10'h000: read_value = ID_VALUE;
+      10'h001: read_value = 32'(chan_enable);
+      10'h002: read_value = 32'(pwr_shift);
+      10'h003: read_value = 32'(stall_limit);
+      10'h004: read_value = 32'(status);
+      10'h005: read_value = 32'(pivot_status);
+      10'h006: read_value = {hold_count, 14'b0, overrun};
+      10'h007: read_value = cpi_in_count;
+      10'h008: read_value = cpi_out_count;
+      10'h009: read_value = {25'b0, power_state, 1'b0, chan_in_reset, clamps_closed, power_ack};
+      default: begin
+        for (int c = 0; c < 8; c++) begin
+          if (s_axil_araddr[11:2] == 10'(16 + c)) begin
+            read_value = 32'(loads[24*c +: 24]);
+          end
+        end
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk_axil) begin
+    if (s_axil_arvalid && s_axil_arready) begin
+      s_axil_rdata <= read_value;
+    end
+  end
+
+endmodule

@@ -1,0 +1,456 @@
+module niamey_txref (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              lockstep_rst,
+  input  logic              power_cycled,
+  input  logic              join_open,
+
+  // reference stream
+  input  logic [39:0]       txref_tdata,
+  input  logic              txref_tvalid,
+  input  logic              txref_tlast,
+  output logic              txref_tready,
+
+  // registers
+  input  logic [7:0]        chan_enable,
+  input  logic [5:0]        pwr_shift,
+  input  logic [15:0]       stall_limit,
+
+  // take reports
+  input  logic [7:0]        take_valid,
+  input  logic [7:0]        take_last,
+
+  // unfinished CPIs, for the interlocks
+  input  logic [2:0]        pending_valid,
+  input  logic [2:0][7:0]   pending_cpi,
+  input  logic              sub_valid,
+  input  logic [7:0]        sub_cpi,
+  input  logic [12:0]       sub_position,
+  input  logic              close_waiting,
+
+  // power store writes
+  output logic              code_write_valid,
+  output logic [11:0]       code_write_cell,
+  output logic              code_write_bank,
+  output logic [7:0]        code_write_code,
+  output logic              code_write_last,
+  input  logic              code_write_busy,
+
+  // closes to the sequencer
+  output logic              close_valid,
+  output logic [7:0]        close_cpi,
+  output logic [7:0]        close_members,
+
+  // symbol broadcast
+  output logic [7:0]        pop_valid,
+  output logic [7:0]        pop_drop,
+  output logic [39:0]       sym_x,
+  output logic [15:0]       sym_recip,
+  output logic [5:0]        sym_exp,
+  output logic              sym_zero,
+  output logic [11:0]       sym_cell,
+
+  // status events
+  output logic [7:0]        framing_event,
+  output logic              ref_framing_event,
+  output logic [7:0]        stall_event,
+  output logic              hold_event,
+  output logic              write_hold_event
+);
+
+  localparam int QUEUE_DEPTH = 12;
+  localparam int PIPE_LATENCY = 16;
+  localparam logic [11:0] LAST_CELL = 12'd4095;
+
+  typedef enum logic [1:0] {
+    WAIT        = 2'd0,
+    JOINED      = 2'd1,
+    DISCARD     = 2'd2,
+    DISCARD_ERR = 2'd3
+  } chan_state_t;
+
+  // intake
+  logic [39:0] intake_data;
+  logic        intake_last;
+  logic        intake_valid;
+  logic        accept;
+  logic [4:0]  reserved;
+  logic [4:0]  reserved_next;
+  logic        issue;
+
+  assign accept = txref_tvalid && txref_tready;
+
+  always_ff @(posedge clk) begin
+    intake_data <= txref_tdata;
+    intake_last <= txref_tlast;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      intake_valid <= 1'b0;
+    end else begin
+      intake_valid <= accept;
+    end
+  end
+
+  // every accepted symbol holds a queue entry from intake until it is issued
+  assign reserved_next = reserved + 5'(accept) - 5'(issue);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserved     <= '0;
+      txref_tready <= 1'b0;
+    end else begin
+      reserved     <= reserved_next;
+      txref_tready <= join_open && (reserved_next < 5'(QUEUE_DEPTH));
+    end
+  end
+
+  // power, reciprocal and code
+  logic [15:0] calc_recip;
+  logic [5:0]  calc_exp;
+  logic        calc_zero;
+  logic [7:0]  calc_code;
+  logic [40:0] calc_side;
+  logic [PIPE_LATENCY-1:0] calc_valid;
+
+  niamey_symbol_power #(
+    .SIDE_WIDTH(41)
+  ) u_power (
+    .clk(clk),
+    .symbol(intake_data),
+    .pwr_shift(pwr_shift),
+    .side_in({intake_last, intake_data}),
+    .recip(calc_recip),
+    .exponent(calc_exp),
+    .zero(calc_zero),
+    .code(calc_code),
+    .side_out(calc_side)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      calc_valid <= '0;
+    end else begin
+      calc_valid <= {calc_valid[PIPE_LATENCY-2:0], intake_valid};
+    end
+  end
+
+  // symbol queue
+  logic [71:0] queue [QUEUE_DEPTH];
+  logic [3:0]  queue_write;
+  logic [3:0]  queue_read;
+  logic [3:0]  queue_count;
+  logic        head_valid;
+  logic [71:0] head;
+  logic        head_last;
+  logic [39:0] head_x;
+  logic [15:0] head_recip;
+  logic [5:0]  head_exp;
+  logic        head_zero;
+  logic [7:0]  head_code;
+
+  always_ff @(posedge clk) begin
+    if (calc_valid[PIPE_LATENCY-1]) begin
+      queue[queue_write] <= {calc_side, calc_recip, calc_exp, calc_zero, calc_code};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_write <= '0;
+      queue_read  <= '0;
+      queue_count <= '0;
+    end else begin
+      if (calc_valid[PIPE_LATENCY-1]) begin
+        queue_write <= (queue_write == 4'(QUEUE_DEPTH - 1)) ? '0 : queue_write + 4'd1;
+      end
+      if (issue) begin
+        queue_read <= (queue_read == 4'(QUEUE_DEPTH - 1)) ? '0 : queue_read + 4'd1;
+      end
+      queue_count <= queue_count + 4'(calc_valid[PIPE_LATENCY-1]) - 4'(issue);
+    end
+  end
+
+  assign head_valid = (queue_count != '0);
+  assign head       = queue[queue_read];
+  assign {head_last, head_x, head_recip, head_exp, head_zero, head_code} = head;
+
+  // reference position and CPI number
+  logic [11:0] ref_position;
+  logic [7:0]  ref_cpi;
+  logic        ref_unframed;
+  logic        boundary;
+  logic        ref_error;
+  logic [7:0]  next_boundary_cpi;
+
+  assign boundary          = (ref_position == '0) && !ref_unframed;
+  assign ref_error         = head_valid && !ref_unframed && (head_last != (ref_position == LAST_CELL));
+  assign next_boundary_cpi = boundary ? ref_cpi : ref_cpi + 8'd1;
+
+  // channel state
+  logic [7:0]             credit_nonzero;
+  logic [7:0][3:0]        credit;
+  logic [7:0][7:0]        shadow_last;
+  logic [7:0][7:0]        shadow_error;
+  logic [7:0][2:0]        shadow_write;
+  logic [7:0][2:0]        shadow_read;
+  chan_state_t [7:0]      state;
+  logic [7:0]             resync;
+  logic [7:0][7:0]        head_cpi;
+  logic [7:0][11:0]       head_position;
+  logic [7:0][11:0]       take_position;
+  logic [7:0]             take_framed;
+  logic [7:0][15:0]       stall_count;
+
+  logic [7:0] member;
+  logic [7:0] candidate;
+  logic [7:0] drop;
+  logic [7:0] issue_members;
+  logic [7:0] popped;
+  logic [7:0] cell_head_last;
+  logic [7:0] cell_head_error;
+  logic [7:0] take_error;
+  logic [7:0] stalling;
+  logic [7:0] timeout;
+  logic       members_ready;
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      member[c]          = (state[c] == JOINED) && chan_enable[c] && join_open;
+      candidate[c]       = join_open && chan_enable[c] && (state[c] == WAIT) && credit_nonzero[c] && boundary
+                           && (resync[c] || (head_cpi[c] == ref_cpi));
+      drop[c]            = chan_enable[c] && credit_nonzero[c]
+                           && ((state[c] == DISCARD) || (state[c] == DISCARD_ERR));
+      cell_head_last[c]  = shadow_last[c][shadow_read[c]];
+      cell_head_error[c] = shadow_error[c][shadow_read[c]];
+      take_error[c]      = take_valid[c] && take_framed[c] && (take_last[c] != (take_position[c] == LAST_CELL));
+    end
+  end
+
+  assign members_ready = &(~member | credit_nonzero);
+
+  // interlocks, registered: the next issue is at least two cycles after the last one
+  logic       subtraction_hold;
+  logic       close_hold;
+  logic       write_hold;
+  logic       hold;
+  logic       try_issue;
+  logic       held;
+  logic       held_last;
+  logic       issued_last;
+  logic [7:0] cpi_distance [3];
+  logic [7:0] sub_distance;
+  logic       subtraction_hold_next;
+
+  always_comb begin
+    subtraction_hold_next = 1'b0;
+    for (int k = 0; k < 3; k++) begin
+      cpi_distance[k] = ref_cpi - pending_cpi[k];
+      if (pending_valid[k] && !cpi_distance[k][7] && (cpi_distance[k] >= 8'd2)) begin
+        subtraction_hold_next = 1'b1;
+      end
+    end
+    sub_distance = ref_cpi - sub_cpi;
+    if (sub_valid && !sub_distance[7] && (sub_distance >= 8'd2)
+        && (sub_position <= 13'(ref_position) + 13'd16)) begin
+      subtraction_hold_next = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      subtraction_hold <= 1'b0;
+      close_hold       <= 1'b0;
+    end else begin
+      subtraction_hold <= subtraction_hold_next;
+      close_hold       <= close_waiting;
+    end
+  end
+
+  assign write_hold = code_write_busy && ((ref_position[3:0] == 4'hF) || head_last);
+  assign hold       = subtraction_hold || (boundary && close_hold) || write_hold;
+  assign try_issue  = join_open && head_valid && !issued_last && (ref_error || members_ready);
+  assign issue      = try_issue && !hold;
+  assign held       = try_issue && hold;
+
+  assign issue_members = (issue && !ref_error) ? (member | candidate) : '0;
+  assign popped        = issue_members | drop;
+
+  // a stalled member holds the join only while the reference and every other member are ready
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      logic others_ready;
+      others_ready = 1'b1;
+      for (int other = 0; other < 8; other++) begin
+        if ((other != c) && member[other] && !credit_nonzero[other]) begin
+          others_ready = 1'b0;
+        end
+      end
+      stalling[c] = member[c] && !credit_nonzero[c] && head_valid && others_ready;
+      timeout[c]  = stalling[c] && (stall_limit != '0) && ((17'(stall_count[c]) + 17'd1) >= 17'(stall_limit));
+    end
+  end
+
+  // reference bookkeeping
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ref_position <= '0;
+      ref_cpi      <= '0;
+      ref_unframed <= 1'b0;
+      issued_last  <= 1'b0;
+      held_last    <= 1'b0;
+    end else begin
+      issued_last <= issue;
+      held_last   <= held;
+      if (issue) begin
+        ref_position <= head_last ? '0 : ref_position + 12'd1;
+        ref_cpi      <= ref_cpi + 8'(head_last);
+        if (head_last) begin
+          ref_unframed <= 1'b0;
+        end else if (ref_position == LAST_CELL) begin
+          ref_unframed <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // channels
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 8; c++) begin
+      if (!rst_n || lockstep_rst) begin
+        credit[c]         <= '0;
+        credit_nonzero[c] <= 1'b0;
+        shadow_write[c]   <= '0;
+        shadow_read[c]    <= '0;
+        stall_count[c]    <= '0;
+        take_position[c]  <= '0;
+        head_position[c]  <= '0;
+        head_cpi[c]       <= '0;
+        if (rst_n && power_cycled) begin
+          state[c]       <= DISCARD;
+          resync[c]      <= 1'b1;
+          take_framed[c] <= 1'b0;
+        end else begin
+          state[c]       <= WAIT;
+          resync[c]      <= 1'b0;
+          take_framed[c] <= 1'b1;
+        end
+      end else begin
+        credit[c]         <= credit[c] + 4'(take_valid[c]) - 4'(popped[c]);
+        credit_nonzero[c] <= (credit[c] + 4'(take_valid[c]) - 4'(popped[c])) != '0;
+        stall_count[c]    <= stalling[c] ? stall_count[c] + 16'd1 : '0;
+
+        // take side: position and framing
+        if (take_valid[c]) begin
+          shadow_write[c] <= shadow_write[c] + 3'd1;
+          take_position[c] <= take_last[c] ? '0 : take_position[c] + 12'd1;
+          if (take_last[c]) begin
+            take_framed[c] <= 1'b1;
+          end else if (take_error[c]) begin
+            take_framed[c] <= 1'b0;
+          end
+        end
+
+        // head side: position and number
+        if (popped[c]) begin
+          shadow_read[c]   <= shadow_read[c] + 3'd1;
+          head_position[c] <= cell_head_last[c] ? '0 : head_position[c] + 12'd1;
+          head_cpi[c]      <= head_cpi[c] + 8'(cell_head_last[c]);
+        end
+        if (candidate[c] && issue_members[c] && resync[c]) begin
+          head_cpi[c] <= ref_cpi + 8'(cell_head_last[c]);
+        end
+
+        // membership
+        if (take_error[c]) begin
+          state[c]  <= DISCARD_ERR;
+          resync[c] <= 1'b1;
+        end else if (issue && ref_error && member[c]) begin
+          state[c]  <= DISCARD;
+          resync[c] <= 1'b1;
+        end else if ((state[c] == JOINED) && (!chan_enable[c] || !join_open || timeout[c])) begin
+          state[c] <= (head_position[c] == '0) ? WAIT : DISCARD;
+        end else if (candidate[c] && issue_members[c]) begin
+          state[c]  <= JOINED;
+          resync[c] <= 1'b0;
+        end else if ((state[c] == WAIT) && chan_enable[c] && !resync[c] && (8'(head_cpi[c] - next_boundary_cpi) >= 8'h80)) begin
+          state[c] <= DISCARD;
+        end else if ((state[c] == DISCARD) && popped[c] && cell_head_last[c]) begin
+          state[c] <= WAIT;
+        end else if ((state[c] == DISCARD_ERR) && popped[c] && cell_head_error[c]) begin
+          state[c] <= cell_head_last[c] ? WAIT : DISCARD;
+        end
+      end
+    end
+  end
+
+  // shadow of the partition FIFO: tlast and framing error of each held cell
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 8; c++) begin
+      if (take_valid[c]) begin
+        shadow_last[c][shadow_write[c]]  <= take_last[c];
+        shadow_error[c][shadow_write[c]] <= take_error[c];
+      end
+    end
+  end
+
+  // broadcast
+  always_ff @(posedge clk) begin
+    if (!rst_n || lockstep_rst) begin
+      pop_valid <= '0;
+      pop_drop  <= '0;
+    end else begin
+      pop_valid <= popped;
+      pop_drop  <= drop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      sym_x     <= head_x;
+      sym_recip <= head_recip;
+      sym_exp   <= head_exp;
+      sym_zero  <= head_zero;
+      sym_cell  <= ref_position;
+    end
+  end
+
+  // power codes and closes
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      code_write_valid <= 1'b0;
+      close_valid      <= 1'b0;
+    end else begin
+      code_write_valid <= issue;
+      close_valid      <= issue && !ref_error && head_last && (issue_members != '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    code_write_cell <= ref_position;
+    code_write_bank <= ref_cpi[0];
+    code_write_code <= head_code;
+    code_write_last <= head_last;
+    close_cpi       <= ref_cpi;
+    close_members   <= issue_members;
+  end
+
+  // events
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      framing_event     <= '0;
+      ref_framing_event <= 1'b0;
+      stall_event       <= '0;
+      hold_event        <= 1'b0;
+      write_hold_event  <= 1'b0;
+    end else begin
+      framing_event     <= take_error & ~{8{lockstep_rst}};
+      ref_framing_event <= issue && ref_error;
+      stall_event       <= timeout & ~{8{lockstep_rst}};
+      hold_event        <= held && !held_last;
+      write_hold_event  <= held && !held_last && (subtraction_hold || write_hold);
+    end
+  end
+
+endmodule
