@@ -50,8 +50,7 @@ derives four values from it once and broadcasts them with X to every channel.
      - 1 bit
 
 R is the mantissa of the reciprocal, 1/P = R 2^-(e+16) (1 + d). The truncation of P into Pn can only raise d, by
-less than 1/Pn, and the floor can only lower it, by less than Pn 2^-31, so \|d\| < 2^-15 (the self-test measures
-3.03e-5 against 3.05e-5). Only Pn = 2^15 saturates, where R = 65535 stands for 65536. When P = 0 the cell is
+less than 1/Pn, and the floor can only lower it, by less than Pn 2^-31, so \|d\| < 2^-15. Only Pn = 2^15 saturates, where R = 65535 stands for 65536. When P = 0 the cell is
 excluded, and R and e are not used. The power code p is stored for every cell of the CPI and is the regressor of
 the third-order term in both the statistics and the subtraction, so the fit and the subtraction see the same
 value. ``PWR_SHIFT`` is 0 to 63.
@@ -112,7 +111,7 @@ The twiddles are w^i = exp(j 2 pi i / 256) at a scale of 2^14, rounded half away
 Each component is a 16-bit signed value in -16384 to 16384, and its error against the exact value is at most
 0.495 LSB. No entry is within 0.005 of a half, so the rounding rule is never exercised at a tie. The table has
 TW[(i + 64) mod 256] = j TW[i] exactly, because cos(a + pi/2) = -sin(a), sin(a + pi/2) = cos(a) and rnd is odd.
-The partition therefore needs only the entries i = 0 to 64 and derives the rest by swapping and negating
+The partition therefore needs only the entries i = 0 to 63 and derives the rest by swapping and negating
 components.
 
 Projection
@@ -139,8 +138,8 @@ j^(mn) TW[(k n) mod 256], the sum regroups as
 
 The fold is exact because a power of j only swaps and negates components, and the single rounding is applied to
 the same integer sum. F_n depends on n only through n mod 4. A group of four subcarriers needs 8 complex
-multiply-accumulates for c1, 8 for c3 and 7 for each lag vector (lag 0 multiplies by TW[0] = (16384, 0) and is a
-shift of the sum), 37 in all.
+multiply-accumulates for c1, 8 for c3 and 7 for each lag vector, 37 in all. Lag 0 needs no multiply, because
+TW[0] = (16384, 0) makes g_q[0] the plain sum of Q_q.
 
 Statistics stream
 -----------------
@@ -227,8 +226,8 @@ The regenerator builds one table word per subcarrier, holding H1 in Z LSB and H3
    H3[k] = sat16(round(sum_n B_n conj(TW[(k n) mod 256]), 22))
 
 The word of subcarrier k in the 256x64 table is H1.I in bits 15:0, H1.Q in 31:16, H3.I in 47:32 and H3.Q in
-63:48. Against the exact sum, an entry is wrong by at most 0.5 plus 2^-23 times the sum over n of
-\|A_n.I\| + \|A_n.Q\| (2^-23 likewise for B_n) before saturation.
+63:48. Against the exact sum, an entry of H1 is wrong by at most 0.5 plus 2^-23 times the sum over n of
+\|A_n.I\| + \|A_n.Q\| before saturation, and an entry of H3 likewise with B_n.
 
 The build folds in the other direction. With U_r[k] = sum over n = r and n = r + 4 of A_n conj(TW[(k n) mod 256])
 for r = 0 to 3,
@@ -254,7 +253,7 @@ Magnitudes and widths
 ---------------------
 
 The bounds below are the largest magnitudes that legal inputs can produce. Every stored or transferred quantity
-has the width given in the formats above, and every intermediate sum has at least the width given here. T is the
+has the width given in the formats above, and every intermediate sum has at least the width given here. M is the
 largest \|TW_I\| + \|TW_Q\|, which is 23,170 (at i = 32).
 
 .. list-table:: Largest magnitudes
@@ -298,11 +297,11 @@ largest \|TW_I\| + \|TW_Q\|, which is 23,170 (at i = 32).
      - 8, 15, 23
    * - Projection sum for c1, c3
      - 3.11e12, 7.93e14
-     - 256 x S x T
+     - 256 x S x M
      - 43, 51
    * - Projection sum for g0, g1, g2
      - 9.49e7, 2.42e10, 6.17e12
-     - 256 x Q x T
+     - 256 x Q x M
      - 28, 36, 44
    * - c1, c3
      - 189,802,848, 48,399,726,113
@@ -314,11 +313,11 @@ largest \|TW_I\| + \|TW_Q\|, which is 23,170 (at i = 32).
      - 14, 22, 30
    * - Build partial U_r
      - 3.89e11
-     - 2 x (2^23 - 1) x T
+     - 2 x (2^23 - 1) x M
      - 40
    * - Build sum
      - 1.55e12
-     - 8 x (2^23 - 1) x T
+     - 8 x (2^23 - 1) x M
      - 42
    * - p H3
      - 8,355,585

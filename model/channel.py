@@ -137,35 +137,6 @@ def beats(projected):
     return stream
 
 
-def unpack_beats(stream):
-    projected = {}
-    for q, name in enumerate(QUANTITIES):
-        block = stream[16 * q:16 * q + 16]
-        projected[name] = [(block[2 * n], block[2 * n + 1]) for n in range(TAPS)]
-    return projected
-
-
-# normal equations in floating point, true units
-
-def normal_equations(stream):
-    projected = unpack_beats(stream)
-
-    def lag(name, d):
-        re, im = projected[name][abs(d)]
-        return complex(re, im if d >= 0 else -im)
-
-    size = 2 * TAPS
-    gram = [[0j] * size for _ in range(size)]
-    for i in range(TAPS):
-        for j in range(TAPS):
-            gram[i][j] = lag("g0", i - j)
-            gram[i][j + TAPS] = lag("g1", i - j)
-            gram[i + TAPS][j] = lag("g1", i - j)
-            gram[i + TAPS][j + TAPS] = lag("g2", i - j)
-    rhs = [complex(*v) for v in projected["c1"]] + [complex(*v) for v in projected["c3"]]
-    return gram, rhs
-
-
 # regenerator table
 
 def table_sum(coefs, k):

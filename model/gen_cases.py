@@ -6,12 +6,11 @@ import sys
 
 from . import synthetic
 from .channel import CELLS, SUBCARRIERS
-from .niamey_model import SOLVER, cancellation_db, run_cpi
+from .niamey_model import cancellation_db, run_cpi
 from .reference import to_unsigned
 
 CHANNELS = 8
 COMMAND = "python3 -m model.gen_cases"
-STAND_IN_OUT = "build/model/cases"
 
 
 class Leakage:
@@ -118,13 +117,11 @@ CASES = {"workload": case_workload, "qpsk": case_qpsk, "excluded": case_excluded
 
 
 def solver_identity():
-    if SOLVER != "model/solver.py":
-        return SOLVER
     path = os.path.join(os.path.dirname(__file__), "solver.py")
     with open(path, "rb") as handle:
         content = handle.read()
     blob = hashlib.sha1(b"blob %d\0" % len(content) + content).hexdigest()
-    return f"{SOLVER}, git blob {blob[:12]}"
+    return f"model/solver.py, git blob {blob[:12]}"
 
 
 def render(name, builder):
@@ -166,17 +163,11 @@ def render(name, builder):
 def main():
     parser = argparse.ArgumentParser(description="write the testbench cases from the model")
     parser.add_argument("cases", nargs="*", default=list(CASES))
-    parser.add_argument("--out", help="output folder (default tests/cases, or build/model/cases "
-                                      "while the solver is the stand-in)")
+    parser.add_argument("--out", default="tests/cases", help="output folder")
     parser.add_argument("--check", action="store_true", help="compare with the files on disk instead of writing")
     args = parser.parse_args()
 
-    stand_in = SOLVER != "model/solver.py"
-    out = args.out or (STAND_IN_OUT if stand_in else "tests/cases")
-    if stand_in and os.path.abspath(out).startswith(os.path.abspath("tests/cases")):
-        print("gen_cases: the stand-in solver gives no expected values, write elsewhere", file=sys.stderr)
-        return 1
-
+    out = args.out
     mismatches = 0
     for name in args.cases:
         files = render(name, CASES[name])

@@ -1,29 +1,8 @@
 import math
-import sys
 
 from . import channel
 from .reference import symbols, to_signed
-
-try:
-    from .solver import solve
-    SOLVER = "model/solver.py"
-except ModuleNotFoundError as missing:
-    if missing.name != __package__ + ".solver":
-        raise
-    from .standin import float_solve_stand_in as solve
-    SOLVER = "floating-point stand-in"
-    print("warning: model/solver.py is absent, the fit uses a floating-point stand-in "
-          "and its results are not expected values", file=sys.stderr)
-
-
-def _coef_pairs(coefs):
-    pairs = []
-    for value in coefs:
-        if isinstance(value, complex):
-            pairs.append((int(value.real), int(value.imag)))
-        else:
-            pairs.append((int(value[0]), int(value[1])))
-    return pairs
+from .solver import solve
 
 
 def channel_cpi(cells, syms, load):
@@ -33,9 +12,6 @@ def channel_cpi(cells, syms, load):
     projected = channel.projection(stats)
     stream = channel.beats(projected)
     coefs, fail = solve(stream, load)
-    coefs = _coef_pairs(coefs)
-    if fail:
-        coefs = [(0, 0)] * (2 * channel.TAPS)
     h1, h3 = channel.table(coefs)
     return {
         "grid": grid,

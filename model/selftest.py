@@ -5,7 +5,7 @@ import sys
 
 from . import channel, synthetic
 from .channel import TW, SUBCARRIERS, CELLS, TAPS, EXCLUDED
-from .niamey_model import SOLVER, cancellation_db, channel_cpi
+from .niamey_model import cancellation_db, channel_cpi
 from .reference import Symbol, fits_signed, pack_symbol, reciprocal, symbols
 
 # stated bounds
@@ -284,7 +284,6 @@ def _relative(got, want):
 
 def main():
     rng = random.Random(20261)
-    print(f"solver: {SOLVER}")
     twiddle_table()
     reciprocal_accuracy(rng)
     division_accuracy(rng)
