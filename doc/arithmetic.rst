@@ -351,7 +351,11 @@ channel's cells of CPI n, the reference symbols of CPI n, ``PWR_SHIFT`` and ``LO
    * - ``model/selftest.py``
      - the checks against floating point (``python3 -m model.selftest``)
    * - ``model/gen_cases.py``
-     - the testbench cases in ``tests/cases/`` (``python3 -m model.gen_cases``)
+     - the testbench cases in ``tests/cases/`` (``python3 -m model.gen_cases``, with ``--check`` to compare the
+       committed files)
+   * - ``model/dump.py``
+     - quotients, power codes, statistics and table words of one channel and CPI of a case
+       (``python3 -m model.dump tests/cases/workload 3 2``)
 
 The self-test checks the arithmetic against floating point and exits with 1 when a bound is missed. The fit is
 checked on one CPI of synthetic leakage (eight taps in each order, H1 of 8,000 LSB and p H3 of 4,000 LSB at their
