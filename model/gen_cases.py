@@ -48,7 +48,7 @@ def workload_symbols(rng, zero_cells):
             if 256 * s + k in zero_cells:
                 symbols.append((0, 0))
                 continue
-            # amplitude log-uniform over about 15 dB around a per-symbol offset
+            # mean power log-uniform over 9 dB around a per-symbol offset of up to 3 dB
             amplitude = 2 ** (14.6 + (offset + rng.uniform(-4.5, 4.5)) / 6.02)
             symbols.append(synthetic.qam_symbol(rng, levels, amplitude))
     return symbols
