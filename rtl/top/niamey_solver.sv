@@ -1,0 +1,508 @@
+module niamey_solver (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        start,
+    input  logic [2:0]  chan,
+    input  logic [23:0] load,
+    output logic        busy,
+    output logic        stat_req,
+    input  logic        stat_valid,
+    input  logic [39:0] stat_data,
+    output logic        coef_valid,
+    output logic [3:0]  coef_index,
+    output logic [23:0] coef_re,
+    output logic [23:0] coef_im,
+    output logic        done,
+    output logic        fail
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    FACTOR,
+    BACK,
+    DRAIN,
+    OUTPUT,
+    FINISH
+  } state_t;
+
+  // first word of each row of the factor store
+  function automatic logic [6:0] row_base(input logic [4:0] row);
+    return 7'(row[4:1]) * 7'((row + 5'd1) >> 1);
+  endfunction
+
+  state_t      state;
+  logic        failed;
+  logic [23:0] load_held;
+  logic        clear;
+
+  assign clear = state == IDLE && start;
+
+  // inputs
+  logic               inputs_ready;
+  logic               inputs_complete;
+  logic               diagonal_fail;
+  logic [4:0]         half_a;
+  logic [4:0]         half_c;
+  logic signed [6:0]  half_rhs;
+  logic [4:0]         issue_row;
+  logic [3:0]         issue_column;
+  logic signed [40:0] init_re;
+  logic signed [40:0] init_im;
+
+  niamey_solver_inputs u_inputs (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .clear        (clear),
+      .load         (load_held),
+      .beat_valid   (stat_valid),
+      .beat_data    (stat_data),
+      .ready        (inputs_ready),
+      .complete     (inputs_complete),
+      .diagonal_fail(diagonal_fail),
+      .half_a       (half_a),
+      .half_c       (half_c),
+      .half_rhs     (half_rhs),
+      .init_row     (issue_row),
+      .init_column  (issue_column),
+      .init_re      (init_re),
+      .init_im      (init_im)
+  );
+
+  // factor store
+  logic [6:0]  read_a_word;
+  logic [6:0]  read_b_word;
+  logic [71:0] read_a_data;
+  logic [71:0] read_b_data;
+  logic [6:0]  write_word;
+  logic [1:0]  write_enable;
+  logic [71:0] write_data;
+
+  niamey_solver_store u_store (
+      .clk         (clk),
+      .read_a_word (read_a_word),
+      .read_b_word (read_b_word),
+      .read_a_data (read_a_data),
+      .read_b_data (read_b_data),
+      .write_word  (write_word),
+      .write_enable(write_enable),
+      .write_data  (write_data)
+  );
+
+  // multiply-accumulate pipelines
+  logic               issue_valid;
+  logic               issue_back;
+  logic               issue_first;
+  logic               issue_last;
+  logic [1:0]         issue_mask;
+  logic [9:0]         issue_tag;
+  logic [35:0]        issue_vector;
+  logic               result_valid;
+  logic               result_back;
+  logic [9:0]         result_tag;
+  logic [1:0]         result_mask;
+  logic signed [40:0] result_re;
+  logic signed [40:0] result_im;
+  logic [71:0]        result_word;
+
+  niamey_solver_mac u_mac (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .issue_valid (issue_valid),
+      .issue_back  (issue_back),
+      .issue_first (issue_first),
+      .issue_last  (issue_last),
+      .issue_mask  (issue_mask),
+      .issue_tag   (issue_tag),
+      .word_a      (read_a_data),
+      .word_b      (read_b_data),
+      .vector      (issue_vector),
+      .init_re     (init_re),
+      .init_im     (init_im),
+      .result_valid(result_valid),
+      .result_back (result_back),
+      .result_tag  (result_tag),
+      .result_mask (result_mask),
+      .result_re   (result_re),
+      .result_im   (result_im),
+      .result_word (result_word)
+  );
+
+  // pivots
+  logic        pivot_valid;
+  logic        pivot_fail;
+  logic [3:0]  pivot_exponent;
+  logic        root_valid;
+  logic [3:0]  root_column;
+  logic [3:0]  root_exponent;
+  logic [17:0] root_mantissa;
+
+  assign pivot_valid = result_valid && !result_back && result_tag[9] && state == FACTOR;
+
+  niamey_solver_rsqrt u_rsqrt (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .pivot_valid  (pivot_valid),
+      .pivot        (result_re),
+      .pivot_column (result_tag[3:0]),
+      .fail         (pivot_fail),
+      .exponent     (pivot_exponent),
+      .root_valid   (root_valid),
+      .root_column  (root_column),
+      .root_exponent(root_exponent),
+      .root_mantissa(root_mantissa)
+  );
+
+  // scaling of columns and of the solution
+  logic               column_valid;
+  logic               back_valid;
+  logic signed [17:0] back_re;
+  logic signed [17:0] back_im;
+  logic [3:0]         back_index;
+  logic               pop;
+  logic               out_valid;
+  logic               out_back;
+  logic [4:0]         out_row;
+  logic [3:0]         out_column;
+  logic signed [17:0] out_re;
+  logic signed [17:0] out_im;
+
+  assign column_valid = result_valid && !result_back && !result_tag[9] && state == FACTOR;
+
+  niamey_solver_scale u_scale (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .clear        (clear),
+      .column_valid (column_valid),
+      .column_re    (result_re),
+      .column_im    (result_im),
+      .column_row   (result_tag[8:4]),
+      .column_index (result_tag[3:0]),
+      .exponent     (pivot_exponent),
+      .root_valid   (root_valid && state == FACTOR),
+      .root_column  (root_column),
+      .root_exponent(root_exponent),
+      .root_mantissa(root_mantissa),
+      .back_valid   (back_valid),
+      .back_re      (back_re),
+      .back_im      (back_im),
+      .back_index   (back_index),
+      .pop          (pop),
+      .out_valid    (out_valid),
+      .out_back     (out_back),
+      .out_row      (out_row),
+      .out_column   (out_column),
+      .out_re       (out_re),
+      .out_im       (out_im)
+  );
+
+  // factor schedule
+  logic [3:0] column;
+  logic [4:0] row;
+  logic [2:0] word;
+  logic [2:0] last_word;
+  logic       factor_issued;
+  logic [3:0] credit;
+  logic       written_any;
+  logic [4:0] written_row;
+  logic [3:0] written_column;
+  logic       row_ready;
+  logic       factor_issue;
+
+  assign last_word = (column == 4'd0) ? 3'd0 : 3'((column - 4'd1) >> 1);
+
+  always_comb begin
+    row_ready = 1'b1;
+    if (column != 4'd0) begin
+      row_ready = written_any && (written_column > column - 4'd1 || (written_column == column - 4'd1 && written_row >= row));
+    end
+    if (column[3] && !inputs_complete) begin
+      row_ready = 1'b0;
+    end
+    if (row != 5'(column) && credit == 4'd0) begin
+      row_ready = 1'b0;
+    end
+  end
+
+  assign factor_issue = state == FACTOR && inputs_ready && !diagonal_fail && !factor_issued && !failed && (word != 3'd0 || row_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      column <= 4'd0;
+      row <= 5'd0;
+      word <= 3'd0;
+      factor_issued <= 1'b0;
+    end else if (factor_issue) begin
+      if (word != last_word) begin
+        word <= word + 3'd1;
+      end else begin
+        word <= 3'd0;
+        if (row != 5'd16) begin
+          row <= row + 5'd1;
+        end else if (column != 4'd15) begin
+          column <= column + 4'd1;
+          row <= 5'(column) + 5'd1;
+        end else begin
+          factor_issued <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      credit <= 4'd8;
+    end else begin
+      credit <= credit - 4'(factor_issue && word == 3'd0 && row != 5'(column)) + 4'(pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      written_any <= 1'b0;
+      written_row <= 5'd0;
+      written_column <= 4'd0;
+    end else if (out_valid && !out_back) begin
+      written_any <= 1'b1;
+      written_row <= out_row;
+      written_column <= out_column;
+    end
+  end
+
+  // back substitution schedule
+  logic [3:0]  step;
+  logic [2:0]  step_word;
+  logic        stepping;
+  logic        step_ready;
+  logic        back_issue;
+  logic        back_first;
+  logic [2:0]  back_word;
+  logic        start_read;
+  logic        start_pending;
+  logic [35:0] start_value;
+  logic [35:0] solution [16];
+  logic [15:0] solved;
+  logic [35:0] step_vector;
+
+  assign step_ready = solved[step] || (out_valid && out_back && out_column == step);
+  assign back_first = state == BACK && !stepping && step_ready && step != 4'd0;
+  assign back_issue = back_first || (state == BACK && stepping);
+  assign back_word = stepping ? step_word : 3'((step - 4'd1) >> 1);
+  assign step_vector = (out_valid && out_back && out_column == step) ? {out_im, out_re} : solution[step];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      step <= 4'd15;
+      step_word <= 3'd0;
+      stepping <= 1'b0;
+    end else if (back_issue) begin
+      if (back_word != 3'd0) begin
+        stepping <= 1'b1;
+        step_word <= back_word - 3'd1;
+      end else begin
+        stepping <= 1'b0;
+        step <= step - 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      solved <= 16'd0;
+    end else if (out_valid && out_back) begin
+      solved[out_column] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_valid && out_back) begin
+      solution[out_column] <= {out_im, out_re};
+    end
+  end
+
+  // the last pivot's right-hand side entry starts the substitution
+  assign start_read = state == FACTOR && written_any && written_column == 4'd15 && written_row == 5'd16 && !start_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      start_pending <= 1'b0;
+    end else if (start_read) begin
+      start_pending <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    start_value <= read_b_data[71:36];
+  end
+
+  always_comb begin
+    back_valid = 1'b0;
+    back_index = result_tag[3:0];
+    back_re = $signed(result_word[17:0]);
+    back_im = $signed(result_word[35:18]);
+    if (state == BACK && result_valid && result_back && result_tag[9]) begin
+      back_valid = 1'b1;
+      if (result_tag[4]) begin
+        back_re = $signed(result_word[53:36]);
+        back_im = $signed(result_word[71:54]);
+      end
+    end
+    if (state == FACTOR && start_pending) begin
+      back_valid = 1'b1;
+      back_index = 4'd15;
+      back_re = $signed(start_value[17:0]);
+      back_im = $signed(start_value[35:18]);
+    end
+  end
+
+  // store ports and issue
+  always_comb begin
+    issue_valid = factor_issue || back_issue;
+    issue_back = state == BACK;
+    issue_first = word == 3'd0;
+    issue_last = word == last_word;
+    issue_row = row;
+    issue_column = column;
+    issue_vector = step_vector;
+    if (state == BACK) begin
+      issue_mask[0] = {back_word, 1'b0} < step;
+      issue_mask[1] = {back_word, 1'b1} < step;
+      issue_tag = {back_first, back_word, 1'b0, step[0] ^ 1'b1, step - 4'd1};
+      read_a_word = row_base(5'(step)) + 7'(back_word);
+      read_b_word = 7'd64 + 7'(back_word);
+    end else begin
+      issue_mask[0] = {word, 1'b0} < column;
+      issue_mask[1] = {word, 1'b1} < column;
+      issue_tag = {row == 5'(column), row, column};
+      read_a_word = row_base(row) + 7'(word);
+      read_b_word = start_read ? 7'd71 : row_base(5'(column)) + 7'(word);
+    end
+    if (state == BACK) begin
+      write_word = 7'd64 + 7'(result_tag[8:6]);
+      write_enable = (result_valid && result_back) ? result_mask : 2'b00;
+      write_data = result_word;
+    end else begin
+      write_word = row_base(out_row) + 7'(out_column >> 1);
+      write_enable[0] = out_valid && !out_back && !out_column[0];
+      write_enable[1] = out_valid && !out_back && out_column[0];
+      write_data = {out_im, out_re, out_im, out_re};
+    end
+  end
+
+  // control
+  logic [3:0] index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      failed <= 1'b0;
+      busy <= 1'b0;
+      stat_req <= 1'b0;
+      done <= 1'b0;
+      fail <= 1'b0;
+      index <= 4'd0;
+    end else begin
+      stat_req <= 1'b0;
+      done <= 1'b0;
+      fail <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (start) begin
+            state <= FACTOR;
+            failed <= 1'b0;
+            busy <= 1'b1;
+            stat_req <= 1'b1;
+          end
+        end
+        FACTOR: begin
+          if (pivot_fail || (inputs_ready && diagonal_fail)) begin
+            failed <= 1'b1;
+            state <= DRAIN;
+          end else if (start_pending) begin
+            state <= BACK;
+          end
+        end
+        BACK: begin
+          if (step == 4'd0 && step_ready && !stepping) begin
+            state <= DRAIN;
+          end
+        end
+        DRAIN: begin
+          if (inputs_complete) begin
+            state <= OUTPUT;
+            index <= 4'd0;
+          end
+        end
+        OUTPUT: begin
+          index <= index + 4'd1;
+          if (index == 4'd15) begin
+            state <= FINISH;
+          end
+        end
+        FINISH: begin
+          state <= IDLE;
+          busy <= 1'b0;
+          done <= 1'b1;
+          fail <= failed;
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // returned coefficients
+  function automatic logic [23:0] place(input logic signed [17:0] value, input logic signed [7:0] shift);
+    logic signed [47:0] wide;
+    logic [4:0] amount;
+    wide = 48'(value);
+    if (shift >= 0) begin
+      amount = (shift > 8'sd24) ? 5'd24 : 5'(shift);
+      wide = wide <<< amount;
+    end else begin
+      amount = (shift < -8'sd19) ? 5'd19 : 5'(-shift);
+      wide = (wide + (48'sd1 <<< (amount - 5'd1))) >>> amount;
+    end
+    if (wide > 48'sd8388607) begin
+      wide = 48'sd8388607;
+    end
+    if (wide < -48'sd8388607) begin
+      wide = -48'sd8388607;
+    end
+    return 24'(wide);
+  endfunction
+
+  logic signed [7:0]  coef_shift;
+  logic signed [17:0] coef_value_re;
+  logic signed [17:0] coef_value_im;
+
+  assign coef_shift = 8'(half_rhs) - 8'(index[3] ? half_c : half_a) - (index[3] ? 8'sd0 : 8'sd8);
+  assign coef_value_re = $signed(solution[index][17:0]);
+  assign coef_value_im = -$signed(solution[index][35:18]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      coef_valid <= 1'b0;
+    end else begin
+      coef_valid <= state == OUTPUT;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    coef_index <= index;
+    if (failed) begin
+      coef_re <= 24'd0;
+      coef_im <= 24'd0;
+    end else begin
+      coef_re <= place(coef_value_re, coef_shift);
+      coef_im <= place(coef_value_im, coef_shift);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start && state == IDLE) begin
+      load_held <= load;
+    end
+  end
+
+endmodule

@@ -1,0 +1,360 @@
+module niamey_solver_inputs (
+    input  logic               clk,
+    input  logic               rst_n,
+    input  logic               clear,
+    input  logic [23:0]        load,
+    input  logic               beat_valid,
+    input  logic [39:0]        beat_data,
+    output logic               ready,
+    output logic               complete,
+    output logic               diagonal_fail,
+    output logic [4:0]         half_a,
+    output logic [4:0]         half_c,
+    output logic signed [6:0]  half_rhs,
+    input  logic [4:0]         init_row,
+    input  logic [3:0]         init_column,
+    output logic signed [40:0] init_re,
+    output logic signed [40:0] init_im
+);
+
+  function automatic logic [5:0] top_bit(input logic [40:0] value);
+    logic [5:0] result;
+    result = 6'd63;
+    for (int b = 0; b < 41; b++) begin
+      if (value[b]) begin
+        result = 6'(b);
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic logic signed [40:0] round_shift(input logic signed [40:0] value, input logic [4:0] shift);
+    logic signed [41:0] biased;
+    biased = 42'(value);
+    if (shift != 5'd0) begin
+      biased = biased + (42'sd1 <<< (shift - 5'd1));
+    end
+    return 41'(biased >>> shift);
+  endfunction
+
+  function automatic logic signed [17:0] saturate_18(input logic signed [40:0] value);
+    if (value > 41'sd131071) begin
+      return 18'sd131071;
+    end
+    if (value < -41'sd131071) begin
+      return -18'sd131071;
+    end
+    return 18'(value);
+  endfunction
+
+  // beat register
+  logic        beat_in_valid;
+  logic [6:0]  beat_in_index;
+  logic [39:0] beat_in_data;
+  logic [6:0]  beat_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      beat_in_valid <= 1'b0;
+      beat_count <= 7'd0;
+    end else begin
+      beat_in_valid <= beat_valid && beat_count < 7'd80;
+      if (beat_valid && beat_count < 7'd80) begin
+        beat_count <= beat_count + 7'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_in_index <= beat_count;
+    beat_in_data <= beat_data;
+  end
+
+  // loading and exponent of one component
+  logic               first_lag;
+  logic               lag_zero_imag;
+  logic signed [40:0] value;
+  logic [40:0]        value_magnitude;
+  logic [5:0]         value_top;
+
+  assign first_lag = beat_in_index == 7'd32 || beat_in_index == 7'd48 || beat_in_index == 7'd64;
+  assign lag_zero_imag = beat_in_index == 7'd33 || beat_in_index == 7'd49 || beat_in_index == 7'd65;
+
+  always_comb begin
+    value = 41'($signed(beat_in_data));
+    if (beat_in_index == 7'd32 || beat_in_index == 7'd64) begin
+      value = value + 41'($signed({1'b0, load}));
+    end
+    if (lag_zero_imag) begin
+      value = 41'sd0;
+    end
+    value_magnitude = value[40] ? ~value : value;
+    value_top = top_bit(value_magnitude);
+  end
+
+  logic               stage_valid;
+  logic [6:0]         stage_index;
+  logic signed [40:0] stage_value;
+  logic [5:0]         stage_top;
+  logic [4:0]         stage_exponent;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= beat_in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_index <= beat_in_index;
+    stage_value <= value;
+    stage_top <= value_top;
+    if (value_top == 6'd63 || value_top < 6'd15) begin
+      stage_exponent <= 5'd0;
+    end else begin
+      stage_exponent <= 5'(value_top - 6'd15);
+    end
+  end
+
+  // mantissas and stores
+  logic [4:0]         block_exponent [3];
+  logic signed [17:0] lag_re [3][8];
+  logic signed [17:0] lag_im [3][8];
+  logic signed [17:0] rhs_re [16];
+  logic signed [17:0] rhs_im [16];
+  logic [4:0]         rhs_exponent_re [16];
+  logic [4:0]         rhs_exponent_im [16];
+
+  logic [1:0]         stage_block;
+  logic [2:0]         stage_lag;
+  logic               stage_first;
+  logic [4:0]         stage_shift;
+  logic signed [40:0] stage_rounded;
+
+  assign stage_block = 2'((stage_index - 7'd32) >> 4);
+  assign stage_lag = stage_index[3:1];
+  assign stage_first = stage_index == 7'd32 || stage_index == 7'd48 || stage_index == 7'd64;
+  assign stage_shift = (stage_index < 7'd32 || stage_first) ? stage_exponent : block_exponent[stage_block];
+  assign stage_rounded = round_shift(stage_value, stage_shift);
+
+  always_ff @(posedge clk) begin
+    if (stage_valid) begin
+      if (stage_index < 7'd32) begin
+        if (stage_index[0]) begin
+          rhs_im[stage_index[4:1]] <= 18'(stage_rounded);
+          rhs_exponent_im[stage_index[4:1]] <= stage_shift;
+        end else begin
+          rhs_re[stage_index[4:1]] <= 18'(stage_rounded);
+          rhs_exponent_re[stage_index[4:1]] <= stage_shift;
+        end
+      end else begin
+        if (stage_first) begin
+          block_exponent[stage_block] <= stage_shift;
+        end
+        if (stage_index[0]) begin
+          lag_im[stage_block][stage_lag] <= saturate_18(stage_rounded);
+        end else begin
+          lag_re[stage_block][stage_lag] <= saturate_18(stage_rounded);
+        end
+      end
+    end
+  end
+
+  // diagonal exponents
+  logic have_a;
+  logic have_c;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      have_a <= 1'b0;
+      have_c <= 1'b0;
+      diagonal_fail <= 1'b0;
+      half_a <= 5'd0;
+      half_c <= 5'd0;
+    end else if (stage_valid && (stage_index == 7'd32 || stage_index == 7'd64)) begin
+      if (stage_value[40] || stage_value == 41'sd0) begin
+        diagonal_fail <= 1'b1;
+      end
+      if (stage_index == 7'd32) begin
+        have_a <= 1'b1;
+        half_a <= 5'(stage_top[5:1] + 5'd1);
+      end else begin
+        have_c <= 1'b1;
+        half_c <= 5'(stage_top[5:1] + 5'd1);
+      end
+    end
+  end
+
+  // right-hand side exponent
+  logic               rhs_valid;
+  logic               rhs_block;
+  logic signed [17:0] rhs_mantissa;
+  logic [4:0]         rhs_shift;
+  logic [17:0]        rhs_magnitude;
+  logic [5:0]         rhs_top;
+  logic [6:0]         rhs_extent;
+  logic [6:0]         extent_c1;
+  logic [6:0]         extent_c3;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      rhs_valid <= 1'b0;
+    end else begin
+      rhs_valid <= stage_valid && stage_index < 7'd32;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rhs_block <= stage_index[4];
+    rhs_mantissa <= 18'(stage_rounded);
+    rhs_shift <= stage_shift;
+  end
+
+  always_comb begin
+    rhs_magnitude = rhs_mantissa[17] ? ~rhs_mantissa : rhs_mantissa;
+    rhs_top = top_bit(41'(rhs_magnitude));
+    if (rhs_top == 6'd63) begin
+      rhs_extent = 7'(rhs_shift);
+    end else begin
+      rhs_extent = 7'(rhs_shift) + 7'(rhs_top) + 7'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      extent_c1 <= 7'd0;
+      extent_c3 <= 7'd0;
+    end else if (rhs_valid) begin
+      if (!rhs_block && rhs_extent > extent_c1) begin
+        extent_c1 <= rhs_extent;
+      end
+      if (rhs_block && rhs_extent > extent_c3) begin
+        extent_c3 <= rhs_extent;
+      end
+    end
+  end
+
+  logic signed [7:0] top_a;
+  logic signed [7:0] top_c;
+
+  assign top_a = $signed({1'b0, extent_c1}) - $signed({3'b000, half_a});
+  assign top_c = $signed({1'b0, extent_c3}) - $signed({3'b000, half_c});
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      ready <= 1'b0;
+      half_rhs <= 7'sd0;
+    end else if (have_a && have_c && !ready) begin
+      ready <= 1'b1;
+      half_rhs <= 7'((top_a > top_c ? top_a : top_c) + 8'sd2);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      complete <= 1'b0;
+    end else if (stage_valid && stage_index == 7'd79) begin
+      complete <= 1'b1;
+    end
+  end
+
+  // initial value of one entry
+  logic signed [17:0] pick_re;
+  logic signed [17:0] pick_im;
+  logic signed [8:0]  pick_shift_re;
+  logic signed [8:0]  pick_shift_im;
+  logic signed [4:0]  distance;
+  logic [2:0]         lag;
+  logic signed [8:0]  half_row;
+  logic signed [8:0]  half_column;
+
+  always_comb begin
+    half_column = init_column[3] ? 9'(half_c) : 9'(half_a);
+    half_row = init_row[4] ? 9'(half_rhs) : (init_row[3] ? 9'(half_c) : 9'(half_a));
+    distance = 5'(init_row) - 5'(init_column);
+    lag = 3'(distance);
+    pick_re = 18'sd0;
+    pick_im = 18'sd0;
+    pick_shift_re = 9'sd0;
+    pick_shift_im = 9'sd0;
+    if (init_row[4]) begin
+      pick_re = rhs_re[init_column];
+      pick_im = -rhs_im[init_column];
+      pick_shift_re = 9'(rhs_exponent_re[init_column]) + 9'sd32 - half_row - half_column;
+      pick_shift_im = 9'(rhs_exponent_im[init_column]) + 9'sd32 - half_row - half_column;
+    end else if (!init_row[3]) begin
+      pick_re = lag_re[0][lag];
+      pick_im = lag_im[0][lag];
+      pick_shift_re = 9'(block_exponent[0]) + 9'sd32 - half_row - half_column;
+    end else if (init_column[3]) begin
+      pick_re = lag_re[2][lag];
+      pick_im = lag_im[2][lag];
+      pick_shift_re = 9'(block_exponent[2]) + 9'sd32 - half_row - half_column;
+    end else begin
+      distance = 5'(init_row[2:0]) - 5'(init_column[2:0]);
+      if (distance[4]) begin
+        lag = 3'(-distance);
+        pick_re = lag_re[1][lag];
+        pick_im = -lag_im[1][lag];
+      end else begin
+        lag = 3'(distance);
+        pick_re = lag_re[1][lag];
+        pick_im = lag_im[1][lag];
+      end
+      pick_shift_re = 9'(block_exponent[1]) + 9'sd32 - half_row - half_column;
+    end
+    if (!init_row[4]) begin
+      pick_shift_im = pick_shift_re;
+    end
+    if (init_row[4:0] == 5'(init_column)) begin
+      pick_im = 18'sd0;
+    end
+  end
+
+  logic signed [17:0] shift_re;
+  logic signed [17:0] shift_im;
+  logic signed [8:0]  shift_amount_re;
+  logic signed [8:0]  shift_amount_im;
+
+  always_ff @(posedge clk) begin
+    shift_re <= pick_re;
+    shift_im <= pick_im;
+    shift_amount_re <= pick_shift_re;
+    shift_amount_im <= pick_shift_im;
+  end
+
+  function automatic logic signed [40:0] place(input logic signed [17:0] mantissa, input logic signed [8:0] shift);
+    logic signed [63:0] wide;
+    logic [5:0] amount;
+    wide = 64'(mantissa);
+    if (shift >= 0) begin
+      amount = (shift > 9'sd40) ? 6'd40 : 6'(shift);
+      wide = wide <<< amount;
+    end else begin
+      amount = (shift < -9'sd19) ? 6'd19 : 6'(-shift);
+      wide = (wide + (64'sd1 <<< (amount - 6'd1))) >>> amount;
+    end
+    if (wide > 64'sd274877906943) begin
+      wide = 64'sd274877906943;
+    end
+    if (wide < -64'sd274877906943) begin
+      wide = -64'sd274877906943;
+    end
+    return 41'(wide);
+  endfunction
+
+  logic signed [40:0] placed_re;
+  logic signed [40:0] placed_im;
+
+  always_ff @(posedge clk) begin
+    placed_re <= place(shift_re, shift_amount_re);
+    placed_im <= place(shift_im, shift_amount_im);
+  end
+
+  always_ff @(posedge clk) begin
+    init_re <= placed_re;
+    init_im <= placed_im;
+  end
+
+endmodule

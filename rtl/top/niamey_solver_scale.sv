@@ -1,0 +1,182 @@
+module niamey_solver_scale (
+    input  logic               clk,
+    input  logic               rst_n,
+    input  logic               clear,
+    input  logic               column_valid,
+    input  logic signed [40:0] column_re,
+    input  logic signed [40:0] column_im,
+    input  logic [4:0]         column_row,
+    input  logic [3:0]         column_index,
+    input  logic [3:0]         exponent,
+    input  logic               root_valid,
+    input  logic [3:0]         root_column,
+    input  logic [3:0]         root_exponent,
+    input  logic [17:0]        root_mantissa,
+    input  logic               back_valid,
+    input  logic signed [17:0] back_re,
+    input  logic signed [17:0] back_im,
+    input  logic [3:0]         back_index,
+    output logic               pop,
+    output logic               out_valid,
+    output logic               out_back,
+    output logic [4:0]         out_row,
+    output logic [3:0]         out_column,
+    output logic signed [17:0] out_re,
+    output logic signed [17:0] out_im
+);
+
+  function automatic logic signed [25:0] prescale(input logic signed [40:0] value, input logic [3:0] shift);
+    logic signed [41:0] wide;
+    logic [4:0] amount;
+    amount = 5'(shift) + 5'd1;
+    wide = (42'(value) + (42'sd1 <<< (amount - 5'd1))) >>> amount;
+    if (wide > 42'sd33554431) begin
+      return 26'sd33554431;
+    end
+    if (wide < -42'sd33554431) begin
+      return -26'sd33554431;
+    end
+    return 26'(wide);
+  endfunction
+
+  // pivot store
+  logic [17:0] mantissa [16];
+  logic [3:0]  shift [16];
+  logic [15:0] known;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      known <= 16'd0;
+    end else if (root_valid) begin
+      known[root_column] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (root_valid) begin
+      mantissa[root_column] <= root_mantissa;
+      shift[root_column] <= root_exponent;
+    end
+  end
+
+  // queue of columns waiting for their pivot
+  logic signed [25:0] queue_re [8];
+  logic signed [25:0] queue_im [8];
+  logic [4:0]         queue_row [8];
+  logic [3:0]         queue_column [8];
+  logic [2:0]         head;
+  logic [2:0]         tail;
+  logic [3:0]         count;
+
+  assign pop = count != 4'd0 && known[queue_column[head]];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      head <= 3'd0;
+      tail <= 3'd0;
+      count <= 4'd0;
+    end else begin
+      if (column_valid) begin
+        tail <= tail + 3'd1;
+      end
+      if (pop) begin
+        head <= head + 3'd1;
+      end
+      count <= count + 4'(column_valid) - 4'(pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (column_valid) begin
+      queue_re[tail] <= prescale(column_re, exponent);
+      queue_im[tail] <= prescale(column_im, exponent);
+      queue_row[tail] <= column_row;
+      queue_column[tail] <= column_index;
+    end
+  end
+
+  // multiply by the reciprocal root
+  logic signed [25:0] factor_re;
+  logic signed [25:0] factor_im;
+  logic [3:0]         factor_column;
+  logic signed [18:0] factor_root;
+  logic signed [44:0] product_re;
+  logic signed [44:0] product_im;
+
+  always_comb begin
+    factor_column = back_valid ? back_index : queue_column[head];
+    factor_root = $signed({1'b0, mantissa[factor_column]});
+    if (back_valid) begin
+      factor_re = 26'(back_re);
+      factor_im = 26'(back_im);
+    end else begin
+      factor_re = queue_re[head];
+      factor_im = queue_im[head];
+    end
+  end
+
+  niamey_solver_multiply #(.A_WIDTH(26), .B_WIDTH(19)) u_re (
+      .clk(clk), .a(factor_re), .b(factor_root), .product(product_re)
+  );
+
+  niamey_solver_multiply #(.A_WIDTH(26), .B_WIDTH(19)) u_im (
+      .clk(clk), .a(factor_im), .b(factor_root), .product(product_im)
+  );
+
+  logic [1:0] stage_valid;
+  logic [1:0] stage_back;
+  logic [4:0] stage_row [2];
+  logic [3:0] stage_column [2];
+  logic [3:0] stage_shift [2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      stage_valid <= 2'b00;
+    end else begin
+      stage_valid <= {stage_valid[0], pop || back_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_back <= {stage_back[0], back_valid};
+    stage_row[0] <= queue_row[head];
+    stage_row[1] <= stage_row[0];
+    stage_column[0] <= factor_column;
+    stage_column[1] <= stage_column[0];
+    stage_shift[0] <= shift[factor_column];
+    stage_shift[1] <= stage_shift[0];
+  end
+
+  function automatic logic signed [17:0] finish(input logic signed [44:0] value, input logic [4:0] amount);
+    logic signed [44:0] wide;
+    wide = (value + (45'sd1 <<< (amount - 5'd1))) >>> amount;
+    if (wide > 45'sd131071) begin
+      return 18'sd131071;
+    end
+    if (wide < -45'sd131071) begin
+      return -18'sd131071;
+    end
+    return 18'(wide);
+  endfunction
+
+  logic [4:0] amount;
+
+  assign amount = stage_back[1] ? 5'd8 + 5'(stage_shift[1]) : 5'd23;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= stage_valid[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    out_back <= stage_back[1];
+    out_row <= stage_row[1];
+    out_column <= stage_column[1];
+    out_re <= finish(product_re, amount);
+    out_im <= finish(product_im, amount);
+  end
+
+endmodule
