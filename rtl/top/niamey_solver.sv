@@ -22,7 +22,8 @@ module niamey_solver (
     BACK,
     DRAIN,
     OUTPUT,
-    FINISH
+    FINISH,
+    LAST
   } state_t;
 
   // first word of each row of the factor store
@@ -439,6 +440,9 @@ module niamey_solver (
           end
         end
         FINISH: begin
+          state <= LAST;
+        end
+        LAST: begin
           state <= IDLE;
           busy <= 1'b0;
           done <= 1'b1;
@@ -480,22 +484,37 @@ module niamey_solver (
   assign coef_value_re = $signed(solution[index][17:0]);
   assign coef_value_im = -$signed(solution[index][35:18]);
 
+  logic               select_valid;
+  logic [3:0]         select_index;
+  logic signed [7:0]  select_shift;
+  logic signed [17:0] select_re;
+  logic signed [17:0] select_im;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      select_valid <= 1'b0;
       coef_valid <= 1'b0;
     end else begin
-      coef_valid <= state == OUTPUT;
+      select_valid <= state == OUTPUT;
+      coef_valid <= select_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    coef_index <= index;
+    select_index <= index;
+    select_shift <= coef_shift;
+    select_re <= coef_value_re;
+    select_im <= coef_value_im;
+  end
+
+  always_ff @(posedge clk) begin
+    coef_index <= select_index;
     if (failed) begin
       coef_re <= 24'd0;
       coef_im <= 24'd0;
     end else begin
-      coef_re <= place(coef_value_re, coef_shift);
-      coef_im <= place(coef_value_im, coef_shift);
+      coef_re <= place(select_re, select_shift);
+      coef_im <= place(select_im, select_shift);
     end
   end
 

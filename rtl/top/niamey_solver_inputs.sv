@@ -139,23 +139,48 @@ module niamey_solver_inputs (
   assign stage_rounded = round_shift(stage_value, stage_shift);
 
   always_ff @(posedge clk) begin
-    if (stage_valid) begin
-      if (stage_index < 7'd32) begin
-        if (stage_index[0]) begin
-          rhs_im[stage_index[4:1]] <= 18'(stage_rounded);
-          rhs_exponent_im[stage_index[4:1]] <= stage_shift;
+    if (stage_valid && stage_first) begin
+      block_exponent[stage_block] <= stage_shift;
+    end
+  end
+
+  // registered before the saturation and the store write
+  logic               write_valid;
+  logic [6:0]         write_index;
+  logic [4:0]         write_shift;
+  logic signed [40:0] write_value;
+  logic [1:0]         write_block;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= stage_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_index <= stage_index;
+    write_shift <= stage_shift;
+    write_value <= stage_rounded;
+    write_block <= stage_block;
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_valid) begin
+      if (write_index < 7'd32) begin
+        if (write_index[0]) begin
+          rhs_im[write_index[4:1]] <= 18'(write_value);
+          rhs_exponent_im[write_index[4:1]] <= write_shift;
         end else begin
-          rhs_re[stage_index[4:1]] <= 18'(stage_rounded);
-          rhs_exponent_re[stage_index[4:1]] <= stage_shift;
+          rhs_re[write_index[4:1]] <= 18'(write_value);
+          rhs_exponent_re[write_index[4:1]] <= write_shift;
         end
       end else begin
-        if (stage_first) begin
-          block_exponent[stage_block] <= stage_shift;
-        end
-        if (stage_index[0]) begin
-          lag_im[stage_block][stage_lag] <= saturate_18(stage_rounded);
+        if (write_index[0]) begin
+          lag_im[write_block][write_index[3:1]] <= saturate_18(write_value);
         end else begin
-          lag_re[stage_block][stage_lag] <= saturate_18(stage_rounded);
+          lag_re[write_block][write_index[3:1]] <= saturate_18(write_value);
         end
       end
     end
@@ -254,7 +279,7 @@ module niamey_solver_inputs (
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       complete <= 1'b0;
-    end else if (stage_valid && stage_index == 7'd79) begin
+    end else if (write_valid && write_index == 7'd79) begin
       complete <= 1'b1;
     end
   end
@@ -324,7 +349,7 @@ module niamey_solver_inputs (
     shift_amount_im <= pick_shift_im;
   end
 
-  function automatic logic signed [40:0] place(input logic signed [17:0] mantissa, input logic signed [8:0] shift);
+  function automatic logic signed [58:0] place(input logic signed [17:0] mantissa, input logic signed [8:0] shift);
     logic signed [63:0] wide;
     logic [5:0] amount;
     wide = 64'(mantissa);
@@ -335,17 +360,21 @@ module niamey_solver_inputs (
       amount = (shift < -9'sd19) ? 6'd19 : 6'(-shift);
       wide = (wide + (64'sd1 <<< (amount - 6'd1))) >>> amount;
     end
-    if (wide > 64'sd274877906943) begin
-      wide = 64'sd274877906943;
-    end
-    if (wide < -64'sd274877906943) begin
-      wide = -64'sd274877906943;
-    end
-    return 41'(wide);
+    return 59'(wide);
   endfunction
 
-  logic signed [40:0] placed_re;
-  logic signed [40:0] placed_im;
+  function automatic logic signed [40:0] saturate_39(input logic signed [58:0] value);
+    if (value > 59'sd274877906943) begin
+      return 41'sd274877906943;
+    end
+    if (value < -59'sd274877906943) begin
+      return -41'sd274877906943;
+    end
+    return 41'(value);
+  endfunction
+
+  logic signed [58:0] placed_re;
+  logic signed [58:0] placed_im;
 
   always_ff @(posedge clk) begin
     placed_re <= place(shift_re, shift_amount_re);
@@ -353,8 +382,8 @@ module niamey_solver_inputs (
   end
 
   always_ff @(posedge clk) begin
-    init_re <= placed_re;
-    init_im <= placed_im;
+    init_re <= saturate_39(placed_re);
+    init_im <= saturate_39(placed_im);
   end
 
 endmodule

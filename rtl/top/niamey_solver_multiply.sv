@@ -8,20 +8,23 @@ module niamey_solver_multiply #(
     output logic signed [A_WIDTH+B_WIDTH-1:0] product
 );
 
-  localparam int LOW = B_WIDTH / 2;
-  localparam int HIGH = B_WIDTH - LOW;
+  localparam int PART = (B_WIDTH + 2) / 3;
+  localparam int TOP = B_WIDTH - 2 * PART;
+  localparam int WIDTH = A_WIDTH + B_WIDTH;
 
-  logic signed [A_WIDTH+LOW:0]    low_part;
-  logic signed [A_WIDTH+HIGH-1:0] high_part;
+  logic signed [A_WIDTH+PART:0]  low_part;
+  logic signed [A_WIDTH+PART:0]  middle_part;
+  logic signed [A_WIDTH+TOP-1:0] high_part;
 
-  // split on b so that each stage holds half of the partial products
+  // three partial products in the first stage, their sum in the second
   always_ff @(posedge clk) begin
-    low_part <= a * $signed({1'b0, b[LOW-1:0]});
-    high_part <= a * $signed(b[B_WIDTH-1:LOW]);
+    low_part <= a * $signed({1'b0, b[PART-1:0]});
+    middle_part <= a * $signed({1'b0, b[2*PART-1:PART]});
+    high_part <= a * $signed(b[B_WIDTH-1:2*PART]);
   end
 
   always_ff @(posedge clk) begin
-    product <= ((A_WIDTH+B_WIDTH)'(high_part) <<< LOW) + (A_WIDTH+B_WIDTH)'(low_part);
+    product <= (WIDTH'(high_part) <<< (2 * PART)) + (WIDTH'(middle_part) <<< PART) + WIDTH'(low_part);
   end
 
 endmodule

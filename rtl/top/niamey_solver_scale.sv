@@ -59,6 +59,28 @@ module niamey_solver_scale (
     end
   end
 
+  // finished column entries, registered before the rounding
+  logic               entry_valid;
+  logic signed [40:0] entry_re;
+  logic signed [40:0] entry_im;
+  logic [4:0]         entry_row;
+  logic [3:0]         entry_column;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      entry_valid <= 1'b0;
+    end else begin
+      entry_valid <= column_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_re <= column_re;
+    entry_im <= column_im;
+    entry_row <= column_row;
+    entry_column <= column_index;
+  end
+
   // queue of columns waiting for their pivot
   logic signed [25:0] queue_re [8];
   logic signed [25:0] queue_im [8];
@@ -76,22 +98,22 @@ module niamey_solver_scale (
       tail <= 3'd0;
       count <= 4'd0;
     end else begin
-      if (column_valid) begin
+      if (entry_valid) begin
         tail <= tail + 3'd1;
       end
       if (pop) begin
         head <= head + 3'd1;
       end
-      count <= count + 4'(column_valid) - 4'(pop);
+      count <= count + 4'(entry_valid) - 4'(pop);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (column_valid) begin
-      queue_re[tail] <= prescale(column_re, exponent);
-      queue_im[tail] <= prescale(column_im, exponent);
-      queue_row[tail] <= column_row;
-      queue_column[tail] <= column_index;
+    if (entry_valid) begin
+      queue_re[tail] <= prescale(entry_re, exponent);
+      queue_im[tail] <= prescale(entry_im, exponent);
+      queue_row[tail] <= entry_row;
+      queue_column[tail] <= entry_column;
     end
   end
 
