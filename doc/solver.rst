@@ -1,0 +1,330 @@
+Niamey-SIC Cholesky solver
+==========================
+
+The solver takes one channel at a time. It reads the channel's 80 statistics beats, forms the 16 x 16 Hermitian
+matrix G = [[T0, T1], [T1, T2]] and the right-hand side c = [c1; c3], adds the channel's loading to the diagonal,
+factors the matrix with c appended as a 17th row, solves by back substitution and returns 16 complex coefficients
+on the coefficient bus. Every step below is bit-exact. ``model/solver.py`` implements it (``solve(beats, load)``),
+and the RTL (``rtl/top/niamey_solver*.sv``) matches the model on every bit. ``round`` and ``satN`` are the
+operators of *Niamey-SIC arithmetic*, and msb(v) is the position of the most significant one of v (-1 for v = 0).
+
+Number format
+-------------
+
+The solver works in fixed point after a diagonal power-of-two scaling (equilibration). G is replaced by
+G' = D G D with D = diag(2^-h_i), where h is one exponent for the a block (rows 0 to 7) and one for the b block
+(rows 8 to 15), chosen so that every diagonal entry of G' lies in [1/4, 1]. The right-hand side gets a third
+exponent of its own. After this scaling every entry of the factor is at most 1 in magnitude whatever the channel's
+power spread, so plain fixed point has the accuracy of floating point for the factor while the multiply-accumulate
+loop stays an integer adder. Fixed point was chosen over a small floating-point format for that reason, because
+the b block scales like p and p^2 and is brought to the a block's range by its own exponent.
+
+.. list-table:: Formats
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Scale
+   * - factor entry L_ij, right-hand side row, solution
+     - 18-bit signed components, saturated with sat18
+     - 2^-16
+   * - accumulator
+     - 41-bit signed components, exact
+     - 2^-32
+   * - stored input (lag or right-hand side component)
+     - 18-bit signed mantissa m and 5-bit unsigned exponent x, value m 2^x
+     - 1 (beat units)
+   * - reciprocal square root r_j
+     - 18-bit unsigned mantissa RM and exponent e (3 to 12), r = RM 2^(-8-e)
+     -
+   * - h_a, h_c
+     - 5-bit unsigned, 1 to 21
+     -
+   * - h_r
+     - 7-bit signed
+     -
+
+Inputs
+------
+
+Beat b carries quantity b/16 (0 c1, 1 c3, 2 g0, 3 g1, 4 g2), index n = (b mod 16)/2, and the real part for even b,
+the imaginary part for odd b. Each component v is kept as a mantissa and an exponent.
+
+* Exponent of a value: x(v) = max(0, msb(|v|') - 15), where |v|' = v for v >= 0 and -v - 1 otherwise.
+* A right-hand side component (beats 0 to 31) keeps its own exponent: x = x(v), m = round(v, x), which fits in
+  18 bits without saturation.
+* Each lag block g_q takes one block exponent from its real lag-0 value v0, because |g_q[d]| never exceeds
+  g_q[0] when the Q values are not negative. For q = 0 and q = 2, v0 = g_q[0] + LOAD (the loading, LOAD<c> as a
+  24-bit unsigned integer in the units of G), and for q = 1, v0 = g1[0]. Then x_q = x(v0) and every component of the
+  block is stored as sat18(round(v, x_q)).
+* The imaginary parts of g0[0], g1[0] and g2[0] (beats 33, 49 and 65) are ignored and taken as 0.
+
+So the loading is added exactly, in integers, to all 16 diagonal entries before any rounding.
+
+Scaling
+-------
+
+Let DA = g0[0] + LOAD and DC = g2[0] + LOAD (41-bit). If either is zero or negative the solve fails at once. Else
+
+::
+
+   h_a = floor(msb(DA) / 2) + 1        h_c = floor(msb(DC) / 2) + 1        h_i = h_a (i < 8), h_c (8 <= i < 16)
+
+For each right-hand side component with mantissa m and exponent x in block j (h_a for c1, h_c for c3) its extent is
+x + msb(|m|') + 1. With T the largest of (extent - h_j) over all 32 components,
+
+::
+
+   h_r = T + 2
+
+The margin of two bits leaves room for the growth of the solution over the right-hand side. A solution component
+that still exceeds the format saturates, which can only happen when the returned coefficient saturates too or the
+matrix is close to singular.
+
+Each entry (i, j), i >= j, of the lower triangle of the augmented 17 x 16 matrix enters the accumulator as
+
+::
+
+   init_ij = sat39(round(m, -s))  with  s = x + 32 - h_i - h_j  (m << s for s >= 0)
+
+where (m, x) is the stored value and h_16 = h_r.
+
+.. list-table:: Entry sources (lower triangle)
+   :header-rows: 1
+
+   * - Rows i, columns j
+     - Stored value
+   * - i, j < 8
+     - g0[i - j]
+   * - i, j >= 8
+     - g2[i - j]
+   * - i >= 8, j < 8, d = i - 8 - j
+     - g1[d] for d >= 0, conj(g1[-d]) for d < 0
+   * - i = 16
+     - conj(c_j), c = [c1; c3], each component with its own exponent
+   * - i = j
+     - imaginary part 0
+
+Factorisation
+-------------
+
+The augmented matrix is factored column by column, j = 0 to 15, with rows i = j to 16. Row 16 yields conj(y),
+where L y = c'' is the forward substitution.
+
+::
+
+   acc_ij = init_ij - sum_{k<j} L_ik conj(L_jk)          (exact, 41 bits)
+   d_j    = Re(acc_jj)
+   L_ij   = sat18(round(sat26(round(acc_ij, e_j + 1)) * RM_j, 23))     for i > j, each component
+
+The pivot fails when d_j < 2^20, which is 2^-12 of the scaled diagonal. A pivot that is negative, zero, or below
+that floor (where the 18-bit factor no longer carries a meaningful result) ends the solve with a failure.
+
+Reciprocal square root
+~~~~~~~~~~~~~~~~~~~~~~
+
+For d = d_j the exponent and the 16-bit fraction are
+
+::
+
+   e = floor(msb(d) / 2) - 7           F = d >> 2e           (F in [2^14, 2^16))
+
+The seed comes from a table indexed by t = F >> 8 (64 to 255):
+
+::
+
+   Y0[t] = (isqrt(floor(2^31 / (2t + 1))) + 1) >> 1
+
+which is 2^14 / sqrt(t + 1/2) rounded to the nearest integer (1,025 to 2,040). ``python3 model/solver.py
+--seed-table`` writes the table as ``rtl/top/niamey_solver_seed.sv``, with Y0^2 beside each seed. One Newton step
+y1 = y0 (3 - f y0^2) / 2 follows:
+
+::
+
+   P  = round(F * Y0^2, 18)
+   E  = 3 * 2^18 - P
+   RM = round(Y0 * E, 13)
+
+so that r_j = 1 / sqrt(d_j 2^-32) is RM 2^(-8-e). The relative error of r_j is below 3.2e-5 over the whole pivot
+range, set by the 8-bit table index.
+
+Back substitution
+-----------------
+
+With s_i = L_16,i (i = 0 to 15) the conjugated system L^T v = s is solved from the last row up, and u'' = conj(v):
+
+::
+
+   for j = 15 down to 0:
+       v_j = sat18(round(s_j * RM_j, 8 + e_j))                        each component
+       s_i = sat18(round((s_i << 16) - L_ji v_j, 16))   for i < j     complex product L_ji v_j, not conjugated
+
+Each s_i is updated in that order of j, and rounded at every update.
+
+Returned coefficients
+---------------------
+
+The true solution is u_n = u''_n 2^(h_r - h_n - 16). The returned components, a_n in units of 2^-8 Z-LSB and b_n in
+units of 2^-16 Z-LSB, are
+
+::
+
+   shift = h_r - h_a - 8   (n = 0..7, a_n)        shift = h_r - h_c   (n = 8..15, b_(n-8))
+   re = sat24(round(v_re, -shift)),  im = sat24(round(-v_im, -shift))     (v << shift for shift >= 0)
+
+A failed solve (a diagonal DA or DC that is not positive, or a pivot below 2^20) returns 16 zero coefficients and
+asserts ``fail`` with ``done``.
+
+Accuracy
+--------
+
+``python3 model/solver.py --selftest`` builds random least-squares problems (8 leakage taps of both orders, random
+power codes, 0 to 20% excluded cells), forms their statistics and beats with the projection formulas, solves them
+with the model and with a floating-point elimination of the same G and c, and fails (exit 1) when the relative
+error of the 16 coefficients, as a vector norm, exceeds 3e-3. Typical errors are 3e-4 to 9e-4, set by the 18-bit
+words. ``--corrupt`` perturbs one lag after the fixed-point solve and shows the check failing.
+
+Hardware
+--------
+
+.. list-table:: Solver ports
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Function
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - clock, synchronous reset (active low)
+   * - ``start``
+     - in
+     - 1
+     - pulse while ``busy`` is low: solve the channel ``chan`` with loading ``load`` (both taken with ``start``)
+   * - ``chan``, ``load``
+     - in
+     - 3, 24
+     -
+   * - ``busy``
+     - out
+     - 1
+     - from the cycle after ``start`` until ``done``
+   * - ``stat_req``
+     - out
+     - 1
+     - one pulse in the cycle after ``start``
+   * - ``stat_valid``, ``stat_data``
+     - in
+     - 1, 40
+     - the 80 beats in order (gaps are allowed)
+   * - ``coef_valid``, ``coef_index``, ``coef_re``, ``coef_im``
+     - out
+     - 1, 4, 24, 24
+     - the 16 coefficients in index order, one per cycle
+   * - ``done``, ``fail``
+     - out
+     - 1
+     - pulse in the cycle after the last coefficient, ``fail`` with it on a failed solve
+
+The ``chan`` input is taken for the bus's channel tag, which the top drives from the same sequencer state, so
+the solver itself does not use it.
+
+The solver contains these units:
+
+* ``niamey_solver_inputs``: normalises each beat in two stages, keeps the 24 lags and 16 right-hand side values
+  (about 1,500 bits), computes h_a, h_c and h_r, and forms init_ij three cycles after its address.
+* ``niamey_solver_store``: the factor store, 72 words of two complex entries (row i, entries 2m and 2m + 1 in word
+  base(i) + m, base(i) = floor(i/2) floor((i+1)/2)), one write port with an enable per half, two read ports. The
+  last word of an odd row has no upper half.
+* ``niamey_solver_mac``: two complex multiply-accumulate pipelines that take one word from each port, so a dot
+  product of j terms takes ceil(j/2) cycles. Issue to result is four cycles (operand registers, two multiplier
+  stages, accumulate). In back substitution the same multipliers update two entries of s per cycle.
+* ``niamey_solver_rsqrt``: pivot check and normalisation, seed table, two multiplies of two stages each, eight
+  cycles from pivot to RM.
+* ``niamey_solver_scale``: registers each finished column entry, rounds it with its column's e, queues up to eight
+  of them until RM arrives, multiplies by RM in two stages and writes the store. It also forms each v_j.
+* ``niamey_solver_multiply``: every multiply, as three partial products in the first stage and their sum in the
+  second.
+
+The schedule starts column 0 once h_r is known (after beat 65), while the last lags still arrive, and holds
+columns 8 to 15 until all 80 beats are in. Within a column the diagonal is issued first, then rows j+1 to 16, so the
+pivot's reciprocal square root runs while the other rows accumulate. A row is issued only when its entry of the
+previous column has been written, and only while the queue has room. The pivot loop (diagonal, root, first scaled
+entry of the next row) takes ceil(j/2) + 15 cycles, so it bounds only the first three and the last two columns.
+Back substitution takes seven cycles a step: the entry s_(j-1) is updated first and passed straight to the scaler.
+
+.. list-table:: Measured cycles, from ``start`` to the last coefficient (beats starting four cycles after ``stat_req``)
+   :header-rows: 1
+
+   * - Case
+     - Cycles
+   * - any solve that succeeds
+     - 681
+   * - all_excluded (fails at the diagonal)
+     - 106
+   * - constant_power_unloaded (fails at pivot 8)
+     - 326
+   * - bound
+     - 700
+
+Size and timing
+---------------
+
+A quick synthesis of ``niamey_solver`` alone (SS libraries of the three threshold flavours, registers kept as in
+the team's synthesis settings, a 941 ps clock, no layout repair) gives the figures below.
+
+.. list-table:: Quick synthesis of the solver
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - cells
+     - 56,440
+   * - registers
+     - 10,901
+   * - cell area
+     - 7,968 um^2
+   * - worst slack before repair
+     - -261 ps
+   * - total negative slack before repair
+     - -56 ns
+
+The count is far above the 12,000 cells planned for the solver. The registers dominate: the factor store holds
+4,896 bits, the inputs about 1,500, the queue, pivots and solution about 1,400, and the pipelines the rest. The
+library's only usable register (``DFFHQN``) needs an inverter to keep its polarity, and each register with an
+enable needs a multiplexer, so a stored bit costs about three cells before the two read ports. A budget of 12,000
+cells would allow about 3,000 stored bits, less than the factor itself at any useful width. The planned size of the
+top must be corrected with this count (design review item R9). Clock gating of the store's words by synthesis
+would remove most of the enable multiplexers.
+
+The paths that still miss 941 ps are the scaler's final round-and-saturate after its variable shift, the store's
+72-word read multiplexers into the multiply operands, and the scaler's operand selection into its first multiply
+stage. A registered store read would add a cycle to each column and each substitution step (about 25 cycles,
+which still fits in 700 only if the other stages stay as they are). These are open.
+
+Verification
+------------
+
+``tb/unit/solver/niamey_solver_tb.sv`` drives ``niamey_solver`` with the cases that ``model/solver_cases.py`` writes
+to ``tests/cases/solver/`` (load, beats, expected coefficients and failure flag). It checks every coefficient
+bit-exactly, the index order, the failure flag, ``busy`` and the cycle bound, and repeats a case back to back.
+
+.. list-table:: Solver cases
+   :header-rows: 1
+
+   * - Case
+     - Loading
+     - Result
+   * - well_conditioned, excluded_cells (20% excluded), strong_leakage, weak_leakage
+     - 1, 16, 0, 4
+     - solved
+   * - all_excluded (A = 0)
+     - 0
+     - fails (DA = 0)
+   * - constant_power_unloaded (p = 200, so B = pA and C = p^2 A)
+     - 0
+     - fails (pivot 8 below 2^20)
+   * - constant_power_loaded, constant_power_heavy
+     - 64, 100,000
+     - solved
