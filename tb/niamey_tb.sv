@@ -1,0 +1,934 @@
+`timescale 1ns / 1ps
+
+module niamey_tb;
+
+  localparam int CELLS = 4096;
+  localparam int CHANNELS = 8;
+  localparam int REFERENCE = 8;
+  localparam int STREAMS = 9;
+  localparam int MAX_CPIS = 8;
+  localparam int CASE_CELLS = MAX_CPIS * CELLS;
+  localparam int TURNAROUND_LIMIT = 12288;
+  localparam int STATS_END = 1376;
+  localparam int SOURCE_BACKLOG = 16;
+
+  localparam logic [11:0] ID = 12'h000;
+  localparam logic [11:0] CHAN_ENABLE = 12'h004;
+  localparam logic [11:0] PWR_SHIFT = 12'h008;
+  localparam logic [11:0] STALL_LIMIT = 12'h00C;
+  localparam logic [11:0] STATUS = 12'h010;
+  localparam logic [11:0] PIVOT_STATUS = 12'h014;
+  localparam logic [11:0] OVERRUN = 12'h018;
+  localparam logic [11:0] CPI_IN = 12'h01C;
+  localparam logic [11:0] CPI_OUT = 12'h020;
+  localparam logic [11:0] POWER = 12'h024;
+  localparam logic [11:0] LOAD0 = 12'h040;
+
+  localparam int FAULT_NONE = 0;
+  localparam int FAULT_DROP = 1;
+  localparam int FAULT_EXTRA = 2;
+  localparam int FAULT_NO_TLAST = 3;
+
+  localparam int STATE_RUN = 0;
+  localparam int STATE_DRAIN = 1;
+  localparam int STATE_OFF = 3;
+
+  // clock
+
+  real period_ns;
+  real high_ns;
+  logic clk = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.941;
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    forever begin
+      #(high_ns) clk = 1'b1;
+      #(period_ns - high_ns) clk = 1'b0;
+    end
+  end
+
+  longint cycle = 0;
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // ports
+
+  logic rst_n = 1'b0;
+
+  logic [31:0] cell_tdata [CHANNELS];
+  logic cell_tvalid [CHANNELS];
+  logic cell_tlast [CHANNELS];
+  logic cell_tuser [CHANNELS];
+  wire cell_tready [CHANNELS];
+
+  logic [39:0] txref_tdata;
+  logic txref_tvalid;
+  logic txref_tlast;
+  wire txref_tready;
+
+  wire [31:0] res_tdata [CHANNELS];
+  wire res_tvalid [CHANNELS];
+  wire res_tlast [CHANNELS];
+  wire res_tuser [CHANNELS];
+
+  logic [11:0] s_axil_awaddr = '0;
+  logic s_axil_awvalid = 1'b0;
+  wire s_axil_awready;
+  logic [31:0] s_axil_wdata = '0;
+  logic [3:0] s_axil_wstrb = '0;
+  logic s_axil_wvalid = 1'b0;
+  wire s_axil_wready;
+  wire [1:0] s_axil_bresp;
+  wire s_axil_bvalid;
+  logic s_axil_bready = 1'b0;
+  logic [11:0] s_axil_araddr = '0;
+  logic s_axil_arvalid = 1'b0;
+  wire s_axil_arready;
+  wire [31:0] s_axil_rdata;
+  wire [1:0] s_axil_rresp;
+  wire s_axil_rvalid;
+  logic s_axil_rready = 1'b0;
+  wire axil_phase;
+
+  logic sns_iso_en = 1'b0;
+  logic sns_pgood = 1'b1;
+  wire sns_iso_ack;
+  logic scan_en = 1'b0;
+  logic [35:0] scan_in = '0;
+  wire [35:0] scan_out;
+
+`define NIAMEY_TB_CHANNEL(c) \
+    .cell_in``c``_tdata(cell_tdata[c]), \
+    .cell_in``c``_tvalid(cell_tvalid[c]), \
+    .cell_in``c``_tlast(cell_tlast[c]), \
+    .cell_in``c``_tuser(cell_tuser[c]), \
+    .cell_in``c``_tready(cell_tready[c]), \
+    .res_out``c``_tdata(res_tdata[c]), \
+    .res_out``c``_tvalid(res_tvalid[c]), \
+    .res_out``c``_tlast(res_tlast[c]), \
+    .res_out``c``_tuser(res_tuser[c]),
+
+  niamey dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    `NIAMEY_TB_CHANNEL(0)
+    `NIAMEY_TB_CHANNEL(1)
+    `NIAMEY_TB_CHANNEL(2)
+    `NIAMEY_TB_CHANNEL(3)
+    `NIAMEY_TB_CHANNEL(4)
+    `NIAMEY_TB_CHANNEL(5)
+    `NIAMEY_TB_CHANNEL(6)
+    `NIAMEY_TB_CHANNEL(7)
+    .txref_tdata(txref_tdata),
+    .txref_tvalid(txref_tvalid),
+    .txref_tlast(txref_tlast),
+    .txref_tready(txref_tready),
+    .s_axil_awaddr(s_axil_awaddr),
+    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awready(s_axil_awready),
+    .s_axil_wdata(s_axil_wdata),
+    .s_axil_wstrb(s_axil_wstrb),
+    .s_axil_wvalid(s_axil_wvalid),
+    .s_axil_wready(s_axil_wready),
+    .s_axil_bresp(s_axil_bresp),
+    .s_axil_bvalid(s_axil_bvalid),
+    .s_axil_bready(s_axil_bready),
+    .s_axil_araddr(s_axil_araddr),
+    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_arready(s_axil_arready),
+    .s_axil_rdata(s_axil_rdata),
+    .s_axil_rresp(s_axil_rresp),
+    .s_axil_rvalid(s_axil_rvalid),
+    .s_axil_rready(s_axil_rready),
+    .axil_phase(axil_phase),
+    .sns_iso_en(sns_iso_en),
+    .sns_pgood(sns_pgood),
+    .sns_iso_ack(sns_iso_ack),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+`undef NIAMEY_TB_CHANNEL
+
+  // errors and the end of a run
+
+  int errors = 0;
+  string test_name;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40)
+      $display("error: cycle %0d: %s", cycle, message);
+    else if (errors == 41)
+      $display("error: further errors are counted, not printed");
+  endfunction
+
+  function automatic void note(string message);
+    $display("note: cycle %0d: %s", cycle, message);
+  endfunction
+
+  task automatic finish_run();
+    repeat (4) @(posedge clk);
+    $display("%0d errors in test %s after %0d cycles", errors, test_name, cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  longint watchdog_cycles = 200000;
+
+  initial begin
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    wait (cycle >= watchdog_cycles);
+    $display("error: cycle %0d: watchdog expired in test %s", cycle, test_name);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // case data from the reference model
+
+  logic [39:0] txref_mem [CASE_CELLS];
+  logic [32:0] cell_mem [CHANNELS * CASE_CELLS];
+  logic [32:0] res_mem [CHANNELS * CASE_CELLS];
+  logic [31:0] config_mem [9];
+  logic [31:0] fail_mem [CHANNELS * MAX_CPIS];
+  int case_cpis;
+  logic [5:0] case_pwr_shift;
+  logic [23:0] case_load [CHANNELS];
+  string case_name;
+
+  task automatic load_case(string name);
+    string folder;
+    string root;
+    root = "tests/cases";
+    void'($value$plusargs("cases=%s", root));
+    folder = {root, "/", name, "/"};
+    case_name = name;
+    for (int i = 0; i < 9; i++)
+      config_mem[i] = '1;
+    for (int i = 0; i < CHANNELS * MAX_CPIS; i++)
+      fail_mem[i] = '1;
+    $readmemh({folder, "config.hex"}, config_mem, 0, 8);
+    for (int c = 0; c < CHANNELS; c++)
+      $readmemh($sformatf("%sfail%0d.hex", folder, c), fail_mem, c * MAX_CPIS, c * MAX_CPIS + MAX_CPIS - 1);
+    case_cpis = 0;
+    while (case_cpis < MAX_CPIS && fail_mem[case_cpis] != '1)
+      case_cpis++;
+    if (case_cpis == 0 || config_mem[8] == '1) begin
+      fail($sformatf("case %s: no CPIs or no configuration in %s", name, folder));
+      case_cpis = 1;
+    end
+    case_pwr_shift = config_mem[0][5:0];
+    for (int c = 0; c < CHANNELS; c++)
+      case_load[c] = config_mem[1 + c][23:0];
+    $readmemh({folder, "txref.hex"}, txref_mem, 0, case_cpis * CELLS - 1);
+    for (int c = 0; c < CHANNELS; c++) begin
+      $readmemh($sformatf("%scell%0d.hex", folder, c), cell_mem, c * CASE_CELLS,
+                c * CASE_CELLS + case_cpis * CELLS - 1);
+      $readmemh($sformatf("%sres%0d.hex", folder, c), res_mem, c * CASE_CELLS,
+                c * CASE_CELLS + case_cpis * CELLS - 1);
+    end
+    $display("case %s: %0d CPIs, PWR_SHIFT %0d", name, case_cpis, case_pwr_shift);
+  endtask
+
+  function automatic bit case_fail(int channel, int cpi);
+    return fail_mem[channel * MAX_CPIS + cpi][0];
+  endfunction
+
+  // mid-cycle samples of the outputs
+
+  logic phase_mid = 1'b0;
+  logic phase_last = 1'b0;
+  logic awready_mid = 1'b0;
+  logic wready_mid = 1'b0;
+  logic bvalid_mid = 1'b0;
+  logic [1:0] bresp_mid = '0;
+  logic arready_mid = 1'b0;
+  logic rvalid_mid = 1'b0;
+  logic [31:0] rdata_mid = '0;
+  logic [1:0] rresp_mid = '0;
+  logic ack_mid = 1'b0;
+  logic tready_mid [STREAMS];
+  logic fire_mid [STREAMS];
+  int rst_high_cycles = 0;
+  int rst_low_cycles = 0;
+
+  // sources: channels 0 to 7 and the reference (8)
+
+  int src_list [STREAMS][$];
+  int src_seq [STREAMS];
+  int src_index [STREAMS];
+  bit src_repeat [STREAMS];
+  bit src_run [STREAMS];
+  int src_period [STREAMS];
+  int src_phase [STREAMS];
+  int src_credit [STREAMS];
+  int src_fault_kind [STREAMS][16];
+  int src_fault_at [STREAMS][16];
+  bit src_hold [STREAMS];
+  int src_hold_seq [STREAMS];
+  int src_hold_index [STREAMS];
+  logic src_valid [STREAMS];
+  logic src_last [STREAMS];
+  longint src_taken [STREAMS];
+  longint src_last_take [STREAMS];
+  longint first_in [STREAMS][$];
+  longint last_in [STREAMS][$];
+
+  function automatic bit src_at_hold(int s);
+    return src_hold[s] && src_seq[s] == src_hold_seq[s] && src_index[s] == src_hold_index[s];
+  endfunction
+
+  function automatic bit src_has_data(int s);
+    return src_seq[s] < src_list[s].size();
+  endfunction
+
+  function automatic int src_fault(int s);
+    if (src_seq[s] < 16)
+      return src_fault_kind[s][src_seq[s]];
+    return FAULT_NONE;
+  endfunction
+
+  function automatic int src_fault_index(int s);
+    if (src_seq[s] < 16)
+      return src_fault_at[s][src_seq[s]];
+    return -1;
+  endfunction
+
+  function automatic bit src_tlast(int s);
+    int kind;
+    kind = src_fault(s);
+    if (src_index[s] != CELLS - 1)
+      return 1'b0;
+    if (kind == FAULT_NO_TLAST)
+      return 1'b0;
+    if (kind == FAULT_EXTRA && !src_repeat[s])
+      return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void src_advance(int s);
+    int kind;
+    kind = src_fault(s);
+    if (kind == FAULT_EXTRA && src_index[s] == CELLS - 1 && !src_repeat[s]) begin
+      src_repeat[s] = 1'b1;
+      return;
+    end
+    src_repeat[s] = 1'b0;
+    src_index[s]++;
+    if (kind == FAULT_DROP && src_index[s] == src_fault_index(s))
+      src_index[s]++;
+    if (src_index[s] >= CELLS) begin
+      src_index[s] = 0;
+      src_seq[s]++;
+      if (src_fault(s) == FAULT_DROP && src_fault_index(s) == 0)
+        src_index[s] = 1;
+    end
+  endfunction
+
+  task automatic src_reset(int s);
+    src_list[s].delete();
+    src_seq[s] = 0;
+    src_index[s] = 0;
+    src_repeat[s] = 1'b0;
+    src_run[s] = 1'b0;
+    src_period[s] = 2;
+    src_phase[s] = 0;
+    src_credit[s] = 0;
+    for (int i = 0; i < 16; i++) begin
+      src_fault_kind[s][i] = FAULT_NONE;
+      src_fault_at[s][i] = -1;
+    end
+    src_hold[s] = 1'b0;
+    first_in[s].delete();
+    last_in[s].delete();
+  endtask
+
+  // streams change only at the rising edge, from the handshakes seen at the falling edge
+  always @(posedge clk) begin
+    for (int s = 0; s < STREAMS; s++) begin
+      if (fire_mid[s]) begin
+        src_credit[s]--;
+        src_advance(s);
+        src_valid[s] = 1'b0;
+      end
+
+      if (src_run[s] && src_has_data(s) && !src_at_hold(s)) begin
+        src_phase[s]++;
+        if (src_phase[s] >= src_period[s]) begin
+          src_phase[s] = 0;
+          if (src_credit[s] < SOURCE_BACKLOG)
+            src_credit[s]++;
+        end
+      end
+
+      if (!src_valid[s] && src_run[s] && src_has_data(s) && !src_at_hold(s) && src_credit[s] > 0)
+        src_valid[s] = 1'b1;
+      src_last[s] = src_valid[s] && src_tlast(s);
+    end
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      logic [32:0] word;
+      word = cell_mem[c * CASE_CELLS + src_list_item(c) * CELLS + src_index[c]];
+      cell_tvalid[c] <= src_valid[c];
+      cell_tlast[c] <= src_last[c];
+      cell_tdata[c] <= src_valid[c] ? word[31:0] : 32'h0;
+      cell_tuser[c] <= src_valid[c] ? word[32] : 1'b0;
+    end
+    txref_tvalid <= src_valid[REFERENCE];
+    txref_tlast <= src_last[REFERENCE];
+    txref_tdata <= src_valid[REFERENCE] ? txref_mem[src_list_item(REFERENCE) * CELLS + src_index[REFERENCE]] : 40'h0;
+  end
+
+  function automatic int src_list_item(int s);
+    if (src_has_data(s))
+      return src_list[s][src_seq[s]];
+    return 0;
+  endfunction
+
+  // residual monitors
+
+  int exp_cpi [CHANNELS][$];
+  bit exp_optional [CHANNELS][$];
+  bit mon_busy [CHANNELS];
+  bit mon_unexpected [CHANNELS];
+  int mon_pos [CHANNELS];
+  int mon_miss_first [CHANNELS];
+  int mon_miss_second [CHANNELS];
+  string mon_first_report [CHANNELS];
+  longint mon_start [CHANNELS];
+  int mon_start_cpi [CHANNELS];
+  int mon_gaps = 0;
+  int mon_bursts [CHANNELS];
+  longint burst_first [CHANNELS][$];
+  longint burst_last [CHANNELS][$];
+  int burst_cpi [CHANNELS][$];
+  longint burst_starts [$];
+  bit quiet_outputs = 1'b0;
+  bit inputs_closed = 1'b0;
+
+  function automatic logic [32:0] expected_residual(int channel, int cpi, int pos);
+    return res_mem[channel * CASE_CELLS + cpi * CELLS + pos];
+  endfunction
+
+  function automatic void mon_begin(int c);
+    mon_busy[c] = 1'b1;
+    mon_pos[c] = 0;
+    mon_miss_first[c] = 0;
+    mon_miss_second[c] = 0;
+    mon_first_report[c] = "";
+    mon_start[c] = cycle;
+    mon_unexpected[c] = exp_cpi[c].size() == 0;
+    if (mon_unexpected[c])
+      fail($sformatf("res_out%0d: a residual burst starts with none expected", c));
+    mon_start_cpi[c] = mon_unexpected[c] ? -1 : exp_cpi[c][0];
+    for (int d = 0; d < CHANNELS; d++)
+      if (d != c && mon_busy[d] && mon_start_cpi[d] == mon_start_cpi[c] && mon_start[d] != mon_start[c]
+          && mon_start_cpi[c] >= 0)
+        fail($sformatf("res_out%0d starts CPI %0d at cycle %0d, res_out%0d at cycle %0d", c, mon_start_cpi[c],
+                       mon_start[c], d, mon_start[d]));
+    if (burst_starts.size() == 0 || burst_starts[burst_starts.size() - 1] != cycle)
+      burst_starts.push_back(cycle);
+  endfunction
+
+  function automatic void mon_compare(int c, logic [31:0] tdata, logic tuser);
+    logic [32:0] seen;
+    logic [32:0] want;
+    seen = {tuser, tdata};
+    if (mon_unexpected[c])
+      return;
+    want = expected_residual(c, exp_cpi[c][0], mon_pos[c]);
+    if (seen !== want) begin
+      if (mon_miss_first[c] == 0)
+        mon_first_report[c] = $sformatf("res_out%0d CPI %0d cell %0d at cycle %0d: expected tuser %0d tdata %08h, seen tuser %0d tdata %08h",
+                                        c, exp_cpi[c][0], mon_pos[c], cycle, want[32], want[31:0], seen[32], seen[31:0]);
+      mon_miss_first[c]++;
+    end
+    if (exp_optional[c][0] && exp_cpi[c].size() > 1)
+      if (seen !== expected_residual(c, exp_cpi[c][1], mon_pos[c]))
+        mon_miss_second[c]++;
+  endfunction
+
+  function automatic void mon_end(int c);
+    int cpi;
+    mon_busy[c] = 1'b0;
+    mon_bursts[c]++;
+    burst_first[c].push_back(mon_start[c]);
+    burst_last[c].push_back(cycle);
+    if (mon_unexpected[c]) begin
+      burst_cpi[c].push_back(-1);
+      return;
+    end
+    if (mon_pos[c] != CELLS)
+      fail($sformatf("res_out%0d: burst of %0d cells, expected %0d", c, mon_pos[c], CELLS));
+    if (exp_optional[c][0] && exp_cpi[c].size() > 1 && mon_miss_first[c] != 0 && mon_miss_second[c] == 0) begin
+      note($sformatf("res_out%0d: optional CPI %0d did not appear", c, exp_cpi[c][0]));
+      void'(exp_cpi[c].pop_front());
+      void'(exp_optional[c].pop_front());
+      mon_miss_first[c] = 0;
+    end else if (exp_optional[c][0]) begin
+      note($sformatf("res_out%0d: optional CPI %0d appeared", c, exp_cpi[c][0]));
+    end
+    cpi = exp_cpi[c].pop_front();
+    void'(exp_optional[c].pop_front());
+    burst_cpi[c].push_back(cpi);
+    if (mon_miss_first[c] != 0) begin
+      fail($sformatf("%0d residuals wrong; first: %s", mon_miss_first[c], mon_first_report[c]));
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    phase_last = phase_mid;
+    phase_mid = axil_phase;
+    ack_mid = sns_iso_ack;
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      tready_mid[c] = cell_tready[c];
+      fire_mid[c] = cell_tvalid[c] && cell_tready[c];
+    end
+    tready_mid[REFERENCE] = txref_tready;
+    fire_mid[REFERENCE] = txref_tvalid && txref_tready;
+
+    if (rst_n) begin
+      rst_high_cycles++;
+      rst_low_cycles = 0;
+    end else begin
+      rst_high_cycles = 0;
+      rst_low_cycles++;
+    end
+
+    for (int s = 0; s < STREAMS; s++) begin
+      if (fire_mid[s]) begin
+        src_taken[s]++;
+        src_last_take[s] = cycle;
+        if (src_index[s] == 0 || (src_index[s] == 1 && src_fault(s) == FAULT_DROP && src_fault_index(s) == 0))
+          first_in[s].push_back(cycle);
+        if (src_last[s])
+          last_in[s].push_back(cycle);
+      end
+      if (tready_mid[s] === 1'b1 && rst_low_cycles != 1
+          && (!rst_n || rst_high_cycles <= 2 || ack_mid === 1'b1 || inputs_closed))
+        fail($sformatf("%s_tready is high in reset, while clamped or while the join is closed",
+                       s == REFERENCE ? "txref" : $sformatf("cell_in%0d", s)));
+    end
+
+    if ((!rst_n || rst_high_cycles <= 2) && rst_low_cycles != 1
+        && (s_axil_awready === 1'b1 || s_axil_wready === 1'b1 || s_axil_arready === 1'b1))
+      fail("an AXI4-Lite ready is high in reset");
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (!rst_n || rst_high_cycles <= 2) begin
+        if (res_tvalid[c] === 1'b1 && rst_low_cycles != 1)
+          fail($sformatf("res_out%0d_tvalid is high in reset", c));
+        mon_busy[c] = 1'b0;
+      end else if (res_tvalid[c] === 1'b1) begin
+        if (quiet_outputs)
+          fail($sformatf("res_out%0d_tvalid is high while the partitions are off", c));
+        if (!mon_busy[c])
+          mon_begin(c);
+        mon_compare(c, res_tdata[c], res_tuser[c]);
+        mon_pos[c]++;
+        if (res_tlast[c] !== (mon_pos[c] == CELLS))
+          fail($sformatf("res_out%0d_tlast is %0b at cell %0d", c, res_tlast[c], mon_pos[c] - 1));
+        if (res_tlast[c] === 1'b1 || mon_pos[c] == CELLS)
+          mon_end(c);
+      end else if (mon_busy[c]) begin
+        mon_gaps++;
+        fail($sformatf("res_out%0d: no residual in cycle %0d of a burst (cell %0d next)", c, cycle - mon_start[c],
+                       mon_pos[c]));
+      end else if (res_tvalid[c] !== 1'b0) begin
+        fail($sformatf("res_out%0d_tvalid is %b", c, res_tvalid[c]));
+      end
+    end
+  end
+
+  task automatic expect_cpi(int c, int cpi, bit optional = 1'b0);
+    exp_cpi[c].push_back(cpi);
+    exp_optional[c].push_back(optional);
+  endtask
+
+  task automatic expect_all(int cpi, logic [7:0] mask = 8'hFF);
+    for (int c = 0; c < CHANNELS; c++)
+      if (mask[c])
+        expect_cpi(c, cpi);
+  endtask
+
+  function automatic bit outputs_done();
+    for (int c = 0; c < CHANNELS; c++)
+      if (exp_cpi[c].size() != 0 || mon_busy[c])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic wait_outputs(int limit, string what);
+    longint start;
+    start = cycle;
+    while (!outputs_done() && cycle - start < limit)
+      @(posedge clk);
+    if (!outputs_done())
+      for (int c = 0; c < CHANNELS; c++)
+        if (exp_cpi[c].size() != 0)
+          fail($sformatf("%s: res_out%0d: CPI %0d not seen after %0d cycles (%0d CPIs outstanding)", what, c,
+                         exp_cpi[c][0], limit, exp_cpi[c].size()));
+  endtask
+
+  task automatic monitors_flush();
+    for (int c = 0; c < CHANNELS; c++) begin
+      exp_cpi[c].delete();
+      exp_optional[c].delete();
+      mon_busy[c] = 1'b0;
+    end
+    burst_starts.delete();
+  endtask
+
+  // clk_axil phase: a steady toggle, and AXI4-Lite outputs that move only on clk_axil edges
+
+  logic [38:0] axil_out_last = '0;
+  logic phase_checked = 1'b0;
+
+  always @(negedge clk) begin
+    logic [38:0] axil_out;
+    axil_out = {s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_bresp, s_axil_arready, s_axil_rvalid,
+                s_axil_rresp, s_axil_rdata};
+    if (rst_n && rst_high_cycles > 4) begin
+      phase_checked = 1'b1;
+      if (axil_phase === phase_last)
+        fail($sformatf("axil_phase is %b in two cycles in a row", axil_phase));
+      if (axil_out !== axil_out_last && phase_last !== 1'b1)
+        fail($sformatf("AXI4-Lite outputs change from %h to %h after a cycle with axil_phase low", axil_out_last,
+                       axil_out));
+    end
+    axil_out_last = axil_out;
+  end
+
+  // AXI4-Lite master, moving only on clk_axil edges
+
+  task automatic axil_edge();
+    do
+      @(posedge clk);
+    while (phase_mid !== 1'b1);
+  endtask
+
+  longint axil_write_accept;
+  longint axil_read_accept;
+
+  task automatic axil_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb = 4'hF,
+                            input int order = 0, input int response_delay = 0);
+    bit address_done;
+    bit data_done;
+    int edges;
+    axil_edge();
+    if (order != 2) begin
+      s_axil_awaddr <= addr;
+      s_axil_awvalid <= 1'b1;
+    end
+    if (order != 1) begin
+      s_axil_wdata <= data;
+      s_axil_wstrb <= strb;
+      s_axil_wvalid <= 1'b1;
+    end
+    address_done = 1'b0;
+    data_done = 1'b0;
+    edges = 0;
+    while (!(address_done && data_done)) begin
+      axil_edge();
+      edges++;
+      if (s_axil_awvalid && awready_mid) begin
+        address_done = 1'b1;
+        axil_write_accept = cycle;
+        s_axil_awvalid <= 1'b0;
+      end
+      if (s_axil_wvalid && wready_mid) begin
+        data_done = 1'b1;
+        s_axil_wvalid <= 1'b0;
+      end
+      if (edges == 3 && order == 1) begin
+        s_axil_wdata <= data;
+        s_axil_wstrb <= strb;
+        s_axil_wvalid <= 1'b1;
+      end
+      if (edges == 3 && order == 2) begin
+        s_axil_awaddr <= addr;
+        s_axil_awvalid <= 1'b1;
+      end
+      if (edges > 200) begin
+        fail($sformatf("AXI4-Lite write of %03h not accepted", addr));
+        s_axil_awvalid <= 1'b0;
+        s_axil_wvalid <= 1'b0;
+        return;
+      end
+    end
+    repeat (response_delay) axil_edge();
+    s_axil_bready <= 1'b1;
+    edges = 0;
+    do begin
+      axil_edge();
+      edges++;
+    end while (!bvalid_mid && edges < 200);
+    s_axil_bready <= 1'b0;
+    if (!bvalid_mid)
+      fail($sformatf("AXI4-Lite write of %03h has no response", addr));
+    else if (bresp_mid !== 2'b00)
+      fail($sformatf("AXI4-Lite write of %03h: bresp %b", addr, bresp_mid));
+  endtask
+
+  task automatic axil_read(input logic [11:0] addr, output logic [31:0] data);
+    int edges;
+    axil_edge();
+    s_axil_araddr <= addr;
+    s_axil_arvalid <= 1'b1;
+    edges = 0;
+    do begin
+      axil_edge();
+      edges++;
+    end while (!arready_mid && edges < 200);
+    axil_read_accept = cycle;
+    s_axil_arvalid <= 1'b0;
+    s_axil_rready <= 1'b1;
+    if (!arready_mid)
+      fail($sformatf("AXI4-Lite read of %03h not accepted", addr));
+    edges = 0;
+    while (!rvalid_mid && edges < 200) begin
+      axil_edge();
+      edges++;
+    end
+    s_axil_rready <= 1'b0;
+    data = rdata_mid;
+    if (!rvalid_mid) begin
+      fail($sformatf("AXI4-Lite read of %03h has no response", addr));
+      data = 'x;
+    end else if (rresp_mid !== 2'b00) begin
+      fail($sformatf("AXI4-Lite read of %03h: rresp %b", addr, rresp_mid));
+    end
+  endtask
+
+  always @(negedge clk) begin
+    awready_mid = s_axil_awready;
+    wready_mid = s_axil_wready;
+    bvalid_mid = s_axil_bvalid;
+    bresp_mid = s_axil_bresp;
+    arready_mid = s_axil_arready;
+    rvalid_mid = s_axil_rvalid;
+    rdata_mid = s_axil_rdata;
+    rresp_mid = s_axil_rresp;
+  end
+
+  task automatic check_reg(input logic [11:0] addr, input logic [31:0] want, input logic [31:0] mask = '1,
+                           input string what = "");
+    logic [31:0] seen;
+    axil_read(addr, seen);
+    if ((seen & mask) !== (want & mask))
+      fail($sformatf("register %03h %s: expected %08h, read %08h (mask %08h)", addr, what, want & mask,
+                     seen & mask, mask));
+  endtask
+
+  function automatic int power_state(logic [31:0] value);
+    return int'(value[6:4]);
+  endfunction
+
+  // test helpers
+
+  int seed = 1;
+
+  task automatic drive_reset(int low_cycles, int offset_ps = 200);
+    @(posedge clk);
+    #(offset_ps * 1ps);
+    rst_n = 1'b0;
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
+    repeat (low_cycles) @(posedge clk);
+    #(offset_ps * 1ps);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic wait_ack(bit level, int limit, string what, output longint took);
+    longint start;
+    start = cycle;
+    while (ack_mid !== level && cycle - start < limit)
+      @(posedge clk);
+    took = cycle - start;
+    if (ack_mid !== level)
+      fail($sformatf("%s: sns_iso_ack not %0b after %0d cycles", what, level, limit));
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_taken(int s, int seq, int index, int limit, string what);
+    longint start;
+    start = cycle;
+    while (!(src_seq[s] > seq || (src_seq[s] == seq && src_index[s] > index)) && cycle - start < limit)
+      @(posedge clk);
+    if (!(src_seq[s] > seq || (src_seq[s] == seq && src_index[s] > index)))
+      fail($sformatf("%s: stream %0d did not deliver cell %0d of item %0d in %0d cycles (at item %0d cell %0d)",
+                     what, s, index, seq, limit, src_seq[s], src_index[s]));
+  endtask
+
+  // the reference waits before cell 0 of its item seq until the channels in mask have handed over
+  // cell 0 of their item chan_seq (the same item unless given)
+  task automatic arm_gate(int seq);
+    src_hold_seq[REFERENCE] = seq;
+    src_hold_index[REFERENCE] = 0;
+    src_hold[REFERENCE] = 1'b1;
+  endtask
+
+  task automatic open_gate(int seq, logic [7:0] mask, int chan_seq = -1, int limit = 40000);
+    longint start;
+    start = cycle;
+    while (src_seq[REFERENCE] < seq && cycle - start < limit)
+      @(posedge clk);
+    for (int c = 0; c < CHANNELS; c++)
+      if (mask[c])
+        wait_taken(c, chan_seq < 0 ? seq : chan_seq, 0, limit, $sformatf("gate before reference item %0d", seq));
+    wait_cycles(40);
+    src_hold[REFERENCE] = 1'b0;
+  endtask
+
+  task automatic gate_reference(int seq, logic [7:0] mask, int chan_seq = -1, int limit = 40000);
+    arm_gate(seq);
+    open_gate(seq, mask, chan_seq, limit);
+  endtask
+
+  task automatic start_sources(int cpis, logic [7:0] mask = 8'hFF, int period = 2);
+    for (int s = 0; s < STREAMS; s++) begin
+      src_reset(s);
+      src_period[s] = period;
+      if (s == REFERENCE || mask[s])
+        for (int i = 0; i < cpis; i++)
+          src_list[s].push_back(i % case_cpis);
+    end
+    for (int c = 0; c < CHANNELS; c++)
+      src_run[c] = mask[c];
+    src_hold_seq[REFERENCE] = 0;
+    src_hold_index[REFERENCE] = 0;
+    src_hold[REFERENCE] = 1'b1;
+    src_run[REFERENCE] = 1'b1;
+  endtask
+
+  task automatic stop_sources();
+    for (int s = 0; s < STREAMS; s++)
+      src_run[s] = 1'b0;
+  endtask
+
+  task automatic configure(logic [7:0] enable);
+    axil_write(PWR_SHIFT, {26'h0, case_pwr_shift});
+    for (int c = 0; c < CHANNELS; c++)
+      axil_write(LOAD0 + 12'(4 * c), {8'h0, case_load[c]});
+    axil_write(CHAN_ENABLE, {24'h0, enable});
+  endtask
+
+  task automatic reset_and_wake(int low_cycles = 20);
+    longint took;
+    monitors_flush();
+    drive_reset(low_cycles);
+    wait_ack(1'b0, 200, "wake after reset", took);
+    wait_cycles(4);
+  endtask
+
+  task automatic check_counters(int cpis, string what);
+    check_reg(CPI_IN, cpis, '1, {what, " CPI_IN"});
+    check_reg(CPI_OUT, cpis, '1, {what, " CPI_OUT"});
+  endtask
+
+  task automatic check_pivots(logic [7:0] want, string what);
+    check_reg(PIVOT_STATUS, {24'h0, want}, '1, {what, " PIVOT_STATUS"});
+  endtask
+
+  function automatic int distinct_bursts();
+    return burst_starts.size();
+  endfunction
+
+  // the longest gap between accepted cells of the channels in mask within a window
+  longint gap_since [STREAMS];
+  longint gap_worst [STREAMS];
+  bit gap_track = 1'b0;
+
+  always @(negedge clk) begin
+    for (int s = 0; s < STREAMS; s++) begin
+      if (!gap_track) begin
+        gap_since[s] = cycle;
+        gap_worst[s] = 0;
+      end else if (fire_mid[s]) begin
+        if (cycle - gap_since[s] > gap_worst[s])
+          gap_worst[s] = cycle - gap_since[s];
+        gap_since[s] = cycle;
+      end
+    end
+  end
+
+  // accepted rate: no window of n cycles takes more than n/2 + 9 cells (the skid FIFO)
+  longint rate_level [STREAMS];
+  longint rate_floor [STREAMS];
+  bit rate_track = 1'b0;
+
+  always @(negedge clk) begin
+    for (int s = 0; s < STREAMS; s++) begin
+      if (!rate_track) begin
+        rate_level[s] = 0;
+        rate_floor[s] = 0;
+      end else begin
+        rate_level[s] += fire_mid[s] ? 1 : -1;
+        if (rate_level[s] < rate_floor[s])
+          rate_floor[s] = rate_level[s];
+        if (rate_level[s] - rate_floor[s] > 18) begin
+          fail($sformatf("stream %0d takes cells faster than one every two cycles", s));
+          rate_floor[s] = rate_level[s];
+        end
+      end
+    end
+  end
+
+  `include "niamey_tb_tests.svh"
+
+  initial begin
+    for (int s = 0; s < STREAMS; s++) begin
+      src_reset(s);
+      src_valid[s] = 1'b0;
+      src_last[s] = 1'b0;
+      src_taken[s] = 0;
+      tready_mid[s] = 1'b0;
+      fire_mid[s] = 1'b0;
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      mon_busy[c] = 1'b0;
+      mon_bursts[c] = 0;
+      cell_tvalid[c] = 1'b0;
+      cell_tlast[c] = 1'b0;
+      cell_tuser[c] = 1'b0;
+      cell_tdata[c] = '0;
+    end
+    txref_tvalid = 1'b0;
+    txref_tlast = 1'b0;
+    txref_tdata = '0;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $display("test %s, seed %0d, clock %0.3f ns", test_name, seed, period_ns);
+
+    case (test_name)
+      "workload": test_workload();
+      "registers": test_registers();
+      "reset": test_reset();
+      "power": test_power();
+      "stall": test_stall();
+      "framing": test_framing();
+      "reference": test_reference();
+      "fast": test_fast();
+      "pivot": test_pivot();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,934 @@
+  function automatic longint ns_at(longint at);
+    return longint'(high_ns + real'(at - 1) * period_ns + 0.5);
+  endfunction
+
+  function automatic longint max2(longint a, longint b);
+    return a > b ? a : b;
+  endfunction
+
+  function automatic longint min2(longint a, longint b);
+    return a < b ? a : b;
+  endfunction
+
+  function automatic string case_argument(string fallback);
+    string name;
+    name = fallback;
+    void'($value$plusargs("case=%s", name));
+    return name;
+  endfunction
+
+  function automatic logic [7:0] expected_pivots(int first, int count);
+    logic [7:0] flags;
+    flags = '0;
+    for (int i = first; i < first + count; i++)
+      for (int c = 0; c < CHANNELS; c++)
+        flags[c] |= case_fail(c, i % case_cpis);
+    return flags;
+  endfunction
+
+  task automatic check_idle_status(string what);
+    check_reg(STATUS, 32'h0, '1, {what, " STATUS"});
+    check_reg(OVERRUN, 32'h0, '1, {what, " OVERRUN"});
+  endtask
+
+  // workload
+
+  task automatic test_workload();
+    int cpis;
+    longint worst_turnaround;
+    longint worst_interval;
+    longint arrival;
+    longint subtract_start;
+    longint subtract_end;
+    longint third_first;
+    longint second_last;
+    longint sns_start;
+    longint sns_end;
+    longint vdd_start;
+    longint vdd_end;
+
+    load_case(case_argument("workload"));
+    cpis = case_cpis < 4 ? 4 : case_cpis;
+    reset_and_wake();
+    configure(8'hFF);
+    start_sources(cpis);
+    for (int i = 0; i < cpis; i++)
+      expect_all(i % case_cpis);
+    gate_reference(0, 8'hFF);
+    wait_outputs(cpis * 8192 + 16000, "workload");
+
+    worst_turnaround = 0;
+    for (int c = 0; c < CHANNELS; c++)
+      for (int j = 0; j < burst_last[c].size() && j < last_in[c].size() && j < last_in[REFERENCE].size(); j++) begin
+        arrival = max2(last_in[c][j], last_in[REFERENCE][j]);
+        worst_turnaround = max2(worst_turnaround, burst_last[c][j] - arrival);
+      end
+    worst_interval = 0;
+    for (int j = 1; j < first_in[REFERENCE].size(); j++)
+      worst_interval = max2(worst_interval, first_in[REFERENCE][j] - first_in[REFERENCE][j - 1]);
+    $display("FIGURE turnaround_cycles %0d", worst_turnaround);
+    $display("FIGURE cpi_cycles %0d", worst_interval);
+    $display("FIGURE residual_gaps %0d", mon_gaps);
+    if (worst_turnaround > TURNAROUND_LIMIT)
+      fail($sformatf("turnaround %0d cycles, limit %0d", worst_turnaround, TURNAROUND_LIMIT));
+    if (worst_interval > 2 * CELLS)
+      fail($sformatf("CPIs %0d cycles apart at the full input rate, expected %0d", worst_interval, 2 * CELLS));
+
+    // peak windows around CPI 1, taken from port events
+    subtract_start = 0;
+    subtract_end = cycle;
+    second_last = last_in[REFERENCE][2];
+    for (int c = 0; c < CHANNELS; c++) begin
+      subtract_start = max2(subtract_start, burst_first[c][1]);
+      subtract_end = min2(subtract_end, burst_last[c][1]);
+      second_last = max2(second_last, last_in[c][2]);
+    end
+    third_first = first_in[REFERENCE][3];
+    sns_start = max2(third_first, subtract_start);
+    sns_end = min2(second_last + STATS_END, subtract_end);
+    vdd_start = second_last + STATS_END;
+    vdd_end = subtract_end;
+    $display("FIGURE vdd_sns_peak_start_ns %0d", ns_at(sns_start));
+    $display("FIGURE vdd_sns_peak_end_ns %0d", ns_at(sns_end));
+    $display("FIGURE vdd_peak_start_ns %0d", ns_at(vdd_start));
+    $display("FIGURE vdd_peak_end_ns %0d", ns_at(vdd_end));
+    if (sns_end <= sns_start || vdd_end <= vdd_start)
+      fail($sformatf("peak windows are empty: VDD_SNS %0d to %0d, VDD %0d to %0d", sns_start, sns_end, vdd_start,
+                     vdd_end));
+
+    check_idle_status("workload");
+    check_pivots(expected_pivots(0, cpis), "workload");
+    check_counters(cpis, "workload");
+  endtask
+
+  // registers
+
+  task automatic check_reset_values(string what);
+    check_reg(ID, 32'h4E53_0100, '1, {what, " ID"});
+    check_reg(CHAN_ENABLE, 32'h0, '1, {what, " CHAN_ENABLE"});
+    check_reg(PWR_SHIFT, 32'd16, '1, {what, " PWR_SHIFT"});
+    check_reg(STALL_LIMIT, 32'd256, '1, {what, " STALL_LIMIT"});
+    check_reg(STATUS, 32'h0, '1, {what, " STATUS"});
+    check_reg(PIVOT_STATUS, 32'h0, '1, {what, " PIVOT_STATUS"});
+    check_reg(OVERRUN, 32'h0, '1, {what, " OVERRUN"});
+    check_reg(CPI_IN, 32'h0, '1, {what, " CPI_IN"});
+    check_reg(CPI_OUT, 32'h0, '1, {what, " CPI_OUT"});
+    check_reg(POWER, 32'h0, '1, {what, " POWER"});
+    for (int c = 0; c < CHANNELS; c++)
+      check_reg(LOAD0 + 12'(4 * c), 32'h0, '1, $sformatf("%s LOAD%0d", what, c));
+  endtask
+
+  task automatic check_read_write(logic [11:0] addr, logic [31:0] mask, string name);
+    axil_write(addr, 32'hFFFF_FFFF);
+    check_reg(addr, mask, '1, {name, " after writing ones"});
+    axil_write(addr, 32'h0);
+    check_reg(addr, 32'h0, '1, {name, " after writing zeros"});
+    axil_write(addr, 32'hA5C3_5A3C);
+    check_reg(addr, 32'hA5C3_5A3C & mask, '1, {name, " after writing a pattern"});
+    axil_write(addr, 32'h0);
+    for (int b = 0; b < 4; b++) begin
+      axil_write(addr, 32'h8D8D_8D8D, 4'(1 << b));
+      check_reg(addr, (32'h8D8D_8D8D & (32'hFF << (8 * b))) & mask, '1, $sformatf("%s after strobe %0d", name, b));
+      axil_write(addr, 32'h0);
+    end
+    axil_write(addr, 32'hFFFF_FFFF, 4'h0);
+    check_reg(addr, 32'h0, '1, {name, " after a write without strobes"});
+  endtask
+
+  task automatic registers_simultaneous();
+    logic [31:0] previous;
+    logic [31:0] seen;
+    longint write_at;
+    longint read_at;
+    bit address_done;
+    bit data_done;
+    bit read_done;
+    bit write_response;
+    bit read_response;
+    int edges;
+
+    previous = 32'h00_3C_5A_96;
+    axil_write(LOAD0 + 12'd12, previous);
+    axil_edge();
+    s_axil_awaddr <= LOAD0 + 12'd12;
+    s_axil_awvalid <= 1'b1;
+    s_axil_wdata <= 32'h00_69_A5_C3;
+    s_axil_wstrb <= 4'hF;
+    s_axil_wvalid <= 1'b1;
+    s_axil_araddr <= LOAD0 + 12'd12;
+    s_axil_arvalid <= 1'b1;
+    s_axil_bready <= 1'b1;
+    s_axil_rready <= 1'b1;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    read_done = 1'b0;
+    write_response = 1'b0;
+    read_response = 1'b0;
+    write_at = 0;
+    read_at = 0;
+    edges = 0;
+    while (!(write_response && read_response) && edges < 100) begin
+      axil_edge();
+      edges++;
+      if (s_axil_awvalid && awready_mid) begin
+        address_done = 1'b1;
+        s_axil_awvalid <= 1'b0;
+      end
+      if (s_axil_wvalid && wready_mid) begin
+        data_done = 1'b1;
+        s_axil_wvalid <= 1'b0;
+      end
+      if (address_done && data_done && write_at == 0)
+        write_at = cycle;
+      if (s_axil_arvalid && arready_mid) begin
+        read_done = 1'b1;
+        read_at = cycle;
+        s_axil_arvalid <= 1'b0;
+      end
+      if (bvalid_mid && !write_response)
+        write_response = 1'b1;
+      if (rvalid_mid && !read_response) begin
+        read_response = 1'b1;
+        seen = rdata_mid;
+      end
+    end
+    s_axil_bready <= 1'b0;
+    s_axil_rready <= 1'b0;
+    if (!(write_response && read_response)) begin
+      fail("a read and a write of LOAD3 together: no response");
+      return;
+    end
+    if (read_at <= write_at && seen !== previous)
+      fail($sformatf("read of LOAD3 accepted %0d cycles before or with its write returns %08h, expected %08h",
+                     write_at - read_at, seen, previous));
+    if (read_at > write_at && seen !== 32'h00_69_A5_C3)
+      fail($sformatf("read of LOAD3 accepted after its write returns %08h", seen));
+    if (read_at == write_at)
+      note("the read and the write of LOAD3 were accepted in the same cycle");
+    else
+      note($sformatf("the read of LOAD3 was accepted %0d cycles after its write", read_at - write_at));
+    check_reg(LOAD0 + 12'd12, 32'h00_69_A5_C3, '1, "LOAD3 after the simultaneous write");
+  endtask
+
+  task automatic registers_outstanding();
+    int edges;
+    bit accepted;
+    logic [31:0] seen;
+
+    // second write while the first response waits
+    axil_edge();
+    s_axil_awaddr <= LOAD0 + 12'd24;
+    s_axil_awvalid <= 1'b1;
+    s_axil_wdata <= 32'h0011_1111;
+    s_axil_wstrb <= 4'hF;
+    s_axil_wvalid <= 1'b1;
+    edges = 0;
+    while ((s_axil_awvalid || s_axil_wvalid) && edges < 50) begin
+      axil_edge();
+      edges++;
+      if (s_axil_awvalid && awready_mid)
+        s_axil_awvalid <= 1'b0;
+      if (s_axil_wvalid && wready_mid)
+        s_axil_wvalid <= 1'b0;
+    end
+    axil_edge();
+    s_axil_awaddr <= LOAD0 + 12'd28;
+    s_axil_awvalid <= 1'b1;
+    s_axil_wdata <= 32'h0022_2222;
+    s_axil_wvalid <= 1'b1;
+    accepted = 1'b0;
+    repeat (8) begin
+      axil_edge();
+      if ((s_axil_awvalid && awready_mid) || (s_axil_wvalid && wready_mid))
+        accepted = 1'b1;
+    end
+    if (accepted)
+      fail("a second write is accepted before the first response is taken");
+    if (!bvalid_mid)
+      fail("the first write's response is not held");
+    s_axil_bready <= 1'b1;
+    axil_edge();
+    s_axil_bready <= 1'b0;
+    edges = 0;
+    while ((s_axil_awvalid || s_axil_wvalid) && edges < 50) begin
+      axil_edge();
+      edges++;
+      if (s_axil_awvalid && awready_mid)
+        s_axil_awvalid <= 1'b0;
+      if (s_axil_wvalid && wready_mid)
+        s_axil_wvalid <= 1'b0;
+    end
+    s_axil_bready <= 1'b1;
+    edges = 0;
+    do begin
+      axil_edge();
+      edges++;
+    end while (!bvalid_mid && edges < 50);
+    s_axil_bready <= 1'b0;
+    if (!bvalid_mid)
+      fail("the second write has no response");
+    check_reg(LOAD0 + 12'd24, 32'h0011_1111, '1, "LOAD6 after two writes");
+    check_reg(LOAD0 + 12'd28, 32'h0022_2222, '1, "LOAD7 after two writes");
+
+    // second read while the first response waits
+    axil_edge();
+    s_axil_araddr <= LOAD0 + 12'd24;
+    s_axil_arvalid <= 1'b1;
+    edges = 0;
+    do begin
+      axil_edge();
+      edges++;
+    end while (!arready_mid && edges < 50);
+    s_axil_araddr <= LOAD0 + 12'd28;
+    accepted = 1'b0;
+    repeat (8) begin
+      axil_edge();
+      if (arready_mid)
+        accepted = 1'b1;
+    end
+    if (accepted)
+      fail("a second read is accepted before the first response is taken");
+    if (!rvalid_mid || rdata_mid !== 32'h0011_1111)
+      fail($sformatf("the first read's response is not held (rvalid %b, rdata %08h)", rvalid_mid, rdata_mid));
+    s_axil_rready <= 1'b1;
+    axil_edge();
+    edges = 0;
+    while (s_axil_arvalid && edges < 50) begin
+      if (arready_mid)
+        s_axil_arvalid <= 1'b0;
+      axil_edge();
+      edges++;
+    end
+    seen = 'x;
+    edges = 0;
+    while (edges < 50) begin
+      if (rvalid_mid && rdata_mid === 32'h0022_2222) begin
+        seen = rdata_mid;
+        break;
+      end
+      axil_edge();
+      edges++;
+    end
+    s_axil_rready <= 1'b0;
+    s_axil_arvalid <= 1'b0;
+    if (seen !== 32'h0022_2222)
+      fail("the second read does not return LOAD7");
+    axil_write(LOAD0 + 12'd24, 32'h0);
+    axil_write(LOAD0 + 12'd28, 32'h0);
+  endtask
+
+  // a reference cell with tlast at position 0 is a framing error that sets STATUS[8]
+  task automatic registers_clear_meets_set();
+    int trials;
+    longint offset [$];
+    bit kept [$];
+    longint set_at;
+    logic [31:0] value;
+    int delay;
+    bit seen_one;
+    bit seen_zero;
+    longint boundary;
+
+    src_reset(REFERENCE);
+    src_period[REFERENCE] = 1;
+    src_run[REFERENCE] = 1'b1;
+    for (int trial = 0; trial < 28; trial++) begin
+      axil_write(STATUS, 32'h0000_0100);
+      check_reg(STATUS, 32'h0, 32'h100, "STATUS[8] before a collision trial");
+      src_list[REFERENCE].push_back(0);
+      src_index[REFERENCE] = CELLS - 1;
+      src_hold_seq[REFERENCE] = trial;
+      src_hold_index[REFERENCE] = CELLS - 1;
+      src_hold[REFERENCE] = 1'b1;
+      src_credit[REFERENCE] = 1;
+      axil_edge();
+      delay = trial - 4;
+      fork
+        begin
+          wait_cycles(12 + delay);
+          src_hold[REFERENCE] = 1'b0;
+        end
+        begin
+          repeat (5) axil_edge();
+          axil_write(STATUS, 32'h0000_0100);
+        end
+      join
+      wait_cycles(8);
+      if (last_in[REFERENCE].size() != trial + 1) begin
+        fail("the reference cell of a collision trial was not taken");
+        return;
+      end
+      set_at = last_in[REFERENCE][trial];
+      axil_read(STATUS, value);
+      offset.push_back(axil_write_accept - set_at);
+      kept.push_back(value[8]);
+    end
+    src_run[REFERENCE] = 1'b0;
+
+    seen_one = 1'b0;
+    seen_zero = 1'b0;
+    boundary = 0;
+    for (int i = 0; i < offset.size(); i++) begin
+      if (kept[i])
+        seen_one = 1'b1;
+      else
+        seen_zero = 1'b1;
+      for (int j = 0; j < offset.size(); j++)
+        if (offset[j] > offset[i] && kept[j] && !kept[i])
+          fail($sformatf("STATUS[8] cleared by a write %0d cycles after the set but kept by one %0d cycles after",
+                         offset[i], offset[j]));
+      if (kept[i] && offset[i] > boundary)
+        boundary = offset[i];
+    end
+    if (!seen_one || !seen_zero)
+      fail($sformatf("the clear and set sweep did not cross (kept %0b, cleared %0b)", seen_one, seen_zero));
+    note($sformatf("STATUS[8] survives a clear accepted up to %0d cycles after the reference cell", boundary));
+    axil_write(STATUS, 32'hFFFF_FFFF);
+    check_reg(STATUS, 32'h0, '1, "STATUS after the collision sweep");
+  endtask
+
+  task automatic test_registers();
+    logic [11:0] unmapped [12] = '{12'h028, 12'h02C, 12'h030, 12'h034, 12'h038, 12'h03C, 12'h060, 12'h064,
+                                   12'h100, 12'h400, 12'h800, 12'hFFC};
+
+    load_case(case_argument("workload"));
+    reset_and_wake();
+    check_reset_values("after reset");
+
+    check_read_write(CHAN_ENABLE, 32'h0000_00FF, "CHAN_ENABLE");
+    check_read_write(PWR_SHIFT, 32'h0000_003F, "PWR_SHIFT");
+    check_read_write(STALL_LIMIT, 32'h0000_FFFF, "STALL_LIMIT");
+    for (int c = 0; c < CHANNELS; c++)
+      check_read_write(LOAD0 + 12'(4 * c), 32'h00FF_FFFF, $sformatf("LOAD%0d", c));
+    axil_write(PWR_SHIFT, 32'd16);
+    axil_write(STALL_LIMIT, 32'd256);
+
+    // read-only and write-one-to-clear registers ignore other writes
+    foreach (unmapped[i])
+      axil_write(unmapped[i], 32'hFFFF_FFFF);
+    foreach (unmapped[i])
+      check_reg(unmapped[i], 32'h0, '1, "unmapped");
+    for (logic [11:0] addr = 12'h000; addr < 12'h028; addr += 12'd4)
+      if (addr != CHAN_ENABLE && addr != PWR_SHIFT && addr != STALL_LIMIT)
+        axil_write(addr, 32'hFFFF_FFFF);
+    check_reset_values("after writes to read-only, W1C and unmapped addresses");
+
+    // both orders of address and data
+    axil_write(LOAD0 + 12'd20, 32'h0012_3456, 4'hF, 1);
+    check_reg(LOAD0 + 12'd20, 32'h0012_3456, '1, "LOAD5 written address first");
+    axil_write(LOAD0 + 12'd20, 32'h0065_4321, 4'hF, 2);
+    check_reg(LOAD0 + 12'd20, 32'h0065_4321, '1, "LOAD5 written data first");
+    axil_write(LOAD0 + 12'd20, 32'h0);
+
+    registers_simultaneous();
+    registers_outstanding();
+    registers_clear_meets_set();
+
+    axil_write(LOAD0 + 12'd12, 32'h0);
+    check_reset_values("at the end");
+  endtask
+
+  // resets
+
+  task automatic reset_with_access(int offset, bit is_write);
+    logic [31:0] value;
+    longint released;
+    longint accepted;
+    int edges;
+
+    // an access in flight when rst_n falls
+    axil_edge();
+    if (is_write) begin
+      s_axil_awaddr <= CHAN_ENABLE;
+      s_axil_awvalid <= 1'b1;
+      s_axil_wdata <= 32'hFF;
+      s_axil_wstrb <= 4'hF;
+      s_axil_wvalid <= 1'b1;
+      s_axil_bready <= 1'b1;
+    end else begin
+      s_axil_araddr <= POWER;
+      s_axil_arvalid <= 1'b1;
+      s_axil_rready <= 1'b1;
+    end
+    wait_cycles(offset);
+    #(($urandom % 900) * 1ps);
+    rst_n = 1'b0;
+    s_axil_awvalid <= 1'b0;
+    s_axil_wvalid <= 1'b0;
+    s_axil_arvalid <= 1'b0;
+    s_axil_bready <= 1'b0;
+    s_axil_rready <= 1'b0;
+    wait_cycles(14);
+
+    // an access waiting for the end of the reset
+    s_axil_araddr <= LOAD0;
+    s_axil_arvalid <= 1'b1;
+    wait_cycles(2);
+    #(($urandom % 900) * 1ps);
+    rst_n = 1'b1;
+    released = cycle;
+    edges = 0;
+    do begin
+      axil_edge();
+      edges++;
+      if (bvalid_mid || (rvalid_mid && !arready_mid))
+        fail($sformatf("a response after the reset with no access (offset %0d)", offset));
+    end while (!arready_mid && edges < 20);
+    accepted = cycle;
+    s_axil_arvalid <= 1'b0;
+    s_axil_rready <= 1'b1;
+    edges = 0;
+    while (!rvalid_mid && edges < 20) begin
+      axil_edge();
+      edges++;
+    end
+    s_axil_rready <= 1'b0;
+    if (!rvalid_mid || rdata_mid !== 32'h0)
+      fail($sformatf("read of LOAD0 waiting through a reset: rvalid %b rdata %08h", rvalid_mid, rdata_mid));
+    if (accepted - released > 8)
+      fail($sformatf("access waiting through a reset accepted %0d cycles after rst_n rose", accepted - released));
+    check_reg(CHAN_ENABLE, 32'h0, '1, $sformatf("CHAN_ENABLE after a reset %0d cycles into a %s", offset,
+                                                 is_write ? "write" : "read"));
+  endtask
+
+  task automatic test_reset();
+    longint took;
+    longint released;
+    longint opened;
+    logic [31:0] value;
+    int stop_cell;
+    int late;
+
+    load_case(case_argument("workload"));
+
+    // first reset at its minimum length from a random state, with a read and both streams waiting
+    monitors_flush();
+    s_axil_araddr <= ID;
+    s_axil_arvalid <= 1'b1;
+    s_axil_rready <= 1'b1;
+    src_reset(0);
+    src_reset(REFERENCE);
+    src_list[0].push_back(0);
+    src_list[REFERENCE].push_back(0);
+    src_period[0] = 1;
+    src_period[REFERENCE] = 1;
+    src_run[0] = 1'b1;
+    src_run[REFERENCE] = 1'b1;
+    wait_cycles(16);
+    #(($urandom % 900) * 1ps);
+    rst_n = 1'b1;
+    released = cycle;
+    do
+      axil_edge();
+    while (!arready_mid && cycle - released < 20);
+    if (!arready_mid)
+      fail("read of ID waiting through the first reset not accepted");
+    else if (cycle - released > 8)
+      fail($sformatf("read waiting through the first reset accepted %0d cycles after rst_n rose", cycle - released));
+    s_axil_arvalid <= 1'b0;
+    while (!rvalid_mid && cycle - released < 40)
+      axil_edge();
+    s_axil_rready <= 1'b0;
+    if (rdata_mid !== 32'h4E53_0100)
+      fail($sformatf("ID read after the first reset: %08h", rdata_mid));
+    wait_ack(1'b0, 200, "wake after the first reset", took);
+    opened = cycle;
+    note($sformatf("sns_iso_ack falls %0d cycles after rst_n rises", cycle - released));
+    if (cycle - released < 36)
+      fail($sformatf("partitions released %0d cycles after rst_n, expected at least 36", cycle - released));
+    while ((src_taken[0] == 0 || src_taken[REFERENCE] == 0) && cycle - opened < 40)
+      @(posedge clk);
+    if (src_taken[0] == 0 || first_in[0][0] - opened > 6)
+      fail("cell_in0 waiting through the first reset is not taken when the partitions open");
+    if (src_taken[REFERENCE] == 0 || first_in[REFERENCE][0] - opened > 6)
+      fail("txref waiting through the first reset is not taken when the partitions open");
+    stop_sources();
+    check_reg(POWER, 32'h0, '1, "POWER after the first reset");
+
+    // rst_n in each cycle of a write and of a read, both clk_axil phases
+    for (int offset = 0; offset < 8; offset++)
+      reset_with_access(offset, 1'b1);
+    for (int offset = 0; offset < 8; offset++)
+      reset_with_access(offset, 1'b0);
+    wait_ack(1'b0, 200, "wake after the access resets", took);
+
+    // both resets together: rst_n while the partitions are held in reset
+    sns_iso_en = 1'b1;
+    wait_ack(1'b1, 200, "request with nothing in flight", took);
+    #(($urandom % 900) * 1ps);
+    sns_iso_en = 1'b0;
+    wait_cycles(10);
+    drive_reset(16, $urandom % 900);
+    released = cycle;
+    wait_ack(1'b0, 200, "wake after rst_n during the partition reset", took);
+    if (cycle - released < 36)
+      fail($sformatf("partitions released %0d cycles after rst_n, expected at least 36", cycle - released));
+    check_reg(POWER, 32'h0, '1, "POWER after both resets");
+
+    // rst_n while a request is held: the block stays off
+    sns_iso_en = 1'b1;
+    wait_ack(1'b1, 200, "request before rst_n", took);
+    drive_reset(16, $urandom % 900);
+    wait_cycles(120);
+    if (ack_mid !== 1'b1)
+      fail("sns_iso_ack low after rst_n with sns_iso_en high");
+    check_reg(POWER, 32'h0000_0037, 32'h0000_0077, "POWER in OFF after rst_n with sns_iso_en high");
+    sns_iso_en = 1'b0;
+    wait_ack(1'b0, 200, "release after rst_n with sns_iso_en high", took);
+
+    // rst_n in mid-traffic
+    configure(8'hFF);
+    start_sources(3);
+    expect_all(0);
+    gate_reference(0, 8'hFF);
+    stop_cell = 500 + $urandom % 3500;
+    wait_taken(REFERENCE, 1, stop_cell, 20000, "traffic before the reset");
+    note($sformatf("rst_n at reference CPI 1 cell %0d", stop_cell));
+    monitors_flush();
+    @(posedge clk);
+    #(($urandom % 900) * 1ps);
+    rst_n = 1'b0;
+    start_sources(3);
+    src_run[7] = 1'b0;
+    wait_cycles(16);
+    #(($urandom % 900) * 1ps);
+    rst_n = 1'b1;
+    wait_ack(1'b0, 200, "wake after the mid-traffic reset", took);
+    check_reset_values("after the mid-traffic reset");
+
+    // channel 7 starts late, so its first tlast follows the reference's and it joins at CPI 2
+    configure(8'hFF);
+    for (int i = 0; i < 3; i++)
+      expect_all(i, 8'h7F);
+    expect_cpi(7, 2);
+    late = 20 + $urandom % 60;
+    gate_reference(0, 8'h7F);
+    wait_cycles(late);
+    src_run[7] = 1'b1;
+    gate_reference(2, 8'hFF);
+    wait_outputs(3 * 8192 + 16000, "after the mid-traffic reset");
+    check_idle_status("after the mid-traffic reset");
+    check_counters(3, "after the mid-traffic reset");
+  endtask
+
+  // power sequence
+
+  task automatic wait_item_end(int s, int count, int limit, string what);
+    longint start;
+    start = cycle;
+    while (last_in[s].size() < count && cycle - start < limit)
+      @(posedge clk);
+    if (last_in[s].size() < count)
+      fail($sformatf("%s: stream %0d has %0d CPIs in after %0d cycles", what, s, last_in[s].size(), limit));
+  endtask
+
+  task automatic wait_open(string what);
+    longint took;
+    longint opened;
+    wait_ack(1'b0, 400, what, took);
+    opened = cycle;
+    inputs_closed = 1'b0;
+    quiet_outputs = 1'b0;
+    for (int s = 0; s < STREAMS; s++)
+      if (src_valid[s]) begin
+        while (src_last_take[s] < opened && cycle - opened < 12)
+          @(posedge clk);
+        if (src_last_take[s] < opened)
+          fail($sformatf("%s: stream %0d waiting through the partition reset is not taken when the clamps open", what,
+                         s));
+      end
+  endtask
+
+  task automatic power_request(int offset_ps);
+    @(posedge clk);
+    #(offset_ps * 1ps);
+    sns_iso_en = 1'b1;
+    wait_cycles(4);
+    inputs_closed = 1'b1;
+  endtask
+
+  task automatic test_power();
+    longint took;
+    longint start;
+    logic [31:0] value;
+
+    load_case(case_argument("workload"));
+    reset_and_wake();
+    configure(8'hFF);
+    start_sources(6);
+    expect_all(0);
+    expect_all(1 % case_cpis);
+    gate_reference(0, 8'hFF);
+
+    // request 200 cycles after CPI 1 ends: CPIs 0 and 1 drain, CPI 2 is dropped
+    wait_item_end(REFERENCE, 2, 20000, "CPI 1");
+    wait_cycles(200);
+    start = cycle;
+    power_request(300);
+    wait_cycles(40);
+    check_reg(POWER, 32'h0000_0010, 32'h0000_0077, "POWER while draining");
+    wait_ack(1'b1, 14000, "drain after a request in mid-traffic", took);
+    took = cycle - start;
+    $display("FIGURE iso_ack_cycles %0d", took);
+    if (!outputs_done())
+      fail("sns_iso_ack rises before every residual of the closed CPIs is out");
+    inputs_closed = 1'b0;
+    check_reg(POWER, 32'h0000_0037, 32'h0000_0077, "POWER in OFF");
+
+    // the rail drops and returns while the request holds
+    quiet_outputs = 1'b1;
+    #(170ps);
+    sns_pgood = 1'b0;
+    wait_cycles(300);
+    #(230ps);
+    sns_pgood = 1'b1;
+    wait_cycles(200);
+    if (ack_mid !== 1'b1)
+      fail("sns_iso_ack falls while sns_iso_en is high");
+    #(410ps);
+    sns_iso_en = 1'b0;
+    start = cycle;
+    wait_open("recovery after the rail returns");
+    if (cycle - start < 36)
+      fail($sformatf("clamps open %0d cycles after sns_iso_en falls, expected at least 36", cycle - start));
+    check_reg(POWER, 32'h0, '1, "POWER after recovery");
+
+    // the channels drop the rest of CPI 2 and join at CPI 3
+    expect_all(3 % case_cpis);
+    gate_reference(3, 8'hFF);
+    arm_gate(5);
+
+    // a request while CPI 3 is closed, withdrawn before the ack
+    wait_item_end(REFERENCE, 4, 20000, "CPI 3");
+    wait_cycles(100);
+    power_request(520);
+    wait_cycles(2000);
+    sns_iso_en = 1'b0;
+    wait_ack(1'b1, 14000, "drain after a withdrawn request", took);
+    if (!outputs_done())
+      fail("sns_iso_ack rises before every residual of CPI 3 is out");
+    inputs_closed = 1'b0;
+    wait_open("recovery after a withdrawn request");
+
+    // a request acknowledged and then withdrawn with the rail up
+    wait_cycles(50);
+    power_request(90);
+    wait_ack(1'b1, 400, "request with nothing closed", took);
+    inputs_closed = 1'b0;
+    wait_cycles(100);
+    #(300ps);
+    sns_iso_en = 1'b0;
+    wait_open("recovery after an acknowledged request");
+    check_reg(POWER, 32'h0, '1, "POWER back in RUN");
+
+    // the block works again: CPI 4 is dropped, CPI 5 is processed
+    expect_all(5 % case_cpis);
+    open_gate(5, 8'hFF);
+    wait_outputs(8192 + 16000, "after the power cycles");
+    check_idle_status("after the power cycles");
+    check_counters(4, "after the power cycles");
+  endtask
+
+  // join: stalls, time-outs, leaving and rejoining
+
+  task automatic test_stall();
+    longint took;
+    longint released;
+    longint start;
+    longint worst;
+    longint best;
+    longint previous [CHANNELS];
+
+    load_case(case_argument("workload"));
+    reset_and_wake();
+    configure(8'hFF);
+    axil_write(STALL_LIMIT, 32'h0);
+    start_sources(4);
+    for (int i = 0; i < 4; i++)
+      expect_all(i % case_cpis, 8'b1101_1011);
+    expect_cpi(2, 0);
+    expect_cpi(2, 1 % case_cpis);
+    expect_cpi(2, 3 % case_cpis);
+    expect_cpi(5, 0);
+    expect_cpi(5, 3 % case_cpis);
+
+    // with the time-out off a stall of 600 cycles holds everything and costs nothing
+    src_hold_seq[1] = 0;
+    src_hold_index[1] = 1000;
+    src_hold[1] = 1'b1;
+    gate_reference(0, 8'hFF);
+    wait_taken(1, 0, 999, 10000, "channel 1 before its stall");
+    gap_track = 1'b1;
+    wait_cycles(600);
+    src_hold[1] = 1'b0;
+    wait_cycles(100);
+    gap_track = 1'b0;
+    #1;
+    for (int s = 0; s < STREAMS; s++)
+      if (s != 1 && (gap_worst[s] < 590 || gap_worst[s] > 640))
+        fail($sformatf("stream %0d waits %0d cycles while channel 1 stalls 600 with no time-out", s, gap_worst[s]));
+    check_reg(STATUS, 32'h0, '1, "STATUS after a stall with no time-out");
+
+    // channel 5 stalls near the end of CPI 1 and times out
+    axil_write(STALL_LIMIT, 32'd200);
+    src_hold_seq[5] = 1;
+    src_hold_index[5] = 4000;
+    src_hold[5] = 1'b1;
+    wait_taken(5, 1, 3999, 20000, "channel 5 before its stall");
+    gap_track = 1'b1;
+    wait_cycles(400);
+    gap_track = 1'b0;
+    #1;
+    for (int s = 0; s < STREAMS; s++)
+      if (s != 5 && (gap_worst[s] < 195 || gap_worst[s] > 240))
+        fail($sformatf("stream %0d waits %0d cycles while channel 5 stalls with STALL_LIMIT 200", s, gap_worst[s]));
+    for (int c = 0; c < CHANNELS; c++)
+      previous[c] = src_taken[c];
+    wait_cycles(2000);
+    for (int c = 0; c < CHANNELS; c++)
+      if (c != 5 && src_taken[c] - previous[c] < 990)
+        fail($sformatf("cell_in%0d takes %0d cells in 2000 cycles after channel 5 left", c, src_taken[c] - previous[c]));
+    check_reg(STATUS, 32'h0020_0000, '1, "STATUS after channel 5 timed out");
+    axil_write(STATUS, 32'h0020_0000);
+    check_reg(STATUS, 32'h0, '1, "STATUS cleared");
+
+    // channel 2 leaves during CPI 2 after closing CPI 1, and comes back
+    wait_taken(2, 2, 2000, 20000, "channel 2 in CPI 2");
+    axil_write(CHAN_ENABLE, 32'hFB);
+    wait_taken(REFERENCE, 2, 500, 20000, "reference in CPI 2");
+    src_hold[5] = 1'b0;
+    wait_cycles(1000);
+    axil_write(CHAN_ENABLE, 32'hFF);
+
+    // both join at CPI 3; CPI 2 is not held back by them
+    gate_reference(3, 8'hFF);
+    wait_outputs(8192 + 16000, "stall");
+    for (int c = 0; c < CHANNELS; c++)
+      for (int j = 0; j < burst_cpi[c].size(); j++)
+        if (j == 2 && c != 2 && c != 5 && burst_last[c][j] - last_in[REFERENCE][2] > TURNAROUND_LIMIT)
+          fail($sformatf("res_out%0d: CPI 2 ends %0d cycles after its last cell", c,
+                         burst_last[c][j] - last_in[REFERENCE][2]));
+    check_idle_status("after the stalls");
+    check_counters(4, "after the stalls");
+  endtask
+
+  // framing errors on channels, and a channel disabled and enabled in mid-CPI
+
+  task automatic test_framing();
+    load_case(case_argument("workload"));
+    reset_and_wake();
+    configure(8'hFF);
+    start_sources(4);
+    src_fault_kind[1][0] = FAULT_DROP;
+    src_fault_at[1][0] = 100;
+    src_fault_kind[3][0] = FAULT_EXTRA;
+    src_fault_kind[6][0] = FAULT_NO_TLAST;
+    for (int i = 0; i < 4; i++)
+      expect_all(i % case_cpis, 8'b1010_0101);
+    expect_cpi(1, 1 % case_cpis, 1'b1);
+    expect_cpi(1, 2 % case_cpis);
+    expect_cpi(1, 3 % case_cpis);
+    for (int i = 1; i < 4; i++)
+      expect_cpi(3, i % case_cpis);
+    expect_cpi(4, 0);
+    expect_cpi(4, 2 % case_cpis);
+    expect_cpi(4, 3 % case_cpis);
+    expect_cpi(6, 2 % case_cpis);
+    expect_cpi(6, 3 % case_cpis);
+
+    gate_reference(0, 8'hFF);
+    gate_reference(1, 8'hFF);
+    check_reg(STATUS, 32'h0000_004A, '1, "STATUS after tlast early on 1, late on 3, missing on 6");
+
+    wait_taken(4, 1, 2000, 20000, "channel 4 in CPI 1");
+    axil_write(CHAN_ENABLE, 32'hEF);
+    wait_cycles(300);
+    axil_write(CHAN_ENABLE, 32'hFF);
+    gate_reference(2, 8'hFF);
+    wait_outputs(2 * 8192 + 16000, "framing");
+    check_reg(STATUS, 32'h0000_004A, '1, "STATUS at the end");
+    check_reg(OVERRUN, 32'h0, '1, "OVERRUN");
+    check_counters(4, "framing");
+  endtask
+
+  // framing errors on the reference
+
+  task automatic test_reference();
+    load_case(case_argument("workload"));
+    reset_and_wake();
+    configure(8'hFF);
+    start_sources(4);
+    src_list[REFERENCE].push_back(0);
+    src_list[REFERENCE][3] = 3 % case_cpis;
+    for (int c = 0; c < CHANNELS; c++)
+      src_list[c][3] = 0;
+    src_fault_kind[REFERENCE][0] = FAULT_DROP;
+    src_fault_at[REFERENCE][0] = 50;
+    src_fault_kind[REFERENCE][1] = FAULT_EXTRA;
+    src_fault_kind[REFERENCE][2] = FAULT_NO_TLAST;
+    expect_all(0);
+
+    // every CPI with a framing error is dropped; the last joins after the reference's next tlast
+    gate_reference(0, 8'hFF);
+    gate_reference(1, 8'hFF);
+    check_reg(STATUS, 32'h0000_0100, '1, "STATUS after an early tlast on the reference");
+    gate_reference(2, 8'hFF);
+    gate_reference(4, 8'hFF, 3);
+    wait_outputs(8192 + 16000, "reference");
+    check_reg(STATUS, 32'h0000_0100, '1, "STATUS at the end");
+    check_reg(OVERRUN, 32'h0, '1, "OVERRUN");
+    check_counters(1, "reference framing");
+  endtask
+
+  // sources that offer a cell every cycle
+
+  task automatic test_fast();
+    longint interval;
+    load_case(case_argument("workload"));
+    reset_and_wake();
+    configure(8'hFF);
+    start_sources(3, 8'hFF, 1);
+    for (int i = 0; i < 3; i++)
+      expect_all(i % case_cpis);
+    rate_track = 1'b1;
+    gate_reference(0, 8'hFF);
+    wait_outputs(3 * 8192 + 16000, "fast sources");
+    rate_track = 1'b0;
+    for (int j = 1; j < first_in[REFERENCE].size(); j++) begin
+      interval = first_in[REFERENCE][j] - first_in[REFERENCE][j - 1];
+      if (interval < 2 * CELLS || interval > 2 * CELLS + 16)
+        fail($sformatf("reference CPIs %0d and %0d start %0d cycles apart", j - 1, j, interval));
+    end
+    check_idle_status("fast sources");
+    check_pivots(expected_pivots(0, 3), "fast sources");
+    check_counters(3, "fast sources");
+  endtask
+
+  // failed pivots
+
+  task automatic pivot_case(string name);
+    logic [7:0] flags;
+    load_case(name);
+    reset_and_wake();
+    configure(8'hFF);
+    start_sources(case_cpis);
+    for (int i = 0; i < case_cpis; i++)
+      expect_all(i);
+    flags = expected_pivots(0, case_cpis);
+    if (flags == 8'h00 || flags == 8'hFF)
+      note($sformatf("case %s: pivot failures %02h leave no failed or no working channel", name, flags));
+    gate_reference(0, 8'hFF);
+    wait_outputs(case_cpis * 8192 + 16000, name);
+    check_pivots(flags, name);
+    axil_write(PIVOT_STATUS, {24'h0, ~flags});
+    check_pivots(flags, {name, " after clearing other bits"});
+    axil_write(PIVOT_STATUS, {24'h0, flags});
+    check_pivots(8'h00, {name, " after clearing"});
+    check_idle_status(name);
+    check_counters(case_cpis, name);
+  endtask
+
+  task automatic test_pivot();
+    pivot_case("qpsk");
+    pivot_case("excluded");
+  endtask
