@@ -11,6 +11,7 @@ module niamey_chan_tb;
   int    channel;
   int    stall_percent;
   int    seed;
+  int    subtraction_delay;
 
   // clock and reset
   logic clk = 1'b0;
@@ -159,6 +160,8 @@ module niamey_chan_tb;
   int stat_done_cycle [MAX_CPIS];
   int coefficients_done_cycle [MAX_CPIS];
   int table_ready_cycle [MAX_CPIS];
+  int subtraction_end_cycle [MAX_CPIS];
+  int close_cycle [MAX_CPIS];
 
   always @(posedge clk) cycle <= cycle + 1;
 
@@ -233,8 +236,10 @@ module niamey_chan_tb;
 
   initial forever begin
     step();
-    if (closed)
+    if (closed) begin
+      close_cycle[closes] = cycle;
       closes++;
+    end
     if (table_ready && !table_ready_seen) begin
       table_ready_cycle[builds] = cycle;
       builds++;
@@ -319,8 +324,9 @@ module niamey_chan_tb;
       subtraction_position[cpi] = 0;
     end
     for (int cpi = 0; cpi < cpis; cpi++) begin
+      // a late start lets the next CPI's coefficients arrive during this subtraction
       wait (builds > cpi && table_ready);
-      step();
+      repeat (subtraction_delay) step();
       subtraction_started = cpi + 1;
       for (int index = 0; index < CELLS; index++) begin
         pregen_valid = 1'b1;
@@ -332,6 +338,7 @@ module niamey_chan_tb;
       end
       pregen_valid = 1'b0;
       subtractions_done = cpi + 1;
+      subtraction_end_cycle[cpi] = cycle;
     end
   end
 
@@ -370,6 +377,8 @@ module niamey_chan_tb;
       stall_percent = 0;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("delay=%d", subtraction_delay))
+      subtraction_delay = 5000;
     void'($urandom(seed));
     $readmemh({"tests/cases/", case_name, "/txref.hex"}, txref, 0, cpis * CELLS - 1);
     $readmemh({"tests/cases/", case_name, "/cell", $sformatf("%0d", channel), ".hex"}, cells, 0, cpis * CELLS - 1);
@@ -395,9 +404,9 @@ module niamey_chan_tb;
 
     $display("FIGURE pregen_to_res_cycles %0d", first_res_cycle - first_pregen_cycle);
     for (int cpi = 0; cpi < cpis; cpi++)
-      $display("cpi %0d: statistics pass %0d cycles (stat_start to stat_done), build %0d cycles (last coefficient to table_ready)",
-               cpi, stat_done_cycle[cpi] - stat_start_cycle[cpi],
-               table_ready_cycle[cpi] - coefficients_done_cycle[cpi]);
+      $display("cpi %0d: closed %0d, statistics %0d to %0d, coefficients in %0d, table ready %0d, subtraction ended %0d",
+               cpi, close_cycle[cpi], stat_start_cycle[cpi], stat_done_cycle[cpi], coefficients_done_cycle[cpi],
+               table_ready_cycle[cpi], subtraction_end_cycle[cpi]);
     $display("FIGURE statistics_pass_cycles %0d", stat_done_cycle[0] - stat_start_cycle[0]);
     $display("FIGURE build_cycles %0d", table_ready_cycle[0] - coefficients_done_cycle[0]);
         $display("issued %0d, closes %0d, builds %0d, residuals checked %0d, errors %0d", issued, closes, builds, residuals_checked, errors);
