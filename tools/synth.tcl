@@ -54,6 +54,9 @@ foreach parameter $parameters {
 }
 read_rtl -top $level {*}$sources
 
+# Units stay modules for the counts by unit; logic is still optimised across their borders.
+set_keep_hierarchy -all -across
+
 # Registers keep their names, polarity and count, so that equivalence and the register
 # checks pair them with the RTL; the instantiated clock gate stays as written.
 set_register_policy keep
@@ -66,26 +69,49 @@ synthesize -effort medium -stages $out/stages
 # reports
 report_results > $out/synth_results.txt
 report_checks -path_count 5 > $out/synth_paths.txt
-report_cell_usage > $out/synth_cells.txt
+report_cell_usage -flat > $out/synth_cells.txt
 write_netlist $out/synth.v
 write_register_record $out/synth_registers.tsv
 
-# cells by unit, from the flattened names (u_unit.u_sub.cell)
-set counts {}
-set areas {}
-foreach cell [get_cells *] {
-    set path [split [get_full_name $cell] .]
-    set unit [expr {[llength $path] > 1 ? [lindex $path 0] : "(top)"}]
-    set sub [expr {[llength $path] > 2 ? "[lindex $path 0].[lindex $path 1]" : $unit}]
-    set area [get_property [get_lib_cells -of_objects $cell] area]
-    foreach key [list $unit $sub] {
-        dict incr counts $key
-        dict set areas $key [expr {[dict exists $areas $key] ? [dict get $areas $key] + $area : $area}]
+# cells by unit, summed over each instance's own hierarchy
+report_cell_usage > $out/synth_modules.txt
+set file [open $out/synth.v]
+set module ""
+while {[gets $file line] >= 0} {
+    if {[regexp {^module (\S+?)\(} $line -> module]} {
+        dict set leaves $module 0
+        dict set children $module {}
+    } elseif {$module ne "" && [regexp {^\s+(\S+) (\S+) +\($} $line -> type name]} {
+        dict lappend children $module [list $type [string trimleft $name \\]]
+    }
+}
+close $file
+foreach module [dict keys $children] {
+    set own 0
+    set subs {}
+    foreach child [dict get $children $module] {
+        if {[dict exists $children [lindex $child 0]]} { lappend subs $child } else { incr own }
+    }
+    dict set leaves $module $own
+    dict set children $module $subs
+}
+proc total {module} {
+    global leaves children
+    set sum [dict get $leaves $module]
+    foreach child [dict get $children $module] { incr sum [total [lindex $child 0]] }
+    return $sum
+}
+proc units {file module path depth} {
+    global children
+    foreach child [lsort -index 1 [dict get $children $module]] {
+        lassign $child type name
+        puts $file [format "%-44s %8d" "$path$name" [total $type]]
+        if {$depth > 1} { units $file $type "$path$name/" [expr {$depth - 1}] }
     }
 }
 set file [open $out/synth_units.txt w]
-puts $file [format "%-48s %8s %12s" unit cells area_um2]
-foreach key [lsort [dict keys $counts]] {
-    puts $file [format "%-48s %8d %12.1f" $key [dict get $counts $key] [dict get $areas $key]]
-}
+puts $file [format "%-44s %8s" unit cells]
+puts $file [format "%-44s %8d" "$level (all)" [total $level]]
+puts $file [format "%-44s %8d" "$level (own)" [dict get $leaves $level]]
+units $file $level "" 2
 close $file
