@@ -43,7 +43,7 @@ module niamey_chan #(
   output logic        res_tuser
 );
 
-  // scan chains are stitched at layout
+  // scan chains are stitched at layout; scan_en only opens the clock gates here
   assign scan_out = 4'd0;
 
   // input registers
@@ -179,6 +179,7 @@ module niamey_chan #(
   niamey_chan_statistics u_statistics (
     .clk          (clk),
     .reset        (reset),
+    .scan_en      (scan_en),
     .start        (stat_start_q),
     .beat         (pstat_valid_q),
     .codes        (pstat_code_q),
@@ -211,6 +212,7 @@ module niamey_chan #(
   niamey_chan_projection #(.LANES(LANES)) u_projection (
     .clk               (clk),
     .reset             (reset),
+    .scan_en           (scan_en),
     .start             (stat_start_q),
     .block_ready       (block_ready),
     .block_index       (block_index),
@@ -240,6 +242,7 @@ module niamey_chan #(
   niamey_chan_regenerator u_regenerator (
     .clk               (clk),
     .reset             (reset),
+    .scan_en           (scan_en),
     .chan_id           (chan_id_q),
     .coef_valid        (coef_valid_q),
     .coef_chan         (coef_chan_q),

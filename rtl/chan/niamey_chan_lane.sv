@@ -5,6 +5,7 @@ module niamey_chan_lane #(
 ) (
   input  logic                 clk,
   input  logic                 reset,
+  input  logic                 scan_en,
   input  logic                 job,
   input  logic signed [29:0]   operand_re,
   input  logic signed [29:0]   operand_im,
@@ -94,8 +95,14 @@ module niamey_chan_lane #(
   );
 
   // accumulate
-  logic signed [51:0] ring_re [ENTRIES];
-  logic signed [51:0] ring_im [ENTRIES];
+  localparam int BACK = ENTRIES - 8;
+
+  logic signed [51:0] ring_re [4];
+  logic signed [51:0] ring_im [4];
+  logic signed [51:0] held_re [4];
+  logic signed [51:0] held_im [4];
+  logic signed [51:0] back_re [BACK];
+  logic signed [51:0] back_im [BACK];
   logic signed [51:0] base_re;
   logic signed [51:0] base_im;
   logic signed [51:0] next_re;
@@ -124,24 +131,46 @@ module niamey_chan_lane #(
 
   assign step = control[2].valid | rotate;
 
-  // the build keeps four accumulators and, behind them, the four it finished last
-  always_ff @(posedge clk) begin
-    if (step) begin
-      for (int entry = 0; entry < ENTRIES - 1; entry++) begin
-        ring_re[entry] <= ring_re[entry+1];
-        ring_im[entry] <= ring_im[entry+1];
-      end
-      ring_re[ENTRIES-1] <= next_re;
-      ring_im[ENTRIES-1] <= next_im;
-      if (control[2].build) begin
-        ring_re[3] <= next_re;
-        ring_im[3] <= next_im;
-        for (int entry = 4; entry < 8; entry++) begin
-          ring_re[entry] <= control[2].hold ? (entry == 7 ? ring_re[0] : ring_re[entry+1]) : ring_re[entry];
-          ring_im[entry] <= control[2].hold ? (entry == 7 ? ring_im[0] : ring_im[entry+1]) : ring_im[entry];
-        end
-      end
+  // the build keeps four accumulators in front and, in the held entries, the four it finished last
+  logic ring_clock;
+  logic held_clock;
+
+  niamey_clock_gate u_ring_gate (
+    .clk         (clk),
+    .enable      (step),
+    .test_enable (scan_en),
+    .gated_clk   (ring_clock)
+  );
+
+  niamey_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (step && (!control[2].build || control[2].hold)),
+    .test_enable (scan_en),
+    .gated_clk   (held_clock)
+  );
+
+  always_ff @(posedge ring_clock) begin
+    for (int entry = 0; entry < 3; entry++) begin
+      ring_re[entry] <= ring_re[entry+1];
+      ring_im[entry] <= ring_im[entry+1];
     end
+    ring_re[3] <= control[2].build ? next_re : held_re[0];
+    ring_im[3] <= control[2].build ? next_im : held_im[0];
+    for (int entry = 0; entry < BACK - 1; entry++) begin
+      back_re[entry] <= back_re[entry+1];
+      back_im[entry] <= back_im[entry+1];
+    end
+    back_re[BACK-1] <= next_re;
+    back_im[BACK-1] <= next_im;
+  end
+
+  always_ff @(posedge held_clock) begin
+    for (int entry = 0; entry < 3; entry++) begin
+      held_re[entry] <= held_re[entry+1];
+      held_im[entry] <= held_im[entry+1];
+    end
+    held_re[3] <= control[2].build ? ring_re[0] : back_re[0];
+    held_im[3] <= control[2].build ? ring_im[0] : back_im[0];
   end
 
   assign head_re = ring_re[0];
@@ -150,7 +179,7 @@ module niamey_chan_lane #(
   assign update_tag = control[2].tag;
 
   for (genvar entry = 0; entry < 4; entry++) begin : g_held
-    assign held[104*entry +: 104] = {ring_im[4+entry], ring_re[4+entry]};
+    assign held[104*entry +: 104] = {held_im[entry], held_re[entry]};
   end
 
   always_ff @(posedge clk) begin

@@ -5,6 +5,7 @@ module niamey_chan_projection #(
 ) (
   input  logic               clk,
   input  logic               reset,
+  input  logic               scan_en,
   input  logic               start,
   input  logic               block_ready,
   input  logic [3:0]         block_index,
@@ -217,6 +218,7 @@ module niamey_chan_projection #(
     niamey_chan_lane #(.ENTRIES(ENTRIES), .TAG_WIDTH(2)) u_lane (
       .clk           (clk),
       .reset         (reset),
+      .scan_en       (scan_en),
       .job           (lane_job),
       .operand_re    (lane_re),
       .operand_im    (lane_im),

@@ -1,6 +1,7 @@
 module niamey_chan_regenerator (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic [2:0]   chan_id,
   input  logic         coef_valid,
   input  logic [2:0]   coef_chan,
@@ -47,8 +48,21 @@ module niamey_chan_regenerator (
       received <= 16'd0;
     else if (take_coefficient)
       received[coef_index] <= 1'b1;
-    if (take_coefficient)
-      coefficient[coef_index] <= {coef_im, coef_re};
+  end
+
+  for (genvar index = 0; index < 16; index++) begin : g_coefficient
+    logic coefficient_clock;
+
+    niamey_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (take_coefficient && coef_index == index),
+      .test_enable (scan_en),
+      .gated_clk   (coefficient_clock)
+    );
+
+    always_ff @(posedge coefficient_clock) begin
+      coefficient[index] <= {coef_im, coef_re};
+    end
   end
 
   // subtraction state

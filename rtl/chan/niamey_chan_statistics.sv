@@ -2,6 +2,7 @@
 module niamey_chan_statistics (
   input  logic          clk,
   input  logic          reset,
+  input  logic          scan_en,
   input  logic          start,
   input  logic          beat,
   input  logic [31:0]   codes,
@@ -124,13 +125,21 @@ module niamey_chan_statistics (
     assign updated[SUMS*position +: SUMS] = sums;
   end
 
-  always_ff @(posedge clk) begin
-    if (valid[2]) begin
-      ring[0] <= ring[1];
-      ring[1] <= ring[2];
-      ring[2] <= ring[3];
-      ring[3] <= updated;
-    end
+  // the wide registers below load through clock gates rather than hold multiplexers
+  logic ring_clock;
+
+  niamey_clock_gate u_ring_gate (
+    .clk         (clk),
+    .enable      (valid[2]),
+    .test_enable (scan_en),
+    .gated_clk   (ring_clock)
+  );
+
+  always_ff @(posedge ring_clock) begin
+    ring[0] <= ring[1];
+    ring[1] <= ring[2];
+    ring[2] <= ring[3];
+    ring[3] <= updated;
   end
 
   // sums of the weights over the whole grid give g0, g1 and g2 at lag zero
@@ -163,8 +172,19 @@ module niamey_chan_statistics (
     end
     if (valid[2] & last_of_block[2])
       block_index <= block[2];
-    if (handoff)
-      block_sums <= {ring[3], ring[2], ring[1], ring[0]};
+  end
+
+  logic handoff_clock;
+
+  niamey_clock_gate u_handoff_gate (
+    .clk         (clk),
+    .enable      (handoff),
+    .test_enable (scan_en),
+    .gated_clk   (handoff_clock)
+  );
+
+  always_ff @(posedge handoff_clock) begin
+    block_sums <= {ring[3], ring[2], ring[1], ring[0]};
   end
 
 endmodule
