@@ -60,9 +60,13 @@ module niamey_chan_regenerator (
       .gated_clk   (coefficient_clock)
     );
 
+    logic [47:0] stored;
+
     always_ff @(posedge coefficient_clock) begin
-      coefficient[index] <= {coef_im, coef_re};
+      stored <= {coef_im, coef_re};
     end
+
+    assign coefficient[index] = stored;
   end
 
   // subtraction state
