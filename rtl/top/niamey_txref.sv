@@ -93,7 +93,8 @@ module niamey_txref (
     end
   end
 
-  // every accepted symbol holds a queue entry from intake until it is issued
+  // every accepted symbol holds a queue entry from intake until it is issued, and the
+  // intake takes at most one symbol every two cycles
   assign reserved_next = reserved + 5'(accept) - 5'(issue);
 
   always_ff @(posedge clk) begin
@@ -102,7 +103,7 @@ module niamey_txref (
       txref_tready <= 1'b0;
     end else begin
       reserved     <= reserved_next;
-      txref_tready <= join_open && (reserved_next < 5'(QUEUE_DEPTH));
+      txref_tready <= join_open && (reserved_next < 5'(QUEUE_DEPTH)) && !accept;
     end
   end
 
