@@ -81,61 +81,67 @@ module niamey_regfile (
     end
   end
 
-  // AXI4-Lite handshakes
-  logic        live;
+  // AXI4-Lite handshakes, with every output driven by a register
   logic        address_held;
   logic [9:0]  write_word;
   logic        data_held;
   logic [31:0] write_data;
   logic [3:0]  write_strobe;
   logic        write_now;
+  logic        address_take;
+  logic        data_take;
+  logic        read_take;
+  logic        read_pending;
+  logic [9:0]  read_word;
+  logic        address_held_next;
+  logic        data_held_next;
+  logic        bvalid_next;
+  logic        rvalid_next;
 
-  assign s_axil_awready = live && !address_held && !s_axil_bvalid;
-  assign s_axil_wready  = live && !data_held && !s_axil_bvalid;
-  assign s_axil_arready = live && !s_axil_rvalid;
-  assign s_axil_bresp   = 2'b00;
-  assign s_axil_rresp   = 2'b00;
-  assign write_now      = address_held && data_held;
+  assign s_axil_bresp = 2'b00;
+  assign s_axil_rresp = 2'b00;
+  assign write_now    = address_held && data_held;
+  assign address_take = s_axil_awvalid && s_axil_awready;
+  assign data_take    = s_axil_wvalid && s_axil_wready;
+  assign read_take    = s_axil_arvalid && s_axil_arready;
+
+  assign address_held_next = !write_now && (address_held || address_take);
+  assign data_held_next    = !write_now && (data_held || data_take);
+  assign bvalid_next       = write_now || (s_axil_bvalid && !s_axil_bready);
+  assign rvalid_next       = read_pending || (s_axil_rvalid && !s_axil_rready);
 
   always_ff @(posedge clk_axil) begin
     if (!rst_n) begin
-      live          <= 1'b0;
-      address_held  <= 1'b0;
-      data_held     <= 1'b0;
-      s_axil_bvalid <= 1'b0;
-      s_axil_rvalid <= 1'b0;
+      address_held   <= 1'b0;
+      data_held      <= 1'b0;
+      read_pending   <= 1'b0;
+      s_axil_bvalid  <= 1'b0;
+      s_axil_rvalid  <= 1'b0;
+      s_axil_awready <= 1'b0;
+      s_axil_wready  <= 1'b0;
+      s_axil_arready <= 1'b0;
     end else begin
-      live <= 1'b1;
-      if (write_now) begin
-        address_held  <= 1'b0;
-        data_held     <= 1'b0;
-        s_axil_bvalid <= 1'b1;
-      end else begin
-        if (s_axil_awvalid && s_axil_awready) begin
-          address_held <= 1'b1;
-        end
-        if (s_axil_wvalid && s_axil_wready) begin
-          data_held <= 1'b1;
-        end
-      end
-      if (s_axil_bvalid && s_axil_bready) begin
-        s_axil_bvalid <= 1'b0;
-      end
-      if (s_axil_arvalid && s_axil_arready) begin
-        s_axil_rvalid <= 1'b1;
-      end else if (s_axil_rvalid && s_axil_rready) begin
-        s_axil_rvalid <= 1'b0;
-      end
+      address_held   <= address_held_next;
+      data_held      <= data_held_next;
+      read_pending   <= read_take;
+      s_axil_bvalid  <= bvalid_next;
+      s_axil_rvalid  <= rvalid_next;
+      s_axil_awready <= !address_held_next && !bvalid_next;
+      s_axil_wready  <= !data_held_next && !bvalid_next;
+      s_axil_arready <= !read_take && !rvalid_next;
     end
   end
 
   always_ff @(posedge clk_axil) begin
-    if (s_axil_awvalid && s_axil_awready) begin
+    if (address_take) begin
       write_word <= s_axil_awaddr[11:2];
     end
-    if (s_axil_wvalid && s_axil_wready) begin
+    if (data_take) begin
       write_data   <= s_axil_wdata;
       write_strobe <= s_axil_wstrb;
+    end
+    if (read_take) begin
+      read_word <= s_axil_araddr[11:2];
     end
   end
 
@@ -195,12 +201,13 @@ module niamey_regfile (
     end
   end
 
-  // reads return the value from before a write in the same cycle
+  // a read is taken from the registers one cycle after its address, the cycle in which a write
+  // accepted together with it takes effect, so it returns the value from before that write
   logic [31:0] read_value;
 
   always_comb begin
     read_value = '0;
-    case (s_axil_araddr[11:2])
+    case (read_word)
       10'h000: read_value = ID_VALUE;
       10'h001: read_value = 32'(chan_enable);
       10'h002: read_value = 32'(pwr_shift);
@@ -213,7 +220,7 @@ module niamey_regfile (
       10'h009: read_value = {25'b0, power_state, 1'b0, chan_in_reset, clamps_closed, power_ack};
       default: begin
         for (int c = 0; c < 8; c++) begin
-          if (s_axil_araddr[11:2] == 10'(16 + c)) begin
+          if (read_word == 10'(16 + c)) begin
             read_value = 32'(loads[24*c +: 24]);
           end
         end
@@ -222,7 +229,7 @@ module niamey_regfile (
   end
 
   always_ff @(posedge clk_axil) begin
-    if (s_axil_arvalid && s_axil_arready) begin
+    if (read_pending) begin
       s_axil_rdata <= read_value;
     end
   end
