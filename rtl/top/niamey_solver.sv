@@ -26,11 +26,6 @@ module niamey_solver (
     LAST
   } state_t;
 
-  // first word of each row of the factor store
-  function automatic logic [6:0] row_base(input logic [4:0] row);
-    return 7'(row[4:1]) * 7'((row + 5'd1) >> 1);
-  endfunction
-
   state_t      state;
   logic        failed;
   logic [23:0] load_held;
@@ -70,20 +65,26 @@ module niamey_solver (
   );
 
   // factor store
-  logic [6:0]  read_a_word;
-  logic [6:0]  read_b_word;
+  logic [4:0]  read_a_row;
+  logic [2:0]  read_a_word;
+  logic [4:0]  read_b_row;
+  logic [2:0]  read_b_word;
   logic [71:0] read_a_data;
   logic [71:0] read_b_data;
-  logic [6:0]  write_word;
+  logic [4:0]  write_row;
+  logic [2:0]  write_word;
   logic [1:0]  write_enable;
   logic [71:0] write_data;
 
   niamey_solver_store u_store (
       .clk         (clk),
+      .read_a_row  (read_a_row),
       .read_a_word (read_a_word),
+      .read_b_row  (read_b_row),
       .read_b_word (read_b_word),
       .read_a_data (read_a_data),
       .read_b_data (read_b_data),
+      .write_row   (write_row),
       .write_word  (write_word),
       .write_enable(write_enable),
       .write_data  (write_data)
@@ -368,21 +369,27 @@ module niamey_solver (
       issue_mask[0] = {back_word, 1'b0} < step;
       issue_mask[1] = {back_word, 1'b1} < step;
       issue_tag = {back_first, back_word, 1'b0, step[0] ^ 1'b1, step - 4'd1};
-      read_a_word = row_base(5'(step)) + 7'(back_word);
-      read_b_word = 7'd64 + 7'(back_word);
+      read_a_row = 5'(step);
+      read_a_word = back_word;
+      read_b_row = 5'd16;
+      read_b_word = back_word;
     end else begin
       issue_mask[0] = {word, 1'b0} < column;
       issue_mask[1] = {word, 1'b1} < column;
       issue_tag = {row == 5'(column), row, column};
-      read_a_word = row_base(row) + 7'(word);
-      read_b_word = start_read ? 7'd71 : row_base(5'(column)) + 7'(word);
+      read_a_row = row;
+      read_a_word = word;
+      read_b_row = start_read ? 5'd16 : 5'(column);
+      read_b_word = start_read ? 3'd7 : word;
     end
     if (state == BACK) begin
-      write_word = 7'd64 + 7'(result_tag[8:6]);
+      write_row = 5'd16;
+      write_word = result_tag[8:6];
       write_enable = (result_valid && result_back) ? result_mask : 2'b00;
       write_data = result_word;
     end else begin
-      write_word = row_base(out_row) + 7'(out_column >> 1);
+      write_row = out_row;
+      write_word = out_column[3:1];
       write_enable[0] = out_valid && !out_back && !out_column[0];
       write_enable[1] = out_valid && !out_back && out_column[0];
       write_data = {out_im, out_re, out_im, out_re};

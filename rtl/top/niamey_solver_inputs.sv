@@ -76,9 +76,13 @@ module niamey_solver_inputs (
   logic signed [40:0] value;
   logic [40:0]        value_magnitude;
   logic [5:0]         value_top;
+  logic [4:0]         value_exponent;
+  logic [1:0]         value_block;
+  logic [4:0]         block_exponent [3];
 
   assign first_lag = beat_in_index == 7'd32 || beat_in_index == 7'd48 || beat_in_index == 7'd64;
   assign lag_zero_imag = beat_in_index == 7'd33 || beat_in_index == 7'd49 || beat_in_index == 7'd65;
+  assign value_block = beat_in_index[6] ? 2'd2 : (beat_in_index[4] ? 2'd1 : 2'd0);
 
   always_comb begin
     value = 41'($signed(beat_in_data));
@@ -90,13 +94,24 @@ module niamey_solver_inputs (
     end
     value_magnitude = value[40] ? ~value : value;
     value_top = top_bit(value_magnitude);
+    if (value_top == 6'd63 || value_top < 6'd15) begin
+      value_exponent = 5'd0;
+    end else begin
+      value_exponent = 5'(value_top - 6'd15);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_in_valid && first_lag) begin
+      block_exponent[value_block] <= value_exponent;
+    end
   end
 
   logic               stage_valid;
   logic [6:0]         stage_index;
   logic signed [40:0] stage_value;
   logic [5:0]         stage_top;
-  logic [4:0]         stage_exponent;
+  logic [4:0]         stage_shift;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -110,46 +125,23 @@ module niamey_solver_inputs (
     stage_index <= beat_in_index;
     stage_value <= value;
     stage_top <= value_top;
-    if (value_top == 6'd63 || value_top < 6'd15) begin
-      stage_exponent <= 5'd0;
+    if (beat_in_index < 7'd32 || first_lag) begin
+      stage_shift <= value_exponent;
     end else begin
-      stage_exponent <= 5'(value_top - 6'd15);
+      stage_shift <= block_exponent[value_block];
     end
   end
 
-  // mantissas and stores
-  logic [4:0]         block_exponent [3];
-  logic signed [17:0] lag_re [3][8];
-  logic signed [17:0] lag_im [3][8];
-  logic signed [17:0] rhs_re [16];
-  logic signed [17:0] rhs_im [16];
-  logic [4:0]         rhs_exponent_re [16];
-  logic [4:0]         rhs_exponent_im [16];
-
-  logic [1:0]         stage_block;
-  logic [2:0]         stage_lag;
-  logic               stage_first;
-  logic [4:0]         stage_shift;
+  // mantissas
   logic signed [40:0] stage_rounded;
 
-  assign stage_block = 2'((stage_index - 7'd32) >> 4);
-  assign stage_lag = stage_index[3:1];
-  assign stage_first = stage_index == 7'd32 || stage_index == 7'd48 || stage_index == 7'd64;
-  assign stage_shift = (stage_index < 7'd32 || stage_first) ? stage_exponent : block_exponent[stage_block];
   assign stage_rounded = round_shift(stage_value, stage_shift);
-
-  always_ff @(posedge clk) begin
-    if (stage_valid && stage_first) begin
-      block_exponent[stage_block] <= stage_shift;
-    end
-  end
 
   // registered before the saturation and the store write
   logic               write_valid;
   logic [6:0]         write_index;
   logic [4:0]         write_shift;
   logic signed [40:0] write_value;
-  logic [1:0]         write_block;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -163,25 +155,43 @@ module niamey_solver_inputs (
     write_index <= stage_index;
     write_shift <= stage_shift;
     write_value <= stage_rounded;
-    write_block <= stage_block;
   end
 
-  always_ff @(posedge clk) begin
-    if (write_valid) begin
-      if (write_index < 7'd32) begin
-        if (write_index[0]) begin
-          rhs_im[write_index[4:1]] <= 18'(write_value);
-          rhs_exponent_im[write_index[4:1]] <= write_shift;
-        end else begin
-          rhs_re[write_index[4:1]] <= 18'(write_value);
-          rhs_exponent_re[write_index[4:1]] <= write_shift;
-        end
-      end else begin
-        if (write_index[0]) begin
-          lag_im[write_block][write_index[3:1]] <= saturate_18(write_value);
-        end else begin
-          lag_re[write_block][write_index[3:1]] <= saturate_18(write_value);
-        end
+  // right-hand side words: mantissa and exponent of one component
+  logic [22:0] rhs_word [32];
+  logic [17:0] lag_word [3][8][2];
+  logic [17:0] lag_saturated;
+
+  assign lag_saturated = saturate_18(write_value);
+
+  for (genvar w = 0; w < 32; w++) begin : g_rhs
+    niamey_solver_word #(.WIDTH(23)) u_word (
+        .clk  (clk),
+        .write(write_valid && write_index == 7'(w)),
+        .data ({write_shift, write_value[17:0]}),
+        .value(rhs_word[w])
+    );
+  end
+
+  // lag blocks; the imaginary part of lag 0 is always zero and is not kept
+  for (genvar q = 0; q < 3; q++) begin : g_block
+    for (genvar d = 0; d < 8; d++) begin : g_lag
+      niamey_solver_word #(.WIDTH(18)) u_re (
+          .clk  (clk),
+          .write(write_valid && write_index == 7'(32 + 16 * q + 2 * d)),
+          .data (lag_saturated),
+          .value(lag_word[q][d][0])
+      );
+
+      if (d == 0) begin : g_real
+        assign lag_word[q][d][1] = 18'd0;
+      end else begin : g_complex
+        niamey_solver_word #(.WIDTH(18)) u_im (
+            .clk  (clk),
+            .write(write_valid && write_index == 7'(33 + 16 * q + 2 * d)),
+            .data (lag_saturated),
+            .value(lag_word[q][d][1])
+        );
       end
     end
   end
@@ -284,7 +294,15 @@ module niamey_solver_inputs (
     end
   end
 
-  // initial value of one entry
+  // initial value of one entry: address, pick, place
+  logic [4:0] pick_row;
+  logic [3:0] pick_column;
+
+  always_ff @(posedge clk) begin
+    pick_row <= init_row;
+    pick_column <= init_column;
+  end
+
   logic signed [17:0] pick_re;
   logic signed [17:0] pick_im;
   logic signed [8:0]  pick_shift_re;
@@ -293,46 +311,51 @@ module niamey_solver_inputs (
   logic [2:0]         lag;
   logic signed [8:0]  half_row;
   logic signed [8:0]  half_column;
+  logic [22:0]        rhs_pick_re;
+  logic [22:0]        rhs_pick_im;
+
+  assign rhs_pick_re = rhs_word[{pick_column, 1'b0}];
+  assign rhs_pick_im = rhs_word[{pick_column, 1'b1}];
 
   always_comb begin
-    half_column = init_column[3] ? 9'(half_c) : 9'(half_a);
-    half_row = init_row[4] ? 9'(half_rhs) : (init_row[3] ? 9'(half_c) : 9'(half_a));
-    distance = 5'(init_row) - 5'(init_column);
+    half_column = pick_column[3] ? 9'(half_c) : 9'(half_a);
+    half_row = pick_row[4] ? 9'(half_rhs) : (pick_row[3] ? 9'(half_c) : 9'(half_a));
+    distance = 5'(pick_row) - 5'(pick_column);
     lag = 3'(distance);
     pick_re = 18'sd0;
     pick_im = 18'sd0;
     pick_shift_re = 9'sd0;
     pick_shift_im = 9'sd0;
-    if (init_row[4]) begin
-      pick_re = rhs_re[init_column];
-      pick_im = -rhs_im[init_column];
-      pick_shift_re = 9'(rhs_exponent_re[init_column]) + 9'sd32 - half_row - half_column;
-      pick_shift_im = 9'(rhs_exponent_im[init_column]) + 9'sd32 - half_row - half_column;
-    end else if (!init_row[3]) begin
-      pick_re = lag_re[0][lag];
-      pick_im = lag_im[0][lag];
+    if (pick_row[4]) begin
+      pick_re = $signed(rhs_pick_re[17:0]);
+      pick_im = -$signed(rhs_pick_im[17:0]);
+      pick_shift_re = 9'(rhs_pick_re[22:18]) + 9'sd32 - half_row - half_column;
+      pick_shift_im = 9'(rhs_pick_im[22:18]) + 9'sd32 - half_row - half_column;
+    end else if (!pick_row[3]) begin
+      pick_re = $signed(lag_word[0][lag][0]);
+      pick_im = $signed(lag_word[0][lag][1]);
       pick_shift_re = 9'(block_exponent[0]) + 9'sd32 - half_row - half_column;
-    end else if (init_column[3]) begin
-      pick_re = lag_re[2][lag];
-      pick_im = lag_im[2][lag];
+    end else if (pick_column[3]) begin
+      pick_re = $signed(lag_word[2][lag][0]);
+      pick_im = $signed(lag_word[2][lag][1]);
       pick_shift_re = 9'(block_exponent[2]) + 9'sd32 - half_row - half_column;
     end else begin
-      distance = 5'(init_row[2:0]) - 5'(init_column[2:0]);
+      distance = 5'(pick_row[2:0]) - 5'(pick_column[2:0]);
       if (distance[4]) begin
         lag = 3'(-distance);
-        pick_re = lag_re[1][lag];
-        pick_im = -lag_im[1][lag];
+        pick_re = $signed(lag_word[1][lag][0]);
+        pick_im = -$signed(lag_word[1][lag][1]);
       end else begin
         lag = 3'(distance);
-        pick_re = lag_re[1][lag];
-        pick_im = lag_im[1][lag];
+        pick_re = $signed(lag_word[1][lag][0]);
+        pick_im = $signed(lag_word[1][lag][1]);
       end
       pick_shift_re = 9'(block_exponent[1]) + 9'sd32 - half_row - half_column;
     end
-    if (!init_row[4]) begin
+    if (!pick_row[4]) begin
       pick_shift_im = pick_shift_re;
     end
-    if (init_row[4:0] == 5'(init_column)) begin
+    if (pick_row[4:0] == 5'(pick_column)) begin
       pick_im = 18'sd0;
     end
   end
@@ -373,17 +396,9 @@ module niamey_solver_inputs (
     return 41'(value);
   endfunction
 
-  logic signed [58:0] placed_re;
-  logic signed [58:0] placed_im;
-
   always_ff @(posedge clk) begin
-    placed_re <= place(shift_re, shift_amount_re);
-    placed_im <= place(shift_im, shift_amount_im);
-  end
-
-  always_ff @(posedge clk) begin
-    init_re <= saturate_39(placed_re);
-    init_im <= saturate_39(placed_im);
+    init_re <= saturate_39(place(shift_re, shift_amount_re));
+    init_im <= saturate_39(place(shift_im, shift_amount_im));
   end
 
 endmodule

@@ -1,58 +1,74 @@
 module niamey_solver_store (
     input  logic        clk,
-    input  logic [6:0]  read_a_word,
-    input  logic [6:0]  read_b_word,
+    input  logic [4:0]  read_a_row,
+    input  logic [2:0]  read_a_word,
+    input  logic [4:0]  read_b_row,
+    input  logic [2:0]  read_b_word,
     output logic [71:0] read_a_data,
     output logic [71:0] read_b_data,
-    input  logic [6:0]  write_word,
+    input  logic [4:0]  write_row,
+    input  logic [2:0]  write_word,
     input  logic [1:0]  write_enable,
     input  logic [71:0] write_data
 );
 
-  localparam int WORDS = 72;
+  // row r (1 to 16) holds entries 0 to r-1 in words of two
+  logic [71:0] words [17][8];
 
-  // the last word of an odd row has no upper entry
-  function automatic logic has_upper(input int word);
-    int base;
-    logic result;
-    base = 0;
-    result = 1'b1;
-    for (int row = 1; row <= 16; row++) begin
-      if (row % 2 == 1 && word == base + (row - 1) / 2) begin
-        result = 1'b0;
+  for (genvar r = 1; r <= 16; r++) begin : g_row
+    for (genvar m = 0; m < (r + 1) / 2; m++) begin : g_word
+      logic select;
+
+      assign select = write_row == 5'(r) && write_word == 3'(m);
+
+      niamey_solver_word #(.WIDTH(36)) u_lower (
+          .clk  (clk),
+          .write(write_enable[0] && select),
+          .data (write_data[35:0]),
+          .value(words[r][m][35:0])
+      );
+
+      if (2 * m + 1 < r) begin : g_upper
+        niamey_solver_word #(.WIDTH(36)) u_upper (
+            .clk  (clk),
+            .write(write_enable[1] && select),
+            .data (write_data[71:36]),
+            .value(words[r][m][71:36])
+        );
+      end else begin : g_single
+        assign words[r][m][71:36] = 36'd0;
       end
-      base = base + (row + 1) / 2;
     end
-    return result;
-  endfunction
 
-  logic [71:0] words [WORDS];
-
-  for (genvar w = 0; w < WORDS; w++) begin : g_word
-    logic [35:0] lower;
-
-    always_ff @(posedge clk) begin
-      if (write_enable[0] && write_word == 7'(w)) begin
-        lower <= write_data[35:0];
-      end
-    end
-
-    if (has_upper(w)) begin : g_upper
-      logic [35:0] upper;
-
-      always_ff @(posedge clk) begin
-        if (write_enable[1] && write_word == 7'(w)) begin
-          upper <= write_data[71:36];
-        end
-      end
-
-      assign words[w] = {upper, lower};
-    end else begin : g_single
-      assign words[w] = {36'd0, lower};
+    for (genvar m = (r + 1) / 2; m < 8; m++) begin : g_empty
+      assign words[r][m] = 72'd0;
     end
   end
 
-  assign read_a_data = (read_a_word < 7'(WORDS)) ? words[read_a_word] : 72'd0;
-  assign read_b_data = (read_b_word < 7'(WORDS)) ? words[read_b_word] : 72'd0;
+  for (genvar m = 0; m < 8; m++) begin : g_row_zero
+    assign words[0][m] = 72'd0;
+  end
+
+  // rows first, then the word within the row
+  logic [71:0] column_a [8];
+  logic [71:0] column_b [8];
+
+  always_comb begin
+    for (int m = 0; m < 8; m++) begin
+      column_a[m] = 72'd0;
+      column_b[m] = 72'd0;
+      for (int r = 1; r <= 16; r++) begin
+        if (read_a_row == 5'(r)) begin
+          column_a[m] = column_a[m] | words[r][m];
+        end
+        if (read_b_row == 5'(r)) begin
+          column_b[m] = column_b[m] | words[r][m];
+        end
+      end
+    end
+  end
+
+  assign read_a_data = column_a[read_a_word];
+  assign read_b_data = column_b[read_b_word];
 
 endmodule

@@ -1,3 +1,6 @@
+rtl/lib/sim/icg_model.v
+rtl/lib/niamey_clock_gate.sv
+rtl/top/niamey_solver_word.sv
 rtl/top/niamey_solver_multiply.sv
 rtl/top/niamey_solver_seed.sv
 rtl/top/niamey_solver_store.sv
