@@ -315,10 +315,13 @@ module niamey_solver (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_valid && out_back) begin
-      solution[out_column] <= {out_im, out_re};
-    end
+  for (genvar n = 0; n < 16; n++) begin : g_solution
+    niamey_solver_word #(.WIDTH(36)) u_word (
+        .clk  (clk),
+        .write(out_valid && out_back && out_column == 4'(n)),
+        .data ({out_im, out_re}),
+        .value(solution[n])
+    );
   end
 
   // the last pivot's right-hand side entry starts the substitution

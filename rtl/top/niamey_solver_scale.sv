@@ -52,11 +52,13 @@ module niamey_solver_scale (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (root_valid) begin
-      mantissa[root_column] <= root_mantissa;
-      shift[root_column] <= root_exponent;
-    end
+  for (genvar c = 0; c < 16; c++) begin : g_root
+    niamey_solver_word #(.WIDTH(22)) u_word (
+        .clk  (clk),
+        .write(root_valid && root_column == 4'(c)),
+        .data ({root_exponent, root_mantissa}),
+        .value({shift[c], mantissa[c]})
+    );
   end
 
   // finished column entries, registered before the rounding
@@ -108,13 +110,19 @@ module niamey_solver_scale (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (entry_valid) begin
-      queue_re[tail] <= prescale(entry_re, exponent);
-      queue_im[tail] <= prescale(entry_im, exponent);
-      queue_row[tail] <= entry_row;
-      queue_column[tail] <= entry_column;
-    end
+  logic signed [25:0] prescaled_re;
+  logic signed [25:0] prescaled_im;
+
+  assign prescaled_re = prescale(entry_re, exponent);
+  assign prescaled_im = prescale(entry_im, exponent);
+
+  for (genvar q = 0; q < 8; q++) begin : g_queue
+    niamey_solver_word #(.WIDTH(61)) u_word (
+        .clk  (clk),
+        .write(entry_valid && tail == 3'(q)),
+        .data ({entry_column, entry_row, prescaled_im, prescaled_re}),
+        .value({queue_column[q], queue_row[q], queue_im[q], queue_re[q]})
+    );
   end
 
   // multiply by the reciprocal root
