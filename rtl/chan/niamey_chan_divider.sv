@@ -103,9 +103,27 @@ module niamey_chan_divider (
   end
 
   // scale by r: i in the first cycle, q in the second
+  logic               operand_valid;
+  logic signed [36:0] operand;
+  logic [15:0]        operand_reciprocal;
+  logic [5:0]         operand_exponent;
+  logic               operand_excluded;
+  logic [11:0]        operand_index;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      operand_valid <= 1'b0;
+    else
+      operand_valid <= w_valid;
+    operand <= w_valid ? w_i : w_q;
+    operand_reciprocal <= w_reciprocal;
+    operand_exponent <= w_exponent;
+    operand_excluded <= w_excluded;
+    operand_index <= w_index;
+  end
+
   logic               scale_valid;
   logic               scale_second;
-  logic signed [36:0] scale_operand;
   logic signed [45:0] scale_low;
   logic signed [45:0] scale_high;
 
@@ -114,17 +132,15 @@ module niamey_chan_divider (
       scale_valid <= 1'b0;
       scale_second <= 1'b0;
     end else begin
-      scale_valid <= w_valid;
+      scale_valid <= operand_valid;
       scale_second <= scale_valid & ~scale_second;
     end
   end
 
-  assign scale_operand = w_valid ? w_i : w_q;
-
   niamey_chan_multiplier #(.A_WIDTH(37), .B_WIDTH(17), .LOW_WIDTH(8)) u_multiplier_scale (
     .clk  (clk),
-    .a    (scale_operand),
-    .b    ({1'b0, w_reciprocal}),
+    .a    (operand),
+    .b    ({1'b0, operand_reciprocal}),
     .low  (scale_low),
     .high (scale_high)
   );
@@ -134,9 +150,9 @@ module niamey_chan_divider (
   logic [11:0] scale_index;
 
   always_ff @(posedge clk) begin
-    scale_exponent <= w_exponent;
-    scale_excluded <= w_excluded;
-    scale_index <= w_index;
+    scale_exponent <= operand_exponent;
+    scale_excluded <= operand_excluded;
+    scale_index <= operand_index;
   end
 
   // round: add 2^(e-1) with the product sum
