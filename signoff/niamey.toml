@@ -1,0 +1,44 @@
+include = "signoff/niamey.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/niamey/synth.v"
+def = "build/flow/niamey/final.def"
+gds = "build/flow/niamey/final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/lib/sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/lib/sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "niamey_chan"
+lef = "build/flow/niamey_chan/niamey_chan.lef"
+gds = "build/flow/niamey_chan/final.gds"
+lib = { slow = "build/flow/niamey_chan/niamey_chan_SS.lib", typical = "build/flow/niamey_chan/niamey_chan_TT.lib", fast = "build/flow/niamey_chan/niamey_chan_FF.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/niamey_func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["flow/sdc/niamey_scan_shift.sdc"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "the block reset is asserted asynchronously and released through the top's synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["sns_iso_en", "sns_pgood"]
+reason = "power-control levels from the radio unit's power manager, asynchronous to clk"
+
+[power]
+workload = "test=workload"
+from_ns = "vdd_peak_start_ns"
+to_ns = "vdd_peak_end_ns"

@@ -1,0 +1,28 @@
+include = "signoff/niamey_chan.limits.toml"
+design = "designs/niamey_chan.json"
+
+[files]
+synth = "build/flow/niamey_chan/synth.v"
+def = "build/flow/niamey_chan/final.def"
+gds = "build/flow/niamey_chan/final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/lib/sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/lib/sim/fakeram_256x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/niamey_chan_func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["flow/sdc/niamey_chan_scan_shift.sdc"]
+
+[power]
+workload = "test=workload"
+from_ns = "vdd_sns_peak_start_ns"
+to_ns = "vdd_sns_peak_end_ns"
