@@ -28,23 +28,44 @@ module niamey_symbol_power #(
     side_1  <= side_in;
   end
 
-  // half-word products
-  logic [19:0]           high_high_i_2;
-  logic [19:0]           high_low_i_2;
-  logic [19:0]           low_low_i_2;
-  logic [19:0]           high_high_q_2;
-  logic [19:0]           high_low_q_2;
-  logic [19:0]           low_low_q_2;
+  // ten-by-five products, so that no stage holds a whole multiplier
+  logic [14:0]           part_i_2 [6];
+  logic [14:0]           part_q_2 [6];
   logic [SIDE_WIDTH-1:0] side_2;
 
   always_ff @(posedge clk) begin
-    high_high_i_2 <= mag_i_1[19:10] * mag_i_1[19:10];
-    high_low_i_2  <= mag_i_1[19:10] * mag_i_1[9:0];
-    low_low_i_2   <= mag_i_1[9:0] * mag_i_1[9:0];
-    high_high_q_2 <= mag_q_1[19:10] * mag_q_1[19:10];
-    high_low_q_2  <= mag_q_1[19:10] * mag_q_1[9:0];
-    low_low_q_2   <= mag_q_1[9:0] * mag_q_1[9:0];
-    side_2        <= side_1;
+    part_i_2[0] <= mag_i_1[19:10] * mag_i_1[19:15];
+    part_i_2[1] <= mag_i_1[19:10] * mag_i_1[14:10];
+    part_i_2[2] <= mag_i_1[19:10] * mag_i_1[9:5];
+    part_i_2[3] <= mag_i_1[19:10] * mag_i_1[4:0];
+    part_i_2[4] <= mag_i_1[9:0] * mag_i_1[9:5];
+    part_i_2[5] <= mag_i_1[9:0] * mag_i_1[4:0];
+    part_q_2[0] <= mag_q_1[19:10] * mag_q_1[19:15];
+    part_q_2[1] <= mag_q_1[19:10] * mag_q_1[14:10];
+    part_q_2[2] <= mag_q_1[19:10] * mag_q_1[9:5];
+    part_q_2[3] <= mag_q_1[19:10] * mag_q_1[4:0];
+    part_q_2[4] <= mag_q_1[9:0] * mag_q_1[9:5];
+    part_q_2[5] <= mag_q_1[9:0] * mag_q_1[4:0];
+    side_2      <= side_1;
+  end
+
+  // half-word products
+  logic [19:0]           high_high_i_h;
+  logic [19:0]           high_low_i_h;
+  logic [19:0]           low_low_i_h;
+  logic [19:0]           high_high_q_h;
+  logic [19:0]           high_low_q_h;
+  logic [19:0]           low_low_q_h;
+  logic [SIDE_WIDTH-1:0] side_h;
+
+  always_ff @(posedge clk) begin
+    high_high_i_h <= {part_i_2[0], 5'b0} + 20'(part_i_2[1]);
+    high_low_i_h  <= {part_i_2[2], 5'b0} + 20'(part_i_2[3]);
+    low_low_i_h   <= {part_i_2[4], 5'b0} + 20'(part_i_2[5]);
+    high_high_q_h <= {part_q_2[0], 5'b0} + 20'(part_q_2[1]);
+    high_low_q_h  <= {part_q_2[2], 5'b0} + 20'(part_q_2[3]);
+    low_low_q_h   <= {part_q_2[4], 5'b0} + 20'(part_q_2[5]);
+    side_h        <= side_2;
   end
 
   // sums by weight
@@ -54,10 +75,10 @@ module niamey_symbol_power #(
   logic [SIDE_WIDTH-1:0] side_3;
 
   always_ff @(posedge clk) begin
-    high_high_3 <= 21'(high_high_i_2) + 21'(high_high_q_2);
-    high_low_3  <= 21'(high_low_i_2) + 21'(high_low_q_2);
-    low_low_3   <= 21'(low_low_i_2) + 21'(low_low_q_2);
-    side_3      <= side_2;
+    high_high_3 <= 21'(high_high_i_h) + 21'(high_high_q_h);
+    high_low_3  <= 21'(high_low_i_h) + 21'(high_low_q_h);
+    low_low_3   <= 21'(low_low_i_h) + 21'(low_low_q_h);
+    side_3      <= side_h;
   end
 
   // P = hh * 2^20 + 2 hl * 2^10 + ll

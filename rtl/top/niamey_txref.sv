@@ -58,8 +58,8 @@ module niamey_txref (
   output logic              write_hold_event
 );
 
-  localparam int QUEUE_DEPTH = 12;
-  localparam int PIPE_LATENCY = 16;
+  localparam int QUEUE_DEPTH = 14;
+  localparam int PIPE_LATENCY = 17;
   localparam logic [11:0] LAST_CELL = 12'd4095;
 
   typedef enum logic [1:0] {

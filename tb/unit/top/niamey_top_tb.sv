@@ -192,7 +192,12 @@ module niamey_top_tb;
   task automatic send_ref(input int cpi, input int last_at);
     for (int position = 0; position < CELLS; position++) begin
       logic [19:0] quadrature;
-      quadrature = 20'($urandom) | 20'h1;
+      case ($urandom_range(0, 15))
+        0: quadrature = 20'h80000;
+        1: quadrature = 20'h00001;
+        2: quadrature = 20'h00000;
+        default: quadrature = 20'($urandom);
+      endcase
       ref_queue.push_back({(position == last_at), quadrature, 8'(cpi), 12'(position)});
       if (position == last_at) begin
         break;
@@ -215,6 +220,35 @@ module niamey_top_tb;
     end
   end
 
+  // P, e and R of a symbol
+  function automatic logic symbol_matches(input logic [39:0] x, input logic [15:0] recip, input logic [5:0] exponent,
+                                          input logic zero);
+    longint in_phase;
+    longint quadrature;
+    longint power;
+    longint mantissa;
+    longint expected;
+    int     msb;
+    in_phase   = longint'(signed'(x[19:0]));
+    quadrature = longint'(signed'(x[39:20]));
+    power      = in_phase * in_phase + quadrature * quadrature;
+    if (power == 0) begin
+      return zero && (recip == 0) && (exponent == 0);
+    end
+    msb = 0;
+    for (int b = 0; b < 40; b++) begin
+      if (power[b]) begin
+        msb = b;
+      end
+    end
+    mantissa = (msb >= 15) ? (power >> (msb - 15)) : (power << (15 - msb));
+    expected = (64'h8000_0000) / mantissa;
+    if (expected > 65535) begin
+      expected = 65535;
+    end
+    return !zero && (int'(exponent) == msb) && (longint'(recip) == expected);
+  endfunction
+
   always @(posedge clk) begin
     for (int c = 0; c < 8; c++) begin
       if (dut.spine_pop_valid[c] && dut.chan_rst_n) begin
@@ -230,6 +264,10 @@ module niamey_top_tb;
             ref_cpi  = int'(dut.spine_sym_x[19:12]);
             cell_cpi = int'(held_cell[19:12]);
             position = int'(held_cell[11:0]);
+            if (!symbol_matches(dut.spine_sym_x, dut.spine_sym_recip, dut.spine_sym_exp, dut.spine_sym_zero)) begin
+              fail($sformatf("symbol %h broadcast with R %h, e %0d, zero %b", dut.spine_sym_x, dut.spine_sym_recip,
+                             dut.spine_sym_exp, dut.spine_sym_zero));
+            end
             if (dut.spine_sym_x[11:0] != dut.spine_sym_cell) begin
               fail("symbol and cell index disagree");
             end
