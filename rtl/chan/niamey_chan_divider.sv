@@ -246,4 +246,11 @@ module niamey_chan_divider (
 
   assign write_request = word_ready;
 
+  // the scale multiplier serves i and q in turn, so divided cells come at most every second cycle
+  always_ff @(posedge clk) begin
+    if (!reset)
+      assert (!(cell_valid && pop && !pop_drop))
+        else $error("divided cells in consecutive cycles");
+  end
+
 endmodule
