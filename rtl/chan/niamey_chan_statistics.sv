@@ -91,16 +91,17 @@ module niamey_chan_statistics (
     assign z_i = word[32*position +: 16];
     assign z_q = word[32*position+16 +: 16];
     assign excluded = z_i == -16'sd32768;
-    assign p = excluded ? 8'd0 : delayed_codes[1][8*position +: 8];
+    assign p = delayed_codes[1][8*position +: 8];
 
+    // exclusion gates the products at their outputs, off the multipliers' input paths
     always_ff @(posedge clk) begin
       term_z_i[position] <= excluded ? 16'sd0 : z_i;
       term_z_q[position] <= excluded ? 16'sd0 : z_q;
       term_pz_i[position] <= excluded ? 24'sd0 : z_i * signed'({1'b0, p});
       term_pz_q[position] <= excluded ? 24'sd0 : z_q * signed'({1'b0, p});
       term_count[position] <= ~excluded;
-      term_p[position] <= p;
-      term_pp[position] <= p * p;
+      term_p[position] <= excluded ? 8'd0 : p;
+      term_pp[position] <= excluded ? 16'd0 : p * p;
     end
   end
 
