@@ -160,9 +160,22 @@ module niamey_solver_inputs (
   // right-hand side words: mantissa and exponent of one component
   logic [22:0] rhs_word [32];
   logic [17:0] lag_word [3][8][2];
+  logic        lag_valid;
+  logic [6:0]  lag_index;
   logic [17:0] lag_saturated;
 
-  assign lag_saturated = saturate_18(write_value);
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      lag_valid <= 1'b0;
+    end else begin
+      lag_valid <= write_valid && write_index >= 7'd32;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lag_index <= write_index;
+    lag_saturated <= saturate_18(write_value);
+  end
 
   for (genvar w = 0; w < 32; w++) begin : g_rhs
     niamey_solver_word #(.WIDTH(23)) u_word (
@@ -178,7 +191,7 @@ module niamey_solver_inputs (
     for (genvar d = 0; d < 8; d++) begin : g_lag
       niamey_solver_word #(.WIDTH(18)) u_re (
           .clk  (clk),
-          .write(write_valid && write_index == 7'(32 + 16 * q + 2 * d)),
+          .write(lag_valid && lag_index == 7'(32 + 16 * q + 2 * d)),
           .data (lag_saturated),
           .value(lag_word[q][d][0])
       );
@@ -188,7 +201,7 @@ module niamey_solver_inputs (
       end else begin : g_complex
         niamey_solver_word #(.WIDTH(18)) u_im (
             .clk  (clk),
-            .write(write_valid && write_index == 7'(33 + 16 * q + 2 * d)),
+            .write(lag_valid && lag_index == 7'(33 + 16 * q + 2 * d)),
             .data (lag_saturated),
             .value(lag_word[q][d][1])
         );
@@ -289,7 +302,7 @@ module niamey_solver_inputs (
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       complete <= 1'b0;
-    end else if (write_valid && write_index == 7'd79) begin
+    end else if (lag_valid && lag_index == 7'd79) begin
       complete <= 1'b1;
     end
   end

@@ -65,7 +65,7 @@ module niamey_solver_mac (
         w_im[h] <= vector[35:18];
       end else begin
         w_re[h] <= word_b[36*h +: 18];
-        w_im[h] <= -$signed(word_b[36*h+18 +: 18]);
+        w_im[h] <= word_b[36*h+18 +: 18];
       end
     end
   end
@@ -139,9 +139,15 @@ module niamey_solver_mac (
   endfunction
 
   always_comb begin
+    // the factor takes the conjugate of the second operand, the substitution does not
     for (int h = 0; h < 2; h++) begin
-      part_re[h] = 38'(re_re[h]) - 38'(im_im[h]);
-      part_im[h] = 38'(re_im[h]) + 38'(im_re[h]);
+      if (product_back[1]) begin
+        part_re[h] = 38'(re_re[h]) - 38'(im_im[h]);
+        part_im[h] = 38'(re_im[h]) + 38'(im_re[h]);
+      end else begin
+        part_re[h] = 38'(re_re[h]) + 38'(im_im[h]);
+        part_im[h] = 38'(im_re[h]) - 38'(re_im[h]);
+      end
     end
     base_re = product_first[1] ? init_re : result_re;
     base_im = product_first[1] ? init_im : result_im;

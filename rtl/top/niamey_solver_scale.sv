@@ -177,16 +177,24 @@ module niamey_solver_scale (
     stage_shift[1] <= stage_shift[0];
   end
 
+  // shift first and round on the last bit, so the carry runs over 20 bits only
   function automatic logic signed [17:0] finish(input logic signed [44:0] value, input logic [4:0] amount);
-    logic signed [44:0] wide;
-    wide = (value + (45'sd1 <<< (amount - 5'd1))) >>> amount;
-    if (wide > 45'sd131071) begin
+    logic signed [44:0] shifted;
+    logic signed [20:0] rounded;
+    logic               overflow;
+    shifted = value >>> (amount - 5'd1);
+    overflow = shifted[44:19] != {26{shifted[19]}};
+    rounded = (21'($signed(shifted[19:0])) + 21'sd1) >>> 1;
+    if (overflow) begin
+      return shifted[44] ? -18'sd131071 : 18'sd131071;
+    end
+    if (rounded > 21'sd131071) begin
       return 18'sd131071;
     end
-    if (wide < -45'sd131071) begin
+    if (rounded < -21'sd131071) begin
       return -18'sd131071;
     end
-    return 18'(wide);
+    return 18'(rounded);
   endfunction
 
   logic [4:0] amount;
