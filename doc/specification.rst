@@ -189,8 +189,8 @@ A channel leaves the join at once, and its partial CPI is dropped, in these case
    * - Cause
      - Status
      - Renumbering
-   * - The reference and all other members are ready, and the channel has had no cell for ``STALL_LIMIT``
-       consecutive cycles
+   * - The reference holds a symbol and the channel has held no cell for ``STALL_LIMIT`` consecutive cycles,
+       whatever the other members hold
      - ``STATUS`` stall bit of the channel
      - exact: it discards through its ``tlast`` and rejoins at the reference CPI with its own number
    * - Its ``CHAN_ENABLE`` bit is cleared
