@@ -139,20 +139,15 @@ module niamey_solver_mac (
   endfunction
 
   always_comb begin
-    // the factor takes the conjugate of the second operand, the substitution does not
     for (int h = 0; h < 2; h++) begin
-      if (product_back[1]) begin
-        part_re[h] = 38'(re_re[h]) - 38'(im_im[h]);
-        part_im[h] = 38'(re_im[h]) + 38'(im_re[h]);
-      end else begin
-        part_re[h] = 38'(re_re[h]) + 38'(im_im[h]);
-        part_im[h] = 38'(im_re[h]) - 38'(re_im[h]);
-      end
+      part_re[h] = 38'(re_re[h]) - 38'(im_im[h]);
+      part_im[h] = 38'(re_im[h]) + 38'(im_re[h]);
     end
     base_re = product_first[1] ? init_re : result_re;
     base_im = product_first[1] ? init_im : result_im;
-    acc_re = base_re - 41'(part_re[0]) - 41'(part_re[1]);
-    acc_im = base_im - 41'(part_im[0]) - 41'(part_im[1]);
+    // the factor takes the conjugate of the second operand, the substitution does not
+    acc_re = base_re - 41'(re_re[0]) - 41'(im_im[0]) - 41'(re_re[1]) - 41'(im_im[1]);
+    acc_im = base_im - 41'(im_re[0]) + 41'(re_im[0]) - 41'(im_re[1]) + 41'(re_im[1]);
     for (int h = 0; h < 2; h++) begin
       updated[36*h +: 18] = update($signed(product_sum[1][36*h +: 18]), part_re[h]);
       updated[36*h+18 +: 18] = update($signed(product_sum[1][36*h+18 +: 18]), part_im[h]);

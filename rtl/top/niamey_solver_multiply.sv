@@ -12,19 +12,23 @@ module niamey_solver_multiply #(
   localparam int TOP = B_WIDTH - 2 * PART;
   localparam int WIDTH = A_WIDTH + B_WIDTH;
 
-  logic signed [A_WIDTH+PART:0]  low_part;
-  logic signed [A_WIDTH+PART:0]  middle_part;
-  logic signed [A_WIDTH+TOP-1:0] high_part;
+  // Both stages hold the complement, so the flops' inverted outputs feed the adder and the port directly.
+  logic signed [A_WIDTH+PART:0]  low_part_n;
+  logic signed [A_WIDTH+PART:0]  middle_part_n;
+  logic signed [A_WIDTH+TOP-1:0] high_part_n;
+  logic signed [WIDTH-1:0]       product_n;
 
   // three partial products in the first stage, their sum in the second
   always_ff @(posedge clk) begin
-    low_part <= a * $signed({1'b0, b[PART-1:0]});
-    middle_part <= a * $signed({1'b0, b[2*PART-1:PART]});
-    high_part <= a * $signed(b[B_WIDTH-1:2*PART]);
+    low_part_n <= ~(a * $signed({1'b0, b[PART-1:0]}));
+    middle_part_n <= ~(a * $signed({1'b0, b[2*PART-1:PART]}));
+    high_part_n <= ~(a * $signed(b[B_WIDTH-1:2*PART]));
   end
 
   always_ff @(posedge clk) begin
-    product <= (WIDTH'(high_part) <<< (2 * PART)) + (WIDTH'(middle_part) <<< PART) + WIDTH'(low_part);
+    product_n <= ~((WIDTH'(~high_part_n) <<< (2 * PART)) + (WIDTH'(~middle_part_n) <<< PART) + WIDTH'(~low_part_n));
   end
+
+  assign product = ~product_n;
 
 endmodule

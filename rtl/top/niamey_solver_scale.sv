@@ -25,18 +25,24 @@ module niamey_solver_scale (
     output logic signed [17:0] out_im
 );
 
+  // round(value, shift + 1) as a shift and a carry over 27 bits, then sat26
   function automatic logic signed [25:0] prescale(input logic signed [40:0] value, input logic [3:0] shift);
-    logic signed [41:0] wide;
-    logic [4:0] amount;
-    amount = 5'(shift) + 5'd1;
-    wide = (42'(value) + (42'sd1 <<< (amount - 5'd1))) >>> amount;
-    if (wide > 42'sd33554431) begin
+    logic signed [40:0] shifted;
+    logic signed [26:0] rounded;
+    logic               overflow;
+    shifted = value >>> shift;
+    overflow = shifted[40:26] != {15{shifted[26]}};
+    rounded = (27'($signed(shifted[26:0])) + 27'sd1) >>> 1;
+    if (overflow) begin
+      return shifted[40] ? -26'sd33554431 : 26'sd33554431;
+    end
+    if (rounded > 27'sd33554431) begin
       return 26'sd33554431;
     end
-    if (wide < -42'sd33554431) begin
+    if (rounded < -27'sd33554431) begin
       return -26'sd33554431;
     end
-    return 26'(wide);
+    return 26'(rounded);
   endfunction
 
   // pivot store
@@ -157,7 +163,8 @@ module niamey_solver_scale (
   logic [1:0] stage_back;
   logic [4:0] stage_row [2];
   logic [3:0] stage_column [2];
-  logic [3:0] stage_shift [2];
+  logic [3:0] stage_shift;
+  logic [4:0] amount;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -173,8 +180,8 @@ module niamey_solver_scale (
     stage_row[1] <= stage_row[0];
     stage_column[0] <= factor_column;
     stage_column[1] <= stage_column[0];
-    stage_shift[0] <= shift[factor_column];
-    stage_shift[1] <= stage_shift[0];
+    stage_shift <= shift[factor_column];
+    amount <= stage_back[0] ? 5'd8 + 5'(stage_shift) : 5'd23;
   end
 
   // shift first and round on the last bit, so the carry runs over 20 bits only
@@ -197,9 +204,6 @@ module niamey_solver_scale (
     return 18'(rounded);
   endfunction
 
-  logic [4:0] amount;
-
-  assign amount = stage_back[1] ? 5'd8 + 5'(stage_shift[1]) : 5'd23;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
