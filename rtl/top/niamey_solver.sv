@@ -466,24 +466,27 @@ module niamey_solver (
   end
 
   // returned coefficients
+  // right shifts round on the last bit shifted out and never saturate
   function automatic logic [23:0] place(input logic signed [17:0] value, input logic signed [7:0] shift);
     logic signed [47:0] wide;
-    logic [4:0] amount;
-    wide = 48'(value);
+    logic signed [17:0] shifted;
+    logic signed [18:0] rounded;
+    logic [4:0]         amount;
     if (shift >= 0) begin
       amount = (shift > 8'sd24) ? 5'd24 : 5'(shift);
-      wide = wide <<< amount;
-    end else begin
-      amount = (shift < -8'sd19) ? 5'd19 : 5'(-shift);
-      wide = (wide + (48'sd1 <<< (amount - 5'd1))) >>> amount;
+      wide = 48'(value) <<< amount;
+      if (wide > 48'sd8388607) begin
+        return 24'sd8388607;
+      end
+      if (wide < -48'sd8388607) begin
+        return -24'sd8388607;
+      end
+      return 24'(wide);
     end
-    if (wide > 48'sd8388607) begin
-      wide = 48'sd8388607;
-    end
-    if (wide < -48'sd8388607) begin
-      wide = -48'sd8388607;
-    end
-    return 24'(wide);
+    amount = (shift < -8'sd19) ? 5'd19 : 5'(-shift);
+    shifted = value >>> (amount - 5'd1);
+    rounded = (19'(shifted) + 19'sd1) >>> 1;
+    return 24'(rounded);
   endfunction
 
   logic signed [7:0]  coef_shift;

@@ -385,33 +385,32 @@ module niamey_solver_inputs (
     shift_amount_im <= pick_shift_im;
   end
 
-  function automatic logic signed [58:0] place(input logic signed [17:0] mantissa, input logic signed [8:0] shift);
-    logic signed [63:0] wide;
-    logic [5:0] amount;
-    wide = 64'(mantissa);
+  // right shifts round on the last bit shifted out, so only left shifts can saturate
+  function automatic logic signed [40:0] place(input logic signed [17:0] mantissa, input logic signed [8:0] shift);
+    logic signed [58:0] wide;
+    logic signed [17:0] shifted;
+    logic signed [18:0] rounded;
+    logic [5:0]         amount;
     if (shift >= 0) begin
       amount = (shift > 9'sd40) ? 6'd40 : 6'(shift);
-      wide = wide <<< amount;
-    end else begin
-      amount = (shift < -9'sd19) ? 6'd19 : 6'(-shift);
-      wide = (wide + (64'sd1 <<< (amount - 6'd1))) >>> amount;
+      wide = 59'(mantissa) <<< amount;
+      if (wide > 59'sd274877906943) begin
+        return 41'sd274877906943;
+      end
+      if (wide < -59'sd274877906943) begin
+        return -41'sd274877906943;
+      end
+      return 41'(wide);
     end
-    return 59'(wide);
-  endfunction
-
-  function automatic logic signed [40:0] saturate_39(input logic signed [58:0] value);
-    if (value > 59'sd274877906943) begin
-      return 41'sd274877906943;
-    end
-    if (value < -59'sd274877906943) begin
-      return -41'sd274877906943;
-    end
-    return 41'(value);
+    amount = (shift < -9'sd19) ? 6'd19 : 6'(-shift);
+    shifted = mantissa >>> (amount - 6'd1);
+    rounded = (19'(shifted) + 19'sd1) >>> 1;
+    return 41'(rounded);
   endfunction
 
   always_ff @(posedge clk) begin
-    init_re <= saturate_39(place(shift_re, shift_amount_re));
-    init_im <= saturate_39(place(shift_im, shift_amount_im));
+    init_re <= place(shift_re, shift_amount_re);
+    init_im <= place(shift_im, shift_amount_im);
   end
 
 endmodule
