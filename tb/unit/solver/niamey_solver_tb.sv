@@ -44,8 +44,9 @@ module niamey_solver_tb;
   end
 
   // coefficient checks
+  // outputs count only once reset is released, so a random start state is not taken for a coefficient
   always @(posedge clk) begin
-    if (coef_valid) begin
+    if (rst_n && coef_valid) begin
       if (coef_index != 4'(received)) begin
         $display("coefficient %0d arrived with index %0d", received, coef_index);
         errors++;
