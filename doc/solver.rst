@@ -233,19 +233,35 @@ the solver itself does not use it.
 The solver contains these units:
 
 * ``niamey_solver_inputs``: normalises each beat in two stages, keeps the 24 lags and 16 right-hand side values
-  (about 1,500 bits), computes h_a, h_c and h_r, and forms init_ij three cycles after its address.
-* ``niamey_solver_store``: the factor store, 72 words of two complex entries (row i, entries 2m and 2m + 1 in word
-  base(i) + m, base(i) = floor(i/2) floor((i+1)/2)), one write port with an enable per half, two read ports. The
-  last word of an odd row has no upper half.
+  (1,546 bits, the imaginary parts of the three lag-0 values are not kept), computes h_a, h_c and h_r, and forms
+  init_ij three cycles after its address (address register, selection and shift amount, placement).
+* ``niamey_solver_store``: the factor store. Row r (1 to 16) holds entries 0 to r - 1 in ceil(r/2) words of two
+  complex entries, 136 half words in all. Each port is addressed by row and word, and selects first among the
+  rows and then among the eight words. One write port has an enable per half.
+* ``niamey_solver_word``: one clock-gated register word, used by the store, the inputs, the scaler's queue and
+  roots and the solution.
 * ``niamey_solver_mac``: two complex multiply-accumulate pipelines that take one word from each port, so a dot
   product of j terms takes ceil(j/2) cycles. Issue to result is four cycles (operand registers, two multiplier
-  stages, accumulate). In back substitution the same multipliers update two entries of s per cycle.
+  stages, accumulate). The accumulate sums the initial value and the four products of the two pipelines at once,
+  with the signs of a product by a conjugate. In back substitution the same multipliers update two entries of s
+  per cycle.
 * ``niamey_solver_rsqrt``: pivot check and normalisation, seed table, two multiplies of two stages each, eight
   cycles from pivot to RM.
 * ``niamey_solver_scale``: registers each finished column entry, rounds it with its column's e, queues up to eight
   of them until RM arrives, multiplies by RM in two stages and writes the store. It also forms each v_j.
 * ``niamey_solver_multiply``: every multiply, as three partial products in the first stage and their sum in the
   second.
+
+Every stored word (the factor, the lags and right-hand side, the queue, the roots and the solution) sits behind
+its own instance of the clock gate (``niamey_clock_gate``), so its registers need no enable multiplexer. The
+word's registers hold the complement of the value, because every register of the library that can take scan has
+an inverted output only. Wide pipeline registers in the multipliers hold the complement for the same reason. The
+gates' test enable is tied low in the RTL, and scan insertion must connect it to ``scan_en``, as a flop behind a
+closed gate does not shift.
+
+Every rounding by a variable shift (the prescale by e, the scale by RM, the placement of initial values and the
+returned coefficients) shifts first and then adds the last bit shifted out, which is the same result as adding
+half before the shift, with the carry over 20 to 27 bits instead of the whole word.
 
 The schedule starts column 0 once h_r is known (after beat 65), while the last lags still arrive, and holds
 columns 8 to 15 until all 80 beats are in. Within a column the diagonal is issued first, then rows j+1 to 16, so the
@@ -271,37 +287,79 @@ Back substitution takes seven cycles a step: the entry s_(j-1) is updated first 
 Size and timing
 ---------------
 
-A quick synthesis of ``niamey_solver`` alone (SS libraries of the three threshold flavours, registers kept as in
-the team's synthesis settings, a 941 ps clock, no layout repair) gives the figures below.
+A synthesis of ``niamey_solver`` alone gives the figures below: SS libraries of the three threshold flavours,
+registers kept with their polarity as in the team's synthesis settings, units kept as modules, a 941 ps clock with
+30 ps of uncertainty, 200 ps at the ports, slack before any layout repair (wires by fan-out alone).
 
-.. list-table:: Quick synthesis of the solver
+.. list-table:: Synthesis of the solver
    :header-rows: 1
 
    * - Figure
-     - Value
+     - First RTL
+     - Now
    * - cells
-     - 56,440
+     - 56,555
+     - 38,209
    * - registers
      - 10,901
+     - 10,809
    * - cell area
-     - 7,968 um^2
-   * - worst slack before repair
-     - -261 ps
-   * - total negative slack before repair
-     - -56 ns
+     - 7,972 um^2
+     - 6,428 um^2
+   * - worst slack
+     - -281 ps
+     - -79 ps
+   * - total negative slack
+     - -42 ns
+     - -17 ns
 
-The count is far above the 12,000 cells planned for the solver. The registers dominate: the factor store holds
-4,896 bits, the inputs about 1,500, the queue, pivots and solution about 1,400, and the pipelines the rest. The
-library's only usable register (``DFFHQN``) needs an inverter to keep its polarity, and each register with an
-enable needs a multiplexer, so a stored bit costs about three cells before the two read ports. A budget of 12,000
-cells would allow about 3,000 stored bits, less than the factor itself at any useful width. The planned size of the
-top must be corrected with this count (design review item R9). Clock gating of the store's words by synthesis
-would remove most of the enable multiplexers.
+.. list-table:: Cells by unit (each with its own words and multipliers)
+   :header-rows: 1
 
-The paths that still miss 941 ps are the scaler's final round-and-saturate after its variable shift, the store's
-72-word read multiplexers into the multiply operands, and the scaler's operand selection into its first multiply
-stage. A registered store read would add a cycle to each column and each substitution step (about 25 cycles,
-which still fits in 700 only if the other stages stay as they are). These are open.
+   * - Unit
+     - First RTL
+     - Now
+   * - store (with its gates)
+     - 14,972
+     - 5,339
+   * - inputs
+     - 9,846
+     - 5,367
+   * - multiply-accumulate (with the store's read selection and eight multipliers)
+     - 14,425
+     - 14,075
+   * - scaler (with two multipliers)
+     - 8,580
+     - 6,753
+   * - reciprocal square root (with two multipliers)
+     - 2,772
+     - 2,902
+   * - control, solution and returned coefficients
+     - 5,960
+     - 3,773
+
+The gain comes from the clock-gated words, which removed an enable multiplexer and an inverter from each of about
+7,900 stored bits, and from the shorter rounding logic. The factor store is now about one cell a bit. The rest of
+the count is the arithmetic and the read selection: the eight 18 x 18 multipliers of the two pipelines take about
+6,700 cells, the scaler's two 26 x 19 multipliers about 4,000, and the store's two read selections most of the
+7,356 cells of the multiply-accumulate unit's own logic.
+
+The solver is still above the share of about 25,000 cells that the top's ceiling leaves it, and its worst slack is
+still negative. The remaining paths of -80 to -40 ps are the multipliers' first stages (the operand registers
+drive about 45 pins each before the partial products), the scaler's operand selection into its first multiplier
+stage, the scaler's final rounding after the multiply, and the prescale by the pivot exponent. These are the next
+steps, in order of gain:
+
+* A pivot row register for the second read port. The diagonal issue of each column already reads row j through
+  the first port, so the row can be kept while the column's other rows are issued, and the back substitution can
+  keep s there. The second port's selection (about half of the two) then becomes a selection among eight words.
+* Multipliers that leave their first stage in carry-save form and add once in the second, so the first stage has
+  no carry chain.
+* The scaler's root for the head of its queue held in a register ahead of the pop, so its first multiplier stage
+  starts from registers.
+
+A registered store read would add a cycle to each column's loop and to each substitution step (about 21 cycles,
+which does not fit in 700 with the schedule as it is).
 
 Verification
 ------------
@@ -309,6 +367,8 @@ Verification
 ``tb/unit/solver/niamey_solver_tb.sv`` drives ``niamey_solver`` with the cases that ``model/solver_cases.py`` writes
 to ``tests/cases/solver/`` (load, beats, expected coefficients and failure flag). It checks every coefficient
 bit-exactly, the index order, the failure flag, ``busy`` and the cycle bound, and repeats a case back to back.
+It passes in Verilator and in the simulator, also from random start states of the solver's registers. The gated
+words are simulated with the model of the library's clock gate in ``rtl/lib/sim``.
 
 .. list-table:: Solver cases
    :header-rows: 1
