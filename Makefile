@@ -4,9 +4,12 @@ FLOW := build/flow
 CHAN := $(FLOW)/niamey_chan
 TOP := $(FLOW)/niamey
 
-LIB_RTL := $(sort $(wildcard rtl/lib/*.sv))
-CHAN_RTL := $(sort $(wildcard rtl/chan/*.sv))
-TOP_RTL := $(sort $(wildcard rtl/top/*.sv))
+# RTL_DIR may name a snapshot of rtl/ to build, such as an exported commit
+RTL_DIR ?= rtl
+export RTL_DIR
+LIB_RTL := $(sort $(wildcard $(RTL_DIR)/lib/*.sv))
+CHAN_RTL := $(sort $(wildcard $(RTL_DIR)/chan/*.sv))
+TOP_RTL := $(sort $(wildcard $(RTL_DIR)/top/*.sv))
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 
 # A stage runs again only when the content of its inputs changed: its fingerprint file
@@ -15,7 +18,7 @@ fingerprint = mkdir -p $(dir $(1)) && sha256sum $(2) | sha256sum > $(1).new && \
 	if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
 .PHONY: all chan chan-synth chan-floorplan chan-place chan-timing chan-abstract \
-	top top-synth top-floorplan top-place top-timing images check check-chan check-top clean-flow FORCE
+	top top-synth top-floorplan top-place top-timing images check check-chan check-top rtl-head clean-flow FORCE
 
 all: chan top images check
 
@@ -108,6 +111,10 @@ check-chan: $(CHAN)/place.odb
 	FLOW_LEVEL=niamey_chan openroad -no_splash -exit flow/check/check_floorplan.tcl
 check-top: $(TOP)/place.odb
 	FLOW_LEVEL=niamey openroad -no_splash -exit flow/check/check_floorplan.tcl
+
+# the committed RTL of HEAD, for builds beside work in progress
+rtl-head:
+	rm -rf $(FLOW)/rtl_head && mkdir -p $(FLOW)/rtl_head && git archive HEAD rtl | tar -x -C $(FLOW)/rtl_head --strip-components=1
 
 clean-flow:
 	rm -rf $(FLOW)

@@ -279,13 +279,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set length 0
     set last "NULL"
     while {$net ne "NULL" && $length <= $flops} {
-        set flop [next_scan_input $net 8]
+        set flop [next_scan_input $net 32]
         if {$flop eq "NULL"} break
         incr length
         set last $flop
         set net [[$flop findITerm QN] getNet]
     }
-    if {$net eq "NULL" || ![reaches_port $net "scan_out\[$port\]" 8]} {
+    if {$net eq "NULL" || ![reaches_port $net "scan_out\[$port\]" 32]} {
         fail "chain $port ends after $length flops away from scan_out\[$port\]"
     }
     lappend lengths $length

@@ -16,6 +16,7 @@ save_stage $level global_place
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+repair_design
 save_stage $level repair
 
 detailed_placement

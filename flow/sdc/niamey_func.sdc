@@ -3,13 +3,15 @@ create_clock -name clk -period 941 [get_ports clk]
 
 # The divider's gate passes every second pulse of clk, so clk_axil rises on the core's
 # rising edges with the core's high time: edges 1, 2 and 5 of clk, not a 50% divide.
-create_generated_clock -name clk_axil -source [get_ports clk] -edges {1 2 5} [get_pins $axil_gate_output]
+create_generated_clock -name clk_axil -source [get_ports clk] -edges {1 2 5} [get_pins u_divider/u_gate/u_icg/GCLK]
 
 set_clock_uncertainty -setup 30 [get_clocks {clk clk_axil}]
 set_clock_uncertainty -hold 8 [get_clocks {clk clk_axil}]
 
 # scan shift is off in this mode, so the clamps follow the sequencer and the gate divides
-set_case_analysis 0 [get_ports scan_en]
+if {![info exists scan_enable_free]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
@@ -63,11 +65,19 @@ set_output_delay {*}$axil -min 0 $axil_outputs
 set_output_delay {*}$core -max 423 [get_ports axil_phase]
 set_output_delay {*}$core -min 0 [get_ports axil_phase]
 
-# scan ports, half the period; they carry no function while scan_en is low
+# scan ports, half the period where the flow times shifting at the core clock
 set_input_delay {*}$core -max 470 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 470 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
+# With scan_en held low no scan flop takes its scan input, and only the tester reads
+# scan_out, while shifting, which scan_shift times. The chains' ends cross the die to the
+# west edge, so they are cut here rather than held to the core clock.
+if {![info exists scan_enable_free]} {
+    set_false_path -from [get_ports {scan_in[*]}]
+    set_false_path -to [get_ports {scan_out[*]}]
+}
 
 # The reset and the power manager's levels are asynchronous and pass two-flop
 # synchronisers; one period bounds their wires so that a change reaches the first stage

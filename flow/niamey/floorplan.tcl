@@ -1,0 +1,133 @@
+source flow/niamey/setup.tcl
+read_platform SS $macros $blocks
+read_verilog build/flow/$level/synth.v
+link_design $level
+dont_use_cells
+read_flow_constraints $level
+
+swap_scan_flops $scan_exclude
+
+# Die from the partition's outline: two rows of four partitions on either side of the
+# spine, channels between them, the west column, an east channel for the residual pins
+# and the always-on strips at the north and south edges.
+proc on_grid {value} {
+    global grid_step
+    expr {floor($value / $grid_step + 1e-6) * $grid_step}
+}
+set partition [[ord::get_db] findMaster niamey_chan]
+set partition_width [ord::dbu_to_microns [$partition getWidth]]
+set partition_height [ord::dbu_to_microns [$partition getHeight]]
+set columns {}
+set x [on_grid $west_column]
+for {set column 0} {$column < 4} {incr column} {
+    lappend columns $x
+    set x [on_grid [expr {$x + $partition_width + $channel}]]
+}
+set south_row [on_grid $strip]
+set north_row [on_grid [expr {$south_row + $partition_height + $spine}]]
+set die_width [expr {ceil(([lindex $columns 3] + $partition_width + $east_channel) / 0.432) * 0.432}]
+set die_height [expr {ceil(($north_row + $partition_height + $strip) / 0.54) * 0.54}]
+puts "die: $die_width x $die_height um"
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height] -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+set_layers $signal_top
+
+# Partitions: channel c is u_chan<c>, north row 0 to 3 and south row 4 to 7, west to
+# east. The south row is mirrored so that both inner edges face the spine.
+set block [ord::get_db_block]
+for {set channel_index 0} {$channel_index < 8} {incr channel_index} {
+    set inst [$block findInst u_chan$channel_index]
+    if {$inst eq "NULL"} { error "no partition u_chan$channel_index" }
+    set x [lindex $columns [expr {$channel_index % 4}]]
+    if {$channel_index < 4} {
+        place_macro -macro_name u_chan$channel_index -location [list $x $north_row] -orientation R0 -exact
+    } else {
+        place_macro -macro_name u_chan$channel_index -location [list $x $south_row] -orientation MX -exact
+    }
+    $inst setPlacementStatus FIRM
+}
+
+# The power store's two SRAMs are too tall for the spine upright, so they lie turned at
+# its middle, one under the north row with pins facing south and one over the south row
+# with pins facing north; the store's logic sits between them.
+set stores {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x128"} { lappend stores $inst }
+}
+if {[llength $stores] != 2} { error "expected two power-store SRAMs, found [llength $stores]" }
+set stores [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $stores]
+set sram [[lindex $stores 0] getMaster]
+set sram_long [ord::dbu_to_microns [$sram getHeight]]
+set sram_short [ord::dbu_to_microns [$sram getWidth]]
+set spine_bottom [expr {$south_row + $partition_height}]
+set store_x [on_grid [expr {$die_width / 2 - $sram_long / 2}]]
+place_macro -macro_name [[lindex $stores 0] getName] -location [list $store_x [expr {$north_row - $macro_halo - $sram_short}]] -orientation R90
+place_macro -macro_name [[lindex $stores 1] getName] -location [list $store_x [expr {$spine_bottom + $macro_halo}]] -orientation R270
+foreach inst $stores { $inst setPlacementStatus FIRM }
+
+# Channels hold routes only: their rows would be too short for taps.
+set channel_boxes {}
+for {set column 0} {$column < 3} {incr column} {
+    set left [expr {[lindex $columns $column] + $partition_width}]
+    set right [lindex $columns [expr {$column + 1}]]
+    foreach {bottom top} [list $south_row $spine_bottom $north_row [expr {$north_row + $partition_height}]] {
+        set box [lmap value [list $left $bottom $right $top] { ord::microns_to_dbu $value }]
+        odb::dbBlockage_create $block {*}$box
+        lappend channel_boxes $box
+    }
+}
+
+# pins
+set cell_pins {}
+set east {}
+set west {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    if {[regexp {^cell_in([0-7])_} $name -> channel_index]} {
+        dict lappend cell_pins $channel_index $name
+    } elseif {[string match res_out* $name]} {
+        lappend east $name
+    } elseif {$name ne "clk"} {
+        lappend west $name
+    }
+}
+
+# cell inputs over their own partition
+dict for {channel_index names} $cell_pins {
+    set x [lindex $columns [expr {$channel_index % 4}]]
+    set span "[expr {$x + 2}]-[expr {$x + $partition_width - 2}]"
+    set edge [expr {$channel_index < 4 ? "top" : "bottom"}]
+    set_io_pin_constraint -pin_names $names -region $edge:$span
+}
+
+# residuals leave on the east edge beside the spine, everything else on the west
+set_io_pin_constraint -pin_names $east -region right:[expr {$spine_bottom - $partition_height / 2}]-[expr {$north_row + $partition_height / 2}]
+set_io_pin_constraint -pin_names $west -region left:[expr {$spine_bottom - $partition_height / 2}]-[expr {$north_row + $partition_height / 2}]
+
+# the clock enters at the southwest corner, where the radio's clock generator is
+place_pin -pin_name clk -layer M4 -location [list 0 [expr {$strip / 2}]] -force_to_die_boundary
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# taps and grid
+tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# the channels' row pieces hold no cell, so they need no taps
+set removed 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ni {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
+    set cell [$inst getBBox]
+    foreach box $channel_boxes {
+        lassign $box left bottom right top
+        if {[$cell xMax] > $left && [$cell xMin] < $right && [$cell yMax] > $bottom && [$cell yMin] < $top} {
+            odb::dbInst_destroy $inst
+            incr removed
+            break
+        }
+    }
+}
+puts "taps: $removed removed from the channels"
+source flow/niamey/pdn.tcl
+
+save_stage $level floorplan
