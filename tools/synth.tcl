@@ -41,12 +41,13 @@ if {$level eq "niamey"} {
 }
 flow_source $platform/setRC.tcl
 
-# sources
-set sources [lsort [glob rtl/lib/*.sv]]
+# sources, from RTL_DIR where a snapshot of the RTL is to be built
+set rtl [expr {[info exists env(RTL_DIR)] ? $env(RTL_DIR) : "rtl"}]
+set sources [lsort [glob $rtl/lib/*.sv]]
 if {$level eq "niamey_chan"} {
-    lappend sources {*}[lsort [glob rtl/chan/*.sv]]
+    lappend sources {*}[lsort [glob $rtl/chan/*.sv]]
 } else {
-    lappend sources {*}[lsort [glob rtl/chan/*.sv]] {*}[lsort [glob rtl/top/*.sv]]
+    lappend sources {*}[lsort [glob $rtl/chan/*.sv]] {*}[lsort [glob $rtl/top/*.sv]]
     read_rtl -blackbox niamey_chan
 }
 foreach parameter $parameters {
@@ -101,17 +102,30 @@ proc total {module} {
     foreach child [dict get $children $module] { incr sum [total [lindex $child 0]] }
     return $sum
 }
+# instances that differ only by generate index are summed on one line (g_clamp[*])
 proc units {file module path depth} {
     global children
-    foreach child [lsort -index 1 [dict get $children $module]] {
+    set groups {}
+    foreach child [dict get $children $module] {
         lassign $child type name
-        puts $file [format "%-44s %8d" "$path$name" [total $type]]
-        if {$depth > 1} { units $file $type "$path$name/" [expr {$depth - 1}] }
+        set key [regsub -all {\[[0-9]+\]} $name {[*]}]
+        dict lappend groups $key $child
+    }
+    foreach key [lsort [dict keys $groups]] {
+        set members [dict get $groups $key]
+        set sum 0
+        foreach child $members { incr sum [total [lindex $child 0]] }
+        set label [expr {[llength $members] > 1 ? "$path$key ([llength $members])" : "$path[lindex $members 0 1]"}]
+        puts $file [format "%-52s %8d" $label $sum]
+        if {$depth > 1 && [llength $members] == 1} {
+            units $file [lindex $members 0 0] "$path[lindex $members 0 1]/" [expr {$depth - 1}]
+        }
     }
 }
+
 set file [open $out/synth_units.txt w]
-puts $file [format "%-44s %8s" unit cells]
-puts $file [format "%-44s %8d" "$level (all)" [total $level]]
-puts $file [format "%-44s %8d" "$level (own)" [dict get $leaves $level]]
+puts $file [format "%-52s %8s" unit cells]
+puts $file [format "%-52s %8d" "$level (all)" [total $level]]
+puts $file [format "%-52s %8d" "$level (own)" [dict get $leaves $level]]
 units $file $level "" 2
 close $file
