@@ -42,6 +42,12 @@ module niamey_solver_mac (
     end
   end
 
+  // The operands hold the complement, so each flop's inverted output drives its multipliers directly.
+  logic [17:0] a_re_n [2];
+  logic [17:0] a_im_n [2];
+  logic [17:0] w_re_n [2];
+  logic [17:0] w_im_n [2];
+
   always_ff @(posedge clk) begin
     op_back <= issue_back;
     op_first <= issue_first;
@@ -51,23 +57,30 @@ module niamey_solver_mac (
     for (int h = 0; h < 2; h++) begin
       op_sum[h] <= word_b[36*h +: 36];
       if (issue_mask[h]) begin
-        a_re[h] <= word_a[36*h +: 18];
-        a_im[h] <= word_a[36*h+18 +: 18];
+        a_re_n[h] <= ~word_a[36*h +: 18];
+        a_im_n[h] <= ~word_a[36*h+18 +: 18];
       end else begin
-        a_re[h] <= 18'sd0;
-        a_im[h] <= 18'sd0;
+        a_re_n[h] <= '1;
+        a_im_n[h] <= '1;
       end
       if (!issue_mask[h]) begin
-        w_re[h] <= 18'sd0;
-        w_im[h] <= 18'sd0;
+        w_re_n[h] <= '1;
+        w_im_n[h] <= '1;
       end else if (issue_back) begin
-        w_re[h] <= vector[17:0];
-        w_im[h] <= vector[35:18];
+        w_re_n[h] <= ~vector[17:0];
+        w_im_n[h] <= ~vector[35:18];
       end else begin
-        w_re[h] <= word_b[36*h +: 18];
-        w_im[h] <= word_b[36*h+18 +: 18];
+        w_re_n[h] <= ~word_b[36*h +: 18];
+        w_im_n[h] <= ~word_b[36*h+18 +: 18];
       end
     end
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : g_operand
+    assign a_re[h] = ~a_re_n[h];
+    assign a_im[h] = ~a_im_n[h];
+    assign w_re[h] = ~w_re_n[h];
+    assign w_im[h] = ~w_im_n[h];
   end
 
   // two complex products

@@ -98,7 +98,16 @@ module niamey_solver_scale (
   logic [2:0]         tail;
   logic [3:0]         count;
 
-  assign pop = count != 4'd0 && known[queue_column[head]];
+  // head of the queue, held in registers so that the multiplier starts from flops
+  logic [2:0]         head_next;
+  logic signed [25:0] head_re;
+  logic signed [25:0] head_im;
+  logic [4:0]         head_row;
+  logic [3:0]         head_column;
+  logic [17:0]        head_root;
+
+  assign pop = count != 4'd0 && known[head_column];
+  assign head_next = head + 3'(pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -131,6 +140,61 @@ module niamey_solver_scale (
     );
   end
 
+  logic signed [25:0] next_re;
+  logic signed [25:0] next_im;
+  logic [4:0]         next_row;
+  logic [3:0]         next_column;
+
+  always_comb begin
+    next_re = queue_re[head_next];
+    next_im = queue_im[head_next];
+    next_row = queue_row[head_next];
+    next_column = queue_column[head_next];
+    if (entry_valid && count == 4'(pop)) begin
+      next_re = prescaled_re;
+      next_im = prescaled_im;
+      next_row = entry_row;
+      next_column = entry_column;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_re <= next_re;
+    head_im <= next_im;
+    head_row <= next_row;
+    head_column <= next_column;
+    if (root_valid && root_column == next_column) begin
+      head_root <= root_mantissa;
+    end else begin
+      head_root <= mantissa[next_column];
+    end
+  end
+
+  // The substitution takes the columns from 15 down to 0, so the next one's root is fetched ahead.
+  logic [3:0]  back_next;
+  logic [17:0] back_root;
+  logic [3:0]  back_shift;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      back_next <= 4'd15;
+    end else if (back_valid) begin
+      back_next <= back_index - 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    back_root <= mantissa[back_next];
+    back_shift <= shift[back_next];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && back_valid) begin
+      assert (back_index == back_next)
+      else $error("back substitution out of order: column %0d, expected %0d", back_index, back_next);
+    end
+  end
+
   // multiply by the reciprocal root
   logic signed [25:0] factor_re;
   logic signed [25:0] factor_im;
@@ -140,14 +204,16 @@ module niamey_solver_scale (
   logic signed [44:0] product_im;
 
   always_comb begin
-    factor_column = back_valid ? back_index : queue_column[head];
-    factor_root = $signed({1'b0, mantissa[factor_column]});
     if (back_valid) begin
+      factor_column = back_index;
+      factor_root = $signed({1'b0, back_root});
       factor_re = 26'(back_re);
       factor_im = 26'(back_im);
     end else begin
-      factor_re = queue_re[head];
-      factor_im = queue_im[head];
+      factor_column = head_column;
+      factor_root = $signed({1'b0, head_root});
+      factor_re = head_re;
+      factor_im = head_im;
     end
   end
 
@@ -176,11 +242,11 @@ module niamey_solver_scale (
 
   always_ff @(posedge clk) begin
     stage_back <= {stage_back[0], back_valid};
-    stage_row[0] <= queue_row[head];
+    stage_row[0] <= head_row;
     stage_row[1] <= stage_row[0];
     stage_column[0] <= factor_column;
     stage_column[1] <= stage_column[0];
-    stage_shift <= shift[factor_column];
+    stage_shift <= back_shift;
     amount <= stage_back[0] ? 5'd8 + 5'(stage_shift) : 5'd23;
   end
 
