@@ -278,17 +278,10 @@ module niamey_txref (
   assign issue_members = (issue && !ref_error) ? (member | candidate) : '0;
   assign popped        = issue_members | drop;
 
-  // a stalled member holds the join only while the reference and every other member are ready
+  // a member that holds no cell while the reference holds a symbol stalls, whatever the others hold
   always_comb begin
     for (int c = 0; c < 8; c++) begin
-      logic others_ready;
-      others_ready = 1'b1;
-      for (int other = 0; other < 8; other++) begin
-        if ((other != c) && member[other] && !credit_nonzero[other]) begin
-          others_ready = 1'b0;
-        end
-      end
-      stalling[c] = member[c] && !credit_nonzero[c] && head_valid && others_ready;
+      stalling[c] = member[c] && !credit_nonzero[c] && head_valid;
       timeout[c]  = stalling[c] && (stall_limit != '0) && ((17'(stall_count[c]) + 17'd1) >= 17'(stall_limit));
     end
   end
