@@ -136,9 +136,11 @@ Streams
 -------
 
 The cell inputs and the reference are AXI4-Stream: a transfer happens in a cycle where ``tvalid`` and ``tready``
-are both high. The block accepts at most one symbol every two cycles on the reference and on each channel in the
-join. A source that offers a cell every cycle is held back by ``tready``. A channel outside the join keeps taking
-cells into its eight-cell FIFO while it discards, and holds them, with ``tready`` low, while it waits.
+are both high. The block accepts at most one symbol every two cycles on the reference. A channel in the join is
+paced by the join, at one cell every two cycles on average, and its eight-cell FIFO can take up to eight cells
+back to back. A source that offers a cell every cycle is held back by ``tready``. A channel outside the join that
+discards takes up to one cell a cycle, so that it catches up with the reference, and a channel that waits holds
+its cells, with ``tready`` low once its FIFO is full.
 
 A residual burst is 4,096 cells in index order with ``tvalid`` high in every cycle and ``tlast`` on the last. The
 bursts of all member channels of a CPI start in the same cycle. An excluded cell leaves as zero with ``tuser``

@@ -13,12 +13,13 @@ module niamey_chan_input (
   output logic        head_user
 );
 
-  // input register
+  // input register: the top passes only transfers made at its port, which registers cell_tready
+  // once more, so a cell can arrive in the cycle after cell_tready falls
   logic        take;
   logic [31:0] take_data;
   logic        take_user;
 
-  assign take = cell_tvalid & cell_tready;
+  assign take = cell_tvalid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -32,7 +33,8 @@ module niamey_chan_input (
     take_user <= cell_tuser;
   end
 
-  // credits cover the cell in the input register as well as the stored ones
+  // occupancy counts the cell in the input register as well as the stored ones; cell_tready
+  // leaves room for the cell that the port may still pass while it is high
   logic [3:0] occupancy;
   logic [3:0] occupancy_next;
 
@@ -44,7 +46,7 @@ module niamey_chan_input (
       cell_tready <= 1'b0;
     end else begin
       occupancy <= occupancy_next;
-      cell_tready <= occupancy_next < 4'd8;
+      cell_tready <= (occupancy_next + {3'd0, cell_tready}) < 4'd8;
     end
   end
 
@@ -69,11 +71,14 @@ module niamey_chan_input (
 
   assign {head_user, head_data} = storage[read_pointer];
 
-  // the top pops only cells it holds a credit for
+  // the top pops only cells it holds a credit for, and no cell arrives at a full FIFO
   always_ff @(posedge clk) begin
-    if (!reset)
+    if (!reset) begin
       assert (!pop || occupancy != 4'd0)
         else $error("pop from an empty cell FIFO");
+      assert (occupancy_next <= 4'd8)
+        else $error("cell FIFO overflow");
+    end
   end
 
 endmodule

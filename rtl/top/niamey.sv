@@ -324,13 +324,12 @@ module niamey (
             closed[c], take_last[c], take_valid[c]} = chan_held[c];
   end
 
-  // The partition lowers cell_tready one cycle late as seen at the port, so the port is
-  // paced at one cell every two cycles: a FIFO with room for one more then never overflows.
+  // the partition's cell_tready leaves room for the cell that this register lets through after it falls
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       cell_tready_port <= '0;
     end else begin
-      cell_tready_port <= {8{join_open}} & clamped_tready & ~cell_transfer;
+      cell_tready_port <= {8{join_open}} & clamped_tready;
     end
   end
 

@@ -106,7 +106,7 @@ module niamey_top_tb;
 
   // watchdog
   initial begin
-    #(PERIOD * 400000);
+    #(PERIOD * 600000);
     $display("ref queue %0d ref position %0d cpi %0d hold %b %b", ref_queue.size(), dut.u_txref.ref_position,
              dut.u_txref.ref_cpi, dut.u_txref.subtraction_hold, dut.u_txref.close_hold);
     for (int c = 0; c < 4; c++) begin
@@ -290,6 +290,25 @@ module niamey_top_tb;
               paired[c][ref_cpi]++;
             end
           end
+        end
+      end
+    end
+  end
+
+  // first and last issue of each reference CPI, for the join's rate
+  longint issue_first [32];
+  longint issue_last [32];
+
+  always @(posedge clk) begin
+    if (((dut.spine_pop_valid & ~dut.spine_pop_drop) != '0) && dut.chan_rst_n) begin
+      int ref_cpi;
+      ref_cpi = int'(dut.spine_sym_x[19:12]);
+      if (ref_cpi < 32) begin
+        if (dut.spine_sym_cell == 12'd0) begin
+          issue_first[ref_cpi] = cycle;
+        end
+        if (dut.spine_sym_cell == 12'd4095) begin
+          issue_last[ref_cpi] = cycle;
         end
       end
     end
@@ -500,14 +519,22 @@ module niamey_top_tb;
       expect_paired(c, 0, CELLS, "clean");
       expect_paired(c, 1, CELLS, "clean");
     end
+    for (int k = 0; k < 2; k++) begin
+      if (issue_last[k] - issue_first[k] != 2 * (CELLS - 1)) begin
+        fail($sformatf("CPI %0d issued in %0d cycles, expected %0d", k, issue_last[k] - issue_first[k],
+                       2 * (CELLS - 1)));
+      end
+    end
     expect_register(12'h010, 32'hFFFF_FFFF, 32'h0, "STATUS after clean CPIs");
 
     $display("cycle %0d: CPI 2", cycle);
-    // CPI 2: channel 1 ends early, channel 2 misses its tlast, channel 3 is disabled for a while
+    // CPI 2: channel 1 ends early, channel 2 misses its tlast, channel 3 is disabled for a while; the
+    // reference never pauses, so channel 3 must discard faster than it runs to rejoin at CPI 3
     exact[1] = 1'b0;
     exact[2] = 1'b0;
     send_ref(2, CELLS - 1);
     send_ref(3, CELLS - 1);
+    send_ref(4, CELLS - 1);
     send_cpi(0, 2, CELLS, CELLS - 1);
     send_cpi(1, 2, 1001, 1000);
     send_cpi(2, 2, CELLS + 100, CELLS + 99);
@@ -519,19 +546,10 @@ module niamey_top_tb;
         end
       end
     end
-    wait_cycles(3000);
-    axil_write(12'h004, 32'h0000_0007, 4'h1, 0);
     wait_cycles(2000);
+    axil_write(12'h004, 32'h0000_0007, 4'h1, 0);
+    wait_cycles(1500);
     axil_write(12'h004, 32'h0000_000F, 4'h1, 0);
-
-    // the reference waits after CPI 3 so that channel 3 can catch up
-    while (ref_queue.size() != 0) begin
-      wait_cycles(16);
-    end
-    ref_pause = 1'b1;
-    send_ref(4, CELLS - 1);
-    wait_cycles(6000);
-    ref_pause = 1'b0;
     wait_idle();
     show_paired();
     expect_register(12'h010, 32'hFFFF_FFFF, 32'h0000_0006, "STATUS framing bits");
@@ -543,8 +561,8 @@ module niamey_top_tb;
     // channel 2 ends its discard 100 cells after the reference boundary, so it joins one CPI later
     expect_paired(2, 3, 0, "missing tlast rejoin");
     expect_paired(2, 4, CELLS, "missing tlast rejoin");
-    expect_paired(3, 3, 0, "disabled channel");
-    expect_paired(3, 4, CELLS, "disabled channel rejoin");
+    expect_paired(3, 3, CELLS, "disabled channel catches up");
+    expect_paired(3, 4, CELLS, "disabled channel catches up");
     if ((paired[1][2] == CELLS) || (paired[2][2] == CELLS) || (paired[3][2] == CELLS)) begin
       fail("a channel that left kept its CPI 2");
     end
@@ -552,8 +570,11 @@ module niamey_top_tb;
     expect_register(12'h010, 32'hFFFF_FFFF, 32'h0, "STATUS cleared");
 
     $display("cycle %0d: CPI 5", cycle);
-    // CPI 5: channel 0 stalls past the limit and rejoins with its own number
+    // CPI 5: channel 0 stalls past the limit, catches up while the reference runs on, and rejoins at
+    // CPI 6 with its own number
     send_ref(5, CELLS - 1);
+    send_ref(6, CELLS - 1);
+    send_ref(7, CELLS - 1);
     for (int c = 0; c < 4; c++) begin
       send_cpi(c, 5, CELLS, CELLS - 1);
       send_cpi(c, 6, CELLS, CELLS - 1);
@@ -565,34 +586,76 @@ module niamey_top_tb;
     chan_pause[0] = 1'b1;
     wait_cycles(800);
     chan_pause[0] = 1'b0;
-    send_ref(6, CELLS - 1);
-    while (ref_queue.size() != 0) begin
-      wait_cycles(16);
-    end
-    ref_pause = 1'b1;
-    send_ref(7, CELLS - 1);
-    wait_cycles(3000);
-    ref_pause = 1'b0;
     wait_idle();
     show_paired();
     expect_register(12'h010, 32'hFFFF_FFFF, 32'h0001_0000, "STATUS stall bit");
+    expect_paired(0, 6, CELLS, "time-out rejoin");
     expect_paired(0, 7, CELLS, "time-out rejoin");
     expect_paired(1, 5, CELLS, "others keep their rate");
     expect_paired(1, 6, CELLS, "others keep their rate");
     if (paired[0][5] == CELLS) begin
       fail("the stalled channel kept its CPI");
     end
+    axil_write(12'h010, 32'h0001_0000, 4'hF, 0);
 
-    $display("cycle %0d: power down in the middle", cycle);
-    // power down in the middle of CPI 8, drain, then recover
-    exact = '0;
+    $display("cycle %0d: CPI 8", cycle);
+    // CPI 8: channels 1 and 2 stall together; each times out on its own wait and both rejoin at CPI 9
     send_ref(8, CELLS - 1);
     send_ref(9, CELLS - 1);
-    send_ref(10, CELLS - 1);
     for (int c = 0; c < 4; c++) begin
       send_cpi(c, 8, CELLS, CELLS - 1);
       send_cpi(c, 9, CELLS, CELLS - 1);
+    end
+    while (chan_queue[1].size() > CELLS + 3000) begin
+      wait_cycles(1);
+    end
+    chan_pause[2:1] = 2'b11;
+    mark = cycle;
+    wait_cycles(800);
+    chan_pause[2:1] = 2'b00;
+    wait_idle();
+    show_paired();
+    expect_register(12'h010, 32'hFFFF_FFFF, 32'h0006_0000, "STATUS stall bits of two channels");
+    expect_paired(0, 8, CELLS, "two stalled channels");
+    expect_paired(3, 8, CELLS, "two stalled channels");
+    for (int c = 1; c < 3; c++) begin
+      if (paired[c][8] == CELLS) begin
+        fail($sformatf("stalled channel %0d kept its CPI 8", c));
+      end
+      expect_paired(c, 9, CELLS, "two stalled channels rejoin");
+    end
+    axil_write(12'h010, 32'h0006_0000, 4'hF, 0);
+
+    $display("cycle %0d: CPI 10", cycle);
+    // CPI 10: with STALL_LIMIT at 0 a long stall holds the join and nobody leaves
+    axil_write(12'h00C, 32'h0000_0000, 4'h3, 0);
+    send_ref(10, CELLS - 1);
+    for (int c = 0; c < 4; c++) begin
       send_cpi(c, 10, CELLS, CELLS - 1);
+    end
+    while (chan_queue[3].size() > 3000) begin
+      wait_cycles(1);
+    end
+    chan_pause[3] = 1'b1;
+    wait_cycles(1000);
+    chan_pause[3] = 1'b0;
+    wait_idle();
+    expect_register(12'h010, 32'hFFFF_FFFF, 32'h0, "STATUS without a time-out");
+    for (int c = 0; c < 4; c++) begin
+      expect_paired(c, 10, CELLS, "time-out disabled");
+    end
+    axil_write(12'h00C, 32'h0000_0100, 4'h3, 0);
+
+    $display("cycle %0d: power down in the middle", cycle);
+    // power down in the middle of CPI 11, drain, then recover
+    exact = '0;
+    send_ref(11, CELLS - 1);
+    send_ref(12, CELLS - 1);
+    send_ref(13, CELLS - 1);
+    for (int c = 0; c < 4; c++) begin
+      send_cpi(c, 11, CELLS, CELLS - 1);
+      send_cpi(c, 12, CELLS, CELLS - 1);
+      send_cpi(c, 13, CELLS, CELLS - 1);
     end
     wait_cycles(3000);
     sns_iso_en = 1'b1;
@@ -632,7 +695,7 @@ module niamey_top_tb;
     expect_register(12'h024, 32'hFFFF_FFFF, 32'h0, "POWER after recovery");
     wait_idle();
     for (int c = 0; c < 4; c++) begin
-      if (paired[c][10] != CELLS) begin
+      if (paired[c][13] != CELLS) begin
         fail($sformatf("channel %0d did not rejoin after recovery", c));
       end
     end
