@@ -67,8 +67,6 @@ module niamey_solver (
   // factor store
   logic [4:0]  read_a_row;
   logic [2:0]  read_a_word;
-  logic [4:0]  read_b_row;
-  logic [2:0]  read_b_word;
   logic [71:0] read_a_data;
   logic [71:0] read_b_data;
   logic [4:0]  write_row;
@@ -80,10 +78,7 @@ module niamey_solver (
       .clk         (clk),
       .read_a_row  (read_a_row),
       .read_a_word (read_a_word),
-      .read_b_row  (read_b_row),
-      .read_b_word (read_b_word),
       .read_a_data (read_a_data),
-      .read_b_data (read_b_data),
       .write_row   (write_row),
       .write_word  (write_word),
       .write_enable(write_enable),
@@ -167,6 +162,7 @@ module niamey_solver (
   logic [3:0]         out_column;
   logic signed [17:0] out_re;
   logic signed [17:0] out_im;
+  logic [71:0]        out_word;
 
   assign column_valid = result_valid && !result_back && !result_tag[9] && state == FACTOR;
 
@@ -194,7 +190,8 @@ module niamey_solver (
       .out_row      (out_row),
       .out_column   (out_column),
       .out_re       (out_re),
-      .out_im       (out_im)
+      .out_im       (out_im),
+      .out_word     (out_word)
   );
 
   // factor schedule
@@ -374,30 +371,68 @@ module niamey_solver (
       issue_tag = {back_first, back_word, 1'b0, step[0] ^ 1'b1, step - 4'd1};
       read_a_row = 5'(step);
       read_a_word = back_word;
-      read_b_row = 5'd16;
-      read_b_word = back_word;
     end else begin
       issue_mask[0] = {word, 1'b0} < column;
       issue_mask[1] = {word, 1'b1} < column;
       issue_tag = {row == 5'(column), row, column};
       read_a_row = row;
       read_a_word = word;
-      read_b_row = start_read ? 5'd16 : 5'(column);
-      read_b_word = start_read ? 3'd7 : word;
     end
+    write_row = out_row;
+    write_word = out_column[3:1];
+    write_enable[0] = state != BACK && out_valid && !out_back && !out_column[0];
+    write_enable[1] = state != BACK && out_valid && !out_back && out_column[0];
+    write_data = out_word;
+  end
+
+  // Pivot row: the diagonal issue of column j reads row j through the store's port and keeps it for the
+  // column's other rows. The issue of row 16 in column 15 leaves s there for the substitution, which then
+  // updates it in place.
+  logic [71:0] pivot_row [8];
+  logic [71:0] pivot_data;
+  logic [2:0]  pivot_write_word;
+  logic [1:0]  pivot_write;
+  logic [2:0]  pivot_read_word;
+  logic [71:0] pivot_read;
+
+  always_comb begin
+    pivot_write_word = word;
+    pivot_write = {2{factor_issue && (row == 5'(column) || row == 5'd16 && column == 4'd15)}};
+    pivot_data = read_a_data;
     if (state == BACK) begin
-      write_row = 5'd16;
-      write_word = result_tag[8:6];
-      write_enable = (result_valid && result_back) ? result_mask : 2'b00;
-      write_data = result_word;
-    end else begin
-      write_row = out_row;
-      write_word = out_column[3:1];
-      write_enable[0] = out_valid && !out_back && !out_column[0];
-      write_enable[1] = out_valid && !out_back && out_column[0];
-      write_data = {out_im, out_re, out_im, out_re};
+      pivot_write_word = result_tag[8:6];
+      pivot_write = (result_valid && result_back) ? result_mask : 2'b00;
+      pivot_data = result_word;
+    end else if (out_valid && !out_back && out_row == 5'd16 && out_column == 4'd15) begin
+      pivot_write_word = 3'd7;
+      pivot_write = 2'b10;
+      pivot_data = {out_im, out_re, out_im, out_re};
     end
   end
+
+  for (genvar w = 0; w < 8; w++) begin : g_pivot
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      niamey_solver_word #(.WIDTH(36)) u_word (
+          .clk  (clk),
+          .write(pivot_write[h] && pivot_write_word == 3'(w)),
+          .data (pivot_data[36*h +: 36]),
+          .value(pivot_row[w][36*h +: 36])
+      );
+    end
+  end
+
+  always_comb begin
+    if (state == BACK) begin
+      pivot_read_word = back_word;
+    end else if (start_read) begin
+      pivot_read_word = 3'd7;
+    end else begin
+      pivot_read_word = word;
+    end
+  end
+
+  assign pivot_read = pivot_row[pivot_read_word];
+  assign read_b_data = (state != BACK && row == 5'(column)) ? read_a_data : pivot_read;
 
   // control
   logic [3:0] index;

@@ -22,7 +22,8 @@ module niamey_solver_scale (
     output logic [4:0]         out_row,
     output logic [3:0]         out_column,
     output logic signed [17:0] out_re,
-    output logic signed [17:0] out_im
+    output logic signed [17:0] out_im,
+    output logic [71:0]        out_word
 );
 
   // round(value, shift + 1) as a shift and a carry over 27 bits, then sat26
@@ -285,6 +286,11 @@ module niamey_solver_scale (
     out_column <= stage_column[1];
     out_re <= finish(product_re, amount);
     out_im <= finish(product_im, amount);
+  end
+
+  // A copy of the entry for each half of the store's write data, so that no register drives all 136 half words.
+  always_ff @(posedge clk) begin
+    out_word <= {2{finish(product_im, amount), finish(product_re, amount)}};
   end
 
 endmodule

@@ -2,10 +2,7 @@ module niamey_solver_store (
     input  logic        clk,
     input  logic [4:0]  read_a_row,
     input  logic [2:0]  read_a_word,
-    input  logic [4:0]  read_b_row,
-    input  logic [2:0]  read_b_word,
     output logic [71:0] read_a_data,
-    output logic [71:0] read_b_data,
     input  logic [4:0]  write_row,
     input  logic [2:0]  write_word,
     input  logic [1:0]  write_enable,
@@ -51,24 +48,18 @@ module niamey_solver_store (
 
   // rows first, then the word within the row
   logic [71:0] column_a [8];
-  logic [71:0] column_b [8];
 
   always_comb begin
     for (int m = 0; m < 8; m++) begin
       column_a[m] = 72'd0;
-      column_b[m] = 72'd0;
       for (int r = 1; r <= 16; r++) begin
         if (read_a_row == 5'(r)) begin
           column_a[m] = column_a[m] | words[r][m];
-        end
-        if (read_b_row == 5'(r)) begin
-          column_b[m] = column_b[m] | words[r][m];
         end
       end
     end
   end
 
   assign read_a_data = column_a[read_a_word];
-  assign read_b_data = column_b[read_b_word];
 
 endmodule
