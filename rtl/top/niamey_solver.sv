@@ -27,6 +27,7 @@ module niamey_solver (
   } state_t;
 
   state_t      state;
+  logic [3:0]  index;
   logic        failed;
   logic [23:0] load_held;
   logic        clear;
@@ -278,15 +279,18 @@ module niamey_solver (
   logic        start_read;
   logic        start_pending;
   logic [35:0] start_value;
-  logic [35:0] solution [16];
   logic [15:0] solved;
+  logic [35:0] vector_held;
+  logic [3:0]  vector_column;
+  logic        vector_arriving;
   logic [35:0] step_vector;
 
-  assign step_ready = solved[step] || (out_valid && out_back && out_column == step);
+  assign vector_arriving = out_valid && out_back && out_column == step;
+  assign step_ready = solved[step] || vector_arriving;
   assign back_first = state == BACK && !stepping && step_ready && step != 4'd0;
   assign back_issue = back_first || (state == BACK && stepping);
   assign back_word = stepping ? step_word : 3'((step - 4'd1) >> 1);
-  assign step_vector = (out_valid && out_back && out_column == step) ? {out_im, out_re} : solution[step];
+  assign step_vector = vector_arriving ? {out_im, out_re} : vector_held;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -312,13 +316,20 @@ module niamey_solver (
     end
   end
 
-  for (genvar n = 0; n < 16; n++) begin : g_solution
-    niamey_solver_word #(.WIDTH(36)) u_word (
-        .clk  (clk),
-        .write(out_valid && out_back && out_column == 4'(n)),
-        .data ({out_im, out_re}),
-        .value(solution[n])
-    );
+  // Each solved v_j goes to row 16 of the store, which the substitution no longer needs. The step's own v_j is
+  // held here, because the next one arrives no earlier than the step's last issue.
+  always_ff @(posedge clk) begin
+    if (out_valid && out_back) begin
+      vector_held <= {out_im, out_re};
+      vector_column <= out_column;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && state == BACK && back_issue && !vector_arriving) begin
+      assert (solved[step] && vector_column == step)
+      else $error("substitution step %0d issued with v of column %0d", step, vector_column);
+    end
   end
 
   // the last pivot's right-hand side entry starts the substitution
@@ -371,6 +382,11 @@ module niamey_solver (
       issue_tag = {back_first, back_word, 1'b0, step[0] ^ 1'b1, step - 4'd1};
       read_a_row = 5'(step);
       read_a_word = back_word;
+    end else if (state == OUTPUT) begin
+      issue_mask = 2'b00;
+      issue_tag = 10'd0;
+      read_a_row = 5'd16;
+      read_a_word = index[3:1];
     end else begin
       issue_mask[0] = {word, 1'b0} < column;
       issue_mask[1] = {word, 1'b1} < column;
@@ -378,10 +394,10 @@ module niamey_solver (
       read_a_row = row;
       read_a_word = word;
     end
-    write_row = out_row;
+    write_row = out_back ? 5'd16 : out_row;
     write_word = out_column[3:1];
-    write_enable[0] = state != BACK && out_valid && !out_back && !out_column[0];
-    write_enable[1] = state != BACK && out_valid && !out_back && out_column[0];
+    write_enable[0] = out_valid && !out_column[0];
+    write_enable[1] = out_valid && out_column[0];
     write_data = out_word;
   end
 
@@ -435,7 +451,6 @@ module niamey_solver (
   assign read_b_data = (state != BACK && row == 5'(column)) ? read_a_data : pivot_read;
 
   // control
-  logic [3:0] index;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -529,8 +544,8 @@ module niamey_solver (
   logic signed [17:0] coef_value_im;
 
   assign coef_shift = 8'(half_rhs) - 8'(index[3] ? half_c : half_a) - (index[3] ? 8'sd0 : 8'sd8);
-  assign coef_value_re = $signed(solution[index][17:0]);
-  assign coef_value_im = -$signed(solution[index][35:18]);
+  assign coef_value_re = $signed(read_a_data[36*index[0] +: 18]);
+  assign coef_value_im = -$signed(read_a_data[36*index[0]+18 +: 18]);
 
   logic               select_valid;
   logic [3:0]         select_index;
