@@ -47,7 +47,8 @@ module niamey_solver_scale (
   endfunction
 
   // pivot store
-  logic [17:0] mantissa [16];
+  // RM stays below 2^17 over the whole pivot range (131,069 at most), so its top bit is not kept
+  logic [16:0] mantissa [16];
   logic [3:0]  shift [16];
   logic [15:0] known;
 
@@ -60,10 +61,10 @@ module niamey_solver_scale (
   end
 
   for (genvar c = 0; c < 16; c++) begin : g_root
-    niamey_solver_word #(.WIDTH(22)) u_word (
+    niamey_solver_word #(.WIDTH(21)) u_word (
         .clk  (clk),
         .write(root_valid && root_column == 4'(c)),
-        .data ({root_exponent, root_mantissa}),
+        .data ({root_exponent, root_mantissa[16:0]}),
         .value({shift[c], mantissa[c]})
     );
   end
@@ -105,7 +106,7 @@ module niamey_solver_scale (
   logic signed [25:0] head_im;
   logic [4:0]         head_row;
   logic [3:0]         head_column;
-  logic [17:0]        head_root;
+  logic [16:0]        head_root;
 
   assign pop = count != 4'd0 && known[head_column];
   assign head_next = head + 3'(pop);
@@ -165,7 +166,7 @@ module niamey_solver_scale (
     head_row <= next_row;
     head_column <= next_column;
     if (root_valid && root_column == next_column) begin
-      head_root <= root_mantissa;
+      head_root <= root_mantissa[16:0];
     end else begin
       head_root <= mantissa[next_column];
     end
@@ -173,7 +174,7 @@ module niamey_solver_scale (
 
   // The substitution takes the columns from 15 down to 0, so the next one's root is fetched ahead.
   logic [3:0]  back_next;
-  logic [17:0] back_root;
+  logic [16:0] back_root;
   logic [3:0]  back_shift;
 
   always_ff @(posedge clk) begin
@@ -190,6 +191,13 @@ module niamey_solver_scale (
   end
 
   always_ff @(posedge clk) begin
+    if (rst_n && root_valid) begin
+      assert (!root_mantissa[17])
+      else $error("reciprocal root mantissa %0d at or above 2^17", root_mantissa);
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (rst_n && back_valid) begin
       assert (back_index == back_next)
       else $error("back substitution out of order: column %0d, expected %0d", back_index, back_next);
@@ -200,9 +208,9 @@ module niamey_solver_scale (
   logic signed [25:0] factor_re;
   logic signed [25:0] factor_im;
   logic [3:0]         factor_column;
-  logic signed [18:0] factor_root;
-  logic signed [44:0] product_re;
-  logic signed [44:0] product_im;
+  logic signed [17:0] factor_root;
+  logic signed [43:0] product_re;
+  logic signed [43:0] product_im;
 
   always_comb begin
     if (back_valid) begin
@@ -218,12 +226,12 @@ module niamey_solver_scale (
     end
   end
 
-  niamey_solver_multiply #(.A_WIDTH(26), .B_WIDTH(19)) u_re (
-      .clk(clk), .a(factor_re), .b(factor_root), .product(product_re)
+  niamey_solver_multiply #(.A_WIDTH(18), .B_WIDTH(26)) u_re (
+      .clk(clk), .a(factor_root), .b(factor_re), .product(product_re)
   );
 
-  niamey_solver_multiply #(.A_WIDTH(26), .B_WIDTH(19)) u_im (
-      .clk(clk), .a(factor_im), .b(factor_root), .product(product_im)
+  niamey_solver_multiply #(.A_WIDTH(18), .B_WIDTH(26)) u_im (
+      .clk(clk), .a(factor_root), .b(factor_im), .product(product_im)
   );
 
   logic [1:0] stage_valid;
