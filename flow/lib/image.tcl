@@ -1,4 +1,5 @@
-# FLOW_LEVEL names the level, FLOW_IMAGE the picture, FLOW_STAGE the DEF (place).
+# FLOW_LEVEL names the level, FLOW_IMAGE the picture and FLOW_IMAGE_WIDTH its pixels, FLOW_STAGE
+# the DEF (place). Cells show only at about 0.2 um a pixel, so the picture is drawn large.
 set level $env(FLOW_LEVEL)
 set platform $env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -14,16 +15,7 @@ if {$level eq "niamey"} {
 set stage [expr {[info exists env(FLOW_STAGE)] ? $env(FLOW_STAGE) : "place"}]
 read_def build/flow/$level/$stage.def
 
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/Signal" visible false
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-gui::set_display_controls "Shape Types/*" visible true
-gui::set_display_controls "Misc/Instances/Pins" visible true
-gui::set_display_controls "Misc/Scale bar" visible true
-gui::fit
-set die [[ord::get_db_block] getDieArea]
-set resolution [expr {[ord::dbu_to_microns [$die dy]] / 600.0}]
-save_image -resolution $resolution $env(FLOW_IMAGE)
+# cells and macros over the grid, without the straps that would hide them
+save_image -width $env(FLOW_IMAGE_WIDTH) \
+    -display_option [list Nets/Power false] -display_option [list Nets/Ground false] \
+    $env(FLOW_IMAGE)

@@ -1,0 +1,243 @@
+Floorplan and clocking
+======================
+
+The block is two rows of four channel partitions on either side of an always-on spine.
+The north row (``u_chan0`` to ``u_chan3``) is placed R0 and the south row (``u_chan4``
+to ``u_chan7``) MX, so that the inner edge of every partition faces the spine. The spine
+holds the top's logic, the clock trunk and the buses between the partitions, and a west
+column holds the ports of the transmit reference, the register file, the power control,
+the reset and scan. Every size below is derived by the flow's scripts
+(``flow/niamey_chan/floorplan.tcl`` and ``flow/niamey/floorplan.tcl``) from the netlist
+they are given, so the figures change with the RTL. The figures quoted are those of the
+RTL at the time of writing, synthesized with ``LANES`` = 2.
+
+Partition outline
+-----------------
+
+The outline is sized from the cell area of the synthesized netlist after every
+rising-edge flip-flop has been swapped for its scan twin, with allowances for the clock
+tree and the taps, at 53% utilisation of the core by cells, taps and SRAMs together.
+
+==========================================  ==============
+Item                                        Area (um²)
+==========================================  ==============
+Cells, scan flops included (13,443 flops)   9,297.4
+Clock tree: one BUFx8 for every 20 sinks    117.9
+Taps: two a row and one every 25 um         215.8
+SRAMs: eight 256x128 and one 256x64         11,938.1
+Total                                       21,569.2
+Core at 53%                                 40,697
+==========================================  ==============
+
+The core is twice as tall as it is wide, rounded to 0.432 um (eight sites and nine M5
+tracks) across and 0.54 um (two rows) up, which gives a core of 142.560 x 285.660 um.
+The outline stands 0.432 um outside the core at the sides and 0.54 um at the top and
+bottom, so that only the M6 straps reach the edge and become the supply pins: the
+partition is 143.424 x 286.740 um. Its utilisation at the floorplan is 53.0%, and 53.4%
+once placement and repair have added their buffers.
+
+Partition placement
+-------------------
+
+Data flows from the outer edge to the inner edge. The cell stream enters at the outer
+edge, the division unit sits beneath it, the two grid banks fill the middle, and the
+statistics pass, the projection lanes and the regenerator lie along the inner edge, whose
+pins carry everything but the cell stream.
+
+The SRAMs have all their pins on the west long edge on M4 and are never turned. Each bank
+is two columns of two SRAMs whose pin edges face each other across a channel that holds
+the bank's write and read logic and room for hold buffers:
+
+==========  ======  ===============  ===============================
+Column      Bank    Orientation      Pins face
+==========  ======  ===============  ===============================
+West edge   0       MY               east, into bank 0's channel
+Second      0       R0               west, into bank 0's channel
+Third       1       MY               east, into bank 1's channel
+East edge   1       R0               west, into bank 1's channel
+==========  ======  ===============  ===============================
+
+The outer columns are flush with the core and the middle two stand back to back, so that
+no row piece between a macro and an edge is too short for taps. Each channel is
+(142.560 − 4 x 16.720) / 2 = 37.84 um wide. The columns are 168 um tall. Of the 117.7 um
+of height left, two thirds lie under the banks towards the inner edge, where the
+statistics, lanes and regenerator need most of the area, and one third above them for the
+input stage and the division unit. The regenerator's 256x64 table sits in the west corner
+of the inner edge, MY, with its pins facing east into the regenerator. Rows are cut 2 um
+around every SRAM, which is the keep-out, and taps stand every 25 um.
+
+The grid has rails on M1 and M2, straps on M5 and M6 every 5.4 um (20 rows), vias from M4
+to M5 on the SRAMs' supply stripes, and pins on M6. The partition's ``VDD`` is
+``VDD_SNS`` at the top.
+
+Partition port budgets
+----------------------
+
+Every partition port is registered inside the partition, and each faces either a top
+register or, for the cell stream, a die pin. The top places the register of every
+partition signal within about 150 um of the partition's inner edge, and passes the cell
+stream from the die pin at the outer edge through the 8 um strip. Each side of the
+boundary is therefore given half the period, counted from the mean clock arrival at the
+registers:
+
+===================================  =========  =========  =================================
+Ports                                Outside    Inside     Outside path
+===================================  =========  =========  =================================
+Cell stream in, ``cell_tready`` out  470 ps     441 ps     die budget 376 ps, strip buffer
+                                                           and clamp, at most 94 ps
+Join, statistics, coefficients,      470 ps     441 ps     top register clock-to-output and
+regenerator, control, scan                                 150 um of buffered wire, or wire,
+                                                           clamp and the top register's setup
+===================================  =========  =========  =================================
+
+The inside figure is the period less the outside budget and the 30 ps setup
+uncertainty. A partition input path is a pin and a wire to its first register, and an
+output path a clock-to-output and a wire to the pin, so the 441 ps leaves the partition
+most of its time for the wire. All minimum delays are 0. The timing views are written
+from ``flow/sdc/niamey_chan_view.sdc``, which is the functional constraint set without
+the driving cell, one corner in each session.
+
+Top die
+-------
+
+The die follows from the partition outline:
+
+=======================================================  ===========
+Across (west to east)                                    um
+=======================================================  ===========
+West column                                              49.920
+Four partitions                                          4 x 143.424
+Three channels                                           3 x 11.904
+East channel for the residual pins                       12.000
+Die width                                                671.328
+=======================================================  ===========
+
+=======================================================  ===========
+Up (south to north)                                      um
+=======================================================  ===========
+South always-on strip                                    7.872
+South row                                                286.740
+Spine                                                    49.836
+North row                                                286.740
+North always-on strip                                    8.172
+Die height                                               639.360
+=======================================================  ===========
+
+Partition origins lie on a 0.192 um grid, which keeps the partitions' M5 pins on the top's
+M5 tracks and their M6 pins under the top's M7 tracks, so a channel is 11.904 um, within
+the 12 um allowed. The die width is rounded up to 0.432 um and the height to 0.54 um.
+Channels are placement blockages without taps, since their rows would be too short for a
+tap, and carry routes only.
+
+The power store's two 256x128 SRAMs are 84 um long, which the spine cannot hold upright,
+so they lie turned at the spine's middle: the north one R90 with its pins facing south,
+the south one R270 with its pins facing north, 2 um from the partition edges. The store's
+logic sits in the 12.4 um between their pin edges.
+
+Cell inputs and their ``tready`` leave on the north edge over partitions 0 to 3 and on
+the south edge over partitions 4 to 7, each within its own partition's span. Residuals
+leave on the east edge beside the spine. The transmit reference, the AXI4-Lite port and
+``axil_phase``, the power control, ``rst_n`` and scan are on the west edge, and ``clk``
+sits on the west edge 4 um above the southwest corner.
+
+Top power grid
+--------------
+
+Bumps stand on a 50 um pitch, ``VDD`` over the spine and the west column, ``VDD_SNS``
+over the partitions and ``VSS`` between them. M9 runs north to south with one 1.6 um strap
+of each of the three nets in every 50 um column. M8 runs east to west at 25 um, with
+``VDD_SNS`` and ``VSS`` over each row and ``VDD`` and ``VSS`` over the spine. M7 carries
+all three nets north to south at 12.5 um, and joins the partitions' M6 supply pins from
+above, ``VDD_SNS`` to their ``VDD`` and ``VSS`` to their ``VSS``. The top's own cells
+have rails on M1 and M2 and straps on M5 and M6 every 5.4 um, on ``VDD`` and ``VSS``.
+
+Clock trunk and latency
+-----------------------
+
+``clk`` enters at the southwest corner. The trunk runs north up the west column to the
+spine's centre line, east along it to a central tap at the middle of the die, and from
+there in balanced branches to the eight partition clock pins, which stand 60.8 um from
+each partition's west edge on its inner edge, and to the top's register groups. Only
+always-on buffers in the west column and the spine are used, and the trunk is routed on
+M6 and M7 at double width and spacing.
+
+==============================================  =========  ==========
+Stretch                                         Length     Budget
+==============================================  =========  ==========
+Pin to the spine's centre line (west column)    340 um
+Centre line to the central tap                  311 um
+Tap to the farthest partition clock pin         266 um
+Trunk, pin to partition clock pin               about 920  380 ps
+Inside a partition, pin to registers                       180 ps
+Insertion delay, limit                                     595 ps
+Skew across all registers, limit                           100 ps
+==============================================  =========  ==========
+
+At the 0.36 ps/um of a buffered M6 and M7 trunk at SS that the plan's 830 um estimate
+assumed, 920 um takes about 330 ps, inside the 380 ps budget. The trunk, the branches and
+the trees are not built yet: these are budgets, and the placed timing below is with ideal
+clocks.
+
+Scan chains
+-----------
+
+Every rising-edge flip-flop is mapped to a ``DFFHQN`` cell in synthesis and swapped for
+the ``SDFH`` cell of its size and flavour after the floorplan, under the same name, with
+``SE`` on ``scan_en``. The reset synchroniser, the two input synchronisers and every
+register of the power sequencer stay plain. After a first global placement the scan
+flops are sorted by their position along the scan pins' edge and cut into four strips of
+equal count; each chain runs away from the edge in the first half of its strip and back
+in the second, so both its ends lie near the scan pins. ``SDFH`` has only ``QN``, so each
+chain inverts between stages. The partition's four chains start on ``scan_in[0..3]`` on
+the inner edge; the top's own four chains start on ``scan_in[32..35]`` at the west edge.
+No chain crosses from a partition into the top, so none crosses rails.
+
+==========  ========  ==================================
+Level       Chains    Flops a chain
+==========  ========  ==================================
+Partition   4         3,360 or 3,361
+Top         4         4,254
+==========  ========  ==================================
+
+The chain order as stitched is written to ``scan_chains.tsv`` beside the placed database.
+
+Checks of the floorplan
+-----------------------
+
+``flow/check/check_floorplan.tcl`` reads a placed level's DEF and fails, with a line for
+each fault, unless:
+
+* the flow's top signal layer is the locked limits' (M5 in the partition, M7 at the top),
+  no signal pin lies above it, and the partition's supply pins are on M6;
+* every instance is placed;
+* every pin is on its side, and each cell input lies within its own partition's span;
+* every SRAM keeps an allowed orientation and has at least 10 um of room in front of its
+  pins, every partition is placed R0 in the north row and MX in the south, and no cell
+  lies within 2 um of a macro;
+* the partition's utilisation is within 3 points of 53%;
+* every scan flop is in one of the level's chains from its ``scan_in`` to its
+  ``scan_out``, through any buffers that repair added, the chains differ by at most one
+  flop, and no plain flip-flop is left outside them but the excluded ones.
+
+A DEF of the partition with ``cell_tdata[0]`` moved to the inner edge fails it
+(``FAIL pin cell_tdata[0] on the south edge, expected north``).
+
+Timing at placement
+-------------------
+
+Both levels are timed at SS with scan flops, 5% derates on cells and nets, 10% on the
+SRAMs, 30 ps of setup uncertainty, placement parasitics and ideal clocks, after
+placement, repair and detailed placement at 941 ps. Figures that rest on the SRAMs'
+typical-only models, and the top's, which rests on the partition's timing view from its
+placed database, are estimates.
+
+==========  ==========  ============  =======================
+Level       WNS         TNS           Failing endpoints
+==========  ==========  ============  =======================
+Partition   +12.5 ps    0             0
+Top         −250.6 ps   −12,392 ps    156
+==========  ==========  ============  =======================
+
+The top's misses are in the solver's scaler, multiply-accumulate and reciprocal square
+root, and on the clamp enable, which one register of the power sequencer drives to every
+clamp across the die.
