@@ -418,6 +418,7 @@ module niamey (
   niamey_txref u_txref (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .lockstep_rst(lockstep_rst),
     .power_cycled(power_cycled),
     .join_open(join_open),

@@ -1,77 +1,98 @@
-// floor(2^31 / mantissa) for a mantissa in [2^15, 2^16), saturated at 65535, in eight radix-4 steps
-module niamey_recip #(
-  parameter int SIDE_WIDTH = 1
-) (
-  input  logic                  clk,
-  input  logic [15:0]           mantissa,
-  input  logic [SIDE_WIDTH-1:0] side_in,
-  output logic [15:0]           recip,
-  output logic [SIDE_WIDTH-1:0] side_out
+// floor(2^31 / mantissa) for a mantissa in [2^15, 2^16), saturated at 65535, by 16 restoring steps
+module niamey_recip (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        valid_in,
+  input  logic [15:0] mantissa,
+  output logic        valid_out,
+  output logic [15:0] recip
 );
 
-  localparam int STEPS = 8;
+  localparam int STAGES = 4;
 
-  logic [15:0]           divisor   [0:STEPS];
-  logic [17:0]           divisor3  [0:STEPS];
-  logic [15:0]           remainder [0:STEPS];
-  logic [15:0]           quotient  [0:STEPS];
-  logic                  saturate  [0:STEPS];
-  logic [SIDE_WIDTH-1:0] side      [0:STEPS];
+  // Symbols come at least two cycles apart, so each stage keeps its symbol for two cycles
+  // and takes two steps in each: the first from the stage before, the second from itself.
+  // The mantissa must therefore be held for the cycle of valid_in and the one after.
+  logic [STAGES-1:0] first;
+  logic [STAGES-1:1] first_later;
+  logic [STAGES-1:0] second;
 
-  // set-up: 2^31/D = 2^15 + (2^16 - D) * 2^15 / D
+  assign first = {first_later, valid_in};
+
   always_ff @(posedge clk) begin
-    divisor[0]   <= mantissa;
-    divisor3[0]  <= {2'b00, mantissa} + {1'b0, mantissa, 1'b0};
-    remainder[0] <= 16'(17'h10000 - {1'b0, mantissa});
-    quotient[0]  <= '0;
-    saturate[0]  <= (mantissa == 16'h8000);
-    side[0]      <= side_in;
+    if (!rst_n) begin
+      first_later <= '0;
+      second      <= '0;
+      valid_out   <= 1'b0;
+    end else begin
+      first_later <= second[STAGES-2:0];
+      second      <= first;
+      valid_out   <= second[STAGES-1];
+    end
   end
 
-  // radix-4 restoring steps, the three trial subtractions in parallel
-  for (genvar step = 0; step < STEPS; step++) begin : g_step
-    logic [17:0] shifted;
-    logic [18:0] trial1;
-    logic [18:0] trial2;
-    logic [18:0] trial3;
-    logic [1:0]  digit;
-    logic [15:0] next_remainder;
+  // The remainder starts at 2^15, so the first step always gives a one. A mantissa of 2^15
+  // keeps the remainder equal to the divisor and every quotient bit at one, which is the
+  // saturated value.
+  logic [15:0] stage_remainder [STAGES+1];
+  logic [15:0] stage_quotient  [STAGES+1];
+  logic [15:0] stage_divisor   [STAGES+1];
 
-    assign shifted = {remainder[step], 2'b00};
-    assign trial1  = {1'b0, shifted} - {3'b000, divisor[step]};
-    assign trial2  = {1'b0, shifted} - {2'b00, divisor[step], 1'b0};
-    assign trial3  = {1'b0, shifted} - {1'b0, divisor3[step]};
+  assign stage_remainder[0] = 16'h8000;
+  assign stage_quotient[0]  = '0;
 
-    always_comb begin
-      if (!trial3[18]) begin
-        digit          = 2'd3;
-        next_remainder = trial3[15:0];
-      end else if (!trial2[18]) begin
-        digit          = 2'd2;
-        next_remainder = trial2[15:0];
-      end else if (!trial1[18]) begin
-        digit          = 2'd1;
-        next_remainder = trial1[15:0];
-      end else begin
-        digit          = 2'd0;
-        next_remainder = shifted[15:0];
-      end
-    end
+  assign stage_divisor[0] = mantissa;
+
+  for (genvar k = 0; k < STAGES; k++) begin : g_stage
+    localparam int WIDTH = 4 * (k + 1);
+
+    logic [15:0]      remainder;
+    logic [WIDTH-1:0] quotient;
+    logic [15:0]      source_remainder;
+    logic [15:0]      source_quotient;
+    logic [15:0]      middle_remainder;
+    logic [15:0]      next_remainder;
+    logic [17:0]      trial_first;
+    logic [17:0]      trial_second;
+
+    assign source_remainder = first[k] ? stage_remainder[k] : remainder;
+    assign source_quotient  = first[k] ? stage_quotient[k] : 16'(quotient);
+
+    // two steps
+    assign trial_first      = {1'b0, source_remainder, 1'b0} - {2'b00, stage_divisor[k]};
+    assign middle_remainder = trial_first[17] ? {source_remainder[14:0], 1'b0} : trial_first[15:0];
+    assign trial_second     = {1'b0, middle_remainder, 1'b0} - {2'b00, stage_divisor[k]};
+    assign next_remainder   = trial_second[17] ? {middle_remainder[14:0], 1'b0} : trial_second[15:0];
 
     always_ff @(posedge clk) begin
-      divisor[step+1]   <= divisor[step];
-      divisor3[step+1]  <= divisor3[step];
-      remainder[step+1] <= next_remainder;
-      quotient[step+1]  <= {quotient[step][13:0], digit};
-      saturate[step+1]  <= saturate[step];
-      side[step+1]      <= side[step];
+      remainder <= next_remainder;
+      quotient  <= WIDTH'({source_quotient, !trial_first[17], !trial_second[17]});
+    end
+
+    assign stage_remainder[k+1] = remainder;
+    assign stage_quotient[k+1]  = 16'(quotient);
+
+    // the next stage's divisor loads, through a clock gate, as this stage takes its second steps
+    if (k < STAGES - 1) begin : g_divisor
+      logic [15:0] divisor;
+      logic        divisor_clock;
+
+      niamey_clock_gate u_gate (
+        .clk(clk),
+        .enable(second[k]),
+        .test_enable(scan_en),
+        .gated_clk(divisor_clock)
+      );
+
+      always_ff @(posedge divisor_clock) begin
+        divisor <= stage_divisor[k];
+      end
+
+      assign stage_divisor[k+1] = divisor;
     end
   end
 
-  // floor(r * 2^16 / D) >> 1 is floor(r * 2^15 / D)
-  always_ff @(posedge clk) begin
-    recip    <= saturate[STEPS] ? 16'hFFFF : {1'b1, quotient[STEPS][15:1]};
-    side_out <= side[STEPS];
-  end
+  assign recip = stage_quotient[STAGES];
 
 endmodule

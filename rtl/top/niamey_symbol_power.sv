@@ -1,23 +1,34 @@
-module niamey_symbol_power #(
-  parameter int SIDE_WIDTH = 1
-) (
-  input  logic                  clk,
-  input  logic [39:0]           symbol,
-  input  logic [5:0]            pwr_shift,
-  input  logic [SIDE_WIDTH-1:0] side_in,
-  output logic [15:0]           recip,
-  output logic [5:0]            exponent,
-  output logic                  zero,
-  output logic [7:0]            code,
-  output logic [SIDE_WIDTH-1:0] side_out
+module niamey_symbol_power (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        valid_in,
+  input  logic [39:0] symbol,
+  input  logic [5:0]  pwr_shift,
+  output logic        valid_out,
+  output logic [15:0] mantissa,
+  output logic [5:0]  exponent,
+  output logic        zero,
+  output logic [7:0]  code
 );
 
+  logic [3:0] valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid <= '0;
+    end else begin
+      valid <= {valid[2:0], valid_in};
+    end
+  end
+
+  assign valid_out = valid[3];
+
   // magnitudes
-  logic [19:0]           mag_i_1;
-  logic [19:0]           mag_q_1;
-  logic [SIDE_WIDTH-1:0] side_1;
-  logic signed [19:0]    xi;
-  logic signed [19:0]    xq;
+  logic [19:0]        mag_i_1;
+  logic [19:0]        mag_q_1;
+  logic signed [19:0] xi;
+  logic signed [19:0] xq;
 
   assign xi = symbol[19:0];
   assign xq = symbol[39:20];
@@ -25,135 +36,80 @@ module niamey_symbol_power #(
   always_ff @(posedge clk) begin
     mag_i_1 <= xi[19] ? 20'(-xi) : xi;
     mag_q_1 <= xq[19] ? 20'(-xq) : xq;
-    side_1  <= side_in;
   end
 
-  // ten-by-five products, so that no stage holds a whole multiplier
-  logic [14:0]           part_i_2 [6];
-  logic [14:0]           part_q_2 [6];
-  logic [SIDE_WIDTH-1:0] side_2;
+  // half-word products, I and Q summed by weight: P = hh * 2^20 + hl * 2^11 + ll
+  logic [9:0]  high_i;
+  logic [9:0]  low_i;
+  logic [9:0]  high_q;
+  logic [9:0]  low_q;
+  logic [19:0] high_high_i;
+  logic [19:0] high_high_q;
+  logic [19:0] high_low_i;
+  logic [19:0] high_low_q;
+  logic [19:0] low_low_i;
+  logic [19:0] low_low_q;
+  logic [20:0] high_high_2;
+  logic [20:0] high_low_2;
+  logic [20:0] low_low_2;
+
+  assign {high_i, low_i} = mag_i_1;
+  assign {high_q, low_q} = mag_q_1;
+  assign high_high_i     = high_i * high_i;
+  assign high_high_q     = high_q * high_q;
+  assign high_low_i      = high_i * low_i;
+  assign high_low_q      = high_q * low_q;
+  assign low_low_i       = low_i * low_i;
+  assign low_low_q       = low_q * low_q;
 
   always_ff @(posedge clk) begin
-    part_i_2[0] <= mag_i_1[19:10] * mag_i_1[19:15];
-    part_i_2[1] <= mag_i_1[19:10] * mag_i_1[14:10];
-    part_i_2[2] <= mag_i_1[19:10] * mag_i_1[9:5];
-    part_i_2[3] <= mag_i_1[19:10] * mag_i_1[4:0];
-    part_i_2[4] <= mag_i_1[9:0] * mag_i_1[9:5];
-    part_i_2[5] <= mag_i_1[9:0] * mag_i_1[4:0];
-    part_q_2[0] <= mag_q_1[19:10] * mag_q_1[19:15];
-    part_q_2[1] <= mag_q_1[19:10] * mag_q_1[14:10];
-    part_q_2[2] <= mag_q_1[19:10] * mag_q_1[9:5];
-    part_q_2[3] <= mag_q_1[19:10] * mag_q_1[4:0];
-    part_q_2[4] <= mag_q_1[9:0] * mag_q_1[9:5];
-    part_q_2[5] <= mag_q_1[9:0] * mag_q_1[4:0];
-    side_2      <= side_1;
+    high_high_2 <= {1'b0, high_high_i} + {1'b0, high_high_q};
+    high_low_2  <= {1'b0, high_low_i} + {1'b0, high_low_q};
+    low_low_2   <= {1'b0, low_low_i} + {1'b0, low_low_q};
   end
 
-  // half-word products
-  logic [19:0]           high_high_i_h;
-  logic [19:0]           high_low_i_h;
-  logic [19:0]           low_low_i_h;
-  logic [19:0]           high_high_q_h;
-  logic [19:0]           high_low_q_h;
-  logic [19:0]           low_low_q_h;
-  logic [SIDE_WIDTH-1:0] side_h;
+  logic [39:0] power_3;
 
   always_ff @(posedge clk) begin
-    high_high_i_h <= {part_i_2[0], 5'b0} + 20'(part_i_2[1]);
-    high_low_i_h  <= {part_i_2[2], 5'b0} + 20'(part_i_2[3]);
-    low_low_i_h   <= {part_i_2[4], 5'b0} + 20'(part_i_2[5]);
-    high_high_q_h <= {part_q_2[0], 5'b0} + 20'(part_q_2[1]);
-    high_low_q_h  <= {part_q_2[2], 5'b0} + 20'(part_q_2[3]);
-    low_low_q_h   <= {part_q_2[4], 5'b0} + 20'(part_q_2[5]);
-    side_h        <= side_2;
+    power_3 <= {high_high_2[19:0], 20'b0} + {8'b0, high_low_2, 11'b0} + {19'b0, low_low_2};
   end
 
-  // sums by weight
-  logic [20:0]           high_high_3;
-  logic [20:0]           high_low_3;
-  logic [20:0]           low_low_3;
-  logic [SIDE_WIDTH-1:0] side_3;
-
-  always_ff @(posedge clk) begin
-    high_high_3 <= 21'(high_high_i_h) + 21'(high_high_q_h);
-    high_low_3  <= 21'(high_low_i_h) + 21'(high_low_q_h);
-    low_low_3   <= 21'(low_low_i_h) + 21'(low_low_q_h);
-    side_3      <= side_h;
-  end
-
-  // P = hh * 2^20 + 2 hl * 2^10 + ll
-  logic [39:0]           power_4;
-  logic [SIDE_WIDTH-1:0] side_4;
-
-  always_ff @(posedge clk) begin
-    power_4 <= {high_high_3[19:0], 20'b0} + {8'b0, high_low_3, 11'b0} + {19'b0, low_low_3};
-    side_4  <= side_3;
-  end
-
-  // leading one, power code shift
-  logic [5:0]            exponent_5;
-  logic                  zero_5;
-  logic [39:0]           power_5;
-  logic [39:0]           code_shifted_5;
-  logic [SIDE_WIDTH-1:0] side_5;
-  logic [5:0]            leading_one;
+  // leading one, normalised mantissa and saturated code
+  logic [5:0]  leading_one;
+  logic [39:0] normalised;
+  logic [39:0] code_shifted;
+  logic        power_zero;
 
   always_comb begin
     leading_one = '0;
     for (int bit_index = 0; bit_index < 40; bit_index++) begin
-      if (power_4[bit_index]) begin
+      if (power_3[bit_index]) begin
         leading_one = 6'(bit_index);
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    exponent_5     <= leading_one;
-    zero_5         <= (power_4 == '0);
-    power_5        <= power_4;
-    code_shifted_5 <= power_4 >> pwr_shift;
-    side_5         <= side_4;
-  end
+  assign power_zero   = (power_3 == '0);
+  assign normalised   = power_3 << (6'd39 - leading_one);
+  assign code_shifted = power_3 >> pwr_shift;
 
-  // normalise so that the leading one sits at bit 39, saturate the code
-  // a zero power runs through the divider with a legal mantissa
-  logic [15:0]           mantissa_6;
-  logic [5:0]            exponent_6;
-  logic                  zero_6;
-  logic [7:0]            code_6;
-  logic [SIDE_WIDTH-1:0] side_6;
-  logic [39:0]           normalised;
+  // The outputs load through a clock gate and hold until the next symbol, which the divider
+  // needs for the two cycles it takes its mantissa. A zero power runs through the divider with
+  // a legal mantissa.
+  logic output_clock;
 
-  assign normalised = power_5 << (6'd39 - exponent_5);
-
-  always_ff @(posedge clk) begin
-    mantissa_6 <= zero_5 ? 16'h8000 : normalised[39:24];
-    exponent_6 <= exponent_5;
-    zero_6     <= zero_5;
-    code_6     <= (code_shifted_5[39:8] != '0) ? 8'hFF : code_shifted_5[7:0];
-    side_6     <= side_5;
-  end
-
-  // reciprocal
-  localparam int DIVIDER_SIDE = SIDE_WIDTH + 6 + 1 + 8;
-
-  logic [15:0]             recip_divided;
-  logic [DIVIDER_SIDE-1:0] divider_side;
-
-  niamey_recip #(
-    .SIDE_WIDTH(DIVIDER_SIDE)
-  ) u_recip (
+  niamey_clock_gate u_output_gate (
     .clk(clk),
-    .mantissa(mantissa_6),
-    .side_in({side_6, exponent_6, zero_6, code_6}),
-    .recip(recip_divided),
-    .side_out(divider_side)
+    .enable(valid[2]),
+    .test_enable(scan_en),
+    .gated_clk(output_clock)
   );
 
-  assign recip    = divider_side[8] ? 16'h0000 : recip_divided;
-  assign exponent = divider_side[8] ? 6'd0 : divider_side[14:9];
-  assign zero     = divider_side[8];
-  assign code     = divider_side[7:0];
-  assign side_out = divider_side[DIVIDER_SIDE-1:15];
+  always_ff @(posedge output_clock) begin
+    mantissa <= power_zero ? 16'h8000 : normalised[39:24];
+    exponent <= leading_one;
+    zero     <= power_zero;
+    code     <= (code_shifted[39:8] != '0) ? 8'hFF : code_shifted[7:0];
+  end
 
 endmodule

@@ -1,6 +1,7 @@
 module niamey_txref (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              lockstep_rst,
   input  logic              power_cycled,
   input  logic              join_open,
@@ -58,8 +59,7 @@ module niamey_txref (
   output logic              write_hold_event
 );
 
-  localparam int QUEUE_DEPTH = 14;
-  localparam int PIPE_LATENCY = 17;
+  localparam int QUEUE_DEPTH = 8;
   localparam logic [11:0] LAST_CELL = 12'd4095;
 
   typedef enum logic [1:0] {
@@ -74,8 +74,8 @@ module niamey_txref (
   logic        intake_last;
   logic        intake_valid;
   logic        accept;
-  logic [4:0]  reserved;
-  logic [4:0]  reserved_next;
+  logic [3:0]  reserved;
+  logic [3:0]  reserved_next;
   logic        issue;
 
   assign accept = txref_tvalid && txref_tready;
@@ -95,7 +95,7 @@ module niamey_txref (
 
   // every accepted symbol holds a queue entry from intake until it is issued, and the
   // intake takes at most one symbol every two cycles
-  assign reserved_next = reserved + 5'(accept) - 5'(issue);
+  assign reserved_next = reserved + 4'(accept) - 4'(issue);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -103,47 +103,53 @@ module niamey_txref (
       txref_tready <= 1'b0;
     end else begin
       reserved     <= reserved_next;
-      txref_tready <= join_open && (reserved_next < 5'(QUEUE_DEPTH)) && !accept;
+      txref_tready <= join_open && (reserved_next < 4'(QUEUE_DEPTH)) && !accept;
     end
   end
 
-  // power, reciprocal and code
-  logic [15:0] calc_recip;
-  logic [5:0]  calc_exp;
-  logic        calc_zero;
-  logic [7:0]  calc_code;
-  logic [40:0] calc_side;
-  logic [PIPE_LATENCY-1:0] calc_valid;
+  // power, code and reciprocal
+  logic        power_valid;
+  logic [15:0] power_mantissa;
+  logic [5:0]  power_exp;
+  logic        power_zero;
+  logic [7:0]  power_code;
+  logic        recip_valid;
+  logic [15:0] recip;
 
-  niamey_symbol_power #(
-    .SIDE_WIDTH(41)
-  ) u_power (
+  niamey_symbol_power u_power (
     .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .valid_in(intake_valid),
     .symbol(intake_data),
     .pwr_shift(pwr_shift),
-    .side_in({intake_last, intake_data}),
-    .recip(calc_recip),
-    .exponent(calc_exp),
-    .zero(calc_zero),
-    .code(calc_code),
-    .side_out(calc_side)
+    .valid_out(power_valid),
+    .mantissa(power_mantissa),
+    .exponent(power_exp),
+    .zero(power_zero),
+    .code(power_code)
   );
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      calc_valid <= '0;
-    end else begin
-      calc_valid <= {calc_valid[PIPE_LATENCY-2:0], intake_valid};
-    end
-  end
+  niamey_recip u_recip (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .valid_in(power_valid),
+    .mantissa(power_mantissa),
+    .valid_out(recip_valid),
+    .recip(recip)
+  );
 
-  // symbol queue
-  logic [71:0] queue [QUEUE_DEPTH];
-  logic [3:0]  queue_write;
-  logic [3:0]  queue_read;
-  logic [3:0]  queue_count;
+  // symbol queue: an entry is taken at intake and filled in three parts, each through a clock gate
+  logic [2:0]  symbol_write;
+  logic [2:0]  power_write;
+  logic [2:0]  recip_write;
+  logic [2:0]  queue_read;
+  logic [3:0]  ready_count;
+  logic [40:0] queue_symbol [QUEUE_DEPTH];
+  logic [14:0] queue_power  [QUEUE_DEPTH];
+  logic [15:0] queue_recip  [QUEUE_DEPTH];
   logic        head_valid;
-  logic [71:0] head;
   logic        head_last;
   logic [39:0] head_x;
   logic [15:0] head_recip;
@@ -151,31 +157,65 @@ module niamey_txref (
   logic        head_zero;
   logic [7:0]  head_code;
 
-  always_ff @(posedge clk) begin
-    if (calc_valid[PIPE_LATENCY-1]) begin
-      queue[queue_write] <= {calc_side, calc_recip, calc_exp, calc_zero, calc_code};
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
+    logic symbol_clock;
+    logic power_clock;
+    logic recip_clock;
+
+    niamey_clock_gate u_symbol_gate (
+      .clk(clk),
+      .enable(intake_valid && (symbol_write == 3'(entry))),
+      .test_enable(scan_en),
+      .gated_clk(symbol_clock)
+    );
+
+    niamey_clock_gate u_power_gate (
+      .clk(clk),
+      .enable(power_valid && (power_write == 3'(entry))),
+      .test_enable(scan_en),
+      .gated_clk(power_clock)
+    );
+
+    niamey_clock_gate u_recip_gate (
+      .clk(clk),
+      .enable(recip_valid && (recip_write == 3'(entry))),
+      .test_enable(scan_en),
+      .gated_clk(recip_clock)
+    );
+
+    always_ff @(posedge symbol_clock) begin
+      queue_symbol[entry] <= {intake_last, intake_data};
+    end
+
+    always_ff @(posedge power_clock) begin
+      queue_power[entry] <= {power_exp, power_zero, power_code};
+    end
+
+    always_ff @(posedge recip_clock) begin
+      queue_recip[entry] <= recip;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_write <= '0;
-      queue_read  <= '0;
-      queue_count <= '0;
+      symbol_write <= '0;
+      power_write  <= '0;
+      recip_write  <= '0;
+      queue_read   <= '0;
+      ready_count  <= '0;
     end else begin
-      if (calc_valid[PIPE_LATENCY-1]) begin
-        queue_write <= (queue_write == 4'(QUEUE_DEPTH - 1)) ? '0 : queue_write + 4'd1;
-      end
-      if (issue) begin
-        queue_read <= (queue_read == 4'(QUEUE_DEPTH - 1)) ? '0 : queue_read + 4'd1;
-      end
-      queue_count <= queue_count + 4'(calc_valid[PIPE_LATENCY-1]) - 4'(issue);
+      symbol_write <= symbol_write + 3'(intake_valid);
+      power_write  <= power_write + 3'(power_valid);
+      recip_write  <= recip_write + 3'(recip_valid);
+      queue_read   <= queue_read + 3'(issue);
+      ready_count  <= ready_count + 4'(recip_valid) - 4'(issue);
     end
   end
 
-  assign head_valid = (queue_count != '0);
-  assign head       = queue[queue_read];
-  assign {head_last, head_x, head_recip, head_exp, head_zero, head_code} = head;
+  assign head_valid = (ready_count != '0);
+  assign {head_last, head_x} = queue_symbol[queue_read];
+  assign {head_exp, head_zero, head_code} = queue_power[queue_read];
+  assign head_recip = head_zero ? 16'h0000 : queue_recip[queue_read];
 
   // reference position and CPI number
   logic [11:0] ref_position;
@@ -199,7 +239,7 @@ module niamey_txref (
   chan_state_t [7:0]      state;
   logic [7:0]             resync;
   logic [7:0][7:0]        head_cpi;
-  logic [7:0][11:0]       head_position;
+  logic [7:0]             head_start;
   logic [7:0][11:0]       take_position;
   logic [7:0]             take_framed;
   logic [7:0][15:0]       stall_count;
@@ -279,10 +319,14 @@ module niamey_txref (
   assign popped        = issue_members | drop;
 
   // a member that holds no cell while the reference holds a symbol stalls, whatever the others hold
+  logic [15:0] stall_last;
+
+  assign stall_last = stall_limit - 16'd1;
+
   always_comb begin
     for (int c = 0; c < 8; c++) begin
       stalling[c] = member[c] && !credit_nonzero[c] && head_valid;
-      timeout[c]  = stalling[c] && (stall_limit != '0) && ((17'(stall_count[c]) + 17'd1) >= 17'(stall_limit));
+      timeout[c]  = stalling[c] && (stall_limit != '0) && (stall_count[c] >= stall_last);
     end
   end
 
@@ -319,7 +363,7 @@ module niamey_txref (
         shadow_read[c]    <= '0;
         stall_count[c]    <= '0;
         take_position[c]  <= '0;
-        head_position[c]  <= '0;
+        head_start[c]     <= 1'b1;
         head_cpi[c]       <= '0;
         if (rst_n && power_cycled) begin
           state[c]       <= DISCARD;
@@ -349,7 +393,7 @@ module niamey_txref (
         // head side: position and number
         if (popped[c]) begin
           shadow_read[c]   <= shadow_read[c] + 3'd1;
-          head_position[c] <= cell_head_last[c] ? '0 : head_position[c] + 12'd1;
+          head_start[c]    <= cell_head_last[c];
           head_cpi[c]      <= head_cpi[c] + 8'(cell_head_last[c]);
         end
         if (candidate[c] && issue_members[c] && resync[c]) begin
@@ -364,7 +408,7 @@ module niamey_txref (
           state[c]  <= DISCARD;
           resync[c] <= 1'b1;
         end else if ((state[c] == JOINED) && (!chan_enable[c] || !join_open || timeout[c])) begin
-          state[c] <= (head_position[c] == '0) ? WAIT : DISCARD;
+          state[c] <= head_start[c] ? WAIT : DISCARD;
         end else if (candidate[c] && issue_members[c]) begin
           state[c]  <= JOINED;
           resync[c] <= 1'b0;
@@ -400,14 +444,21 @@ module niamey_txref (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      sym_x     <= head_x;
-      sym_recip <= head_recip;
-      sym_exp   <= head_exp;
-      sym_zero  <= head_zero;
-      sym_cell  <= ref_position;
-    end
+  logic symbol_clock;
+
+  niamey_clock_gate u_symbol_gate (
+    .clk(clk),
+    .enable(issue),
+    .test_enable(scan_en),
+    .gated_clk(symbol_clock)
+  );
+
+  always_ff @(posedge symbol_clock) begin
+    sym_x     <= head_x;
+    sym_recip <= head_recip;
+    sym_exp   <= head_exp;
+    sym_zero  <= head_zero;
+    sym_cell  <= ref_position;
   end
 
   // power codes and closes

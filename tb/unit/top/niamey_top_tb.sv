@@ -110,9 +110,9 @@ module niamey_top_tb;
     $display("ref queue %0d ref position %0d cpi %0d hold %b %b", ref_queue.size(), dut.u_txref.ref_position,
              dut.u_txref.ref_cpi, dut.u_txref.subtraction_hold, dut.u_txref.close_hold);
     for (int c = 0; c < 4; c++) begin
-      $display("channel %0d queue %0d held %0d state %0d resync %b credit %0d head cpi %0d position %0d", c,
+      $display("channel %0d queue %0d held %0d state %0d resync %b credit %0d head cpi %0d at start %b", c,
                chan_queue[c].size(), chan_held[c].size(), dut.u_txref.state[c], dut.u_txref.resync[c],
-               dut.u_txref.credit[c], dut.u_txref.head_cpi[c], dut.u_txref.head_position[c]);
+               dut.u_txref.credit[c], dut.u_txref.head_cpi[c], dut.u_txref.head_start[c]);
     end
     $error("watchdog");
     $finish;
