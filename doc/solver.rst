@@ -236,31 +236,39 @@ The solver contains these units:
   (1,546 bits, the imaginary parts of the three lag-0 values are not kept), computes h_a, h_c and h_r, and forms
   init_ij three cycles after its address (address register, selection and shift amount, placement).
 * ``niamey_solver_store``: the factor store. Row r (1 to 16) holds entries 0 to r - 1 in ceil(r/2) words of two
-  complex entries, 136 half words in all. Each port is addressed by row and word, and selects first among the
-  rows and then among the eight words. One write port has an enable per half.
-* ``niamey_solver_word``: one clock-gated register word, used by the store, the inputs, the scaler's queue and
-  roots and the solution.
-* ``niamey_solver_mac``: two complex multiply-accumulate pipelines that take one word from each port, so a dot
-  product of j terms takes ceil(j/2) cycles. Issue to result is four cycles (operand registers, two multiplier
-  stages, accumulate). The accumulate sums the initial value and the four products of the two pipelines at once,
-  with the signs of a product by a conjugate. In back substitution the same multipliers update two entries of s
-  per cycle.
+  complex entries, 136 half words in all. Its one read port is addressed by row and word, and selects first among
+  the rows and then among the eight words. Its write port has an enable per half.
+* ``niamey_solver_word``: one clock-gated register word, used by the store, the pivot row, the inputs and the
+  scaler's queue and roots.
+* ``niamey_solver_mac``: two complex multiply-accumulate pipelines that take one word from the store and one from
+  the pivot row, so a dot product of j terms takes ceil(j/2) cycles. Issue to result is four cycles (operand
+  registers, two multiplier stages, accumulate). The accumulate sums the initial value and the four products of
+  the two pipelines at once, with the signs of a product by a conjugate. In back substitution the same
+  multipliers update two entries of s per cycle.
 * ``niamey_solver_rsqrt``: pivot check and normalisation, seed table, two multiplies of two stages each, eight
   cycles from pivot to RM.
 * ``niamey_solver_scale``: registers each finished column entry, rounds it with its column's e, queues up to eight
-  of them until RM arrives, multiplies by RM in two stages and writes the store. It also forms each v_j.
-* ``niamey_solver_multiply``: every multiply, as three partial products in the first stage and their sum in the
+  of them until RM arrives, multiplies by RM in two stages and writes the store. It also forms each v_j. The head
+  of the queue and the root that it needs are fetched into registers a cycle ahead, and so is the root of the
+  next substitution step, so the multiplier starts from registers.
+* ``niamey_solver_multiply``: every multiply, as two partial products in the first stage and their sum in the
   second.
 
-Every stored word (the factor, the lags and right-hand side, the queue, the roots and the solution) sits behind
-its own instance of the clock gate (``niamey_clock_gate``), so its registers need no enable multiplexer. The
-word's registers hold the complement of the value, because every register of the library that can take scan has
-an inverted output only. Wide pipeline registers in the multipliers hold the complement for the same reason. The
-gates' test enable is tied low in the RTL, and scan insertion must connect it to ``scan_en``, as a flop behind a
-closed gate does not shift.
+The pivot row is a register of eight words beside the store. The diagonal issue of column j reads row j through
+the store's port, for both operands, and writes it into the pivot row, where the column's other rows find it. The
+issue of row 16 in column 15 leaves s (L_16,0 to L_16,14) there, and L_16,15 joins it from the scaler. The back
+substitution then updates s in the pivot row, and writes each v_j into row 16 of the store, which it no longer
+needs. The coefficients are read from there. RM is below 2^17 over the whole pivot range (131,069 at most), so
+the roots are kept in 17 bits.
+
+Every stored word sits behind its own instance of the clock gate (``niamey_clock_gate``), so its registers need no
+enable multiplexer. The word's registers hold the complement of the value, because every register of the library
+that can take scan has an inverted output only. The operand and product registers of the multipliers hold the
+complement for the same reason. The gates' test enable is tied low in the RTL, and scan insertion must connect it
+to ``scan_en``, as a flop behind a closed gate does not shift.
 
 Every rounding by a variable shift (the prescale by e, the scale by RM, the placement of initial values and the
-returned coefficients) shifts first and then adds the last bit shifted out, which is the same result as adding
+returned coefficients) shifts first and then adds the last bit shifted out. This gives the same result as adding
 half before the shift, with the carry over 20 to 27 bits instead of the whole word.
 
 The schedule starts column 0 once h_r is known (after beat 65), while the last lags still arrive, and holds
@@ -289,7 +297,8 @@ Size and timing
 
 A synthesis of ``niamey_solver`` alone gives the figures below: SS libraries of the three threshold flavours,
 registers kept with their polarity as in the team's synthesis settings, units kept as modules, a 941 ps clock with
-30 ps of uncertainty, 200 ps at the ports, slack before any layout repair (wires by fan-out alone).
+30 ps of uncertainty, 200 ps at the ports. Worst slack is before any layout repair, with wires by fan-out alone.
+The count moves by about 250 cells from one ordering of the build to another.
 
 .. list-table:: Synthesis of the solver
    :header-rows: 1
@@ -297,69 +306,67 @@ registers kept with their polarity as in the team's synthesis settings, units ke
    * - Figure
      - First RTL
      - Now
+     - Now, aimed at 80% of the period
    * - cells
      - 56,555
-     - 38,209
+     - 34,226
+     - 35,687
    * - registers
      - 10,901
-     - 10,809
+     - 10,737
+     - 10,737
    * - cell area
      - 7,972 um^2
-     - 6,428 um^2
+     - 5,914 um^2
+     - 6,061 um^2
    * - worst slack
      - -281 ps
-     - -79 ps
+     - -46 ps
+     - +124 ps
    * - total negative slack
      - -42 ns
-     - -17 ns
+     - -2.1 ns
+     - 0
 
-.. list-table:: Cells by unit (each with its own words and multipliers)
+Synthesis stops improving a path once its own estimate of the layout meets the clock (15 ps to spare here), so
+its slack before repair stays a little negative whatever the RTL. Aimed at 80% of the period, the same RTL closes
+with 124 ps before repair for 1,461 more cells. The three paths that missed by 200 to 280 ps in the first RTL (the
+scaler's rounding after its variable shift, the store's read selection into the multiply operands, and the
+scaler's operand selection into its first multiplier stage) no longer limit the clock.
+
+.. list-table:: Cells by unit, with their words and multipliers
    :header-rows: 1
 
    * - Unit
-     - First RTL
-     - Now
-   * - store (with its gates)
-     - 14,972
-     - 5,339
+     - Cells
+   * - multipliers (eight 18 x 18, two 18 x 26, 17 x 23 and 12 x 22)
+     - 10,164
+   * - stored words (store, pivot row, lags and right-hand side, queue, roots) and their 253 clock gates
+     - 8,100
+   * - read selection, schedule, substitution and returned coefficients
+     - 4,714
    * - inputs
-     - 9,846
-     - 5,367
-   * - multiply-accumulate (with the store's read selection and eight multipliers)
-     - 14,425
-     - 14,075
-   * - scaler (with two multipliers)
-     - 8,580
-     - 6,753
-   * - reciprocal square root (with two multipliers)
-     - 2,772
-     - 2,902
-   * - control, solution and returned coefficients
-     - 5,960
-     - 3,773
+     - 3,660
+   * - accumulate and update
+     - 3,427
+   * - scaler
+     - 2,637
+   * - reciprocal square root (normalisation and seed table)
+     - 1,263
 
-The gain comes from the clock-gated words, which removed an enable multiplexer and an inverter from each of about
-7,900 stored bits, and from the shorter rounding logic. The factor store is now about one cell a bit. The rest of
-the count is the arithmetic and the read selection: the eight 18 x 18 multipliers of the two pipelines take about
-6,700 cells, the scaler's two 26 x 19 multipliers about 4,000, and the store's two read selections most of the
-7,356 cells of the multiply-accumulate unit's own logic.
+The solver is still above the share of about 25,000 cells that the top's ceiling leaves it. The multipliers and
+the stored words alone take some 18,300 cells, and neither shrinks at these word widths: the cycle bound needs
+two complex multiply-accumulates a cycle (one would need about 800 cycles of issue alone), and the factor and
+the lags are needed until the end. A count near 25,000 therefore needs one of these changes:
 
-The solver is still above the share of about 25,000 cells that the top's ceiling leaves it, and its worst slack is
-still negative. The remaining paths of -80 to -40 ps are the multipliers' first stages (the operand registers
-drive about 45 pins each before the partial products), the scaler's operand selection into its first multiplier
-stage, the scaler's final rounding after the multiply, and the prescale by the pivot exponent. These are the next
-steps, in order of gain:
+* a planned share for the solver of about 34,000 cells, so that the top's count is corrected as the plan foresees;
+* narrower words, at the cost of accuracy, because 16-bit factor words would take about 3,500 cells off but bring
+  the typical error near the self-test bound;
+* a further cut of the read selection, for example rows that rotate so that the port selects among 17 row heads
+  instead of 136 half words (about 2,000 cells).
 
-* A pivot row register for the second read port. The diagonal issue of each column already reads row j through
-  the first port, so the row can be kept while the column's other rows are issued, and the back substitution can
-  keep s there. The second port's selection (about half of the two) then becomes a selection among eight words.
-* Multipliers that leave their first stage in carry-save form and add once in the second, so the first stage has
-  no carry chain.
-* The scaler's root for the head of its queue held in a register ahead of the pop, so its first multiplier stage
-  starts from registers.
-
-A registered store read would add a cycle to each column's loop and to each substitution step (about 21 cycles,
-which does not fit in 700 with the schedule as it is).
+A three-multiply form of the complex product was tried and came out about 500 cells larger, because of its
+pre-adders and wider operands.
 
 Verification
 ------------
