@@ -360,10 +360,11 @@ two complex multiply-accumulates a cycle (one would need about 800 cycles of iss
 the lags are needed until the end. A count near 25,000 therefore needs one of these changes:
 
 * a planned share for the solver of about 34,000 cells, so that the top's count is corrected as the plan foresees;
-* narrower words, at the cost of accuracy, because 16-bit factor words would take about 3,500 cells off but bring
-  the typical error near the self-test bound;
+* narrower words, at the cost of accuracy: 16-bit factor words would take an estimated 3,500 cells off (scaled from
+  the widths, not synthesized), but four times the rounding error brings the typical error near the self-test
+  bound;
 * a further cut of the read selection, for example rows that rotate so that the port selects among 17 row heads
-  instead of 136 half words (about 2,000 cells).
+  instead of 136 half words (an estimated 2,000 cells).
 
 A three-multiply form of the complex product was tried and came out about 500 cells larger, because of its
 pre-adders and wider operands.
