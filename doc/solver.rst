@@ -376,7 +376,10 @@ Verification
 to ``tests/cases/solver/`` (load, beats, expected coefficients and failure flag). It checks every coefficient
 bit-exactly, the index order, the failure flag, ``busy`` and the cycle bound, and repeats a case back to back.
 It passes in Verilator and in the simulator, also from random start states of the solver's registers. The gated
-words are simulated with the model of the library's clock gate in ``rtl/lib/sim``.
+words are simulated with the model of the library's clock gate in ``rtl/lib/sim``. Both read the file list
+``tb/unit/solver/files.f`` from the top of the checkout, because the case paths are relative to it. Verilator needs
+``--timing --assert --timescale 1ns/1ps``, since only the testbench gives a time unit and the solver's assertions
+(the order of the substitution, the column of the held v_j and the range of RM) are to be checked.
 
 .. list-table:: Solver cases
    :header-rows: 1

@@ -260,15 +260,15 @@ module niamey_solver_scale (
   end
 
   // shift first and round on the last bit, so the carry runs over 20 bits only
-  function automatic logic signed [17:0] finish(input logic signed [44:0] value, input logic [4:0] amount);
-    logic signed [44:0] shifted;
+  function automatic logic signed [17:0] finish(input logic signed [43:0] value, input logic [4:0] amount);
+    logic signed [43:0] shifted;
     logic signed [20:0] rounded;
     logic               overflow;
     shifted = value >>> (amount - 5'd1);
-    overflow = shifted[44:19] != {26{shifted[19]}};
+    overflow = shifted[43:19] != {25{shifted[19]}};
     rounded = (21'($signed(shifted[19:0])) + 21'sd1) >>> 1;
     if (overflow) begin
-      return shifted[44] ? -18'sd131071 : 18'sd131071;
+      return shifted[43] ? -18'sd131071 : 18'sd131071;
     end
     if (rounded > 21'sd131071) begin
       return 18'sd131071;

@@ -51,9 +51,9 @@ module niamey_solver_tb;
         $display("coefficient %0d arrived with index %0d", received, coef_index);
         errors++;
       end
-      if ({coef_re, coef_im} != vectors[81 + coef_index][47:0]) begin
+      if ({coef_re, coef_im} != vectors[81 + int'(coef_index)][47:0]) begin
         $display("coefficient %0d: got %h %h, expected %h %h", coef_index, coef_re, coef_im,
-                 vectors[81 + coef_index][47:24], vectors[81 + coef_index][23:0]);
+                 vectors[81 + int'(coef_index)][47:24], vectors[81 + int'(coef_index)][23:0]);
         errors++;
       end
       received++;
