@@ -113,19 +113,24 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# the channels' row pieces hold no cell, so they need no taps
+# The channels' row pieces would hold no cell, so they go with their taps.
+proc in_channel {box} {
+    global channel_boxes
+    foreach channel $channel_boxes {
+        lassign $channel left bottom right top
+        if {[$box xMax] > $left && [$box xMin] < $right && [$box yMax] > $bottom && [$box yMin] < $top} { return 1 }
+    }
+    return 0
+}
 set removed 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ni {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
-    set cell [$inst getBBox]
-    foreach box $channel_boxes {
-        lassign $box left bottom right top
-        if {[$cell xMax] > $left && [$cell xMin] < $right && [$cell yMax] > $bottom && [$cell yMin] < $top} {
-            odb::dbInst_destroy $inst
-            incr removed
-            break
-        }
+    if {[[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST} && [in_channel [$inst getBBox]]} {
+        odb::dbInst_destroy $inst
+        incr removed
     }
+}
+foreach row [$block getRows] {
+    if {[in_channel [$row getBBox]]} { odb::dbRow_destroy $row }
 }
 puts "taps: $removed removed from the channels"
 source flow/niamey/pdn.tcl

@@ -12,11 +12,12 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# the SRAM models are typical only, so their arcs and checks carry twice the derate
+# The SRAM models are typical only, so their arcs carry twice the derate and their
+# setup and hold times are both lengthened by it.
 set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
-set_timing_derate -early -cell_check 0.90 $sram_cells
+set_timing_derate -early -cell_check 1.10 $sram_cells
 set_timing_derate -late -cell_check 1.10 $sram_cells
 
 # drivers and loads

@@ -19,11 +19,12 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# the power store's SRAM model is typical only, so its arcs and checks carry twice the derate
+# The power store's SRAM model is typical only, so its arcs carry twice the derate and
+# its setup and hold times are both lengthened by it.
 set sram_cells [get_lib_cells */fakeram_256x128]
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
-set_timing_derate -early -cell_check 0.90 $sram_cells
+set_timing_derate -early -cell_check 1.10 $sram_cells
 set_timing_derate -late -cell_check 1.10 $sram_cells
 
 # drivers and loads
