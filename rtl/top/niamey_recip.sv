@@ -9,90 +9,119 @@ module niamey_recip (
   output logic [15:0] recip
 );
 
-  localparam int STAGES = 4;
+  localparam int UNITS = 4;
 
-  // Symbols come at least two cycles apart, so each stage keeps its symbol for two cycles
-  // and takes two steps in each: the first from the stage before, the second from itself.
-  // The mantissa must therefore be held for the cycle of valid_in and the one after.
-  logic [STAGES-1:0] first;
-  logic [STAGES-1:1] first_later;
-  logic [STAGES-1:0] second;
-
-  assign first = {first_later, valid_in};
+  // Symbols come at least two cycles apart. Each unit takes two steps a cycle on its own
+  // register, twice for every symbol: the first result goes back into its register and the
+  // second into the next unit's, so the selects act at the register inputs. The first two
+  // steps start from the fixed remainder 2^15 and the last unit takes one turn only. The
+  // mantissa is read in the cycle of valid_in alone.
+  logic [UNITS-1:0] first;
+  logic [UNITS-2:0] second;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      first_later <= '0;
-      second      <= '0;
-      valid_out   <= 1'b0;
+      first     <= '0;
+      second    <= '0;
+      valid_out <= 1'b0;
     end else begin
-      first_later <= second[STAGES-2:0];
-      second      <= first;
-      valid_out   <= second[STAGES-1];
+      first     <= {second, valid_in};
+      second    <= first[UNITS-2:0];
+      valid_out <= first[UNITS-1];
     end
   end
 
-  // The remainder starts at 2^15, so the first step always gives a one. A mantissa of 2^15
-  // keeps the remainder equal to the divisor and every quotient bit at one, which is the
-  // saturated value.
-  logic [15:0] stage_remainder [STAGES+1];
-  logic [15:0] stage_quotient  [STAGES+1];
-  logic [15:0] stage_divisor   [STAGES+1];
+  // two restoring steps; a mantissa of 2^15 keeps the remainder equal to the divisor and every
+  // quotient bit at one, which is the saturated value
+  function automatic logic [17:0] two_steps(input logic [15:0] remainder, input logic [15:0] divisor);
+    logic [17:0] trial;
+    logic [15:0] middle;
+    logic        high;
+    trial  = {1'b0, remainder, 1'b0} - {2'b00, divisor};
+    high   = !trial[17];
+    middle = trial[17] ? {remainder[14:0], 1'b0} : trial[15:0];
+    trial  = {1'b0, middle, 1'b0} - {2'b00, divisor};
+    return {high, !trial[17], (trial[17] ? {middle[14:0], 1'b0} : trial[15:0])};
+  endfunction
 
-  assign stage_remainder[0] = 16'h8000;
-  assign stage_quotient[0]  = '0;
+  // divisors, each loaded through a clock gate for the unit's two turns
+  logic [15:0] divisor [UNITS];
 
-  assign stage_divisor[0] = mantissa;
+  for (genvar k = 0; k < UNITS; k++) begin : g_divisor
+    logic load;
+    logic divisor_clock;
 
-  for (genvar k = 0; k < STAGES; k++) begin : g_stage
-    localparam int WIDTH = 4 * (k + 1);
+    niamey_clock_gate u_gate (
+      .clk(clk),
+      .enable(load),
+      .test_enable(scan_en),
+      .gated_clk(divisor_clock)
+    );
 
-    logic [15:0]      remainder;
-    logic [WIDTH-1:0] quotient;
-    logic [15:0]      source_remainder;
-    logic [15:0]      source_quotient;
-    logic [15:0]      middle_remainder;
-    logic [15:0]      next_remainder;
-    logic [17:0]      trial_first;
-    logic [17:0]      trial_second;
-
-    assign source_remainder = first[k] ? stage_remainder[k] : remainder;
-    assign source_quotient  = first[k] ? stage_quotient[k] : 16'(quotient);
-
-    // two steps
-    assign trial_first      = {1'b0, source_remainder, 1'b0} - {2'b00, stage_divisor[k]};
-    assign middle_remainder = trial_first[17] ? {source_remainder[14:0], 1'b0} : trial_first[15:0];
-    assign trial_second     = {1'b0, middle_remainder, 1'b0} - {2'b00, stage_divisor[k]};
-    assign next_remainder   = trial_second[17] ? {middle_remainder[14:0], 1'b0} : trial_second[15:0];
-
-    always_ff @(posedge clk) begin
-      remainder <= next_remainder;
-      quotient  <= WIDTH'({source_quotient, !trial_first[17], !trial_second[17]});
-    end
-
-    assign stage_remainder[k+1] = remainder;
-    assign stage_quotient[k+1]  = 16'(quotient);
-
-    // the next stage's divisor loads, through a clock gate, as this stage takes its second steps
-    if (k < STAGES - 1) begin : g_divisor
-      logic [15:0] divisor;
-      logic        divisor_clock;
-
-      niamey_clock_gate u_gate (
-        .clk(clk),
-        .enable(second[k]),
-        .test_enable(scan_en),
-        .gated_clk(divisor_clock)
-      );
+    if (k == 0) begin : g_input
+      assign load = valid_in;
 
       always_ff @(posedge divisor_clock) begin
-        divisor <= stage_divisor[k];
+        divisor[k] <= mantissa;
       end
+    end else begin : g_chain
+      assign load = second[k-1];
 
-      assign stage_divisor[k+1] = divisor;
+      always_ff @(posedge divisor_clock) begin
+        divisor[k] <= divisor[k-1];
+      end
     end
   end
 
-  assign recip = stage_quotient[STAGES];
+  // unit registers: remainder and the quotient bits so far
+  logic [17:0] entry_steps;
+  logic [15:0] remainder_0;
+  logic [3:0]  quotient_0;
+  logic [17:0] steps_0;
+  logic [15:0] remainder_1;
+  logic [7:0]  quotient_1;
+  logic [17:0] steps_1;
+  logic [15:0] remainder_2;
+  logic [11:0] quotient_2;
+  logic [17:0] steps_2;
+  logic [15:0] remainder_3;
+  logic [13:0] quotient_3;
+  logic [17:0] steps_3;
+
+  assign entry_steps = two_steps(16'h8000, mantissa);
+  assign steps_0     = two_steps(remainder_0, divisor[0]);
+  assign steps_1     = two_steps(remainder_1, divisor[1]);
+  assign steps_2     = two_steps(remainder_2, divisor[2]);
+  assign steps_3     = two_steps(remainder_3, divisor[3]);
+
+  always_ff @(posedge clk) begin
+    if (valid_in) begin
+      remainder_0 <= entry_steps[15:0];
+      quotient_0  <= {2'b00, entry_steps[17:16]};
+    end else begin
+      remainder_0 <= steps_0[15:0];
+      quotient_0  <= {quotient_0[1:0], steps_0[17:16]};
+    end
+
+    if (second[0]) begin
+      remainder_1 <= steps_0[15:0];
+      quotient_1  <= {2'b00, quotient_0, steps_0[17:16]};
+    end else begin
+      remainder_1 <= steps_1[15:0];
+      quotient_1  <= {quotient_1[5:0], steps_1[17:16]};
+    end
+
+    if (second[1]) begin
+      remainder_2 <= steps_1[15:0];
+      quotient_2  <= {2'b00, quotient_1, steps_1[17:16]};
+    end else begin
+      remainder_2 <= steps_2[15:0];
+      quotient_2  <= {quotient_2[9:0], steps_2[17:16]};
+    end
+
+    remainder_3 <= steps_2[15:0];
+    quotient_3  <= {quotient_2, steps_2[17:16]};
+    recip       <= {quotient_3, steps_3[17:16]};
+  end
 
 endmodule

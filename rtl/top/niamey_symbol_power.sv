@@ -93,9 +93,8 @@ module niamey_symbol_power (
   assign normalised   = power_3 << (6'd39 - leading_one);
   assign code_shifted = power_3 >> pwr_shift;
 
-  // The outputs load through a clock gate and hold until the next symbol, which the divider
-  // needs for the two cycles it takes its mantissa. A zero power runs through the divider with
-  // a legal mantissa.
+  // outputs, once per symbol through a clock gate; a zero power runs through the divider with a
+  // legal mantissa
   logic output_clock;
 
   niamey_clock_gate u_output_gate (
