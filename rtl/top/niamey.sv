@@ -354,6 +354,7 @@ module niamey (
     .clk(clk),
     .clk_axil(clk_axil),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .axil_phase(axil_phase),
     .s_axil_awaddr(s_axil_awaddr),
     .s_axil_awvalid(s_axil_awvalid),

@@ -2,6 +2,7 @@ module niamey_regfile (
   input  logic         clk,
   input  logic         clk_axil,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         axil_phase,
 
   // AXI4-Lite slave
@@ -81,7 +82,8 @@ module niamey_regfile (
     end
   end
 
-  // AXI4-Lite handshakes, with every output driven by a register
+  // AXI4-Lite handshakes, each output from a register; the readies and valids also fall at once
+  // with the reset, which reaches these registers only at the next clk_axil edge
   logic        address_held;
   logic [9:0]  write_word;
   logic        data_held;
@@ -97,9 +99,20 @@ module niamey_regfile (
   logic        data_held_next;
   logic        bvalid_next;
   logic        rvalid_next;
+  logic        awready_q;
+  logic        wready_q;
+  logic        arready_q;
+  logic        bvalid_q;
+  logic        rvalid_q;
 
-  assign s_axil_bresp = 2'b00;
-  assign s_axil_rresp = 2'b00;
+  assign s_axil_awready = awready_q && rst_n;
+  assign s_axil_wready  = wready_q && rst_n;
+  assign s_axil_arready = arready_q && rst_n;
+  assign s_axil_bvalid  = bvalid_q && rst_n;
+  assign s_axil_rvalid  = rvalid_q && rst_n;
+  assign s_axil_bresp   = 2'b00;
+  assign s_axil_rresp   = 2'b00;
+
   assign write_now    = address_held && data_held;
   assign address_take = s_axil_awvalid && s_axil_awready;
   assign data_take    = s_axil_wvalid && s_axil_wready;
@@ -107,42 +120,69 @@ module niamey_regfile (
 
   assign address_held_next = !write_now && (address_held || address_take);
   assign data_held_next    = !write_now && (data_held || data_take);
-  assign bvalid_next       = write_now || (s_axil_bvalid && !s_axil_bready);
-  assign rvalid_next       = read_pending || (s_axil_rvalid && !s_axil_rready);
+  assign bvalid_next       = write_now || (bvalid_q && !s_axil_bready);
+  assign rvalid_next       = read_pending || (rvalid_q && !s_axil_rready);
 
   always_ff @(posedge clk_axil) begin
     if (!rst_n) begin
-      address_held   <= 1'b0;
-      data_held      <= 1'b0;
-      read_pending   <= 1'b0;
-      s_axil_bvalid  <= 1'b0;
-      s_axil_rvalid  <= 1'b0;
-      s_axil_awready <= 1'b0;
-      s_axil_wready  <= 1'b0;
-      s_axil_arready <= 1'b0;
+      address_held <= 1'b0;
+      data_held    <= 1'b0;
+      read_pending <= 1'b0;
+      bvalid_q     <= 1'b0;
+      rvalid_q     <= 1'b0;
+      awready_q    <= 1'b0;
+      wready_q     <= 1'b0;
+      arready_q    <= 1'b0;
     end else begin
-      address_held   <= address_held_next;
-      data_held      <= data_held_next;
-      read_pending   <= read_take;
-      s_axil_bvalid  <= bvalid_next;
-      s_axil_rvalid  <= rvalid_next;
-      s_axil_awready <= !address_held_next && !bvalid_next;
-      s_axil_wready  <= !data_held_next && !bvalid_next;
-      s_axil_arready <= !read_take && !rvalid_next;
+      address_held <= address_held_next;
+      data_held    <= data_held_next;
+      read_pending <= read_take;
+      bvalid_q     <= bvalid_next;
+      rvalid_q     <= rvalid_next;
+      awready_q    <= !address_held_next && !bvalid_next;
+      wready_q     <= !data_held_next && !bvalid_next;
+      arready_q    <= !read_take && !rvalid_next;
     end
   end
 
-  always_ff @(posedge clk_axil) begin
-    if (address_take) begin
-      write_word <= s_axil_awaddr[11:2];
-    end
-    if (data_take) begin
-      write_data   <= s_axil_wdata;
-      write_strobe <= s_axil_wstrb;
-    end
-    if (read_take) begin
-      read_word <= s_axil_araddr[11:2];
-    end
+  // held address and data, through clock gates; the data clears in reset, so that the LOAD
+  // registers, which load from it, clear at the next edge
+  logic address_clock;
+  logic data_clock;
+  logic read_clock;
+
+  niamey_clock_gate u_address_gate (
+    .clk(clk_axil),
+    .enable(address_take),
+    .test_enable(scan_en),
+    .gated_clk(address_clock)
+  );
+
+  niamey_clock_gate u_data_gate (
+    .clk(clk_axil),
+    .enable(data_take || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(data_clock)
+  );
+
+  niamey_clock_gate u_read_gate (
+    .clk(clk_axil),
+    .enable(read_take),
+    .test_enable(scan_en),
+    .gated_clk(read_clock)
+  );
+
+  always_ff @(posedge address_clock) begin
+    write_word <= s_axil_awaddr[11:2];
+  end
+
+  always_ff @(posedge data_clock) begin
+    write_data   <= rst_n ? s_axil_wdata : '0;
+    write_strobe <= rst_n ? s_axil_wstrb : '0;
+  end
+
+  always_ff @(posedge read_clock) begin
+    read_word <= s_axil_araddr[11:2];
   end
 
   // register writes
@@ -166,7 +206,6 @@ module niamey_regfile (
       chan_enable  <= '0;
       pwr_shift    <= 6'd16;
       stall_limit  <= 16'd256;
-      loads        <= '0;
       status       <= '0;
       pivot_status <= '0;
       overrun      <= '0;
@@ -178,13 +217,7 @@ module niamey_regfile (
           10'h001: chan_enable <= 8'(merge(32'(chan_enable), write_data, strobe_mask));
           10'h002: pwr_shift   <= 6'(merge(32'(pwr_shift), write_data, strobe_mask));
           10'h003: stall_limit <= 16'(merge(32'(stall_limit), write_data, strobe_mask));
-          default: begin
-            for (int c = 0; c < 8; c++) begin
-              if (write_word == 10'(16 + c)) begin
-                loads[24*c +: 24] <= 24'(merge(32'(loads[24*c +: 24]), write_data, strobe_mask));
-              end
-            end
-          end
+          default: ;
         endcase
       end
 
@@ -197,6 +230,24 @@ module niamey_regfile (
                       | taken[26:25];
       if (write_now && (write_word == 10'h006) && (clear_mask[1:0] != '0)) begin
         count_clear <= 1'b1;
+      end
+    end
+  end
+
+  // LOAD registers, a clock gate per byte; in reset they take the cleared write data
+  for (genvar c = 0; c < 8; c++) begin : g_load
+    for (genvar b = 0; b < 3; b++) begin : g_byte
+      logic load_clock;
+
+      niamey_clock_gate u_gate (
+        .clk(clk_axil),
+        .enable((write_now && (write_word == 10'(16 + c)) && write_strobe[b]) || !rst_n),
+        .test_enable(scan_en),
+        .gated_clk(load_clock)
+      );
+
+      always_ff @(posedge load_clock) begin
+        loads[24*c + 8*b +: 8] <= write_data[8*b +: 8];
       end
     end
   end
@@ -228,10 +279,17 @@ module niamey_regfile (
     endcase
   end
 
-  always_ff @(posedge clk_axil) begin
-    if (read_pending) begin
-      s_axil_rdata <= read_value;
-    end
+  logic rdata_clock;
+
+  niamey_clock_gate u_rdata_gate (
+    .clk(clk_axil),
+    .enable(read_pending),
+    .test_enable(scan_en),
+    .gated_clk(rdata_clock)
+  );
+
+  always_ff @(posedge rdata_clock) begin
+    s_axil_rdata <= read_value;
   end
 
 endmodule

@@ -713,6 +713,27 @@ module niamey_top_tb;
       $display("CPI_IN %0d CPI_OUT %0d", value, outputs);
     end
 
+    $display("cycle %0d: reset with clk_axil idle at the next edge", cycle);
+    // the AXI4-Lite readies fall with rst_n, also where clk_axil has no edge in the next cycle
+    axil_write(12'h04C, 32'h0012_3456, 4'hF, 0);
+    do begin
+      @(negedge clk);
+    end while (axil_phase !== 1'b0);
+    if (!(awready && wready && arready)) begin
+      fail("the AXI4-Lite port is not ready while idle");
+    end
+    rst_n = 1'b0;
+    #(PERIOD / 8.0);
+    repeat (16) begin
+      if (awready || wready || arready || bvalid || rvalid) begin
+        fail("an AXI4-Lite ready or valid is high while rst_n is low");
+      end
+      @(negedge clk);
+    end
+    rst_n = 1'b1;
+    wait_cycles(50);
+    expect_register(12'h04C, 32'hFFFF_FFFF, 32'h0, "LOAD3 after a reset");
+
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
