@@ -107,9 +107,13 @@ module niamey_pstore (
     end
   end
 
+  // a copy of the bank for the SRAM selects, so that the 128-bit word select does not load them
+  logic regen_source_select;
+
   always_ff @(posedge clk) begin
     if (regen_start) begin
-      regen_source <= regen_bank;
+      regen_source        <= regen_bank;
+      regen_source_select <= regen_bank;
     end
     if (regen_capture) begin
       regen_word <= read_data[regen_source];
@@ -141,7 +145,7 @@ module niamey_pstore (
   // one SRAM per CPI parity: regenerator reads first, then statistics reads, then the held write
   logic regen_bank_now;
 
-  assign regen_bank_now = regen_start ? regen_bank : regen_source;
+  assign regen_bank_now = regen_start ? regen_bank : regen_source_select;
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     logic       regen_here;
