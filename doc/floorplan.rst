@@ -235,9 +235,10 @@ placed database, are estimates.
 Level       WNS         TNS           Failing endpoints
 ==========  ==========  ============  =======================
 Partition   +12.5 ps    0             0
-Top         −250.6 ps   −12,392 ps    156
+Top         −207.4 ps   −11,644 ps    163
 ==========  ==========  ============  =======================
 
-The top's misses are in the solver's scaler, multiply-accumulate and reciprocal square
-root, and on the clamp enable, which one register of the power sequencer drives to every
-clamp across the die.
+Of the top's misses, 159 are in the solver (scaler, multiply-accumulate and reciprocal
+square root), one is the register of channel 3's ``tready``, which drives both the
+partition's outer edge and the join's logic in the spine, and two are in the reference
+intake.
