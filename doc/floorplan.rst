@@ -21,8 +21,8 @@ tree and the taps, at 53% utilisation of the core by cells, taps and SRAMs toget
 ==========================================  ==============
 Item                                        Area (um²)
 ==========================================  ==============
-Cells, scan flops included (13,443 flops)   9,297.4
-Clock tree: one BUFx8 for every 20 sinks    117.9
+Cells, 13,443 scan flops included           9,297.4
+Clock tree: a BUFx8 for 20 of 13,474 sinks  117.9
 Taps: two a row and one every 25 um         215.8
 SRAMs: eight 256x128 and one 256x64         11,938.1
 Total                                       21,569.2

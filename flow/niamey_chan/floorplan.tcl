@@ -12,7 +12,7 @@ swap_scan_flops $scan_exclude
 set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
-set flops 0
+set sinks 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
@@ -21,10 +21,10 @@ foreach inst [$block getInsts] {
     } else {
         set cell_area [expr {$cell_area + $area}]
     }
-    if {[$master isSequential]} { incr flops }
+    if {[$master isSequential]} { incr sinks }
 }
 set buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
-set tree_area [expr {ceil($flops / 20.0) * [ord::dbu_to_microns [$buffer getWidth]] * [ord::dbu_to_microns [$buffer getHeight]]}]
+set tree_area [expr {ceil($sinks / 20.0) * [ord::dbu_to_microns [$buffer getWidth]] * [ord::dbu_to_microns [$buffer getHeight]]}]
 set tap [[ord::get_db] findMaster TAPCELL_ASAP7_75t_R]
 set tap_area [expr {[ord::dbu_to_microns [$tap getWidth]] * [ord::dbu_to_microns [$tap getHeight]]}]
 
@@ -42,7 +42,7 @@ set die_width [expr {$width + 2 * $margin_x}]
 set die_height [expr {$height + 2 * $margin_y}]
 set file [open build/flow/$level/outline.txt w]
 puts $file "cell_area_um2 [format %.1f $cell_area]"
-puts $file "flops $flops"
+puts $file "clock_sinks $sinks"
 puts $file "tree_area_um2 [format %.1f $tree_area]"
 puts $file "tap_area_um2 [format %.1f [expr {$taps * $tap_area}]]"
 puts $file "macro_area_um2 [format %.1f $macro_area]"
