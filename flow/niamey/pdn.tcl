@@ -45,3 +45,7 @@ define_pdn_grid -name sram -macro -cells fakeram_256x128 -voltage_domains CORE -
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
+
+foreach net {VDD VDD_SNS VSS} {
+    if {![check_power_grid -net $net]} { error "supply $net is not connected throughout" }
+}

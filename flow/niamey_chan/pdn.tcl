@@ -20,3 +20,7 @@ define_pdn_grid -name sram -macro -cells $macros -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
+
+foreach net {VDD VSS} {
+    if {![check_power_grid -net $net]} { error "supply $net is not connected throughout" }
+}
