@@ -234,11 +234,12 @@ placed database, are estimates.
 ==========  ==========  ============  =======================
 Level       WNS         TNS           Failing endpoints
 ==========  ==========  ============  =======================
-Partition   +12.5 ps    0             0
-Top         −207.4 ps   −11,644 ps    163
+Partition   +19.4 ps    0             0
+Top         −257.4 ps   −16,364 ps    188
 ==========  ==========  ============  =======================
 
-Of the top's misses, 159 are in the solver (scaler, multiply-accumulate and reciprocal
-square root), one is the register of channel 3's ``tready``, which drives both the
-partition's outer edge and the join's logic in the spine, and two are in the reference
-intake.
+Of the top's misses, 181 are in the solver (scaler, reciprocal square root,
+multiply-accumulate and input scaling), six are the channels' ``tready`` registers in the
+north and south strips, whose input the power sequencer's ``join_open`` reaches from the
+west column in one cycle, and one is in the reference intake. Successive placements of the
+same netlists have differed by about 50 ps in the top's worst slack.
