@@ -235,11 +235,11 @@ placed database, are estimates.
 Level       WNS         TNS           Failing endpoints
 ==========  ==========  ============  =======================
 Partition   +19.4 ps    0             0
-Top         −257.4 ps   −16,364 ps    188
+Top         −89.9 ps    −4,008 ps     138
 ==========  ==========  ============  =======================
 
-Of the top's misses, 181 are in the solver (scaler, reciprocal square root,
-multiply-accumulate and input scaling), six are the channels' ``tready`` registers in the
-north and south strips, whose input the power sequencer's ``join_open`` reaches from the
-west column in one cycle, and one is in the reference intake. Successive placements of the
-same netlists have differed by about 50 ps in the top's worst slack.
+Of the top's misses, 124 are in the solver (scaler, multiply-accumulate and reciprocal
+square root), 8 in the reference intake's reciprocal and power, and one is a channel's
+``tready`` register in the south strip, whose input the power sequencer's clamp enable
+reaches from the west column in one cycle. Successive placements of the same netlists
+have differed by about 50 ps in the top's worst slack.
