@@ -196,7 +196,7 @@ No chain crosses from a partition into the top, so none crosses rails.
 Level       Chains    Flops a chain
 ==========  ========  ==================================
 Partition   4         3,360 or 3,361
-Top         4         4,254
+Top         4         3,692 or 3,693
 ==========  ========  ==================================
 
 The chain order as stitched is written to ``scan_chains.tsv`` beside the placed database.
