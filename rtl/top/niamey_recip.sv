@@ -44,8 +44,30 @@ module niamey_recip (
     return {high, !trial[17], (trial[17] ? {middle[14:0], 1'b0} : trial[15:0])};
   endfunction
 
-  // divisors, each loaded through a clock gate for the unit's two turns
-  logic [15:0] divisor [UNITS];
+  // the same two steps as one radix-4 step, with the three trial subtractions side by side
+  function automatic logic [17:0] radix4_step(input logic [15:0] remainder, input logic [15:0] divisor,
+                                              input logic [17:0] divisor3);
+    logic [18:0] shifted;
+    logic [18:0] trial1;
+    logic [18:0] trial2;
+    logic [18:0] trial3;
+    shifted = {1'b0, remainder, 2'b00};
+    trial1  = shifted - {3'b000, divisor};
+    trial2  = shifted - {2'b00, divisor, 1'b0};
+    trial3  = shifted - {1'b0, divisor3};
+    if (!trial3[18]) begin
+      return {2'd3, trial3[15:0]};
+    end else if (!trial2[18]) begin
+      return {2'd2, trial2[15:0]};
+    end else if (!trial1[18]) begin
+      return {2'd1, trial1[15:0]};
+    end
+    return {2'd0, shifted[15:0]};
+  endfunction
+
+  // divisors and their triples, each loaded through a clock gate for the unit's two turns
+  logic [15:0] divisor  [UNITS];
+  logic [17:0] divisor3 [UNITS];
 
   for (genvar k = 0; k < UNITS; k++) begin : g_divisor
     logic load;
@@ -62,13 +84,15 @@ module niamey_recip (
       assign load = valid_in;
 
       always_ff @(posedge divisor_clock) begin
-        divisor[k] <= mantissa;
+        divisor[k]  <= mantissa;
+        divisor3[k] <= {2'b00, mantissa} + {1'b0, mantissa, 1'b0};
       end
     end else begin : g_chain
       assign load = second[k-1];
 
       always_ff @(posedge divisor_clock) begin
-        divisor[k] <= divisor[k-1];
+        divisor[k]  <= divisor[k-1];
+        divisor3[k] <= divisor3[k-1];
       end
     end
   end
@@ -89,10 +113,10 @@ module niamey_recip (
   logic [17:0] steps_3;
 
   assign entry_steps = two_steps(16'h8000, mantissa);
-  assign steps_0     = two_steps(remainder_0, divisor[0]);
-  assign steps_1     = two_steps(remainder_1, divisor[1]);
-  assign steps_2     = two_steps(remainder_2, divisor[2]);
-  assign steps_3     = two_steps(remainder_3, divisor[3]);
+  assign steps_0     = radix4_step(remainder_0, divisor[0], divisor3[0]);
+  assign steps_1     = radix4_step(remainder_1, divisor[1], divisor3[1]);
+  assign steps_2     = radix4_step(remainder_2, divisor[2], divisor3[2]);
+  assign steps_3     = radix4_step(remainder_3, divisor[3], divisor3[3]);
 
   always_ff @(posedge clk) begin
     if (valid_in) begin
