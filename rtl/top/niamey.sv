@@ -551,6 +551,7 @@ module niamey (
   niamey_pstore u_pstore (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .lockstep_rst(lockstep_rst),
     .write_valid(code_write_valid),
     .write_cell(code_write_cell),

@@ -1,6 +1,7 @@
 module niamey_pstore (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        lockstep_rst,
 
   // codes from the join, one per issued symbol
@@ -35,27 +36,50 @@ module niamey_pstore (
   logic [7:0]   pending_address;
   logic         pending_bank;
   logic [1:0]   write_grant;
+  logic         word_end;
+  logic         pending_clock;
+
+  assign word_end = write_valid && ((write_cell[3:0] == 4'hF) || write_last);
 
   always_comb begin
     word_merged = word_buffer;
     word_merged[8*write_cell[3:0] +: 8] = write_code;
   end
 
-  always_ff @(posedge clk) begin
-    if (write_valid) begin
-      word_buffer <= word_merged;
+  // each code loads its own byte of the word, and a finished word the pending write, through
+  // clock gates
+  for (genvar slot = 0; slot < 16; slot++) begin : g_slot
+    logic slot_clock;
+
+    niamey_clock_gate u_gate (
+      .clk(clk),
+      .enable(write_valid && (write_cell[3:0] == 4'(slot))),
+      .test_enable(scan_en),
+      .gated_clk(slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      word_buffer[8*slot +: 8] <= write_code;
     end
-    if (write_valid && ((write_cell[3:0] == 4'hF) || write_last)) begin
-      pending_data    <= word_merged;
-      pending_address <= write_cell[11:4];
-      pending_bank    <= write_bank;
-    end
+  end
+
+  niamey_clock_gate u_pending_gate (
+    .clk(clk),
+    .enable(word_end),
+    .test_enable(scan_en),
+    .gated_clk(pending_clock)
+  );
+
+  always_ff @(posedge pending_clock) begin
+    pending_data    <= word_merged;
+    pending_address <= write_cell[11:4];
+    pending_bank    <= write_bank;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending <= 1'b0;
-    end else if (write_valid && ((write_cell[3:0] == 4'hF) || write_last)) begin
+    end else if (word_end) begin
       pending <= 1'b1;
     end else if (write_grant != '0) begin
       pending <= 1'b0;
@@ -110,15 +134,25 @@ module niamey_pstore (
   // a copy of the bank for the SRAM selects, so that the 128-bit word select does not load them
   logic regen_source_select;
 
+  logic regen_word_clock;
+
   always_ff @(posedge clk) begin
     if (regen_start) begin
       regen_source        <= regen_bank;
       regen_source_select <= regen_bank;
     end
-    if (regen_capture) begin
-      regen_word <= read_data[regen_source];
-    end
     regen_code <= regen_word[8*regen_cell[3:0] +: 8];
+  end
+
+  niamey_clock_gate u_regen_word_gate (
+    .clk(clk),
+    .enable(regen_capture),
+    .test_enable(scan_en),
+    .gated_clk(regen_word_clock)
+  );
+
+  always_ff @(posedge regen_word_clock) begin
+    regen_word <= read_data[regen_source];
   end
 
   // statistics reads
