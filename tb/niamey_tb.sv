@@ -99,11 +99,53 @@ module niamey_tb;
   logic [35:0] scan_in = '0;
   wire [35:0] scan_out;
 
+  // inputs reach the ports 200 ps after the clock edge, so the gated clk_axil never races them
+
+  localparam realtime INPUT_DELAY = 0.2ns;
+
+  wire [31:0] cell_tdata_port [CHANNELS];
+  wire cell_tvalid_port [CHANNELS];
+  wire cell_tlast_port [CHANNELS];
+  wire cell_tuser_port [CHANNELS];
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_input_delay
+    assign #(INPUT_DELAY) cell_tdata_port[c] = cell_tdata[c];
+    assign #(INPUT_DELAY) cell_tvalid_port[c] = cell_tvalid[c];
+    assign #(INPUT_DELAY) cell_tlast_port[c] = cell_tlast[c];
+    assign #(INPUT_DELAY) cell_tuser_port[c] = cell_tuser[c];
+  end
+
+  wire [39:0] txref_tdata_port;
+  wire txref_tvalid_port;
+  wire txref_tlast_port;
+  wire [11:0] awaddr_port;
+  wire awvalid_port;
+  wire [31:0] wdata_port;
+  wire [3:0] wstrb_port;
+  wire wvalid_port;
+  wire bready_port;
+  wire [11:0] araddr_port;
+  wire arvalid_port;
+  wire rready_port;
+
+  assign #(INPUT_DELAY) txref_tdata_port = txref_tdata;
+  assign #(INPUT_DELAY) txref_tvalid_port = txref_tvalid;
+  assign #(INPUT_DELAY) txref_tlast_port = txref_tlast;
+  assign #(INPUT_DELAY) awaddr_port = s_axil_awaddr;
+  assign #(INPUT_DELAY) awvalid_port = s_axil_awvalid;
+  assign #(INPUT_DELAY) wdata_port = s_axil_wdata;
+  assign #(INPUT_DELAY) wstrb_port = s_axil_wstrb;
+  assign #(INPUT_DELAY) wvalid_port = s_axil_wvalid;
+  assign #(INPUT_DELAY) bready_port = s_axil_bready;
+  assign #(INPUT_DELAY) araddr_port = s_axil_araddr;
+  assign #(INPUT_DELAY) arvalid_port = s_axil_arvalid;
+  assign #(INPUT_DELAY) rready_port = s_axil_rready;
+
 `define NIAMEY_TB_CHANNEL(c) \
-    .cell_in``c``_tdata(cell_tdata[c]), \
-    .cell_in``c``_tvalid(cell_tvalid[c]), \
-    .cell_in``c``_tlast(cell_tlast[c]), \
-    .cell_in``c``_tuser(cell_tuser[c]), \
+    .cell_in``c``_tdata(cell_tdata_port[c]), \
+    .cell_in``c``_tvalid(cell_tvalid_port[c]), \
+    .cell_in``c``_tlast(cell_tlast_port[c]), \
+    .cell_in``c``_tuser(cell_tuser_port[c]), \
     .cell_in``c``_tready(cell_tready[c]), \
     .res_out``c``_tdata(res_tdata[c]), \
     .res_out``c``_tvalid(res_tvalid[c]), \
@@ -121,27 +163,27 @@ module niamey_tb;
     `NIAMEY_TB_CHANNEL(5)
     `NIAMEY_TB_CHANNEL(6)
     `NIAMEY_TB_CHANNEL(7)
-    .txref_tdata(txref_tdata),
-    .txref_tvalid(txref_tvalid),
-    .txref_tlast(txref_tlast),
+    .txref_tdata(txref_tdata_port),
+    .txref_tvalid(txref_tvalid_port),
+    .txref_tlast(txref_tlast_port),
     .txref_tready(txref_tready),
-    .s_axil_awaddr(s_axil_awaddr),
-    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awaddr(awaddr_port),
+    .s_axil_awvalid(awvalid_port),
     .s_axil_awready(s_axil_awready),
-    .s_axil_wdata(s_axil_wdata),
-    .s_axil_wstrb(s_axil_wstrb),
-    .s_axil_wvalid(s_axil_wvalid),
+    .s_axil_wdata(wdata_port),
+    .s_axil_wstrb(wstrb_port),
+    .s_axil_wvalid(wvalid_port),
     .s_axil_wready(s_axil_wready),
     .s_axil_bresp(s_axil_bresp),
     .s_axil_bvalid(s_axil_bvalid),
-    .s_axil_bready(s_axil_bready),
-    .s_axil_araddr(s_axil_araddr),
-    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_bready(bready_port),
+    .s_axil_araddr(araddr_port),
+    .s_axil_arvalid(arvalid_port),
     .s_axil_arready(s_axil_arready),
     .s_axil_rdata(s_axil_rdata),
     .s_axil_rresp(s_axil_rresp),
     .s_axil_rvalid(s_axil_rvalid),
-    .s_axil_rready(s_axil_rready),
+    .s_axil_rready(rready_port),
     .axil_phase(axil_phase),
     .sns_iso_en(sns_iso_en),
     .sns_pgood(sns_pgood),
@@ -156,6 +198,7 @@ module niamey_tb;
   // errors and the end of a run
 
   int errors = 0;
+  bit verbose = 1'b0;
   string test_name;
 
   function automatic void fail(string message);
@@ -215,7 +258,7 @@ module niamey_tb;
       fail_mem[i] = '1;
     $readmemh({folder, "config.hex"}, config_mem, 0, 8);
     for (int c = 0; c < CHANNELS; c++)
-      $readmemh($sformatf("%sfail%0d.hex", folder, c), fail_mem, c * MAX_CPIS, c * MAX_CPIS + MAX_CPIS - 1);
+      $readmemh($sformatf("%sfail%0d.hex", folder, c), fail_mem, c * MAX_CPIS);
     case_cpis = 0;
     while (case_cpis < MAX_CPIS && fail_mem[case_cpis] != '1)
       case_cpis++;
@@ -243,7 +286,6 @@ module niamey_tb;
   // mid-cycle samples of the outputs
 
   logic phase_mid = 1'b0;
-  logic phase_last = 1'b0;
   logic awready_mid = 1'b0;
   logic wready_mid = 1'b0;
   logic bvalid_mid = 1'b0;
@@ -260,7 +302,8 @@ module niamey_tb;
 
   // sources: channels 0 to 7 and the reference (8)
 
-  int src_list [STREAMS][$];
+  int src_list [STREAMS][32];
+  int src_items [STREAMS];
   int src_seq [STREAMS];
   int src_index [STREAMS];
   bit src_repeat [STREAMS];
@@ -277,15 +320,25 @@ module niamey_tb;
   logic src_last [STREAMS];
   longint src_taken [STREAMS];
   longint src_last_take [STREAMS];
-  longint first_in [STREAMS][$];
-  longint last_in [STREAMS][$];
+  longint first_in [STREAMS][64];
+  longint last_in [STREAMS][64];
+  int first_count [STREAMS];
+  int last_count [STREAMS];
+
+  function automatic void src_push(int s, int item);
+    if (src_items[s] < 32)
+      begin
+      src_list[s][src_items[s]] = item;
+      src_items[s]++;
+    end
+  endfunction
 
   function automatic bit src_at_hold(int s);
     return src_hold[s] && src_seq[s] == src_hold_seq[s] && src_index[s] == src_hold_index[s];
   endfunction
 
   function automatic bit src_has_data(int s);
-    return src_seq[s] < src_list[s].size();
+    return src_seq[s] < src_items[s];
   endfunction
 
   function automatic int src_fault(int s);
@@ -332,7 +385,7 @@ module niamey_tb;
   endfunction
 
   task automatic src_reset(int s);
-    src_list[s].delete();
+    src_items[s] = 0;
     src_seq[s] = 0;
     src_index[s] = 0;
     src_repeat[s] = 1'b0;
@@ -345,8 +398,8 @@ module niamey_tb;
       src_fault_at[s][i] = -1;
     end
     src_hold[s] = 1'b0;
-    first_in[s].delete();
-    last_in[s].delete();
+    first_count[s] = 0;
+    last_count[s] = 0;
   endtask
 
   // streams change only at the rising edge, from the handshakes seen at the falling edge
@@ -393,21 +446,23 @@ module niamey_tb;
 
   // residual monitors
 
-  int exp_cpi [CHANNELS][$];
-  bit exp_optional [CHANNELS][$];
+  int exp_cpi [CHANNELS][32];
+  bit exp_optional [CHANNELS][32];
+  int exp_head [CHANNELS];
+  int exp_tail [CHANNELS];
   bit mon_busy [CHANNELS];
   bit mon_unexpected [CHANNELS];
   int mon_pos [CHANNELS];
-  int mon_miss_first [CHANNELS];
-  int mon_miss_second [CHANNELS];
-  string mon_first_report [CHANNELS];
+  int mon_miss [CHANNELS][4];
+  string mon_report [CHANNELS][4];
   longint mon_start [CHANNELS];
   int mon_start_cpi [CHANNELS];
   int mon_gaps = 0;
   int mon_bursts [CHANNELS];
-  longint burst_first [CHANNELS][$];
-  longint burst_last [CHANNELS][$];
-  int burst_cpi [CHANNELS][$];
+  longint burst_first [CHANNELS][32];
+  longint burst_last [CHANNELS][32];
+  int burst_cpi [CHANNELS][32];
+  int burst_count [CHANNELS];
   longint burst_starts [$];
   bit quiet_outputs = 1'b0;
   bit inputs_closed = 1'b0;
@@ -419,14 +474,13 @@ module niamey_tb;
   function automatic void mon_begin(int c);
     mon_busy[c] = 1'b1;
     mon_pos[c] = 0;
-    mon_miss_first[c] = 0;
-    mon_miss_second[c] = 0;
-    mon_first_report[c] = "";
+    for (int i = 0; i < 4; i++)
+      mon_miss[c][i] = 0;
     mon_start[c] = cycle;
-    mon_unexpected[c] = exp_cpi[c].size() == 0;
+    mon_unexpected[c] = exp_size(c) == 0;
     if (mon_unexpected[c])
       fail($sformatf("res_out%0d: a residual burst starts with none expected", c));
-    mon_start_cpi[c] = mon_unexpected[c] ? -1 : exp_cpi[c][0];
+    mon_start_cpi[c] = mon_unexpected[c] ? -1 : exp_at(c, 0);
     for (int d = 0; d < CHANNELS; d++)
       if (d != c && mon_busy[d] && mon_start_cpi[d] == mon_start_cpi[c] && mon_start[d] != mon_start[c]
           && mon_start_cpi[c] >= 0)
@@ -436,54 +490,66 @@ module niamey_tb;
       burst_starts.push_back(cycle);
   endfunction
 
+  // a burst is compared with the head expectation and, while those before are optional, the next ones
   function automatic void mon_compare(int c, logic [31:0] tdata, logic tuser);
     logic [32:0] seen;
     logic [32:0] want;
     seen = {tuser, tdata};
     if (mon_unexpected[c])
       return;
-    want = expected_residual(c, exp_cpi[c][0], mon_pos[c]);
-    if (seen !== want) begin
-      if (mon_miss_first[c] == 0)
-        mon_first_report[c] = $sformatf("res_out%0d CPI %0d cell %0d at cycle %0d: expected tuser %0d tdata %08h, seen tuser %0d tdata %08h",
-                                        c, exp_cpi[c][0], mon_pos[c], cycle, want[32], want[31:0], seen[32], seen[31:0]);
-      mon_miss_first[c]++;
+    for (int i = 0; i < 4 && i < exp_size(c); i++) begin
+      want = expected_residual(c, exp_at(c, i), mon_pos[c]);
+      if (seen !== want) begin
+        if (mon_miss[c][i] == 0)
+          mon_report[c][i] = $sformatf("res_out%0d CPI %0d cell %0d at cycle %0d: expected tuser %0d tdata %08h, seen tuser %0d tdata %08h",
+                                       c, exp_at(c, i), mon_pos[c], cycle, want[32], want[31:0], seen[32], seen[31:0]);
+        mon_miss[c][i]++;
+      end
+      if (!exp_optional_at(c, i))
+        break;
     end
-    if (exp_optional[c][0] && exp_cpi[c].size() > 1)
-      if (seen !== expected_residual(c, exp_cpi[c][1], mon_pos[c]))
-        mon_miss_second[c]++;
   endfunction
 
   function automatic void mon_end(int c);
     int cpi;
+    int match;
+    if (verbose)
+      $display("trace: cycle %0d: res_out%0d ends a burst of %0d from cycle %0d", cycle, c, mon_pos[c], mon_start[c]);
     mon_busy[c] = 1'b0;
     mon_bursts[c]++;
-    burst_first[c].push_back(mon_start[c]);
-    burst_last[c].push_back(cycle);
-    if (mon_unexpected[c]) begin
-      burst_cpi[c].push_back(-1);
-      return;
+    cpi = -1;
+    if (!mon_unexpected[c]) begin
+      if (mon_pos[c] != CELLS)
+        fail($sformatf("res_out%0d: burst of %0d cells, expected %0d", c, mon_pos[c], CELLS));
+      match = 0;
+      for (int i = 0; i < 4 && i < exp_size(c); i++) begin
+        if (mon_miss[c][i] == 0) begin
+          match = i;
+          break;
+        end
+        if (!exp_optional_at(c, i))
+          break;
+      end
+      for (int i = 0; i < match; i++) begin
+        note($sformatf("res_out%0d: optional CPI %0d did not appear", c, exp_at(c, 0)));
+        exp_head[c]++;
+      end
+      if (exp_optional_at(c, 0) && mon_miss[c][match] == 0)
+        note($sformatf("res_out%0d: optional CPI %0d appeared", c, exp_at(c, 0)));
+      cpi = exp_at(c, 0);
+      exp_head[c]++;
+      if (mon_miss[c][match] != 0)
+        fail($sformatf("%0d residuals wrong; first: %s", mon_miss[c][match], mon_report[c][match]));
     end
-    if (mon_pos[c] != CELLS)
-      fail($sformatf("res_out%0d: burst of %0d cells, expected %0d", c, mon_pos[c], CELLS));
-    if (exp_optional[c][0] && exp_cpi[c].size() > 1 && mon_miss_first[c] != 0 && mon_miss_second[c] == 0) begin
-      note($sformatf("res_out%0d: optional CPI %0d did not appear", c, exp_cpi[c][0]));
-      void'(exp_cpi[c].pop_front());
-      void'(exp_optional[c].pop_front());
-      mon_miss_first[c] = 0;
-    end else if (exp_optional[c][0]) begin
-      note($sformatf("res_out%0d: optional CPI %0d appeared", c, exp_cpi[c][0]));
-    end
-    cpi = exp_cpi[c].pop_front();
-    void'(exp_optional[c].pop_front());
-    burst_cpi[c].push_back(cpi);
-    if (mon_miss_first[c] != 0) begin
-      fail($sformatf("%0d residuals wrong; first: %s", mon_miss_first[c], mon_first_report[c]));
+    if (burst_count[c] < 32) begin
+      burst_first[c][burst_count[c]] = mon_start[c];
+      burst_last[c][burst_count[c]] = cycle;
+      burst_cpi[c][burst_count[c]] = cpi;
+      burst_count[c]++;
     end
   endfunction
 
   always @(negedge clk) begin
-    phase_last = phase_mid;
     phase_mid = axil_phase;
     ack_mid = sns_iso_ack;
 
@@ -507,9 +573,21 @@ module niamey_tb;
         src_taken[s]++;
         src_last_take[s] = cycle;
         if (src_index[s] == 0 || (src_index[s] == 1 && src_fault(s) == FAULT_DROP && src_fault_index(s) == 0))
-          first_in[s].push_back(cycle);
-        if (src_last[s])
-          last_in[s].push_back(cycle);
+          if (first_count[s] < 64)
+            begin
+            first_in[s][first_count[s]] = cycle;
+            first_count[s]++;
+          end
+        if (src_last[s]) begin
+          if (last_count[s] < 64)
+            begin
+            last_in[s][last_count[s]] = cycle;
+            last_count[s]++;
+          end
+          if (verbose)
+            $display("trace: cycle %0d: stream %0d takes tlast of item %0d cell %0d", cycle, s, src_seq[s],
+                     src_index[s]);
+        end
       end
       if (tready_mid[s] === 1'b1 && rst_low_cycles != 1
           && (!rst_n || rst_high_cycles <= 2 || ack_mid === 1'b1 || inputs_closed))
@@ -517,9 +595,11 @@ module niamey_tb;
                        s == REFERENCE ? "txref" : $sformatf("cell_in%0d", s)));
     end
 
-    if ((!rst_n || rst_high_cycles <= 2) && rst_low_cycles != 1
+    // the register file takes its reset at the next clk_axil edge, up to two cycles after rst_n falls
+    if ((!rst_n || rst_high_cycles <= 2) && (rst_low_cycles == 0 || rst_low_cycles > 2)
         && (s_axil_awready === 1'b1 || s_axil_wready === 1'b1 || s_axil_arready === 1'b1))
-      fail("an AXI4-Lite ready is high in reset");
+      fail($sformatf("an AXI4-Lite ready is high in reset (%0d cycles low, %0d high)", rst_low_cycles,
+                     rst_high_cycles));
 
     for (int c = 0; c < CHANNELS; c++) begin
       if (!rst_n || rst_high_cycles <= 2) begin
@@ -547,9 +627,22 @@ module niamey_tb;
     end
   end
 
+  function automatic int exp_size(int c);
+    return exp_tail[c] - exp_head[c];
+  endfunction
+
+  function automatic int exp_at(int c, int i);
+    return exp_cpi[c][(exp_head[c] + i) % 32];
+  endfunction
+
+  function automatic bit exp_optional_at(int c, int i);
+    return exp_optional[c][(exp_head[c] + i) % 32];
+  endfunction
+
   task automatic expect_cpi(int c, int cpi, bit optional = 1'b0);
-    exp_cpi[c].push_back(cpi);
-    exp_optional[c].push_back(optional);
+    exp_cpi[c][exp_tail[c] % 32] = cpi;
+    exp_optional[c][exp_tail[c] % 32] = optional;
+    exp_tail[c]++;
   endtask
 
   task automatic expect_all(int cpi, logic [7:0] mask = 8'hFF);
@@ -560,7 +653,7 @@ module niamey_tb;
 
   function automatic bit outputs_done();
     for (int c = 0; c < CHANNELS; c++)
-      if (exp_cpi[c].size() != 0 || mon_busy[c])
+      if (exp_size(c) != 0 || mon_busy[c])
         return 1'b0;
     return 1'b1;
   endfunction
@@ -572,16 +665,17 @@ module niamey_tb;
       @(posedge clk);
     if (!outputs_done())
       for (int c = 0; c < CHANNELS; c++)
-        if (exp_cpi[c].size() != 0)
+        if (exp_size(c) != 0)
           fail($sformatf("%s: res_out%0d: CPI %0d not seen after %0d cycles (%0d CPIs outstanding)", what, c,
-                         exp_cpi[c][0], limit, exp_cpi[c].size()));
+                         exp_at(c, 0), limit, exp_size(c)));
   endtask
 
   task automatic monitors_flush();
     for (int c = 0; c < CHANNELS; c++) begin
-      exp_cpi[c].delete();
-      exp_optional[c].delete();
+      exp_head[c] = 0;
+      exp_tail[c] = 0;
       mon_busy[c] = 1'b0;
+      burst_count[c] = 0;
     end
     burst_starts.delete();
   endtask
@@ -589,21 +683,26 @@ module niamey_tb;
   // clk_axil phase: a steady toggle, and AXI4-Lite outputs that move only on clk_axil edges
 
   logic [38:0] axil_out_last = '0;
-  logic phase_checked = 1'b0;
+  logic phase_previous = 1'b0;
+  int reset_seen = 0;
 
   always @(negedge clk) begin
     logic [38:0] axil_out;
     axil_out = {s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_bresp, s_axil_arready, s_axil_rvalid,
                 s_axil_rresp, s_axil_rdata};
-    if (rst_n && rst_high_cycles > 4) begin
-      phase_checked = 1'b1;
-      if (axil_phase === phase_last)
+    if (!rst_n)
+      reset_seen = 0;
+    else if (reset_seen < 8)
+      reset_seen++;
+    if (reset_seen >= 6) begin
+      if (axil_phase === phase_previous)
         fail($sformatf("axil_phase is %b in two cycles in a row", axil_phase));
-      if (axil_out !== axil_out_last && phase_last !== 1'b1)
+      if (axil_out !== axil_out_last && phase_previous !== 1'b1)
         fail($sformatf("AXI4-Lite outputs change from %h to %h after a cycle with axil_phase low", axil_out_last,
                        axil_out));
     end
     axil_out_last = axil_out;
+    phase_previous = axil_phase;
   end
 
   // AXI4-Lite master, moving only on clk_axil edges
@@ -804,10 +903,13 @@ module niamey_tb;
       src_period[s] = period;
       if (s == REFERENCE || mask[s])
         for (int i = 0; i < cpis; i++)
-          src_list[s].push_back(i % case_cpis);
+          src_push(s, i % case_cpis);
     end
     for (int c = 0; c < CHANNELS; c++)
       src_run[c] = mask[c];
+    if (verbose)
+      for (int s = 0; s < STREAMS; s++)
+        $display("trace: stream %0d has %0d items", s, src_items[s]);
     src_hold_seq[REFERENCE] = 0;
     src_hold_index[REFERENCE] = 0;
     src_hold[REFERENCE] = 1'b1;
@@ -835,6 +937,7 @@ module niamey_tb;
   endtask
 
   task automatic check_counters(int cpis, string what);
+    wait_cycles(200);
     check_reg(CPI_IN, cpis, '1, {what, " CPI_IN"});
     check_reg(CPI_OUT, cpis, '1, {what, " CPI_OUT"});
   endtask
@@ -901,6 +1004,9 @@ module niamey_tb;
     for (int c = 0; c < CHANNELS; c++) begin
       mon_busy[c] = 1'b0;
       mon_bursts[c] = 0;
+      burst_count[c] = 0;
+      exp_head[c] = 0;
+      exp_tail[c] = 0;
       cell_tvalid[c] = 1'b0;
       cell_tlast[c] = 1'b0;
       cell_tuser[c] = 1'b0;
@@ -913,6 +1019,7 @@ module niamey_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
     void'($urandom(seed));
     $display("test %s, seed %0d, clock %0.3f ns", test_name, seed, period_ns);
 

@@ -59,12 +59,12 @@
 
     worst_turnaround = 0;
     for (int c = 0; c < CHANNELS; c++)
-      for (int j = 0; j < burst_last[c].size() && j < last_in[c].size() && j < last_in[REFERENCE].size(); j++) begin
+      for (int j = 0; j < burst_count[c] && j < last_count[c] && j < last_count[REFERENCE]; j++) begin
         arrival = max2(last_in[c][j], last_in[REFERENCE][j]);
         worst_turnaround = max2(worst_turnaround, burst_last[c][j] - arrival);
       end
     worst_interval = 0;
-    for (int j = 1; j < first_in[REFERENCE].size(); j++)
+    for (int j = 1; j < first_count[REFERENCE]; j++)
       worst_interval = max2(worst_interval, first_in[REFERENCE][j] - first_in[REFERENCE][j - 1]);
     $display("FIGURE turnaround_cycles %0d", worst_turnaround);
     $display("FIGURE cpi_cycles %0d", worst_interval);
@@ -318,13 +318,29 @@
   endtask
 
   // a reference cell with tlast at position 0 is a framing error that sets STATUS[8]
+  task automatic release_reference_cell(int item);
+    src_push(REFERENCE, 0);
+    src_index[REFERENCE] = CELLS - 1;
+    src_hold_seq[REFERENCE] = item;
+    src_hold_index[REFERENCE] = CELLS - 1;
+    src_hold[REFERENCE] = 1'b1;
+    src_credit[REFERENCE] = 1;
+  endtask
+
+  task automatic wait_reference_cell(int item);
+    for (int i = 0; i < 200 && last_count[REFERENCE] != item + 1; i++)
+      @(posedge clk);
+    if (last_count[REFERENCE] != item + 1)
+      fail("the reference cell of a collision trial was not taken");
+  endtask
+
   task automatic registers_clear_meets_set();
-    int trials;
     longint offset [$];
     bit kept [$];
-    longint set_at;
     logic [31:0] value;
-    int delay;
+    longint latency;
+    int write_edges;
+    int lead;
     bit seen_one;
     bit seen_zero;
     longint boundary;
@@ -332,42 +348,52 @@
     src_reset(REFERENCE);
     src_period[REFERENCE] = 1;
     src_run[REFERENCE] = 1'b1;
-    for (int trial = 0; trial < 28; trial++) begin
+
+    // latency from the reference cell to a read that sees the bit
+    axil_write(STATUS, 32'h0000_0100);
+    release_reference_cell(0);
+    src_hold[REFERENCE] = 1'b0;
+    wait_reference_cell(0);
+    value = 0;
+    for (int i = 0; i < 100 && !value[8]; i++)
+      axil_read(STATUS, value);
+    latency = axil_read_accept - last_in[REFERENCE][0];
+    if (!value[8]) begin
+      fail("a tlast at reference position 0 does not set STATUS[8]");
+      return;
+    end
+    note($sformatf("STATUS[8] is read as set %0d cycles after the reference cell", latency));
+    wait_cycles(latency + 40);
+
+    // the clear meets the set at some offset within the sweep
+    write_edges = int'(latency / 2) + 20;
+    for (int trial = 1; trial <= 28; trial++) begin
       axil_write(STATUS, 32'h0000_0100);
       check_reg(STATUS, 32'h0, 32'h100, "STATUS[8] before a collision trial");
-      src_list[REFERENCE].push_back(0);
-      src_index[REFERENCE] = CELLS - 1;
-      src_hold_seq[REFERENCE] = trial;
-      src_hold_index[REFERENCE] = CELLS - 1;
-      src_hold[REFERENCE] = 1'b1;
-      src_credit[REFERENCE] = 1;
+      release_reference_cell(trial);
       axil_edge();
-      delay = trial - 4;
+      lead = 2 * write_edges - int'(latency) - 14 + trial;
       fork
         begin
-          wait_cycles(12 + delay);
+          wait_cycles(lead < 0 ? 0 : lead);
           src_hold[REFERENCE] = 1'b0;
         end
         begin
-          repeat (5) axil_edge();
+          repeat (write_edges) axil_edge();
           axil_write(STATUS, 32'h0000_0100);
         end
       join
-      wait_cycles(8);
-      if (last_in[REFERENCE].size() != trial + 1) begin
-        fail("the reference cell of a collision trial was not taken");
-        return;
-      end
-      set_at = last_in[REFERENCE][trial];
+      wait_reference_cell(trial);
+      wait_cycles(latency + 40);
       axil_read(STATUS, value);
-      offset.push_back(axil_write_accept - set_at);
+      offset.push_back(axil_write_accept - last_in[REFERENCE][trial]);
       kept.push_back(value[8]);
     end
     src_run[REFERENCE] = 1'b0;
 
     seen_one = 1'b0;
     seen_zero = 1'b0;
-    boundary = 0;
+    boundary = -1000;
     for (int i = 0; i < offset.size(); i++) begin
       if (kept[i])
         seen_one = 1'b1;
@@ -508,8 +534,8 @@
     s_axil_rready <= 1'b1;
     src_reset(0);
     src_reset(REFERENCE);
-    src_list[0].push_back(0);
-    src_list[REFERENCE].push_back(0);
+    src_push(0, 0);
+    src_push(REFERENCE, 0);
     src_period[0] = 1;
     src_period[REFERENCE] = 1;
     src_run[0] = 1'b1;
@@ -597,9 +623,12 @@
     check_reset_values("after the mid-traffic reset");
 
     // channel 7 starts late, so its first tlast follows the reference's and it joins at CPI 2
+    // the specification lets it join at CPI 0 (its counters say cell 0 is next) or miss CPIs 0 and 1
     configure(8'hFF);
     for (int i = 0; i < 3; i++)
       expect_all(i, 8'h7F);
+    expect_cpi(7, 0, 1'b1);
+    expect_cpi(7, 1, 1'b1);
     expect_cpi(7, 2);
     late = 20 + $urandom % 60;
     gate_reference(0, 8'h7F);
@@ -607,6 +636,11 @@
     src_run[7] = 1'b1;
     gate_reference(2, 8'hFF);
     wait_outputs(3 * 8192 + 16000, "after the mid-traffic reset");
+    if (!(burst_count[7] == 3 && burst_cpi[7][0] == 0 && burst_cpi[7][1] == 1)
+        && !(burst_count[7] == 1 && burst_cpi[7][0] == 2))
+      fail($sformatf("res_out7 gives %0d bursts after starting late, expected CPIs 0 to 2 or CPI 2 alone",
+                     burst_count[7]));
+    note($sformatf("channel 7, %0d cycles late after reset, gives %0d CPIs", late, burst_count[7]));
     check_idle_status("after the mid-traffic reset");
     check_counters(3, "after the mid-traffic reset");
   endtask
@@ -616,10 +650,10 @@
   task automatic wait_item_end(int s, int count, int limit, string what);
     longint start;
     start = cycle;
-    while (last_in[s].size() < count && cycle - start < limit)
+    while (last_count[s] < count && cycle - start < limit)
       @(posedge clk);
-    if (last_in[s].size() < count)
-      fail($sformatf("%s: stream %0d has %0d CPIs in after %0d cycles", what, s, last_in[s].size(), limit));
+    if (last_count[s] < count)
+      fail($sformatf("%s: stream %0d has %0d CPIs in after %0d cycles", what, s, last_count[s], limit));
   endtask
 
   task automatic wait_open(string what);
@@ -763,7 +797,6 @@
     src_hold[1] = 1'b0;
     wait_cycles(100);
     gap_track = 1'b0;
-    #1;
     for (int s = 0; s < STREAMS; s++)
       if (s != 1 && (gap_worst[s] < 590 || gap_worst[s] > 640))
         fail($sformatf("stream %0d waits %0d cycles while channel 1 stalls 600 with no time-out", s, gap_worst[s]));
@@ -778,7 +811,6 @@
     gap_track = 1'b1;
     wait_cycles(400);
     gap_track = 1'b0;
-    #1;
     for (int s = 0; s < STREAMS; s++)
       if (s != 5 && (gap_worst[s] < 195 || gap_worst[s] > 240))
         fail($sformatf("stream %0d waits %0d cycles while channel 5 stalls with STALL_LIMIT 200", s, gap_worst[s]));
@@ -804,7 +836,7 @@
     gate_reference(3, 8'hFF);
     wait_outputs(8192 + 16000, "stall");
     for (int c = 0; c < CHANNELS; c++)
-      for (int j = 0; j < burst_cpi[c].size(); j++)
+      for (int j = 0; j < burst_count[c]; j++)
         if (j == 2 && c != 2 && c != 5 && burst_last[c][j] - last_in[REFERENCE][2] > TURNAROUND_LIMIT)
           fail($sformatf("res_out%0d: CPI 2 ends %0d cycles after its last cell", c,
                          burst_last[c][j] - last_in[REFERENCE][2]));
@@ -858,7 +890,7 @@
     reset_and_wake();
     configure(8'hFF);
     start_sources(4);
-    src_list[REFERENCE].push_back(0);
+    src_push(REFERENCE, 0);
     src_list[REFERENCE][3] = 3 % case_cpis;
     for (int c = 0; c < CHANNELS; c++)
       src_list[c][3] = 0;
@@ -872,8 +904,11 @@
     gate_reference(0, 8'hFF);
     gate_reference(1, 8'hFF);
     check_reg(STATUS, 32'h0000_0100, '1, "STATUS after an early tlast on the reference");
+    check_reg(OVERRUN, 32'h0, '1, "OVERRUN after an early tlast on the reference");
     gate_reference(2, 8'hFF);
+    check_reg(OVERRUN, 32'h0, '1, "OVERRUN after a late tlast on the reference");
     gate_reference(4, 8'hFF, 3);
+    check_reg(OVERRUN, 32'h0, '1, "OVERRUN after a missing tlast on the reference");
     wait_outputs(8192 + 16000, "reference");
     check_reg(STATUS, 32'h0000_0100, '1, "STATUS at the end");
     check_reg(OVERRUN, 32'h0, '1, "OVERRUN");
@@ -894,7 +929,7 @@
     gate_reference(0, 8'hFF);
     wait_outputs(3 * 8192 + 16000, "fast sources");
     rate_track = 1'b0;
-    for (int j = 1; j < first_in[REFERENCE].size(); j++) begin
+    for (int j = 1; j < first_count[REFERENCE]; j++) begin
       interval = first_in[REFERENCE][j] - first_in[REFERENCE][j - 1];
       if (interval < 2 * CELLS || interval > 2 * CELLS + 16)
         fail($sformatf("reference CPIs %0d and %0d start %0d cycles apart", j - 1, j, interval));
