@@ -20,6 +20,13 @@ lef = "build/flow/niamey_chan/niamey_chan.lef"
 gds = "build/flow/niamey_chan/final.gds"
 lib = { slow = "build/flow/niamey_chan/niamey_chan_SS.lib", typical = "build/flow/niamey_chan/niamey_chan_TT.lib", fast = "build/flow/niamey_chan/niamey_chan_FF.lib" }
 
+# scan ports shift at 100 MHz from the tester, half the period each side
+[[timing.port]]
+name = ["*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/niamey_func.sdc"]

@@ -14,6 +14,23 @@ model = ["rtl/lib/sim/fakeram_256x128.v"]
 name = "fakeram_256x64"
 model = ["rtl/lib/sim/fakeram_256x64.v"]
 
+# budgets derived from the top's floorplan (Niamey-SIC floorplan and clocking, partition port budgets)
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/niamey_chan_func.sdc"]
