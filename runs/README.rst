@@ -1,0 +1,71 @@
+Runs
+====
+
+One row for each run that decided something, newest last. Stage is the furthest the
+run reached. Timing is at SS with scan flops, 5% derates, 30 ps of setup uncertainty and
+ideal clocks unless the record says otherwise. Area is the placed cell area without SRAMs
+or partitions. Overflow and DRC are empty until routing is run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - `001 <001-first-synthesis.rst>`_
+     - both
+     - synthesis
+     - −1,117 (top, before repair)
+     -
+     -
+     -
+     -
+     - 54,554 / 61,926
+     -
+   * - `002 <002-solver-area.rst>`_
+     - solver
+     - synthesis
+     - −46
+     - −2,100
+     -
+     -
+     -
+     - 34,226
+     - 5,914
+   * - `003 <003-reference-area.rst>`_
+     - top
+     - synthesis
+     - −101
+     -
+     -
+     -
+     -
+     - 15,266 (without solver)
+     -
+   * - `004 <004-first-placement.rst>`_
+     - niamey_chan
+     - placement
+     - +19.4
+     - 0
+     - −7.7
+     -
+     -
+     - 54,554
+     - 9,297
+   * - `004 <004-first-placement.rst>`_
+     - niamey
+     - placement
+     - −89.9
+     - −4,008
+     -
+     -
+     -
+     - 50,512
+     -
