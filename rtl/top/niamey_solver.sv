@@ -13,7 +13,8 @@ module niamey_solver (
     output logic [23:0] coef_re,
     output logic [23:0] coef_im,
     output logic        done,
-    output logic        fail
+    output logic        fail,
+    input  logic        scan_en
 );
 
   typedef enum logic [2:0] {
@@ -48,6 +49,7 @@ module niamey_solver (
 
   niamey_solver_inputs u_inputs (
       .clk          (clk),
+      .scan_en      (scan_en),
       .rst_n        (rst_n),
       .clear        (clear),
       .load         (load_held),
@@ -77,6 +79,7 @@ module niamey_solver (
 
   niamey_solver_store u_store (
       .clk         (clk),
+      .scan_en     (scan_en),
       .read_a_row  (read_a_row),
       .read_a_word (read_a_word),
       .read_a_data (read_a_data),
@@ -169,6 +172,7 @@ module niamey_solver (
 
   niamey_solver_scale u_scale (
       .clk          (clk),
+      .scan_en      (scan_en),
       .rst_n        (rst_n),
       .clear        (clear),
       .column_valid (column_valid),
@@ -429,10 +433,11 @@ module niamey_solver (
   for (genvar w = 0; w < 8; w++) begin : g_pivot
     for (genvar h = 0; h < 2; h++) begin : g_half
       niamey_solver_word #(.WIDTH(36)) u_word (
-          .clk  (clk),
-          .write(pivot_write[h] && pivot_write_word == 3'(w)),
-          .data (pivot_data[36*h +: 36]),
-          .value(pivot_row[w][36*h +: 36])
+          .clk    (clk),
+          .scan_en(scan_en),
+          .write  (pivot_write[h] && pivot_write_word == 3'(w)),
+          .data   (pivot_data[36*h +: 36]),
+          .value  (pivot_row[w][36*h +: 36])
       );
     end
   end

@@ -1,5 +1,6 @@
 module niamey_solver_inputs (
     input  logic               clk,
+    input  logic               scan_en,
     input  logic               rst_n,
     input  logic               clear,
     input  logic [23:0]        load,
@@ -179,10 +180,11 @@ module niamey_solver_inputs (
 
   for (genvar w = 0; w < 32; w++) begin : g_rhs
     niamey_solver_word #(.WIDTH(23)) u_word (
-        .clk  (clk),
-        .write(write_valid && write_index == 7'(w)),
-        .data ({write_shift, write_value[17:0]}),
-        .value(rhs_word[w])
+        .clk    (clk),
+        .scan_en(scan_en),
+        .write  (write_valid && write_index == 7'(w)),
+        .data   ({write_shift, write_value[17:0]}),
+        .value  (rhs_word[w])
     );
   end
 
@@ -190,20 +192,22 @@ module niamey_solver_inputs (
   for (genvar q = 0; q < 3; q++) begin : g_block
     for (genvar d = 0; d < 8; d++) begin : g_lag
       niamey_solver_word #(.WIDTH(18)) u_re (
-          .clk  (clk),
-          .write(lag_valid && lag_index == 7'(32 + 16 * q + 2 * d)),
-          .data (lag_saturated),
-          .value(lag_word[q][d][0])
+          .clk    (clk),
+          .scan_en(scan_en),
+          .write  (lag_valid && lag_index == 7'(32 + 16 * q + 2 * d)),
+          .data   (lag_saturated),
+          .value  (lag_word[q][d][0])
       );
 
       if (d == 0) begin : g_real
         assign lag_word[q][d][1] = 18'd0;
       end else begin : g_complex
         niamey_solver_word #(.WIDTH(18)) u_im (
-            .clk  (clk),
-            .write(lag_valid && lag_index == 7'(33 + 16 * q + 2 * d)),
-            .data (lag_saturated),
-            .value(lag_word[q][d][1])
+            .clk    (clk),
+            .scan_en(scan_en),
+            .write  (lag_valid && lag_index == 7'(33 + 16 * q + 2 * d)),
+            .data   (lag_saturated),
+            .value  (lag_word[q][d][1])
         );
       end
     end

@@ -1,5 +1,6 @@
 module niamey_solver_scale (
     input  logic               clk,
+    input  logic               scan_en,
     input  logic               rst_n,
     input  logic               clear,
     input  logic               column_valid,
@@ -62,10 +63,11 @@ module niamey_solver_scale (
 
   for (genvar c = 0; c < 16; c++) begin : g_root
     niamey_solver_word #(.WIDTH(21)) u_word (
-        .clk  (clk),
-        .write(root_valid && root_column == 4'(c)),
-        .data ({root_exponent, root_mantissa[16:0]}),
-        .value({shift[c], mantissa[c]})
+        .clk    (clk),
+        .scan_en(scan_en),
+        .write  (root_valid && root_column == 4'(c)),
+        .data   ({root_exponent, root_mantissa[16:0]}),
+        .value  ({shift[c], mantissa[c]})
     );
   end
 
@@ -135,10 +137,11 @@ module niamey_solver_scale (
 
   for (genvar q = 0; q < 8; q++) begin : g_queue
     niamey_solver_word #(.WIDTH(61)) u_word (
-        .clk  (clk),
-        .write(entry_valid && tail == 3'(q)),
-        .data ({entry_column, entry_row, prescaled_im, prescaled_re}),
-        .value({queue_column[q], queue_row[q], queue_im[q], queue_re[q]})
+        .clk    (clk),
+        .scan_en(scan_en),
+        .write  (entry_valid && tail == 3'(q)),
+        .data   ({entry_column, entry_row, prescaled_im, prescaled_re}),
+        .value  ({queue_column[q], queue_row[q], queue_im[q], queue_re[q]})
     );
   end
 

@@ -1,5 +1,6 @@
 module niamey_solver_store (
     input  logic        clk,
+    input  logic        scan_en,
     input  logic [4:0]  read_a_row,
     input  logic [2:0]  read_a_word,
     output logic [71:0] read_a_data,
@@ -19,18 +20,20 @@ module niamey_solver_store (
       assign select = write_row == 5'(r) && write_word == 3'(m);
 
       niamey_solver_word #(.WIDTH(36)) u_lower (
-          .clk  (clk),
-          .write(write_enable[0] && select),
-          .data (write_data[35:0]),
-          .value(words[r][m][35:0])
+          .clk    (clk),
+          .scan_en(scan_en),
+          .write  (write_enable[0] && select),
+          .data   (write_data[35:0]),
+          .value  (words[r][m][35:0])
       );
 
       if (2 * m + 1 < r) begin : g_upper
         niamey_solver_word #(.WIDTH(36)) u_upper (
-            .clk  (clk),
-            .write(write_enable[1] && select),
-            .data (write_data[71:36]),
-            .value(words[r][m][71:36])
+            .clk    (clk),
+            .scan_en(scan_en),
+            .write  (write_enable[1] && select),
+            .data   (write_data[71:36]),
+            .value  (words[r][m][71:36])
         );
       end else begin : g_single
         assign words[r][m][71:36] = 36'd0;

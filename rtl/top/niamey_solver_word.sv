@@ -2,6 +2,7 @@ module niamey_solver_word #(
     parameter int WIDTH = 36
 ) (
     input  logic             clk,
+    input  logic             scan_en,
     input  logic             write,
     input  logic [WIDTH-1:0] data,
     output logic [WIDTH-1:0] value
@@ -9,11 +10,10 @@ module niamey_solver_word #(
 
   logic gated_clk;
 
-  // Scan insertion ties test_enable to scan_en, as for every other gate of the top.
   niamey_clock_gate u_gate (
       .clk        (clk),
       .enable     (write),
-      .test_enable(1'b0),
+      .test_enable(scan_en),
       .gated_clk  (gated_clk)
   );
 

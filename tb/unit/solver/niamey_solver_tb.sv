@@ -26,6 +26,7 @@ module niamey_solver_tb;
   logic [23:0] coef_im;
   logic        done;
   logic        fail;
+  logic        scan_en = 1'b0;
 
   always #0.4705 clk = ~clk;
 
