@@ -235,7 +235,7 @@ module niamey (
   assign cell_transfer = cell_tvalid & cell_tready_port;
 
   // power sequencer
-  logic       clamp_en;
+  logic       clamp_request;
   logic       clamps_closed;
   logic       chan_rst_n;
   logic       lockstep_rst;
@@ -247,11 +247,10 @@ module niamey (
   niamey_power u_power (
     .clk(clk),
     .rst_n(core_rst_n),
-    .scan_en(scan_en),
     .sns_iso_en(sns_iso_en),
     .sns_pgood(sns_pgood),
     .drain_idle(drain_idle),
-    .clamp_en(clamp_en),
+    .clamp_request(clamp_request),
     .clamps_closed(clamps_closed),
     .chan_rst_n(chan_rst_n),
     .lockstep_rst(lockstep_rst),
@@ -281,6 +280,8 @@ module niamey (
   logic [7:0][CHAN_OUT-1:0] chan_out;
   logic [7:0][CHAN_OUT-1:0] chan_clamped;
   logic [7:0][CHAN_OUT-1:1] chan_held;
+  logic [7:0]          clamp_open;
+  logic [7:0]          clamp_n;
 
   logic [7:0]       clamped_tready;
   logic [7:0]       take_valid;
@@ -296,9 +297,21 @@ module niamey (
                           part_table_ready[c], part_stat_data[c], part_stat_valid[c], part_stat_done[c],
                           part_closed[c], part_take_last[c], part_take_valid[c], part_cell_tready[c]};
 
+    // Each partition's clamps take the inverted enable from their own register, placed with them,
+    // so the sequencer drives eight loads instead of every clamp. scan_en opens every bank.
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        clamp_open[c] <= 1'b0;
+      end else begin
+        clamp_open[c] <= !clamp_request;
+      end
+    end
+
+    assign clamp_n[c] = clamp_open[c] || scan_en;
+
     for (genvar b = 0; b < CHAN_OUT; b++) begin : g_clamp
       niamey_clamp u_clamp (
-        .clamp_en(clamp_en),
+        .clamp_n(clamp_n[c]),
         .in(chan_out[c][b]),
         .out(chan_clamped[c][b])
       );
@@ -306,7 +319,7 @@ module niamey (
 
     for (genvar b = 0; b < 4; b++) begin : g_scan_clamp
       niamey_clamp u_clamp (
-        .clamp_en(clamp_en),
+        .clamp_n(clamp_n[c]),
         .in(part_scan_out[c][b]),
         .out(clamped_scan_out[c][b])
       );

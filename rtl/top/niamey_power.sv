@@ -1,11 +1,10 @@
 module niamey_power (
   input  logic       clk,
   input  logic       rst_n,
-  input  logic       scan_en,
   input  logic       sns_iso_en,
   input  logic       sns_pgood,
   input  logic       drain_idle,
-  output logic       clamp_en,
+  output logic       clamp_request,
   output logic       clamps_closed,
   output logic       chan_rst_n,
   output logic       lockstep_rst,
@@ -48,9 +47,10 @@ module niamey_power (
   power_state_t state;
   logic [5:0]   count;
   logic         wake_allowed;
-  logic         clamp_hold;
+  logic         drained;
 
   assign wake_allowed = power_good && !iso_request;
+  assign drained      = (count >= 6'(DRAIN_MIN_CYCLES)) && drain_idle;
 
   power_state_t state_next;
 
@@ -58,7 +58,7 @@ module niamey_power (
     state_next = state;
     case (state)
       RUN:     state_next = iso_request ? DRAIN : RUN;
-      DRAIN:   state_next = ((count >= 6'(DRAIN_MIN_CYCLES)) && drain_idle) ? CLAMP : DRAIN;
+      DRAIN:   state_next = clamp_request ? CLAMP : DRAIN;
       CLAMP:   state_next = OFF;
       OFF:     state_next = wake_allowed ? WAKE : OFF;
       WAKE:    state_next = (count == 6'(WAKE_CYCLES - 1)) ? (wake_allowed ? OPEN : OFF) : WAKE;
@@ -79,26 +79,39 @@ module niamey_power (
     end
   end
 
+  // The clamp enable is copied into a register beside each partition, so the request leads the
+  // state by one cycle: it rises in the last DRAIN cycle and falls in the last OPEN cycle, and
+  // the copies close and open the clamps as CLAMP and RUN begin.
+  logic clamp_request_next;
+
+  always_comb begin
+    case (state_next)
+      RUN:     clamp_request_next = 1'b0;
+      DRAIN:   clamp_request_next = (state == DRAIN) && drained;
+      OPEN:    clamp_request_next = !((state == OPEN) && (count == 6'(OPEN_CYCLES - 2)));
+      default: clamp_request_next = 1'b1;
+    endcase
+  end
+
   // outputs registered from the next state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      clamp_hold   <= 1'b1;
-      chan_rst_n   <= 1'b0;
-      lockstep_rst <= 1'b1;
-      join_open    <= 1'b0;
-      sns_iso_ack  <= 1'b1;
+      clamp_request <= 1'b1;
+      clamps_closed <= 1'b1;
+      chan_rst_n    <= 1'b0;
+      lockstep_rst  <= 1'b1;
+      join_open     <= 1'b0;
+      sns_iso_ack   <= 1'b1;
     end else begin
-      clamp_hold   <= (state_next != RUN) && (state_next != DRAIN);
-      chan_rst_n   <= (state_next != OFF) && (state_next != WAKE);
-      lockstep_rst <= (state_next == OFF) || (state_next == WAKE);
-      join_open    <= (state_next == RUN);
-      sns_iso_ack  <= (state_next == OFF) || (state_next == WAKE) || (state_next == OPEN);
+      clamp_request <= clamp_request_next;
+      clamps_closed <= clamp_request;
+      chan_rst_n    <= (state_next != OFF) && (state_next != WAKE);
+      lockstep_rst  <= (state_next == OFF) || (state_next == WAKE);
+      join_open     <= (state_next == RUN);
+      sns_iso_ack   <= (state_next == OFF) || (state_next == WAKE) || (state_next == OPEN);
     end
   end
 
-  // scan shift passes partition chains through open clamps
-  assign clamp_en      = clamp_hold && !scan_en;
-  assign clamps_closed = clamp_hold;
-  assign state_code    = state;
+  assign state_code = state;
 
 endmodule

@@ -142,6 +142,26 @@ module niamey_top_tb;
     end
   end
 
+  // every partition's clamp register follows the sequencer's status in the same cycle, the clamps
+  // are closed while a partition is in reset or acknowledged off, and they open as the ack falls
+  logic ack_before;
+
+  always @(posedge clk) begin
+    #(PERIOD / 4.0);
+    if (rst_n && running_before) begin
+      if (dut.clamp_open !== {8{!dut.clamps_closed}}) begin
+        fail($sformatf("clamp registers %b against the status %b", dut.clamp_open, dut.clamps_closed));
+      end
+      if (!scan_en && (!dut.chan_rst_n || sns_iso_ack) && (dut.clamp_n != '0)) begin
+        fail("clamps open while a partition is in reset or acknowledged off");
+      end
+      if (!scan_en && ack_before && !sns_iso_ack && (dut.clamp_n != '1)) begin
+        fail("clamps still closed as the ack falls");
+      end
+    end
+    ack_before = sns_iso_ack;
+  end
+
   // sources: each offers its next cell every cycle and tready paces it
   typedef logic [33:0] cell_t;
 
@@ -481,7 +501,7 @@ module niamey_top_tb;
       fail("partitions not held after reset");
     end
     wait_cycles(45);
-    if (sns_iso_ack || !dut.chan_rst_n || dut.clamp_en) begin
+    if (sns_iso_ack || !dut.chan_rst_n || (dut.clamp_n != '1)) begin
       fail("sequencer not in RUN after reset");
     end
 
@@ -672,15 +692,17 @@ module niamey_top_tb;
         break;
       end
     end
-    if (!dut.clamp_en || dut.chan_rst_n) begin
+    if ((dut.clamp_n != '0) || dut.chan_rst_n) begin
       fail("partitions not clamped and reset at the acknowledge");
     end
     expect_register(12'h024, 32'hFFFF_FFFF, 32'h0000_0037, "POWER in OFF");
+    @(negedge clk);
     scan_en = 1'b1;
-    wait_cycles(2);
-    if (dut.clamp_en) begin
-      fail("scan_en does not open the clamps");
+    #(PERIOD / 8.0);
+    if (dut.clamp_n != '1) begin
+      fail($sformatf("scan_en does not open every partition's clamps at once: %b", dut.clamp_n));
     end
+    wait_cycles(2);
     scan_en = 1'b0;
     wait_cycles(2);
     sns_pgood = 1'b0;
@@ -689,7 +711,7 @@ module niamey_top_tb;
     wait_cycles(10);
     sns_iso_en = 1'b0;
     wait_cycles(60);
-    if (sns_iso_ack || !dut.chan_rst_n || dut.clamp_en) begin
+    if (sns_iso_ack || !dut.chan_rst_n || (dut.clamp_n != '1)) begin
       fail("no recovery to RUN");
     end
     expect_register(12'h024, 32'hFFFF_FFFF, 32'h0, "POWER after recovery");
