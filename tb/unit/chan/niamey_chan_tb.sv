@@ -25,7 +25,7 @@ module niamey_chan_tb;
   logic [3:0]  scan_in = 4'd0;
   logic [3:0]  scan_out;
   logic [31:0] cell_tdata = 32'd0;
-  logic        cell_tvalid = 1'b0;
+  logic        cell_tvalid;
   logic        cell_tlast = 1'b0;
   logic        cell_tuser = 1'b0;
   logic        cell_tready;
@@ -177,26 +177,34 @@ module niamey_chan_tb;
       $display("cycle %0d: %s", cycle, message);
   endtask
 
-  // cell source, with random stalls
+  // cell source, with random stalls, behind the top's port register: the source sees cell_tready a
+  // cycle late, and only cells offered while that registered ready is high reach the partition
+  logic source_valid = 1'b0;
+  logic port_ready = 1'b0;
+
+  always @(posedge clk) port_ready <= chan_rst_n && cell_tready;
+
+  assign cell_tvalid = source_valid && port_ready;
+
   initial begin : source
     wait (chan_rst_n);
     step();
     for (int index = 0; index < cpis * CELLS; index++) begin
       automatic bit taken;
       while ($urandom_range(99) < stall_percent) begin
-        cell_tvalid = 1'b0;
+        source_valid = 1'b0;
         step();
       end
-      cell_tvalid = 1'b1;
+      source_valid = 1'b1;
       cell_tdata = cells[index][31:0];
       cell_tuser = cells[index][32];
       cell_tlast = index % CELLS == CELLS - 1;
       do begin
-        taken = cell_tready;
+        taken = port_ready;
         step();
       end while (!taken);
     end
-    cell_tvalid = 1'b0;
+    source_valid = 1'b0;
   end
 
   // join: a credit per take, a pop at most every two cycles, behind the subtraction two CPIs back
