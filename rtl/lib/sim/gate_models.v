@@ -1,12 +1,3 @@
-module INVx1_ASAP7_75t_R (
-  input  A,
-  output Y
-);
-
-  assign Y = ~A;
-
-endmodule
-
 module AND2x2_ASAP7_75t_R (
   input  A,
   input  B,
