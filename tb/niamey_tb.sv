@@ -694,7 +694,8 @@ module niamey_tb;
       reset_seen = 0;
     else if (reset_seen < 8)
       reset_seen++;
-    if (reset_seen >= 6) begin
+    // the synchroniser takes two cycles, and the divider restarts in the third after rst_n rises
+    if (reset_seen >= 4) begin
       if (axil_phase === phase_previous)
         fail($sformatf("axil_phase is %b in two cycles in a row", axil_phase));
       if (axil_out !== axil_out_last && phase_previous !== 1'b1)
