@@ -10,3 +10,6 @@ SYNTHESIZE = FLOW_THREADS=$(FLOW_THREADS) gatesyn tools/synth.tcl
 
 # floorplan, placement and views: a Tcl script in OpenROAD's commands
 LAYOUT = FLOW_THREADS=$(FLOW_THREADS) laypnr -threads $(FLOW_THREADS) -no_splash -exit
+
+# equivalence of a placed netlist with the RTL: tools/equiv.tcl LEVEL NETLIST FOLDER
+EQUIVALENCE = FLOW_THREADS=$(FLOW_THREADS) tclsh tools/equiv.tcl
