@@ -15,7 +15,7 @@ proc load_stage {level stage} {
 
 # the flow's timing settings for a level, read once the design is in
 proc read_flow_constraints {level} {
-    read_sdc flow/sdc/${level}_flow.sdc
+    read_checked_sdc flow/sdc/${level}_flow.sdc
     read_wire_values
 }
 

@@ -5,7 +5,7 @@ set mode [expr {[info exists env(FLOW_MODE)] ? $env(FLOW_MODE) : "func"}]
 source flow/$level/setup.tcl
 read_platform SS $macros [expr {[info exists blocks] ? $blocks : {}}]
 load_stage $level $stage
-read_sdc flow/sdc/${level}_$mode.sdc
+read_checked_sdc flow/sdc/${level}_$mode.sdc
 read_wire_values
 estimate_parasitics -placement
 

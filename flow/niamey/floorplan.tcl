@@ -63,7 +63,28 @@ set spine_bottom [expr {$south_row + $partition_height}]
 set store_x [on_grid [expr {$die_width / 2 - $sram_long / 2}]]
 place_macro -macro_name [[lindex $stores 0] getName] -location [list $store_x [expr {$north_row - $macro_halo - $sram_short}]] -orientation R90
 place_macro -macro_name [[lindex $stores 1] getName] -location [list $store_x [expr {$spine_bottom + $macro_halo}]] -orientation R270
+
+# The placer cannot snap a turned macro, so each store moves away from its row until its
+# M4 pins lie on M4 tracks.
+proc pins_onto_tracks {inst direction} {
+    set block [ord::get_db_block]
+    set layer [[ord::get_db_tech] findLayer M4]
+    set grid [$block findTrackGrid $layer]
+    lassign [$grid getGridPatternY 0] origin count step
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} break
+    }
+    set box [$iterm getBBox]
+    set below [expr {(([$box yMin] + [$box yMax]) / 2 - $origin) % $step}]
+    set shift [expr {$direction < 0 ? -$below : ($step - $below) % $step}]
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr {$y + $shift}]
+}
+pins_onto_tracks [lindex $stores 0] -1
+pins_onto_tracks [lindex $stores 1] 1
 foreach inst $stores { $inst setPlacementStatus FIRM }
+check_macros [dict create fakeram_* $sram_orients niamey_chan {R0 MX}]
 
 # Channels hold routes only: their rows would be too short for taps.
 set channel_boxes {}
@@ -134,5 +155,6 @@ foreach row [$block getRows] {
 }
 puts "taps: $removed removed from the channels"
 source flow/niamey/pdn.tcl
+check_supplies
 
 save_stage $level floorplan

@@ -4,6 +4,7 @@ set blocks {niamey_chan}
 source flow/lib/platform.tcl
 source flow/lib/stage.tcl
 source flow/lib/scan.tcl
+source flow/lib/checks.tcl
 
 # floorplan
 set west_column 50.0

@@ -4,7 +4,7 @@ set corner $env(FLOW_CORNER)
 source flow/niamey_chan/setup.tcl
 read_platform $corner $macros
 load_stage $level place
-read_sdc flow/sdc/niamey_chan_view.sdc
+read_checked_sdc flow/sdc/niamey_chan_view.sdc
 read_wire_values
 estimate_parasitics -placement
 

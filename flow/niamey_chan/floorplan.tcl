@@ -63,6 +63,7 @@ set_layers $signal_top
 
 # SRAMs
 source flow/niamey_chan/macros.tcl
+check_macros [dict create fakeram_* $sram_orients]
 
 # pins: the cell stream on the outer edge, all else on the inner edge facing the spine
 set outer {}
@@ -92,5 +93,6 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 source flow/niamey_chan/pdn.tcl
+check_supplies
 
 save_stage $level floorplan

@@ -3,6 +3,7 @@ set macros {fakeram_256x128 fakeram_256x64}
 source flow/lib/platform.tcl
 source flow/lib/stage.tcl
 source flow/lib/scan.tcl
+source flow/lib/checks.tcl
 
 # floorplan
 set utilisation 0.53
