@@ -17,18 +17,24 @@ FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 fingerprint = mkdir -p $(dir $(1)) && sha256sum $(2) | sha256sum > $(1).new && \
 	if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
-.PHONY: all chan chan-synth chan-floorplan chan-place chan-timing chan-abstract \
-	top top-synth top-floorplan top-place top-timing images check check-chan check-top rtl-head clean-flow FORCE
+.PHONY: all chan chan-synth chan-floorplan chan-global-place chan-constraints chan-equiv chan-place chan-timing \
+	chan-abstract top top-synth top-floorplan top-global-place top-constraints top-place top-timing images check \
+	check-chan check-top rtl-head clean-flow ci ci-model ci-bench ci-flow ci-equiv ci-early ci-floorplan FORCE
 
 all: chan top images check
 
-chan: chan-synth chan-floorplan chan-place chan-timing chan-abstract
-top: top-synth top-floorplan top-place top-timing
+MODES := func scan_shift
+
+chan: chan-synth chan-floorplan chan-global-place chan-constraints chan-equiv chan-place chan-timing chan-abstract
+top: top-synth top-floorplan top-global-place top-place top-timing
 
 # partition
 
 chan-synth: $(CHAN)/synth.v
 chan-floorplan: $(CHAN)/floorplan.odb
+chan-global-place: $(CHAN)/global_place.odb
+chan-constraints: $(CHAN)/constraints.done
+chan-equiv: $(CHAN)/equiv.done
 chan-place: $(CHAN)/place.odb
 chan-timing: $(CHAN)/place_timing_func.txt
 chan-abstract: $(CHAN)/abstract.done
@@ -44,8 +50,32 @@ $(CHAN)/floorplan.sum: FORCE $(CHAN)/synth.v
 $(CHAN)/floorplan.odb: $(CHAN)/floorplan.sum
 	$(LAYOUT) -log $(CHAN)/floorplan.log flow/niamey_chan/floorplan.tcl
 
-$(CHAN)/place.sum: FORCE $(CHAN)/floorplan.odb
-	@$(call fingerprint,$@,$(CHAN)/floorplan.odb flow/niamey_chan/place.tcl)
+$(CHAN)/global_place.sum: FORCE $(CHAN)/floorplan.odb
+	@$(call fingerprint,$@,$(CHAN)/floorplan.odb $(FLOW_LIB) flow/sdc/niamey_chan_flow.sdc flow/sdc/niamey_chan_func.sdc \
+		flow/niamey_chan/setup.tcl flow/niamey_chan/global_place.tcl)
+$(CHAN)/global_place.odb: $(CHAN)/global_place.sum
+	$(LAYOUT) -log $(CHAN)/global_place.log flow/niamey_chan/global_place.tcl
+
+# every mode's constraints on the placed netlist, with its scan ports driven
+$(CHAN)/constraints.sum: FORCE $(CHAN)/global_place.odb
+	@$(call fingerprint,$@,$(CHAN)/global_place.odb $(FLOW_LIB) flow/sdc/niamey_chan_*.sdc flow/check/check_constraints.tcl)
+$(CHAN)/constraints.done: $(CHAN)/constraints.sum
+	for mode in $(MODES); do \
+		FLOW_LEVEL=niamey_chan FLOW_STAGE=global_place FLOW_MODE=$$mode \
+			$(LAYOUT) -log $(CHAN)/constraints_$$mode.log flow/check/check_constraints.tcl || exit 1; \
+	done
+	touch $@
+
+# the last netlist of placement against the RTL
+$(CHAN)/equiv.sum: FORCE $(CHAN)/global_place.odb
+	@$(call fingerprint,$@,$(CHAN)/global_place.v $(LIB_RTL) $(CHAN_RTL) tools/equiv.tcl tools/equiv.yaml)
+$(CHAN)/equiv.done: $(CHAN)/equiv.sum
+	$(EQUIVALENCE) niamey_chan $(CHAN)/global_place.v $(CHAN)/equiv
+	touch $@
+
+$(CHAN)/place.sum: FORCE $(CHAN)/global_place.odb
+	@$(call fingerprint,$@,$(CHAN)/global_place.odb $(FLOW_LIB) flow/sdc/niamey_chan_flow.sdc flow/sdc/niamey_chan_func.sdc \
+		flow/niamey_chan/place.tcl)
 $(CHAN)/place.odb: $(CHAN)/place.sum
 	$(LAYOUT) -log $(CHAN)/place.log flow/niamey_chan/place.tcl
 
@@ -66,6 +96,8 @@ $(CHAN)/abstract.done: $(CHAN)/abstract.sum
 
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
+top-global-place: $(TOP)/global_place.odb
+top-constraints: $(TOP)/constraints.done
 top-place: $(TOP)/place.odb
 top-timing: $(TOP)/place_timing_func.txt
 
@@ -81,8 +113,25 @@ $(TOP)/floorplan.sum: FORCE $(TOP)/synth.v
 $(TOP)/floorplan.odb: $(TOP)/floorplan.sum
 	$(LAYOUT) -log $(TOP)/floorplan.log flow/niamey/floorplan.tcl
 
-$(TOP)/place.sum: FORCE $(TOP)/floorplan.odb
-	@$(call fingerprint,$@,$(TOP)/floorplan.odb flow/niamey/place.tcl $(CHAN)/niamey_chan_SS.lib)
+$(TOP)/global_place.sum: FORCE $(TOP)/floorplan.odb
+	@$(call fingerprint,$@,$(TOP)/floorplan.odb $(FLOW_LIB) flow/sdc/niamey_flow.sdc flow/sdc/niamey_func.sdc \
+		flow/niamey/setup.tcl flow/niamey/global_place.tcl $(CHAN)/niamey_chan_SS.lib)
+$(TOP)/global_place.odb: $(TOP)/global_place.sum
+	$(LAYOUT) -log $(TOP)/global_place.log flow/niamey/global_place.tcl
+
+$(TOP)/constraints.sum: FORCE $(TOP)/global_place.odb
+	@$(call fingerprint,$@,$(TOP)/global_place.odb $(FLOW_LIB) flow/sdc/niamey_*.sdc flow/check/check_constraints.tcl \
+		$(CHAN)/niamey_chan_SS.lib)
+$(TOP)/constraints.done: $(TOP)/constraints.sum
+	for mode in $(MODES); do \
+		FLOW_LEVEL=niamey FLOW_STAGE=global_place FLOW_MODE=$$mode \
+			$(LAYOUT) -log $(TOP)/constraints_$$mode.log flow/check/check_constraints.tcl || exit 1; \
+	done
+	touch $@
+
+$(TOP)/place.sum: FORCE $(TOP)/global_place.odb
+	@$(call fingerprint,$@,$(TOP)/global_place.odb $(FLOW_LIB) flow/sdc/niamey_flow.sdc flow/sdc/niamey_func.sdc \
+		flow/niamey/place.tcl $(CHAN)/niamey_chan_SS.lib)
 $(TOP)/place.odb: $(TOP)/place.sum
 	$(LAYOUT) -log $(TOP)/place.log flow/niamey/place.tcl
 
@@ -120,3 +169,59 @@ rtl-head:
 
 clean-flow:
 	rm -rf $(FLOW)
+
+# continuous integration: every step runs, each into its own log under build/ci, and the
+# target fails when any of them failed
+CI := build/ci
+CI_CHECKS ?= lock,design,bench
+CI_JOBS ?= 8
+CI_STEPS := ci-model ci-bench ci-flow ci-equiv ci-early ci-floorplan
+
+ci:
+	@rm -rf $(CI) && mkdir -p $(CI); \
+	passed=0; failed=0; begin=$$(date +%s); \
+	for step in $(CI_STEPS); do \
+		start=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$step > $(CI)/$$step.log 2>&1; then \
+			result=pass; passed=$$((passed + 1)); \
+		else \
+			result=FAIL; failed=$$((failed + 1)); \
+		fi; \
+		printf '%-4s  %-13s %5d s  %s\n' $$result $$step $$(($$(date +%s) - start)) $(CI)/$$step.log; \
+		if [ $$result = FAIL ]; then tail -n 25 $(CI)/$$step.log | sed 's/^/      /'; fi; \
+	done; \
+	echo "ci took $$(($$(date +%s) - begin)) s"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ci-model:
+	python3 -m model.selftest
+	python3 model/solver.py --selftest
+	python3 -m model.gen_cases --check
+
+# both levels run, also when the first fails
+ci-bench:
+	status=0; \
+	signoff run signoff/niamey_chan.toml -j $(CI_JOBS) --only $(CI_CHECKS) --out $(CI)/signoff_chan || status=1; \
+	signoff run signoff/niamey.toml -j $(CI_JOBS) --only $(CI_CHECKS) --out $(CI)/signoff_top || status=1; \
+	exit $$status
+
+# the partition from a clean build through global placement, held to its constraints
+ci-flow:
+	rm -rf $(CHAN)
+	$(MAKE) --no-print-directory chan-global-place chan-constraints
+
+ci-equiv:
+	$(MAKE) --no-print-directory chan-equiv
+
+# the partition on its globally placed DEF, the top on its synthesized netlist
+ci-early:
+	status=0; \
+	signoff run signoff/niamey_chan.toml -j $(CI_JOBS) --early $(CHAN)/global_place.def --out $(CI)/early_chan || status=1; \
+	$(MAKE) --no-print-directory top-synth && \
+	signoff run signoff/niamey.toml -j $(CI_JOBS) --early $(TOP)/synth.v --out $(CI)/early_top || status=1; \
+	exit $$status
+
+# Global placement leaves cells in the keep-outs, so the check takes the legal placement.
+ci-floorplan:
+	$(MAKE) --no-print-directory check-chan
