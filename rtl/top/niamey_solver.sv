@@ -104,6 +104,10 @@ module niamey_solver (
   logic signed [40:0] result_re;
   logic signed [40:0] result_im;
   logic [71:0]        result_word;
+  logic               step_load;
+  logic [35:0]        step_start;
+  logic [3:0]         step_take;
+  logic [35:0]        step_value;
 
   niamey_solver_mac u_mac (
       .clk         (clk),
@@ -119,13 +123,17 @@ module niamey_solver (
       .vector      (issue_vector),
       .init_re     (init_re),
       .init_im     (init_im),
+      .step_load   (step_load),
+      .step_start  (step_start),
       .result_valid(result_valid),
       .result_back (result_back),
       .result_tag  (result_tag),
       .result_mask (result_mask),
       .result_re   (result_re),
       .result_im   (result_im),
-      .result_word (result_word)
+      .result_word (result_word),
+      .step_take   (step_take),
+      .step_value  (step_value)
   );
 
   // pivots
@@ -155,9 +163,6 @@ module niamey_solver (
 
   // scaling of columns and of the solution
   logic               column_valid;
-  logic               back_valid;
-  logic signed [17:0] back_re;
-  logic signed [17:0] back_im;
   logic [3:0]         back_index;
   logic               pop;
   logic               out_valid;
@@ -185,9 +190,8 @@ module niamey_solver (
       .root_column  (root_column),
       .root_exponent(root_exponent),
       .root_mantissa(root_mantissa),
-      .back_valid   (back_valid),
-      .back_re      (back_re),
-      .back_im      (back_im),
+      .back_take    (step_take),
+      .back_value   (step_value),
       .back_index   (back_index),
       .pop          (pop),
       .out_valid    (out_valid),
@@ -282,7 +286,6 @@ module niamey_solver (
   logic [2:0]  back_word;
   logic        start_read;
   logic        start_pending;
-  logic [35:0] start_value;
   logic [15:0] solved;
   logic [35:0] vector_held;
   logic [3:0]  vector_column;
@@ -344,30 +347,6 @@ module niamey_solver (
       start_pending <= 1'b0;
     end else if (start_read) begin
       start_pending <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    start_value <= read_b_data[71:36];
-  end
-
-  always_comb begin
-    back_valid = 1'b0;
-    back_index = result_tag[3:0];
-    back_re = $signed(result_word[17:0]);
-    back_im = $signed(result_word[35:18]);
-    if (state == BACK && result_valid && result_back && result_tag[9]) begin
-      back_valid = 1'b1;
-      if (result_tag[4]) begin
-        back_re = $signed(result_word[53:36]);
-        back_im = $signed(result_word[71:54]);
-      end
-    end
-    if (state == FACTOR && start_pending) begin
-      back_valid = 1'b1;
-      back_index = 4'd15;
-      back_re = $signed(start_value[17:0]);
-      back_im = $signed(start_value[35:18]);
     end
   end
 
@@ -445,8 +424,6 @@ module niamey_solver (
   always_comb begin
     if (state == BACK) begin
       pivot_read_word = back_word;
-    end else if (start_read) begin
-      pivot_read_word = 3'd7;
     end else begin
       pivot_read_word = word;
     end
@@ -454,6 +431,26 @@ module niamey_solver (
 
   assign pivot_read = pivot_row[pivot_read_word];
   assign read_b_data = (state != BACK && row == 5'(column)) ? read_a_data : pivot_read;
+
+  // The scaler takes L_16,15 from the pivot row in the cycle after start_read, through the accumulate's step
+  // register, unless the solve fails in the same cycle.
+  assign step_load = start_read && !(pivot_fail || (inputs_ready && diagonal_fail));
+  assign step_start = pivot_row[7][71:36];
+
+  // for the scaler's order check only
+  always_comb begin
+    back_index = result_tag[3:0];
+    if (state == FACTOR && start_pending) begin
+      back_index = 4'd15;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (step_take[0] == (state == BACK && result_valid && result_back && result_tag[9] || state == FACTOR && start_pending))
+      else $error("substitution entry taken %0d in state %0d", step_take[0], state);
+    end
+  end
 
   // control
 

@@ -12,13 +12,17 @@ module niamey_solver_mac (
     input  logic [35:0]        vector,
     input  logic signed [40:0] init_re,
     input  logic signed [40:0] init_im,
+    input  logic               step_load,
+    input  logic [35:0]        step_start,
     output logic               result_valid,
     output logic               result_back,
     output logic [9:0]         result_tag,
     output logic [1:0]         result_mask,
     output logic signed [40:0] result_re,
     output logic signed [40:0] result_im,
-    output logic [71:0]        result_word
+    output logic [71:0]        result_word,
+    output logic [3:0]         step_take,
+    output logic [35:0]        step_value
 );
 
   // operands
@@ -83,22 +87,24 @@ module niamey_solver_mac (
     assign w_im[h] = ~w_im_n[h];
   end
 
-  // two complex products
-  logic signed [35:0] re_re [2];
-  logic signed [35:0] im_im [2];
-  logic signed [35:0] re_im [2];
-  logic signed [35:0] im_re [2];
+  // partial products of the four real products of each half
+  localparam int TERMS = 2;
+
+  logic [TERMS-1:0][35:0] re_re [2];
+  logic [TERMS-1:0][35:0] im_im [2];
+  logic [TERMS-1:0][35:0] re_im [2];
+  logic [TERMS-1:0][35:0] im_re [2];
 
   for (genvar h = 0; h < 2; h++) begin : g_half
-    niamey_solver_multiply u_re_re (.clk(clk), .a(a_re[h]), .b(w_re[h]), .product(re_re[h]));
-    niamey_solver_multiply u_im_im (.clk(clk), .a(a_im[h]), .b(w_im[h]), .product(im_im[h]));
-    niamey_solver_multiply u_re_im (.clk(clk), .a(a_re[h]), .b(w_im[h]), .product(re_im[h]));
-    niamey_solver_multiply u_im_re (.clk(clk), .a(a_im[h]), .b(w_re[h]), .product(im_re[h]));
+    niamey_solver_multiply #(.SUM(0)) u_re_re (.clk(clk), .a(a_re[h]), .b(w_re[h]), .terms(re_re[h]), .product());
+    niamey_solver_multiply #(.SUM(0)) u_im_im (.clk(clk), .a(a_im[h]), .b(w_im[h]), .terms(im_im[h]), .product());
+    niamey_solver_multiply #(.SUM(0)) u_re_im (.clk(clk), .a(a_re[h]), .b(w_im[h]), .terms(re_im[h]), .product());
+    niamey_solver_multiply #(.SUM(0)) u_im_re (.clk(clk), .a(a_im[h]), .b(w_re[h]), .terms(im_re[h]), .product());
   end
 
   logic        product_valid [2];
   logic        product_back [2];
-  logic        product_first [2];
+  logic        product_first;
   logic        product_last [2];
   logic [1:0]  product_mask [2];
   logic [9:0]  product_tag [2];
@@ -117,8 +123,7 @@ module niamey_solver_mac (
   always_ff @(posedge clk) begin
     product_back[0] <= op_back;
     product_back[1] <= product_back[0];
-    product_first[0] <= op_first;
-    product_first[1] <= product_first[0];
+    product_first <= op_first;
     product_last[0] <= op_last;
     product_last[1] <= product_last[0];
     product_mask[0] <= op_mask;
@@ -129,9 +134,47 @@ module niamey_solver_mac (
     product_sum[1] <= product_sum[0];
   end
 
+  // Each complex product is summed from its eight partial products in one stage. The factor takes the
+  // conjugate of the second operand and the substitution does not, which only changes the signs.
+  logic signed [37:0] sum_re [2];
+  logic signed [37:0] sum_im [2];
+  logic [37:0]        complex_re_n [2];
+  logic [37:0]        complex_im_n [2];
+  logic signed [37:0] complex_re [2];
+  logic signed [37:0] complex_im [2];
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      sum_re[h] = '0;
+      sum_im[h] = '0;
+      for (int p = 0; p < TERMS; p++) begin
+        sum_re[h] = sum_re[h] + 38'($signed(re_re[h][p]));
+        sum_im[h] = sum_im[h] + 38'($signed(im_re[h][p]));
+        if (product_back[0]) begin
+          sum_re[h] = sum_re[h] - 38'($signed(im_im[h][p]));
+          sum_im[h] = sum_im[h] + 38'($signed(re_im[h][p]));
+        end else begin
+          sum_re[h] = sum_re[h] + 38'($signed(im_im[h][p]));
+          sum_im[h] = sum_im[h] - 38'($signed(re_im[h][p]));
+        end
+      end
+    end
+  end
+
+  // held as the complement, like the multipliers' own registers
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 2; h++) begin
+      complex_re_n[h] <= ~sum_re[h];
+      complex_im_n[h] <= ~sum_im[h];
+    end
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : g_complex
+    assign complex_re[h] = ~complex_re_n[h];
+    assign complex_im[h] = ~complex_im_n[h];
+  end
+
   // accumulate, or update the right-hand side
-  logic signed [37:0] part_re [2];
-  logic signed [37:0] part_im [2];
   logic signed [40:0] base_re;
   logic signed [40:0] base_im;
   logic signed [40:0] acc_re;
@@ -151,19 +194,23 @@ module niamey_solver_mac (
     return 18'(wide);
   endfunction
 
+  // Four copies of the initial value's select, which drives 82 multiplexers.
+  logic [3:0] take_init;
+
+  always_ff @(posedge clk) begin
+    take_init <= {4{product_first}};
+  end
+
   always_comb begin
-    for (int h = 0; h < 2; h++) begin
-      part_re[h] = 38'(re_re[h]) - 38'(im_im[h]);
-      part_im[h] = 38'(re_im[h]) + 38'(im_re[h]);
+    for (int b = 0; b < 41; b++) begin
+      base_re[b] = take_init[b / 21] ? init_re[b] : result_re[b];
+      base_im[b] = take_init[2 + b / 21] ? init_im[b] : result_im[b];
     end
-    base_re = product_first[1] ? init_re : result_re;
-    base_im = product_first[1] ? init_im : result_im;
-    // the factor takes the conjugate of the second operand, the substitution does not
-    acc_re = base_re - 41'(re_re[0]) - 41'(im_im[0]) - 41'(re_re[1]) - 41'(im_im[1]);
-    acc_im = base_im - 41'(im_re[0]) + 41'(re_im[0]) - 41'(im_re[1]) + 41'(re_im[1]);
+    acc_re = base_re - 41'(complex_re[0]) - 41'(complex_re[1]);
+    acc_im = base_im - 41'(complex_im[0]) - 41'(complex_im[1]);
     for (int h = 0; h < 2; h++) begin
-      updated[36*h +: 18] = update($signed(product_sum[1][36*h +: 18]), part_re[h]);
-      updated[36*h+18 +: 18] = update($signed(product_sum[1][36*h+18 +: 18]), part_im[h]);
+      updated[36*h +: 18] = update($signed(product_sum[1][36*h +: 18]), complex_re[h]);
+      updated[36*h+18 +: 18] = update($signed(product_sum[1][36*h+18 +: 18]), complex_im[h]);
     end
   end
 
@@ -183,6 +230,26 @@ module niamey_solver_mac (
     if (product_valid[1] && !product_back[1]) begin
       result_re <= acc_re;
       result_im <= acc_im;
+    end
+  end
+
+  // The entry that a substitution step passes to the scaler, chosen here so that the scaler's multiplier
+  // starts from registers. Outside the substitution it takes step_start, the last entry of s.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step_take <= 4'd0;
+    end else begin
+      step_take <= {4{product_valid[1] && product_back[1] && product_tag[1][9] || step_load}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!product_back[1]) begin
+      step_value <= step_start;
+    end else if (product_tag[1][4]) begin
+      step_value <= updated[71:36];
+    end else begin
+      step_value <= updated[35:0];
     end
   end
 

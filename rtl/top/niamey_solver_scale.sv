@@ -13,9 +13,8 @@ module niamey_solver_scale (
     input  logic [3:0]         root_column,
     input  logic [3:0]         root_exponent,
     input  logic [17:0]        root_mantissa,
-    input  logic               back_valid,
-    input  logic signed [17:0] back_re,
-    input  logic signed [17:0] back_im,
+    input  logic [3:0]         back_take,
+    input  logic [35:0]        back_value,
     input  logic [3:0]         back_index,
     output logic               pop,
     output logic               out_valid,
@@ -71,10 +70,10 @@ module niamey_solver_scale (
     );
   end
 
-  // finished column entries, registered before the rounding
+  // finished column entries, rounded with their column's exponent
   logic               entry_valid;
-  logic signed [40:0] entry_re;
-  logic signed [40:0] entry_im;
+  logic signed [25:0] entry_re;
+  logic signed [25:0] entry_im;
   logic [4:0]         entry_row;
   logic [3:0]         entry_column;
 
@@ -87,8 +86,8 @@ module niamey_solver_scale (
   end
 
   always_ff @(posedge clk) begin
-    entry_re <= column_re;
-    entry_im <= column_im;
+    entry_re <= prescale(column_re, exponent);
+    entry_im <= prescale(column_im, exponent);
     entry_row <= column_row;
     entry_column <= column_index;
   end
@@ -129,18 +128,12 @@ module niamey_solver_scale (
     end
   end
 
-  logic signed [25:0] prescaled_re;
-  logic signed [25:0] prescaled_im;
-
-  assign prescaled_re = prescale(entry_re, exponent);
-  assign prescaled_im = prescale(entry_im, exponent);
-
   for (genvar q = 0; q < 8; q++) begin : g_queue
     niamey_solver_word #(.WIDTH(61)) u_word (
         .clk    (clk),
         .scan_en(scan_en),
         .write  (entry_valid && tail == 3'(q)),
-        .data   ({entry_column, entry_row, prescaled_im, prescaled_re}),
+        .data   ({entry_column, entry_row, entry_im, entry_re}),
         .value  ({queue_column[q], queue_row[q], queue_im[q], queue_re[q]})
     );
   end
@@ -156,8 +149,8 @@ module niamey_solver_scale (
     next_row = queue_row[head_next];
     next_column = queue_column[head_next];
     if (entry_valid && count == 4'(pop)) begin
-      next_re = prescaled_re;
-      next_im = prescaled_im;
+      next_re = entry_re;
+      next_im = entry_im;
       next_row = entry_row;
       next_column = entry_column;
     end
@@ -176,15 +169,18 @@ module niamey_solver_scale (
   end
 
   // The substitution takes the columns from 15 down to 0, so the next one's root is fetched ahead.
+  logic        back_valid;
   logic [3:0]  back_next;
   logic [16:0] back_root;
   logic [3:0]  back_shift;
+
+  assign back_valid = back_take[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       back_next <= 4'd15;
     end else if (back_valid) begin
-      back_next <= back_index - 4'd1;
+      back_next <= back_next - 4'd1;
     end
   end
 
@@ -207,7 +203,7 @@ module niamey_solver_scale (
     end
   end
 
-  // multiply by the reciprocal root
+  // Multiply by the reciprocal root. Every operand is a register and so is each copy of the select.
   logic signed [25:0] factor_re;
   logic signed [25:0] factor_im;
   logic [3:0]         factor_column;
@@ -215,26 +211,17 @@ module niamey_solver_scale (
   logic signed [43:0] product_re;
   logic signed [43:0] product_im;
 
-  always_comb begin
-    if (back_valid) begin
-      factor_column = back_index;
-      factor_root = $signed({1'b0, back_root});
-      factor_re = 26'(back_re);
-      factor_im = 26'(back_im);
-    end else begin
-      factor_column = head_column;
-      factor_root = $signed({1'b0, head_root});
-      factor_re = head_re;
-      factor_im = head_im;
-    end
-  end
+  assign factor_root = $signed({1'b0, back_take[0] ? back_root : head_root});
+  assign factor_re = back_take[1] ? 26'($signed(back_value[17:0])) : head_re;
+  assign factor_im = back_take[2] ? 26'($signed(back_value[35:18])) : head_im;
+  assign factor_column = back_take[3] ? back_next : head_column;
 
   niamey_solver_multiply #(.A_WIDTH(18), .B_WIDTH(26)) u_re (
-      .clk(clk), .a(factor_root), .b(factor_re), .product(product_re)
+      .clk(clk), .a(factor_root), .b(factor_re), .terms(), .product(product_re)
   );
 
   niamey_solver_multiply #(.A_WIDTH(18), .B_WIDTH(26)) u_im (
-      .clk(clk), .a(factor_root), .b(factor_im), .product(product_im)
+      .clk(clk), .a(factor_root), .b(factor_im), .terms(), .product(product_im)
   );
 
   logic [1:0] stage_valid;
