@@ -50,20 +50,23 @@ module niamey_solver_rsqrt (
     end
   end
 
-  // seed
+  // seed, its square and the table's deficit D = 2^28 - t Y0^2 for the fraction's top byte t
   logic [10:0] seed;
   logic [21:0] square;
+  logic [21:0] deficit;
   logic        seed_valid;
   logic [3:0]  seed_column;
   logic [3:0]  seed_exponent;
   logic [10:0] seed_value;
   logic [21:0] seed_square;
-  logic [15:0] seed_fraction;
+  logic [21:0] seed_deficit;
+  logic [7:0]  seed_low;
 
   niamey_solver_seed u_seed (
-      .index (normal_fraction[15:8]),
-      .seed  (seed),
-      .square(square)
+      .index  (normal_fraction[15:8]),
+      .seed   (seed),
+      .square (square),
+      .deficit(deficit)
   );
 
   always_ff @(posedge clk) begin
@@ -79,100 +82,119 @@ module niamey_solver_rsqrt (
     seed_exponent <= exponent;
     seed_value <= seed;
     seed_square <= square;
-    seed_fraction <= normal_fraction;
+    seed_deficit <= deficit;
+    seed_low <= normal_fraction[7:0];
   end
 
-  // one Newton step
-  logic signed [39:0] estimate;
-  logic [10:0]        delay_value [2];
-  logic [3:0]         delay_column [2];
-  logic [3:0]         delay_exponent [2];
-  logic [1:0]         delay_valid;
+  // The Newton step needs F Y0^2 = 2^36 - 256 D + f Y0^2 for F = 256 t + f, so only the low byte is
+  // multiplied. The correction q = round(f Y0^2 - 256 D, 18) is 3 2^18 - E in the step's terms.
+  logic [1:0][31:0] estimate_terms;
+  logic             estimate_valid;
+  logic [3:0]       estimate_column;
+  logic [3:0]       estimate_exponent;
+  logic [10:0]      estimate_value;
+  logic [21:0]      estimate_deficit;
 
-  niamey_solver_multiply #(.A_WIDTH(17), .B_WIDTH(23)) u_estimate (
+  niamey_solver_multiply #(.A_WIDTH(23), .B_WIDTH(9), .SUM(0)) u_estimate (
       .clk    (clk),
-      .a      ($signed({1'b0, seed_fraction})),
-      .b      ($signed({1'b0, seed_square})),
-      .product(estimate)
+      .a      ($signed({1'b0, seed_square})),
+      .b      ($signed({1'b0, seed_low})),
+      .terms  (estimate_terms),
+      .product()
   );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      delay_valid <= 2'b00;
+      estimate_valid <= 1'b0;
     end else begin
-      delay_valid <= {delay_valid[0], seed_valid};
+      estimate_valid <= seed_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    delay_value[0] <= seed_value;
-    delay_value[1] <= delay_value[0];
-    delay_column[0] <= seed_column;
-    delay_column[1] <= delay_column[0];
-    delay_exponent[0] <= seed_exponent;
-    delay_exponent[1] <= delay_exponent[0];
+    estimate_column <= seed_column;
+    estimate_exponent <= seed_exponent;
+    estimate_value <= seed_value;
+    estimate_deficit <= seed_deficit;
   end
 
-  logic               error_valid;
-  logic [3:0]         error_column;
-  logic [3:0]         error_exponent;
-  logic [10:0]        error_value;
-  logic signed [21:0] error;
+  logic signed [31:0] estimate_sum;
+  logic               correction_valid;
+  logic [3:0]         correction_column;
+  logic [3:0]         correction_exponent;
+  logic [10:0]        correction_value;
+  logic signed [12:0] correction;
+
+  assign estimate_sum = $signed(estimate_terms[0]) + $signed(estimate_terms[1])
+      - $signed({2'b00, estimate_deficit, 8'd0}) + 32'sd131072;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      error_valid <= 1'b0;
+      correction_valid <= 1'b0;
     end else begin
-      error_valid <= delay_valid[1];
+      correction_valid <= estimate_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    error_column <= delay_column[1];
-    error_exponent <= delay_exponent[1];
-    error_value <= delay_value[1];
-    error <= 22'sd786432 - 22'((estimate + 40'sd131072) >>> 18);
+    correction_column <= estimate_column;
+    correction_exponent <= estimate_exponent;
+    correction_value <= estimate_value;
+    correction <= 13'(estimate_sum >>> 18);
   end
 
-  logic signed [33:0] refined;
-  logic [3:0]         refine_column [2];
-  logic [3:0]         refine_exponent [2];
-  logic [1:0]         refine_valid;
+  // RM = round(Y0 (2^19 - q), 13)
+  logic [1:0][24:0] refine_terms;
+  logic             refine_valid;
+  logic [3:0]       refine_column;
+  logic [3:0]       refine_exponent;
+  logic [10:0]      refine_value;
+  logic signed [30:0] refined;
 
-  niamey_solver_multiply #(.A_WIDTH(12), .B_WIDTH(22)) u_refine (
+  niamey_solver_multiply #(.A_WIDTH(12), .B_WIDTH(13), .SUM(0)) u_refine (
       .clk    (clk),
-      .a      ($signed({1'b0, error_value})),
-      .b      (error),
-      .product(refined)
+      .a      ($signed({1'b0, correction_value})),
+      .b      (correction),
+      .terms  (refine_terms),
+      .product()
   );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      refine_valid <= 2'b00;
+      refine_valid <= 1'b0;
     end else begin
-      refine_valid <= {refine_valid[0], error_valid};
+      refine_valid <= correction_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    refine_column[0] <= error_column;
-    refine_column[1] <= refine_column[0];
-    refine_exponent[0] <= error_exponent;
-    refine_exponent[1] <= refine_exponent[0];
+    refine_column <= correction_column;
+    refine_exponent <= correction_exponent;
+    refine_value <= correction_value;
   end
+
+  assign refined = $signed({1'b0, refine_value, 19'd0}) - 31'($signed(refine_terms[0]))
+      - 31'($signed(refine_terms[1])) + 31'sd4096;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       root_valid <= 1'b0;
     end else begin
-      root_valid <= refine_valid[1];
+      root_valid <= refine_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    root_column <= refine_column[1];
-    root_exponent <= refine_exponent[1];
-    root_mantissa <= 18'((refined + 34'sd4096) >>> 13);
+    root_column <= refine_column;
+    root_exponent <= refine_exponent;
+    root_mantissa <= 18'(refined >>> 13);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && correction_valid) begin
+      assert (correction >= -13'sd2107 && correction <= 13'sd2009)
+      else $error("root correction %0d outside the table's range", correction);
+    end
   end
 
 endmodule

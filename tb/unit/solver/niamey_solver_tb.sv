@@ -115,6 +115,83 @@ module niamey_solver_tb;
     end
   endtask
 
+  // reciprocal square root of every fraction F, against the Newton step with the seed formula
+  logic               check_valid = 1'b0;
+  logic signed [40:0] check_pivot = 41'sd0;
+  logic               check_fail;
+  logic [3:0]         check_exponent;
+  logic               check_root_valid;
+  logic [3:0]         check_column;
+  logic [3:0]         check_root_exponent;
+  logic [17:0]        check_mantissa;
+  int                 roots = 0;
+  int                 wrong_roots = 0;
+  logic               sweep_done = 1'b0;
+
+  niamey_solver_rsqrt u_rsqrt_check (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .pivot_valid  (check_valid),
+      .pivot        (check_pivot),
+      .pivot_column (4'd0),
+      .fail         (check_fail),
+      .exponent     (check_exponent),
+      .root_valid   (check_root_valid),
+      .root_column  (check_column),
+      .root_exponent(check_root_exponent),
+      .root_mantissa(check_mantissa)
+  );
+
+  function automatic longint square_root(input longint value);
+    longint low = 0;
+    longint high = 65536;
+    while (high - low > 1) begin
+      if ((low + high) / 2 * ((low + high) / 2) <= value) begin
+        low = (low + high) / 2;
+      end else begin
+        high = (low + high) / 2;
+      end
+    end
+    return low;
+  endfunction
+
+  function automatic longint newton_root(input longint fraction);
+    longint index = fraction >> 8;
+    longint seed = (square_root((64'd1 << 31) / (2 * index + 1)) + 1) >> 1;
+    longint power = (fraction * seed * seed + (64'd1 << 17)) >> 18;
+    return (seed * (3 * (64'd1 << 18) - power) + (64'd1 << 12)) >> 13;
+  endfunction
+
+  // pivot F 2^6 has e = 3 and fraction F
+  initial begin
+    @(posedge rst_n);
+    for (int f = 1 << 14; f < 1 << 16; f++) begin
+      @(negedge clk);
+      check_valid = 1'b1;
+      check_pivot = 41'(f) <<< 6;
+    end
+    @(negedge clk);
+    check_valid = 1'b0;
+    repeat (10) @(negedge clk);
+    sweep_done = 1'b1;
+  end
+
+  always @(posedge clk) begin
+    longint fraction;
+    longint expected;
+    if (rst_n && check_root_valid) begin
+      fraction = 64'd16384 + 64'(roots);
+      expected = newton_root(fraction);
+      if (check_root_exponent != 4'd3 || 64'(check_mantissa) != expected) begin
+        if (wrong_roots < 4) begin
+          $display("fraction %0d: root %0d, expected %0d", fraction, check_mantissa, expected);
+        end
+        wrong_roots++;
+      end
+      roots++;
+    end
+  end
+
   initial begin
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
@@ -123,6 +200,11 @@ module niamey_solver_tb;
       run_case(c, 1);
     end
     run_case(0, 2);
+    wait (sweep_done);
+    $display("%0d fractions, %0d wrong roots", roots, wrong_roots);
+    if (roots != 3 << 14 || wrong_roots != 0) begin
+      errors++;
+    end
     $display("FIGURE solver_cycles %0d", worst);
     if (errors == 0) begin
       $display("BENCH PASS");
