@@ -1,5 +1,9 @@
 include tools/tools.mk
 
+# the kit's views as installed, also for a shell that sets nothing
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+
 FLOW := build/flow
 CHAN := $(FLOW)/niamey_chan
 TOP := $(FLOW)/niamey
@@ -42,7 +46,7 @@ chan-abstract: $(CHAN)/abstract.done
 $(CHAN)/synth.sum: FORCE
 	@$(call fingerprint,$@,$(LIB_RTL) $(CHAN_RTL) tools/synth.tcl flow/sdc/niamey_chan_func.sdc)
 $(CHAN)/synth.v: $(CHAN)/synth.sum
-	$(SYNTHESIZE) niamey_chan $(CHAN) > $(CHAN)/synth.log 2>&1
+	$(SYNTHESIZE) niamey_chan $(CHAN) > $(CHAN)/synth.log 2>&1 || { tail -n 20 $(CHAN)/synth.log; exit 1; }
 
 $(CHAN)/floorplan.sum: FORCE $(CHAN)/synth.v
 	@$(call fingerprint,$@,$(CHAN)/synth.v $(FLOW_LIB) flow/sdc/niamey_chan_*.sdc \
@@ -105,7 +109,7 @@ $(TOP)/synth.sum: FORCE $(CHAN)/abstract.done
 	@$(call fingerprint,$@,$(LIB_RTL) $(CHAN_RTL) $(TOP_RTL) tools/synth.tcl flow/sdc/niamey_func.sdc \
 		$(CHAN)/niamey_chan_SS.lib $(CHAN)/niamey_chan.lef)
 $(TOP)/synth.v: $(TOP)/synth.sum
-	$(SYNTHESIZE) niamey $(TOP) > $(TOP)/synth.log 2>&1
+	$(SYNTHESIZE) niamey $(TOP) > $(TOP)/synth.log 2>&1 || { tail -n 20 $(TOP)/synth.log; exit 1; }
 
 $(TOP)/floorplan.sum: FORCE $(TOP)/synth.v
 	@$(call fingerprint,$@,$(TOP)/synth.v $(FLOW_LIB) flow/sdc/niamey_*.sdc $(CHAN)/niamey_chan.lef \
