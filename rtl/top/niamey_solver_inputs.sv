@@ -38,11 +38,12 @@ module niamey_solver_inputs (
     return 41'(biased >>> shift);
   endfunction
 
+  // the value fits when bits 40 to 17 agree; -2^17 itself goes to the symmetric limit
   function automatic logic signed [17:0] saturate_18(input logic signed [40:0] value);
-    if (value > 41'sd131071) begin
-      return 18'sd131071;
+    if (value[40:17] != {24{value[40]}}) begin
+      return value[40] ? -18'sd131071 : 18'sd131071;
     end
-    if (value < -41'sd131071) begin
+    if (value[17] && value[16:0] == 17'd0) begin
       return -18'sd131071;
     end
     return 18'(value);
