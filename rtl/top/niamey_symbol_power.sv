@@ -24,25 +24,30 @@ module niamey_symbol_power (
 
   assign valid_out = valid[3];
 
-  // magnitudes
-  logic [19:0]        mag_i_1;
-  logic [19:0]        mag_q_1;
+  // magnitudes, one copy for the squares and one for the cross products, so that each bit drives
+  // one product only
   logic signed [19:0] xi;
   logic signed [19:0] xq;
+  logic [19:0]        mag_i;
+  logic [19:0]        mag_q;
+  logic [19:0]        square_i;
+  logic [19:0]        square_q;
+  logic [19:0]        cross_i;
+  logic [19:0]        cross_q;
 
-  assign xi = symbol[19:0];
-  assign xq = symbol[39:20];
+  assign xi    = symbol[19:0];
+  assign xq    = symbol[39:20];
+  assign mag_i = xi[19] ? 20'(-xi) : xi;
+  assign mag_q = xq[19] ? 20'(-xq) : xq;
 
   always_ff @(posedge clk) begin
-    mag_i_1 <= xi[19] ? 20'(-xi) : xi;
-    mag_q_1 <= xq[19] ? 20'(-xq) : xq;
+    square_i <= mag_i;
+    square_q <= mag_q;
+    cross_i  <= mag_i;
+    cross_q  <= mag_q;
   end
 
   // half-word products, I and Q summed by weight: P = hh * 2^20 + hl * 2^11 + ll
-  logic [9:0]  high_i;
-  logic [9:0]  low_i;
-  logic [9:0]  high_q;
-  logic [9:0]  low_q;
   logic [19:0] high_high_i;
   logic [19:0] high_high_q;
   logic [19:0] high_low_i;
@@ -53,14 +58,12 @@ module niamey_symbol_power (
   logic [20:0] high_low_2;
   logic [20:0] low_low_2;
 
-  assign {high_i, low_i} = mag_i_1;
-  assign {high_q, low_q} = mag_q_1;
-  assign high_high_i     = high_i * high_i;
-  assign high_high_q     = high_q * high_q;
-  assign high_low_i      = high_i * low_i;
-  assign high_low_q      = high_q * low_q;
-  assign low_low_i       = low_i * low_i;
-  assign low_low_q       = low_q * low_q;
+  assign high_high_i = square_i[19:10] * square_i[19:10];
+  assign high_high_q = square_q[19:10] * square_q[19:10];
+  assign high_low_i  = cross_i[19:10] * cross_i[9:0];
+  assign high_low_q  = cross_q[19:10] * cross_q[9:0];
+  assign low_low_i   = square_i[9:0] * square_i[9:0];
+  assign low_low_q   = square_q[9:0] * square_q[9:0];
 
   always_ff @(posedge clk) begin
     high_high_2 <= {1'b0, high_high_i} + {1'b0, high_high_q};
