@@ -223,11 +223,16 @@ module niamey_txref (
   logic        ref_unframed;
   logic        boundary;
   logic        ref_error;
-  logic [7:0]  next_boundary_cpi;
+  logic [7:0]  ref_cpi_next;
 
-  assign boundary          = (ref_position == '0) && !ref_unframed;
-  assign ref_error         = head_valid && !ref_unframed && (head_last != (ref_position == LAST_CELL));
-  assign next_boundary_cpi = boundary ? ref_cpi : ref_cpi + 8'd1;
+  // copies of the CPI number, one for each channel and one for the interlocks, so that no copy
+  // drives more than a channel's compares
+  logic [7:0][7:0] chan_ref_cpi;
+  logic [7:0]      lock_ref_cpi;
+
+  assign boundary     = (ref_position == '0) && !ref_unframed;
+  assign ref_error    = head_valid && !ref_unframed && (head_last != (ref_position == LAST_CELL));
+  assign ref_cpi_next = ref_cpi + 8'(head_last);
 
   // channel state
   logic [7:0]             credit_nonzero;
@@ -260,7 +265,7 @@ module niamey_txref (
     for (int c = 0; c < 8; c++) begin
       member[c]          = (state[c] == JOINED) && chan_enable[c] && join_open;
       candidate[c]       = join_open && chan_enable[c] && (state[c] == WAIT) && credit_nonzero[c] && boundary
-                           && (resync[c] || (head_cpi[c] == ref_cpi));
+                           && (resync[c] || (head_cpi[c] == chan_ref_cpi[c]));
       drop[c]            = chan_enable[c] && credit_nonzero[c]
                            && ((state[c] == DISCARD) || (state[c] == DISCARD_ERR));
       cell_head_last[c]  = shadow_last[c][shadow_read[c]];
@@ -287,12 +292,12 @@ module niamey_txref (
   always_comb begin
     subtraction_hold_next = 1'b0;
     for (int k = 0; k < 3; k++) begin
-      cpi_distance[k] = ref_cpi - pending_cpi[k];
+      cpi_distance[k] = lock_ref_cpi - pending_cpi[k];
       if (pending_valid[k] && !cpi_distance[k][7] && (cpi_distance[k] >= 8'd2)) begin
         subtraction_hold_next = 1'b1;
       end
     end
-    sub_distance = ref_cpi - sub_cpi;
+    sub_distance = lock_ref_cpi - sub_cpi;
     if (sub_valid && !sub_distance[7] && (sub_distance >= 8'd2)
         && (sub_position <= 13'(ref_position) + 13'd16)) begin
       subtraction_hold_next = 1'b1;
@@ -313,20 +318,27 @@ module niamey_txref (
   assign hold       = subtraction_hold || (boundary && close_hold) || write_hold;
   assign try_issue  = join_open && head_valid && !issued_last && (ref_error || members_ready);
   assign issue      = try_issue && !hold;
-  assign held       = try_issue && hold;
+  // only the two interlocks count as overruns; a power-store word still waiting for its write
+  // holds the issue too, but that follows from a misframed reference alone
+  assign held       = try_issue && (subtraction_hold || (boundary && close_hold));
 
   assign issue_members = (issue && !ref_error) ? (member | candidate) : '0;
   assign popped        = issue_members | drop;
 
-  // a member that holds no cell while the reference holds a symbol stalls, whatever the others hold
+  // a member that holds no cell while the reference holds a symbol stalls, whatever the others hold;
+  // the limit's last count is registered, a cycle after a write of STALL_LIMIT
   logic [15:0] stall_last;
+  logic        stall_timed;
 
-  assign stall_last = stall_limit - 16'd1;
+  always_ff @(posedge clk) begin
+    stall_last  <= stall_limit - 16'd1;
+    stall_timed <= (stall_limit != '0);
+  end
 
   always_comb begin
     for (int c = 0; c < 8; c++) begin
       stalling[c] = member[c] && !credit_nonzero[c] && head_valid;
-      timeout[c]  = stalling[c] && (stall_limit != '0) && (stall_count[c] >= stall_last);
+      timeout[c]  = stalling[c] && stall_timed && (stall_count[c] >= stall_last);
     end
   end
 
@@ -335,6 +347,8 @@ module niamey_txref (
     if (!rst_n) begin
       ref_position <= '0;
       ref_cpi      <= '0;
+      chan_ref_cpi <= '0;
+      lock_ref_cpi <= '0;
       ref_unframed <= 1'b0;
       issued_last  <= 1'b0;
       held_last    <= 1'b0;
@@ -343,13 +357,22 @@ module niamey_txref (
       held_last   <= held;
       if (issue) begin
         ref_position <= head_last ? '0 : ref_position + 12'd1;
-        ref_cpi      <= ref_cpi + 8'(head_last);
+        ref_cpi      <= ref_cpi_next;
+        chan_ref_cpi <= {8{ref_cpi_next}};
+        lock_ref_cpi <= ref_cpi_next;
         if (head_last) begin
           ref_unframed <= 1'b0;
         end else if (ref_position == LAST_CELL) begin
           ref_unframed <= 1'b1;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((chan_ref_cpi == {8{ref_cpi}}) && (lock_ref_cpi == ref_cpi))
+        else $error("a copy of the reference CPI number differs");
     end
   end
 
@@ -397,7 +420,7 @@ module niamey_txref (
           head_cpi[c]      <= head_cpi[c] + 8'(cell_head_last[c]);
         end
         if (candidate[c] && issue_members[c] && resync[c]) begin
-          head_cpi[c] <= ref_cpi + 8'(cell_head_last[c]);
+          head_cpi[c] <= chan_ref_cpi[c] + 8'(cell_head_last[c]);
         end
 
         // membership
@@ -412,7 +435,7 @@ module niamey_txref (
         end else if (candidate[c] && issue_members[c]) begin
           state[c]  <= JOINED;
           resync[c] <= 1'b0;
-        end else if ((state[c] == WAIT) && chan_enable[c] && !resync[c] && (8'(head_cpi[c] - next_boundary_cpi) >= 8'h80)) begin
+        end else if ((state[c] == WAIT) && chan_enable[c] && !resync[c] && (8'(head_cpi[c] - chan_ref_cpi[c] - 8'(!boundary)) >= 8'h80)) begin
           state[c] <= DISCARD;
         end else if ((state[c] == DISCARD) && popped[c] && cell_head_last[c]) begin
           state[c] <= WAIT;
@@ -494,7 +517,7 @@ module niamey_txref (
       ref_framing_event <= issue && ref_error;
       stall_event       <= timeout & ~{8{lockstep_rst}};
       hold_event        <= held && !held_last;
-      write_hold_event  <= held && !held_last && (subtraction_hold || write_hold);
+      write_hold_event  <= held && !held_last && subtraction_hold;
     end
   end
 
