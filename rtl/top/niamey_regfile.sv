@@ -55,8 +55,12 @@ module niamey_regfile (
 
   logic [EVENTS-1:0] event_now;
   logic [EVENTS-1:0] event_pending;
-  logic [31:0]       cpi_in_count;
-  logic [31:0]       cpi_out_count;
+  logic [15:0]       cpi_in_low;
+  logic [15:0]       cpi_in_high;
+  logic              cpi_in_carry;
+  logic [15:0]       cpi_out_low;
+  logic [15:0]       cpi_out_high;
+  logic              cpi_out_carry;
   logic [15:0]       hold_count;
   logic              count_clear;
 
@@ -65,13 +69,28 @@ module niamey_regfile (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       event_pending <= '0;
-      cpi_in_count  <= '0;
-      cpi_out_count <= '0;
+      cpi_in_low    <= '0;
+      cpi_in_high   <= '0;
+      cpi_in_carry  <= 1'b0;
+      cpi_out_low   <= '0;
+      cpi_out_high  <= '0;
+      cpi_out_carry <= 1'b0;
       hold_count    <= '0;
     end else begin
       event_pending <= event_now | (event_pending & ~{EVENTS{axil_phase}});
-      cpi_in_count  <= cpi_in_count + 32'(cpi_in_event);
-      cpi_out_count <= cpi_out_count + 32'(cpi_out_event);
+
+      // CPI counters in two halves; the carry register is set while the low half is all ones, so
+      // both halves step in the same cycle and the count reads as one 32-bit counter
+      if (cpi_in_event) begin
+        cpi_in_low  <= cpi_in_low + 16'd1;
+        cpi_in_high <= cpi_in_high + 16'(cpi_in_carry);
+      end
+      cpi_in_carry <= cpi_in_event ? (cpi_in_low == 16'hFFFE) : (cpi_in_low == 16'hFFFF);
+      if (cpi_out_event) begin
+        cpi_out_low  <= cpi_out_low + 16'd1;
+        cpi_out_high <= cpi_out_high + 16'(cpi_out_carry);
+      end
+      cpi_out_carry <= cpi_out_event ? (cpi_out_low == 16'hFFFE) : (cpi_out_low == 16'hFFFF);
 
       // the clear is held for a whole clk_axil cycle, so act in its first core cycle only
       if (count_clear && !axil_phase) begin
@@ -266,8 +285,8 @@ module niamey_regfile (
       10'h004: read_value = 32'(status);
       10'h005: read_value = 32'(pivot_status);
       10'h006: read_value = {hold_count, 14'b0, overrun};
-      10'h007: read_value = cpi_in_count;
-      10'h008: read_value = cpi_out_count;
+      10'h007: read_value = {cpi_in_high, cpi_in_low};
+      10'h008: read_value = {cpi_out_high, cpi_out_low};
       10'h009: read_value = {25'b0, power_state, 1'b0, chan_in_reset, clamps_closed, power_ack};
       default: begin
         for (int c = 0; c < 8; c++) begin
