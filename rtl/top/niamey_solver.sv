@@ -106,8 +106,9 @@ module niamey_solver (
   logic [71:0]        result_word;
   logic               step_load;
   logic [35:0]        step_start;
-  logic [3:0]         step_take;
-  logic [35:0]        step_value;
+  logic               entry_load;
+  logic [35:0]        entry_value;
+  logic               entry_take;
 
   niamey_solver_mac u_mac (
       .clk         (clk),
@@ -132,8 +133,9 @@ module niamey_solver (
       .result_re   (result_re),
       .result_im   (result_im),
       .result_word (result_word),
-      .step_take   (step_take),
-      .step_value  (step_value)
+      .step_ready  (entry_load),
+      .step_entry  (entry_value),
+      .step_take   (entry_take)
   );
 
   // pivots
@@ -190,8 +192,9 @@ module niamey_solver (
       .root_column  (root_column),
       .root_exponent(root_exponent),
       .root_mantissa(root_mantissa),
-      .back_take    (step_take),
-      .back_value   (step_value),
+      .back_load    (entry_load),
+      .back_entry   (entry_value),
+      .back_valid   (entry_take),
       .back_index   (back_index),
       .pop          (pop),
       .out_valid    (out_valid),
@@ -432,8 +435,8 @@ module niamey_solver (
   assign pivot_read = pivot_row[pivot_read_word];
   assign read_b_data = (state != BACK && row == 5'(column)) ? read_a_data : pivot_read;
 
-  // The scaler takes L_16,15 from the pivot row in the cycle after start_read, through the accumulate's step
-  // register, unless the solve fails in the same cycle.
+  // The scaler loads L_16,15 from the pivot row with start_read and takes it in the next cycle, unless the solve
+  // fails in the same cycle.
   assign step_load = start_read && !(pivot_fail || (inputs_ready && diagonal_fail));
   assign step_start = pivot_row[7][71:36];
 
@@ -447,8 +450,8 @@ module niamey_solver (
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (step_take[0] == (state == BACK && result_valid && result_back && result_tag[9] || state == FACTOR && start_pending))
-      else $error("substitution entry taken %0d in state %0d", step_take[0], state);
+      assert (entry_take == (state == BACK && result_valid && result_back && result_tag[9] || state == FACTOR && start_pending))
+      else $error("substitution entry taken %0d in state %0d", entry_take, state);
     end
   end
 

@@ -21,8 +21,9 @@ module niamey_solver_mac (
     output logic signed [40:0] result_re,
     output logic signed [40:0] result_im,
     output logic [71:0]        result_word,
-    output logic [3:0]         step_take,
-    output logic [35:0]        step_value
+    output logic               step_ready,
+    output logic [35:0]        step_entry,
+    output logic               step_take
 );
 
   // operands
@@ -233,23 +234,25 @@ module niamey_solver_mac (
     end
   end
 
-  // The entry that a substitution step passes to the scaler, chosen here so that the scaler's multiplier
-  // starts from registers. Outside the substitution it takes step_start, the last entry of s.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      step_take <= 4'd0;
+  // The entry that a substitution step passes to the scaler, one cycle ahead so that the scaler can load it
+  // into its operand registers. Outside the substitution it is step_start, the last entry of s.
+  assign step_ready = product_valid[1] && product_back[1] && product_tag[1][9] || step_load;
+
+  always_comb begin
+    if (!product_back[1]) begin
+      step_entry = step_start;
+    end else if (product_tag[1][4]) begin
+      step_entry = updated[71:36];
     end else begin
-      step_take <= {4{product_valid[1] && product_back[1] && product_tag[1][9] || step_load}};
+      step_entry = updated[35:0];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!product_back[1]) begin
-      step_value <= step_start;
-    end else if (product_tag[1][4]) begin
-      step_value <= updated[71:36];
+    if (!rst_n) begin
+      step_take <= 1'b0;
     end else begin
-      step_value <= updated[35:0];
+      step_take <= step_ready;
     end
   end
 

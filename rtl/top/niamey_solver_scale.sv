@@ -13,8 +13,9 @@ module niamey_solver_scale (
     input  logic [3:0]         root_column,
     input  logic [3:0]         root_exponent,
     input  logic [17:0]        root_mantissa,
-    input  logic [3:0]         back_take,
-    input  logic [35:0]        back_value,
+    input  logic               back_load,
+    input  logic [35:0]        back_entry,
+    input  logic               back_valid,
     input  logic [3:0]         back_index,
     output logic               pop,
     output logic               out_valid,
@@ -101,7 +102,8 @@ module niamey_solver_scale (
   logic [2:0]         tail;
   logic [3:0]         count;
 
-  // head of the queue, held in registers so that the multiplier starts from flops
+  // Operands of the multiplier: the head of the queue, or the entry and root of the next substitution step,
+  // loaded a cycle ahead.
   logic [2:0]         head_next;
   logic signed [25:0] head_re;
   logic signed [25:0] head_im;
@@ -156,25 +158,28 @@ module niamey_solver_scale (
     end
   end
 
-  always_ff @(posedge clk) begin
-    head_re <= next_re;
-    head_im <= next_im;
-    head_row <= next_row;
-    head_column <= next_column;
-    if (root_valid && root_column == next_column) begin
-      head_root <= root_mantissa[16:0];
-    end else begin
-      head_root <= mantissa[next_column];
-    end
-  end
-
-  // The substitution takes the columns from 15 down to 0, so the next one's root is fetched ahead.
-  logic        back_valid;
+  // the substitution takes the columns from 15 down to 0
   logic [3:0]  back_next;
-  logic [16:0] back_root;
   logic [3:0]  back_shift;
 
-  assign back_valid = back_take[0];
+  always_ff @(posedge clk) begin
+    head_row <= next_row;
+    if (back_load) begin
+      head_re <= 26'($signed(back_entry[17:0]));
+      head_im <= 26'($signed(back_entry[35:18]));
+      head_column <= back_next;
+      head_root <= mantissa[back_next];
+    end else begin
+      head_re <= next_re;
+      head_im <= next_im;
+      head_column <= next_column;
+      if (root_valid && root_column == next_column) begin
+        head_root <= root_mantissa[16:0];
+      end else begin
+        head_root <= mantissa[next_column];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -185,7 +190,6 @@ module niamey_solver_scale (
   end
 
   always_ff @(posedge clk) begin
-    back_root <= mantissa[back_next];
     back_shift <= shift[back_next];
   end
 
@@ -203,25 +207,16 @@ module niamey_solver_scale (
     end
   end
 
-  // Multiply by the reciprocal root. Every operand is a register and so is each copy of the select.
-  logic signed [25:0] factor_re;
-  logic signed [25:0] factor_im;
-  logic [3:0]         factor_column;
-  logic signed [17:0] factor_root;
+  // multiply by the reciprocal root
   logic signed [43:0] product_re;
   logic signed [43:0] product_im;
 
-  assign factor_root = $signed({1'b0, back_take[0] ? back_root : head_root});
-  assign factor_re = back_take[1] ? 26'($signed(back_value[17:0])) : head_re;
-  assign factor_im = back_take[2] ? 26'($signed(back_value[35:18])) : head_im;
-  assign factor_column = back_take[3] ? back_next : head_column;
-
   niamey_solver_multiply #(.A_WIDTH(18), .B_WIDTH(26)) u_re (
-      .clk(clk), .a(factor_root), .b(factor_re), .terms(), .product(product_re)
+      .clk(clk), .a($signed({1'b0, head_root})), .b(head_re), .terms(), .product(product_re)
   );
 
   niamey_solver_multiply #(.A_WIDTH(18), .B_WIDTH(26)) u_im (
-      .clk(clk), .a(factor_root), .b(factor_im), .terms(), .product(product_im)
+      .clk(clk), .a($signed({1'b0, head_root})), .b(head_im), .terms(), .product(product_im)
   );
 
   logic [1:0] stage_valid;
@@ -243,7 +238,7 @@ module niamey_solver_scale (
     stage_back <= {stage_back[0], back_valid};
     stage_row[0] <= head_row;
     stage_row[1] <= stage_row[0];
-    stage_column[0] <= factor_column;
+    stage_column[0] <= head_column;
     stage_column[1] <= stage_column[0];
     stage_shift <= back_shift;
     amount <= stage_back[0] ? 5'd8 + 5'(stage_shift) : 5'd23;
