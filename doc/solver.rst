@@ -148,6 +148,18 @@ y1 = y0 (3 - f y0^2) / 2 follows:
 so that r_j = 1 / sqrt(d_j 2^-32) is RM 2^(-8-e). The relative error of r_j is below 3.2e-5 over the whole pivot
 range, set by the 8-bit table index.
 
+The hardware computes the same RM with two short multiplies. With F = 256 t + f and a third table column
+D[t] = 2^28 - t Y0^2 (311,200 to 2,158,016), F Y0^2 = 2^36 - 256 D + f Y0^2, and since 2^36 and Y0 2^19 are
+multiples of the rounding steps,
+
+::
+
+   q  = round(f * Y0^2 - 256 * D, 18)         (q = 2^18 - P, from -2,107 to 2,009)
+   RM = round((Y0 << 19) - Y0 * q, 13)
+
+``python3 model/solver.py --root-check`` compares this form with the Newton step above for all 49,152 fractions and
+fails (exit 1) on any difference. ``--corrupt`` changes one table entry and shows it failing.
+
 Back substitution
 -----------------
 
@@ -226,6 +238,10 @@ Hardware
      - out
      - 1
      - pulse in the cycle after the last coefficient, ``fail`` with it on a failed solve
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, the test enable of every clock gate in the solver (0 in functional mode)
 
 The ``chan`` input is taken for the bus's channel tag, which the top drives from the same sequencer state, so
 the solver itself does not use it.
@@ -242,17 +258,22 @@ The solver contains these units:
   scaler's queue and roots.
 * ``niamey_solver_mac``: two complex multiply-accumulate pipelines that take one word from the store and one from
   the pivot row, so a dot product of j terms takes ceil(j/2) cycles. Issue to result is four cycles (operand
-  registers, two multiplier stages, accumulate). The accumulate sums the initial value and the four products of
-  the two pipelines at once, with the signs of a product by a conjugate. In back substitution the same
-  multipliers update two entries of s per cycle.
-* ``niamey_solver_rsqrt``: pivot check and normalisation, seed table, two multiplies of two stages each, eight
-  cycles from pivot to RM.
-* ``niamey_solver_scale``: registers each finished column entry, rounds it with its column's e, queues up to eight
-  of them until RM arrives, multiplies by RM in two stages and writes the store. It also forms each v_j. The head
-  of the queue and the root that it needs are fetched into registers a cycle ahead, and so is the root of the
-  next substitution step, so the multiplier starts from registers.
+  registers, partial products, complex products, accumulate). The second stage sums the eight partial products of
+  each complex product into one real and one imaginary part, with the signs of a product by a conjugate in the
+  factorisation and without them in the substitution. The accumulate then adds three terms, the initial value or
+  the running sum and the two complex products, and its select is registered in four copies. In back
+  substitution the same multipliers update two entries of s per cycle, and the updated entry that the step
+  passes on is chosen into a register of its own (or L_16,15 from the pivot row, which starts the substitution).
+* ``niamey_solver_rsqrt``: pivot check and normalisation, the seed table (Y0, Y0^2 and D), f Y0^2 in two stages
+  giving q, and Y0 q in two stages giving RM, six cycles from pivot to RM.
+* ``niamey_solver_scale``: rounds each finished column entry with its column's e into a register, queues up to
+  eight of them until RM arrives, multiplies by RM in two stages and writes the store. It also forms each v_j.
+  The head of the queue and the root that it needs are fetched into registers a cycle ahead, and so is the root
+  of the next substitution step. The choice between them is registered a cycle ahead in four copies, so the
+  multiplier starts from registers behind one multiplexer, without decoding the solver's state.
 * ``niamey_solver_multiply``: every multiply, as two partial products in the first stage and their sum in the
-  second.
+  second, or the partial products alone for a user that sums them with others (the accumulate and the
+  reciprocal square root).
 
 The pivot row is a register of eight words beside the store. The diagonal issue of column j reads row j through
 the store's port, for both operands, and writes it into the pivot row, where the column's other rows find it. The
@@ -264,8 +285,8 @@ the roots are kept in 17 bits.
 Every stored word sits behind its own instance of the clock gate (``niamey_clock_gate``), so its registers need no
 enable multiplexer. The word's registers hold the complement of the value, because every register of the library
 that can take scan has an inverted output only. The operand and product registers of the multipliers hold the
-complement for the same reason. The gates' test enable is tied low in the RTL, and scan insertion must connect it
-to ``scan_en``, as a flop behind a closed gate does not shift.
+complement for the same reason. Every gate's test enable is the ``scan_en`` input, so that the flops behind a
+closed gate shift.
 
 Every rounding by a variable shift (the prescale by e, the scale by RM, the placement of initial values and the
 returned coefficients) shifts first and then adds the last bit shifted out. This gives the same result as adding
@@ -275,7 +296,7 @@ The schedule starts column 0 once h_r is known (after beat 65), while the last l
 columns 8 to 15 until all 80 beats are in. Within a column the diagonal is issued first, then rows j+1 to 16, so the
 pivot's reciprocal square root runs while the other rows accumulate. A row is issued only when its entry of the
 previous column has been written, and only while the queue has room. The pivot loop (diagonal, root, first scaled
-entry of the next row) takes ceil(j/2) + 15 cycles, so it bounds only the first three and the last two columns.
+entry of the next row) takes ceil(j/2) + 13 cycles, so it bounds only the first three and the last two columns.
 Back substitution takes seven cycles a step: the entry s_(j-1) is updated first and passed straight to the scaler.
 
 .. list-table:: Measured cycles, from ``start`` to the last coefficient (beats starting four cycles after ``stat_req``)
@@ -284,11 +305,11 @@ Back substitution takes seven cycles a step: the entry s_(j-1) is updated first 
    * - Case
      - Cycles
    * - any solve that succeeds
-     - 681
+     - 675
    * - all_excluded (fails at the diagonal)
-     - 106
+     - 107
    * - constant_power_unloaded (fails at pivot 8)
-     - 326
+     - 320
    * - bound
      - 700
 
@@ -297,65 +318,72 @@ Size and timing
 
 A synthesis of ``niamey_solver`` alone gives the figures below: SS libraries of the three threshold flavours,
 registers kept with their polarity as in the team's synthesis settings, units kept as modules, a 941 ps clock with
-30 ps of uncertainty, 200 ps at the ports. Worst slack is before any layout repair, with wires by fan-out alone.
-The count moves by about 250 cells from one ordering of the build to another.
+30 ps of uncertainty and 5% derates, 200 ps at the ports. Worst slack is before any layout repair, with wires by
+fan-out alone. Each range covers three orderings of the build.
 
 .. list-table:: Synthesis of the solver
    :header-rows: 1
 
    * - Figure
-     - First RTL
+     - 681-cycle RTL
      - Now
-     - Now, aimed at 80% of the period
+     - 681-cycle RTL, aimed at 90% of the period
+     - Now, aimed at 90% of the period
    * - cells
-     - 56,555
-     - 34,226
-     - 35,687
+     - 34,501 to 34,977
+     - 34,304 to 34,748
+     - 35,202
+     - 35,057
    * - registers
-     - 10,901
      - 10,737
+     - 10,500
      - 10,737
+     - 10,500
    * - cell area
-     - 7,972 um^2
-     - 5,914 um^2
-     - 6,061 um^2
+     - 5,931 to 5,975 um^2
+     - 5,862 to 5,886 um^2
+     - 6,003 um^2
+     - 5,930 um^2
    * - worst slack
-     - -281 ps
-     - -46 ps
-     - +124 ps
-   * - total negative slack
-     - -42 ns
-     - -2.1 ns
-     - 0
+     - -54 to -62 ps
+     - -39 to -76 ps
+     - +22 ps
+     - +49 ps
 
-Synthesis stops improving a path once its own estimate of the layout meets the clock (15 ps to spare here), so
-its slack before repair stays a little negative whatever the RTL. Aimed at 80% of the period, the same RTL closes
-with 124 ps before repair for 1,461 more cells. The three paths that missed by 200 to 280 ps in the first RTL (the
-scaler's rounding after its variable shift, the store's read selection into the multiply operands, and the
-scaler's operand selection into its first multiplier stage) no longer limit the clock.
+Synthesis stops improving a path once its own estimate of the layout meets the clock (1 to 8 ps to spare here),
+so at the team's aim the slack before repair stays negative whatever the RTL, and every stage ends near the
+period. The worst paths there are now the first stages of the multipliers, from their operand registers. Aimed
+at 90% of the period, the worst path of the 681-cycle RTL was the seed square into the 17 x 23 estimate multiply
+(+22 ps), and the worst path now is an 18 x 18 partial product in the accumulate (+49 ps), with the scaler's
+multipliers at +59 ps. The three paths that limited the top's placement no longer exist in their old form: the
+scaler's operands no longer pass a multiplexer whose select decodes the solver's state, the accumulate adds three
+terms instead of five, and the estimate multiplies an 8-bit fraction instead of a 16-bit one. The solver alone,
+placed in a strip as tall as the spine with scan flops and repaired, meets the clock with either RTL (+15 ps
+before, +10 ps now, with placement parasitics and ideal clocks), so it does not show the losses of the top's
+placement.
 
-.. list-table:: Cells by unit, with their words and multipliers
+.. list-table:: Cells by unit (one ordering of the build)
    :header-rows: 1
 
    * - Unit
      - Cells
-   * - multipliers (eight 18 x 18, two 18 x 26, 17 x 23 and 12 x 22)
-     - 10,164
-   * - stored words (store, pivot row, lags and right-hand side, queue, roots) and their 253 clock gates
-     - 8,100
-   * - read selection, schedule, substitution and returned coefficients
-     - 4,714
-   * - inputs
-     - 3,660
-   * - accumulate and update
-     - 3,427
-   * - scaler
-     - 2,637
-   * - reciprocal square root (normalisation and seed table)
-     - 1,263
+   * - accumulate: partial products of eight 18 x 18 multiplies
+     - 5,081
+   * - accumulate: complex sums, accumulate, update and operand registers
+     - 5,076
+   * - store words and their clock gates
+     - 5,193
+   * - read selection, schedule, pivot row, substitution and returned coefficients
+     - 5,690
+   * - inputs, with 1,701 cells of stored words
+     - 5,372
+   * - scaler, with two 18 x 26 multiplies (2,295) and the queue and root words (854)
+     - 5,475
+   * - reciprocal square root, with its two multiplies (722), table and normalisation
+     - 2,470
 
 The solver is still above the share of about 25,000 cells that the top's ceiling leaves it. The multipliers and
-the stored words alone take some 18,300 cells, and neither shrinks at these word widths: the cycle bound needs
+the stored words alone take some 16,300 cells, and neither shrinks at these word widths: the cycle bound needs
 two complex multiply-accumulates a cycle (one would need about 800 cycles of issue alone), and the factor and
 the lags are needed until the end. A count near 25,000 therefore needs one of these changes:
 
@@ -375,11 +403,13 @@ Verification
 ``tb/unit/solver/niamey_solver_tb.sv`` drives ``niamey_solver`` with the cases that ``model/solver_cases.py`` writes
 to ``tests/cases/solver/`` (load, beats, expected coefficients and failure flag). It checks every coefficient
 bit-exactly, the index order, the failure flag, ``busy`` and the cycle bound, and repeats a case back to back.
-It passes in Verilator and in the simulator, also from random start states of the solver's registers. The gated
+Beside the solver it drives a second ``niamey_solver_rsqrt`` with every fraction F (pivots F 2^6) and compares
+each RM with the Newton step, computed from the seed formula without the table. It passes in Verilator and in the simulator, also from random start states of the solver's registers. The gated
 words are simulated with the model of the library's clock gate in ``rtl/lib/sim``. Both read the file list
 ``tb/unit/solver/files.f`` from the top of the checkout, because the case paths are relative to it. Verilator needs
 ``--timing --assert --timescale 1ns/1ps``, since only the testbench gives a time unit and the solver's assertions
-(the order of the substitution, the column of the held v_j and the range of RM) are to be checked.
+(the order of the substitution, the column of the held v_j, the substitution entry loaded a cycle ahead, the
+range of q and the range of RM) are to be checked.
 
 .. list-table:: Solver cases
    :header-rows: 1
