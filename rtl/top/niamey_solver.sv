@@ -100,10 +100,11 @@ module niamey_solver (
   logic               result_valid;
   logic               result_back;
   logic [9:0]         result_tag;
-  logic [1:0]         result_mask;
+  logic [1:0]         update_write;
+  logic [2:0]         update_index;
+  logic [71:0]        update_word;
   logic signed [40:0] result_re;
   logic signed [40:0] result_im;
-  logic [71:0]        result_word;
   logic               step_load;
   logic [35:0]        step_start;
   logic               entry_load;
@@ -129,10 +130,11 @@ module niamey_solver (
       .result_valid(result_valid),
       .result_back (result_back),
       .result_tag  (result_tag),
-      .result_mask (result_mask),
       .result_re   (result_re),
       .result_im   (result_im),
-      .result_word (result_word),
+      .update_write(update_write),
+      .update_index(update_index),
+      .update_word (update_word),
       .step_ready  (entry_load),
       .step_entry  (entry_value),
       .step_take   (entry_take)
@@ -141,7 +143,7 @@ module niamey_solver (
   // pivots
   logic        pivot_valid;
   logic        pivot_fail;
-  logic [3:0]  pivot_exponent;
+  logic [1:0][3:0] pivot_exponent;
   logic        root_valid;
   logic [3:0]  root_column;
   logic [3:0]  root_exponent;
@@ -402,9 +404,9 @@ module niamey_solver (
     pivot_write = {2{factor_issue && (row == 5'(column) || row == 5'd16 && column == 4'd15)}};
     pivot_data = read_a_data;
     if (state == BACK) begin
-      pivot_write_word = result_tag[8:6];
-      pivot_write = (result_valid && result_back) ? result_mask : 2'b00;
-      pivot_data = result_word;
+      pivot_write_word = update_index;
+      pivot_write = update_write;
+      pivot_data = update_word;
     end else if (out_valid && !out_back && out_row == 5'd16 && out_column == 4'd15) begin
       pivot_write_word = 3'd7;
       pivot_write = 2'b10;

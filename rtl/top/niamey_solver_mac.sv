@@ -17,10 +17,11 @@ module niamey_solver_mac (
     output logic               result_valid,
     output logic               result_back,
     output logic [9:0]         result_tag,
-    output logic [1:0]         result_mask,
     output logic signed [40:0] result_re,
     output logic signed [40:0] result_im,
-    output logic [71:0]        result_word,
+    output logic [1:0]         update_write,
+    output logic [2:0]         update_index,
+    output logic [71:0]        update_word,
     output logic               step_ready,
     output logic [35:0]        step_entry,
     output logic               step_take
@@ -226,13 +227,16 @@ module niamey_solver_mac (
   always_ff @(posedge clk) begin
     result_back <= product_back[1];
     result_tag <= product_tag[1];
-    result_mask <= product_mask[1];
-    result_word <= updated;
     if (product_valid[1] && !product_back[1]) begin
       result_re <= acc_re;
       result_im <= acc_im;
     end
   end
+
+  // The substitution writes its updated entries of s back from this stage, without a register.
+  assign update_write = (product_valid[1] && product_back[1]) ? product_mask[1] : 2'b00;
+  assign update_index = product_tag[1][8:6];
+  assign update_word = updated;
 
   // The entry that a substitution step passes to the scaler, one cycle ahead so that the scaler can load it
   // into its operand registers. Outside the substitution it is step_start, the last entry of s.

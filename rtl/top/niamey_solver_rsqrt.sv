@@ -5,7 +5,7 @@ module niamey_solver_rsqrt (
     input  logic signed [40:0] pivot,
     input  logic [3:0]         pivot_column,
     output logic               fail,
-    output logic [3:0]         exponent,
+    output logic [1:0][3:0]    exponent,
     output logic               root_valid,
     output logic [3:0]         root_column,
     output logic [3:0]         root_exponent,
@@ -46,7 +46,7 @@ module niamey_solver_rsqrt (
     normal_column <= pivot_column;
     normal_fraction <= fraction;
     if (pivot_valid) begin
-      exponent <= half;
+      exponent <= {2{half}};
     end
   end
 
@@ -79,7 +79,7 @@ module niamey_solver_rsqrt (
 
   always_ff @(posedge clk) begin
     seed_column <= normal_column;
-    seed_exponent <= exponent;
+    seed_exponent <= exponent[0];
     seed_value <= seed;
     seed_square <= square;
     seed_deficit <= deficit;

@@ -8,7 +8,7 @@ module niamey_solver_scale (
     input  logic signed [40:0] column_im,
     input  logic [4:0]         column_row,
     input  logic [3:0]         column_index,
-    input  logic [3:0]         exponent,
+    input  logic [1:0][3:0]    exponent,
     input  logic               root_valid,
     input  logic [3:0]         root_column,
     input  logic [3:0]         root_exponent,
@@ -71,7 +71,7 @@ module niamey_solver_scale (
     );
   end
 
-  // finished column entries, rounded with their column's exponent
+  // finished column entries, rounded with their column's exponent, of which each part has its own copy
   logic               entry_valid;
   logic signed [25:0] entry_re;
   logic signed [25:0] entry_im;
@@ -87,8 +87,8 @@ module niamey_solver_scale (
   end
 
   always_ff @(posedge clk) begin
-    entry_re <= prescale(column_re, exponent);
-    entry_im <= prescale(column_im, exponent);
+    entry_re <= prescale(column_re, exponent[0]);
+    entry_im <= prescale(column_im, exponent[1]);
     entry_row <= column_row;
     entry_column <= column_index;
   end
@@ -211,11 +211,11 @@ module niamey_solver_scale (
   logic signed [43:0] product_re;
   logic signed [43:0] product_im;
 
-  niamey_solver_multiply #(.A_WIDTH(18), .B_WIDTH(26)) u_re (
+  niamey_solver_multiply #(.A_WIDTH(18), .B_WIDTH(26), .PARTS(3)) u_re (
       .clk(clk), .a($signed({1'b0, head_root})), .b(head_re), .terms(), .product(product_re)
   );
 
-  niamey_solver_multiply #(.A_WIDTH(18), .B_WIDTH(26)) u_im (
+  niamey_solver_multiply #(.A_WIDTH(18), .B_WIDTH(26), .PARTS(3)) u_im (
       .clk(clk), .a($signed({1'b0, head_root})), .b(head_im), .terms(), .product(product_im)
   );
 

@@ -119,7 +119,7 @@ module niamey_solver_tb;
   logic               check_valid = 1'b0;
   logic signed [40:0] check_pivot = 41'sd0;
   logic               check_fail;
-  logic [3:0]         check_exponent;
+  logic [1:0][3:0]    check_exponent;
   logic               check_root_valid;
   logic [3:0]         check_column;
   logic [3:0]         check_root_exponent;
