@@ -262,18 +262,19 @@ The solver contains these units:
   each complex product into one real and one imaginary part, with the signs of a product by a conjugate in the
   factorisation and without them in the substitution. The accumulate then adds three terms, the initial value or
   the running sum and the two complex products, and its select is registered in four copies. In back
-  substitution the same multipliers update two entries of s per cycle, and the updated entry that the step
-  passes on is chosen into a register of its own (or L_16,15 from the pivot row, which starts the substitution).
+  substitution the same multipliers update two entries of s per cycle and write them back into the pivot row
+  from the accumulate's stage. The updated entry that the step passes on goes to the scaler in the same cycle (or
+  L_16,15 from the pivot row, which starts the substitution).
 * ``niamey_solver_rsqrt``: pivot check and normalisation, the seed table (Y0, Y0^2 and D), f Y0^2 in two stages
   giving q, and Y0 q in two stages giving RM, six cycles from pivot to RM.
-* ``niamey_solver_scale``: rounds each finished column entry with its column's e into a register, queues up to
-  eight of them until RM arrives, multiplies by RM in two stages and writes the store. It also forms each v_j.
-  The head of the queue and the root that it needs are fetched into registers a cycle ahead, and so is the root
-  of the next substitution step. The choice between them is registered a cycle ahead in four copies, so the
-  multiplier starts from registers behind one multiplexer, without decoding the solver's state.
-* ``niamey_solver_multiply``: every multiply, as two partial products in the first stage and their sum in the
-  second, or the partial products alone for a user that sums them with others (the accumulate and the
-  reciprocal square root).
+* ``niamey_solver_scale``: rounds each finished column entry with its column's e into a register (each part has
+  its own copy of e), queues up to eight of them until RM arrives, multiplies by RM in two stages and writes the
+  store. It also forms each v_j. Its operand registers are loaded a cycle ahead with the head of the queue and
+  the root that it needs, or with the entry and root of the next substitution step, so the multipliers start
+  from registers alone.
+* ``niamey_solver_multiply``: every multiply, as two partial products (three in the scaler) in the first stage and
+  their sum in the second, or the partial products alone for a user that sums them with others (the accumulate
+  and the reciprocal square root).
 
 The pivot row is a register of eight words beside the store. The diagonal issue of column j reads row j through
 the store's port, for both operands, and writes it into the pivot row, where the column's other rows find it. The
@@ -331,36 +332,35 @@ fan-out alone. Each range covers three orderings of the build.
      - Now, aimed at 90% of the period
    * - cells
      - 34,501 to 34,977
-     - 34,304 to 34,748
+     - 34,371 to 34,469
      - 35,202
-     - 35,057
+     - 34,818
    * - registers
      - 10,737
-     - 10,500
+     - 10,468
      - 10,737
-     - 10,500
+     - 10,468
    * - cell area
      - 5,931 to 5,975 um^2
-     - 5,862 to 5,886 um^2
+     - 5,861 to 5,870 um^2
      - 6,003 um^2
-     - 5,930 um^2
+     - 5,910 um^2
    * - worst slack
      - -54 to -62 ps
-     - -39 to -76 ps
+     - -54 to -58 ps
      - +22 ps
-     - +49 ps
+     - +28 ps
 
-Synthesis stops improving a path once its own estimate of the layout meets the clock (1 to 8 ps to spare here),
+Synthesis stops improving a path once its own estimate of the layout meets the clock (2 to 9 ps to spare here),
 so at the team's aim the slack before repair stays negative whatever the RTL, and every stage ends near the
-period. The worst paths there are now the first stages of the multipliers, from their operand registers. Aimed
-at 90% of the period, the worst path of the 681-cycle RTL was the seed square into the 17 x 23 estimate multiply
-(+22 ps), and the worst path now is an 18 x 18 partial product in the accumulate (+49 ps), with the scaler's
-multipliers at +59 ps. The three paths that limited the top's placement no longer exist in their old form: the
-scaler's operands no longer pass a multiplexer whose select decodes the solver's state, the accumulate adds three
-terms instead of five, and the estimate multiplies an 8-bit fraction instead of a 16-bit one. The solver alone,
-placed in a strip as tall as the spine with scan flops and repaired, meets the clock with either RTL (+15 ps
-before, +10 ps now, with placement parasitics and ideal clocks), so it does not show the losses of the top's
-placement.
+period. Aimed at 90% of the period, the worst path of the 681-cycle RTL was the seed square into the 17 x 23
+estimate multiply (+22 ps). The worst path now is the prescale of a column entry (+28 ps), then the partial
+products of the accumulate (+36 ps), the accumulate itself (+65 ps) and the scaler's multipliers (+73 ps). The
+three paths that limited the top's placement no longer exist in their old form: the scaler's multipliers start
+from registers with no multiplexer whose select decodes the solver's state, the accumulate adds three terms
+instead of five, and the estimate multiplies an 8-bit fraction instead of a 16-bit one. The solver alone, placed
+in a strip as tall as the spine with scan flops and repaired, meets the clock with either RTL (+15 ps before,
++20 ps now, with placement parasitics and ideal clocks), so it does not show the losses of the top's placement.
 
 .. list-table:: Cells by unit (one ordering of the build)
    :header-rows: 1
@@ -368,22 +368,22 @@ placement.
    * - Unit
      - Cells
    * - accumulate: partial products of eight 18 x 18 multiplies
-     - 5,081
+     - 4,926
    * - accumulate: complex sums, accumulate, update and operand registers
-     - 5,076
+     - 5,007
    * - store words and their clock gates
-     - 5,193
+     - 5,199
    * - read selection, schedule, pivot row, substitution and returned coefficients
-     - 5,690
+     - 5,758
    * - inputs, with 1,701 cells of stored words
-     - 5,372
-   * - scaler, with two 18 x 26 multiplies (2,295) and the queue and root words (854)
-     - 5,475
-   * - reciprocal square root, with its two multiplies (722), table and normalisation
-     - 2,470
+     - 5,430
+   * - scaler, with two 18 x 26 multiplies (2,364) and the queue and root words (854)
+     - 5,610
+   * - reciprocal square root, with its two multiplies (723), table and normalisation
+     - 2,469
 
 The solver is still above the share of about 25,000 cells that the top's ceiling leaves it. The multipliers and
-the stored words alone take some 16,300 cells, and neither shrinks at these word widths: the cycle bound needs
+the stored words alone take some 16,100 cells, and neither shrinks at these word widths: the cycle bound needs
 two complex multiply-accumulates a cycle (one would need about 800 cycles of issue alone), and the factor and
 the lags are needed until the end. A count near 25,000 therefore needs one of these changes:
 
