@@ -383,7 +383,7 @@ in a strip as tall as the spine with scan flops and repaired, meets the clock wi
      - 2,469
 
 The solver is still above the share of about 25,000 cells that the top's ceiling leaves it. The multipliers and
-the stored words alone take some 16,100 cells, and neither shrinks at these word widths: the cycle bound needs
+the stored words alone take some 16,400 cells, and neither shrinks at these word widths: the cycle bound needs
 two complex multiply-accumulates a cycle (one would need about 800 cycles of issue alone), and the factor and
 the lags are needed until the end. A count near 25,000 therefore needs one of these changes:
 
