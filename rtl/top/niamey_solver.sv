@@ -175,7 +175,7 @@ module niamey_solver (
   logic [3:0]         out_column;
   logic signed [17:0] out_re;
   logic signed [17:0] out_im;
-  logic [71:0]        out_word;
+  logic [35:0]        out_word;
 
   assign column_valid = result_valid && !result_back && !result_tag[9] && state == FACTOR;
 
@@ -386,7 +386,7 @@ module niamey_solver (
     write_word = out_column[3:1];
     write_enable[0] = out_valid && !out_column[0];
     write_enable[1] = out_valid && out_column[0];
-    write_data = out_word;
+    write_data = {out_im, out_re, out_word};
   end
 
   // Pivot row: the diagonal issue of column j reads row j through the store's port and keeps it for the

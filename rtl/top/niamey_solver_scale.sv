@@ -24,7 +24,7 @@ module niamey_solver_scale (
     output logic [3:0]         out_column,
     output logic signed [17:0] out_re,
     output logic signed [17:0] out_im,
-    output logic [71:0]        out_word
+    output logic [35:0]        out_word
 );
 
   // round(value, shift + 1) as a shift and a carry over 27 bits, then sat26
@@ -281,9 +281,9 @@ module niamey_solver_scale (
     out_im <= finish(product_im, amount);
   end
 
-  // A copy of the entry for each half of the store's write data, so that no register drives all 136 half words.
+  // A copy of the entry for the lower halves of the store's words, so that no register drives all 136 of them.
   always_ff @(posedge clk) begin
-    out_word <= {2{finish(product_im, amount), finish(product_re, amount)}};
+    out_word <= {finish(product_im, amount), finish(product_re, amount)};
   end
 
 endmodule
