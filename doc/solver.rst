@@ -332,30 +332,30 @@ fan-out alone. Each range covers three orderings of the build.
      - Now, aimed at 90% of the period
    * - cells
      - 34,501 to 34,977
-     - 34,371 to 34,469
+     - 34,211 to 34,434
      - 35,202
-     - 34,818
+     - 35,030
    * - registers
      - 10,737
-     - 10,468
+     - 10,432
      - 10,737
-     - 10,468
+     - 10,432
    * - cell area
      - 5,931 to 5,975 um^2
-     - 5,861 to 5,870 um^2
+     - 5,841 to 5,848 um^2
      - 6,003 um^2
-     - 5,910 um^2
+     - 5,915 um^2
    * - worst slack
      - -54 to -62 ps
-     - -54 to -58 ps
+     - -56 to -82 ps
      - +22 ps
-     - +28 ps
+     - +34 ps
 
-Synthesis stops improving a path once its own estimate of the layout meets the clock (2 to 9 ps to spare here),
+Synthesis stops improving a path once its own estimate of the layout meets the clock (1 to 8 ps to spare here),
 so at the team's aim the slack before repair stays negative whatever the RTL, and every stage ends near the
 period. Aimed at 90% of the period, the worst path of the 681-cycle RTL was the seed square into the 17 x 23
-estimate multiply (+22 ps). The worst path now is the prescale of a column entry (+28 ps), then the partial
-products of the accumulate (+36 ps), the accumulate itself (+65 ps) and the scaler's multipliers (+73 ps). The
+estimate multiply (+22 ps). The worst path now is the prescale of a column entry (+34 ps), then the scaler's
+multipliers (+49 ps), the partial products of the accumulate (+51 ps) and the accumulate itself (+77 ps). The
 three paths that limited the top's placement no longer exist in their old form: the scaler's multipliers start
 from registers with no multiplexer whose select decodes the solver's state, the accumulate adds three terms
 instead of five, and the estimate multiplies an 8-bit fraction instead of a 16-bit one. The solver alone, placed
@@ -368,19 +368,19 @@ in a strip as tall as the spine with scan flops and repaired, meets the clock wi
    * - Unit
      - Cells
    * - accumulate: partial products of eight 18 x 18 multiplies
-     - 4,926
+     - 5,072
    * - accumulate: complex sums, accumulate, update and operand registers
-     - 5,007
+     - 4,992
    * - store words and their clock gates
-     - 5,199
+     - 5,202
    * - read selection, schedule, pivot row, substitution and returned coefficients
-     - 5,758
-   * - inputs, with 1,701 cells of stored words
-     - 5,430
-   * - scaler, with two 18 x 26 multiplies (2,364) and the queue and root words (854)
-     - 5,610
-   * - reciprocal square root, with its two multiplies (723), table and normalisation
-     - 2,469
+     - 5,762
+   * - inputs, with 1,699 cells of stored words
+     - 5,349
+   * - scaler, with two 18 x 26 multiplies (2,382) and the queue and root words (856)
+     - 5,588
+   * - reciprocal square root, with its two multiplies (710), table and normalisation
+     - 2,450
 
 The solver is still above the share of about 25,000 cells that the top's ceiling leaves it. The multipliers and
 the stored words alone take some 16,400 cells, and neither shrinks at these word widths: the cycle bound needs
