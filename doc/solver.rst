@@ -360,7 +360,7 @@ three paths that limited the top's placement no longer exist in their old form: 
 from registers with no multiplexer whose select decodes the solver's state, the accumulate adds three terms
 instead of five, and the estimate multiplies an 8-bit fraction instead of a 16-bit one. The solver alone, placed
 in a strip as tall as the spine with scan flops and repaired, meets the clock with either RTL (+15 ps before,
-+20 ps now, with placement parasitics and ideal clocks), so it does not show the losses of the top's placement.
++26 ps now, with placement parasitics and ideal clocks), so it does not show the losses of the top's placement.
 
 .. list-table:: Cells by unit (one ordering of the build)
    :header-rows: 1
