@@ -589,6 +589,7 @@ module niamey (
   niamey_solver u_solver (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .start(solver_start),
     .chan(solver_chan),
     .load(solver_load),
