@@ -839,6 +839,7 @@ module niamey_tb;
     @(posedge clk);
     #(offset_ps * 1ps);
     rst_n = 1'b0;
+    monitors_flush();
     s_axil_awvalid = 1'b0;
     s_axil_wvalid = 1'b0;
     s_axil_arvalid = 1'b0;

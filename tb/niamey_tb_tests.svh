@@ -610,10 +610,10 @@
     stop_cell = 500 + $urandom % 3500;
     wait_taken(REFERENCE, 1, stop_cell, 20000, "traffic before the reset");
     note($sformatf("rst_n at reference CPI 1 cell %0d", stop_cell));
-    monitors_flush();
     @(posedge clk);
     #(($urandom % 900) * 1ps);
     rst_n = 1'b0;
+    monitors_flush();
     start_sources(3);
     src_run[7] = 1'b0;
     wait_cycles(16);
