@@ -62,15 +62,14 @@
     ],
     "instance": "dut.u_chan0",
     "data": [
-      "tests/cases/workload",
-      "tests/cases/qpsk",
-      "tests/cases/excluded"
+      "tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=registers",
-      "+test=reset",
+      "+test=reset +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=reset +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
       "+test=power",
       "+test=stall",
       "+test=framing",
