@@ -177,6 +177,8 @@ clean-flow:
 # continuous integration: every step runs, each into its own log under build/ci, and the
 # target fails when any of them failed
 CI := build/ci
+
+# sign-off checks of the function; mutants join them as lock,design,bench,mutants
 CI_CHECKS ?= lock,design,bench
 CI_JOBS ?= 8
 CI_STEPS := ci-model ci-bench ci-flow ci-equiv ci-early ci-floorplan
