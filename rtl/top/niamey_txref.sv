@@ -145,6 +145,7 @@ module niamey_txref (
   logic [2:0]  power_write;
   logic [2:0]  recip_write;
   logic [2:0]  queue_read;
+  logic [2:0]  queue_read_last;
   logic [3:0]  ready_count;
   logic [40:0] queue_symbol [QUEUE_DEPTH];
   logic [14:0] queue_power  [QUEUE_DEPTH];
@@ -202,18 +203,28 @@ module niamey_txref (
       power_write  <= '0;
       recip_write  <= '0;
       queue_read   <= '0;
+      queue_read_last <= '0;
       ready_count  <= '0;
     end else begin
       symbol_write <= symbol_write + 3'(intake_valid);
       power_write  <= power_write + 3'(power_valid);
       recip_write  <= recip_write + 3'(recip_valid);
       queue_read   <= queue_read + 3'(issue);
+      queue_read_last <= queue_read_last + 3'(issue);
       ready_count  <= ready_count + 4'(recip_valid) - 4'(issue);
     end
   end
 
   assign head_valid = (ready_count != '0);
-  assign {head_last, head_x} = queue_symbol[queue_read];
+  // the head's tlast is read by its own copy of the read pointer, as it decides the issue and
+  // the wide words' selects load the pointer enough
+  logic [40:0] head_symbol;
+  logic [40:0] head_symbol_last;
+
+  assign head_symbol      = queue_symbol[queue_read];
+  assign head_symbol_last = queue_symbol[queue_read_last];
+  assign head_x           = head_symbol[39:0];
+  assign head_last        = head_symbol_last[40];
   assign {head_exp, head_zero, head_code} = queue_power[queue_read];
   assign head_recip = head_zero ? 16'h0000 : queue_recip[queue_read];
 
@@ -325,20 +336,27 @@ module niamey_txref (
   assign issue_members = (issue && !ref_error) ? (member | candidate) : '0;
   assign popped        = issue_members | drop;
 
-  // a member that holds no cell while the reference holds a symbol stalls, whatever the others hold;
-  // the limit's last count is registered, a cycle after a write of STALL_LIMIT
-  logic [15:0] stall_last;
+  // A member that holds no cell while the reference holds a symbol stalls, whatever the others
+  // hold. The count before the limit's last is registered, and whether the count has reached the
+  // last is registered with the count, for both of its next values, so a write of STALL_LIMIT
+  // acts two cycles later.
+  logic [15:0] stall_before_last;
   logic        stall_timed;
+  logic        stall_zero_reaches;
+  logic [7:0]  stall_reached;
+  logic [7:0]  stall_step_reaches;
 
   always_ff @(posedge clk) begin
-    stall_last  <= stall_limit - 16'd1;
-    stall_timed <= (stall_limit != '0);
+    stall_before_last  <= stall_limit - 16'd2;
+    stall_timed        <= (stall_limit != '0);
+    stall_zero_reaches <= (stall_limit == 16'd1);
   end
 
   always_comb begin
     for (int c = 0; c < 8; c++) begin
-      stalling[c] = member[c] && !credit_nonzero[c] && head_valid;
-      timeout[c]  = stalling[c] && stall_timed && (stall_count[c] >= stall_last);
+      stall_step_reaches[c] = stall_zero_reaches || (stall_count[c] >= stall_before_last);
+      stalling[c]           = member[c] && !credit_nonzero[c] && head_valid;
+      timeout[c]            = stalling[c] && stall_timed && stall_reached[c];
     end
   end
 
@@ -371,8 +389,8 @@ module niamey_txref (
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert ((chan_ref_cpi == {8{ref_cpi}}) && (lock_ref_cpi == ref_cpi))
-        else $error("a copy of the reference CPI number differs");
+      assert ((chan_ref_cpi == {8{ref_cpi}}) && (lock_ref_cpi == ref_cpi) && (queue_read_last == queue_read))
+        else $error("a copy of the reference CPI number or the queue's read pointer differs");
     end
   end
 
@@ -385,6 +403,7 @@ module niamey_txref (
         shadow_write[c]   <= '0;
         shadow_read[c]    <= '0;
         stall_count[c]    <= '0;
+        stall_reached[c]  <= stall_zero_reaches;
         take_position[c]  <= '0;
         head_start[c]     <= 1'b1;
         head_cpi[c]       <= '0;
@@ -401,6 +420,7 @@ module niamey_txref (
         credit[c]         <= credit[c] + 4'(take_valid[c]) - 4'(popped[c]);
         credit_nonzero[c] <= (credit[c] + 4'(take_valid[c]) - 4'(popped[c])) != '0;
         stall_count[c]    <= stalling[c] ? stall_count[c] + 16'd1 : '0;
+        stall_reached[c]  <= stalling[c] ? stall_step_reaches[c] : stall_zero_reaches;
 
         // take side: position and framing
         if (take_valid[c]) begin

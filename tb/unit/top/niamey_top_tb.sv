@@ -162,6 +162,32 @@ module niamey_top_tb;
     ack_before = sns_iso_ack;
   end
 
+  // a member times out in exactly its STALL_LIMIT-th consecutive cycle of stalling, once a
+  // written limit has settled
+  int     stall_run [8];
+  logic [15:0] limit_before;
+  longint limit_changed = 0;
+
+  always @(posedge clk) begin
+    #(PERIOD / 4.0);
+    if (dut.stall_limit !== limit_before) begin
+      limit_changed = cycle;
+    end
+    limit_before = dut.stall_limit;
+    for (int c = 0; c < 8; c++) begin
+      if (dut.core_rst_n && dut.u_txref.stalling[c]) begin
+        stall_run[c]++;
+        if ((cycle - limit_changed > 8)
+            && (dut.u_txref.timeout[c] !== ((dut.stall_limit != 0) && (stall_run[c] >= int'(dut.stall_limit))))) begin
+          fail($sformatf("channel %0d time-out %b after %0d cycles of stalling at a limit of %0d", c,
+                         dut.u_txref.timeout[c], stall_run[c], dut.stall_limit));
+        end
+      end else begin
+        stall_run[c] = 0;
+      end
+    end
+  end
+
   // sources: each offers its next cell every cycle and tready paces it
   typedef logic [33:0] cell_t;
 
