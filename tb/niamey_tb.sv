@@ -57,6 +57,15 @@ module niamey_tb;
 
   logic rst_n = 1'b0;
 
+  // the design's own assertions judge nothing until the first reset has reached the partitions,
+  // because from a random start their registers hold arbitrary values until then
+  initial begin
+    $assertoff;
+    @(posedge rst_n);
+    repeat (48) @(posedge clk);
+    $asserton;
+  end
+
   logic [31:0] cell_tdata [CHANNELS];
   logic cell_tvalid [CHANNELS];
   logic cell_tlast [CHANNELS];
