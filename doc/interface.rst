@@ -146,6 +146,9 @@ A residual burst is 4,096 cells in index order with ``tvalid`` high in every cyc
 bursts of all member channels of a CPI start in the same cycle. An excluded cell leaves as zero with ``tuser``
 high.
 
+Outputs take their reset values within two ``clk`` cycles of ``rst_n`` falling, because only the reset
+synchroniser is reset asynchronously.
+
 ``cell_in<c>_tready`` and ``txref_tready`` are low while ``rst_n`` or the channel's partition is in reset, while the
 partitions are clamped, and from ``sns_iso_en`` until the recovery has ended.
 
@@ -209,7 +212,7 @@ core cycles of the write response.
      - ``CPI_OUT``
      - RO
      - 0
-     - CPIs whose subtraction has ended, wrapping
+     - CPIs whose subtraction has ended, wrapping; it counts a CPI within 128 cycles of its last residual
    * - 0x024
      - ``POWER``
      - RO

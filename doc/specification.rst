@@ -174,7 +174,8 @@ symbols. A channel's CPI number counts its ``tlast`` cells.
 
 A channel is a member of the join when its ``CHAN_ENABLE`` bit is set and it has joined. A waiting channel joins
 only at a CPI boundary of the reference, before the reference's cell 0 of CPI m is issued, and only if its own next
-cell is its cell 0 of CPI m. A waiting, enabled channel whose number is below m discards whole CPIs of its own
+cell is its cell 0 of CPI m by its position and number, whether or not that cell has arrived. A member whose cell
+is late holds the join like any stalled member. A waiting, enabled channel whose number is below m discards whole CPIs of its own
 until the numbers match. One whose number is above m holds its cells until the reference reaches its number. A
 disabled channel holds its cells and discards nothing.
 
@@ -198,7 +199,8 @@ A channel leaves the join at once, and its partial CPI is dropped, in these case
      - exact
    * - A ``tlast`` at a position other than 4,095, or position 4,095 without ``tlast``
      - ``STATUS`` framing bit of the channel
-     - unknown: it discards through its next ``tlast``, then takes the number of the reference's next boundary
+     - unknown: it discards through the misplaced ``tlast`` itself, or through the next ``tlast`` when one is
+       missing, then takes the number of the reference's next boundary
    * - A framing error on the reference
      - ``STATUS`` bit 8
      - every member leaves as after a framing error; the reference's number continues after its ``tlast``
