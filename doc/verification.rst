@@ -1,5 +1,14 @@
+Niamey-SIC verification
+=======================
+
+The block is verified by a self-checking top-level testbench (``tb/niamey_tb.sv``), written from the
+specification, and by unit benches of the partition (``tb/unit/chan``), the top (``tb/unit/top``) and the solver
+(``tb/unit/solver``), each against the reference model or its own computation. The sign-off command runs the
+top-level bench at both levels, in Verilator. The partition is tested where it stands, as ``dut.u_chan0`` to
+``dut.u_chan7``.
+
 Top-level testbench
-===================
+-------------------
 
 ``niamey_tb`` drives the ports of one ``niamey`` instance (``dut``) and checks them against the specification
 and the reference model's cases in ``tests/cases``. It reads the case files with ``$readmemh`` and writes no file.
@@ -24,7 +33,7 @@ Checks that run all the time:
   only on edges that follow ``axil_phase`` high.
 
 Runs
-----
+~~~~
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +74,7 @@ Runs
 200,000 cycles, and ``+cases=DIR`` the folder of the cases.
 
 Figures
--------
+~~~~~~~
 
 The workload prints ``turnaround_cycles`` (the longest time from the later of a CPI's last cell on the channel
 and on the reference to its last residual), ``cpi_cycles`` (the longest interval between the reference's first
@@ -73,3 +82,12 @@ cells of consecutive CPIs) and ``residual_gaps``. It also prints the two peak wi
 ``VDD_SNS`` window starts at the later of CPI 3's first cell and CPI 1's first residual, and ends 1,376 cycles
 (the statistics pass and projection) after CPI 2's last cell, or at CPI 1's last residual if that comes first.
 The ``VDD`` window runs from there to CPI 1's last residual. The power run prints ``iso_ack_cycles``.
+
+Not covered
+-----------
+
+The bench does not time the following from the ports, so they are not tested: ``sns_iso_en`` rising exactly as a
+CPI closes, a ``CHAN_ENABLE`` clear in the cycle of a time-out, a time-out and a framing error in the same cycle,
+and the four-cycle bound on writable values taking effect. The interlocks are backstops that legal traffic never
+reaches, so ``OVERRUN`` is only checked to stay 0. Scan shift and the isolation simulation with ``VDD_SNS`` off
+are scripts of their own, run on the netlists.
