@@ -1,0 +1,38 @@
+# tclsh tools/simulate.tcl FILELIST TOP LOG SECONDS [ARGUMENT ..]
+# Runs a check's bench in poppy, four-state, and passes only when poppy exits 0 within
+# SECONDS and the log holds the bench's PASS line and no error.
+lassign $argv list top log seconds
+set arguments [lrange $argv 4 end]
+set threads [expr {[info exists env(FLOW_THREADS)] ? min($env(FLOW_THREADS), 4) : 4}]
+file mkdir [file dirname $log]
+file delete $log
+
+set start [clock seconds]
+set status 0
+if {[catch {exec timeout $seconds poppy sim -f $list --top $top --threads $threads {*}$arguments >& $log} message options]} {
+    set code [dict get $options -errorcode]
+    set status [expr {[lindex $code 0] eq "CHILDSTATUS" ? [lindex $code 2] : -1}]
+}
+set elapsed [expr {[clock seconds] - $start}]
+
+set handle [open $log]
+set lines [split [read $handle] \n]
+close $handle
+set passed [lsearch -all -inline -regexp $lines {^PASS }]
+set errors [lsearch -all -inline -regexp $lines {^(ERROR|FATAL|FAIL)|^poppy: error|: error:}]
+
+set problems {}
+if {$status == 124} {
+    lappend problems "timed out after $seconds s"
+} elseif {$status != 0} {
+    lappend problems "poppy exited with $status"
+}
+if {[llength $errors] != 0} { lappend problems "[llength $errors] error lines" }
+if {[llength $passed] != 1} { lappend problems "no single PASS line" }
+
+if {[llength $problems] != 0} {
+    puts [join [lrange $lines end-30 end] \n]
+    puts "FAIL $top ([join $problems {, }]) after $elapsed s, log $log"
+    exit 1
+}
+puts "[lindex $passed 0] ($elapsed s, log $log)"
