@@ -1,0 +1,8 @@
+-nospecify
++incdir+build/checks/scan/niamey_chan
+build/checks/cells/asap7_cells.v
+rtl/lib/sim/icg_model.v
+rtl/lib/sim/fakeram_256x128.v
+rtl/lib/sim/fakeram_256x64.v
+build/checks/scan/niamey_chan/place.v
+tests/scan/scan_flush_tb.sv
