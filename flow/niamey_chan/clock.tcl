@@ -1,0 +1,45 @@
+source flow/niamey_chan/setup.tcl
+source flow/lib/corners.tcl
+source flow/lib/clock_tree.tcl
+read_platform_corners {SS FF} $macros
+load_stage $level place
+read_flow_constraints $level
+set_layers $signal_top
+dont_use_cells
+estimate_parasitics -placement
+
+# The whole partition is on VDD_SNS, so plain buffers serve. The SRAMs come off the
+# root first and are hung on the register tree once it stands.
+set clock_buffer BUFx12f_ASAP7_75t_SL
+set clock_skew 30
+set clock_slew 50
+set detached [detach_macro_clocks]
+clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] \
+    -max_skew $clock_skew -max_slew $clock_slew
+attach_macro_clocks $detached SS
+estimate_parasitics -placement
+report_clock_arrival build/flow/$level/clock_tree_arrival.tsv clk {SS FF}
+report_corners build/flow/$level/clock_tree_report.txt "$level clock, tree built, before repair"
+
+# port budgets now count from the tree's mean arrival
+read_built_constraints flow/sdc/${level}_flow.sdc
+estimate_parasitics -placement
+
+# setup at the slow corner, hold at both with a margin that the top's flat timing eats
+set hold_margin 10
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+check_supplies
+
+estimate_parasitics -placement
+report_clock_arrival build/flow/$level/clock_arrival.tsv clk {SS FF}
+report_corners build/flow/$level/clock_report.txt "$level clock, repaired and legal"
+sta::redirect_file_begin build/flow/$level/clock_skew.txt
+report_clock_latency -scenes SS
+report_clock_latency -scenes FF
+report_clock_skew -setup -scenes SS
+report_clock_skew -hold -scenes FF
+sta::redirect_file_end
+save_stage $level clock
