@@ -175,12 +175,13 @@ clean-flow:
 	rm -rf $(FLOW)
 
 # continuous integration: every step runs, each into its own log under build/ci, and the
-# target fails when any of them failed
+# target fails when any of them failed or ran past CI_STEP_SECONDS
 CI := build/ci
 
 # sign-off checks of the function; mutants join them as lock,design,bench,mutants
 CI_CHECKS ?= lock,design,bench
 CI_JOBS ?= 8
+CI_STEP_SECONDS ?= 1800
 CI_STEPS := ci-model ci-bench ci-flow ci-equiv ci-early ci-floorplan
 
 ci:
@@ -188,7 +189,7 @@ ci:
 	passed=0; failed=0; begin=$$(date +%s); \
 	for step in $(CI_STEPS); do \
 		start=$$(date +%s); \
-		if $(MAKE) --no-print-directory $$step > $(CI)/$$step.log 2>&1; then \
+		if timeout $(CI_STEP_SECONDS) $(MAKE) --no-print-directory $$step > $(CI)/$$step.log 2>&1; then \
 			result=pass; passed=$$((passed + 1)); \
 		else \
 			result=FAIL; failed=$$((failed + 1)); \
