@@ -188,8 +188,11 @@ module isolation_tb;
     return count;
   endfunction
 
+  // The clamps open in the cycle in which sns_iso_ack falls, which ends the window.
+  bit waking = 1'b0;
+
   always @(negedge clk) begin
-    if (check_all) begin
+    if (check_all && !(waking && sns_iso_ack === 1'b0)) begin
       int outputs;
       int registers;
       outputs = unknown_outputs();
@@ -209,6 +212,18 @@ module isolation_tb;
       control_checked++;
     end
   end
+
+  // the source of the unknowns, by the partitions' port names in the RTL and the netlist alike
+  function automatic bit partitions_unknown();
+    return {dut.u_chan0.cell_tready, dut.u_chan0.stat_data, dut.u_chan0.res_tdata} === 'x &&
+           {dut.u_chan1.cell_tready, dut.u_chan1.stat_data, dut.u_chan1.res_tdata} === 'x &&
+           {dut.u_chan2.cell_tready, dut.u_chan2.stat_data, dut.u_chan2.res_tdata} === 'x &&
+           {dut.u_chan3.cell_tready, dut.u_chan3.stat_data, dut.u_chan3.res_tdata} === 'x &&
+           {dut.u_chan4.cell_tready, dut.u_chan4.stat_data, dut.u_chan4.res_tdata} === 'x &&
+           {dut.u_chan5.cell_tready, dut.u_chan5.stat_data, dut.u_chan5.res_tdata} === 'x &&
+           {dut.u_chan6.cell_tready, dut.u_chan6.stat_data, dut.u_chan6.res_tdata} === 'x &&
+           {dut.u_chan7.cell_tready, dut.u_chan7.stat_data, dut.u_chan7.res_tdata} === 'x;
+  endfunction
 
   // power sequence
 
@@ -268,7 +283,7 @@ module isolation_tb;
         repeat (200) @(posedge clk);
         #(0.29ns);
         sns_pgood = 1'b0;
-        if (dut.chan_out !== 'x) fail("the partitions' outputs are not all X while off");
+        if (!partitions_unknown()) fail("the partitions' outputs are not all X while off");
         repeat (off_cycles - 200) @(posedge clk);
         off_window = 1'b0;
       end
@@ -292,11 +307,13 @@ module isolation_tb;
     sns_pgood = 1'b1;
     repeat (20) @(posedge clk);
     #(0.41ns);
+    waking = 1'b1;
     sns_iso_en = 1'b0;
     wait_ack(1'b0, "sns_iso_en fell");
 
-    // The partitions' datapath registers have no reset and may hold X after the rail returns,
-    // so from here on only the control outputs are held to known values.
+    // The partitions' datapath registers have no reset and may hold X after the rail returns
+    // (the stitched chains bring theirs to scan_out), so from here on only the control outputs
+    // are held to known values.
     check_all = 1'b0;
     check_control = 1'b1;
     symbols_before = symbols_accepted;

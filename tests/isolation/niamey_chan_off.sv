@@ -6,9 +6,7 @@ endpackage
 // A partition on the switched rail. While the rail is on it is the partition's RTL; while
 // it is off every output is X, and so is every input, so that the state it wakes up with
 // is lost too.
-module niamey_chan #(
-  parameter int LANES = 2
-) (
+module niamey_chan (
   input  logic        clk,
   input  logic        chan_rst_n,
   input  logic [2:0]  chan_id,
@@ -79,9 +77,7 @@ module niamey_chan #(
   assign res_tlast = isolation_rail::on ? powered_res_tlast : 'x;
   assign res_tuser = isolation_rail::on ? powered_res_tuser : 'x;
 
-  niamey_chan_powered #(
-    .LANES(LANES)
-  ) u_powered (
+  niamey_chan_powered u_powered (
     .clk(clk),
     .chan_rst_n(isolation_rail::on ? chan_rst_n : 'x),
     .chan_id(isolation_rail::on ? chan_id : 'x),

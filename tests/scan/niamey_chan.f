@@ -4,5 +4,5 @@ build/checks/cells/asap7_cells.v
 rtl/lib/sim/icg_model.v
 rtl/lib/sim/fakeram_256x128.v
 rtl/lib/sim/fakeram_256x64.v
-build/checks/scan/niamey_chan/place.v
+build/checks/netlist/niamey_chan.v
 tests/scan/scan_flush_tb.sv
