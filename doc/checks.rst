@@ -6,7 +6,7 @@ state or count threshold flavours. Four checks of the project's own cover these.
 with 1 when its figure misses or when it cannot run (a missing file, a compile error, a crash, a time-out or a
 log without its result line), and leaves its log under ``build/checks``. The simulations are four-state and use
 the kit's cell models where the kit keeps them, with the project's SRAM and clock gate models from
-``rtl/lib/sim``. The simulator's command line and the time limits are kept in ``tools/``.
+``rtl/lib/sim``. The simulator's command line is kept in ``tools/``.
 
 .. list-table:: Checks
    :header-rows: 1
