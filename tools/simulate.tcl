@@ -1,8 +1,16 @@
-# tclsh tools/simulate.tcl FILELIST TOP LOG SECONDS [ARGUMENT ..]
+# tclsh tools/simulate.tcl FILELIST TOP LOG SECONDS [zero-start] [+PLUSARG ..]
 # Runs a check's bench in poppy, four-state, and passes only when poppy exits 0 within
-# SECONDS and the log holds the bench's PASS line and no error.
+# SECONDS and the log holds the bench's PASS line and no error. zero-start starts every
+# register, memory and flip-flop model at 0 instead of X. Netlists run without delays.
 lassign $argv list top log seconds
-set arguments [lrange $argv 4 end]
+set arguments {-nospecify}
+foreach word [lrange $argv 4 end] {
+    if {$word eq "zero-start"} {
+        lappend arguments --x-initial 0 -initreg 0
+    } else {
+        lappend arguments $word
+    }
+}
 set threads [expr {[info exists env(FLOW_THREADS)] ? min($env(FLOW_THREADS), 4) : 4}]
 file mkdir [file dirname $log]
 file delete $log
