@@ -1,4 +1,3 @@
---x-initial 0
 +incdir+tests/isolation
 +incdir+build/checks/isolation
 rtl/lib/sim/gate_models.v

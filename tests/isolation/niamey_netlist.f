@@ -1,6 +1,3 @@
---x-initial 0
--initreg 0
--nospecify
 +incdir+tests/isolation
 +incdir+build/checks/isolation_netlist
 build/checks/cells/asap7_cells.v

@@ -1,4 +1,3 @@
--nospecify
 +incdir+build/checks/scan/niamey
 build/checks/cells/asap7_cells.v
 rtl/lib/sim/icg_model.v
