@@ -69,3 +69,23 @@ or partitions. Overflow and DRC are empty until routing is run.
      -
      - 50,512
      -
+   * - `005 <005-clean-rebuild.rst>`_
+     - niamey_chan
+     - placement
+     - +15.0
+     - 0
+     - −6.8
+     -
+     -
+     - 54,554
+     -
+   * - `005 <005-clean-rebuild.rst>`_
+     - niamey
+     - placement
+     - −468.3
+     - −19,872
+     - −6.8
+     -
+     -
+     - 49,972
+     -
