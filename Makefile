@@ -1,4 +1,5 @@
 include tools/tools.mk
+include tools/checks.mk
 
 # the kit's views as installed, also for a shell that sets nothing
 export FLOW_HOME ?= /opt/orfs/flow
@@ -232,3 +233,43 @@ ci-early:
 # Global placement leaves cells in the keep-outs, so the check takes the legal placement.
 ci-floorplan:
 	$(MAKE) --no-print-directory check-chan
+
+# own checks beside sign-off (Niamey-SIC checks beside sign-off)
+
+CHECKS := build/checks
+NETLISTS := $(CHECKS)/netlist
+.PHONY: checks check-scan check-isolation check-xprop check-cells
+checks: check-scan check-isolation check-xprop check-cells
+
+$(NETLISTS)/niamey_chan.v: $(CHAN)/place.odb
+	mkdir -p $(NETLISTS)
+	FLOW_LEVEL=niamey_chan FLOW_NETLIST=$@ $(LAYOUT) flow/check/write_netlist.tcl
+$(NETLISTS)/niamey.v: $(TOP)/place.odb
+	mkdir -p $(NETLISTS)
+	FLOW_LEVEL=niamey FLOW_NETLIST=$@ $(LAYOUT) flow/check/write_netlist.tcl
+$(CHECKS)/cells/asap7_cells.v: tests/scan/cell_models.tcl rtl/lib/sim/icg_model.v
+	tclsh tests/scan/cell_models.tcl $(CHECKS)/cells rtl/lib/sim/icg_model.v
+
+check-scan: $(NETLISTS)/niamey_chan.v $(NETLISTS)/niamey.v $(CHECKS)/cells/asap7_cells.v
+	status=0; \
+	for level in niamey_chan niamey; do \
+		tclsh tests/scan/chains.tcl $$level $(FLOW) $(NETLISTS) $(CHECKS)/scan/$$level && \
+		$(SIMULATE) tests/scan/$$level.f scan_flush_tb $(CHECKS)/scan/$$level/flush.log 900 || status=1; \
+	done; \
+	exit $$status
+
+check-isolation: $(TOP)/synth.v $(NETLISTS)/niamey_chan.v $(NETLISTS)/niamey.v $(CHECKS)/cells/asap7_cells.v
+	tclsh tests/isolation/prepare.tcl rtl $(TOP)/synth_registers.tsv $(CHECKS)/isolation
+	$(SIMULATE) tests/isolation/niamey.f isolation_tb $(CHECKS)/isolation/isolation.log 900 zero-start
+	tclsh tests/isolation/netlist.tcl $(NETLISTS)/niamey.v $(NETLISTS)/niamey_chan.v $(CHECKS)/isolation_netlist
+	$(SIMULATE) tests/isolation/niamey_netlist.f isolation_tb $(CHECKS)/isolation_netlist/isolation.log 1800 zero-start
+
+check-xprop:
+	$(SIMULATE) tests/xprop/niamey.f xprop_tb $(CHECKS)/xprop/xprop.log 900
+
+# the partition first, since the top's count reads the partition's
+check-cells: $(CHAN)/place.odb $(TOP)/place.odb
+	status=0; \
+	timeout 600 env FLOW_LEVEL=niamey_chan $(LAYOUT) flow/check/check_cells.tcl || status=1; \
+	timeout 600 env FLOW_LEVEL=niamey $(LAYOUT) flow/check/check_cells.tcl || status=1; \
+	exit $$status
