@@ -89,5 +89,5 @@ Not covered
 The bench does not time the following from the ports, so they are not tested: ``sns_iso_en`` rising exactly as a
 CPI closes, a ``CHAN_ENABLE`` clear in the cycle of a time-out, a time-out and a framing error in the same cycle,
 and the four-cycle bound on writable values taking effect. The interlocks are backstops that legal traffic never
-reaches, so ``OVERRUN`` is only checked to stay 0. Scan shift and the isolation simulation with ``VDD_SNS`` off
-are scripts of their own, run on the netlists.
+reaches, so ``OVERRUN`` is only checked to stay 0. Scan shift, the isolation simulation with ``VDD_SNS`` off and
+the X-after-reset simulation are checks of their own, described in *Niamey-SIC checks beside sign-off*.
