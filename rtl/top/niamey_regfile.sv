@@ -101,8 +101,8 @@ module niamey_regfile (
     end
   end
 
-  // AXI4-Lite handshakes, each output from a register; the readies and valids also fall at once
-  // with the reset, which reaches these registers only at the next clk_axil edge
+  // AXI4-Lite handshakes, each output straight from a clk_axil register. The divider runs clk_axil
+  // at the core rate while rst_n is low, so the synchronous reset clears them within two clk cycles.
   logic        address_held;
   logic [9:0]  write_word;
   logic        data_held;
@@ -124,11 +124,11 @@ module niamey_regfile (
   logic        bvalid_q;
   logic        rvalid_q;
 
-  assign s_axil_awready = awready_q && rst_n;
-  assign s_axil_wready  = wready_q && rst_n;
-  assign s_axil_arready = arready_q && rst_n;
-  assign s_axil_bvalid  = bvalid_q && rst_n;
-  assign s_axil_rvalid  = rvalid_q && rst_n;
+  assign s_axil_awready = awready_q;
+  assign s_axil_wready  = wready_q;
+  assign s_axil_arready = arready_q;
+  assign s_axil_bvalid  = bvalid_q;
+  assign s_axil_rvalid  = rvalid_q;
   assign s_axil_bresp   = 2'b00;
   assign s_axil_rresp   = 2'b00;
 
