@@ -31,7 +31,7 @@ all: chan top images check
 MODES := func scan_shift
 
 chan: chan-synth chan-floorplan chan-global-place chan-constraints chan-equiv chan-place chan-timing chan-abstract
-top: top-synth top-floorplan top-global-place top-place top-timing
+top: top-synth top-floorplan top-global-place top-constraints top-place top-timing
 
 # partition
 
