@@ -1,0 +1,77 @@
+source flow/niamey_chan/setup.tcl
+source flow/lib/corners.tcl
+source flow/lib/routing.tcl
+read_platform_corners {SS FF} $macros
+load_stage $level clock
+read_built_constraints flow/sdc/${level}_flow.sdc
+read_wire_values
+set_layers $signal_top
+dont_use_cells
+
+# M2 keeps a reserve for pin access and M3 a small one. Any larger reserve leaves the
+# mouths of the grid banks short of tracks, and even these leave a few gcells at the
+# corner of the fourth SRAM over, which the detailed route is left to clear.
+set_global_routing_layer_adjustment M2 0.20
+set_global_routing_layer_adjustment M3 0.10
+set_global_routing_layer_adjustment M4-M5 0.0
+global_route -allow_congestion -congestion_iterations 150 \
+    -congestion_report_file build/flow/$level/global_route_congestion.rpt
+estimate_parasitics -global_routing
+report_corners build/flow/$level/global_route_report.txt "$level global route, before repair"
+
+# repair on the global routes, then the touched nets again
+set hold_margin 10
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_corners build/flow/$level/global_route_repaired.txt "$level global route, repaired"
+
+# The detailed route starts only within a tenth of the period, since the global routes
+# read the SRAM pin wires long, and repair after the detailed route takes the rest.
+set setup_floor -94
+if {[worst_slack -max -scene SS] < $setup_floor} {
+    error "setup at SS misses by more than [expr {-$setup_floor}] ps on the global routes"
+}
+report_antennas build/flow/$level/global_route_antennas.txt
+
+detailed_route -output_drc build/flow/$level/route_drc.rpt -top_routing_layer $signal_top
+report_antennas build/flow/$level/route_antennas.txt
+
+# setup, hold and slew on extracted wires, each round routed again
+set extraction [list -ext_model_file $platform/rcx_patterns.rules]
+repair_routed_timing -rounds 3 -hold_margin $hold_margin -extract_args $extraction \
+    -route_args [list -top_routing_layer $signal_top -output_drc build/flow/$level/route_drc.rpt]
+set routed_markers [drc_markers build/flow/$level/route_drc.rpt]
+save_stage $level detailed_route
+
+# Decap goes in the gaps first and plain filler in the rest, in every threshold flavour
+# so that a gap takes its neighbours' implant. Decap carries M1 inside, so the router's
+# check runs again, and plain filler replaces it where it added markers.
+set decaps {}
+set fillers {}
+foreach flavour {R L SL} {
+    foreach size {10 6 4 2 1} {
+        lappend decaps DECAPx${size}_ASAP7_75t_$flavour
+    }
+    lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement [concat $decaps $fillers]
+detailed_route -check_only -output_drc build/flow/$level/fill_drc.rpt
+if {[drc_markers build/flow/$level/fill_drc.rpt] > $routed_markers} {
+    puts "fill: decap adds markers, filler alone instead"
+    remove_fillers
+    filler_placement $fillers
+    detailed_route -check_only -output_drc build/flow/$level/fill_drc.rpt
+}
+global_connect
+check_placement
+check_supplies
+report_fill build/flow/$level/fill.txt $decaps $fillers [drc_markers build/flow/$level/fill_drc.rpt]
+save_stage $level route
+
+# extraction drops the router's patches, so it follows the save
+extract_parasitics {*}$extraction
+report_corners build/flow/$level/route_report.txt "$level detailed route, extracted"
