@@ -1,0 +1,36 @@
+# The partition from its placed database to GDS and the top's views. Each stage runs
+# again only when its inputs' content changed, as the stages before it do.
+
+chan-clock: $(CHAN)/clock.odb
+chan-route: $(CHAN)/route.odb
+chan-finish: $(CHAN)/final.gds
+chan-views: $(CHAN)/views.done
+
+$(CHAN)/clock.sum: FORCE $(CHAN)/place.odb
+	@$(call fingerprint,$@,$(CHAN)/place.odb $(FLOW_LIB) flow/sdc/niamey_chan_flow.sdc flow/sdc/niamey_chan_func.sdc \
+		flow/niamey_chan/setup.tcl flow/niamey_chan/clock.tcl)
+$(CHAN)/clock.odb: $(CHAN)/clock.sum
+	$(LAYOUT) -log $(CHAN)/clock.log flow/niamey_chan/clock.tcl
+
+$(CHAN)/route.sum: FORCE $(CHAN)/clock.odb
+	@$(call fingerprint,$@,$(CHAN)/clock.odb $(FLOW_LIB) flow/sdc/niamey_chan_flow.sdc flow/sdc/niamey_chan_func.sdc \
+		flow/niamey_chan/setup.tcl flow/niamey_chan/route.tcl)
+$(CHAN)/route.odb: $(CHAN)/route.sum
+	$(LAYOUT) -log $(CHAN)/route.log flow/niamey_chan/route.tcl
+
+# the GDS's pins are copied to the drawn datatype, which the DRC deck and the top's wires read
+$(CHAN)/final.sum: FORCE $(CHAN)/route.odb
+	@$(call fingerprint,$@,$(CHAN)/route.odb $(FLOW_LIB) flow/lib/gds_pins.py flow/niamey_chan/setup.tcl \
+		flow/niamey_chan/finish.tcl)
+$(CHAN)/final.gds: $(CHAN)/final.sum
+	$(LAYOUT) -log $(CHAN)/finish.log flow/niamey_chan/finish.tcl
+	$(PYTHON_EXE) flow/lib/gds_pins.py $(CHAN)/final_unpinned.gds $@ niamey_chan
+
+# one corner a session, so each view keeps its own clock-to-output
+$(CHAN)/views.sum: FORCE $(CHAN)/final.gds
+	@$(call fingerprint,$@,$(CHAN)/final.odb $(CHAN)/final_SS.spef flow/niamey_chan/views.tcl flow/sdc/niamey_chan_*.sdc)
+$(CHAN)/views.done: $(CHAN)/views.sum
+	for corner in SS TT FF; do \
+		FLOW_CORNER=$$corner $(LAYOUT) -log $(CHAN)/views_$$corner.log flow/niamey_chan/views.tcl || exit 1; \
+	done
+	touch $@

@@ -1,0 +1,31 @@
+"""Copies the top cell's pin shapes (datatype 251) to the drawn datatype (0) of their
+layer, which the DRC deck and the top level's wires read.
+
+Usage: python gds_pins.py IN.gds OUT.gds TOPCELL
+"""
+
+import sys
+
+import klayout.db as db
+
+PIN, DRAWN = 251, 0
+
+source, target, name = sys.argv[1:4]
+layout = db.Layout()
+layout.read(source)
+top = layout.cell(name)
+if top is None:
+    sys.exit(f"{source} has no cell {name}")
+
+copied = 0
+for index in list(layout.layer_indexes()):
+    info = layout.get_info(index)
+    if info.datatype != PIN:
+        continue
+    drawn = layout.layer(info.layer, DRAWN)
+    shapes = top.shapes(index)
+    copied += shapes.size()
+    top.shapes(drawn).insert(db.Region(shapes))
+
+layout.write(target)
+print(f"{target}: {copied} pin shapes copied to datatype {DRAWN}")
