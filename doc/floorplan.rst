@@ -243,3 +243,100 @@ square root), 8 in the reference intake's reciprocal and power, and one is a cha
 ``tready`` register in the south strip, whose input the power sequencer's clamp enable
 reaches from the west column in one cycle. Successive placements of the same netlists
 have differed by about 50 ps in the top's worst slack.
+
+Partition clock tree
+--------------------
+
+The partition's tree starts at its clock pin on the inner edge and is built on the
+placed database by ``flow/niamey_chan/clock.tcl``. The whole partition is on
+``VDD_SNS``, so the tree needs no always-on buffers: it is built of SLVT ``BUFx12f``
+cells on M4 and M5, with a skew bound of 30 ps and a slew target of 50 ps at the
+register clock pins. Clock wires are estimated with the resistance of M5 (19 ohm/um)
+in place of the platform's clock-wire value of 51 ohm/um, which is far too high for a
+tree routed on M5.
+
+The tree builder would give the nine SRAMs a macro tree of their own and clock them far
+from the registers that feed them. Their clock pins are therefore taken off the clock
+net before the tree is built. Afterwards each SRAM gets its own ``BUFx12f``, fed from
+the input net of a leaf buffer near its clock pin. Of the leaves within 20 um of the
+nearest, the one whose registers are clocked nearest the mean arrival at SS is taken,
+so every SRAM is clocked at the depth of the registers around it.
+
+The 22 clock gates (``niamey_clock_gate``) of the statistics pass, the projection lanes
+and the regenerator's coefficient registers hold 8,100 of the 13,443 registers behind
+them, up to 2,129 behind one gate. The builder balances the gated branches against the
+free ones. Once the tree stands, the constraints are read again with
+``clock_tree_built`` set, so that the port budgets count from the tree's mean arrival,
+and setup is repaired at SS and hold at SS and FF together, with 10 ps of hold margin
+because hold inside a block reads 4 to 6 ps worse in flat timing at the top.
+
+Insertion delay is measured at every register clock pin as the mean of the early and
+late arrival, on the routed and extracted database:
+
+=================  ======  ============  ==========  ========  ==========
+Pins               Corner  Earliest      Latest      Mean      Spread
+=================  ======  ============  ==========  ========  ==========
+13,443 registers   SS      211.2 ps      238.6 ps    222.1 ps  27.4 ps
+13,443 registers   FF      141.8 ps      163.9 ps    149.7 ps  22.1 ps
+9 SRAM clock pins  SS      219.9 ps      248.3 ps    228.8 ps  28.4 ps
+22 clock gates     SS      109.6 ps      170.3 ps    156.9 ps  60.7 ps
+=================  ======  ============  ==========  ========  ==========
+
+With the 5% derates, the earliest early arrival at SS is 194.7 ps and the latest late
+arrival 266.0 ps (an SRAM clock pin), so the skew that the timer reads is 71.3 ps. The
+partition's tree misses its budget of 180 ps at SS by about 42 ps at the mean. The
+gates are reached 110 to 170 ps after the pin and each drives its registers through
+three more levels, and the free registers are delayed to match them. A root of
+``BUFx24`` or ``BUFx16f``, other cluster sizes and spacings, and copies of the gates all
+gave 228 to 311 ps at the tree builder. Ignoring the gates' insertion gave 214 ps at the
+earliest but 195 ps of skew. The 180 ps need the large gates nearer the pin, for
+example one gate for each cluster of registers. Until then the top's trunk has about 356 ps
+of the 595 ps limit, not 380 ps.
+
+Partition routing
+-----------------
+
+``flow/niamey_chan/route.tcl`` routes signals on M2 to M5 and the clock on M4 and M5.
+M1 holds the cells' pins and the rails, and M6 carries only the grid, whose straps are
+the supply pins. The global router keeps a reserve of 20% of M2 for pin access and 10%
+of M3, and none on M4 and M5. Larger reserves (25% on every layer, or 50%, 30% and 20%)
+left 22 to 167 tracks over capacity at the mouth of the second bank's channel under the
+third SRAM column, and routing M1 as well did not help. The chosen reserves leave three
+gcell edges one track over at the lower corner of that column, with free tracks beside
+them, and the detailed router clears them.
+
+The global routes read the long SRAM output wires slower than placement did, so setup
+is repaired on them, and the detailed route starts only within a tenth of the period.
+After the detailed route, setup, hold and slew are repaired on extracted wires, and
+each round is routed again. Decap cells then fill the gaps and plain fillers the rest,
+in every threshold flavour so that each gap takes its neighbours' implant. Decap
+carries M1 inside, so the router's check runs again and plain fillers replace the decap
+if it adds a marker. It added none. Every cell is then joined to ``VDD`` and ``VSS`` and
+no supply pin is left unconnected.
+
+==============================  ===========  ============  ==========  ===========
+Stage                           Setup SS     TNS SS        Hold FF     Hold SS
+==============================  ===========  ============  ==========  ===========
+Placement, ideal clock          +15.0 ps     0             no figure   −6.8 ps
+Tree built and repaired         +2.8 ps      0             +9.6 ps     +22.2 ps
+Global route                    −249.6 ps    −9,285 ps     −8.5 ps     +15.4 ps
+Global route, repaired          −89.3 ps     −7,106 ps     +9.3 ps     +23.2 ps
+Detailed route                  −51.0 ps     −2,786 ps     +3.6 ps
+Repaired on extracted wires     +0.2 ps      0             +10.4 ps    +22.0 ps
+==============================  ===========  ============  ==========  ===========
+
+The router's checker leaves four M4 spacing markers, one in each SRAM column where the
+two SRAMs stand on top of each other: the wire to the upper SRAM's lowest pin
+(``rd_out[0]``, 48 nm above its lower edge) lies within spacing of the lower SRAM's
+obstruction. No route can clear them, since the pin itself is that close, so the two
+SRAMs of a column must stand apart. ASAP7 has no antenna rules, and the antenna check
+finds nothing to repair.
+
+The final stage writes the database and DEF, the netlist without taps, fillers and
+decap, the SPEF of each corner (ASAP7 has one set of extraction rules, so the three are
+one extraction), and the GDS with the kit's cell layouts. The kit has no layout for the
+SRAMs, which stay empty cells. The partition's pin shapes are copied from the pin
+datatype (251) to the drawn one (0), which the DRC deck and the top's wires read. The
+timing views are written from the routed database with its tree and extracted wires,
+one corner in each session, so that the top balances to the partition's own clock
+latency (244 to 264 ps from the clock pin at SS in the slow view).
