@@ -239,7 +239,10 @@ module niamey_chan_divider (
     if (shifted_valid & ~shifted_second)
       first_half <= z_i;
     if (shifted_valid & shifted_second) begin
-      write_data[32*shifted_index[1:0] +: 32] <= {z_q, first_half};
+      for (int lane = 0; lane < 4; lane++) begin
+        if (shifted_index[1:0] == 2'(lane))
+          write_data[32*lane +: 32] <= {z_q, first_half};
+      end
       write_address <= shifted_index[11:2];
     end
   end

@@ -43,7 +43,10 @@ module niamey_pstore (
 
   always_comb begin
     word_merged = word_buffer;
-    word_merged[8*write_cell[3:0] +: 8] = write_code;
+    for (int slot = 0; slot < 16; slot++) begin
+      if (write_cell[3:0] == 4'(slot))
+        word_merged[8*slot +: 8] = write_code;
+    end
   end
 
   // each code loads its own byte of the word, and a finished word the pending write, through
