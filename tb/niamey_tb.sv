@@ -55,7 +55,12 @@ module niamey_tb;
 
   // ports
 
-  logic rst_n = 1'b0;
+  // rst_n falls just after time 0, so the reset synchroniser's asynchronous reset sees an edge
+  // and acts before the first clock edge from any start state
+  logic rst_n = 1'b1;
+
+  initial
+    #100ps rst_n = 1'b0;
 
   // the design's own assertions judge nothing until the first reset has reached the partitions,
   // because from a random start their registers hold arbitrary values until then
@@ -610,9 +615,10 @@ module niamey_tb;
       fail($sformatf("an AXI4-Lite ready is high in reset (%0d cycles low, %0d high)", rst_low_cycles,
                      rst_high_cycles));
 
+    // outputs reach their reset values within two cycles of rst_n falling
     for (int c = 0; c < CHANNELS; c++) begin
       if (!rst_n || rst_high_cycles <= 2) begin
-        if (res_tvalid[c] === 1'b1 && rst_low_cycles != 1)
+        if (res_tvalid[c] === 1'b1 && (rst_low_cycles == 0 || rst_low_cycles > 2))
           fail($sformatf("res_out%0d_tvalid is high in reset", c));
         mon_busy[c] = 1'b0;
       end else if (res_tvalid[c] === 1'b1) begin
