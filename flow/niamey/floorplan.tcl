@@ -154,6 +154,117 @@ foreach row [$block getRows] {
     if {[in_channel [$row getBBox]]} { odb::dbRow_destroy $row }
 }
 puts "taps: $removed removed from the channels"
+
+# Groups of cells that must stand next to a partition. A cell joins a group with the driver of
+# every net whose loads all joined already, back to the first register, so the walk takes the
+# gates that serve those cells alone and stops at shared nets, ports and partition pins.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+
+proc claim_fanin {inst} {
+    global claimed
+    foreach input [$inst getITerms] {
+        if {![$input isInputSignal]} continue
+        set net [$input getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || [dict exists $claimed $driver] || [[$driver getMaster] isBlock]} continue
+        set shared 0
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal] && ![dict exists $claimed [$load getInst]]} { set shared 1 }
+        }
+        if {$shared} continue
+        dict set claimed $driver [dict get $claimed $inst]
+        claim_fanin $driver
+    }
+}
+
+proc claim {inst group} {
+    global claimed
+    if {$inst eq "NULL" || [dict exists $claimed $inst]} return
+    dict set claimed $inst $group
+    claim_fanin $inst
+}
+
+proc fence {name box} {
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region {*}[lmap value $box { ord::microns_to_dbu $value }]
+    return [odb::dbGroup_create $region $name]
+}
+
+# Each channel's cell input path (the tready register with the gates into it, the clamp of the
+# partition's tready, the port's inverter and the gate that forwards a transfer) stays in the
+# always-on strip over its own partition, between its pins and the partition's outer edge.
+set claimed {}
+set die_top [expr {$north_row + $partition_height + $strip}]
+for {set channel_index 0} {$channel_index < 8} {incr channel_index} {
+    set partition [$block findInst u_chan$channel_index]
+    set group input_path_$channel_index
+    claim [driver_of [[$partition findITerm cell_tvalid] getNet]] $group
+    claim [driver_of [[$block findBTerm cell_in${channel_index}_tready] getNet]] $group
+    foreach load [[[$partition findITerm cell_tready] getNet] getITerms] {
+        if {[$load isInputSignal]} { claim [$load getInst] $group }
+    }
+}
+
+# Each partition's clamps, with its clamp register and the gates between them, lie along its
+# inner edge, where the pins that they take are.
+for {set channel_index 0} {$channel_index < 8} {incr channel_index} {
+    set partition [$block findInst u_chan$channel_index]
+    set group clamps_$channel_index
+    foreach pin [$partition getITerms] {
+        if {![$pin isOutputSignal] || [[$pin getMTerm] getName] eq "cell_tready"} continue
+        foreach load [[$pin getNet] getITerms] {
+            if {[$load isInputSignal]} { claim [$load getInst] $group }
+        }
+    }
+}
+
+# The clamps stay the AND gates of the isolation strategy: repair may not rebuild them into the
+# logic behind them, which would also take them out of their group. The scan clamps, which
+# drive scan_out ports alone, stay free, because repair leaves the net from a kept cell to a
+# port unbuffered.
+set clamps 0
+foreach inst [dict keys $claimed] {
+    if {[[$inst getMaster] getName] ne "AND2x2_ASAP7_75t_R" || ![string match {g_edge*u_clamp*} [$inst getName]]} continue
+    if {[llength [[[$inst findITerm Y] getNet] getBTerms]]} continue
+    $inst setDoNotTouch 1
+    incr clamps
+}
+
+# fences: the strip over each partition, and a band of 20 rows along its inner edge
+set fence_depth 5.4
+for {set channel_index 0} {$channel_index < 8} {incr channel_index} {
+    set box [[$block findInst u_chan$channel_index] getBBox]
+    set left [ord::dbu_to_microns [$box xMin]]
+    set right [ord::dbu_to_microns [$box xMax]]
+    if {$channel_index < 4} {
+        set strip_box [list $left [expr {$north_row + $partition_height}] $right $die_top]
+        set edge_box [list $left [expr {$north_row - $fence_depth}] $right $north_row]
+    } else {
+        set strip_box [list $left 0 $right $south_row]
+        set edge_box [list $left $spine_bottom $right [expr {$spine_bottom + $fence_depth}]]
+    }
+    set groups [dict create input_path_$channel_index [fence input_path_$channel_index $strip_box] \
+        clamps_$channel_index [fence clamps_$channel_index $edge_box]]
+    dict for {name group} $groups {
+        set count 0
+        dict for {inst member} $claimed {
+            if {$member eq $name} {
+                $group addInst $inst
+                incr count
+            }
+        }
+        puts "group $name: $count cells"
+    }
+}
+puts "clamps: $clamps kept as written"
+
 source flow/niamey/pdn.tcl
 check_supplies
 

@@ -6,6 +6,57 @@ source flow/lib/stage.tcl
 source flow/lib/scan.tcl
 source flow/lib/checks.tcl
 
+# Nets between the always-on strips and the spine cross a partition, where only M7 runs
+# north to south and no repeater can stand. Every session that estimates wires routes them on
+# the top two signal layers, which placement would otherwise take at the average of all
+# layers. A placed cell is in a strip when it lies beyond the partition rows, and an unplaced
+# one when it is in a channel's input path group.
+rename read_wire_values read_platform_wire_values
+proc read_wire_values {} {
+    read_platform_wire_values
+    set block [ord::get_db_block]
+    set low inf
+    set high -inf
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set low [expr {min($low, [[$inst getBBox] yMin])}]
+        set high [expr {max($high, [[$inst getBBox] yMax])}]
+    }
+    set side {}
+    set strip_cells {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        if {[$inst isPlaced]} {
+            set y [lindex [centre $inst] 1]
+            set in_strip [expr {$y < $low || $y > $high}]
+        } else {
+            set group [$inst getGroup]
+            set in_strip [expr {$group ne "NULL" && [string match input_path_* [$group getName]]}]
+        }
+        dict set side $inst $in_strip
+        if {$in_strip} { lappend strip_cells $inst }
+    }
+    set crossing {}
+    foreach inst $strip_cells {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+            if {[dict exists $crossing [$net getName]]} continue
+            foreach other [$net getITerms] {
+                set cell [$other getInst]
+                if {[dict exists $side $cell] && ![dict get $side $cell]} {
+                    dict set crossing [$net getName] 1
+                    break
+                }
+            }
+        }
+    }
+    if {[dict size $crossing]} {
+        set_net_routing -layers M6-M7 [dict keys $crossing]
+    }
+    puts "wires: [dict size $crossing] nets across the partitions on M6 and M7"
+}
+
 # floorplan
 set west_column 50.0
 set spine 50.0
