@@ -140,6 +140,52 @@ leave on the east edge beside the spine. The transmit reference, the AXI4-Lite p
 ``axil_phase``, the power control, ``rst_n`` and scan are on the west edge, and ``clk``
 sits on the west edge 4 um above the southwest corner.
 
+Top placement
+-------------
+
+Placement and repair at the top are timed with the functional constraints and
+``scan_en`` left free, so that the shift paths get hold repair. There the scan ports and
+``scan_en`` keep only their hold checks. Their setup is timed at the shift clock in
+``scan_shift``, and at the core clock the chain ends across the die missed by about half a
+period, which stopped setup repair of every functional path.
+
+Two kinds of cell are fenced next to their own partition. The script finds them from the
+partition's pins and adds every gate that serves only cells already in the group, back to
+the first register:
+
+====================  ================================================  ====================================
+Group                 Cells                                             Fence
+====================  ================================================  ====================================
+``input_path_<c>``    ``cell_tready_port[c]`` and the gate into it,     the always-on strip over partition
+(5 cells)             the clamp of the partition's ``cell_tready``,     c, between the cell pins and the
+                      the port's inverter and the gate that forwards a  partition's outer edge
+                      transfer to ``cell_tvalid``
+``clamps_<c>`` (89    the other 81 clamps, the four scan clamps, the    a band of 5.4 um (20 rows) in the
+cells)                clamp register and the gates between them         spine along the partition's inner
+                                                                        edge
+====================  ================================================  ====================================
+
+The strips reach the spine only across a partition, which has no rows and leaves M7 as the
+only free layer from north to south, so the nets between them cannot be repeated. There are
+about 26 after repair: ``join_open``, the core reset, the enable of each ``tready`` clamp and
+the scan chain through each ``tready`` register. Every session of the top that reads its
+wire values gives them M6 and M7, the layers that they must take over a partition, since
+the average of all layers doubles their delay (a 290 um crossing behind a BUFx2 took 331 ps
+at the average and 160 ps on M7).
+
+The legalizer keeps a group's cells inside its fence and every other cell outside it. Repair
+gives each new buffer the group of the cell that it serves, wherever the buffer stands, so
+before legalizing every cell that stands outside its group's fence leaves the group and
+every cell inside a fence joins that fence's group. Without this, legalizing pulled buffers
+up to 241 um back across the spine.
+
+The functional clamps are kept as written (``dont_touch``), because repair otherwise rebuilds
+a clamp into the logic behind it, such as an AND3 that merges a ``tready`` clamp with the
+register's gate, and the new cell leaves the clamp's group. The scan clamps stay free, since
+repair leaves the net from a kept cell to a port unbuffered. Every output is held to the
+cells' 320 ps slew limit, so that the ``scan_out`` wires from the clamps at the partitions to
+the west edge get repeaters.
+
 Top power grid
 --------------
 
@@ -196,7 +242,7 @@ No chain crosses from a partition into the top, so none crosses rails.
 Level       Chains    Flops a chain
 ==========  ========  ==================================
 Partition   4         3,360 or 3,361
-Top         4         3,692 or 3,693
+Top         4         3,672
 ==========  ========  ==================================
 
 The chain order as stitched is written to ``scan_chains.tsv`` beside the placed database.
@@ -229,20 +275,57 @@ Both levels are timed at SS with scan flops, 5% derates on cells and nets, 10% o
 SRAMs, 30 ps of setup uncertainty, placement parasitics and ideal clocks, after
 placement, repair and detailed placement at 941 ps. Figures that rest on the SRAMs'
 typical-only models, and the top's, which rests on the partition's timing view from its
-placed database, are estimates.
+placed database, are estimates. The partition's figure is that of the clean build before
+these changes to the top.
 
 ==========  ==========  ============  =======================
 Level       WNS         TNS           Failing endpoints
 ==========  ==========  ============  =======================
-Partition   +19.4 ps    0             0
-Top         −89.9 ps    −4,008 ps     138
+Partition   +15.0 ps    0             0
+Top         +12.6 ps    0             0
 ==========  ==========  ============  =======================
 
-Of the top's misses, 124 are in the solver (scaler, multiply-accumulate and reciprocal
-square root), 8 in the reference intake's reciprocal and power, and one is a channel's
-``tready`` register in the south strip, whose input the power sequencer's clamp enable
-reaches from the west column in one cycle. Successive placements of the same netlists
-have differed by about 50 ps in the top's worst slack.
+The top reached this in three steps, each judged on the worst paths of a full placement:
+
+==================================  ========  ========  =======  ====================================
+Top                                 WNS (ps)  TNS (ps)  Failing  Worst path
+==================================  ========  ========  =======  ====================================
+Clean build of the earlier flow     −468.3    −19,872   573      ``cell_tready_port[4]`` to
+                                                                 ``cell_in4_tready``
+Scan ports timed for hold only in   −147.3    −16,498   494      solver multiplier,
+placement                                                        ``high_part_n[26]`` of
+                                                                 ``u_mac/g_half[1].u_im_re``
+``scan_en`` as well                 −75.9     −6,990    232      solver scaler,
+                                                                 ``u_scale/u_re/part_n[0][25]``
+Fences, crossing nets on M6 and     +12.6     0         0        solver multiplier,
+M7, AXI4-Lite outputs from                                       ``high_part_n[25]`` of
+``clk_axil`` registers, output                                   ``u_mac/g_half[1].u_re_re``
+slew limit
+==================================  ========  ========  =======  ====================================
+
+In the clean build each ``tready`` register lay in the spine, 300 um from its pin and from
+the partition's ``cell_tvalid`` pin across the partition. ``cell_tready_port[4]``, an x1 scan
+flop, drove 31.8 fF with a 504 ps slew, and the next wire across the partition took 424 ps
+behind a BUFx2, so the port missed by 468 ps and the transfer into ``u_chan4`` by 462 ps.
+Repair could not help, because no repeater can stand over a partition, and the 772 ps slews
+at the clamps were these crossing wires too. Repair itself stopped after five seconds, on
+``scan_en`` to ``scan_out[14]`` at −524 ps, which left 532 of the 573 failing endpoints in
+the solver unrepaired. The AXI4-Lite readies and valids were gated by the core reset launched on
+``clk``, which left 94 ps before the 847 ps ``clk_axil`` output budget (−49 ps). They now come
+straight from their ``clk_axil`` registers, which the synchronous reset clears within two
+``clk`` cycles.
+
+The remaining near paths are in the solver and are set by logic, not wire. The worst runs
+from ``u_solver/u_mac/w_re_n[1][10]`` to ``u_solver/u_mac/g_half[1].u_re_re/high_part_n[25]``
+through 26 gates of the multiplier's partial-product sum: 57 ps of clock to output, 727 ps
+of logic, 43 ps in one buffer, 31 ps of wire over 12.7 um and 40 ps of setup, with 12.6 ps
+left. The next 22 solver endpoints, all within 24 ps, have 668 to 773 ps of logic and at
+most 83 ps of wire, so a fence for the solver would gain little and none is used.
+
+Electrical misses remain at 18 pins. The ``closed`` output of every partition leaves its pin
+at 337 ps of slew into a single buffer beside it, which only a stronger driver inside the
+partition mends. Two crossing nets reach 351 and 377 ps behind a BUFx4 and a BUFx3. Hold is
+not repaired before the clock tree (−6.9 ps).
 
 Partition clock tree
 --------------------
