@@ -324,8 +324,10 @@ most 83 ps of wire, so a fence for the solver would gain little and none is used
 
 Electrical misses remain at 18 pins. The ``closed`` output of every partition leaves its pin
 at 337 ps of slew into a single buffer beside it, which only a stronger driver inside the
-partition mends. Two crossing nets reach 351 and 377 ps behind a BUFx4 and a BUFx3. Hold is
-not repaired before the clock tree (−6.9 ps).
+partition mends. Two crossing nets reach 351 and 377 ps: repair stood their repeaters over a
+partition, and legalizing moved them out to its edge (up to 149 um). A second repair after
+legalizing mended both but lost 109 ps on the clamp enable of ``cell_tready_port[7]``, so the
+flow keeps one. Hold is not repaired before the clock tree (−6.9 ps).
 
 Partition clock tree
 --------------------
