@@ -268,6 +268,21 @@ each fault, unless:
 A DEF of the partition with ``cell_tdata[0]`` moved to the inner edge fails it
 (``FAIL pin cell_tdata[0] on the south edge, expected north``).
 
+``flow/check/check_constraints.tcl`` holds each mode's constraints on the globally placed
+netlist of either level, and ``make chan`` and ``make top`` run it. It fails on every
+finding of ``check_setup`` but two kinds, which sign-off accepts:
+
+* an asynchronous input or output (``rst_n``, ``sns_iso_en``, ``sns_pgood``,
+  ``sns_iso_ack``) that has no port delay, whose late paths are all bounded by
+  ``set_max_delay`` and whose hold stays unchecked when the check gives the port a probe
+  delay, together with the synchroniser inputs reached from such inputs alone;
+* in a mode that holds ``scan_en`` at 0, a scan input (a flop's ``SI`` or a partition's
+  ``scan_in`` pin) reached from ``scan_in`` ports alone, whose paths the mode cuts.
+
+Both modes pass at both levels. The top's functional constraints fail it without the case
+analysis on ``scan_en`` (15,055 gaps), without the hold cut of the asynchronous inputs
+(5 gaps) and without the output delay of ``axil_phase`` (2 gaps).
+
 Timing at placement
 -------------------
 
