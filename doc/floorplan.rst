@@ -338,14 +338,13 @@ left. The next 22 solver endpoints, all within 24 ps, have 668 to 773 ps of logi
 most 83 ps of wire, so a fence for the solver would gain little and none is used.
 
 With the placed partition's views, electrical misses remain at 18 pins. The ``closed``
-output of every partition leaves its pin
-at 337 ps of slew into a single buffer beside it, which only a stronger driver inside the
-partition mends. Two crossing nets reach 351 and 377 ps: repair stood their repeaters over a
-partition, and legalizing moved them out to its edge (up to 149 um). A second repair after
-legalizing mended both but lost 109 ps on the clamp enable of ``cell_tready_port[7]``, so the
-flow keeps one. With the views of the routed partition the same flow places the top at
-+12.0 ps, with no failing endpoint and no slew over the limit. Hold is not repaired before
-the clock tree (−6.9 ps).
+output of every partition leaves its pin at 337 ps of slew into a single buffer beside it,
+which only a stronger driver inside the partition mends. Two crossing nets reach 351 and
+377 ps: repair stood their repeaters over a partition, and legalizing moved them out to
+its edge (up to 149 um). A second repair after legalizing mended both but lost 109 ps on
+the clamp enable of ``cell_tready_port[7]``, so the flow keeps one. With the views of the
+routed partition the same flow places the top at +12.0 ps, with no failing endpoint and no
+slew over the limit. Hold is not repaired before the clock tree (−6.9 ps).
 
 Partition clock tree
 --------------------
