@@ -89,3 +89,13 @@ or partitions. Overflow and DRC are empty until routing is run.
      -
      - 49,972
      -
+   * - `006 <006-top-placement-closure.rst>`_
+     - niamey
+     - placement
+     - +12.6
+     - 0
+     - −6.9
+     -
+     -
+     - 49,972
+     -
