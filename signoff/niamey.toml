@@ -27,6 +27,12 @@ modes = ["scan_shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after the floorplan; scan_en is low in functional mode"
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/niamey_func.sdc"]

@@ -31,6 +31,12 @@ output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after the floorplan; scan_en is low in functional mode"
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/niamey_chan_func.sdc"]
