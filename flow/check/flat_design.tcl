@@ -2,10 +2,12 @@
 # eight places, linked from Liberty alone, each level with its own parasitics.
 # FLAT_TOP_NETLIST and FLAT_TOP_SPEF name the top's files (CORNER in the SPEF's name
 # stands for the corner), and FLAT_ESTIMATE is 1 while they come from placement.
+# FLAT_CHAN_NETLIST may name another netlist of the partition.
 source flow/lib/platform.tcl
 source flow/lib/checks.tcl
 
 set chan_folder build/flow/niamey_chan
+set chan_netlist [expr {[info exists env(FLAT_CHAN_NETLIST)] ? $env(FLAT_CHAN_NETLIST) : "$chan_folder/final.v"}]
 set partition_count 8
 set estimate [expr {[info exists env(FLAT_ESTIMATE)] && $env(FLAT_ESTIMATE)}]
 
@@ -15,10 +17,10 @@ proc require_file {file} {
 }
 
 proc read_flat_design {corner} {
-    global env platform chan_folder partition_count estimate
+    global env platform chan_folder chan_netlist partition_count estimate
     set top_netlist [require_file $env(FLAT_TOP_NETLIST)]
     set top_spef [require_file [string map [list CORNER $corner] $env(FLAT_TOP_SPEF)]]
-    set chan_netlist [require_file $chan_folder/final.v]
+    require_file $chan_netlist
     set chan_spef [require_file $chan_folder/final_$corner.spef]
 
     foreach file [standard_liberty $corner] { read_liberty $file }
@@ -110,9 +112,23 @@ proc top_tree_built {} {
     return 1
 }
 
-# rising-edge clock arrival at a pin, midway between early and late
+# rising-edge clock arrival at a pin, midway between early and late; empty when no clock
+# reaches it
 proc pin_arrival {pin} {
-    expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late] || abs($early) > 1e6 || abs($late) > 1e6} {
+        return {}
+    }
+    expr {($early + $late) / 2.0}
+}
+
+proc unclocked_registers {} {
+    set unclocked {}
+    foreach pin [all_registers -clock_pins] {
+        if {[pin_arrival $pin] eq ""} { lappend unclocked [get_full_name $pin] }
+    }
+    return $unclocked
 }
 
 # Before the top's tree is built, its clock nets are taken as a balanced tree. Each
@@ -156,7 +172,7 @@ proc stand_in_tree {slew} {
     set partition [lindex [split [get_full_name $root] /] 0]
     set times {}
     foreach pin [all_registers -clock_pins] {
-        if {[string match $partition/* [get_full_name $pin]]} { lappend times [pin_arrival $pin] }
+        if {[string match $partition/* [get_full_name $pin]]} { lappend times {*}[pin_arrival $pin] }
     }
     set latency [expr {[tcl::mathop::+ {*}$times] / [llength $times] - [pin_arrival $root]}]
     set_assigned_delay -net -from [get_ports clk] -to $top_sinks $latency

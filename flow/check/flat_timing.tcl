@@ -30,6 +30,12 @@ set_timing_derate -late -cell_delay 1.10 $table_sram
 set_timing_derate -early -cell_check 1.10 $table_sram
 set_timing_derate -late -cell_check 1.10 $table_sram
 
+# a register that no clock reaches has no path to judge
+set unclocked [unclocked_registers]
+if {[llength $unclocked]} {
+    error "[llength $unclocked] register clock pins get no clock, such as [join [lrange $unclocked 0 4] {, }]"
+}
+
 # slack
 set worst [worst_slack -$side]
 set total [total_negative_slack -$side]
