@@ -99,3 +99,13 @@ or partitions. Overflow and DRC are empty until routing is run.
      -
      - 49,972
      -
+   * - `007 <007-partition-first-signoff.rst>`_
+     - niamey_chan
+     - sign-off
+     - +6.0
+     - 0
+     - +9.9
+     -
+     - 4
+     - 54,454
+     - 10,203
