@@ -2,7 +2,8 @@ Niamey-SIC checks beside sign-off
 =================================
 
 The sign-off command does not shift the scan chains, switch ``VDD_SNS`` off, start the design from an unknown
-state or count threshold flavours. Four checks of the project's own cover these. Each runs from make, exits
+state or count threshold flavours, and it times the top with the partition as a timing view. Four checks of the
+project's own cover the first four, and two more time the block flat and measure its clock tree. Each runs from make, exits
 with 1 when its figure misses or when it cannot run (a missing file, a compile error, a crash, a time-out or a
 log without its result line), and leaves its log under ``build/checks``. The simulations are four-state and use
 the kit's cell models where the kit keeps them, with the project's SRAM and clock gate models from
@@ -32,6 +33,15 @@ the kit's cell models where the kit keeps them, with the project's SRAM and cloc
      - the placed DEF of each level
      - ``place.def`` of both levels
      - SLVT cells are at most 32% of the cells, and the partition's utilisation is 53%
+   * - ``check-flat``
+     - the top's netlist with the routed partition in its eight places
+     - each level's netlist and SPEF
+     - setup slack at SS and hold slack at FF are not negative, in both modes
+   * - ``check-clock-tree``
+     - the same flat block, and the routed partition alone
+     - each level's netlist and SPEF
+     - every register and SRAM clock pin is clocked, insertion delay is at most 595 ps and skew at most 100 ps,
+       at SS and FF
 
 Scan shift
 ----------
@@ -152,3 +162,113 @@ both levels when the clamp of partition 3's ``res_tvalid`` was held open, which 
 ``res_out3_tvalid``. The X check failed when the reset of the register file's ``bvalid`` was removed, and again
 for the input stage's ``cell_tready``. The cell check failed on a partition DEF whose RVT cells were renamed SLVT
 (78.6%).
+
+Flat timing
+-----------
+
+``flow/check/flat_timing.tcl`` links the top's netlist with the partition's routed netlist (``final.v``) in each
+``u_chan<c>``, from Liberty alone, and reads the top's SPEF and the partition's SPEF once for each instance. It
+then reads the top's constraints of the mode with the clocks propagated. The top's constraints derate only the
+power store's SRAM, so the script gives the partition's ``fakeram_256x64`` the partition's derate too. Each corner
+and mode runs in a session of its own, because with several corners loaded a generated clock mixes their
+latencies. Setup is judged at SS and hold at FF. The report gives WNS and TNS and the worst path into the
+partitions, out of them, within a partition, within the top and at the block's ports, with the full paths across
+the boundary.
+
+The check fails on a cell with no Liberty other than taps, fill and decaps, on a loaded net without parasitics
+(inside a partition always, in the top once it is routed) and on a register clock pin that no clock reaches.
+
+Until the top is routed, ``flow/check/flat_estimate.tcl`` writes its netlist and the placement's wire estimate
+as SPEF from ``place.odb``, and every figure is an estimate. The placed top has no clock tree, so its clock nets
+(the port's net and those behind its 330 clock gates) are replaced by a balanced stand-in. Each partition's root
+buffer takes the clock at once, and every other clock pin of the top takes it after the mean latency of a
+partition's registers below its root, at 50 ps of slew. The trunk from the corner pin is left out. The stand-in
+is used only when ``FLAT_ESTIMATE`` is 1, and a routed top whose clock port still drives registers fails. For the
+routed top, ``FLAT_TOP_NETLIST`` and ``FLAT_TOP_SPEF`` name its files, with ``CORNER`` in the SPEF's name standing
+for the corner, and ``FLAT_ESTIMATE`` is 0.
+
+Clock tree
+----------
+
+``flow/check/clock_tree.tcl`` reads the same flat block, or the routed partition alone, and creates ``clk`` on the
+pin with no driver in front of it and no derate. The clock passes the clock gates and the AXI4-Lite divider as
+``clk``. Every register and SRAM clock pin is measured, clock gates aside, at the midpoint of its early and late
+rising arrival. Insertion delay is the latest arrival, and skew is the latest less the earliest. The flat block
+needs the top's tree, so the check fails on the placed top.
+
+Results of the flat checks
+--------------------------
+
+The flat timing figures are from the top's placed database (``place.odb`` of 23 December, with placement
+estimates and the stand-in tree) and the routed partition (``final.v`` and its extracted SPEF). They are
+estimates. The placed top has had no hold repair, which comes after its tree. Each session took about 20 s and
+3 GB at four threads.
+
+.. list-table:: Flat timing, placed top (estimate)
+   :header-rows: 1
+   :widths: 22 14 14 14 14 14
+
+   * - Mode, check
+     - WNS (ps)
+     - TNS (ps)
+     - Top to partitions (ps)
+     - Partitions to top (ps)
+     - Result
+   * - ``func``, setup at SS
+     - -10.9
+     - -65.9
+     - -7.8
+     - 49.5
+     - fail
+   * - ``scan_shift``, setup at SS
+     - 720.2
+     - 0
+     - 3,995.3
+     - 3,926.4
+     - pass
+   * - ``func``, hold at FF
+     - -35.8
+     - -3,106.1
+     - 16.9
+     - 26.8
+     - fail
+   * - ``scan_shift``, hold at FF
+     - -35.8
+     - -3,285.1
+     - 16.9
+     - 26.8
+     - fail
+
+The worst setup path is the solver's scaling product within the top (-10.9 ps). The worst path into a partition
+runs from ``spine_partition[110]`` through seven repair buffers of the spine and three hold buffers inside
+partition 7 to ``pstat_code_q[30]`` (-7.8 ps). Every hold miss at FF is in the top, at input ports that reach their
+first register with no hold buffer (``txref_tdata`` and the AXI4-Lite inputs, -35.8 ps) and between the top's own
+registers (-6.7 ps).
+
+.. list-table:: Clock tree of the routed partition alone
+   :header-rows: 1
+   :widths: 16 18 18 18 16
+
+   * - Corner
+     - Clock pins
+     - Insertion (ps)
+     - Skew (ps)
+     - Result
+   * - SS
+     - 13,443 registers and 9 SRAMs
+     - 239.3
+     - 37.0
+     - pass
+   * - FF
+     - 13,443 registers and 9 SRAMs
+     - 168.0
+     - 30.4
+     - pass
+
+The flat clock tree is not measured yet, because the top has no tree. Each partition run took 2 s.
+
+Both checks were seen to fail on bad inputs, none of which is kept. Flat timing failed with a slack floor of
+1,000 ps on the passing ``scan_shift`` setup run, on a missing top SPEF, and on a partition netlist without the
+leaf clock buffer ``clkbuf_leaf_66_clk`` (392 register clock pins without a clock). The clock tree check failed
+on the partition with a skew limit of 20 ps and on the same netlist without the leaf buffer (49 clock pins
+without a clock).
