@@ -273,3 +273,31 @@ check-cells: $(CHAN)/place.odb $(TOP)/place.odb
 	timeout 600 env FLOW_LEVEL=niamey_chan $(LAYOUT) flow/check/check_cells.tcl || status=1; \
 	timeout 600 env FLOW_LEVEL=niamey $(LAYOUT) flow/check/check_cells.tcl || status=1; \
 	exit $$status
+
+# flat timing and the clock tree over the whole block (placed estimates until the top is routed)
+FLAT := $(CHECKS)/flat
+FLAT_TOP_NETLIST ?= $(FLAT)/niamey_place.v
+FLAT_TOP_SPEF ?= $(FLAT)/niamey_place.spef
+FLAT_ESTIMATE ?= 1
+FLAT_ENV = FLAT_OUT=$(FLAT) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_ESTIMATE=$(FLAT_ESTIMATE)
+.PHONY: check-flat check-clock-tree
+check-flat check-clock-tree: FLOW_THREADS := 4
+
+$(FLAT)/niamey_place.v: $(TOP)/place.odb flow/check/flat_estimate.tcl
+	FLAT_OUT=$(FLAT) $(LAYOUT) flow/check/flat_estimate.tcl
+
+check-flat: $(FLAT_TOP_NETLIST) $(CHAN)/final.gds
+	status=0; \
+	for corner in SS FF; do for mode in $(MODES); do \
+		timeout 1800 env $(FLAT_ENV) FLAT_CORNER=$$corner FLAT_MODE=$$mode \
+			$(LAYOUT) -log $(FLAT)/flat_$${mode}_$$corner.log flow/check/flat_timing.tcl || status=1; \
+	done; done; \
+	exit $$status
+
+check-clock-tree: $(FLAT_TOP_NETLIST) $(CHAN)/final.gds
+	status=0; \
+	for level in niamey_chan niamey; do for corner in SS FF; do \
+		timeout 1800 env $(FLAT_ENV) FLAT_LEVEL=$$level FLAT_CORNER=$$corner \
+			$(LAYOUT) -log $(FLAT)/clock_tree_$${level}_$$corner.log flow/check/clock_tree.tcl || status=1; \
+	done; done; \
+	exit $$status
