@@ -37,8 +37,8 @@ fix now in the specification and the bench run or flow run that covers it. Bench
      - serious
      - A stall time-out, framing by ``tlast``, leaving at once with a sticky bit, rejoining at a reference
        boundary after discarding through a ``tlast``.
-     - ``join`` stalls a channel past the limit, moves and drops ``tlast`` on a channel and on the reference,
-       and disables and enables a channel mid-CPI.
+     - ``stall`` stalls a channel past the limit, ``framing`` moves and drops ``tlast`` on channels and
+       disables and enables one mid-CPI, and ``reference`` does the same on the reference.
    * - R4
      - A source at one cell a cycle closes CPI n+1 at cycle 4,096 and overwrites CPI n's power codes and lags
        before they are used.
@@ -50,41 +50,45 @@ fix now in the specification and the bench run or flow run that covers it. Bench
      - A half-rate master one core cycle off the divider's phase has 64 ps where 1,005 were planned.
      - serious
      - ``axil_phase`` leaves from the divider's enable register, with the core outputs' budget.
-     - An assertion on ``axil_phase`` after every reset in ``resets``; its output budget in the ``func``
-       constraints.
+     - A check of ``axil_phase`` after every reset in every run, with the most resets in ``reset``; its output
+       budget in the ``func`` constraints.
    * - R6
      - During scan shift the clamp enable follows shifted data and zeroes partition chain bits; the reset
        synchroniser has asynchronous flops with no scan twin.
      - serious
      - ``scan_en`` forces the clamp enable low; synchronisers and the sequencer stay out of the chains.
-     - The scan shift simulation through every chain, and the isolation simulation with ``scan_en`` low.
+     - The scan flush through every chain of both placed netlists, and the isolation simulation with
+       ``scan_en`` low (*Niamey-SIC checks beside sign-off*).
    * - R7
      - A 126 x 252 um outline at 53% leaves 4,891 um2 for about 5,600 to 7,000 um2 of cells.
      - serious
      - The outline is derived from the measured cell area of the placed netlist.
-     - The floorplan check on the placed partition, and the derivation in *Niamey-SIC floorplan and clocking*.
+     - The utilisation check on the placed partition, and the derivation in *Niamey-SIC floorplan and
+       clocking*.
    * - R8
      - Power averaged over the whole workload is about half of each rail's peak.
      - serious
      - Each rail has its own peak window, printed by the workload, and each level's power and drop use it.
-     - Sign-off power and drop at both levels over the printed windows.
+     - Sign-off power and drop at both levels over the printed windows (run 007 for the partition).
    * - R9
      - The solver's store, pipelines and the clamps may take the top to 24,000 to 30,000 cells.
      - minor
      - None to the function; the first synthesis counts each unit.
-     - The cell counts by unit in the run records.
+     - The cell counts by unit in runs 001 to 003; the top stays above its planned count.
    * - N1
      - A channel that times out near the end of CPI n rejoins at CPI n+2's boundary holding CPI n+1's cell 0, and
        its later residuals are wrong with no status.
      - serious
      - Each stream numbers its CPIs by ``tlast``; a channel joins only at the boundary whose number matches its
        own, discarding whole CPIs when behind.
-     - ``join`` times a channel out late in a CPI and checks its later residuals.
+     - ``stall`` times a channel out late in a CPI and checks its later residuals, and ``reset`` starts a
+       channel late after reset.
    * - N2
      - A channel that leaves during CPI n+1 is skipped in CPI n's solves, or one that rejoins early delays CPI n.
      - serious
      - The members of each CPI are latched at its close and govern all its processing.
-     - ``join`` checks the leaving channel's CPI n residuals and the others' turnaround.
+     - ``stall`` disables a channel after it closed a CPI and checks that CPI's residuals, and checks that two
+       returning channels do not delay the others.
    * - N3
      - A power-down that is acknowledged and then withdrawn with ``sns_pgood`` high leaves the partitions in reset.
      - serious
