@@ -1,11 +1,17 @@
 source flow/niamey_chan/setup.tcl
 source flow/lib/corners.tcl
 source flow/lib/clock_tree.tcl
+source flow/lib/ports.tcl
 read_platform_corners {SS FF} $macros
 load_stage $level place
 read_flow_constraints $level
 set_layers $signal_top
 dont_use_cells
+
+# Sign-off wants a buffer at every switching port, and placement leaves a few ports
+# straight on logic.
+buffer_bare_ports BUFx4_ASAP7_75t_R
+detailed_placement
 estimate_parasitics -placement
 
 # The whole partition is on VDD_SNS, so plain buffers serve. The SRAMs come off the
