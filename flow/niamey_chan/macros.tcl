@@ -46,10 +46,15 @@ set sram_width [ord::dbu_to_microns [$master getWidth]]
 set sram_height [ord::dbu_to_microns [$master getHeight]]
 set table_height [ord::dbu_to_microns [[[lindex $table_srams 0] getMaster] getHeight]]
 
+# Stacked SRAMs keep a gap of nine M4 tracks, since a wire to the upper one's first pin
+# otherwise passes the lower one's edge under the M4 spacing. Routing is blocked in the
+# gap, so that no wire is led between the two.
+set stack_gap 0.432
+
 # The spare height is split one part outer (division) to two parts inner (statistics,
 # lanes, regenerator), which hold most of the logic outside the banks.
 set channel [expr {($width - 4 * $sram_width) / 2}]
-set spare [expr {$height - 2 * $sram_height}]
+set spare [expr {$height - 2 * $sram_height - $stack_gap}]
 set grid_bottom [expr {$margin_y + floor($spare * 2.0 / 3.0 / 2.16) * 2.16}]
 set columns [list \
     [list $margin_x MY] \
@@ -61,8 +66,17 @@ foreach bank {0 1} {
     set members [lindex $banks $bank]
     foreach index {0 1 2 3} {
         lassign [lindex $columns [expr {2 * $bank + $index / 2}]] x orient
-        set y [expr {$grid_bottom + ($index % 2) * $sram_height}]
+        set y [expr {$grid_bottom + ($index % 2) * ($sram_height + $stack_gap)}]
         place_macro -macro_name [[lindex $members $index] getName] -location [list $x $y] -orientation $orient
+    }
+    foreach column {0 1} {
+        set x [ord::microns_to_dbu [lindex $columns [expr {2 * $bank + $column}] 0]]
+        set low [ord::microns_to_dbu [expr {$grid_bottom + $sram_height}]]
+        set high [ord::microns_to_dbu [expr {$grid_bottom + $sram_height + $stack_gap}]]
+        foreach layer {M1 M2 M3 M4} {
+            odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+                $x $low [expr {$x + [$master getWidth]}] $high
+        }
     }
 }
 
