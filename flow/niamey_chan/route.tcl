@@ -28,10 +28,13 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_corners build/flow/$level/global_route_repaired.txt "$level global route, repaired"
+save_stage $level global_route
 
-# The detailed route starts only within a tenth of the period, since the global routes
-# read the SRAM pin wires long, and repair after the detailed route takes the rest.
-set setup_floor -94
+# The global routes read the clock nets far longer than the router lays them (the
+# tree's skew reads 60 to 150 ps here, 27 ps once extracted) and the SRAM pin wires
+# long, so the detailed route starts within a fifth of the period and the repair on
+# extracted wires takes the rest.
+set setup_floor -200
 if {[worst_slack -max -scene SS] < $setup_floor} {
     error "setup at SS misses by more than [expr {-$setup_floor}] ps on the global routes"
 }
