@@ -301,3 +301,4 @@ check-clock-tree: $(FLAT_TOP_NETLIST) $(CHAN)/final.gds
 			$(LAYOUT) -log $(FLAT)/clock_tree_$${level}_$$corner.log flow/check/clock_tree.tcl || status=1; \
 	done; done; \
 	exit $$status
+include flow/backend.mk
