@@ -9,8 +9,8 @@ set_layers $signal_top
 dont_use_cells
 
 # Sign-off wants a buffer at every switching port, and placement leaves a few ports
-# straight on logic.
-buffer_bare_ports BUFx4_ASAP7_75t_R
+# straight on logic or on a buffer far from the pin.
+buffer_ports BUFx4_ASAP7_75t_R
 detailed_placement
 estimate_parasitics -placement
 
