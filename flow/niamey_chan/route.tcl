@@ -19,8 +19,9 @@ global_route -allow_congestion -congestion_iterations 150 \
 estimate_parasitics -global_routing
 report_corners build/flow/$level/global_route_report.txt "$level global route, before repair"
 
-# repair on the global routes, then the touched nets again
-set hold_margin 10
+# Repair on the global routes, then the touched nets again. Hold keeps 15 ps in hand,
+# since sign-off's extraction read a port's hold path 12 ps shorter than the flow's.
+set hold_margin 15
 global_route -start_incremental
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
