@@ -16,9 +16,9 @@ model = ["rtl/lib/sim/fakeram_256x64.v"]
 
 [[macro]]
 name = "niamey_chan"
-lef = "build/flow/niamey_chan/niamey_chan.lef"
+lef = "build/flow/niamey_chan/views/niamey_chan.lef"
 gds = "build/flow/niamey_chan/final.gds"
-lib = { slow = "build/flow/niamey_chan/niamey_chan_SS.lib", typical = "build/flow/niamey_chan/niamey_chan_TT.lib", fast = "build/flow/niamey_chan/niamey_chan_FF.lib" }
+lib = { slow = "build/flow/niamey_chan/views/niamey_chan_SS.lib", typical = "build/flow/niamey_chan/views/niamey_chan_TT.lib", fast = "build/flow/niamey_chan/views/niamey_chan_FF.lib" }
 
 # scan ports shift at 100 MHz from the tester, half the period each side
 [[timing.port]]

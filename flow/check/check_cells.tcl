@@ -30,7 +30,7 @@ if {[catch {
         read_lef $platform/lef/$macro.lef
     }
     if {$level eq "niamey"} {
-        read_lef build/flow/niamey_chan/niamey_chan.lef
+        read_lef build/flow/niamey_chan/views/niamey_chan.lef
     }
     read_def $def
 } message]} {

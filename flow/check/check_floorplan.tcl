@@ -42,7 +42,7 @@ foreach macro {fakeram_256x128 fakeram_256x64} {
     read_lef $platform/lef/$macro.lef
 }
 if {$level eq "niamey"} {
-    read_lef build/flow/niamey_chan/niamey_chan.lef
+    read_lef build/flow/niamey_chan/views/niamey_chan.lef
 }
 read_def $def
 set block [ord::get_db_block]

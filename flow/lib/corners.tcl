@@ -11,7 +11,7 @@ proc read_platform_corners {corners macros {blocks {}}} {
         read_lef $platform/lef/$macro.lef
     }
     foreach block $blocks {
-        read_lef build/flow/$block/$block.lef
+        read_lef build/flow/$block/views/$block.lef
     }
     foreach corner $corners {
         foreach file [standard_liberty $corner] {
@@ -22,7 +22,7 @@ proc read_platform_corners {corners macros {blocks {}}} {
             read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
         }
         foreach block $blocks {
-            read_liberty -corner $corner build/flow/$block/${block}_$corner.lib
+            read_liberty -corner $corner build/flow/$block/views/${block}_$corner.lib
         }
     }
 }

@@ -10,7 +10,7 @@ foreach macro {fakeram_256x128 fakeram_256x64} {
     read_lef $platform/lef/$macro.lef
 }
 if {$level eq "niamey"} {
-    read_lef build/flow/niamey_chan/niamey_chan.lef
+    read_lef build/flow/niamey_chan/views/niamey_chan.lef
 }
 set stage [expr {[info exists env(FLOW_STAGE)] ? $env(FLOW_STAGE) : "place"}]
 read_def build/flow/$level/$stage.def

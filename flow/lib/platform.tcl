@@ -26,7 +26,7 @@ proc read_platform {corner macros {blocks {}}} {
         read_lef $platform/lef/$macro.lef
     }
     foreach block $blocks {
-        read_lef build/flow/$block/$block.lef
+        read_lef build/flow/$block/views/$block.lef
     }
     foreach file [standard_liberty $corner] {
         read_liberty $file
@@ -35,7 +35,7 @@ proc read_platform {corner macros {blocks {}}} {
         read_liberty $platform/lib/NLDM/$macro.lib
     }
     foreach block $blocks {
-        read_liberty build/flow/$block/${block}_$corner.lib
+        read_liberty build/flow/$block/views/${block}_$corner.lib
     }
 }
 
