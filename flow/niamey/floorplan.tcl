@@ -47,9 +47,10 @@ for {set channel_index 0} {$channel_index < 8} {incr channel_index} {
     $inst setPlacementStatus FIRM
 }
 
-# The power store's two SRAMs are too tall for the spine upright, so they lie turned at
-# its middle, one under the north row with pins facing south and one over the south row
-# with pins facing north; the store's logic sits between them.
+# The power store's two SRAMs stand upright in the west column beside the spine, one over
+# the other, with their pins facing west into the column, where the store's logic sits
+# beside the reference intake that feeds it. Turned, their pins could not be reached: each
+# is a square on M4 at the edge, under the macro's own M4 blockage.
 set stores {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "fakeram_256x128"} { lappend stores $inst }
@@ -57,15 +58,20 @@ foreach inst [$block getInsts] {
 if {[llength $stores] != 2} { error "expected two power-store SRAMs, found [llength $stores]" }
 set stores [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $stores]
 set sram [[lindex $stores 0] getMaster]
-set sram_long [ord::dbu_to_microns [$sram getHeight]]
-set sram_short [ord::dbu_to_microns [$sram getWidth]]
+set sram_width [ord::dbu_to_microns [$sram getWidth]]
+set sram_height [ord::dbu_to_microns [$sram getHeight]]
 set spine_bottom [expr {$south_row + $partition_height}]
-set store_x [on_grid [expr {$die_width / 2 - $sram_long / 2}]]
-place_macro -macro_name [[lindex $stores 0] getName] -location [list $store_x [expr {$north_row - $macro_halo - $sram_short}]] -orientation R90
-place_macro -macro_name [[lindex $stores 1] getName] -location [list $store_x [expr {$spine_bottom + $macro_halo}]] -orientation R270
+set spine_centre [expr {($spine_bottom + $north_row) / 2}]
+set store_x [on_grid [expr {[lindex $columns 0] - $macro_halo - $sram_width}]]
+set stack_gap 0.432
+place_macro -macro_name [[lindex $stores 0] getName] \
+    -location [list $store_x [expr {$spine_centre + $stack_gap / 2}]] -orientation R0
+place_macro -macro_name [[lindex $stores 1] getName] \
+    -location [list $store_x [expr {$spine_centre - $stack_gap / 2 - $sram_height}]] -orientation R0
 
-# The placer cannot snap a turned macro, so each store moves away from its row until its
-# M4 pins lie on M4 tracks.
+# Each store moves away from the other until its M4 pins lie on M4 tracks. Below M4,
+# routing is blocked in the gap between them; M4 stays open there, since the upper one's
+# first pin is reached along it.
 proc pins_onto_tracks {inst direction} {
     set block [ord::get_db_block]
     set layer [[ord::get_db_tech] findLayer M4]
@@ -81,9 +87,15 @@ proc pins_onto_tracks {inst direction} {
     $inst setPlacementStatus PLACED
     $inst setLocation $x [expr {$y + $shift}]
 }
-pins_onto_tracks [lindex $stores 0] -1
-pins_onto_tracks [lindex $stores 1] 1
+pins_onto_tracks [lindex $stores 0] 1
+pins_onto_tracks [lindex $stores 1] -1
 foreach inst $stores { $inst setPlacementStatus FIRM }
+set gap_low [[[lindex $stores 1] getBBox] yMax]
+set gap_high [[[lindex $stores 0] getBBox] yMin]
+foreach layer {M1 M2 M3} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+        [[[lindex $stores 0] getBBox] xMin] $gap_low [[[lindex $stores 0] getBBox] xMax] $gap_high
+}
 check_macros [dict create fakeram_* $sram_orients niamey_chan {R0 MX}]
 
 # Channels hold routes only: their rows would be too short for taps.
@@ -128,7 +140,19 @@ set_io_pin_constraint -pin_names $west -region left:[expr {$spine_bottom - $part
 
 # the clock enters at the southwest corner, where the radio's clock generator is
 place_pin -pin_name clk -layer M4 -location [list 0 [expr {$strip / 2}]] -force_to_die_boundary
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+# The cell inputs on the north and south edges are on M3, since M5 carries supply
+# stripes up to the die's edge, and they keep clear of each stripe, whose vias down to the
+# edge rows' rails take M3 as well.
+set stripe_width 0.12
+set stripe_spacing 0.072
+set stripe_pitch 5.4
+set stripe_offset 0.3
+set excluded {}
+for {set x $stripe_offset} {$x < $die_width} {set x [expr {$x + $stripe_pitch}]} {
+    set span [format "%.3f-%.3f" [expr {$x - 0.1}] [expr {$x + 2 * $stripe_width + $stripe_spacing + 0.1}]]
+    lappend excluded -exclude top:$span -exclude bottom:$span
+}
+place_pins -hor_layers M4 -ver_layers M3 -min_distance 2 -min_distance_in_tracks {*}$excluded
 
 # taps and grid
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \

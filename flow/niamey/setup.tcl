@@ -78,5 +78,5 @@ set scan_exclude {u_power/* *_sync/*}
 set signal_top M7
 set place_density 0.60
 
-# checks: the power store lies turned in the spine
-set sram_orients {R90 R270}
+# checks: the power store stands upright in the west column
+set sram_orients {R0}
