@@ -138,10 +138,11 @@ proc report_clock_arrival {file clock corners} {
     close $out
 }
 
-# rising-edge arrival at a clock pin, midway between early and late
+# Rising-edge arrival at a clock pin, midway between early and late. The registers of a
+# generated clock count among its master's, so whichever clock reaches the pin is read.
 proc pin_arrival {pin corner} {
     set text [with_output_to_variable report [list report_arrival -scene $corner -digits 3 $pin]]
-    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $report -> early late]} {
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $report -> early late]} {
         error "no rising arrival at [get_full_name $pin] in $corner"
     }
     expr {($early + $late) / 2.0}
