@@ -34,3 +34,28 @@ $(CHAN)/views.done: $(CHAN)/views.sum
 		FLOW_CORNER=$$corner $(LAYOUT) -log $(CHAN)/views_$$corner.log flow/niamey_chan/views.tcl || exit 1; \
 	done
 	touch $@
+
+# The top from its placed database to GDS, on the routed partition's views.
+
+top-clock: $(TOP)/clock.odb
+top-route: $(TOP)/route.odb
+top-finish: $(TOP)/final.gds
+
+$(TOP)/clock.sum: FORCE $(TOP)/place.odb
+	@$(call fingerprint,$@,$(TOP)/place.odb $(FLOW_LIB) flow/sdc/niamey_flow.sdc flow/sdc/niamey_func.sdc \
+		flow/niamey/setup.tcl flow/niamey/clock.tcl $(CHAN)/views/niamey_chan_SS.lib $(CHAN)/views/niamey_chan_FF.lib)
+$(TOP)/clock.odb: $(TOP)/clock.sum
+	$(LAYOUT) -log $(TOP)/clock.log flow/niamey/clock.tcl
+
+$(TOP)/route.sum: FORCE $(TOP)/clock.odb
+	@$(call fingerprint,$@,$(TOP)/clock.odb $(FLOW_LIB) flow/sdc/niamey_flow.sdc flow/sdc/niamey_func.sdc \
+		flow/niamey/setup.tcl flow/niamey/route.tcl)
+$(TOP)/route.odb: $(TOP)/route.sum
+	$(LAYOUT) -log $(TOP)/route.log flow/niamey/route.tcl
+
+$(TOP)/final.sum: FORCE $(TOP)/route.odb $(CHAN)/final.gds
+	@$(call fingerprint,$@,$(TOP)/route.odb $(CHAN)/final.gds $(FLOW_LIB) flow/lib/gds_pins.py \
+		flow/niamey/setup.tcl flow/niamey/finish.tcl)
+$(TOP)/final.gds: $(TOP)/final.sum
+	$(LAYOUT) -log $(TOP)/finish.log flow/niamey/finish.tcl
+	$(PYTHON_EXE) flow/lib/gds_pins.py $(TOP)/final_unpinned.gds $@ niamey

@@ -1,0 +1,74 @@
+source flow/niamey/setup.tcl
+source flow/lib/corners.tcl
+source flow/lib/routing.tcl
+source flow/lib/fences.tcl
+read_platform_corners {SS FF} $macros $blocks
+load_stage $level clock
+read_built_constraints flow/sdc/${level}_flow.sdc
+read_wire_values
+set_layers $signal_top
+dont_use_cells
+
+# The spine's M2 keeps a reserve for pin access. Over the partitions only M6 and M7 are
+# free, and the trunk there takes two tracks a wire.
+set_global_routing_layer_adjustment M2 0.20
+set_global_routing_layer_adjustment M3 0.10
+set_global_routing_layer_adjustment M4-M7 0.0
+global_route -allow_congestion -congestion_iterations 150 \
+    -congestion_report_file build/flow/$level/global_route_congestion.rpt
+estimate_parasitics -global_routing
+report_corners build/flow/$level/global_route_report.txt "$level global route, before repair"
+
+# repair on the global routes, keeping new buffers in their fences
+set hold_margin 10
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+regroup_by_fences
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_corners build/flow/$level/global_route_repaired.txt "$level global route, repaired"
+save_stage $level global_route
+
+set setup_floor -200
+if {[worst_slack -max -scene SS] < $setup_floor} {
+    error "setup at SS misses by more than [expr {-$setup_floor}] ps on the global routes"
+}
+report_antennas build/flow/$level/global_route_antennas.txt
+
+detailed_route -output_drc build/flow/$level/route_drc.rpt -top_routing_layer $signal_top
+report_antennas build/flow/$level/route_antennas.txt
+
+set extraction [list -ext_model_file $platform/rcx_patterns.rules]
+repair_routed_timing -rounds 3 -hold_margin $hold_margin -extract_args $extraction \
+    -route_args [list -top_routing_layer $signal_top -output_drc build/flow/$level/route_drc.rpt]
+set routed_markers [drc_markers build/flow/$level/route_drc.rpt]
+save_stage $level detailed_route
+
+# decap first and plain filler in the rest, as in the partition
+set decaps {}
+set fillers {}
+foreach flavour {R L SL} {
+    foreach size {10 6 4 2 1} {
+        lappend decaps DECAPx${size}_ASAP7_75t_$flavour
+    }
+    lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement [concat $decaps $fillers]
+detailed_route -check_only -output_drc build/flow/$level/fill_drc.rpt
+if {[drc_markers build/flow/$level/fill_drc.rpt] > $routed_markers} {
+    puts "fill: decap adds markers, filler alone instead"
+    remove_fillers
+    filler_placement $fillers
+    detailed_route -check_only -output_drc build/flow/$level/fill_drc.rpt
+}
+global_connect
+check_placement
+check_supplies
+report_fill build/flow/$level/fill.txt $decaps $fillers [drc_markers build/flow/$level/fill_drc.rpt]
+save_stage $level route
+
+extract_parasitics {*}$extraction
+report_corners build/flow/$level/route_report.txt "$level detailed route, extracted"
