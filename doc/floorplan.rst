@@ -59,8 +59,11 @@ East edge   1       R0               west, into bank 1's channel
 
 The outer columns are flush with the core and the middle two stand back to back, so that
 no row piece between a macro and an edge is too short for taps. Each channel is
-(142.560 − 4 x 16.720) / 2 = 37.84 um wide. The columns are 168 um tall. Of the 117.7 um
-of height left, two thirds lie under the banks towards the inner edge, where the
+(142.560 − 4 x 16.720) / 2 = 37.84 um wide. The two SRAMs of a column stand 0.432 um
+(nine M4 tracks) apart, so the columns are 168.432 um tall. Abutted, the wire to the upper
+SRAM's first pin passed the lower one's edge under the M4 spacing (four router markers in
+the first routed partition); routing below M5 is blocked in the gap, so no wire is led
+between the two. Of the 117.3 um of height left, two thirds lie under the banks towards the inner edge, where the
 statistics, lanes and regenerator need most of the area, and one third above them for the
 input stage and the division unit. The regenerator's 256x64 table sits in the west corner
 of the inner edge, MY, with its pins facing east into the regenerator. Rows are cut 2 um
@@ -129,16 +132,22 @@ the 12 um allowed. The die width is rounded up to 0.432 um and the height to 0.5
 Channels are placement blockages without taps, since their rows would be too short for a
 tap, and carry routes only.
 
-The power store's two 256x128 SRAMs are 84 um long, which the spine cannot hold upright,
-so they lie turned at the spine's middle: the north one R90 with its pins facing south,
-the south one R270 with its pins facing north, 2 um from the partition edges. The store's
-logic sits in the 12.4 um between their pin edges.
+The power store's two 256x128 SRAMs are 84 um long, which the spine cannot hold upright.
+They stand upright (R0) in the west column, one over the other about the spine's centre
+line, 2 um west of the first partition column, with their pins facing west into the
+column, where the store's logic sits beside the reference intake that feeds it. Turned in
+the spine, as first planned, their pins could not be reached by the router: each pin is a
+24 nm square on M4 at the long edge, inside the macro's own M4 blockage, so it can only be
+entered along M4 from outside that edge. The two SRAMs stand 0.432 um apart, on their M4
+tracks, with routing below M4 blocked between them.
 
 Cell inputs and their ``tready`` leave on the north edge over partitions 0 to 3 and on
 the south edge over partitions 4 to 7, each within its own partition's span. Residuals
 leave on the east edge beside the spine. The transmit reference, the AXI4-Lite port and
 ``axil_phase``, the power control, ``rst_n`` and scan are on the west edge, and ``clk``
-sits on the west edge 4 um above the southwest corner.
+sits on the west edge 4 um above the southwest corner. The north and south pins are on M3,
+clear of the M5 supply stripes and of their vias to the edge rows' rails, which shorted
+ten pins on M5 in the first routed top.
 
 Top placement
 -------------
