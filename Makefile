@@ -304,3 +304,4 @@ check-clock-tree: $(FLAT_TOP_NETLIST) $(CHAN)/final.gds
 	done; done; \
 	exit $$status
 include flow/backend.mk
+include flow/handoff.mk

@@ -1,0 +1,97 @@
+# the top's views, the hand-off of both levels and the sign-off of the whole block
+
+CORNERS := SS TT FF
+HANDOFF := build/handoff
+SIGNOFF_OUT := build/signoff
+SIGNOFF_JOBS ?= 4
+
+.PHONY: top-views handoff handoff-chan handoff-top check-upf signoff signoff-clean signoff-chan signoff-top
+
+# top views, one corner a session, so each view keeps its own clock-to-output
+top-views: $(TOP)/views.done
+
+$(TOP)/views.sum: FORCE $(TOP)/final.gds $(CHAN)/views.done
+	@$(call fingerprint,$@,$(TOP)/final.odb $(TOP)/final_SS.spef $(FLOW_LIB) flow/niamey/setup.tcl \
+		flow/niamey/views.tcl flow/sdc/niamey_view.sdc flow/sdc/niamey_func.sdc \
+		$(foreach corner,$(CORNERS),$(CHAN)/views/niamey_chan_$(corner).lib))
+$(TOP)/views.done: $(TOP)/views.sum
+	for corner in $(CORNERS); do \
+		FLOW_CORNER=$$corner $(LAYOUT) -log $(TOP)/views_$$corner.log flow/niamey/views.tcl || exit 1; \
+	done
+	touch $@
+
+# power intent: every instance, port and signal that the block's UPF names is in the RTL,
+# and the check finds each wrong name in its own case
+UPF_CHECK := $(FLOW)/upf
+check-upf:
+	tclsh tests/upf/names.tcl flow/upf/niamey.upf niamey $(RTL_DIR)
+	@mkdir -p $(UPF_CHECK); \
+	if tclsh tests/upf/names.tcl tests/cases/upf/wrong_names.upf niamey $(RTL_DIR) > $(UPF_CHECK)/wrong_names.log 2>&1; then \
+		echo "the UPF name check passed tests/cases/upf/wrong_names.upf"; exit 1; \
+	fi; \
+	cat $(UPF_CHECK)/wrong_names.log; \
+	grep -q '^upf names: 11 named, 4 missing' $(UPF_CHECK)/wrong_names.log
+
+# hand-off: what the flow built for a level, and the constraints and power intent it was
+# built to, copied under the level's name
+handoff: handoff-chan handoff-top
+handoff-chan: $(HANDOFF)/niamey_chan/SHA256SUMS
+handoff-top: $(HANDOFF)/niamey/SHA256SUMS
+
+handoff_sources = $(FLOW)/$(1)/final.gds $(FLOW)/$(1)/views/$(1).lef \
+	$(foreach corner,$(CORNERS),$(FLOW)/$(1)/views/$(1)_$(corner).lib) $(FLOW)/$(1)/final.v \
+	$(foreach corner,$(CORNERS),$(FLOW)/$(1)/final_$(corner).spef) \
+	$(foreach mode,$(MODES),flow/sdc/$(1)_$(mode).sdc) flow/upf/$(1).upf
+
+# A level's folder is filled beside its place and moved in only when complete.
+handoff_copy = rm -rf $(HANDOFF)/$(1) $(HANDOFF)/$(1).partial && mkdir -p $(HANDOFF)/$(1).partial && \
+	for source in $(call handoff_sources,$(1)); do \
+		test -f $$source || { echo "hand-off of $(1): $$source was not built"; rm -rf $(HANDOFF)/$(1).partial; exit 1; }; \
+		name=$$(basename $$source); \
+		case $$name in final.*) name=$(1).$${name\#final.};; final_*) name=$(1)_$${name\#final_};; esac; \
+		cp $$source $(HANDOFF)/$(1).partial/$$name || exit 1; \
+	done && \
+	(cd $(HANDOFF)/$(1).partial && sha256sum * > ../$(1).sums && mv ../$(1).sums SHA256SUMS) && \
+	mv $(HANDOFF)/$(1).partial $(HANDOFF)/$(1)
+
+$(FLOW)/handoff_niamey_chan.sum: FORCE $(CHAN)/views.done
+	@$(call fingerprint,$@,$(call handoff_sources,niamey_chan))
+$(HANDOFF)/niamey_chan/SHA256SUMS: $(FLOW)/handoff_niamey_chan.sum
+	$(call handoff_copy,niamey_chan)
+
+$(FLOW)/handoff_niamey.sum: FORCE $(TOP)/views.done
+	@$(call fingerprint,$@,$(call handoff_sources,niamey) tests/upf/names.tcl $(TOP_RTL) $(CHAN_RTL))
+$(HANDOFF)/niamey/SHA256SUMS: $(FLOW)/handoff_niamey.sum
+	tclsh tests/upf/names.tcl flow/upf/niamey.upf niamey $(RTL_DIR)
+	$(call handoff_copy,niamey)
+
+# Sign-off from a clean build: every step runs, also after a failure, each into its own
+# log, and the target fails when any step failed.
+SIGNOFF_STEPS := signoff-clean chan-views top-views handoff signoff-chan signoff-top \
+	checks check-flat check-clock-tree check-upf
+
+signoff:
+	@mkdir -p $(SIGNOFF_OUT)/steps && rm -f $(SIGNOFF_OUT)/steps/*.log; \
+	passed=0; failed=0; begin=$$(date +%s); \
+	for step in $(SIGNOFF_STEPS); do \
+		start=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$step > $(SIGNOFF_OUT)/steps/$$step.log 2>&1; then \
+			result=pass; passed=$$((passed + 1)); \
+		else \
+			result=FAIL; failed=$$((failed + 1)); \
+		fi; \
+		printf '%-4s  %-16s %6d s  %s\n' $$result $$step $$(($$(date +%s) - start)) $(SIGNOFF_OUT)/steps/$$step.log; \
+		if [ $$result = FAIL ]; then tail -n 15 $(SIGNOFF_OUT)/steps/$$step.log | sed 's/^/      /'; fi; \
+	done; \
+	echo "sign-off took $$(($$(date +%s) - begin)) s"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+signoff-clean:
+	rm -rf $(FLOW)
+
+signoff-chan:
+	signoff run signoff/niamey_chan.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/niamey_chan
+
+signoff-top:
+	signoff run signoff/niamey.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/niamey
