@@ -1,0 +1,149 @@
+Niamey-SIC hand-off
+===================
+
+The block is handed to chip integration at two levels. The channel partition ``niamey_chan`` is hardened once and
+placed eight times, and the top ``niamey`` contains the partition's layout in each of its eight places, so the
+top's GDS is complete. Each level comes with its abstract, timing views, netlist, parasitics, constraints by mode
+and power intent.
+
+``make handoff`` builds whatever is out of date in the flow, up to each level's GDS and views, and copies the
+files into ``build/handoff/niamey_chan/`` and ``build/handoff/niamey/``. Every file is taken from what the flow
+built or from the committed constraints and power intent, never written for the hand-off. The copy stops with an
+error when any file is missing, and a folder is copied again only when the content of one of its sources has
+changed. Each folder ends with ``SHA256SUMS``, the checksums of its files. ``make handoff-chan`` and
+``make handoff-top`` collect one level each.
+
+Files
+-----
+
+In the table, ``<level>`` is ``niamey_chan`` or ``niamey`` and ``<corner>`` is ``SS``, ``TT`` or ``FF``.
+
+.. list-table:: Hand-off files of each level
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - File
+     - Contents
+     - Source and make target
+   * - ``<level>.gds``
+     - layout with the pins copied to the drawn datatype; the SRAMs are empty cells, because the kit has no
+       layout for them
+     - ``build/flow/<level>/final.gds``, ``chan-finish`` and ``top-finish``
+   * - ``<level>.lef``
+     - abstract with every occupied layer blocked, written at SS
+     - ``build/flow/<level>/views/``, ``chan-views`` and ``top-views``
+   * - ``<level>_<corner>.lib``
+     - timing view of one corner
+     - ``build/flow/<level>/views/``, ``chan-views`` and ``top-views``
+   * - ``<level>.v``
+     - routed netlist without taps, fill and decap cells; the top instantiates ``niamey_chan`` as a block
+     - ``build/flow/<level>/final.v``, ``chan-finish`` and ``top-finish``
+   * - ``<level>_<corner>.spef``
+     - extracted parasitics of the routed layout
+     - ``build/flow/<level>/final_<corner>.spef``, ``chan-finish`` and ``top-finish``
+   * - ``<level>_func.sdc``, ``<level>_scan_shift.sdc``
+     - constraints of the functional and the scan shift mode
+     - ``flow/sdc/``
+   * - ``<level>.upf``
+     - power intent in IEEE 1801 (UPF 3.0)
+     - ``flow/upf/``
+
+The kit has one set of extraction rules, so the three SPEF files of a level hold the same extraction. The timing
+views are written from the routed database with its clock tree and extracted parasitics, so the top can balance
+its tree to the partition's own clock latency. Each corner is written in its own session, because with several
+corners loaded the fast view would get the slow corner's clock-to-output. The views are written with the
+functional constraints less the inputs' driving cell, which would otherwise add the slow library's buffer to
+every arc of every corner (``flow/sdc/niamey_chan_view.sdc`` and ``flow/sdc/niamey_view.sdc``).
+
+The constraints are in ps and fF. They source ``/opt/signoff/sdc.tcl``, the sign-off command's helper that sets
+the port budgets against the mean clock arrival of the registers (``at_mean_arrival``), so a tool that reads them
+must have the helper or a procedure of the same name.
+
+Power intent
+------------
+
+The block has two power domains on three supplies. ``VDD_SNS`` is switched off-chip by the radio unit's power
+manager, so the block holds no power switch.
+
+.. list-table:: Power domains of ``niamey``
+   :header-rows: 1
+
+   * - Domain
+     - Supply set
+     - Power
+     - Ground
+     - Extent
+     - States
+   * - ``PD_TOP``
+     - ``SS_AON``
+     - ``VDD``
+     - ``VSS``
+     - the top, less the partitions
+     - ``ON``
+   * - ``PD_SNS``
+     - ``SS_SNS``
+     - ``VDD_SNS``
+     - ``VSS``
+     - ``u_chan0`` to ``u_chan7``
+     - ``ON``, ``OFF``
+
+Both rails are at 0.7 V, so no level shifter is needed, and the UPF says so. The partitions keep no state across
+an off period and have no retention. They are held in reset until the rail is back, as the power sequence in
+*Niamey-SIC specification* describes.
+
+Every partition output, ``scan_out`` included, passes a clamp in the always-on region. The clamps are instances
+in the RTL, not cells to be inserted: each is a ``niamey_clamp``, which holds one ``AND2x2_ASAP7_75t_R`` of the
+kit, at ``g_edge[c].g_clamp[b].u_clamp`` and ``g_edge[c].g_scan_clamp[b].u_clamp`` in ``niamey``. The UPF
+describes each partition's bank as a strategy ``iso_chan<c>`` of ``set_isolation`` on the outputs of
+``u_chan<c>``, located in the parent, supplied by ``SS_AON``, controlled by ``clamp_n[c]`` with the sense low and
+clamping to 0. ``clamp_n[c]`` is low while the power sequencer holds the clamps closed, and ``scan_en`` forces it
+high. An implementation tool must take these strategies as met by the existing cells and insert no isolation of
+its own. The clamp cells carry no isolation attribute, so a tool that checks the strategies against cells must be
+pointed at these instances.
+
+The partition's own UPF has one domain, ``PD_CHAN``, on the supply set ``SS_CHAN`` of its pins ``VDD`` and
+``VSS``, with the states ``ON`` and ``OFF``. It is meant for use of the partition alone. The block's UPF does not
+load it, because it describes the eight partitions as the single domain ``PD_SNS``.
+
+No tool on this machine reads IEEE 1801 in full. OpenROAD's ``read_upf`` takes a subset (domains, isolation,
+level shifters and power switches) and stops at ``upf_version`` and at the supply commands. The UPF files are
+therefore checked for their names only. ``make check-upf`` finds every instance and port of the ``-elements``
+lists and every ``-isolation_signal`` of ``flow/upf/niamey.upf`` in the RTL, with the bit inside the declared
+range, and must find the four wrong names of ``tests/cases/upf/wrong_names.upf``. The syntax and meaning of the
+commands themselves are not checked.
+
+Sign-off
+--------
+
+``make signoff`` rebuilds both levels from an empty ``build/flow`` and judges them. Every step runs, also after
+one has failed, into its own log in ``build/signoff/steps/``. A line with ``pass`` or ``FAIL`` is printed for each
+step, and the target fails when any step failed. The whole run takes hours.
+
+.. list-table:: Steps of ``make signoff``
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Step
+     - Runs
+   * - ``signoff-clean``
+     - removes ``build/flow``
+   * - ``chan-views``
+     - the partition from synthesis to its GDS and views
+   * - ``top-views``
+     - the top from synthesis to its GDS and views
+   * - ``handoff``
+     - the hand-off folders of both levels
+   * - ``signoff-chan``, ``signoff-top``
+     - the sign-off command on ``signoff/niamey_chan.toml`` and ``signoff/niamey.toml``, into
+       ``build/signoff/niamey_chan`` and ``build/signoff/niamey``
+   * - ``checks``
+     - scan shift, isolation with ``VDD_SNS`` off, X after reset and cell counts, as *Niamey-SIC checks beside
+       sign-off* describes
+   * - ``check-flat``, ``check-clock-tree``
+     - flat timing and the clock tree of the whole block
+   * - ``check-upf``
+     - the UPF's names against the RTL
+
+The static IR drop of each rail is judged by the sign-off command and reported in ``report.json`` of each level's
+folder. The four-state isolation results are in ``build/checks/isolation`` and
+``build/checks/isolation_netlist``.
