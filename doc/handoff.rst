@@ -99,7 +99,8 @@ describes each partition's bank as a strategy ``iso_chan<c>`` of ``set_isolation
 clamping to 0. ``clamp_n[c]`` is low while the power sequencer holds the clamps closed, and ``scan_en`` forces it
 high. An implementation tool must take these strategies as met by the existing cells and insert no isolation of
 its own. The clamp cells carry no isolation attribute, so a tool that checks the strategies against cells must be
-pointed at these instances.
+pointed at these instances. The UPF names RTL objects. In the netlists and the layout the clamps keep their names
+(``g_edge[c].g_clamp[b].u_clamp/u_and``), but the net ``clamp_n[c]`` takes a name of the synthesis tool's own.
 
 The partition's own UPF has one domain, ``PD_CHAN``, on the supply set ``SS_CHAN`` of its pins ``VDD`` and
 ``VSS``, with the states ``ON`` and ``OFF``. It is meant for use of the partition alone. The block's UPF does not
