@@ -28,7 +28,9 @@ set_timing_derate -early -cell_check 1.10 $sram_cells
 set_timing_derate -late -cell_check 1.10 $sram_cells
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+if {![info exists skip_driving_cell]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 set_max_transition 320 [all_outputs]
 
