@@ -42,7 +42,7 @@ detailed_route -output_drc build/flow/$level/route_drc.rpt -top_routing_layer $s
 report_antennas build/flow/$level/route_antennas.txt
 
 set extraction [list -ext_model_file $platform/rcx_patterns.rules]
-repair_routed_timing -rounds 3 -hold_margin $hold_margin -extract_args $extraction \
+repair_routed_timing -rounds 5 -hold_margin $hold_margin -extract_args $extraction \
     -route_args [list -top_routing_layer $signal_top -output_drc build/flow/$level/route_drc.rpt]
 set routed_markers [drc_markers build/flow/$level/route_drc.rpt]
 save_stage $level detailed_route

@@ -23,6 +23,7 @@ report_corners build/flow/$level/global_route_report.txt "$level global route, b
 # since sign-off's extraction read a port's hold path 12 ps shorter than the flow's.
 set hold_margin 15
 global_route -start_incremental
+repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -46,7 +47,7 @@ report_antennas build/flow/$level/route_antennas.txt
 
 # setup, hold and slew on extracted wires, each round routed again
 set extraction [list -ext_model_file $platform/rcx_patterns.rules]
-repair_routed_timing -rounds 3 -hold_margin $hold_margin -extract_args $extraction \
+repair_routed_timing -rounds 5 -hold_margin $hold_margin -extract_args $extraction \
     -route_args [list -top_routing_layer $signal_top -output_drc build/flow/$level/route_drc.rpt]
 set routed_markers [drc_markers build/flow/$level/route_drc.rpt]
 save_stage $level detailed_route
