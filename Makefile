@@ -243,12 +243,13 @@ NETLISTS := $(CHECKS)/netlist
 .PHONY: checks check-scan check-isolation check-xprop check-cells
 checks: check-scan check-isolation check-xprop check-cells
 
-$(NETLISTS)/niamey_chan.v: $(CHAN)/place.odb
+# the routed levels' netlists, without fill, decap and taps
+$(NETLISTS)/niamey_chan.v: $(CHAN)/final.gds
 	mkdir -p $(NETLISTS)
-	FLOW_LEVEL=niamey_chan FLOW_NETLIST=$@ $(LAYOUT) flow/check/write_netlist.tcl
-$(NETLISTS)/niamey.v: $(TOP)/place.odb
+	cp $(CHAN)/final.v $@
+$(NETLISTS)/niamey.v: $(TOP)/final.gds
 	mkdir -p $(NETLISTS)
-	FLOW_LEVEL=niamey FLOW_NETLIST=$@ $(LAYOUT) flow/check/write_netlist.tcl
+	cp $(TOP)/final.v $@
 $(CHECKS)/cells/asap7_cells.v: tests/scan/cell_models.tcl rtl/lib/sim/icg_model.v
 	tclsh tests/scan/cell_models.tcl $(CHECKS)/cells rtl/lib/sim/icg_model.v
 
@@ -270,17 +271,27 @@ check-xprop:
 	$(SIMULATE) tests/xprop/niamey.f xprop_tb $(CHECKS)/xprop/xprop.log 900
 
 # the partition first, since the top's count reads the partition's
-check-cells: $(CHAN)/place.odb $(TOP)/place.odb
+check-cells: $(CHAN)/final.gds $(TOP)/final.gds
 	status=0; \
 	timeout 600 env FLOW_LEVEL=niamey_chan $(LAYOUT) flow/check/check_cells.tcl || status=1; \
 	timeout 600 env FLOW_LEVEL=niamey $(LAYOUT) flow/check/check_cells.tcl || status=1; \
 	exit $$status
 
-# flat timing and the clock tree over the whole block (placed estimates until the top is routed)
+# Flat timing and the clock tree over the whole block, on the routed top and its
+# extraction; FLAT_STAGE=place judges the placed top with estimated wires instead.
 FLAT := $(CHECKS)/flat
-FLAT_TOP_NETLIST ?= $(FLAT)/niamey_place.v
-FLAT_TOP_SPEF ?= $(FLAT)/niamey_place.spef
-FLAT_ESTIMATE ?= 1
+FLAT_STAGE ?= final
+ifeq ($(FLAT_STAGE),place)
+FLAT_TOP_NETLIST := $(FLAT)/niamey_place.v
+FLAT_TOP_SPEF := $(FLAT)/niamey_place.spef
+FLAT_ESTIMATE := 1
+FLAT_TOP_INPUT := $(FLAT_TOP_NETLIST)
+else
+FLAT_TOP_NETLIST := $(TOP)/final.v
+FLAT_TOP_SPEF := $(TOP)/final_CORNER.spef
+FLAT_ESTIMATE := 0
+FLAT_TOP_INPUT := $(TOP)/final.gds
+endif
 FLAT_ENV = FLAT_OUT=$(FLAT) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_ESTIMATE=$(FLAT_ESTIMATE)
 .PHONY: check-flat check-clock-tree
 check-flat check-clock-tree: FLOW_THREADS := 4
@@ -288,7 +299,7 @@ check-flat check-clock-tree: FLOW_THREADS := 4
 $(FLAT)/niamey_place.v: $(TOP)/place.odb flow/check/flat_estimate.tcl
 	FLAT_OUT=$(FLAT) $(LAYOUT) flow/check/flat_estimate.tcl
 
-check-flat: $(FLAT_TOP_NETLIST) $(CHAN)/final.gds
+check-flat: $(FLAT_TOP_INPUT) $(CHAN)/final.gds
 	status=0; \
 	for corner in SS FF; do for mode in $(MODES); do \
 		timeout 1800 env $(FLAT_ENV) FLAT_CORNER=$$corner FLAT_MODE=$$mode \
@@ -296,7 +307,7 @@ check-flat: $(FLAT_TOP_NETLIST) $(CHAN)/final.gds
 	done; done; \
 	exit $$status
 
-check-clock-tree: $(FLAT_TOP_NETLIST) $(CHAN)/final.gds
+check-clock-tree: $(FLAT_TOP_INPUT) $(CHAN)/final.gds
 	status=0; \
 	for level in niamey_chan niamey; do for corner in SS FF; do \
 		timeout 1800 env $(FLAT_ENV) FLAT_LEVEL=$$level FLAT_CORNER=$$corner \

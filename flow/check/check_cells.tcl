@@ -1,9 +1,11 @@
-# Threshold flavours of a placed level's cells, and the partition's utilisation, from its DEF.
-# FLOW_LEVEL names the level, and FLOW_CHECK_DEF may name another DEF of it to judge. The
-# counts of the flow's own DEF are written to build/checks/cells/LEVEL.tsv, and the top's
-# check adds the eight partitions from the partition's file. Exits 1 on any failure.
+# Threshold flavours of a level's cells, and the partition's utilisation, from its DEF.
+# FLOW_LEVEL names the level, FLOW_STAGE the flow's stage (final unless given), and
+# FLOW_CHECK_DEF may name another DEF of it to judge. The counts of the flow's own DEF are
+# written to build/checks/cells/LEVEL.tsv, and the top's check adds the eight partitions
+# from the partition's file. Exits 1 on any failure.
 set level $env(FLOW_LEVEL)
-set def build/flow/$level/place.def
+set stage [expr {[info exists env(FLOW_STAGE)] ? $env(FLOW_STAGE) : "final"}]
+set def build/flow/$level/$stage.def
 set own [expr {![info exists env(FLOW_CHECK_DEF)]}]
 if {!$own} { set def $env(FLOW_CHECK_DEF) }
 set out build/checks/cells
@@ -54,13 +56,12 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $area}]
         continue
     }
-    if {[$master getType] ne "CORE_SPACER"} {
-        set cell_area [expr {$cell_area + $area}]
-    }
     if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+        if {[string match TAPCELL* $name]} { set cell_area [expr {$cell_area + $area}] }
         incr aside
         continue
     }
+    set cell_area [expr {$cell_area + $area}]
     if {![regexp {_ASAP7_75t_(R|L|SL)$} $name -> suffix]} {
         fail "$name ([$inst getName]) has no threshold flavour"
         continue
