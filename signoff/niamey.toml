@@ -55,3 +55,8 @@ reason = "power-control levels from the radio unit's power manager, asynchronous
 workload = "test=workload"
 from_ns = "vdd_peak_start_ns"
 to_ns = "vdd_peak_end_ns"
+# feed points, one a bump: written by flow/lib/bump_sources.py from the top's floorplan
+sources.VDD = [["M9", 4.000, 25.000], ["M9", 4.000, 125.000], ["M9", 4.000, 225.000], ["M9", 4.000, 325.000], ["M9", 4.000, 425.000], ["M9", 4.000, 525.000], ["M9", 104.000, 325.000], ["M9", 204.000, 325.000], ["M9", 304.000, 325.000], ["M9", 404.000, 325.000], ["M9", 504.000, 325.000], ["M9", 604.000, 325.000]]
+sources.VDD_SNS = [["M9", 69.200, 75.000], ["M9", 69.200, 175.000], ["M9", 69.200, 275.000], ["M9", 69.200, 375.000], ["M9", 69.200, 475.000], ["M9", 69.200, 575.000], ["M9", 119.200, 25.000], ["M9", 119.200, 125.000], ["M9", 119.200, 225.000], ["M9", 119.200, 425.000], ["M9", 119.200, 525.000], ["M9", 169.200, 75.000], ["M9", 169.200, 175.000], ["M9", 169.200, 275.000], ["M9", 169.200, 375.000], ["M9", 169.200, 475.000], ["M9", 169.200, 575.000], ["M9", 219.200, 25.000], ["M9", 219.200, 125.000], ["M9", 219.200, 225.000], ["M9", 219.200, 425.000], ["M9", 219.200, 525.000], ["M9", 269.200, 75.000], ["M9", 269.200, 175.000], ["M9", 269.200, 275.000], ["M9", 269.200, 375.000], ["M9", 269.200, 475.000], ["M9", 269.200, 575.000], ["M9", 319.200, 25.000], ["M9", 319.200, 125.000], ["M9", 319.200, 225.000], ["M9", 319.200, 425.000], ["M9", 319.200, 525.000], ["M9", 369.200, 75.000], ["M9", 369.200, 175.000], ["M9", 369.200, 275.000], ["M9", 369.200, 375.000], ["M9", 369.200, 475.000], ["M9", 369.200, 575.000], ["M9", 419.200, 25.000], ["M9", 419.200, 125.000], ["M9", 419.200, 225.000], ["M9", 419.200, 425.000], ["M9", 419.200, 525.000], ["M9", 469.200, 75.000], ["M9", 469.200, 175.000], ["M9", 469.200, 275.000], ["M9", 469.200, 375.000], ["M9", 469.200, 475.000], ["M9", 469.200, 575.000], ["M9", 519.200, 25.000], ["M9", 519.200, 125.000], ["M9", 519.200, 225.000], ["M9", 519.200, 425.000], ["M9", 519.200, 525.000], ["M9", 569.200, 75.000], ["M9", 569.200, 175.000], ["M9", 569.200, 275.000], ["M9", 569.200, 375.000], ["M9", 569.200, 475.000], ["M9", 569.200, 575.000], ["M9", 619.200, 25.000], ["M9", 619.200, 125.000], ["M9", 619.200, 225.000], ["M9", 619.200, 425.000], ["M9", 619.200, 525.000]]
+sources.VSS = [["M9", 11.600, 75.000], ["M9", 11.600, 175.000], ["M9", 11.600, 275.000], ["M9", 11.600, 375.000], ["M9", 11.600, 475.000], ["M9", 11.600, 575.000], ["M9", 61.600, 25.000], ["M9", 61.600, 125.000], ["M9", 61.600, 225.000], ["M9", 61.600, 325.000], ["M9", 61.600, 425.000], ["M9", 61.600, 525.000], ["M9", 111.600, 75.000], ["M9", 111.600, 175.000], ["M9", 111.600, 275.000], ["M9", 111.600, 375.000], ["M9", 111.600, 475.000], ["M9", 111.600, 575.000], ["M9", 161.600, 25.000], ["M9", 161.600, 125.000], ["M9", 161.600, 225.000], ["M9", 161.600, 325.000], ["M9", 161.600, 425.000], ["M9", 161.600, 525.000], ["M9", 211.600, 75.000], ["M9", 211.600, 175.000], ["M9", 211.600, 275.000], ["M9", 211.600, 375.000], ["M9", 211.600, 475.000], ["M9", 211.600, 575.000], ["M9", 261.600, 25.000], ["M9", 261.600, 125.000], ["M9", 261.600, 225.000], ["M9", 261.600, 325.000], ["M9", 261.600, 425.000], ["M9", 261.600, 525.000], ["M9", 311.600, 75.000], ["M9", 311.600, 175.000], ["M9", 311.600, 275.000], ["M9", 311.600, 375.000], ["M9", 311.600, 475.000], ["M9", 311.600, 575.000], ["M9", 361.600, 25.000], ["M9", 361.600, 125.000], ["M9", 361.600, 225.000], ["M9", 361.600, 325.000], ["M9", 361.600, 425.000], ["M9", 361.600, 525.000], ["M9", 411.600, 75.000], ["M9", 411.600, 175.000], ["M9", 411.600, 275.000], ["M9", 411.600, 375.000], ["M9", 411.600, 475.000], ["M9", 411.600, 575.000], ["M9", 461.600, 25.000], ["M9", 461.600, 125.000], ["M9", 461.600, 225.000], ["M9", 461.600, 325.000], ["M9", 461.600, 425.000], ["M9", 461.600, 525.000], ["M9", 511.600, 75.000], ["M9", 511.600, 175.000], ["M9", 511.600, 275.000], ["M9", 511.600, 375.000], ["M9", 511.600, 475.000], ["M9", 511.600, 575.000], ["M9", 561.600, 25.000], ["M9", 561.600, 125.000], ["M9", 561.600, 225.000], ["M9", 561.600, 325.000], ["M9", 561.600, 425.000], ["M9", 561.600, 525.000], ["M9", 611.600, 75.000], ["M9", 611.600, 175.000], ["M9", 611.600, 275.000], ["M9", 611.600, 375.000], ["M9", 611.600, 475.000], ["M9", 611.600, 575.000]]
+
