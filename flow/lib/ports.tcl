@@ -3,10 +3,11 @@ proc is_buffer {inst} {
 }
 
 # A buffer at the pin of every signal port, unless the port's only cell is already a
-# buffer or inverter within reach of the pin, so that each switching port has one first
-# and an output's slew does not hang on a wire inside the level. The buffers are kept
-# through later repair. Clock ports are left to the tree, whose root buffer they get.
-proc buffer_ports {cell {reach 10.0}} {
+# buffer or inverter within reach of the pin (output_reach for outputs, input_reach for
+# inputs, in um), so that each switching port has one first and an output's slew does not
+# hang on a wire inside the level. The buffers are kept through later repair. Clock ports
+# are left to the tree, whose root buffer they get.
+proc buffer_ports {cell {output_reach 10.0} {input_reach 10.0}} {
     set block [ord::get_db_block]
     set sources {}
     foreach clock [all_clocks] {
@@ -25,6 +26,7 @@ proc buffer_ports {cell {reach 10.0}} {
             set inst [[lindex $iterms 0] getInst]
             lassign [centre $inst] inst_x inst_y
             set distance [expr {abs([ord::dbu_to_microns $inst_x] - $x) + abs([ord::dbu_to_microns $inst_y] - $y)}]
+            set reach [expr {[$bterm getIoType] eq "OUTPUT" ? $output_reach : $input_reach}]
             if {[is_buffer $inst] && $distance <= $reach} {
                 set_dont_touch [get_cells [$inst getName]]
                 continue
