@@ -109,3 +109,13 @@ or partitions. Overflow and DRC are empty until routing is run.
      - 4
      - 54,454
      - 10,203
+   * - `008 <008-partition-signoff-pass.rst>`_
+     - niamey_chan
+     - sign-off
+     - +13.4
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 70,959
+     - 10,749
