@@ -53,8 +53,15 @@ $(TOP)/route.sum: FORCE $(TOP)/clock.odb
 $(TOP)/route.odb: $(TOP)/route.sum
 	$(LAYOUT) -log $(TOP)/route.log flow/niamey/route.tcl
 
-$(TOP)/final.sum: FORCE $(TOP)/route.odb $(CHAN)/final.gds
-	@$(call fingerprint,$@,$(TOP)/route.odb $(CHAN)/final.gds $(FLOW_LIB) flow/lib/gds_pins.py \
+# the last setup misses mended on the routed database by threshold swaps alone
+top-eco: $(TOP)/eco.odb
+$(TOP)/eco.sum: FORCE $(TOP)/route.odb
+	@$(call fingerprint,$@,$(TOP)/route.odb $(FLOW_LIB) flow/sdc/niamey_func.sdc flow/niamey/setup.tcl flow/niamey/eco.tcl)
+$(TOP)/eco.odb: $(TOP)/eco.sum
+	$(LAYOUT) -log $(TOP)/eco.log flow/niamey/eco.tcl
+
+$(TOP)/final.sum: FORCE $(TOP)/eco.odb $(CHAN)/final.gds
+	@$(call fingerprint,$@,$(TOP)/eco.odb $(CHAN)/final.gds $(FLOW_LIB) flow/lib/gds_pins.py \
 		flow/niamey/setup.tcl flow/niamey/finish.tcl)
 $(TOP)/final.gds: $(TOP)/final.sum
 	$(LAYOUT) -log $(TOP)/finish.log flow/niamey/finish.tcl

@@ -1,7 +1,7 @@
 source flow/niamey/setup.tcl
 source flow/lib/corners.tcl
 read_platform_corners {SS FF} $macros $blocks
-load_stage $level route
+load_stage $level eco
 save_stage $level final
 
 set physical {}
