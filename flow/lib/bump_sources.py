@@ -1,8 +1,9 @@
-"""Prints the [power] sources of the top's sign-off configuration: one feed point a bump,
-on the 50 um bump map, each on its net's M9 strap in the bump's column.
+"""Prints the [power] sources of the top's sign-off configuration: the bumps of the 50 um
+map, each fed along its net's nearest M9 strap over the width of its pad.
 
-Bumps stand at the centres of a 50 um grid from the die's origin. A bump over a partition
-is VDD_SNS and any other VDD, except that every second bump, in a checkerboard, is VSS.
+Supply bumps stand at the centres of a 50 um grid from the die's origin, VDD_SNS over a
+partition and VDD elsewhere (spine, west column and edges). VSS bumps stand between
+them, at the grid's corners.
 
 Usage: python bump_sources.py FLOORPLAN.def PARTITION.lef
 """
@@ -44,23 +45,33 @@ def over_partition(x, y):
     return any(px <= x <= px + width and py <= y <= py + height for px, py in partitions)
 
 
+PAD = 16.0
 points = {"VDD": [], "VDD_SNS": [], "VSS": []}
-columns = int(die[2] // PITCH)
-rows = int(die[3] // PITCH)
-for column in range(columns):
-    for row in range(rows):
+
+
+def add_bump(name, x, y):
+    near = [strap for strap in straps[name] if abs(strap - x) <= PITCH / 2]
+    if not near:
+        return
+    strap = min(near, key=lambda s: abs(s - x))
+    for step in (-0.5, -0.25, 0.0, 0.25, 0.5):
+        height = y + step * PAD
+        if 0.0 <= height <= die[3]:
+            points[name].append((strap, height))
+
+
+columns = int(die[2] // PITCH) + 1
+rows = int(die[3] // PITCH) + 1
+for column in range(columns + 1):
+    for row in range(rows + 1):
         x = (column + 0.5) * PITCH
         y = (row + 0.5) * PITCH
-        if (column + row) % 2:
-            name = "VSS"
-        else:
-            name = "VDD_SNS" if over_partition(x, y) else "VDD"
-        inside = [s for s in straps[name] if column * PITCH <= s < (column + 1) * PITCH]
-        if not inside:
-            continue
-        points[name].append((min(inside, key=lambda s: abs(s - x)), y))
+        if x <= die[2] and y <= die[3]:
+            add_bump("VDD_SNS" if over_partition(x, y) else "VDD", x, y)
+        if column * PITCH <= die[2] and row * PITCH <= die[3]:
+            add_bump("VSS", column * PITCH, row * PITCH)
 
-print("# feed points, one a bump: written by flow/lib/bump_sources.py from the top's floorplan")
+print("# feed points, five along each bump's pad: written by flow/lib/bump_sources.py from the top's floorplan")
 for name, found in points.items():
     entries = ", ".join(f'["M9", {x:.3f}, {y:.3f}]' for x, y in found)
     print(f"sources.{name} = [{entries}]")
