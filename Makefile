@@ -294,12 +294,12 @@ FLAT_TOP_INPUT := $(TOP)/final.gds
 endif
 FLAT_ENV = FLAT_OUT=$(FLAT) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_ESTIMATE=$(FLAT_ESTIMATE)
 .PHONY: check-flat check-clock-tree
-check-flat check-clock-tree: FLOW_THREADS := 4
 
 $(FLAT)/niamey_place.v: $(TOP)/place.odb flow/check/flat_estimate.tcl
 	FLAT_OUT=$(FLAT) $(LAYOUT) flow/check/flat_estimate.tcl
 
 check-flat: $(FLAT_TOP_INPUT) $(CHAN)/final.gds
+	mkdir -p $(FLAT)
 	status=0; \
 	for corner in SS FF; do for mode in $(MODES); do \
 		timeout 1800 env $(FLAT_ENV) FLAT_CORNER=$$corner FLAT_MODE=$$mode \
@@ -308,6 +308,7 @@ check-flat: $(FLAT_TOP_INPUT) $(CHAN)/final.gds
 	exit $$status
 
 check-clock-tree: $(FLAT_TOP_INPUT) $(CHAN)/final.gds
+	mkdir -p $(FLAT)
 	status=0; \
 	for level in niamey_chan niamey; do for corner in SS FF; do \
 		timeout 1800 env $(FLAT_ENV) FLAT_LEVEL=$$level FLAT_CORNER=$$corner \

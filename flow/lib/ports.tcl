@@ -22,6 +22,7 @@ proc buffer_ports {cell {output_reach 10.0} {input_reach 10.0}} {
         set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
         set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
         set iterms [$net getITerms]
+        if {[llength $iterms] == 0} continue
         if {[llength $iterms] == 1} {
             set inst [[lindex $iterms 0] getInst]
             lassign [centre $inst] inst_x inst_y
