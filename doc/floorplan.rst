@@ -228,10 +228,42 @@ Insertion delay, limit                                     595 ps
 Skew across all registers, limit                           100 ps
 ==============================================  =========  ==========
 
-At the 0.36 ps/um of a buffered M6 and M7 trunk at SS that the plan's 830 um estimate
-assumed, 920 um takes about 330 ps, inside the 380 ps budget. The trunk, the branches and
-the trees are not built yet: these are budgets, and the placed timing below is with ideal
-clocks.
+The trunk has six BUFx16f buffers about 160 um apart. The tap feeds a branch buffer
+between each pair of partition columns, and each branch a column buffer on the centre line
+that drives the north and the south partition's clock pins. The top's registers are
+grouped by the nearest partition column into three kinds of root, each beside its column
+buffer and fed from the same branch:
+
+===================  ========================================================================
+Root                 Loads
+===================  ========================================================================
+``registers_<c>``    the column's plain registers and the power store's SRAM clocks
+``gates_<c>``        the column's clock gates, so that a gate is clocked ahead of plain
+                     registers by its own delay and the tree below it
+``north_<c>``,       the registers of the always-on strip beyond the partition; the feed
+``south_<c>``        crosses the partition on M6 and M7 from a buffer of its own beside the
+                     column buffer, so that it loads neither the branch nor the partition pins
+``axil``             the ``clk_axil`` divider's gate
+===================  ========================================================================
+
+The tree builder builds each root's tree and each gate's tree, but it does not balance a
+gated branch against a free one. A gate whose registers are reached sooner after its own
+clock pin than those of the slowest gate gets delay buffers ahead of its clock pin, and
+every root whose registers arrive earlier than the partitions' registers (the partition's
+clock pin plus the insertion of its timing view) gets delay buffers ahead of it. Before the
+gates had roots of their own and the strips had separate roots, the top's register
+arrivals at SS spread 237 ps (517 to 754 ps, estimated); one strip register on a column
+root held that whole column's tree 100 ps late.
+
+The extracted routes read the trunk and the trees slower than the placement estimates
+that the clock stage balances by. On the routed top (run 009) the tap is reached at
+260 ps and the column buffers at 384 to 397 ps at SS. The registers of the top arrive at
+591 to 679 ps (mean 646 ps) and those of the partitions at 615 to 676 ps, a spread of
+88 ps by mean arrival, within the 100 ps limit, but the last register is 84 ps over the
+595 ps insertion limit. The partition's own insertion (229 to 276 ps at SS from its
+view) is most of the excess over its 180 ps share. A trunk with buffers 80 um apart was
+tried and was slower (300 ps to the tap), since each stage then costs the buffer's own
+delay. The insertion delay stays open.
 
 Scan chains
 -----------
