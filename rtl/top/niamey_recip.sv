@@ -72,6 +72,11 @@ module niamey_recip (
   for (genvar k = 0; k < UNITS; k++) begin : g_divisor
     logic load;
     logic divisor_clock;
+    logic [15:0] divisor_word;
+    logic [17:0] divisor3_word;
+
+    assign divisor[k]  = divisor_word;
+    assign divisor3[k] = divisor3_word;
 
     niamey_clock_gate u_gate (
       .clk(clk),
@@ -84,15 +89,15 @@ module niamey_recip (
       assign load = valid_in;
 
       always_ff @(posedge divisor_clock) begin
-        divisor[k]  <= mantissa;
-        divisor3[k] <= {2'b00, mantissa} + {1'b0, mantissa, 1'b0};
+        divisor_word  <= mantissa;
+        divisor3_word <= {2'b00, mantissa} + {1'b0, mantissa, 1'b0};
       end
     end else begin : g_chain
       assign load = second[k-1];
 
       always_ff @(posedge divisor_clock) begin
-        divisor[k]  <= divisor[k-1];
-        divisor3[k] <= divisor3[k-1];
+        divisor_word  <= divisor[k-1];
+        divisor3_word <= divisor3[k-1];
       end
     end
   end

@@ -184,17 +184,27 @@ module niamey_txref (
       .gated_clk(recip_clock)
     );
 
+    // Each entry keeps its own registers, so that no array is written under several
+    // gated clocks, which tools read as a memory.
+    logic [40:0] symbol_word;
+    logic [14:0] power_word;
+    logic [15:0] recip_word;
+
     always_ff @(posedge symbol_clock) begin
-      queue_symbol[entry] <= {intake_last, intake_data};
+      symbol_word <= {intake_last, intake_data};
     end
 
     always_ff @(posedge power_clock) begin
-      queue_power[entry] <= {power_exp, power_zero, power_code};
+      power_word <= {power_exp, power_zero, power_code};
     end
 
     always_ff @(posedge recip_clock) begin
-      queue_recip[entry] <= recip;
+      recip_word <= recip;
     end
+
+    assign queue_symbol[entry] = symbol_word;
+    assign queue_power[entry]  = power_word;
+    assign queue_recip[entry]  = recip_word;
   end
 
   always_ff @(posedge clk) begin
