@@ -181,8 +181,8 @@ clean-flow:
 # target fails when any of them failed or ran past CI_STEP_SECONDS
 CI := build/ci
 
-# sign-off checks of the function, mutants included
-CI_CHECKS ?= lock,design,bench,mutants
+# sign-off checks of the function, coverage and mutants included
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_JOBS ?= 8
 CI_STEP_SECONDS ?= 1800
 CI_STEPS := ci-model ci-bench ci-flow ci-equiv ci-early ci-floorplan
