@@ -1,13 +1,13 @@
 Niamey-SIC checks beside sign-off
 =================================
 
-The sign-off command does not shift the scan chains, switch ``VDD_SNS`` off, start the design from an unknown
-state or count threshold flavours, and it times the top with the partition as a timing view. Four checks of the
-project's own cover the first four, and two more time the block flat and measure its clock tree. Each runs from make, exits
-with 1 when its figure misses or when it cannot run (a missing file, a compile error, a crash, a time-out or a
-log without its result line), and leaves its log under ``build/checks``. The simulations are four-state and use
-the kit's cell models where the kit keeps them, with the project's SRAM and clock gate models from
-``rtl/lib/sim``. The simulator's command line is kept in ``tools/``.
+The sign-off command does not shift the scan chains, switch ``VDD_SNS`` off, start the design from an unknown state
+or count threshold flavours, and it times the top with the partition as a timing view. Four checks of the project's
+own cover the first four, and two more time the block flat and measure its clock tree. Each runs from make, exits
+with 1 when its figure misses or when it cannot run (a missing file, a compile error, a crash, a time-out or a log
+without its result line), and leaves its log under ``build/checks``. The simulations are four-state and use the
+kit's cell models where the kit keeps them, with the project's SRAM and clock gate models from ``rtl/lib/sim``. The
+simulator's command line is kept in ``tools/``.
 
 .. list-table:: Checks
    :header-rows: 1
@@ -18,44 +18,45 @@ the kit's cell models where the kit keeps them, with the project's SRAM and cloc
      - Reads
      - Passes when
    * - ``check-scan``
-     - the placed netlist of each level with its scan flops and chains
-     - ``place.odb`` and ``scan_chains.tsv`` of both levels
+     - the routed netlist of each level with its scan flops and chains
+     - ``final.v`` and ``scan_chains.tsv`` of both levels
      - every chain returns its input after its length, with the inversions of its stages
    * - ``check-isolation``
-     - the top's RTL and the top's placed netlist, each partition in a model of a switched rail
-     - the RTL, the placed netlists, the top's register record from synthesis
+     - the top's RTL and the top's routed netlist, each partition in a model of a switched rail
+     - the RTL, the routed netlists, the top's register record from synthesis
      - no X reaches an output or a register of the top while ``VDD_SNS`` is off
    * - ``check-xprop``
      - the block's RTL from the unknown state
      - the RTL
      - no control output is X once the resets have acted
    * - ``check-cells``
-     - the placed DEF of each level
-     - ``place.def`` of both levels
-     - SLVT cells are at most 32% of the cells, and the partition's utilisation is 53%
+     - the routed DEF of each level
+     - ``final.def`` of both levels
+     - SLVT cells are at most 32% of the cells, and the partition's utilisation rounds to at most 53%
    * - ``check-flat``
-     - the top's netlist with the routed partition in its eight places
-     - each level's netlist and SPEF
+     - the routed top's netlist with the routed partition in its eight places
+     - ``final.v`` and ``final_SS.spef`` or ``final_FF.spef`` of both levels
      - setup slack at SS and hold slack at FF are not negative, in both modes
    * - ``check-clock-tree``
      - the same flat block, and the routed partition alone
-     - each level's netlist and SPEF
+     - ``final.v`` and ``final_SS.spef`` or ``final_FF.spef`` of both levels
      - every register and SRAM clock pin is clocked, insertion delay is at most 595 ps and skew at most 100 ps,
        at SS and FF
 
 Scan shift
 ----------
 
-Each level's netlist is written from its placed database, so it holds the ``SDFH`` scan flops and the stitched
-chains. The kit has models of its RVT cells only. ``tests/scan/cell_models.tcl`` writes them again for the LVT
-and SLVT names into ``build/checks/cells``, leaving out ``ICGx1``, whose model is the project's.
-``tests/scan/chains.tcl`` reads the chain order from ``scan_chains.tsv`` and takes the expected length and
-polarity from it. Every stage must be an ``SDFH`` cell in the netlist, and its ``QN`` inverts, so a chain of n
-flops inverts when n is odd. At the top the 32 partition chains pass the clamps (AND gates) to ``scan_out``, so
-they keep the partition's length and polarity, and the top's four chains follow its own file.
+Each level's netlist is the flow's final netlist (``final.v``), copied to ``build/checks/netlist``, so it holds the
+``SDFH`` scan flops and the stitched chains. The kit has models of its RVT cells only.
+``tests/scan/cell_models.tcl`` writes them again for the LVT and SLVT names into ``build/checks/cells``, leaving
+out ``ICGx1``, whose model is the project's. ``tests/scan/chains.tcl`` reads the chain order from
+``scan_chains.tsv`` and takes the expected length and polarity from it. Every stage must be an ``SDFH`` cell in the
+netlist, and its ``QN`` inverts, so a chain of n flops inverts when n is odd. At the top the 32 partition chains
+pass the clamps (AND gates) to ``scan_out``, so they keep the partition's length and polarity, and the top's four
+chains follow its own file.
 
 The bench holds ``scan_en`` high, shifts at 100 MHz and leaves every functional input undriven. At the top the
-partitions are their own placed netlists, so the whole block is simulated at gate level, and the clamps must be
+partitions are their own routed netlists, so the whole block is simulated at gate level, and the clamps must be
 opened by ``scan_en`` alone because the sequencer's registers hold X. Each chain takes ``0011`` repeated (offset by
 the chain's number) for its length plus 64 cycles, then zeros with a single one. Every bit at ``scan_out`` is
 compared from the chain's length on, and the single one must come out exactly once.
@@ -64,7 +65,7 @@ Isolation with VDD_SNS off
 --------------------------
 
 Each ``u_chan<c>`` is replaced by ``tests/isolation/niamey_chan_off.sv``, a module of the same name in the
-check's own file list. While the rail is on it passes everything to the partition (the RTL, or the placed
+check's own file list. While the rail is on it passes everything to the partition (the RTL, or the routed
 netlist, renamed ``niamey_chan_powered`` in ``build/checks``). While the rail is off every output is X, and every
 input of the partition is X too, so the partition wakes with its state lost. Registers start at 0, so every X in
 the run comes from a partition.
@@ -79,7 +80,7 @@ recovery follow, in which both streams must move again.
 From the first reset until the clamps open again, every output of the block and every register of the top is
 checked for X or Z at each falling edge of ``clk``. The registers of the RTL are taken from synthesis's register
 record of the top (``synth_registers.tsv``). Each kept register bit names its RTL variable, and the bench checks
-each of the 629 variables (14,710 bits) through its hierarchical name. In the netlist run the bench checks the
+each of the 656 variables (14,710 bits) through its hierarchical name. In the netlist run the bench checks the
 output of each of the 14,710 flip-flops. After the clamps open only the control outputs are checked, because the
 partitions' datapath registers have no reset and hold X after the rail returns. The same holds for
 ``scan_out``, which the stitched chains drive.
@@ -102,19 +103,21 @@ its own registers take it.
 Threshold flavours and utilisation
 ----------------------------------
 
-``flow/check/check_cells.tcl`` reads a level's placed DEF and counts its cells by the suffix of their master
-(``_R``, ``_L`` or ``_SL``), with taps, fill and decaps aside and the SRAMs and partitions counted apart. A cell
-of no flavour is a failure. The top also counts the whole block, its own cells and eight partitions. The
-partition's utilisation is the area of its cells, taps and SRAMs over its core, as the floorplan takes it. The
-target of 53% is stated to a whole percent, so the figure fails when it rounds to more than 53.
+``flow/check/check_cells.tcl`` reads a level's final DEF (``FLOW_STAGE`` names another stage of the flow) and
+counts its cells by the suffix of their master (``_R``, ``_L`` or ``_SL``), with taps, fill and decaps aside and
+the SRAMs and partitions counted apart. A cell of no flavour is a failure. The top also counts the whole block,
+its own cells and eight partitions. The partition's utilisation is the area of its cells, taps and SRAMs over its
+core, as the floorplan takes it, so fill and decaps are left out. The target of 53% is stated to a whole percent,
+so the figure fails when it rounds to more than 53.
 
 Results
 -------
 
-The figures below are from the placed databases of both levels built from the RTL of commit ``673788b``, which
-is also the RTL of the checkout in which the checks ran. Run times are wall-clock times at four threads.
+The figures below are from run 010, the top's first sign-off, and were taken on the routed levels of the build
+at commit ``d6ad29d``. Run times are wall-clock times at eight threads. Earlier figures, taken on the placed
+databases, were estimates and are superseded.
 
-.. list-table:: Last results
+.. list-table:: Results of run 010
    :header-rows: 1
    :widths: 18 46 12 10
 
@@ -129,32 +132,34 @@ is also the RTL of the checkout in which the checks ran. Run times are wall-cloc
    * - Scan shift, top
      - 36 chains (32 through the partitions, 4 of 3,672 flops in the top), 7,472 cycles
      - pass
-     - 6 s
+     - 12 s
    * - Isolation, RTL
      - 22,250 cycles with every output and 14,710 register bits checked, 28 rounds of register reads while off,
        no X
      - pass
-     - 1 s
-   * - Isolation, placed netlists
+     - 2 s
+   * - Isolation, routed netlists
      - 22,250 cycles with every output and 14,710 flip-flops checked, no X
      - pass
-     - 30 s
+     - 90 s
    * - X after reset
      - 3,121 cycles of the block's and the partitions' control outputs, no X
      - pass
      - 1 s
    * - SLVT share
-     - partition 6,217 of 59,647 cells (10.4%), top 11,883 of 58,039 (20.5%), whole block 61,619 of 535,215
-       (11.5%)
+     - partition 6,957 of 70,959 cells (9.8%), top 15,227 of 69,718 (21.8%), whole block 70,883 of 637,390
+       (11.1%)
      - pass
-     - 1 s
+     - 3 s
    * - Partition utilisation
-     - 53.5% (9,861.0 um² of cells and taps, 11,938.1 um² of SRAMs, core 142.560 x 285.660 um)
+     - 56.1% (10,894.7 um² of cells and taps, 11,938.1 um² of SRAMs, core 142.560 x 285.660 um)
      - fail
-     - 1 s
+     - 3 s
 
-The partition's utilisation is 52.5% at the floorplan, and placement and repair add the point that takes it past
-53%.
+The partition's utilisation fails at 56.1% against its target of 53%. The floorplan is sized at 53%, and the
+clock tree, a buffer at every signal port and the hold buffers add the rest. The hold repairs of the clock and
+route stages insert about 11,450 buffers, most of them on the shift paths into the flops' scan inputs. The
+failure is open.
 
 Each check was seen to fail on a bad input, none of which is kept. The scan check failed on the chain whose
 middle flop took its scan input from the flop two places up, at either level. The isolation check failed at
@@ -178,14 +183,15 @@ the boundary.
 The check fails on a cell with no Liberty other than taps, fill and decaps, on a loaded net without parasitics
 (inside a partition always, in the top once it is routed) and on a register clock pin that no clock reaches.
 
-Until the top is routed, ``flow/check/flat_estimate.tcl`` writes its netlist and the placement's wire estimate
-as SPEF from ``place.odb``, and every figure is an estimate. The placed top has no clock tree, so its clock nets
-(the port's net and those behind its 330 clock gates) are replaced by a balanced stand-in. Each partition's root
-buffer takes the clock at once, and every other clock pin of the top takes it after the mean latency of a
-partition's registers below its root, at 50 ps of slew. The trunk from the corner pin is left out. The stand-in
-is used only when ``FLAT_ESTIMATE`` is 1, and a routed top whose clock port still drives registers fails. For the
-routed top, ``FLAT_TOP_NETLIST`` and ``FLAT_TOP_SPEF`` name its files, with ``CORNER`` in the SPEF's name standing
-for the corner, and ``FLAT_ESTIMATE`` is 0.
+By default the check reads the routed top, its ``final.v`` and the ``final_SS.spef`` or ``final_FF.spef`` of the
+session's corner, and the top's own tree. With ``FLAT_STAGE=place``, ``flow/check/flat_estimate.tcl`` writes the
+top's netlist and the placement's wire estimate as SPEF from ``place.odb`` instead, and every figure is an
+estimate. The placed top has no clock tree, so its clock nets (the port's net and those behind its 330 clock gates)
+are replaced by a balanced stand-in. Each partition's root buffer takes the clock at once, and every other clock
+pin of the top takes it after the mean latency of a partition's registers below its root, at 50 ps of slew. The
+trunk from the corner pin is left out. The stand-in is used only when ``FLAT_ESTIMATE`` is 1, and a routed top
+whose clock port still drives registers fails. ``FLAT_TOP_NETLIST`` and ``FLAT_TOP_SPEF`` name the top's files,
+with ``CORNER`` in the SPEF's name standing for the corner.
 
 Clock tree
 ----------
@@ -199,12 +205,11 @@ needs the top's tree, so the check fails on the placed top.
 Results of the flat checks
 --------------------------
 
-The flat timing figures are from the top's placed database (``place.odb`` of 23 December, with placement
-estimates and the stand-in tree) and the routed partition (``final.v`` and its extracted SPEF). They are
-estimates. The placed top has had no hold repair, which comes after its tree. Each session took about 20 s and
-3 GB at four threads.
+The flat figures are from run 010, on the routed top (``final.v`` and its extracted SPEF, with its own tree) and
+the routed partition in its eight places. No loaded net was left without parasitics. Paths to and from the SRAMs
+rest on their typical-only models with the derate, so their slacks are estimates. Each session took 27 to 33 s.
 
-.. list-table:: Flat timing, placed top (estimate)
+.. list-table:: Flat timing, routed top
    :header-rows: 1
    :widths: 22 14 14 14 14 14
 
@@ -215,57 +220,76 @@ estimates. The placed top has had no hold repair, which comes after its tree. Ea
      - Partitions to top (ps)
      - Result
    * - ``func``, setup at SS
-     - -10.9
-     - -65.9
-     - -7.8
-     - 49.5
-     - fail
-   * - ``scan_shift``, setup at SS
-     - 720.2
+     - 3.0
      - 0
-     - 3,995.3
-     - 3,926.4
+     - 14.0
+     - 132.5
+     - pass
+   * - ``scan_shift``, setup at SS
+     - 722.9
+     - 0
+     - 3,811.4
+     - 3,742.8
      - pass
    * - ``func``, hold at FF
-     - -35.8
-     - -3,106.1
-     - 16.9
-     - 26.8
-     - fail
+     - 3.0
+     - 0
+     - 18.2
+     - 48.4
+     - pass
    * - ``scan_shift``, hold at FF
-     - -35.8
-     - -3,285.1
-     - 16.9
-     - 26.8
-     - fail
+     - 3.0
+     - 0
+     - 18.2
+     - 48.4
+     - pass
 
-The worst setup path is the solver's scaling product within the top (-10.9 ps). The worst path into a partition
-runs from ``spine_partition[110]`` through seven repair buffers of the spine and three hold buffers inside
-partition 7 to ``pstat_code_q[30]`` (-7.8 ps). Every hold miss at FF is in the top, at input ports that reach their
-first register with no hold buffer (``txref_tdata`` and the AXI4-Lite inputs, -35.8 ps) and between the top's own
-registers (-6.7 ps).
+The worst setup path is the same in every partition, from ``twiddle_re[10]`` to ``u_multiplier_ir/high[37]`` in
+lane 1 of the projection (3.0 ps). Within the top the worst runs from ``product_back[0]`` to
+``complex_re_n[0][35]`` in ``u_solver/u_mac`` (12.0 ps), and at the ports from ``txref_tdata[26]`` to
+``u_txref/intake_data[26]`` (38.5 ps). The worst hold path runs from ``chan_held[637]`` to the port
+``res_out7_tdata[24]`` (3.0 ps). Within the top the worst hold path ends at a scan input in ``u_txref/u_recip``
+(6.6 ps), and within a partition at a scan input in the regenerator (15.1 ps).
 
-.. list-table:: Clock tree of the routed partition alone
+.. list-table:: Clock tree, run 010
    :header-rows: 1
-   :widths: 16 18 18 18 16
+   :widths: 16 10 22 14 14 12
 
-   * - Corner
+   * - Design
+     - Corner
      - Clock pins
      - Insertion (ps)
      - Skew (ps)
      - Result
-   * - SS
-     - 13,443 registers and 9 SRAMs
-     - 239.3
-     - 37.0
+   * - flat block
+     - SS
+     - 122,254 registers and 74 SRAMs
+     - 661.5
+     - 76.9
+     - fail
+   * - flat block
+     - FF
+     - 122,254 registers and 74 SRAMs
+     - 499.0
+     - 81.2
      - pass
-   * - FF
+   * - partition alone
+     - SS
      - 13,443 registers and 9 SRAMs
-     - 168.0
-     - 30.4
+     - 280.8
+     - 61.9
+     - pass
+   * - partition alone
+     - FF
+     - 13,443 registers and 9 SRAMs
+     - 206.0
+     - 57.3
      - pass
 
-The flat clock tree is not measured yet, because the top has no tree. Each partition run took 2 s.
+The clock tree check fails on the flat block at SS, where the insertion delay of 661.5 ps exceeds the limit of
+595 ps given in *Niamey-SIC interface*, section *Port timing*. The block's registers are clocked between 584.6 and
+661.5 ps there. The skew of 76.9 ps passes. At FF, and for the partition alone at both corners, the check passes.
+The failure is open. The flat runs took 14 and 16 s, and each partition run 2 to 3 s.
 
 Both checks were seen to fail on bad inputs, none of which is kept. Flat timing failed with a slack floor of
 1,000 ps on the passing ``scan_shift`` setup run, on a missing top SPEF, and on a partition netlist without the
