@@ -27,3 +27,15 @@ proc report_stage {level stage} {
     report_checks -path_delay max -group_path_count 5 -format end
     sta::redirect_file_end
 }
+
+# The netlist without taps, fill and decap. Those have no Liberty, so they are found
+# among the database's masters.
+proc write_logic_netlist {file} {
+    set physical {}
+    foreach library [[ord::get_db] getLibs] {
+        foreach master [$library getMasters] {
+            if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} { lappend physical [$master getName] }
+        }
+    }
+    write_verilog -remove_cells [lsort -unique $physical] $file
+}

@@ -4,11 +4,7 @@ read_platform_corners {SS FF} $macros $blocks
 load_stage $level eco
 save_stage $level final
 
-set physical {}
-foreach pattern {TAPCELL_* FILLER* DECAP*} {
-    foreach master [get_lib_cells */$pattern] { lappend physical [get_name $master] }
-}
-write_verilog -remove_cells [lsort -unique $physical] build/flow/$level/final.v
+write_logic_netlist build/flow/$level/final.v
 
 # one set of extraction rules, so every corner's SPEF is the same extraction
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

@@ -4,12 +4,7 @@ read_platform_corners {SS FF} $macros
 load_stage $level route
 save_stage $level final
 
-# netlist for the top, without the cells that hold no logic
-set physical {}
-foreach pattern {TAPCELL_* FILLER* DECAP*} {
-    foreach master [get_lib_cells */$pattern] { lappend physical [get_name $master] }
-}
-write_verilog -remove_cells [lsort -unique $physical] build/flow/$level/final.v
+write_logic_netlist build/flow/$level/final.v
 
 # ASAP7 has one set of extraction rules, so every corner's SPEF is the same extraction.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
