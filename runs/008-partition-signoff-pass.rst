@@ -72,9 +72,11 @@ gives the repair on extracted wires five rounds.
      - 30 of 30, 20 of 20
 
 The partition was then rebuilt once more from the floorplan by the top's build, which had
-changed a library file, and its final DEF and GDS came out byte for byte the same as the
-signed-off ones. The power and IR figures rest on the SRAMs' typical-only models and are
-estimates. The project's own utilisation check reads 56.1% against the specification's
-53%, which stays open (listed in the pending file): the floorplan is sized at 53%, and the
-tree, the port buffers and about 2,400 hold buffers add the rest. The partition's
+changed a library file, and its final DEF came out byte for byte the same as the
+signed-off one (the GDS differs only in its time stamp). The power and IR figures rest on
+the SRAMs' typical-only models and are estimates. The project's own utilisation check
+reads 56.1% against the target of 53%, which stays open (listed in the pending file): the
+floorplan is sized at 53%, and the tree, a buffer at every port and about 11,450 hold
+buffers add the rest, most of the hold buffers on the shift paths into the flops' scan
+inputs. The partition's
 insertion delay (255 ps) is over its 180 ps share of the 595 ps limit.
