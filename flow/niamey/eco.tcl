@@ -56,5 +56,40 @@ for {set round 0} {$round < 5} {incr round} {
 }
 foreach inst [get_cells port_*] { set_dont_touch $inst }
 puts "eco: $swapped cells swapped"
-report_setup build/flow/$level/eco_after.txt "$level after the ECO"
+
+# What the swaps leave, and hold at SS, which sign-off read up to 6.5 ps short on a few
+# scan inputs, is mended by sizing and buffers; fill makes way and the touched nets are
+# routed again. Hold at FF is left to sign-off.
+set_layers $signal_top
+dont_use_cells
+set_global_routing_layer_adjustment M2 0.20
+set_global_routing_layer_adjustment M3 0.10
+set_global_routing_layer_adjustment M4-M7 0.0
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $margin
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc build/flow/$level/eco_drc.rpt -top_routing_layer $signal_top
+set decaps {}
+set fillers {}
+foreach flavour {R L SL} {
+    foreach size {10 6 4 2 1} {
+        lappend decaps DECAPx${size}_ASAP7_75t_$flavour
+    }
+    lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement [concat $decaps $fillers]
+global_connect
+check_placement
+check_supplies
 save_stage $level eco
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef build/flow/$level/eco_SS.spef
+read_spef build/flow/$level/eco_SS.spef
+report_setup build/flow/$level/eco_after.txt "$level after the ECO"
+sta::redirect_file_begin build/flow/$level/eco_hold.txt
+puts [format "hold SS: worst %.1f ps" [worst_slack -min]]
+sta::redirect_file_end
