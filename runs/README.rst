@@ -119,3 +119,13 @@ or partitions. Overflow and DRC are empty until routing is run.
      - 0
      - 70,959
      - 10,749
+   * - `009 <009-top-clock-and-route.rst>`_
+     - niamey
+     - detailed route
+     - −19.2
+     - −56.1
+     - +1.2
+     -
+     - 0
+     - 72,657
+     -
