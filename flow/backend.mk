@@ -53,15 +53,22 @@ $(TOP)/route.sum: FORCE $(TOP)/clock.odb
 $(TOP)/route.odb: $(TOP)/route.sum
 	$(LAYOUT) -log $(TOP)/route.log flow/niamey/route.tcl
 
-# the last setup misses mended on the routed database by threshold swaps alone
+# the last setup misses mended on the routed database: threshold swaps, then sizing
 top-eco: $(TOP)/eco.odb
 $(TOP)/eco.sum: FORCE $(TOP)/route.odb
 	@$(call fingerprint,$@,$(TOP)/route.odb $(FLOW_LIB) flow/sdc/niamey_func.sdc flow/niamey/setup.tcl flow/niamey/eco.tcl)
 $(TOP)/eco.odb: $(TOP)/eco.sum
 	$(LAYOUT) -log $(TOP)/eco.log flow/niamey/eco.tcl
 
-$(TOP)/final.sum: FORCE $(TOP)/eco.odb $(CHAN)/final.gds
-	@$(call fingerprint,$@,$(TOP)/eco.odb $(CHAN)/final.gds $(FLOW_LIB) flow/lib/gds_pins.py \
+# hold in the shift mode at the fast corner, in a session of its own
+top-eco-hold: $(TOP)/eco_hold.odb
+$(TOP)/eco_hold.sum: FORCE $(TOP)/eco.odb
+	@$(call fingerprint,$@,$(TOP)/eco.odb $(FLOW_LIB) flow/sdc/niamey_scan_shift.sdc flow/niamey/setup.tcl flow/niamey/eco_hold.tcl)
+$(TOP)/eco_hold.odb: $(TOP)/eco_hold.sum
+	$(LAYOUT) -log $(TOP)/eco_hold.log flow/niamey/eco_hold.tcl
+
+$(TOP)/final.sum: FORCE $(TOP)/eco_hold.odb $(CHAN)/final.gds
+	@$(call fingerprint,$@,$(TOP)/eco_hold.odb $(CHAN)/final.gds $(FLOW_LIB) flow/lib/gds_pins.py \
 		flow/niamey/setup.tcl flow/niamey/finish.tcl)
 $(TOP)/final.gds: $(TOP)/final.sum
 	$(LAYOUT) -log $(TOP)/finish.log flow/niamey/finish.tcl

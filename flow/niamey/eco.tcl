@@ -1,5 +1,6 @@
 source flow/niamey/setup.tcl
 source flow/lib/corners.tcl
+source flow/lib/routing.tcl
 read_platform SS $macros $blocks
 load_stage $level route
 
@@ -29,8 +30,9 @@ proc faster_twin {cell} {
     if {![llength $twin]} { return "" }
     return [get_name [lindex $twin 0]]
 }
-# The session read these paths 6 ps better than sign-off, so the swaps aim at 10 ps.
-set margin 10.0
+# The session read these paths 6 to 14 ps better than sign-off, so the swaps and the
+# sizing aim at 25 ps.
+set margin 25.0
 set swapped 0
 for {set round 0} {$round < 5} {incr round} {
     if {[worst_slack -max] >= $margin} break
@@ -57,33 +59,14 @@ for {set round 0} {$round < 5} {incr round} {
 foreach inst [get_cells port_*] { set_dont_touch $inst }
 puts "eco: $swapped cells swapped"
 
-# What the swaps leave, and hold at SS, which sign-off read up to 6.5 ps short on a few
-# scan inputs, is mended by sizing and buffers; fill makes way and the touched nets are
-# routed again. Hold at FF is left to sign-off.
+# What the swaps leave is mended by sizing, and hold at SS by buffers, since sign-off read
+# a scan input 6.5 ps short there; the touched nets are routed again.
 set_layers $signal_top
 dont_use_cells
-set_global_routing_layer_adjustment M2 0.20
-set_global_routing_layer_adjustment M3 0.10
-set_global_routing_layer_adjustment M4-M7 0.0
-remove_fillers
-global_route -start_incremental
+begin_eco_route
 repair_timing -setup -setup_margin $margin
 repair_timing -hold -hold_margin 10
-detailed_placement
-global_route -end_incremental
-detailed_route -output_drc build/flow/$level/eco_drc.rpt -top_routing_layer $signal_top
-set decaps {}
-set fillers {}
-foreach flavour {R L SL} {
-    foreach size {10 6 4 2 1} {
-        lappend decaps DECAPx${size}_ASAP7_75t_$flavour
-    }
-    lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
-}
-filler_placement [concat $decaps $fillers]
-global_connect
-check_placement
-check_supplies
+end_eco_route build/flow/$level/eco_drc.rpt $signal_top
 save_stage $level eco
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

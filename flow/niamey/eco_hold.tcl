@@ -1,0 +1,47 @@
+source flow/niamey/setup.tcl
+source flow/lib/corners.tcl
+source flow/lib/routing.tcl
+read_platform FF $macros $blocks
+load_stage $level eco
+
+# Hold in the shift mode at FF, alone and on the extraction read back, as sign-off times
+# it: the flow's sessions time the shift paths under the functional constraints, where an
+# input into a clock gate's enable met hold that the shift mode missed by 2 ps.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef build/flow/$level/eco_hold_FF.spef
+read_spef build/flow/$level/eco_hold_FF.spef
+read_built_constraints flow/sdc/${level}_scan_shift.sdc
+set before [worst_slack -min]
+
+# The session read hold about 4 ps better than sign-off, so every endpoint within 5 ps
+# gets one delay buffer right ahead of it. Repair would pad whole cones instead (1,199
+# buffers for 10 endpoints), and the cell inputs' paths have no setup to spare in the
+# functional mode.
+set margin 5.0
+set endpoints {}
+foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
+    set name [get_full_name [get_property $path endpoint]]
+    # a partition's cell input misses setup by as much as a buffer would add
+    if {[string match u_chan*/cell_* $name]} continue
+    lappend endpoints $name
+}
+set_layers $signal_top
+dont_use_cells
+begin_eco_route
+foreach name [lsort -unique $endpoints] {
+    set pin [get_pins $name]
+    lassign [centre [[ord::get_db_block] findInst [get_full_name [$pin instance]]]] x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_hold -net_name eco_hold
+}
+puts "eco: [llength [lsort -unique $endpoints]] hold buffers"
+end_eco_route build/flow/$level/eco_hold_drc.rpt $signal_top
+save_stage $level eco_hold
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef build/flow/$level/eco_hold_FF.spef
+read_spef build/flow/$level/eco_hold_FF.spef
+sta::redirect_file_begin build/flow/$level/eco_hold.txt
+puts [format "hold FF, shift mode: before %.1f ps, after %.1f ps" $before [worst_slack -min]]
+report_checks -path_delay min -group_path_count 5 -format end
+sta::redirect_file_end
