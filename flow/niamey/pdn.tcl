@@ -7,7 +7,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SNS
 
 # Bumps stand on a 50 um pitch: VDD over the spine and the west column, VDD_SNS over the
 # partitions, VSS between them. M9 runs north-south with one strap of each net per bump
-# column; M8 runs east-west, VDD_SNS and VSS over the rows, VDD and VSS over the spine.
+# column; M8 runs east-west, VDD and VSS over the spine and all three over the rows, so
+# that the west column's bumps reach its cells beside the rows too (without VDD on M8
+# there, the first routed top dropped 3.6% of VDD in the west column).
 set bump_pitch 50.0
 define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -25,9 +27,9 @@ proc band {from to nets} {
     add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 6.0 -pitch $pitch -offset [expr {$from + 2.0}] \
         -number_of_straps $count -nets $nets
 }
-band $south_row $spine_bottom {VDD_SNS VSS}
+band $south_row $spine_bottom {VDD_SNS VSS VDD}
 band $spine_bottom $north_row {VDD VSS}
-band $north_row [expr {$north_row + $partition_height}] {VDD_SNS VSS}
+band $north_row [expr {$north_row + $partition_height}] {VDD_SNS VSS VDD}
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 6.0 -pitch $bump_pitch -offset 4.0 -nets {VDD VSS VDD_SNS}
 
 add_pdn_connect -grid top -layers {M1 M2}
