@@ -201,10 +201,19 @@ Top power grid
 Bumps stand on a 50 um pitch, ``VDD`` over the spine and the west column, ``VDD_SNS``
 over the partitions and ``VSS`` between them. M9 runs north to south with one 1.6 um strap
 of each of the three nets in every 50 um column. M8 runs east to west at 25 um, with
-``VDD_SNS`` and ``VSS`` over each row and ``VDD`` and ``VSS`` over the spine. M7 carries
-all three nets north to south at 12.5 um, and joins the partitions' M6 supply pins from
-above, ``VDD_SNS`` to their ``VDD`` and ``VSS`` to their ``VSS``. The top's own cells
-have rails on M1 and M2 and straps on M5 and M6 every 5.4 um, on ``VDD`` and ``VSS``.
+``VDD`` and ``VSS`` over the spine and all three nets over each row, so that the west
+column's ``VDD`` bumps reach its cells beside the rows as well. M7 carries all three nets
+north to south at 12.5 um, and joins the partitions' M6 supply pins from above,
+``VDD_SNS`` to their ``VDD`` and ``VSS`` to their ``VSS``. The top's own cells have rails
+on M1 and M2 and straps on M5 and M6 every 5.4 um, on ``VDD`` and ``VSS``.
+
+Sign-off feeds each supply at its bumps, not over whole straps. The supply bumps stand
+at the centres of the 50 um grid (``VDD_SNS`` over a partition, ``VDD`` elsewhere) and the
+``VSS`` bumps at its corners, between them. Each bump is fed at five points along its
+net's nearest M9 strap, over the 16 um of its pad. ``flow/lib/bump_sources.py`` writes
+these points into ``signoff/niamey.toml`` from the floorplan. With one point for every
+second bump the spine had only 12 ``VDD`` feeds and dropped 96%; with every bump fed but
+no ``VDD`` on M8 over the rows, the west column dropped 3.6% of ``VDD`` (run 010).
 
 Clock trunk and latency
 -----------------------
