@@ -114,7 +114,7 @@ Results
 -------
 
 The figures below are from run 010, the top's first sign-off, and were taken on the routed levels of the build
-at commit ``d6ad29d``. Run times are wall-clock times at eight threads. Earlier figures, taken on the placed
+at commit ``552309d``. Run times are wall-clock times at eight threads. Earlier figures, taken on the placed
 databases, were estimates and are superseded.
 
 .. list-table:: Results of run 010
@@ -128,27 +128,27 @@ databases, were estimates and are superseded.
    * - Scan shift, partition
      - 4 chains of 3,360 and 3,361 flops, 6,850 cycles, every bit as expected
      - pass
-     - 2 s
+     - 4 s
    * - Scan shift, top
      - 36 chains (32 through the partitions, 4 of 3,672 flops in the top), 7,472 cycles
      - pass
-     - 12 s
+     - 13 s
    * - Isolation, RTL
      - 22,250 cycles with every output and 14,710 register bits checked, 28 rounds of register reads while off,
        no X
      - pass
-     - 2 s
+     - 1 s
    * - Isolation, routed netlists
      - 22,250 cycles with every output and 14,710 flip-flops checked, no X
      - pass
-     - 90 s
+     - 112 s
    * - X after reset
      - 3,121 cycles of the block's and the partitions' control outputs, no X
      - pass
      - 1 s
    * - SLVT share
-     - partition 6,957 of 70,959 cells (9.8%), top 15,227 of 69,718 (21.8%), whole block 70,883 of 637,390
-       (11.1%)
+     - partition 6,957 of 70,959 cells (9.8%), top 16,257 of 73,110 (22.2%), whole block 71,913 of 640,782
+       (11.2%)
      - pass
      - 3 s
    * - Partition utilisation
@@ -207,7 +207,7 @@ Results of the flat checks
 
 The flat figures are from run 010, on the routed top (``final.v`` and its extracted SPEF, with its own tree) and
 the routed partition in its eight places. No loaded net was left without parasitics. Paths to and from the SRAMs
-rest on their typical-only models with the derate, so their slacks are estimates. Each session took 27 to 33 s.
+rest on their typical-only models with the derate, so their slacks are estimates. Each session took 28 to 38 s.
 
 .. list-table:: Flat timing, routed top
    :header-rows: 1
@@ -222,34 +222,38 @@ rest on their typical-only models with the derate, so their slacks are estimates
    * - ``func``, setup at SS
      - 3.0
      - 0
-     - 14.0
-     - 132.5
+     - 13.0
+     - 132.3
      - pass
    * - ``scan_shift``, setup at SS
-     - 722.9
+     - 731.8
      - 0
-     - 3,811.4
-     - 3,742.8
+     - 3,804.3
+     - 3,745.7
      - pass
    * - ``func``, hold at FF
-     - 3.0
+     - 8.4
      - 0
-     - 18.2
-     - 48.4
+     - 22.1
+     - 46.9
      - pass
    * - ``scan_shift``, hold at FF
-     - 3.0
-     - 0
-     - 18.2
-     - 48.4
-     - pass
+     - −5.5
+     - −22.0
+     - 22.1
+     - 46.9
+     - fail
 
-The worst setup path is the same in every partition, from ``twiddle_re[10]`` to ``u_multiplier_ir/high[37]`` in
-lane 1 of the projection (3.0 ps). Within the top the worst runs from ``product_back[0]`` to
-``complex_re_n[0][35]`` in ``u_solver/u_mac`` (12.0 ps), and at the ports from ``txref_tdata[26]`` to
-``u_txref/intake_data[26]`` (38.5 ps). The worst hold path runs from ``chan_held[637]`` to the port
-``res_out7_tdata[24]`` (3.0 ps). Within the top the worst hold path ends at a scan input in ``u_txref/u_recip``
-(6.6 ps), and within a partition at a scan input in the regenerator (15.1 ps).
+The worst setup path is in lane 1 of the projection, from ``twiddle_re[10]`` to
+``u_multiplier_ir/high[37]`` (3.0 ps). Within the top the worst runs from ``part_n[0][10]`` to
+``g_sum.product_n[42]`` in ``u_solver/u_scale/u_im`` (25.6 ps), and at the ports from ``txref_tdata[19]`` to
+``u_txref/intake_data[19]`` (34.2 ps). In ``func`` the worst hold path runs from ``s_axil_rready`` to
+``u_regfile/arready_q`` (8.4 ps). In ``scan_shift`` four hold paths at the block's ports fail, the worst from
+``u_regfile/awready_q`` to the port ``s_axil_awready`` (−5.5 ps, −22.0 ps in all). The flat block counts the
+port budgets from the mean arrival of all its registers, the partitions' among them, which come later than the
+top's own, so an output of the top meets its hold with less to spare than at the top's own sign-off, which times
+the partitions by their views. The failure is open. Within the top the worst hold path ends at a scan input in
+``u_txref`` (9.8 ps), and within a partition at a scan input in the regenerator (15.1 ps).
 
 .. list-table:: Clock tree, run 010
    :header-rows: 1
@@ -264,14 +268,14 @@ lane 1 of the projection (3.0 ps). Within the top the worst runs from ``product_
    * - flat block
      - SS
      - 122,254 registers and 74 SRAMs
-     - 661.5
-     - 76.9
+     - 669.4
+     - 76.8
      - fail
    * - flat block
      - FF
      - 122,254 registers and 74 SRAMs
-     - 499.0
-     - 81.2
+     - 507.0
+     - 81.6
      - pass
    * - partition alone
      - SS
@@ -286,10 +290,10 @@ lane 1 of the projection (3.0 ps). Within the top the worst runs from ``product_
      - 57.3
      - pass
 
-The clock tree check fails on the flat block at SS, where the insertion delay of 661.5 ps exceeds the limit of
-595 ps given in *Niamey-SIC interface*, section *Port timing*. The block's registers are clocked between 584.6 and
-661.5 ps there. The skew of 76.9 ps passes. At FF, and for the partition alone at both corners, the check passes.
-The failure is open. The flat runs took 14 and 16 s, and each partition run 2 to 3 s.
+The clock tree check fails on the flat block at SS, where the insertion delay of 669.4 ps exceeds the limit of
+595 ps given in *Niamey-SIC interface*, section *Port timing*. The block's registers are clocked between 592.5 and
+669.4 ps there. The skew of 76.8 ps passes. At FF, and for the partition alone at both corners, the check passes.
+The failure is open. The flat runs took 13 and 16 s, and each partition run 2 to 3 s.
 
 Both checks were seen to fail on bad inputs, none of which is kept. Flat timing failed with a slack floor of
 1,000 ps on the passing ``scan_shift`` setup run, on a missing top SPEF, and on a partition netlist without the
