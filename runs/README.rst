@@ -129,3 +129,13 @@ or partitions. Overflow and DRC are empty until routing is run.
      - 0
      - 72,657
      -
+   * - `010 <010-top-signoff.rst>`_
+     - niamey
+     - sign-off
+     - met
+     - 0
+     - met
+     - 0
+     - 0
+     - 73,110
+     -
