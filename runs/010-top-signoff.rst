@@ -37,8 +37,8 @@ on the signed-off partition.
      - ECO margin 25 ps, a shift-mode hold ECO at FF, ``VDD`` on the rows' M8 bands
    * - 4
      - 552309d
-     - size (open); ir once the partitions' power is counted: ``VDD_SNS`` 3.58%, ``VSS``
-       3.46%; drc not finished
+     - size (open); levels: no partition run had judged this build's partition GDS; ir
+       once the partitions' power is counted: ``VDD_SNS`` 3.58%, ``VSS`` 3.46%
      - listed as pending: the top's grid over the partitions is to be widened
 
 Run 4
@@ -75,7 +75,10 @@ Run 4
   PASS  ir           3 of 3 items passed, 1515 s    (partitions at 0 mW: not valid, see below)
   PASS  lvs          7 of 7 items passed, 1678 s
   PASS  mutants      2 of 2 items passed, 1722 s
-  drc          not finished when this record was written (469 of 871 windows after 53 minutes)
+  PASS  drc          3 of 3 items passed, 5254 s
+  FAIL  levels       0 of 1 items passed, 0 s
+  PASS  goals        3 of 3 items passed, 0 s
+  SIGNOFF FAIL niamey (not signed off): 27 passed; failed: levels; open: size
 
 The ECO of run 4 swapped 588 cells to their SLVT twins, sized the rest at SS, and found
 no endpoint of the shift mode within 5 ps at FF in its own session. The cell inputs'
@@ -85,8 +88,12 @@ strip's path from the pin through a port buffer and the transfer gate, and the E
 single-corner session read these paths 6 to 14 ps better than sign-off, so it now aims
 at 25 ps.
 
-Run 4 counted the partitions' power at 0 mW on ``VDD_SNS`` (it found no partition run of
-this build), which left that rail's drop at 0.00%. The configuration now states each
+DRC ran the deck on 871 of the die's 4,352 windows with no marker in a judged rule. The
+``levels`` check failed because this build's partition GDS had been judged by no
+partition run of its own: the partition was signed off in run 008 on a DEF that is byte
+for byte this build's, but its GDS carries a new time stamp. ``make signoff`` runs the
+partition first in the same build. For the same reason run 4 counted the partitions'
+power at 0 mW on ``VDD_SNS``, which left that rail's drop at 0.00%. The configuration now states each
 partition's power from its own sign-off (70.45 mW, run 008), and power and IR drop were
 run again on the same layout (``--only power,ir``):
 

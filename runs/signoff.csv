@@ -1,4 +1,25 @@
 name,figure,value
+niamey,bench_cpi_cycles,8192
+niamey,bench_iso_ack_cycles,11341
+niamey,bench_residual_gaps,0
+niamey,bench_turnaround_cycles,11481
+niamey,bench_vdd_peak_end_ns,26400
+niamey,bench_vdd_peak_start_ns,24600
+niamey,bench_vdd_sns_peak_end_ns,24600
+niamey,bench_vdd_sns_peak_start_ns,23303
+niamey,cell_area_um2,11722.4
+niamey,core_area_um2,429220
+niamey,die_area_um2,429220
+niamey,excepted_endpoints,92
+niamey,exceptions,12
+niamey,hold_slack_ns,0.004323
+niamey,max_delays_ns,0.941
+niamey,period_ns,0.941
+niamey,power_mw,37.9926
+niamey,setup_slack_ns,0.000351
+niamey,synth_cells,49874
+niamey,timed_endpoints,64108
+niamey,wire_length_um,781700
 niamey_chan,bench_cpi_cycles,8192
 niamey_chan,bench_iso_ack_cycles,11341
 niamey_chan,bench_residual_gaps,0
