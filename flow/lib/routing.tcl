@@ -56,3 +56,12 @@ proc end_eco_route {drc_file top_layer} {
     check_placement
     check_supplies
 }
+
+# Extraction read back from its SPEF: a single-corner session times with the parasitics
+# only once they are read.
+proc read_extraction {file} {
+    global platform
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $file
+    read_spef $file
+}

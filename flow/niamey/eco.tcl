@@ -7,10 +7,7 @@ load_stage $level route
 # Sign-off's functional constraints on the extracted routes, at SS alone, as sign-off
 # times them: with the fast corner loaded too, the port budgets' reference register moved
 # and the session read +40 ps where sign-off read -27 ps.
-# The extraction is read back from its SPEF, since timing without that ignores it here.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef build/flow/$level/eco_SS.spef
-read_spef build/flow/$level/eco_SS.spef
+read_extraction build/flow/$level/eco_SS.spef
 read_built_constraints flow/sdc/${level}_func.sdc
 proc report_setup {file title} {
     sta::redirect_file_begin $file
@@ -69,9 +66,7 @@ repair_timing -hold -hold_margin 10
 end_eco_route build/flow/$level/eco_drc.rpt $signal_top
 save_stage $level eco
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef build/flow/$level/eco_SS.spef
-read_spef build/flow/$level/eco_SS.spef
+read_extraction build/flow/$level/eco_SS.spef
 report_setup build/flow/$level/eco_after.txt "$level after the ECO"
 sta::redirect_file_begin build/flow/$level/eco_hold.txt
 puts [format "hold SS: worst %.1f ps" [worst_slack -min]]

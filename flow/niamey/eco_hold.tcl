@@ -7,9 +7,7 @@ load_stage $level eco
 # Hold in the shift mode at FF, alone and on the extraction read back, as sign-off times
 # it: the flow's sessions time the shift paths under the functional constraints, where an
 # input into a clock gate's enable met hold that the shift mode missed by 2 ps.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef build/flow/$level/eco_hold_FF.spef
-read_spef build/flow/$level/eco_hold_FF.spef
+read_extraction build/flow/$level/eco_hold_FF.spef
 read_built_constraints flow/sdc/${level}_scan_shift.sdc
 set before [worst_slack -min]
 
@@ -25,22 +23,21 @@ foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_c
     if {[string match u_chan*/cell_* $name]} continue
     lappend endpoints $name
 }
+set endpoints [lsort -unique $endpoints]
 set_layers $signal_top
 dont_use_cells
 begin_eco_route
-foreach name [lsort -unique $endpoints] {
+foreach name $endpoints {
     set pin [get_pins $name]
     lassign [centre [[ord::get_db_block] findInst [get_full_name [$pin instance]]]] x y
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_hold -net_name eco_hold
 }
-puts "eco: [llength [lsort -unique $endpoints]] hold buffers"
+puts "eco: [llength $endpoints] hold buffers"
 end_eco_route build/flow/$level/eco_hold_drc.rpt $signal_top
 save_stage $level eco_hold
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef build/flow/$level/eco_hold_FF.spef
-read_spef build/flow/$level/eco_hold_FF.spef
+read_extraction build/flow/$level/eco_hold_FF.spef
 sta::redirect_file_begin build/flow/$level/eco_hold.txt
 puts [format "hold FF, shift mode: before %.1f ps, after %.1f ps" $before [worst_slack -min]]
 report_checks -path_delay min -group_path_count 5 -format end
