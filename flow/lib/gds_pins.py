@@ -1,5 +1,6 @@
 """Copies the top cell's pin shapes (datatype 251) to the drawn datatype (0) of their
-layer, which the DRC deck and the top level's wires read.
+layer, which the DRC deck and the top level's wires read, and writes the GDS without a time
+stamp.
 
 Usage: python gds_pins.py IN.gds OUT.gds TOPCELL
 """
@@ -27,5 +28,8 @@ for index in list(layout.layer_indexes()):
     copied += shapes.size()
     top.shapes(drawn).insert(db.Region(shapes))
 
-layout.write(target)
+# no time stamp, so that the same layout gives the same file
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(target, options)
 print(f"{target}: {copied} pin shapes copied to datatype {DRAWN}")

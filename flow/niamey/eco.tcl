@@ -60,7 +60,7 @@ puts "eco: $swapped cells swapped"
 # a scan input 6.5 ps short there; the touched nets are routed again.
 set_layers $signal_top
 dont_use_cells
-begin_eco_route
+begin_eco_route $signal_top
 repair_timing -setup -setup_margin $margin
 repair_timing -hold -hold_margin 10
 end_eco_route build/flow/$level/eco_drc.rpt $signal_top

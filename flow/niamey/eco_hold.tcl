@@ -26,7 +26,7 @@ foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_c
 set endpoints [lsort -unique $endpoints]
 set_layers $signal_top
 dont_use_cells
-begin_eco_route
+begin_eco_route $signal_top
 foreach name $endpoints {
     set pin [get_pins $name]
     lassign [centre [[ord::get_db_block] findInst [get_full_name [$pin instance]]]] x y

@@ -11,9 +11,7 @@ dont_use_cells
 # M2 keeps a reserve for pin access and M3 a small one. Any larger reserve leaves the
 # mouths of the grid banks short of tracks, and even these leave a few gcells at the
 # corner of the fourth SRAM over, which the detailed route is left to clear.
-set_global_routing_layer_adjustment M2 0.20
-set_global_routing_layer_adjustment M3 0.10
-set_global_routing_layer_adjustment M4-M5 0.0
+set_route_reserves $signal_top
 global_route -allow_congestion -congestion_iterations 150 \
     -congestion_report_file build/flow/$level/global_route_congestion.rpt
 estimate_parasitics -global_routing
@@ -52,29 +50,9 @@ repair_routed_timing -rounds 5 -hold_margin $hold_margin -extract_args $extracti
 set routed_markers [drc_markers build/flow/$level/route_drc.rpt]
 save_stage $level detailed_route
 
-# Decap goes in the gaps first and plain filler in the rest, in every threshold flavour
-# so that a gap takes its neighbours' implant. Decap carries M1 inside, so the router's
-# check runs again, and plain filler replaces it where it added markers.
-set decaps {}
-set fillers {}
-foreach flavour {R L SL} {
-    foreach size {10 6 4 2 1} {
-        lappend decaps DECAPx${size}_ASAP7_75t_$flavour
-    }
-    lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
-}
-filler_placement [concat $decaps $fillers]
-detailed_route -check_only -output_drc build/flow/$level/fill_drc.rpt
-if {[drc_markers build/flow/$level/fill_drc.rpt] > $routed_markers} {
-    puts "fill: decap adds markers, filler alone instead"
-    remove_fillers
-    filler_placement $fillers
-    detailed_route -check_only -output_drc build/flow/$level/fill_drc.rpt
-}
-global_connect
-check_placement
-check_supplies
-report_fill build/flow/$level/fill.txt $decaps $fillers [drc_markers build/flow/$level/fill_drc.rpt]
+# decap first, plain filler where decap adds markers
+set fill_markers [place_fill build/flow/$level/fill_drc.rpt $routed_markers]
+report_fill build/flow/$level/fill.txt $fill_markers
 save_stage $level route
 
 # extraction drops the router's patches, so it follows the save
