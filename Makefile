@@ -19,8 +19,9 @@ FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 
 # A stage runs again only when the content of its inputs changed: its fingerprint file
 # is rewritten only then, and the stage depends on that file's date alone.
-fingerprint = mkdir -p $(dir $(1)) && sha256sum $(2) | sha256sum > $(1).new && \
-	if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+# The scratch file is named by the shell's process, so that makes side by side don't clash.
+fingerprint = mkdir -p $(dir $(1)) && sha256sum $(2) | sha256sum > $(1).$$$$ && \
+	if cmp -s $(1).$$$$ $(1); then rm -f $(1).$$$$; else mv -f $(1).$$$$ $(1); fi
 
 .PHONY: all chan chan-synth chan-floorplan chan-global-place chan-constraints chan-equiv chan-place chan-timing \
 	chan-abstract top top-synth top-floorplan top-global-place top-constraints top-place top-timing images check \

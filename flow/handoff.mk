@@ -4,6 +4,8 @@ CORNERS := SS TT FF
 HANDOFF := build/handoff
 SIGNOFF_OUT := build/signoff
 SIGNOFF_JOBS ?= 4
+# --record renews runs/signoff.csv, --release applies the release bars
+SIGNOFF_FLAGS ?=
 
 .PHONY: top-views handoff handoff-chan handoff-top check-upf signoff signoff-clean signoff-chan signoff-top
 
@@ -66,24 +68,32 @@ $(HANDOFF)/niamey/SHA256SUMS: $(FLOW)/handoff_niamey.sum
 	$(call handoff_copy,niamey)
 
 # Sign-off from a clean build: every step runs, also after a failure, each into its own
-# log, and the target fails when any step failed.
-SIGNOFF_STEPS := signoff-clean chan-views top-views handoff signoff-chan signoff-top \
-	checks check-flat check-clock-tree check-upf
+# log, and the target fails when any step failed. Steps joined by + run side by side:
+# the partition's sign-off beside the top's flow, the own checks beside the top's sign-off.
+SIGNOFF_STEPS := signoff-clean chan-views signoff-chan+top-views handoff \
+	signoff-top+checks+check-flat+check-clock-tree+check-upf
 
 signoff:
-	@mkdir -p $(SIGNOFF_OUT)/steps && rm -f $(SIGNOFF_OUT)/steps/*.log; \
-	passed=0; failed=0; begin=$$(date +%s); \
-	for step in $(SIGNOFF_STEPS); do \
-		start=$$(date +%s); \
-		if $(MAKE) --no-print-directory $$step > $(SIGNOFF_OUT)/steps/$$step.log 2>&1; then \
-			result=pass; passed=$$((passed + 1)); \
-		else \
-			result=FAIL; failed=$$((failed + 1)); \
-		fi; \
-		printf '%-4s  %-16s %6d s  %s\n' $$result $$step $$(($$(date +%s) - start)) $(SIGNOFF_OUT)/steps/$$step.log; \
-		if [ $$result = FAIL ]; then tail -n 15 $(SIGNOFF_OUT)/steps/$$step.log | sed 's/^/      /'; fi; \
+	@mkdir -p $(SIGNOFF_OUT)/steps && rm -f $(SIGNOFF_OUT)/steps/*; \
+	begin=$$(date +%s); \
+	for group in $(SIGNOFF_STEPS); do \
+		for step in $$(echo $$group | tr + ' '); do \
+			( start=$$(date +%s); \
+			if $(MAKE) --no-print-directory $$step > $(SIGNOFF_OUT)/steps/$$step.log 2>&1; then \
+				result=pass; else result=FAIL; fi; \
+			printf '%-4s  %-16s %6d s  %s\n' $$result $$step $$(($$(date +%s) - start)) \
+				$(SIGNOFF_OUT)/steps/$$step.log > $(SIGNOFF_OUT)/steps/$$step.result ) & \
+		done; \
+		wait; \
+		for step in $$(echo $$group | tr + ' '); do \
+			cat $(SIGNOFF_OUT)/steps/$$step.result; \
+			if grep -q '^FAIL' $(SIGNOFF_OUT)/steps/$$step.result; then \
+				tail -n 15 $(SIGNOFF_OUT)/steps/$$step.log | sed 's/^/      /'; fi; \
+		done; \
 	done; \
 	echo "sign-off took $$(($$(date +%s) - begin)) s"; \
+	passed=$$(cat $(SIGNOFF_OUT)/steps/*.result | grep -c '^pass'); \
+	failed=$$(cat $(SIGNOFF_OUT)/steps/*.result | grep -c '^FAIL'); \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
@@ -91,7 +101,7 @@ signoff-clean:
 	rm -rf $(FLOW)
 
 signoff-chan:
-	signoff run signoff/niamey_chan.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/niamey_chan
+	signoff run signoff/niamey_chan.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/niamey_chan
 
 signoff-top:
-	signoff run signoff/niamey.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/niamey
+	signoff run signoff/niamey.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/niamey
