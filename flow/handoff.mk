@@ -105,3 +105,27 @@ signoff-chan:
 
 signoff-top:
 	signoff run signoff/niamey.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/niamey
+
+# Drop maps of each rail from the IR results of the last sign-off runs, over the layout that
+# they judged. CHAN_RUN and TOP_RUN name the runs for the titles. The colour scale ends at
+# each level's share of the drop at the measured peak (0.8% and 1.6% of 0.7 V).
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+CHAN_DROP_MAPS := $(foreach net,VDD VSS,doc/images/drop_niamey_chan_$(net).png)
+TOP_DROP_MAPS := $(foreach net,VDD VDD_SNS VSS,doc/images/drop_niamey_$(net).png)
+
+.PHONY: drop-maps drop-maps-chan drop-maps-top
+drop-maps: drop-maps-chan drop-maps-top
+drop-maps-chan: $(CHAN_DROP_MAPS)
+drop-maps-top: $(TOP_DROP_MAPS)
+
+$(CHAN_DROP_MAPS): doc/images/drop_niamey_chan_%.png: $(SIGNOFF_OUT)/niamey_chan/ir/%.voltage.csv flow/lib/drop_map.py
+	@test -n "$(CHAN_RUN)" || { echo "drop maps: CHAN_RUN must name the partition's sign-off run"; exit 1; }
+	python3 flow/lib/drop_map.py $< $@ --def $(SIGNOFF_OUT)/niamey_chan/layout/final.def \
+		--lef $(PLATFORM_LEF)/fakeram_256x128.lef $(PLATFORM_LEF)/fakeram_256x64.lef \
+		--volts 0.7 $(if $(filter VSS,$*),--ground) --scale-mv 5.6 --title "niamey_chan $*, $(CHAN_RUN)"
+
+$(TOP_DROP_MAPS): doc/images/drop_niamey_%.png: $(SIGNOFF_OUT)/niamey/ir/%.voltage.csv flow/lib/drop_map.py
+	@test -n "$(TOP_RUN)" || { echo "drop maps: TOP_RUN must name the top's sign-off run"; exit 1; }
+	python3 flow/lib/drop_map.py $< $@ --def $(SIGNOFF_OUT)/niamey/layout/final.def \
+		--lef $(PLATFORM_LEF)/fakeram_256x128.lef $(CHAN)/views/niamey_chan.lef \
+		--volts 0.7 $(if $(filter VSS,$*),--ground) --scale-mv 11.2 --title "niamey $*, $(TOP_RUN)"
