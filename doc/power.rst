@@ -1,0 +1,432 @@
+Niamey-SIC power
+================
+
+The block draws from two supplies at 0.7 V and a shared ground. ``VDD`` feeds the top's own cells and is always on.
+``VDD_SNS`` feeds the eight partitions and is switched off outside the block, by the radio unit's power manager,
+while sensing is idle. Both rails come from bumps on a 50 um pitch through the top's grid on M7 to M9 onto the
+partitions' M6 pins and the top's own straps, as *Niamey-SIC floorplan and clocking* describes in its sections *Top
+power grid* (with the bump map) and *Partition placement* (the partition's grid). Every partition output reaches the
+top through a clamp in the always-on region, and the top's power sequencer closes the clamps and holds the
+partitions in reset before the rail may drop.
+
+The specification limits the static drop on each rail to 3% of 0.7 V (21.0 mV) at 1.25 times the peak power. The
+drops of the two levels add, so the limit is shared out between them. Drop is linear in current, so each share at
+1.25 times the peak is 1.25 times the share at the measured peak, and the sign-off runs judge the measured peak:
+
+.. list-table:: Shares of the static drop
+   :header-rows: 1
+
+   * - Share
+     - At 1.25 times peak
+     - At the measured peak
+   * - Partition, from its M6 pins to its cells
+     - 1.0% (7.0 mV)
+     - 0.8% (5.6 mV)
+   * - Top, from the bumps to the partition pins and the top's cells
+     - 2.0% (14.0 mV)
+     - 1.6% (11.2 mV)
+   * - Rail in all
+     - 3.0% (21.0 mV)
+     - 2.4% (16.8 mV)
+
+Figures below name the run that gave them. Each level's figures are replaced by those of its next sign-off run, and
+the sums and the ratios to 1.25 times peak follow from them.
+
+Peak windows
+------------
+
+All active channels run in lock step, one CPI every 8,192 cycles at the full input rate. Counted from the last cell
+of CPI n, each rail peaks in its own window:
+
+.. list-table:: Peak windows, in cycles after the last cell of CPI n
+   :header-rows: 1
+   :widths: 12 16 36 36
+
+   * - Rail
+     - Window
+     - Partitions
+     - Top
+   * - ``VDD_SNS``
+     - about 8,190 to 9,570
+     - subtract CPI n (grid bank n and the 256x64 table read in every cycle), write CPI n+2 into bank n behind the
+       regenerator, and run the statistics pass over bank n+1 (one word a cycle) with both projection lanes
+     - reference intake and join for CPI n+2, power store written for CPI n+2 and read for both streams, solver
+       idle
+   * - ``VDD``
+     - about 9,570 to 11,480
+     - subtract CPI n and write CPI n+2, statistics and lanes idle
+     - solver on CPI n+1's channels, reference intake, power store streaming to the regenerators
+
+The ``VDD_SNS`` window opens with the first cell of CPI n+2 and closes when the statistics pass and projection of
+CPI n+1 end, 1,376 cycles after CPI n+1's last cell. The ``VDD`` window runs from there to CPI n's last residual.
+The windows differ because each level's largest load runs at a different time. In a partition the statistics pass
+and the lanes are added to the subtraction and the intake only in the first window. The top's largest unit, the
+solver, waits for the statistics of every channel and starts only as the first window closes, while the power store
+keeps streaming beside it.
+
+The workload of the testbench places both windows around CPI 1 of five back-to-back CPIs and prints their bounds as
+``FIGURE`` lines, as *Niamey-SIC verification*, section *Figures*, defines them. Each level's power and drop are
+taken over its own window:
+
+.. list-table:: Windows of the workload
+   :header-rows: 1
+
+   * - Window
+     - Start
+     - End
+     - Length
+     - Runs
+   * - ``VDD_SNS`` (``vdd_sns_peak_start_ns``, ``vdd_sns_peak_end_ns``)
+     - 23,303 ns
+     - 24,600 ns
+     - 1,297 ns (1,378 cycles)
+     - 008, 010
+   * - ``VDD`` (``vdd_peak_start_ns``, ``vdd_peak_end_ns``)
+     - 24,600 ns
+     - 26,400 ns
+     - 1,800 ns (1,913 cycles)
+     - 008, 010
+
+Power at the peak
+-----------------
+
+The sign-off command takes each level's power at TT (0.7 V, 25 C) from the workload's activity in that level's
+window. The top counts each partition at the power of the partition's own sign-off run, which its configuration
+states, so the top's ``VDD_SNS`` load is eight partitions, each at its own peak.
+
+.. list-table:: Power over the peak windows
+   :header-rows: 1
+
+   * - Load
+     - Rail
+     - Window
+     - Power
+     - Current
+     - At 1.25 times
+     - Run
+   * - One partition
+     - ``VDD_SNS``
+     - ``VDD_SNS``
+     - 70.45 mW
+     - 100.6 mA
+     - 88.06 mW
+     - 008
+   * - Eight partitions
+     - ``VDD_SNS``
+     - ``VDD_SNS``
+     - 563.6 mW
+     - 805.1 mA
+     - 704.5 mW
+     - 008
+   * - The top's own cells
+     - ``VDD``
+     - ``VDD``
+     - 38.0 mW
+     - 54.3 mA
+     - 47.5 mW
+     - 010
+   * - The whole block
+     - ``VSS``
+     - both
+     - 601.6 mW
+     - 859.4 mA
+     - 752.0 mW
+     - 010
+
+.. list-table:: Partition power by kind, run 008
+   :header-rows: 1
+
+   * - Part
+     - Power
+   * - Nine SRAMs
+     - 27.39 mW
+   * - Registers
+     - 20.03 mW
+   * - Combinational cells
+     - 16.78 mW
+   * - Clock tree
+     - 6.25 mW
+   * - Total (internal 52.01 mW, switching 17.17 mW, leakage 1.27 mW)
+     - 70.45 mW
+
+The SRAMs' models are typical only, and they charge each SRAM about 3.0 mW at this clock whether it is accessed or
+not, since almost all of it is internal power of the clock pin. The specification estimates 1.6 mW for a 256x128 and
+1.0 mW for a 256x64 at full access, so the SRAMs' share of the partition's power, and of its drop, rests on figures
+about twice the specification's. Every power and drop figure in this chapter is an estimate for that reason.
+
+Static drop
+-----------
+
+The sign-off command solves the grid of each level for the static drop at every cell pin, with ideal sources. The
+partition is fed over the full length of its 53 M6 pin shapes of each net. The top is fed at its bumps, five points
+along the nearest M9 strap over each bump's pad (125 points of ``VDD``, 720 of ``VDD_SNS`` and 882 of ``VSS``),
+which ``flow/lib/bump_sources.py`` writes into the top's sign-off configuration from the floorplan. The top's
+solution gives one figure for each partition, and the drop inside a partition comes from the partition's own run.
+
+.. list-table:: Static drop at the measured peak
+   :header-rows: 1
+   :widths: 12 14 10 14 12 28 10
+
+   * - Level
+     - Rail
+     - Run
+     - Drop
+     - At 1.25 times
+     - Worst point
+     - Result
+   * - Partition
+     - ``VDD`` (``VDD_SNS`` at the top)
+     - 008
+     - 4.37 mV (0.62%)
+     - 0.78%
+     - SRAM 6's clock buffer, (123.7, 161.7) um
+     - pass
+   * - Partition
+     - ``VSS``
+     - 008
+     - 4.90 mV (0.70%)
+     - 0.88%
+     - SRAM 6's clock buffer, (123.7, 162.0) um
+     - pass
+   * - Top
+     - ``VDD``
+     - 010
+     - 10.5 mV (1.50%)
+     - 1.88%
+     - not recorded
+     - pass
+   * - Top
+     - ``VDD_SNS``
+     - 010
+     - 25.1 mV (3.58%)
+     - 4.47%
+     - the pins of ``u_chan7``
+     - fail
+   * - Top
+     - ``VSS``
+     - 010
+     - 24.2 mV (3.46%)
+     - 4.33%
+     - the pins of ``u_chan3``
+     - fail
+
+Inside the partition the drop is 0.47 mV on average, and 99% of the pins stay under 1.4 mV. Every pin over 3 mV (39
+on ``VDD``, 55 on ``VSS``) lies within 4.6 um of an SRAM, at the end of a row that stops at the SRAM's 2 um
+keep-out. The rails there reach the grid only through the last M5 strap before the keep-out, because the next strap
+runs over the keep-out, where no rail is left to join. At the worst point, beside SRAM 6's clock pin at the gap
+between the two SRAMs of the east column, the row ends at 124.2 um, 4.5 um past the strap at 119.7 um, and the
+SRAM's own clock buffer (a ``BUFx12f`` drawing 22 uW) stands at that end. Its current runs along the 18 nm M1 and M2
+rails alone. SRAM 0's clock buffer (4.08 mV) and a clock tree buffer near the inner end of bank 0's channel (3.99
+mV) sit at such row ends too.
+
+At the top, the partitions take ``VDD_SNS`` and return ``VSS`` through the top's M7 straps (0.544 um wide, one net
+in three every 12.5 um) onto their M6 pins, fed from the M8 bands every 25 um. Both failing rails peak at the east
+partitions (``u_chan7`` and ``u_chan3``), whose east edge stands 34 um beyond the last bump column over them, the
+largest overhang of any partition. The top's grid over the partitions is being widened, and the drop stays open in
+``signoff/pending`` until a sign-off run meets it. ``VDD`` meets its share since its M8 bands cover the rows as well
+as the spine, which feeds the west column's cells beside the rows from the west column's bumps. Run 010's last top
+run recorded the ``VDD`` figure without its place.
+
+.. list-table:: The rails against the specification's limit, at 1.25 times peak
+   :header-rows: 1
+
+   * - Rail
+     - Partition
+     - Top
+     - In all
+     - Limit
+     - Result
+   * - ``VDD``
+     -
+     - 1.88%
+     - 1.88% (13.1 mV)
+     - 3.0% (21.0 mV)
+     - pass
+   * - ``VDD_SNS``
+     - 0.78%
+     - 4.47%
+     - 5.25% (36.8 mV)
+     - 3.0% (21.0 mV)
+     - fail
+   * - ``VSS``
+     - 0.88%
+     - 4.33%
+     - 5.21% (36.4 mV)
+     - 3.0% (21.0 mV)
+     - fail
+
+The specification names ``VDD`` and ``VDD_SNS``, and the sign-off command holds ``VSS`` to the same shares at both
+levels. The total adds each level's worst figure, as the shares do. ``VDD`` passes through no partition, so its
+total is the top's alone.
+
+Drop maps
+~~~~~~~~~
+
+The maps show the drop at every cell pin of a sign-off run's layout, from the run's ``ir/NET.voltage.csv``. Each
+pixel takes the worst pin inside it. An SRAM or a partition is outlined and filled with the drop at its own pins,
+and the worst pin is ringed. The colour scale ends at the level's share at the measured peak (5.6 mV in the
+partition, 11.2 mV at the top), and dark red marks drop beyond it. ``flow/lib/drop_map.py`` draws them, and ``make
+drop-maps CHAN_RUN="run NNN" TOP_RUN="run NNN"`` draws every rail of both levels into ``doc/images`` from
+``build/signoff``, with the runs named in the titles.
+
+.. image:: images/drop_niamey_chan_VDD.png
+   :width: 240
+   :alt: static drop on the partition's VDD in run 008, under 1.5 mV almost everywhere, worst at SRAM 6's clock buffer on the east column
+
+.. image:: images/drop_niamey_chan_VSS.png
+   :width: 240
+   :alt: static drop on the partition's VSS in run 008, the same pattern as VDD, worst at the same buffer
+
+The top's maps are not drawn yet. The IR results of run 010's last top run were not kept, and the only top results
+at hand come from its first run, whose sources fed every second bump at a single point. The top's maps come with its
+next sign-off run. The top's ``VDD_SNS`` results hold one figure for each partition, which the map shows as the
+partition's filled outline.
+
+What the figures rest on
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The SRAMs' power comes from their typical-only models, as above, so every figure is an estimate.
+* The activity comes from a simulation without cell delays, so glitch power is left out.
+* Each level is counted over its own window. The power of a partition in the ``VDD`` window and of the top in the
+  ``VDD_SNS`` window was not measured, so the top's run adds two figures that are not known to occur together.
+* The drop is static. Dynamic drop and current density were not judged, although ``ir/NET.current.csv`` holds the
+  current of every grid segment.
+* The top's partitions draw the power of run 008, which the top's configuration states, and not the power of a
+  partition run of the same build.
+
+Isolation
+---------
+
+Every partition output passes a clamp before it reaches the top's logic: the 82 functional outputs (``cell_tready``,
+the join reports, ``closed``, the statistics, ``table_ready`` and the residual stream) and the four ``scan_out``
+bits, 688 clamps in all. A clamp is a ``niamey_clamp`` instance, one two-input AND gate of the kit, in the always-on
+region, fenced in a band of the spine along its partition's inner edge (the ``tready`` clamp in the strip over the
+partition). Its enable ``clamp_n[c]`` comes from a register of its own beside each partition's clamps, which the
+sequencer's clamp request drives, and ``scan_en`` forces it open. A closed clamp gives 0, and every clamped output
+is registered in the top before use. The partition's inputs are driven from the always-on top and need no clamp, and
+its reset ``chan_rst_n`` is held low while the rail is off. *Niamey-SIC hand-off*, section *Power intent*, gives the
+UPF that describes these clamps.
+
+The isolation check (``make check-isolation``, *Niamey-SIC checks beside sign-off*, section *Isolation with VDD_SNS
+off*) simulates the top in four states with each partition replaced by a model of a switched rail. While the rail is
+on, the model passes everything to the partition, its RTL in one run and its routed netlist, with the top's routed
+netlist, in the other. While the rail is off, every output of the partition and every input of the partition's logic
+is X, so the partition also wakes with its state lost. Every register starts at 0, so any X in the run comes from a
+partition.
+
+.. list-table:: Sequence of the isolation check, cycles of run 010
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - 0 to 10,074
+     - reset, then all channels enabled and both streams offered at the full rate, closing one CPI
+   * - 10,074
+     - ``sns_iso_en`` rises, the closed CPI drains its 4,096 residuals
+   * - 18,158
+     - ``sns_iso_ack`` rises, 8,084 cycles after the request
+   * - 18,168
+     - ``VDD_SNS`` off, so the partitions' outputs and inputs go to X, while the streams are still offered and
+       every register is read over AXI4-Lite
+   * - 18,368
+     - ``sns_pgood`` falls
+   * - about 22,200
+     - ``VDD_SNS`` back on after 4,000 cycles, ``sns_pgood`` rises 50 cycles later and ``sns_iso_en`` falls 20
+       cycles after that
+   * - 22,310
+     - the clamps open and ``sns_iso_ack`` falls, 40 cycles after ``sns_iso_en``
+   * - then 3,000 cycles
+     - recovery, in which both streams must move again
+
+From the first reset until the clamps open again, every output of the block and every register of the top are
+checked for X or Z at each falling edge of ``clk``. In the RTL run the registers are the 656 variables (14,710 bits)
+of synthesis's register record of the top, and in the netlist run the outputs of the top's 14,710 flip-flops. While
+the rail is off, ``POWER`` must read ``OFF`` with the clamps closed and the partitions in reset, and no stream
+transfer may be accepted. After the clamps open only the control outputs are checked, because the partitions'
+datapath registers have no reset and may hold X, which the chains also bring to ``scan_out``.
+
+.. list-table:: Isolation check, run 010
+   :header-rows: 1
+
+   * - Design
+     - Checked
+     - Result
+     - Time
+   * - Top RTL, partitions' RTL
+     - 22,250 cycles of every output and 14,710 register bits, 28 rounds of register reads while off, then 3,144
+       cycles of control outputs
+     - no X, pass
+     - 1 s
+   * - Routed netlists of both levels
+     - 22,250 cycles of every output and 14,710 flip-flops, then 3,144 cycles of control outputs
+     - no X, pass
+     - 112 s
+
+The check was seen to fail at both levels with the clamp of partition 3's ``res_tvalid`` held open, which put X into
+the top's register of that output and on ``res_out3_tvalid``. That faulty input was made by hand and is not kept in
+``tests/`` or the Makefile, so the failure cannot be repeated from the checkout. The sign-off command's testbench
+never switches ``VDD_SNS`` off, and two clamp faults survived its mutants in run 010 (the enable of one clamp of
+partition 5 stuck open, and ``clamp_open[2]`` stuck at 1). The isolation check is the project's test for such
+faults.
+
+Power sequence
+--------------
+
+The power sequencer in the top (``rtl/top/niamey_power.sv``) runs on ``clk`` in the always-on domain. It samples
+``sns_iso_en`` and ``sns_pgood`` through two-flop synchronisers, so a level is seen two or three cycles after it
+changes. *Niamey-SIC specification*, section *Power sequence*, gives its states.
+
+.. list-table:: Power-down and power-up as the block runs them
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Step
+     - What the block does
+     - Time
+   * - Request
+     - ``sns_iso_en`` rises. The join closes at once, every channel leaves it, a partial CPI is dropped, and
+       ``txref_tready`` and every ``cell_in<c>_tready`` fall.
+     - two or three cycles after the level
+   * - Drain
+     - The CPIs already closed are processed to their last residual.
+     - at least 8 cycles, at most about 12,300
+   * - Clamp
+     - The clamps close.
+     - after the drain
+   * - Off
+     - ``chan_rst_n`` falls, the top's lock-step state is held in reset, and ``sns_iso_ack`` rises. The rail may
+       drop from here.
+     - one cycle after the clamps close
+   * - Wake
+     - Once ``sns_pgood`` is high and ``sns_iso_en`` is low, the partitions are held in reset for 32 more cycles
+       with the rail good.
+     - 32 cycles
+   * - Open
+     - ``chan_rst_n`` rises with the clamps still closed. The clamps then open and ``sns_iso_ack`` falls.
+     - 4 cycles
+   * - Run
+     - The channels rejoin at the next CPI boundary of the reference, as after a framing error.
+     -
+
+The clamps open and the ack falls 38 cycles after the first clock edge that samples the later of the two waking
+levels (two synchroniser stages, 32 cycles of reset and 4 with the clamps closed). The isolation check measured 40
+cycles from ``sns_iso_en`` falling to ``sns_iso_ack`` falling, with ``sns_pgood`` already high. The drain's bound
+comes from the turnaround of 12,288 cycles (11.6 us at 941 ps). The workload's power test measured 11,341 cycles
+from a request 200 cycles after a CPI closed to the ack (``iso_ack_cycles``, runs 008 and 010), and the testbench
+checks that every residual of the closed CPIs has left before the ack.
+
+The power manager must guarantee the following:
+
+* ``VDD_SNS`` stays up, with ``sns_pgood`` high, from the rise of ``sns_iso_en`` until ``sns_iso_ack`` is high.
+* The rail drops only while both ``sns_iso_en`` and ``sns_iso_ack`` are high.
+* ``sns_pgood`` is low whenever ``VDD_SNS`` is outside its operating range, and rises only once the rail has
+  settled, because the partitions' reset of 32 cycles starts when the block sees it.
+* Each level stays for at least two ``clk`` cycles, so that the synchroniser samples it.
+* ``VDD`` and ``clk`` keep running throughout, since the sequencer works on them.
+
+The block needs no minimum time off. The order of ``sns_pgood`` rising and ``sns_iso_en`` falling is free, and a
+request that is acknowledged and then withdrawn with the rail still up returns the block to ``RUN`` (``sns_pgood``
+must then still be high). A request withdrawn before the ack still completes its drain, and recovery follows the ack
+at once if ``sns_pgood`` is high. After ``rst_n`` the sequencer starts in its wake state with the ack high, and it
+stays off with the clamps closed if ``sns_pgood`` is low or ``sns_iso_en`` is high when its 32 cycles end. Scan
+shift requires ``VDD_SNS`` on, because ``scan_en`` opens the clamps.
