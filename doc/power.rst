@@ -219,13 +219,13 @@ SRAM's own clock buffer (a ``BUFx12f`` drawing 22 uW) stands at that end. Its cu
 rails alone. SRAM 0's clock buffer (4.08 mV) and a clock tree buffer near the inner end of bank 0's channel (3.99
 mV) sit at such row ends too.
 
-At the top, the partitions take ``VDD_SNS`` and return ``VSS`` through the top's M7 straps (0.544 um wide, one net
-in three every 12.5 um) onto their M6 pins, fed from the M8 bands every 25 um. Both failing rails peak at the east
-partitions (``u_chan7`` and ``u_chan3``), whose east edge stands 34 um beyond the last bump column over them, the
-largest overhang of any partition. The top's grid over the partitions is being widened, and the drop stays open in
-``signoff/pending`` until a sign-off run meets it. ``VDD`` meets its share since its M8 bands cover the rows as well
-as the spine, which feeds the west column's cells beside the rows from the west column's bumps. Run 010's last top
-run recorded the ``VDD`` figure without its place.
+At the top, the partitions take ``VDD_SNS`` and return ``VSS`` through the top's M7 straps (0.544 um wide, one of
+each of the three nets every 12.5 um) onto their M6 pins, fed from the M8 bands every 25 um. Both failing rails peak
+at the east partitions (``u_chan7`` and ``u_chan3``), whose east edge stands 34 um beyond the last bump column over
+them, the largest overhang of any partition. The drop stays open in ``signoff/pending``, which gives the widening of
+the top's grid over the partitions as the next step. ``VDD`` meets its share since its M8 bands cover the rows as
+well as the spine, which feeds the west column's cells beside the rows from the west column's bumps. Run 010's last
+top run recorded the ``VDD`` figure without its place.
 
 .. list-table:: The rails against the specification's limit, at 1.25 times peak
    :header-rows: 1
