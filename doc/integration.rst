@@ -278,6 +278,6 @@ Rebuilding the hand-off
 
 ``make handoff`` builds whatever is out of date in the flow, up to each level's GDS and views, and copies the files
 into ``build/handoff/niamey_chan/`` and ``build/handoff/niamey/``, each with its ``SHA256SUMS``. ``make signoff``
-rebuilds both levels from an empty build, runs the sign-off command on each and then the project's own checks, and
+rebuilds both levels from an empty build, runs the sign-off command on each and the project's own checks, and
 ``make drop-maps`` draws the drop maps of the last sign-off runs. *Niamey-SIC hand-off* lists the files and the
 steps.
