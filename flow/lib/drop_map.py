@@ -80,7 +80,7 @@ xs, ys, volts = np.array(xs), np.array(ys), np.array(volts)
 drop_mv = 1000.0 * (volts if arguments.ground else arguments.volts - volts)
 worst = int(np.argmax(drop_mv))
 
-# raster: each pixel takes the worst pin inside it, and a partition takes its own pin's drop
+# each pixel takes the worst pin inside it
 step = max(die) / arguments.width
 columns, rows = int(np.ceil(die[0] / step)), int(np.ceil(die[1] / step))
 raster = np.full((rows, columns), np.nan)
@@ -93,7 +93,8 @@ np.fmax.at(raster, (row[cells], column[cells]), drop_mv[cells])
 
 def pixels(box):
     left, bottom, right, top = box
-    return (int(left / step), int((die[1] - top) / step), int(np.ceil(right / step)), int(np.ceil((die[1] - bottom) / step)))
+    return (int(left / step), int((die[1] - top) / step),
+            int(np.ceil(right / step)), int(np.ceil((die[1] - bottom) / step)))
 
 
 inside = np.zeros(raster.shape, bool)
@@ -110,7 +111,7 @@ for _ in range(2):
     empty = np.isnan(raster) & ~inside
     raster[empty] = around[empty]
 
-
+# macros and partitions at their own pins' drop
 for index in np.flatnonzero(blocks):
     left, top, right, bottom = pixels(outlines[names[index]])
     area = raster[top:bottom, left:right]
