@@ -386,7 +386,7 @@ changes. *Niamey-SIC specification*, section *Power sequence*, gives its states.
    * - Request
      - ``sns_iso_en`` rises. The join closes at once, every channel leaves it, a partial CPI is dropped, and
        ``txref_tready`` and every ``cell_in<c>_tready`` fall.
-     - two or three cycles after the level
+     - within four cycles of the level
    * - Drain
      - The CPIs already closed are processed to their last residual.
      - at least 8 cycles, at most about 12,300
@@ -423,6 +423,7 @@ The power manager must guarantee the following:
   settled, because the partitions' reset of 32 cycles starts when the block sees it.
 * Each level stays for at least two ``clk`` cycles, so that the synchroniser samples it.
 * ``VDD`` and ``clk`` keep running throughout, since the sequencer works on them.
+* ``sns_iso_ack`` is sampled through a synchroniser of the power manager's own, because it changes on ``clk``.
 
 The block needs no minimum time off. The order of ``sns_pgood`` rising and ``sns_iso_en`` falling is free, and a
 request that is acknowledged and then withdrawn with the rail still up returns the block to ``RUN`` (``sns_pgood``
