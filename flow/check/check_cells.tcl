@@ -2,7 +2,8 @@
 # FLOW_LEVEL names the level, FLOW_STAGE the flow's stage (final unless given), and
 # FLOW_CHECK_DEF may name another DEF of it to judge. The counts of the flow's own DEF are
 # written to build/checks/cells/LEVEL.tsv, and the top's check adds the eight partitions
-# from the partition's file. Exits 1 on any failure.
+# from the partition's file. CELLS_SLVT_LIMIT may tighten the SLVT limit for the check's
+# bad case. Exits 1 on any failure.
 set level $env(FLOW_LEVEL)
 set stage [expr {[info exists env(FLOW_STAGE)] ? $env(FLOW_STAGE) : "final"}]
 set def build/flow/$level/$stage.def
@@ -12,7 +13,7 @@ set out build/checks/cells
 set platform $env(FLOW_HOME)/platforms/asap7
 
 # the specification's limits
-set slvt_limit 32.0
+set slvt_limit [expr {[info exists env(CELLS_SLVT_LIMIT)] ? double($env(CELLS_SLVT_LIMIT)) : 32.0}]
 set utilisation_limit 53
 
 set failures 0

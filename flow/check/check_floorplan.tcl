@@ -1,5 +1,6 @@
 # Holds a placed level and the flow's settings to the floorplan and scan targets.
-# FLOW_LEVEL names the level; FLOW_CHECK_DEF may name another DEF of it to judge.
+# FLOW_LEVEL names the level; FLOW_CHECK_DEF may name another DEF of it to judge, and
+# FLOORPLAN_UTILISATION_TOLERANCE may tighten the level's tolerance for the check's bad case.
 # Exits 1 on any failure, and prints one line for each.
 set level $env(FLOW_LEVEL)
 set def [expr {[info exists env(FLOW_CHECK_DEF)] ? $env(FLOW_CHECK_DEF) : "build/flow/$level/place.def"}]
@@ -51,6 +52,11 @@ set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 
 source flow/$level/setup.tcl
+
+# tolerance of the bad case
+if {[info exists env(FLOORPLAN_UTILISATION_TOLERANCE)]} {
+    set utilisation_tolerance $env(FLOORPLAN_UTILISATION_TOLERANCE)
+}
 
 # routing layers of the flow against the limits
 set top_layer [limit_layer $level top_layer]
