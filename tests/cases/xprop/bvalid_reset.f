@@ -1,0 +1,2 @@
+-f tests/xprop/niamey.f
+tests/cases/xprop/bvalid_reset.sv
