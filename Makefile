@@ -168,6 +168,8 @@ doc/images/niamey.png: $(TOP)/image.sum
 check: check-chan check-top
 check-chan: $(CHAN)/place.odb
 	FLOW_LEVEL=niamey_chan openroad -no_splash -exit flow/check/check_floorplan.tcl
+	@$(call expect_failure,$(CHECKS)/floorplan/tolerance,$(CHECKS)/floorplan/tolerance/output.log,^FAIL utilisation [0-9.]+%,\
+		FLOW_LEVEL=niamey_chan FLOORPLAN_UTILISATION_TOLERANCE=0 openroad -no_splash -exit flow/check/check_floorplan.tcl)
 check-top: $(TOP)/place.odb
 	FLOW_LEVEL=niamey openroad -no_splash -exit flow/check/check_floorplan.tcl
 
@@ -241,6 +243,14 @@ ci-floorplan:
 
 CHECKS := build/checks
 NETLISTS := $(CHECKS)/netlist
+
+# Every check also runs on a bad input of its own, which must fail with the message expected.
+# $(call expect_failure,FOLDER,LOG,PATTERN,COMMAND) runs COMMAND with its output in
+# FOLDER/output.log, and is false unless it fails and LOG has a line that matches PATTERN.
+expect_failure = { mkdir -p $(1); \
+	if $(4) > $(1)/output.log 2>&1; then echo "bad case $(1) passed the check"; false; \
+	elif line=$$(grep -m 1 -E '$(3)' $(2)); then echo "bad case $(1) failed as expected: $$line"; \
+	else echo "bad case $(1) failed without the message expected, see $(2)"; false; fi; }
 .PHONY: checks check-scan check-isolation check-xprop check-cells
 checks: check-scan check-isolation check-xprop check-cells
 
@@ -260,22 +270,34 @@ check-scan: $(NETLISTS)/niamey_chan.v $(NETLISTS)/niamey.v $(CHECKS)/cells/asap7
 		tclsh tests/scan/chains.tcl $$level $(FLOW) $(NETLISTS) $(CHECKS)/scan/$$level && \
 		$(SIMULATE) tests/scan/$$level.f scan_flush_tb $(CHECKS)/scan/$$level/flush.log 900 || status=1; \
 	done; \
+	tclsh tests/scan/break_link.tcl $(NETLISTS)/niamey_chan.v $(CHAN)/scan_chains.tsv tests/cases/scan/skipped_flop.tsv \
+		$(CHECKS)/scan/skipped_flop/niamey_chan.v && \
+	tclsh tests/scan/chains.tcl niamey_chan $(FLOW) $(NETLISTS) $(CHECKS)/scan/skipped_flop && \
+	$(call expect_failure,$(CHECKS)/scan/skipped_flop,$(CHECKS)/scan/skipped_flop/flush.log,^FAIL chain on scan_in\[1\]:,\
+		$(SIMULATE) tests/cases/scan/skipped_flop.f scan_flush_tb $(CHECKS)/scan/skipped_flop/flush.log 900) || status=1; \
 	exit $$status
 
 check-isolation: $(TOP)/synth.v $(NETLISTS)/niamey_chan.v $(NETLISTS)/niamey.v $(CHECKS)/cells/asap7_cells.v
 	tclsh tests/isolation/prepare.tcl rtl $(TOP)/synth_registers.tsv $(CHECKS)/isolation
 	$(SIMULATE) tests/isolation/niamey.f isolation_tb $(CHECKS)/isolation/isolation.log 900 zero-start
+	@$(call expect_failure,$(CHECKS)/isolation/open_clamp,$(CHECKS)/isolation/open_clamp/isolation.log,^FAIL cycle [0-9]+: X on outputs: .*res_tvalid 0000x000,\
+		$(SIMULATE) tests/cases/isolation/open_clamp.f isolation_tb $(CHECKS)/isolation/open_clamp/isolation.log 900 zero-start)
 	tclsh tests/isolation/netlist.tcl $(NETLISTS)/niamey.v $(NETLISTS)/niamey_chan.v $(CHECKS)/isolation_netlist
 	$(SIMULATE) tests/isolation/niamey_netlist.f isolation_tb $(CHECKS)/isolation_netlist/isolation.log 1800 zero-start
 
 check-xprop:
 	$(SIMULATE) tests/xprop/niamey.f xprop_tb $(CHECKS)/xprop/xprop.log 900
+	@$(call expect_failure,$(CHECKS)/xprop/bvalid_reset,$(CHECKS)/xprop/bvalid_reset/xprop.log,^FAIL cycle [0-9]+: X on AXI4-Lite outputs: .*bvalid x,\
+		$(SIMULATE) tests/cases/xprop/bvalid_reset.f xprop_tb $(CHECKS)/xprop/bvalid_reset/xprop.log 900)
 
 # the partition first, since the top's count reads the partition's
 check-cells: $(CHAN)/final.gds $(TOP)/final.gds
 	status=0; \
 	timeout 600 env FLOW_LEVEL=niamey_chan $(LAYOUT) flow/check/check_cells.tcl || status=1; \
 	timeout 600 env FLOW_LEVEL=niamey $(LAYOUT) flow/check/check_cells.tcl || status=1; \
+	$(call expect_failure,$(CHECKS)/cells/slvt_limit,$(CHECKS)/cells/slvt_limit/output.log,^FAIL niamey_chan: .* above 1.0%,\
+		timeout 600 env FLOW_LEVEL=niamey_chan FLOW_CHECK_DEF=$(CHAN)/final.def CELLS_SLVT_LIMIT=1 \
+		$(LAYOUT) flow/check/check_cells.tcl) || status=1; \
 	exit $$status
 
 # Flat timing and the clock tree over the whole block, on the routed top and its
@@ -306,6 +328,9 @@ check-flat: $(FLAT_TOP_INPUT) $(CHAN)/final.gds
 		timeout 1800 env $(FLAT_ENV) FLAT_CORNER=$$corner FLAT_MODE=$$mode \
 			$(LAYOUT) -log $(FLAT)/flat_$${mode}_$$corner.log flow/check/flat_timing.tcl || status=1; \
 	done; done; \
+	$(call expect_failure,$(FLAT)/slack_floor,$(FLAT)/slack_floor/output.log,^flat timing scan_shift SS setup: .* FAIL,\
+		timeout 1800 env $(FLAT_ENV) FLAT_OUT=$(FLAT)/slack_floor FLAT_CORNER=SS FLAT_MODE=scan_shift FLAT_SLACK_FLOOR=10000 \
+			$(LAYOUT) flow/check/flat_timing.tcl) || status=1; \
 	exit $$status
 
 check-clock-tree: $(FLAT_TOP_INPUT) $(CHAN)/final.gds
@@ -315,6 +340,9 @@ check-clock-tree: $(FLAT_TOP_INPUT) $(CHAN)/final.gds
 		timeout 1800 env $(FLAT_ENV) FLAT_LEVEL=$$level FLAT_CORNER=$$corner \
 			$(LAYOUT) -log $(FLAT)/clock_tree_$${level}_$$corner.log flow/check/clock_tree.tcl || status=1; \
 	done; done; \
+	$(call expect_failure,$(FLAT)/insertion_limit,$(FLAT)/insertion_limit/output.log,^insertion [0-9.]+ ps over 100.0 ps,\
+		timeout 1800 env $(FLAT_ENV) FLAT_OUT=$(FLAT)/insertion_limit FLAT_LEVEL=niamey_chan FLAT_CORNER=SS \
+			CLOCK_INSERTION_LIMIT=100 $(LAYOUT) flow/check/clock_tree.tcl) || status=1; \
 	exit $$status
 include flow/backend.mk
 include flow/handoff.mk
