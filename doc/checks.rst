@@ -5,7 +5,8 @@ The sign-off command does not shift the scan chains, switch ``VDD_SNS`` off, sta
 or count threshold flavours, and it times the top with the partition as a timing view. Four checks of the project's
 own cover the first four, and two more time the block flat and measure its clock tree. Each runs from make, exits
 with 1 when its figure misses or when it cannot run (a missing file, a compile error, a crash, a time-out or a log
-without its result line), and leaves its log under ``build/checks``. The simulations are four-state and use the
+without its result line), and leaves its log under ``build/checks``. Each target also runs its check on a bad
+input and fails unless that input fails too, as described under *Bad inputs* below. The simulations are four-state and use the
 kit's cell models where the kit keeps them, with the project's SRAM and clock gate models from ``rtl/lib/sim``. The
 simulator's command line is kept in ``tools/``.
 
@@ -161,7 +162,7 @@ clock tree, a buffer at every signal port and the hold buffers add the rest. The
 route stages insert about 11,450 buffers, most of them on the shift paths into the flops' scan inputs. The
 failure is open.
 
-Each check was seen to fail on a bad input, none of which is kept. The scan check failed on the chain whose
+Each check was also seen to fail on bad inputs that are not kept. The scan check failed on the chain whose
 middle flop took its scan input from the flop two places up, at either level. The isolation check failed at
 both levels when the clamp of partition 3's ``res_tvalid`` was held open, which put X into ``chan_held`` and on
 ``res_out3_tvalid``. The X check failed when the reset of the register file's ``bvalid`` was removed, and again
@@ -295,8 +296,56 @@ The clock tree check fails on the flat block at SS, where the insertion delay of
 669.4 ps there. The skew of 76.8 ps passes. At FF, and for the partition alone at both corners, the check passes.
 The failure is open. The flat runs took 13 and 16 s, and each partition run 2 to 3 s.
 
-Both checks were seen to fail on bad inputs, none of which is kept. Flat timing failed with a slack floor of
+Both checks were also seen to fail on bad inputs that are not kept. Flat timing failed with a slack floor of
 1,000 ps on the passing ``scan_shift`` setup run, on a missing top SPEF, and on a partition netlist without the
 leaf clock buffer ``clkbuf_leaf_66_clk`` (392 register clock pins without a clock). The clock tree check failed
 on the partition with a skew limit of 20 ps and on the same netlist without the leaf buffer (49 clock pins
 without a clock).
+
+Bad inputs
+----------
+
+Every target runs its check once more on a bad input, after the good runs, and fails when that run passes or
+fails without the line expected. A bad input that is a file is written by hand and kept in ``tests/cases``. The
+others tighten one bound through a variable that the check reads, and the Makefile sets it for that run only. The
+output of each bad run is kept in a folder of its own under ``build/checks``, named after the case.
+
+.. list-table:: Bad inputs
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - Target
+     - Bad input
+     - Line expected
+   * - ``check-scan``
+     - the partition's netlist with one flop in the middle of chain 1 (position 1,680) wired to the scan input of
+       the flop before it, so the chain loses a stage (``tests/cases/scan/skipped_flop.tsv``, applied by
+       ``tests/scan/break_link.tcl``)
+     - ``FAIL chain on scan_in[1]:``
+   * - ``check-isolation``
+     - the RTL with the clamp of partition 3's ``res_tvalid`` held open (``tests/cases/isolation/open_clamp.sv``)
+     - a ``FAIL cycle`` line of ``X on outputs`` with ``res_tvalid 0000x000``
+   * - ``check-xprop``
+     - the register file's ``bvalid_q`` held unknown through its reset and then left to its own logic, as if it
+       had no reset (``tests/cases/xprop/bvalid_reset.sv``)
+     - a ``FAIL cycle`` line of ``X on AXI4-Lite outputs`` with ``bvalid x``
+   * - ``check-cells``
+     - the partition's routed DEF against an SLVT share of 1% (``CELLS_SLVT_LIMIT=1``)
+     - ``FAIL niamey_chan:`` and the counts, ending ``above 1.0%``
+   * - ``check-flat``
+     - ``scan_shift`` setup at SS against a slack floor of one shift period, 10,000 ps
+       (``FLAT_SLACK_FLOOR=10000``)
+     - ``flat timing scan_shift SS setup:`` and the slacks, with ``FAIL``
+   * - ``check-clock-tree``
+     - the routed partition alone at SS against an insertion limit of 100 ps (``CLOCK_INSERTION_LIMIT=100``)
+     - ``insertion`` and the delay, then ``ps over 100.0 ps``
+   * - ``check-chan``
+     - the placed partition against a utilisation tolerance of 0 points (``FLOORPLAN_UTILISATION_TOLERANCE=0``)
+     - ``FAIL utilisation`` and the figure
+   * - ``check-upf``
+     - the power intent with four names that the RTL lacks (``tests/cases/upf/wrong_names.upf``)
+     - ``upf names: 11 named, 4 missing``
+
+The bad input of the scan check breaks the netlist and leaves the chain record as the flow wrote it, because the
+bench takes only each chain's length and polarity from the record. A record with two flops of a chain swapped
+would therefore pass.
