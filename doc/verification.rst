@@ -28,7 +28,8 @@ Checks that run all the time:
   a power request has closed the join;
 - no AXI4-Lite ready is high while ``rst_n`` is low or its synchroniser holds, after the first ``clk_axil`` edge
   of the reset;
-- no ``res_out<c>_tvalid`` is high in reset, no burst has a gap, and the bursts of one CPI start in the same cycle;
+- no ``res_out<c>_tvalid`` is high in reset more than two cycles after ``rst_n`` falls, no burst has a gap, and
+  the bursts of one CPI start in the same cycle;
 - from the fourth cycle after each reset, ``axil_phase`` toggles every cycle and the AXI4-Lite outputs change
   only on edges that follow ``axil_phase`` high.
 
@@ -50,7 +51,8 @@ Runs
    * - ``+test=reset +seed=N +verilator+rand+reset+2 +verilator+seed+N``
      - from a random state: the first reset at 16 cycles with a read and both streams waiting, ``rst_n`` in each of
        eight cycles of a write and of a read, ``rst_n`` during the partitions' reset and while a power request
-       holds, ``rst_n`` in mid-traffic, and a channel that starts late after reset
+       holds, ``rst_n`` in mid-traffic during the residual bursts and in the first half of a cycle (so that the
+       outputs' bound of two cycles is met with no edge to spare), and a channel that starts late after reset
    * - ``+test=power``
      - a power request 200 cycles after a CPI ends (closed CPIs drain before the ack, the ack latency), the rail
        dropped and restored, a request withdrawn before the ack, one acknowledged and withdrawn with the rail up,

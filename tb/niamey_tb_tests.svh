@@ -521,6 +521,7 @@
     longint took;
     longint released;
     longint opened;
+    longint start;
     logic [31:0] value;
     int stop_cell;
     int late;
@@ -602,21 +603,36 @@
     sns_iso_en = 1'b0;
     wait_ack(1'b0, 200, "release after rst_n with sns_iso_en high", took);
 
-    // rst_n in mid-traffic
+    // rst_n in mid-traffic, during the residual bursts of CPI 0
+    // It falls in the first half of a cycle, where the bound of two cycles on the outputs leaves no spare edge.
     configure(8'hFF);
     start_sources(3);
     expect_all(0);
     gate_reference(0, 8'hFF);
-    stop_cell = 500 + $urandom % 3500;
-    wait_taken(REFERENCE, 1, stop_cell, 20000, "traffic before the reset");
-    note($sformatf("rst_n at reference CPI 1 cell %0d", stop_cell));
+    start = cycle;
+    while (!mon_busy[0] && cycle - start < 20000)
+      @(posedge clk);
+    stop_cell = 16 + $urandom % 4000;
+    wait_cycles(stop_cell);
+    for (int c = 0; c < CHANNELS; c++)
+      if (!mon_busy[c])
+        fail($sformatf("res_out%0d carries no burst when rst_n falls in mid-traffic", c));
+    note($sformatf("rst_n at residual cell %0d of CPI 0, reference CPI %0d cell %0d", mon_pos[0], src_seq[REFERENCE],
+                   src_index[REFERENCE]));
     @(posedge clk);
-    #(($urandom % 900) * 1ps);
+    #(($urandom % 400) * 1ps);
     rst_n = 1'b0;
     monitors_flush();
+    stop_sources();
+
+    // The sources restart only after the transfers of the cycle in which rst_n fell are counted, and drop
+    // tvalid, so that neither that transfer nor a cell still offered is taken as cell 0 of the next run.
+    wait_cycles(2);
+    for (int s = 0; s < STREAMS; s++)
+      src_valid[s] = 1'b0;
     start_sources(3);
     src_run[7] = 1'b0;
-    wait_cycles(16);
+    wait_cycles(14);
     #(($urandom % 900) * 1ps);
     rst_n = 1'b1;
     wait_ack(1'b0, 200, "wake after the mid-traffic reset", took);
