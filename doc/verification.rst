@@ -93,3 +93,8 @@ CPI closes, a ``CHAN_ENABLE`` clear in the cycle of a time-out, a time-out and a
 and the four-cycle bound on writable values taking effect. The interlocks are backstops that legal traffic never
 reaches, so ``OVERRUN`` is only checked to stay 0. Scan shift, the isolation simulation with ``VDD_SNS`` off and
 the X-after-reset simulation are checks of their own, described in *Niamey-SIC checks beside sign-off*.
+
+The partitions never go unknown in the bench, so a clamp is seen there only through a partition output that is
+not zero while the clamps are closed. The reset during the residual bursts gives such a case for ``res_tvalid``.
+A clamp on the statistics data, which the solver reads only with its valid bit, changes no port, and only the
+isolation simulation checks it.
