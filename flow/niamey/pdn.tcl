@@ -7,9 +7,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SNS
 
 # Bumps stand on a 50 um pitch: VDD over the spine and the west column, VDD_SNS over the
 # partitions, VSS between them. M9 runs north-south with one strap of each net per bump
-# column; M8 runs east-west, VDD and VSS over the spine and all three over the rows, so
-# that the west column's bumps reach its cells beside the rows too (without VDD on M8
-# there, the first routed top dropped 3.6% of VDD in the west column).
+# column. Outside the partitions M7 carries all three nets and M8 carries VDD and VSS, in
+# bands over the spine, the rows and the strips, so that the west column's bumps reach its
+# cells beside the rows too (without VDD on M8 there, the first routed top dropped 3.6% of
+# VDD in the west column).
 set bump_pitch 50.0
 define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -20,17 +21,31 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 3.0 -pitch [expr {$bump_pitch / 4}] -offset 2.0 \
     -nets {VDD_SNS VSS VDD}
 
-proc band {from to nets} {
-    global bump_pitch
-    set pitch [expr {$bump_pitch / 2}]
-    set count [expr {int(floor(($to - $from - 4.0) / $pitch)) + 1}]
-    add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 6.0 -pitch $pitch -offset [expr {$from + 2.0}] \
-        -number_of_straps $count -nets $nets
+proc band {from to pitch} {
+    set count [expr {max(1, int(floor(($to - $from - 4.0) / $pitch)) + 1)}]
+    add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch $pitch -offset [expr {$from + 2.0}] \
+        -number_of_straps $count -nets {VDD VSS}
 }
-band $south_row $spine_bottom {VDD_SNS VSS VDD}
-band $spine_bottom $north_row {VDD VSS}
-band $north_row [expr {$north_row + $partition_height}] {VDD_SNS VSS VDD}
+band 0 $south_row [expr {$bump_pitch / 2}]
+band $south_row $spine_bottom [expr {$bump_pitch / 2}]
+band $spine_bottom $north_row [expr {$bump_pitch / 4}]
+band $north_row [expr {$north_row + $partition_height}] [expr {$bump_pitch / 2}]
+band [expr {$north_row + $partition_height}] $die_height [expr {$bump_pitch / 2}]
+
+# one VDD_SNS band along the spine joins the partitions' grids into one net
+add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch $bump_pitch -offset [expr {$spine_bottom + 9.0}] \
+    -number_of_straps 1 -nets {VDD_SNS}
+
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 6.0 -pitch $bump_pitch -offset 4.0 -nets {VDD VSS VDD_SNS}
+add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch $bump_pitch -offset [expr {$bump_pitch / 2}] -nets {VDD}
+
+# The east channel beside the rows holds the residual ports' buffers, 150 um from the
+# spine's bumps, and gets a VDD strap on M7 and on M9 of its own.
+set east_left [expr {[lindex $columns 3] + $partition_width}]
+add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch $bump_pitch -offset [expr {$east_left + 2.7}] \
+    -number_of_straps 1 -nets {VDD}
+add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch $bump_pitch -offset [expr {($east_left + $die_width) / 2}] \
+    -number_of_straps 1 -nets {VDD}
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -39,9 +54,57 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# partition supply pins on M6, joined from the M7 straps above
-define_pdn_grid -name partition -macro -cells niamey_chan -voltage_domains CORE -halo {0 0 0 0}
-add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
+# Over a partition the grid carries VDD_SNS and VSS alone, since no top cell stands there.
+# The sign-off's solver feeds each of the partition's M6 pins at its middle, so each net
+# has an M7 strap 0.4 um from the partition's centre line, and the M8 bands lie beside
+# their own net's pins, so that a pin's current rises to M8 without running along M7.
+set partition [[ord::get_db] findMaster niamey_chan]
+proc pin_centres {master name} {
+    set centres {}
+    foreach mpin [[$master findMTerm $name] getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[[$box getTechLayer] getName] ne "M6"} continue
+            lappend centres [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+    return [lsort -real $centres]
+}
+set supply_pins [pin_centres $partition VDD]
+set ground_pins [pin_centres $partition VSS]
+set pin_pitch [expr {[lindex $supply_pins 1] - [lindex $supply_pins 0]}]
+
+set strap_pitch 2.5
+set strap_offset [expr {fmod($partition_width / 2 - 0.4, $strap_pitch)}]
+set band_width 1.6
+set band_shift [expr {$pin_pitch / 4}]
+foreach orient {R0 MX} {
+    set supply [lindex $supply_pins 0]
+    set ground [lindex $ground_pins 0]
+    if {$orient eq "MX"} {
+        set supply [expr {$partition_height - $supply}]
+        set ground [expr {$partition_height - $ground}]
+    }
+    set pair [expr {($supply + $ground) / 2}]
+    set side [expr {$supply > $ground ? 1 : -1}]
+    set supply_band [expr {fmod($pair + $side * $band_shift + $pin_pitch, $pin_pitch)}]
+    set ground_band [expr {fmod($pair - $side * $band_shift + $pin_pitch, $pin_pitch)}]
+    if {$supply_band < $ground_band} {
+        set nets {VDD_SNS VSS}
+        set first $supply_band
+    } else {
+        set nets {VSS VDD_SNS}
+        set first $ground_band
+    }
+    define_pdn_grid -name partition_$orient -macro -cells niamey_chan -orient $orient -voltage_domains CORE \
+        -halo {0 0 0 0}
+    add_pdn_stripe -grid partition_$orient -layer M7 -width 0.544 -spacing 0.256 -pitch $strap_pitch \
+        -offset $strap_offset -nets {VDD_SNS VSS}
+    add_pdn_stripe -grid partition_$orient -layer M8 -width $band_width \
+        -spacing [expr {$pin_pitch / 2 - $band_width}] -pitch $pin_pitch -offset $first -nets $nets
+    add_pdn_connect -grid partition_$orient -layers {M6 M7} -cut_pitch {0.34 0.08}
+    add_pdn_connect -grid partition_$orient -layers {M7 M8}
+    add_pdn_connect -grid partition_$orient -layers {M8 M9} -cut_pitch 0.114
+}
 
 # power-store SRAMs, supply stripes on M4 reached from M5
 define_pdn_grid -name sram -macro -cells fakeram_256x128 -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
