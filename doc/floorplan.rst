@@ -199,21 +199,87 @@ Top power grid
 --------------
 
 Bumps stand on a 50 um pitch, ``VDD`` over the spine and the west column, ``VDD_SNS``
-over the partitions and ``VSS`` between them. M9 runs north to south with one 1.6 um strap
-of each of the three nets in every 50 um column. M8 runs east to west at 25 um, with
-``VDD`` and ``VSS`` over the spine and all three nets over each row, so that the west
-column's ``VDD`` bumps reach its cells beside the rows as well. M7 carries all three nets
-north to south at 12.5 um, and joins the partitions' M6 supply pins from above,
-``VDD_SNS`` to their ``VDD`` and ``VSS`` to their ``VSS``. The top's own cells have rails
-on M1 and M2 and straps on M5 and M6 every 5.4 um, on ``VDD`` and ``VSS``.
+over the partitions and ``VSS`` between them. The supply bumps stand at the centres of the
+50 um grid and the ``VSS`` bumps at its corners. M9 runs north to south. Every 50 um
+column has a 1.6 um strap of each net, ``VDD`` at 4 um, ``VSS`` at 11.6 um and ``VDD_SNS``
+at 19.2 um from the column's west edge, and a second ``VDD`` strap at 25 um, so that a
+strap of its own net passes under the pad of every ``VDD`` and ``VDD_SNS`` bump.
 
-Sign-off feeds each supply at its bumps, not over whole straps. The supply bumps stand
-at the centres of the 50 um grid (``VDD_SNS`` over a partition, ``VDD`` elsewhere) and the
-``VSS`` bumps at its corners, between them. Each bump is fed at five points along its
-net's nearest M9 strap, over the 16 um of its pad. ``flow/lib/bump_sources.py`` writes
-these points into ``signoff/niamey.toml`` from the floorplan. With one point for every
-second bump the spine had only 12 ``VDD`` feeds and dropped 96%; with every bump fed but
-no ``VDD`` on M8 over the rows, the west column dropped 3.6% of ``VDD`` (run 010).
+Outside the partitions the grid serves the top's own cells. They have rails on M1 and M2
+and straps on M5 and M6 every 5.4 um. M7 carries all three nets, one strap of each every
+12.5 um. M8 carries ``VDD`` and ``VSS`` bands, every 12.5 um over the spine and every 25 um
+over the rows and the always-on strips, so that the west column's bumps reach its cells
+beside the rows as well (without ``VDD`` on M8 there, the west column dropped 3.6% of
+``VDD`` in run 010). One ``VDD_SNS`` band along the spine joins the partitions' grids into
+one net. The east channel beside the rows holds the residual ports' buffers, 150 um from
+the nearest ``VDD`` bump, and has a ``VDD`` strap of its own on M7 and on M9. The grid
+builder adds a ``VSS`` strap on M9 in the first and the second channel.
+
+Each partition has a grid of its own in the top, which carries ``VDD_SNS`` and ``VSS``
+alone, since no top cell stands over a partition:
+
+=============  ================  ========  =======================  ==============================
+Layer          Nets              Width     Pitch of each net        Place
+=============  ================  ========  =======================  ==============================
+M7             ``VDD_SNS``,      0.544 um  2.5 um, the two nets     one strap of each 0.4 um from
+               ``VSS``                     0.8 um apart             the partition's centre line
+M8             ``VDD_SNS``,      1.6 um    5.4 um, the partition's  beside that net's pins, 0.2 um
+               ``VSS``                     pin pitch                clear of them
+=============  ================  ========  =======================  ==============================
+
+=============  ===============================================  ===================
+Vias           Array                                            Resistance
+=============  ===============================================  ===================
+M6 to M7       3 x 2 cuts at a cut pitch of 0.34 x 0.08 um      1.37 ohm a crossing
+M7 to M8       7 x 21 cuts                                      0.06 ohm
+M8 to M9       14 x 14 cuts at a cut pitch of 0.114 um          0.03 ohm
+=============  ===============================================  ===================
+
+The partition's supply pins are 53 M6 straps of each net, 0.288 um wide and 142.6 um long,
+in pairs every 5.4 um. A partition draws 70.45 mW, which is 100.6 mA on ``VDD_SNS`` and back
+on ``VSS``. Sign-off's static analysis feeds a block's current into each pin at the pin's
+middle, so every partition's current enters the top's grid on its north-south centre line,
+1.9 mA at each pin or 0.35 mA a micron of height. The grid over a partition is sized for
+that path, with the sheet resistances that sign-off uses: 0.38 ohm a square on M6, 0.401 on
+M7 to M9, and 8.2 ohm a cut on V6 and V7 and 6.3 on V8. The worst column is the east one
+(``u_chan3`` and ``u_chan7``), whose centre line lies 18.4 um and 31.6 um from the nearest
+``VDD_SNS`` straps on M9 and 24.0 um and 26.0 um from the nearest ``VSS`` straps.
+
+=============================  ================================================  ===========
+Path                           Derivation                                        Drop
+=============================  ================================================  ===========
+Along the pin into M7          0.4 um of pin (1.32 ohm/um) and the vias to the   2.1 mV
+                               nearest strap, with the straps 2.1 um and 2.9 um
+                               away in parallel, about 1.1 ohm at 1.9 mA
+Up to M8                       the bands lie beside the pins, so the current     under 0.1 mV
+                               rises within 0.4 um of M7
+Across to the M9 straps        M8 at 1.35 ohm a square across and the pins at    4.6 mV
+                               7.1 in parallel, 1.13 ohm a square, fed from      (``VSS``
+                               both sides over 18.4 x 31.6 / 50 = 11.6 um,       5.0 mV)
+                               0.35 mA/um x 1.13 ohm x 11.6 um
+North and south to the bumps   M7 carries it at 1.84 ohm a square beside M9,     under 1 mV
+                               with bump rows 50 um apart
+Total                                                                            about 7.7 mV
+=============================  ================================================  ===========
+
+That is 1.1% of 0.7 V at the measured peak, against the top's share of 1.6%. On the routed
+top of run 013 sign-off read 1.03% on ``VDD_SNS`` (7.24 mV at ``u_chan7``), 1.24% on
+``VSS`` and 1.15% on ``VDD``, both of these at the west end of the spine. The grid that
+this replaced had one M7 strap of each net every 12.5 um and one M8 band of each every
+25 um over the partitions. The same derivation gives it 13.6 mV across (3.34 ohm a square),
+7.5 mV along the M7 strap next to the centre line, which took 37% of the partition's
+current between bands 25 um apart, and 5.9 mV along the pin to that strap, 27 mV in all,
+where sign-off read 25.1 mV (3.58%).
+
+The straps over a partition take 1.34 um of every 2.5 um of M7, which leaves about 16 of
+its 0.064 um tracks in each gap, about 900 over each partition. The nets between the
+always-on strips and the spine, 33 over all eight partitions, cross on M7.
+
+Sign-off feeds each supply at its bumps, not over whole straps. Each bump is fed at five
+points along the strap of its net nearest its centre, within 25 um, over the 16 um of its
+pad. ``flow/lib/bump_sources.py`` writes these points into ``signoff/niamey.toml`` from the
+floorplan. With one point for every second bump the spine had only 12 ``VDD`` feeds and
+dropped 96% (run 010).
 
 Clock trunk and latency
 -----------------------
