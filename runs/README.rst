@@ -139,3 +139,13 @@ or partitions. Overflow and DRC are empty until routing is run.
      - 0
      - 73,110
      -
+   * - `013 <013-top-power-grid.rst>`_
+     - niamey
+     - GDS; sign-off power, ir, slack
+     - −6.4
+     - −6.5
+     - −5.3
+     - 2 (spine, after repair)
+     - 0
+     - 71,212
+     -
