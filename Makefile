@@ -180,6 +180,34 @@ rtl-head:
 clean-flow:
 	rm -rf $(FLOW)
 
+# The top-level bench on the RTL in the simulator, once for each entry of the bench's plusargs
+# in design.json, each into its own log named after its test and seed. Verilator's own plusargs
+# pass through unread, and the simulator starts from X where Verilator starts from a random state.
+BENCH := build/bench
+BENCH_SECONDS ?= 600
+BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_BAD := $(BENCH)/wrong_residual
+.PHONY: bench
+
+bench:
+	rm -rf $(BENCH) && mkdir -p $(BENCH)
+	python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["plusargs"], sep="\n")' > $(BENCH)/runs.txt
+	status=0; runs=0; \
+	while read -r plusargs; do \
+		name=$$(echo "$$plusargs" | sed -E 's/ ?[+]verilator[+][^ ]*//g; s/[+](test|seed)=//g; s/[+=]//g; s/ /_/g'); \
+		if [ -e $(BENCH)/$$name.log ]; then echo "FAIL two runs write $(BENCH)/$$name.log"; status=1; continue; fi; \
+		runs=$$((runs + 1)); \
+		$(SIMULATE) design.json $(BENCH_TOP) $(BENCH)/$$name.log $(BENCH_SECONDS) $$plusargs < /dev/null || status=1; \
+	done < $(BENCH)/runs.txt; \
+	[ $$runs -gt 0 ] || { echo "FAIL no bench runs in design.json"; status=1; }; \
+	mkdir -p $(BENCH_BAD)/cases && cp -r tests/cases/workload $(BENCH_BAD)/cases/ && \
+	awk 'NR == 1000 { digits = "0123456789abcdef"; last = substr($$0, length($$0)); \
+		$$0 = substr($$0, 1, length($$0) - 1) substr(digits, index(digits, last) % 16 + 1, 1) } 1' \
+		tests/cases/workload/res0.hex > $(BENCH_BAD)/cases/workload/res0.hex && \
+	$(call expect_failure,$(BENCH_BAD),$(BENCH_BAD)/workload.log,^error: cycle [0-9]+: 1 residuals wrong; first: res_out0 CPI 0 cell 999 ,\
+		$(SIMULATE) design.json $(BENCH_TOP) $(BENCH_BAD)/workload.log $(BENCH_SECONDS) +test=workload +cases=$(BENCH_BAD)/cases) || status=1; \
+	exit $$status
+
 # continuous integration: every step runs, each into its own log under build/ci, and the
 # target fails when any of them failed or ran past CI_STEP_SECONDS
 CI := build/ci
@@ -188,7 +216,7 @@ CI := build/ci
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_JOBS ?= 8
 CI_STEP_SECONDS ?= 1800
-CI_STEPS := ci-model ci-bench ci-flow ci-equiv ci-early ci-floorplan
+CI_STEPS := ci-model ci-bench bench ci-flow ci-equiv ci-early ci-floorplan
 
 ci:
 	@rm -rf $(CI) && mkdir -p $(CI); \
