@@ -329,6 +329,10 @@ output of each bad run is kept in a folder of its own under ``build/checks``, na
      - the register file's ``bvalid_q`` held unknown through its reset and then left to its own logic, as if it
        had no reset (``tests/cases/xprop/bvalid_reset.sv``)
      - a ``FAIL cycle`` line of ``X on AXI4-Lite outputs`` with ``bvalid x``
+   * - ``bench``
+     - the workload on a copy of its case in ``build/bench/wrong_residual`` whose ``res0.hex`` has the last digit of
+       line 1,000 (channel 0, CPI 0, cell 999) raised by one (``c`` to ``d``), read through ``+cases``
+     - ``error: cycle`` and ``1 residuals wrong; first: res_out0 CPI 0 cell 999``
    * - ``check-cells``
      - the partition's routed DEF against an SLVT share of 1% (``CELLS_SLVT_LIMIT=1``)
      - ``FAIL niamey_chan:`` and the counts, ending ``above 1.0%``

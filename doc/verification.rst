@@ -3,8 +3,8 @@ Niamey-SIC verification
 
 The block is verified by a self-checking top-level testbench (``tb/niamey_tb.sv``), written from the
 specification, and by unit benches of the partition (``tb/unit/chan``), the top (``tb/unit/top``) and the solver
-(``tb/unit/solver``), each against the reference model or its own computation. The sign-off command runs the
-top-level bench at both levels, in Verilator. The partition is tested where it stands, as ``dut.u_chan0`` to
+(``tb/unit/solver``), each against the reference model or its own computation. The top-level bench runs in two
+simulators, as described under *Simulators* below. The partition is tested where it stands, as ``dut.u_chan0`` to
 ``dut.u_chan7``.
 
 Top-level testbench
@@ -74,6 +74,22 @@ Runs
 
 ``+verbose`` prints each stream's ``tlast`` and each residual burst. ``+watchdog=N`` changes the limit of
 200,000 cycles, and ``+cases=DIR`` the folder of the cases.
+
+Simulators
+~~~~~~~~~~
+
+The sign-off command runs every entry of the bench's plusargs in ``design.json`` at both levels, in Verilator, in
+two states. The reset runs start from a random state there (``+verilator+rand+reset+2``).
+
+``make bench`` runs the same entries on the RTL in the team's simulator, four-state, one run per entry. The file
+list, include folder, top and timescale are taken from ``design.json``, and each run's log is
+``build/bench/<test>.log``, or ``build/bench/reset_<seed>.log`` for the reset runs. A run passes only when the
+simulator exits 0 within 600 s and the log holds ``BENCH PASS`` and no ``error:`` line. The Verilator plusargs
+reach the bench unread, so the reset runs start from X in this simulator. Afterwards the target runs the workload
+on a copy of its case with one expected residual changed (channel 0, CPI 0, cell 999), which must fail as listed
+under *Bad inputs* in *Niamey-SIC checks beside sign-off*. CI runs ``make bench`` after the sign-off checks. At two
+threads (``FLOW_THREADS=2``) the ten runs and the bad input took 14 s. The simulator's command line is kept in
+``tools/``.
 
 Figures
 ~~~~~~~
