@@ -68,6 +68,33 @@ proc centre {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# A link between flops behind different clock gates shares only the tree above the gates,
+# so its hold check reads their skew and loses the common path's derate, and repair pads
+# it. Each half strip therefore takes the flops of one clock net in a row: the nets in
+# order of their mean place along the run, each run out and back in turn, so that one
+# net's last flop lies near the next net's first.
+proc group_by_clock {entries index order} {
+    set groups [dict create]
+    foreach entry $entries {
+        set net [[[lindex $entry 0] findITerm CLK] getNet]
+        dict lappend groups [$net getName] $entry
+    }
+    set means {}
+    dict for {net members} $groups {
+        set sum 0
+        foreach entry $members { incr sum [lindex $entry $index] }
+        lappend means [list $net [expr {$sum / [llength $members]}]]
+    }
+    set reverse [expr {$order eq "-increasing" ? "-decreasing" : "-increasing"}]
+    set sense $order
+    set ordered {}
+    foreach item [lsort -integer $order -index 1 $means] {
+        lappend ordered {*}[lsort -integer $sense -index $index [dict get $groups [lindex $item 0]]]
+        set sense [expr {$sense eq $order ? $reverse : $order}]
+    }
+    return $ordered
+}
+
 # Chains are cut from the flops sorted by x into strips of equal count. Each chain runs
 # away from the scan pins' edge in the strip's first half and back in its second, so both
 # of its ends lie near that edge. The last flop drives scan_out in place of the tie.
@@ -76,7 +103,6 @@ proc stitch_scan_chains {first count edge} {
     set axis [expr {$edge in {bottom top} ? 0 : 1}]
     set across [expr {1 - $axis}]
     set outward [expr {$edge in {bottom left} ? "-increasing" : "-decreasing"}]
-    set backward [expr {$outward eq "-increasing" ? "-decreasing" : "-increasing"}]
     set placed {}
     foreach inst [scan_flops] {
         lappend placed [list $inst {*}[centre $inst]]
@@ -89,8 +115,8 @@ proc stitch_scan_chains {first count edge} {
         set to [expr {($chain + 1) * $total / $count - 1}]
         set strip [lrange $placed $from $to]
         set half [expr {[llength $strip] / 2}]
-        set away [lsort -integer $outward -index [expr {$across + 1}] [lrange $strip 0 [expr {$half - 1}]]]
-        set back [lsort -integer $backward -index [expr {$across + 1}] [lrange $strip $half end]]
+        set away [group_by_clock [lrange $strip 0 [expr {$half - 1}]] [expr {$across + 1}] $outward]
+        set back [lreverse [group_by_clock [lrange $strip $half end] [expr {$across + 1}] $outward]]
         set port [expr {$first + $chain}]
         set previous [port_net $block "scan_in\[$port\]"]
         foreach entry [concat $away $back] {
