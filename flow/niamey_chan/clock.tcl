@@ -34,7 +34,13 @@ estimate_parasitics -placement
 # setup at the slow corner, hold at both with a margin that the top's flat timing eats
 set hold_margin 10
 repair_timing -setup
+
+# Hold repair alone may take the kit's delay cells, which pad a path in one cell where
+# plain buffers need a string of them; the bar is back before any other repair.
+set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $delay_cells
 detailed_placement
 check_placement
 check_supplies
