@@ -69,28 +69,38 @@ proc centre {inst} {
 }
 
 # A link between flops behind different clock gates shares only the tree above the gates,
-# so its hold check reads their skew and loses the common path's derate, and repair pads
-# it. Each half strip therefore takes the flops of one clock net in a row: the nets in
-# order of their mean place along the run, each run out and back in turn, so that one
-# net's last flop lies near the next net's first.
-proc group_by_clock {entries index order} {
-    set groups [dict create]
-    foreach entry $entries {
-        set net [[[lindex $entry 0] findITerm CLK] getNet]
-        dict lappend groups [$net getName] $entry
+# so its hold check reads their skew, with the derates over nearly the whole tree, and
+# repair pads it. The run is cut into bands of the given length, and within a band the
+# flops of one clock net follow each other, the net that ended the band before first.
+# The bands keep every link short.
+proc group_by_clock {entries index order band} {
+    set sorted [lsort -integer $order -index $index $entries]
+    set first [lindex $sorted 0 $index]
+    set step [ord::microns_to_dbu $band]
+    set bands [dict create]
+    foreach entry $sorted {
+        dict lappend bands [expr {abs([lindex $entry $index] - $first) / $step}] $entry
     }
-    set means {}
-    dict for {net members} $groups {
-        set sum 0
-        foreach entry $members { incr sum [lindex $entry $index] }
-        lappend means [list $net [expr {$sum / [llength $members]}]]
-    }
-    set reverse [expr {$order eq "-increasing" ? "-decreasing" : "-increasing"}]
-    set sense $order
     set ordered {}
-    foreach item [lsort -integer $order -index 1 $means] {
-        lappend ordered {*}[lsort -integer $sense -index $index [dict get $groups [lindex $item 0]]]
-        set sense [expr {$sense eq $order ? $reverse : $order}]
+    set net ""
+    set here $first
+    dict for {number members} $bands {
+        set groups [dict create]
+        foreach entry $members {
+            dict lappend groups [[[lindex $entry 0] findITerm CLK] getNet] $entry
+        }
+        set nets [dict keys $groups]
+        if {[dict exists $groups $net]} {
+            set nets [linsert [lsearch -all -inline -not -exact $nets $net] 0 $net]
+        }
+        foreach net $nets {
+            set run [dict get $groups $net]
+            if {abs($here - [lindex $run end $index]) < abs($here - [lindex $run 0 $index])} {
+                set run [lreverse $run]
+            }
+            lappend ordered {*}$run
+            set here [lindex $ordered end $index]
+        }
     }
     return $ordered
 }
@@ -98,7 +108,7 @@ proc group_by_clock {entries index order} {
 # Chains are cut from the flops sorted by x into strips of equal count. Each chain runs
 # away from the scan pins' edge in the strip's first half and back in its second, so both
 # of its ends lie near that edge. The last flop drives scan_out in place of the tie.
-proc stitch_scan_chains {first count edge} {
+proc stitch_scan_chains {first count edge {band 20.0}} {
     set block [ord::get_db_block]
     set axis [expr {$edge in {bottom top} ? 0 : 1}]
     set across [expr {1 - $axis}]
@@ -115,8 +125,8 @@ proc stitch_scan_chains {first count edge} {
         set to [expr {($chain + 1) * $total / $count - 1}]
         set strip [lrange $placed $from $to]
         set half [expr {[llength $strip] / 2}]
-        set away [group_by_clock [lrange $strip 0 [expr {$half - 1}]] [expr {$across + 1}] $outward]
-        set back [lreverse [group_by_clock [lrange $strip $half end] [expr {$across + 1}] $outward]]
+        set away [group_by_clock [lrange $strip 0 [expr {$half - 1}]] [expr {$across + 1}] $outward $band]
+        set back [lreverse [group_by_clock [lrange $strip $half end] [expr {$across + 1}] $outward $band]]
         set port [expr {$first + $chain}]
         set previous [port_net $block "scan_in\[$port\]"]
         foreach entry [concat $away $back] {
