@@ -6,7 +6,9 @@ source flow/lib/scan.tcl
 source flow/lib/checks.tcl
 
 # floorplan
-set utilisation 0.53
+# The outline holds the synthesized netlist and its allowances at 52%, so that the routed
+# partition, which adds the repair, port and hold buffers, stays within 53%.
+set utilisation 0.52
 set aspect 2.0
 set width_step 0.432
 set height_step 0.54
