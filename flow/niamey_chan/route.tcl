@@ -17,13 +17,17 @@ global_route -allow_congestion -congestion_iterations 150 \
 estimate_parasitics -global_routing
 report_corners build/flow/$level/global_route_report.txt "$level global route, before repair"
 
-# Repair on the global routes, then the touched nets again. Hold keeps 15 ps in hand,
-# since sign-off's extraction read a port's hold path 12 ps shorter than the flow's.
+# Repair on the global routes, then the touched nets again. Hold keeps 15 ps in hand on
+# extracted wires, since sign-off's extraction read a port's hold path 12 ps shorter than
+# the flow's. On the global routes hold is mended only where it fails: their long clock
+# nets read skew between branches that the router does not lay, and a margin there put
+# up to eight buffers on links that ended 50 to 80 ps over it once extracted.
 set hold_margin 15
+set global_hold_margin 0
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $global_hold_margin
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
