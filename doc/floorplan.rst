@@ -283,16 +283,15 @@ the ``SDFH`` cell of its size and flavour after the floorplan, under the same na
 register of the power sequencer stay plain. After a first global placement the scan
 flops are sorted by their position along the scan pins' edge and cut into four strips of
 equal count. Each chain runs away from the edge in the first half of its strip and back
-in the second, so both its ends lie near the scan pins. Within each half the flops of one
-clock net (the clock port's net or the output of one clock gate) follow each other. The
-nets are taken in order of their mean distance from the edge, and each is run out and
-back in turn. A link between flops behind different gates shares only the tree above the
-gates, so its hold check reads their skew, with the early and late derates over nearly
-the whole tree. Stitched by place alone, such links took most of the partition's hold
-buffers. ``SDFH`` has only ``QN``, so each chain inverts between stages. The partition's
-four chains start on ``scan_in[0..3]`` on the inner edge; the top's own four chains start
-on ``scan_in[32..35]`` at the west edge. No chain crosses from a partition into the top,
-so none crosses rails.
+in the second, so both its ends lie near the scan pins. Each half is cut into bands of
+20 um along the chain, and within a band the flops of one clock net (the clock port's net
+or the output of one clock gate) follow each other. A link between flops behind different
+gates shares only the tree above the gates, so its hold check reads their skew, with the
+early and late derates over nearly the whole tree. Stitched by place alone, such links
+took most of the partition's hold buffers. ``SDFH`` has only ``QN``, so each chain
+inverts between stages. The partition's four chains start on ``scan_in[0..3]`` on the
+inner edge; the top's own four chains start on ``scan_in[32..35]`` at the west edge. No
+chain crosses from a partition into the top, so none crosses rails.
 
 ==========  ========  ==================================
 Level       Chains    Flops a chain
