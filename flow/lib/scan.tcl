@@ -68,15 +68,51 @@ proc centre {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# A link between flops behind different clock gates shares only the tree above the gates,
+# so its hold check reads their skew, with the derates over nearly the whole tree, and
+# repair pads it. The run is cut into bands of the given length, and within a band the
+# flops of one clock net follow each other, the net that ended the band before first.
+# The bands keep every link short.
+proc group_by_clock {entries index order band} {
+    set sorted [lsort -integer $order -index $index $entries]
+    set first [lindex $sorted 0 $index]
+    set step [ord::microns_to_dbu $band]
+    set bands [dict create]
+    foreach entry $sorted {
+        dict lappend bands [expr {abs([lindex $entry $index] - $first) / $step}] $entry
+    }
+    set ordered {}
+    set net ""
+    set here $first
+    dict for {number members} $bands {
+        set groups [dict create]
+        foreach entry $members {
+            dict lappend groups [[[lindex $entry 0] findITerm CLK] getNet] $entry
+        }
+        set nets [dict keys $groups]
+        if {[dict exists $groups $net]} {
+            set nets [linsert [lsearch -all -inline -not -exact $nets $net] 0 $net]
+        }
+        foreach net $nets {
+            set run [dict get $groups $net]
+            if {abs($here - [lindex $run end $index]) < abs($here - [lindex $run 0 $index])} {
+                set run [lreverse $run]
+            }
+            lappend ordered {*}$run
+            set here [lindex $ordered end $index]
+        }
+    }
+    return $ordered
+}
+
 # Chains are cut from the flops sorted by x into strips of equal count. Each chain runs
 # away from the scan pins' edge in the strip's first half and back in its second, so both
 # of its ends lie near that edge. The last flop drives scan_out in place of the tie.
-proc stitch_scan_chains {first count edge} {
+proc stitch_scan_chains {first count edge {band 20.0}} {
     set block [ord::get_db_block]
     set axis [expr {$edge in {bottom top} ? 0 : 1}]
     set across [expr {1 - $axis}]
     set outward [expr {$edge in {bottom left} ? "-increasing" : "-decreasing"}]
-    set backward [expr {$outward eq "-increasing" ? "-decreasing" : "-increasing"}]
     set placed {}
     foreach inst [scan_flops] {
         lappend placed [list $inst {*}[centre $inst]]
@@ -89,8 +125,8 @@ proc stitch_scan_chains {first count edge} {
         set to [expr {($chain + 1) * $total / $count - 1}]
         set strip [lrange $placed $from $to]
         set half [expr {[llength $strip] / 2}]
-        set away [lsort -integer $outward -index [expr {$across + 1}] [lrange $strip 0 [expr {$half - 1}]]]
-        set back [lsort -integer $backward -index [expr {$across + 1}] [lrange $strip $half end]]
+        set away [group_by_clock [lrange $strip 0 [expr {$half - 1}]] [expr {$across + 1}] $outward $band]
+        set back [lreverse [group_by_clock [lrange $strip $half end] [expr {$across + 1}] $outward $band]]
         set port [expr {$first + $chain}]
         set previous [port_net $block "scan_in\[$port\]"]
         foreach entry [concat $away $back] {
