@@ -18,10 +18,14 @@ estimate_parasitics -placement
 # root first and are hung on the register tree once it stands.
 set clock_buffer BUFx12f_ASAP7_75t_SL
 set clock_skew 30
-set clock_slew 50
+set clock_slew 60
 set detached [detach_macro_clocks]
+
+# Two thirds of the registers sit behind 22 clock gates, whose trees otherwise start
+# only where the gate stands, four levels down the main tree. Copies of each gate go
+# beside its register clusters instead, which takes a level or two off the gated paths.
 clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] \
-    -max_skew $clock_skew -max_slew $clock_slew
+    -max_skew $clock_skew -max_slew $clock_slew -clone_clock_gates
 attach_macro_clocks $detached SS
 estimate_parasitics -placement
 report_clock_arrival build/flow/$level/clock_tree_arrival.tsv clk {SS FF}
