@@ -139,3 +139,23 @@ or partitions. Overflow and DRC are empty until routing is run.
      - 0
      - 73,110
      -
+   * - `012 <012-partition-clock-tree.rst>`_
+     - niamey_chan
+     - sign-off (slack, electrical, clocks)
+     - +8.2
+     - 0
+     - +12.0
+     -
+     - 0
+     - 67,265
+     - 10,454
+   * - `012 <012-partition-clock-tree.rst>`_
+     - niamey_chan
+     - detailed route (third attempt)
+     - +1.7
+     - 0
+     - +15.1
+     -
+     - 0
+     - 69,109
+     - 10,586
