@@ -231,11 +231,20 @@ Stretch                                         Length     Budget
 Pin to the spine's centre line (west column)    340 um
 Centre line to the central tap                  311 um
 Tap to the farthest partition clock pin         266 um
-Trunk, pin to partition clock pin               about 920  380 ps
-Inside a partition, pin to registers                       180 ps
+Trunk, pin to partition clock pin               about 920  360 ps
+Inside a partition, pin to its latest register             200 ps
+Insertion delay, budget                                    560 ps
 Insertion delay, limit                                     595 ps
 Skew across all registers, limit                           100 ps
 ==============================================  =========  ==========
+
+Both shares are held at SS on the routed top with extracted wires: the trunk to the
+latest partition clock pin, and the partition from its pin to its latest register. They
+add to 560 ps, and the whole insertion, as the flat clock check measures it, must stay at
+or below 575 ps, which keeps 20 ps of the specification's 595 ps in hand. The clock pin
+is at the corner and the farthest partition clock pin is about 890 um from it by the
+shortest Manhattan path, so only the trunk's delay per micron and the partition's own
+tree can be changed.
 
 The trunk has six BUFx16f buffers about 160 um apart. The tap feeds a branch buffer
 between each pair of partition columns, and each branch a column buffer on the centre line
