@@ -20,19 +20,33 @@ proc input_pin {inst} {
     }
 }
 
-# Buffers along a path of corner points in microns, at most step apart, the first at the
-# path's start; each takes all loads of the net before it. Returns the buffers in order.
+# Buffers along a path of corner points in microns, the first at the path's start and the
+# rest evenly spaced over its whole length, at most step apart; each takes all loads of
+# the net before it. Returns the buffers in order.
 proc buffer_along {net path step cell name} {
-    set points [list [lindex $path 0]]
+    set lengths {}
+    set total 0.0
     for {set corner 1} {$corner < [llength $path]} {incr corner} {
         lassign [lindex $path $corner-1] x0 y0
         lassign [lindex $path $corner] x1 y1
         set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-        set count [expr {max(1, int(ceil($length / $step)))}]
-        for {set index 1} {$index <= $count} {incr index} {
-            set share [expr {double($index) / $count}]
-            lappend points [list [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]]
+        lappend lengths $length
+        set total [expr {$total + $length}]
+    }
+    set count [expr {max(1, int(ceil($total / $step)))}]
+    set points [list [lindex $path 0]]
+    for {set index 1} {$index <= $count} {incr index} {
+        set distance [expr {$total * $index / $count}]
+        set corner 1
+        foreach length $lengths {
+            if {$distance <= $length || $corner == [llength $lengths]} break
+            set distance [expr {$distance - $length}]
+            incr corner
         }
+        lassign [lindex $path $corner-1] x0 y0
+        lassign [lindex $path $corner] x1 y1
+        set share [expr {$length > 0 ? min(1.0, $distance / $length) : 1.0}]
+        lappend points [list [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]]
     }
     set buffers {}
     set index 0

@@ -65,7 +65,7 @@ set detached [detach_macro_clocks]
 
 # Trunk: up the west column from the pin, then east along the spine's centre line to the
 # tap. Its buffers take every load of clk along, which the tap then shares out.
-set trunk_step 160.0
+set trunk_step 170.0
 set trunk_path [list [list [expr {$pin_x + 1.0}] $pin_y] [list $column_line $pin_y] \
     [list $column_line $centre_line] [list $tap_x $centre_line]]
 set trunk [buffer_along [$block findNet clk] $trunk_path $trunk_step $trunk_buffer clock_trunk]
@@ -193,9 +193,11 @@ set axil_root [place_clock_buffer $tree_buffer [list [lindex $columns 0] $centre
 [$axil_root findITerm A] connect [dict get $column_feed 0]
 dict set roots axil $axil_root
 
-# Trunk and branches are routed on M6 and M7 at twice the width and spacing, and the
-# estimates price them by those layers.
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+# Trunk and branches are routed on M6 and M7 at 0.16 um, the narrowest wide width that
+# the layers' width tables allow, with the wide-metal spacing. At twice the default width,
+# which the tables lack, the router kept the default width and spacing, and the trunk
+# read 13.6 ohm/um against 3.6 ohm/um at 0.16 um.
+create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.072}
 set trunk_nets [list [$block findNet clk]]
 foreach inst $trunk { lappend trunk_nets [driven_net $inst] }
 set trunk_nets [lsort -unique [concat $trunk_nets $branch_nets $strip_feeds]]
