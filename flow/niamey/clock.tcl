@@ -65,7 +65,10 @@ set detached [detach_macro_clocks]
 
 # Trunk: up the west column from the pin, then east along the spine's centre line to the
 # tap. Its buffers take every load of clk along, which the tap then shares out.
-set trunk_step 170.0
+# On the wide trunk a buffer costs more than the wire between, so four buffers about
+# 220 um apart reach the tap sooner than five or six; inverters, which must come in an
+# even count, were slower in every spacing tried.
+set trunk_step 230.0
 set trunk_path [list [list [expr {$pin_x + 1.0}] $pin_y] [list $column_line $pin_y] \
     [list $column_line $centre_line] [list $tap_x $centre_line]]
 set trunk [buffer_along [$block findNet clk] $trunk_path $trunk_step $trunk_buffer clock_trunk]
