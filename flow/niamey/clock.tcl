@@ -217,11 +217,6 @@ foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
 }
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $tree_buffer -buf_list [list $tree_buffer] \
     -max_skew 30 -max_slew 50 -no_tree_balance -no_insertion_delay
-set sram_clocks [lmap entry $detached {
-    if {[[[lindex $entry 0] getMaster] getName] eq "niamey_chan"} continue
-    set entry
-}]
-attach_macro_clocks $sram_clocks SS
 estimate_parasitics -placement
 foreach inst [concat [lindex $trunk end] $branch_buffers] {
     set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
@@ -229,8 +224,12 @@ foreach inst [concat [lindex $trunk end] $branch_buffers] {
 }
 
 # Balance: the partitions' registers are clocked their view's insertion after their pins.
-# Each root whose registers' mean arrival at SS is earlier than the partitions' by half a
-# buffer or more takes another delay buffer ahead of it.
+# The top's groups are padded to the partitions' latest register less half the skew
+# limit, not to the partitions' mean, so that the top's own latest register stays ahead
+# of the partitions' and adds nothing to the insertion. A root takes another delay buffer
+# ahead of it while its registers' mean arrival at SS is short of that by half a buffer or
+# more, or its earliest register is further than the skew limit, less a margin for the
+# extraction, from the partitions' latest.
 set views [dict create]
 foreach corner {SS FF} {
     dict set views $corner [dict create]
@@ -241,9 +240,9 @@ foreach corner {SS FF} {
 proc root_means {} {
     global views roots axil_pins gated
     set groups [flat_clock_arrival clk SS [dict get $views SS]]
-    set partitions 0.0
+    set latest -inf
     for {set index 0} {$index < 8} {incr index} {
-        set partitions [expr {$partitions + [lindex [dict get $groups u_chan$index/clk] 3] / 8}]
+        set latest [expr {max($latest, [lindex [dict get $groups u_chan$index/clk] 2])}]
     }
     set sums {}
     foreach pin [all_registers -clock_pins] {
@@ -259,9 +258,10 @@ proc root_means {} {
         }
         dict lappend sums $group $arrival
     }
-    set means [dict create partitions $partitions]
+    set means [dict create partitions [list $latest $latest]]
     dict for {group times} $sums {
-        dict set means $group [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        dict set means $group [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+            [tcl::mathfunc::min {*}$times]]
     }
     return $means
 }
@@ -298,13 +298,18 @@ estimate_parasitics -placement
 puts [format "clock: %d delay buffers ahead of clock gates, up to %.1f ps below a gate" $gate_delays $slowest]
 set delay_step 12.0
 set delays 0
+set skew_limit 100.0
+set skew_margin 20.0
 for {set round 0} {$round < 30} {incr round} {
     set means [root_means]
-    puts "clock: mean arrival at SS: [dict map {group mean} $means { format %.1f $mean }]"
-    set target [dict get $means partitions]
+    puts "clock: mean and earliest arrival at SS: [dict map {group times} $means { format %.1f/%.1f {*}$times }]"
+    set latest [lindex [dict get $means partitions] 0]
+    set target [expr {$latest - $skew_limit / 2}]
+    set floor [expr {$latest - $skew_limit + $skew_margin}]
     set padded 0
     dict for {group root} $roots {
-        if {$target - [dict get $means $group] < $delay_step / 2} continue
+        lassign [dict get $means $group] mean earliest
+        if {$target - $mean < $delay_step / 2 && $floor - $earliest < $delay_step / 2} continue
         lassign [$root getLocation] x y
         place_clock_buffer $delay_buffer [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
             clock_delay_$group -load_pins [input_pin $root]
@@ -315,6 +320,16 @@ for {set round 0} {$round < 30} {incr round} {
     estimate_parasitics -placement
 }
 puts "clock: $delays delay buffers ahead of the register roots"
+
+# The SRAMs go on the register tree once the roots are padded. Hung on before, one was
+# put on a leaf that feeds clock gates, and so was clocked ahead of the gates' delay
+# buffers and about 100 ps before the registers around it.
+set sram_clocks [lmap entry $detached {
+    if {[[[lindex $entry 0] getMaster] getName] eq "niamey_chan"} continue
+    set entry
+}]
+attach_macro_clocks $sram_clocks SS
+estimate_parasitics -placement
 
 # repair keeps the hand-built trunk and branches as they are
 foreach inst [concat $trunk $branch_buffers] { set_dont_touch [get_cells [$inst getName]] }
