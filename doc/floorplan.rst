@@ -223,14 +223,14 @@ spine's centre line, east along it to a central tap at the middle of the die, an
 there in balanced branches to the eight partition clock pins, which stand 60.8 um from
 each partition's west edge on its inner edge, and to the top's register groups. Only
 always-on buffers in the west column and the spine are used, and the trunk is routed on
-M6 and M7 at double width and spacing.
+M6 and M7 at 0.16 um.
 
 ==============================================  =========  ==========
 Stretch                                         Length     Budget
 ==============================================  =========  ==========
 Pin to the spine's centre line (west column)    340 um
-Centre line to the central tap                  311 um
-Tap to the farthest partition clock pin         266 um
+Centre line to the central tap                  319 um
+Tap to the farthest partition clock pin         258 um
 Trunk, pin to partition clock pin               about 920  360 ps
 Inside a partition, pin to its latest register             200 ps
 Insertion delay, budget                                    560 ps
@@ -246,16 +246,37 @@ is at the corner and the farthest partition clock pin is about 890 um from it by
 shortest Manhattan path, so only the trunk's delay per micron and the partition's own
 tree can be changed.
 
-The trunk has six BUFx16f buffers about 160 um apart. The tap feeds a branch buffer
+The trunk has four BUFx16f buffers, the first beside the pin and the others evenly
+spaced over the 658 um to the tap, about 220 um apart. The tap feeds a branch buffer
 between each pair of partition columns, and each branch a column buffer on the centre line
-that drives the north and the south partition's clock pins. The top's registers are
-grouped by the nearest partition column into three kinds of root, each beside its column
-buffer and fed from the same branch:
+that drives the north and the south partition's clock pins. These nets and the feeds of
+the strip roots carry the ``clock_trunk`` rule, 0.16 um wide with 0.072 um spacing on M6
+and M7. The layers' width tables allow only 0.032, 0.16, 0.288, 0.416 and 0.544 um there,
+so a rule of twice the default width was routed at the default width and spacing, all of
+it written as taper. The extracted wire of run 014, per micron:
+
+================================  ============  ==============  =================
+Trunk wire                        Resistance    Capacitance     Of it, coupling
+================================  ============  ==============  =================
+Default width, west column (M7)   13.6 ohm      0.096 fF        none
+Default width, spine (M6)         13.6 ohm      0.154 fF        0.051 fF
+0.16 um, west column (M7)         3.5 ohm       0.20 fF         0.008 fF
+0.16 um, spine (M6)               4.8 ohm       0.23 fF         0.039 fF
+================================  ============  ==============  =================
+
+The wide wire has about half the resistance-capacitance product, so a buffer's own delay
+(20 to 42 ps) is the larger share of a stage and fewer, longer stages are faster. Four
+buffers reached the partition clock pins 10 to 20 ps sooner than five 165 um apart.
+Inverters, which must come in an even count to keep the clock's polarity, were slower
+than BUFx16f at every spacing tried.
+
+The top's registers are grouped by the nearest partition column into three kinds of root,
+each beside its column buffer and fed from the same branch:
 
 ===================  ========================================================================
 Root                 Loads
 ===================  ========================================================================
-``registers_<c>``    the column's plain registers and the power store's SRAM clocks
+``registers_<c>``    the column's plain registers
 ``gates_<c>``        the column's clock gates, so that a gate is clocked ahead of plain
                      registers by its own delay and the tree below it
 ``north_<c>``,       the registers of the always-on strip beyond the partition; the feed
@@ -266,22 +287,42 @@ Root                 Loads
 
 The tree builder builds each root's tree and each gate's tree, but it does not balance a
 gated branch against a free one. A gate whose registers are reached sooner after its own
-clock pin than those of the slowest gate gets delay buffers ahead of its clock pin, and
-every root whose registers arrive earlier than the partitions' registers (the partition's
-clock pin plus the insertion of its timing view) gets delay buffers ahead of it. Before the
-gates had roots of their own and the strips had separate roots, the top's register
-arrivals at SS spread 237 ps (517 to 754 ps, estimated); one strip register on a column
-root held that whole column's tree 100 ps late.
+clock pin than those of the slowest gate gets delay buffers ahead of its clock pin. Each
+root then gets delay buffers ahead of it until its registers' mean arrival is within half
+a buffer of the partitions' latest register (a partition's clock pin plus the latest
+insertion of its timing view) less half the skew limit, and its earliest register is
+within the skew limit, less 20 ps, of that latest register. The top's registers are so
+clocked ahead of the partitions' latest, and add nothing to the insertion. The padding
+cannot be left out, because without it the clock stage reaches the top's plain groups 170
+to 210 ps before the partitions' latest register. The power store's SRAMs are hung on the
+register tree once the roots are padded, on the leaf nearest in arrival to the top's
+mean. Before the gates had roots of their own and the strips had separate roots, the
+top's register arrivals at SS spread 237 ps (517 to 754 ps, estimated); one strip
+register on a column root held that whole column's tree 100 ps late.
 
-The extracted routes read the trunk and the trees slower than the placement estimates
-that the clock stage balances by. On the routed top (run 009) the tap is reached at
-260 ps and the column buffers at 384 to 397 ps at SS. The registers of the top arrive at
-591 to 679 ps (mean 646 ps) and those of the partitions at 615 to 676 ps, a spread of
-88 ps by mean arrival, within the 100 ps limit, but the last register is 84 ps over the
-595 ps insertion limit. The partition's own insertion (229 to 276 ps at SS from its
-view) is most of the excess over its 180 ps share. A trunk with buffers 80 um apart was
-tried and was slower (300 ps to the tap), since each stage then costs the buffer's own
-delay. The insertion delay stays open.
+The clock stage balances by the placement estimate. Along the trunk to the tap's input it
+is within 13 ps of the extraction, but it reads the tap's two legs and the branch buffers
+about 45 ps faster than the extraction, which finds 50 to 70 um of default-width wire
+near the pins of the tap's net and 14 fF of coupling to the spine's signals. The trunk is
+therefore judged on the extracted top. The flat block of run 014 is clocked at SS as
+follows:
+
+=====================================  ===================
+Clock pins                             Arrival at SS
+=====================================  ===================
+Partition clock pins                   301.6 to 307.3 ps
+Top's registers, earliest to latest    501.8 to 579.8 ps
+Top's registers, mean                  532.0 ps
+Partitions' registers                  525.0 to 592.7 ps
+SRAMs                                  529.5 to 588.1 ps
+Insertion delay                        592.7 ps
+Skew                                   90.9 ps
+=====================================  ===================
+
+At FF the insertion is 432.4 ps and the skew 95.0 ps. The trunk meets its 360 ps with
+53 ps in hand, and skew is within its limit at both corners. The insertion is within the
+595 ps limit but 17.7 ps over the 575 ps budget, because the partition's own tree still
+takes about 285 ps to its latest register against its share of 200 ps.
 
 Scan chains
 -----------
