@@ -139,3 +139,13 @@ or partitions. Overflow and DRC are empty until routing is run.
      - 0
      - 73,110
      -
+   * - `014 <014-top-clock-trunk.rst>`_
+     - niamey
+     - sign-off (slack, clocks)
+     - +12.1
+     - 0
+     - −11.9 (shift, FF)
+     - 0
+     - 0
+     - 72,698
+     - 11,552
