@@ -8,8 +8,8 @@ and power intent.
 
 ``make handoff`` builds whatever is out of date in the flow, up to each level's GDS and views, and copies the
 files into ``build/handoff/niamey_chan/`` and ``build/handoff/niamey/``. Every file is taken from what the flow
-built or from the committed constraints and power intent, never written for the hand-off. The copy stops with an
-error when any file is missing, and a folder is copied again only when the content of one of its sources has
+built or from the committed power intent, except the constraints, which are written for the hand-off from the
+committed constraints and the routed database. The copy stops with an error when any file is missing, and a folder is copied again only when the content of one of its sources has
 changed. Each folder ends with ``SHA256SUMS``, the checksums of its files. ``make handoff-chan`` and
 ``make handoff-top`` collect one level each.
 
@@ -41,9 +41,11 @@ In the table, ``<level>`` is ``niamey_chan`` or ``niamey`` and ``<corner>`` is `
    * - ``<level>_<corner>.spef``
      - extracted parasitics of the routed layout
      - ``build/flow/<level>/final_<corner>.spef``, ``chan-finish`` and ``top-finish``
-   * - ``<level>_func.sdc``, ``<level>_scan_shift.sdc``
-     - constraints of the functional and the scan shift mode
-     - ``flow/sdc/``
+   * - ``<level>_func_<corner>.sdc``, ``<level>_scan_shift_<corner>.sdc``
+     - constraints of the functional and the scan shift mode at one corner, with the port delays against
+       ``clk`` and ``clk_axil`` as numbers
+     - ``build/flow/<level>/handoff/``, written by ``flow/handoff_sdc.tcl`` from ``flow/sdc/<level>_<mode>.sdc``,
+       ``final.v`` and ``final_<corner>.spef``
    * - ``<level>.upf``
      - power intent in IEEE 1801 (UPF 3.0)
      - ``flow/upf/``
@@ -55,9 +57,33 @@ corners loaded the fast view would get the slow corner's clock-to-output. The vi
 functional constraints less the inputs' driving cell, which would otherwise add the slow library's buffer to
 every arc of every corner (``flow/sdc/niamey_chan_view.sdc`` and ``flow/sdc/niamey_view.sdc``).
 
-The constraints are in ps and fF. They source ``/opt/signoff/sdc.tcl``, the sign-off command's helper that sets
-the port budgets against the mean clock arrival of the registers (``at_mean_arrival``), so a tool that reads them
-must have the helper or a procedure of the same name.
+The top's flow and its sign-off read the partition's LEF, timing views and GDS. No run of the project reads the
+top's own LEF and timing views, which are written for chip integration alone, so they are unchecked.
+
+Constraints
+-----------
+
+The hand-off constraints are in ps and fF and stand alone. The committed constraints
+(``flow/sdc/<level>_<mode>.sdc``) source ``/opt/signoff/sdc.tcl``, the sign-off command's helper, whose
+``at_mean_arrival`` counts the port budgets from the register nearest the mean clock arrival of the design that
+is being timed. ``flow/handoff_sdc.tcl`` writes them again without the helper, one file for each mode and corner,
+in a session with that corner alone. It reads the level's final netlist with the extracted parasitics of the
+corner and the committed constraints, and takes the early and late arrival of each clock at the register that the
+helper chose. It runs in OpenROAD, whose helper chooses that register as sign-off does, because the layout tool's
+helper chose another one near the mean, up to 4.9 ps away in the shift mode at FF.
+
+Every port delay that counted from the reference register is written against its clock, with the latency added
+to an input delay and subtracted from an output delay. The late latency goes with ``-max`` and the early one with
+``-min``, as sign-off's timer reads a reference register. A delay against ``clk_axil`` also has the latency of
+the divider's gate taken off, because the timer adds that latency to a generated clock itself. The latencies stand
+as variables above the port delays (``clk_early``, ``clk_late``, ``clk_axil_early``, ``clk_axil_late`` and the
+gate's ``clk_axil_gate_early`` and ``clk_axil_gate_late``), and the register latencies are the ones that
+*Niamey-SIC interface*, section *Port timing*, requires of the neighbours. The first line of each file names its
+generator.
+
+The latencies belong to the layout that they were measured on, so the files are written again whenever the final
+netlist or its parasitics change. The generator stops with an error when the netlist has no clock tree, since the
+helper would then measure the clock at the port and hand the neighbours a latency of zero.
 
 Power intent
 ------------

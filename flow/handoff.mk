@@ -34,8 +34,37 @@ check-upf:
 	cat $(UPF_CHECK)/wrong_names.log; \
 	grep -q '^upf names: 11 named, 4 missing' $(UPF_CHECK)/wrong_names.log
 
-# hand-off: what the flow built for a level, and the constraints and power intent it was
-# built to, copied under the level's name
+# Constraints that stand alone, one file a mode and corner, with the port budgets counted
+# from the clock latency that the routed database measures at the level's own registers.
+handoff_constraints = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(FLOW)/$(1)/handoff/$(1)_$(mode)_$(corner).sdc))
+
+handoff_sdc_run = for mode in $(MODES); do for corner in $(CORNERS); do \
+		HANDOFF_LEVEL=$(1) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner openroad -threads $(FLOW_THREADS) -no_splash -exit \
+			-log $(FLOW)/$(1)/handoff/$(1)_$${mode}_$$corner.log flow/handoff_sdc.tcl || exit 1; \
+	done; done; touch $(FLOW)/$(1)/handoff_sdc.done
+
+$(CHAN)/handoff_sdc.sum: FORCE $(CHAN)/final.gds
+	@$(call fingerprint,$@,$(CHAN)/final.v $(foreach corner,$(CORNERS),$(CHAN)/final_$(corner).spef) \
+		flow/handoff_sdc.tcl flow/niamey_chan/setup.tcl $(FLOW_LIB) $(foreach mode,$(MODES),flow/sdc/niamey_chan_$(mode).sdc))
+$(CHAN)/handoff_sdc.done: $(CHAN)/handoff_sdc.sum
+	mkdir -p $(CHAN)/handoff
+	$(call handoff_sdc_run,niamey_chan)
+
+$(TOP)/handoff_sdc.sum: FORCE $(TOP)/final.gds $(CHAN)/views.done
+	@$(call fingerprint,$@,$(TOP)/final.v $(foreach corner,$(CORNERS),$(TOP)/final_$(corner).spef) \
+		$(foreach corner,$(CORNERS),$(CHAN)/views/niamey_chan_$(corner).lib) $(CHAN)/views/niamey_chan.lef \
+		flow/handoff_sdc.tcl flow/niamey/setup.tcl $(FLOW_LIB) $(foreach mode,$(MODES),flow/sdc/niamey_$(mode).sdc))
+$(TOP)/handoff_sdc.done: $(TOP)/handoff_sdc.sum
+	mkdir -p $(TOP)/handoff
+	$(call handoff_sdc_run,niamey)
+
+# the flat check reads the top's constraints as handed off, once the top is routed
+ifneq ($(FLAT_STAGE),place)
+check-flat: $(TOP)/handoff_sdc.done
+endif
+
+# hand-off: what the flow built for a level, the constraints written from it and the power
+# intent it was built to, copied under the level's name
 handoff: handoff-chan handoff-top
 handoff-chan: $(HANDOFF)/niamey_chan/SHA256SUMS
 handoff-top: $(HANDOFF)/niamey/SHA256SUMS
@@ -43,7 +72,7 @@ handoff-top: $(HANDOFF)/niamey/SHA256SUMS
 handoff_sources = $(FLOW)/$(1)/final.gds $(FLOW)/$(1)/views/$(1).lef \
 	$(foreach corner,$(CORNERS),$(FLOW)/$(1)/views/$(1)_$(corner).lib) $(FLOW)/$(1)/final.v \
 	$(foreach corner,$(CORNERS),$(FLOW)/$(1)/final_$(corner).spef) \
-	$(foreach mode,$(MODES),flow/sdc/$(1)_$(mode).sdc) flow/upf/$(1).upf
+	$(call handoff_constraints,$(1)) flow/upf/$(1).upf
 
 # A level's folder is filled beside its place and moved in only when complete.
 handoff_copy = rm -rf $(HANDOFF)/$(1) $(HANDOFF)/$(1).partial && mkdir -p $(HANDOFF)/$(1).partial && \
@@ -56,12 +85,12 @@ handoff_copy = rm -rf $(HANDOFF)/$(1) $(HANDOFF)/$(1).partial && mkdir -p $(HAND
 	(cd $(HANDOFF)/$(1).partial && sha256sum * > ../$(1).sums && mv ../$(1).sums SHA256SUMS) && \
 	mv $(HANDOFF)/$(1).partial $(HANDOFF)/$(1)
 
-$(FLOW)/handoff_niamey_chan.sum: FORCE $(CHAN)/views.done
+$(FLOW)/handoff_niamey_chan.sum: FORCE $(CHAN)/views.done $(CHAN)/handoff_sdc.done
 	@$(call fingerprint,$@,$(call handoff_sources,niamey_chan))
 $(HANDOFF)/niamey_chan/SHA256SUMS: $(FLOW)/handoff_niamey_chan.sum
 	$(call handoff_copy,niamey_chan)
 
-$(FLOW)/handoff_niamey.sum: FORCE $(TOP)/views.done
+$(FLOW)/handoff_niamey.sum: FORCE $(TOP)/views.done $(TOP)/handoff_sdc.done
 	@$(call fingerprint,$@,$(call handoff_sources,niamey) tests/upf/names.tcl $(TOP_RTL) $(CHAN_RTL))
 $(HANDOFF)/niamey/SHA256SUMS: $(FLOW)/handoff_niamey.sum
 	tclsh tests/upf/names.tcl flow/upf/niamey.upf niamey $(RTL_DIR)
