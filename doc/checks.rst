@@ -174,7 +174,12 @@ Flat timing
 
 ``flow/check/flat_timing.tcl`` links the top's netlist with the partition's routed netlist (``final.v``) in each
 ``u_chan<c>``, from Liberty alone, and reads the top's SPEF and the partition's SPEF once for each instance. It
-then reads the top's constraints of the mode with the clocks propagated. The top's constraints derate only the
+then reads the top's hand-off constraints of the mode and corner with the clocks propagated (*Niamey-SIC
+hand-off*, section *Constraints*). Their port budgets count from the clock latency at the top's own registers,
+given as numbers, which is the reference of the top's sign-off and the latency that *Niamey-SIC interface*,
+section *Port timing*, requires of the neighbours. The committed constraints would measure the latency again on
+the flat block, where the mean takes in the partitions' registers, which are clocked later than the top's. The
+top's constraints derate only the
 power store's SRAM, so the script gives the partition's ``fakeram_256x64`` the partition's derate too. Each corner
 and mode runs in a session of its own, because with several corners loaded a generated clock mixes their
 latencies. Setup is judged at SS and hold at FF. The report gives WNS and TNS and the worst path into the
@@ -182,7 +187,8 @@ partitions, out of them, within a partition, within the top and at the block's p
 the boundary.
 
 The check fails on a cell with no Liberty other than taps, fill and decaps, on a loaded net without parasitics
-(inside a partition always, in the top once it is routed) and on a register clock pin that no clock reaches.
+(inside a partition always, in the top once it is routed), on a register clock pin that no clock reaches and on
+missing hand-off constraints.
 
 By default the check reads the routed top, its ``final.v`` and the ``final_SS.spef`` or ``final_FF.spef`` of the
 session's corner, and the top's own tree. With ``FLAT_STAGE=place``, ``flow/check/flat_estimate.tcl`` writes the
@@ -191,8 +197,10 @@ estimate. The placed top has no clock tree, so its clock nets (the port's net an
 are replaced by a balanced stand-in. Each partition's root buffer takes the clock at once, and every other clock
 pin of the top takes it after the mean latency of a partition's registers below its root, at 50 ps of slew. The
 trunk from the corner pin is left out. The stand-in is used only when ``FLAT_ESTIMATE`` is 1, and a routed top
-whose clock port still drives registers fails. ``FLAT_TOP_NETLIST`` and ``FLAT_TOP_SPEF`` name the top's files,
-with ``CORNER`` in the SPEF's name standing for the corner.
+whose clock port still drives registers fails. The placed top has no hand-off constraints, so the estimate reads
+the committed constraints, and its port budgets count from the mean over every register under the stand-in.
+``FLAT_TOP_NETLIST`` and ``FLAT_TOP_SPEF`` name the top's files, with ``CORNER`` in the SPEF's name standing for
+the corner.
 
 Clock tree
 ----------
@@ -206,11 +214,13 @@ needs the top's tree, so the check fails on the placed top.
 Results of the flat checks
 --------------------------
 
-The flat figures are from run 010, on the routed top (``final.v`` and its extracted SPEF, with its own tree) and
-the routed partition in its eight places. No loaded net was left without parasitics. Paths to and from the SRAMs
-rest on their typical-only models with the derate, so their slacks are estimates. Each session took 28 to 38 s.
+The flat timing figures are from run 015, on the routed top (``final.v`` and its extracted SPEF, with its own
+tree) that the flow of commit ``ebc1712`` built on the routed partition of run 008, with the partition in its
+eight places. The clock tree figures are from run 010. No loaded net was left without parasitics. Paths to and
+from the SRAMs rest on their typical-only models with the derate, so their slacks are estimates. Each timing
+session took 23 to 35 s at two threads.
 
-.. list-table:: Flat timing, routed top
+.. list-table:: Flat timing, run 015
    :header-rows: 1
    :widths: 22 14 14 14 14 14
 
@@ -223,38 +233,39 @@ rest on their typical-only models with the derate, so their slacks are estimates
    * - ``func``, setup at SS
      - 3.0
      - 0
-     - 13.0
+     - 6.6
      - 132.3
      - pass
    * - ``scan_shift``, setup at SS
      - 731.8
      - 0
-     - 3,804.3
-     - 3,745.7
+     - 3,799.3
+     - 3,805.2
      - pass
    * - ``func``, hold at FF
-     - 8.4
+     - 8.1
      - 0
-     - 22.1
+     - 8.1
      - 46.9
      - pass
    * - ``scan_shift``, hold at FF
-     - −5.5
-     - −22.0
-     - 22.1
+     - 9.8
+     - 0
+     - 11.9
      - 46.9
-     - fail
+     - pass
 
 The worst setup path is in lane 1 of the projection, from ``twiddle_re[10]`` to
 ``u_multiplier_ir/high[37]`` (3.0 ps). Within the top the worst runs from ``part_n[0][10]`` to
 ``g_sum.product_n[42]`` in ``u_solver/u_scale/u_im`` (25.6 ps), and at the ports from ``txref_tdata[19]`` to
-``u_txref/intake_data[19]`` (34.2 ps). In ``func`` the worst hold path runs from ``s_axil_rready`` to
-``u_regfile/arready_q`` (8.4 ps). In ``scan_shift`` four hold paths at the block's ports fail, the worst from
-``u_regfile/awready_q`` to the port ``s_axil_awready`` (−5.5 ps, −22.0 ps in all). The flat block counts the
-port budgets from the mean arrival of all its registers, the partitions' among them, which come later than the
-top's own, so an output of the top meets its hold with less to spare than at the top's own sign-off, which times
-the partitions by their views. The failure is open. Within the top the worst hold path ends at a scan input in
-``u_txref`` (9.8 ps), and within a partition at a scan input in the regenerator (15.1 ps).
+``u_txref/intake_data[19]`` (27.9 ps). The worst hold path into a partition runs from ``cell_in6_tvalid`` to
+``u_chan6/u_input/cell_tready`` (8.1 ps in ``func``, 11.9 ps in ``scan_shift``), and at the ports that end in
+the top from ``txref_tvalid`` in ``func`` (12.6 ps) and ``s_axil_rready`` in ``scan_shift`` (12.5 ps). Within the top the worst hold path ends
+at a scan input in ``u_txref`` (9.8 ps), and within a partition at a scan input in the regenerator (15.1 ps).
+
+Under the committed constraints the same build failed hold in ``scan_shift`` by 5.5 ps (−22.0 ps in all) on
+five AXI4-Lite outputs, because the helper's mean then took in the partitions' registers, which made a
+partition register the reference. Run 015 gives the paths and the figures before and after.
 
 .. list-table:: Clock tree, run 010
    :header-rows: 1

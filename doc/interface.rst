@@ -109,9 +109,14 @@ The AXI4-Lite port has ``awaddr``, ``awvalid``, ``awready``, ``wdata``, ``wstrb`
 Port timing
 ~~~~~~~~~~~
 
-Every port budget counts from the mean arrival of ``clk`` at the block's registers, not from the ``clk`` pin.
-The block's neighbours must therefore receive a clock that is delayed by the block's insertion delay, within the
-block's skew. The insertion delay at each corner is given with the hand-off constraints and is at most 595 ps.
+Every port budget counts from a clock latency that the block's neighbours must give their own clocks, not from
+the ``clk`` pin. The latency is the mean arrival of ``clk`` at the top's own registers on the routed block, and
+``clk_axil`` has its own, measured in the same way at the registers that it clocks. The registers inside the
+partitions, the SRAMs and the clock gates are left out, because the top is timed with the partitions as blocks,
+whose timing views carry their own clock latency. The latency is read at the register nearest the mean, whose
+late arrival counts for the maximum delays and whose early arrival counts for the minimum delays. The budgets
+below hold when the neighbours' clocks arrive with these latencies, and the hand-off constraints give them as
+numbers for each mode and corner. The block's insertion delay is at most 595 ps.
 
 .. list-table:: Port budgets (``func``, SS)
    :header-rows: 1

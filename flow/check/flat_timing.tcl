@@ -18,8 +18,16 @@ if {!$tree} {
     if {!$estimate} { error "the top's clock port drives registers: no tree in a routed top" }
     stand_in_tree 50
 }
-set ::clock_tree_built 1
-read_checked_sdc flow/sdc/niamey_$mode.sdc
+# The port budgets count from the clock latency at the top's own registers, which the
+# neighbours must have. The handed-off constraints hold it as numbers, where the helper
+# would take the mean over the partitions' registers too. The placed top has none yet.
+if {$estimate} {
+    set ::clock_tree_built 1
+    set constraints flow/sdc/niamey_$mode.sdc
+} else {
+    set constraints build/flow/niamey/handoff/niamey_${mode}_$corner.sdc
+}
+read_checked_sdc [require_file $constraints]
 set_propagated_clock [all_clocks]
 
 # The top's constraints derate only the SRAM of its own level. The partition's table SRAM
@@ -84,7 +92,7 @@ set clocks [expr {$tree ? "the top's tree" : "a balanced stand-in for the top's 
 
 file mkdir $out
 sta::redirect_file_begin $out/flat_${mode}_$corner.txt
-puts "niamey flat, $mode, $corner: $parasitics, 8 routed partitions with extracted parasitics, $clocks"
+puts "niamey flat, $mode, $corner: $parasitics, 8 routed partitions with extracted parasitics, $clocks, $constraints"
 puts [format "%s %s: worst %.1f ps, total %.1f ps, floor %.1f ps" $kind $corner $worst $total $floor]
 foreach group [dict keys $groups] {
     set entry [dict get $groups $group]

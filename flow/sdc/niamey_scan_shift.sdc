@@ -25,6 +25,9 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 set_max_transition 320 [all_outputs]
 
+# Port budgets count from the mean arrival at the top's own registers, which is the latency
+# that the neighbours' clocks must have. The partitions are blocks here, so their registers
+# take no part in it.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set boundary 5000
