@@ -139,3 +139,13 @@ or partitions. Overflow and DRC are empty until routing is run.
      - 0
      - 73,110
      -
+   * - `015 <015-port-reference.rst>`_
+     - block, flat
+     - routed
+     - +3.0
+     - 0
+     - +8.1
+     -
+     -
+     -
+     -
