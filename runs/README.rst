@@ -179,3 +179,13 @@ or partitions. Overflow and DRC are empty until routing is run.
      - 0
      - 72,698
      - 11,552
+   * - `015 <015-port-reference.rst>`_
+     - block, flat
+     - routed
+     - +3.0
+     - 0
+     - +8.1
+     -
+     -
+     -
+     -
