@@ -14,13 +14,23 @@ set before [worst_slack -min]
 # The session read hold about 4 ps better than sign-off, so every endpoint within 5 ps
 # gets one delay buffer right ahead of it. Repair would pad whole cones instead (1,199
 # buffers for 10 endpoints), and the cell inputs' paths have no setup to spare in the
-# functional mode.
+# functional mode. Paths from the block's inputs take 20 ps: sign-off counts their budget
+# from another reference register than this session, and read the AXI4-Lite inputs
+# 17 ps worse (run 014), while their functional paths have half a clk_axil period spare.
 set margin 5.0
+set input_margin 20.0
 set endpoints {}
-foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay min -slack_max $input_margin -group_path_count 400 -endpoint_path_count 1] {
     set name [get_full_name [get_property $path endpoint]]
+    set start [get_full_name [get_property $path startpoint]]
+    if {[get_property $path slack] >= $margin && [llength [get_ports -quiet $start]] == 0} continue
     # a partition's cell input misses setup by as much as a buffer would add
     if {[string match u_chan*/cell_* $name]} continue
+    # an output port has no pin to buffer ahead of
+    if {[llength [get_pins -quiet $name]] == 0} {
+        puts "eco: hold endpoint $name is a port, left to the route stage"
+        continue
+    }
     lappend endpoints $name
 }
 set endpoints [lsort -unique $endpoints]
