@@ -71,10 +71,7 @@ reason = "power-control levels from the radio unit's power manager, asynchronous
 workload = "test=workload"
 from_ns = "vdd_peak_start_ns"
 to_ns = "vdd_peak_end_ns"
-# Each partition draws its own sign-off run's power over its own peak window (run 008).
-# It is stated here, since a top run on a rebuilt build found no partition run of its
-# own and counted the partitions at 0 mW.
-macro_mw.niamey_chan = 70.45
+# each partition counts with its own sign-off run of the same build, which make signoff runs first
 # feed points, five along each bump's pad: written by flow/lib/bump_sources.py from the top's floorplan
 sources.VDD = [["M9", 25.000, 17.000], ["M9", 25.000, 21.000], ["M9", 25.000, 25.000], ["M9", 25.000, 29.000], ["M9", 25.000, 33.000], ["M9", 25.000, 67.000], ["M9", 25.000, 71.000], ["M9", 25.000, 75.000], ["M9", 25.000, 79.000], ["M9", 25.000, 83.000], ["M9", 25.000, 117.000], ["M9", 25.000, 121.000], ["M9", 25.000, 125.000], ["M9", 25.000, 129.000], ["M9", 25.000, 133.000], ["M9", 25.000, 167.000], ["M9", 25.000, 171.000], ["M9", 25.000, 175.000], ["M9", 25.000, 179.000], ["M9", 25.000, 183.000], ["M9", 25.000, 217.000], ["M9", 25.000, 221.000], ["M9", 25.000, 225.000], ["M9", 25.000, 229.000], ["M9", 25.000, 233.000], ["M9", 25.000, 267.000], ["M9", 25.000, 271.000], ["M9", 25.000, 275.000], ["M9", 25.000, 279.000], ["M9", 25.000, 283.000], ["M9", 25.000, 317.000], ["M9", 25.000, 321.000], ["M9", 25.000, 325.000], ["M9", 25.000, 329.000], ["M9", 25.000, 333.000], ["M9", 25.000, 367.000], ["M9", 25.000, 371.000], ["M9", 25.000, 375.000], ["M9", 25.000, 379.000], ["M9", 25.000, 383.000], ["M9", 25.000, 417.000], ["M9", 25.000, 421.000], ["M9", 25.000, 425.000], ["M9", 25.000, 429.000], ["M9", 25.000, 433.000], ["M9", 25.000, 467.000], ["M9", 25.000, 471.000], ["M9", 25.000, 475.000], ["M9", 25.000, 479.000], ["M9", 25.000, 483.000], ["M9", 25.000, 517.000], ["M9", 25.000, 521.000], ["M9", 25.000, 525.000], ["M9", 25.000, 529.000], ["M9", 25.000, 533.000], ["M9", 25.000, 567.000], ["M9", 25.000, 571.000], ["M9", 25.000, 575.000], ["M9", 25.000, 579.000], ["M9", 25.000, 583.000], ["M9", 25.000, 617.000], ["M9", 25.000, 621.000], ["M9", 25.000, 625.000], ["M9", 25.000, 629.000], ["M9", 25.000, 633.000], ["M9", 75.000, 317.000], ["M9", 75.000, 321.000], ["M9", 75.000, 325.000], ["M9", 75.000, 329.000], ["M9", 75.000, 333.000], ["M9", 125.000, 317.000], ["M9", 125.000, 321.000], ["M9", 125.000, 325.000], ["M9", 125.000, 329.000], ["M9", 125.000, 333.000], ["M9", 175.000, 317.000], ["M9", 175.000, 321.000], ["M9", 175.000, 325.000], ["M9", 175.000, 329.000], ["M9", 175.000, 333.000], ["M9", 225.000, 317.000], ["M9", 225.000, 321.000], ["M9", 225.000, 325.000], ["M9", 225.000, 329.000], ["M9", 225.000, 333.000], ["M9", 275.000, 317.000], ["M9", 275.000, 321.000], ["M9", 275.000, 325.000], ["M9", 275.000, 329.000], ["M9", 275.000, 333.000], ["M9", 325.000, 317.000], ["M9", 325.000, 321.000], ["M9", 325.000, 325.000], ["M9", 325.000, 329.000], ["M9", 325.000, 333.000], ["M9", 375.000, 317.000], ["M9", 375.000, 321.000], ["M9", 375.000, 325.000], ["M9", 375.000, 329.000], ["M9", 375.000, 333.000], ["M9", 425.000, 317.000], ["M9", 425.000, 321.000], ["M9", 425.000, 325.000], ["M9", 425.000, 329.000], ["M9", 425.000, 333.000], ["M9", 475.000, 317.000], ["M9", 475.000, 321.000], ["M9", 475.000, 325.000], ["M9", 475.000, 329.000], ["M9", 475.000, 333.000], ["M9", 525.000, 317.000], ["M9", 525.000, 321.000], ["M9", 525.000, 325.000], ["M9", 525.000, 329.000], ["M9", 525.000, 333.000], ["M9", 575.000, 317.000], ["M9", 575.000, 321.000], ["M9", 575.000, 325.000], ["M9", 575.000, 329.000], ["M9", 575.000, 333.000], ["M9", 625.000, 317.000], ["M9", 625.000, 321.000], ["M9", 625.000, 325.000], ["M9", 625.000, 329.000], ["M9", 625.000, 333.000]]
 sources.VDD_SNS = [["M9", 69.200, 17.000], ["M9", 69.200, 21.000], ["M9", 69.200, 25.000], ["M9", 69.200, 29.000], ["M9", 69.200, 33.000], ["M9", 69.200, 67.000], ["M9", 69.200, 71.000], ["M9", 69.200, 75.000], ["M9", 69.200, 79.000], ["M9", 69.200, 83.000], ["M9", 69.200, 117.000], ["M9", 69.200, 121.000], ["M9", 69.200, 125.000], ["M9", 69.200, 129.000], ["M9", 69.200, 133.000], ["M9", 69.200, 167.000], ["M9", 69.200, 171.000], ["M9", 69.200, 175.000], ["M9", 69.200, 179.000], ["M9", 69.200, 183.000], ["M9", 69.200, 217.000], ["M9", 69.200, 221.000], ["M9", 69.200, 225.000], ["M9", 69.200, 229.000], ["M9", 69.200, 233.000], ["M9", 69.200, 267.000], ["M9", 69.200, 271.000], ["M9", 69.200, 275.000], ["M9", 69.200, 279.000], ["M9", 69.200, 283.000], ["M9", 69.200, 367.000], ["M9", 69.200, 371.000], ["M9", 69.200, 375.000], ["M9", 69.200, 379.000], ["M9", 69.200, 383.000], ["M9", 69.200, 417.000], ["M9", 69.200, 421.000], ["M9", 69.200, 425.000], ["M9", 69.200, 429.000], ["M9", 69.200, 433.000], ["M9", 69.200, 467.000], ["M9", 69.200, 471.000], ["M9", 69.200, 475.000], ["M9", 69.200, 479.000], ["M9", 69.200, 483.000], ["M9", 69.200, 517.000], ["M9", 69.200, 521.000], ["M9", 69.200, 525.000], ["M9", 69.200, 529.000], ["M9", 69.200, 533.000], ["M9", 69.200, 567.000], ["M9", 69.200, 571.000], ["M9", 69.200, 575.000], ["M9", 69.200, 579.000], ["M9", 69.200, 583.000], ["M9", 69.200, 617.000], ["M9", 69.200, 621.000], ["M9", 69.200, 625.000], ["M9", 69.200, 629.000], ["M9", 69.200, 633.000], ["M9", 119.200, 17.000], ["M9", 119.200, 21.000], ["M9", 119.200, 25.000], ["M9", 119.200, 29.000], ["M9", 119.200, 33.000], ["M9", 119.200, 67.000], ["M9", 119.200, 71.000], ["M9", 119.200, 75.000], ["M9", 119.200, 79.000], ["M9", 119.200, 83.000], ["M9", 119.200, 117.000], ["M9", 119.200, 121.000], ["M9", 119.200, 125.000], ["M9", 119.200, 129.000], ["M9", 119.200, 133.000], ["M9", 119.200, 167.000], ["M9", 119.200, 171.000], ["M9", 119.200, 175.000], ["M9", 119.200, 179.000], ["M9", 119.200, 183.000], ["M9", 119.200, 217.000], ["M9", 119.200, 221.000], ["M9", 119.200, 225.000], ["M9", 119.200, 229.000], ["M9", 119.200, 233.000], ["M9", 119.200, 267.000], ["M9", 119.200, 271.000], ["M9", 119.200, 275.000], ["M9", 119.200, 279.000], ["M9", 119.200, 283.000], ["M9", 119.200, 367.000], ["M9", 119.200, 371.000], ["M9", 119.200, 375.000], ["M9", 119.200, 379.000], ["M9", 119.200, 383.000], ["M9", 119.200, 417.000], ["M9", 119.200, 421.000], ["M9", 119.200, 425.000], ["M9", 119.200, 429.000], ["M9", 119.200, 433.000], ["M9", 119.200, 467.000], ["M9", 119.200, 471.000], ["M9", 119.200, 475.000], ["M9", 119.200, 479.000], ["M9", 119.200, 483.000], ["M9", 119.200, 517.000], ["M9", 119.200, 521.000], ["M9", 119.200, 525.000], ["M9", 119.200, 529.000], ["M9", 119.200, 533.000], ["M9", 119.200, 567.000], ["M9", 119.200, 571.000], ["M9", 119.200, 575.000], ["M9", 119.200, 579.000], ["M9", 119.200, 583.000], ["M9", 119.200, 617.000], ["M9", 119.200, 621.000], ["M9", 119.200, 625.000], ["M9", 119.200, 629.000], ["M9", 119.200, 633.000], ["M9", 169.200, 17.000], ["M9", 169.200, 21.000], ["M9", 169.200, 25.000], ["M9", 169.200, 29.000], ["M9", 169.200, 33.000], ["M9", 169.200, 67.000], ["M9", 169.200, 71.000], ["M9", 169.200, 75.000], ["M9", 169.200, 79.000], ["M9", 169.200, 83.000], ["M9", 169.200, 117.000], ["M9", 169.200, 121.000], ["M9", 169.200, 125.000], ["M9", 169.200, 129.000], ["M9", 169.200, 133.000], ["M9", 169.200, 167.000], ["M9", 169.200, 171.000], ["M9", 169.200, 175.000], ["M9", 169.200, 179.000], ["M9", 169.200, 183.000], ["M9", 169.200, 217.000], ["M9", 169.200, 221.000], ["M9", 169.200, 225.000], ["M9", 169.200, 229.000], ["M9", 169.200, 233.000], ["M9", 169.200, 267.000], ["M9", 169.200, 271.000], ["M9", 169.200, 275.000], ["M9", 169.200, 279.000], ["M9", 169.200, 283.000], ["M9", 169.200, 367.000], ["M9", 169.200, 371.000], ["M9", 169.200, 375.000], ["M9", 169.200, 379.000], ["M9", 169.200, 383.000], ["M9", 169.200, 417.000], ["M9", 169.200, 421.000], ["M9", 169.200, 425.000], ["M9", 169.200, 429.000], ["M9", 169.200, 433.000], ["M9", 169.200, 467.000], ["M9", 169.200, 471.000], ["M9", 169.200, 475.000], ["M9", 169.200, 479.000], ["M9", 169.200, 483.000], ["M9", 169.200, 517.000], ["M9", 169.200, 521.000], ["M9", 169.200, 525.000], ["M9", 169.200, 529.000], ["M9", 169.200, 533.000], ["M9", 169.200, 567.000], ["M9", 169.200, 571.000], ["M9", 169.200, 575.000], ["M9", 169.200, 579.000], ["M9", 169.200, 583.000], ["M9", 169.200, 617.000], ["M9", 169.200, 621.000], ["M9", 169.200, 625.000], ["M9", 169.200, 629.000], ["M9", 169.200, 633.000], ["M9", 219.200, 17.000], ["M9", 219.200, 21.000], ["M9", 219.200, 25.000], ["M9", 219.200, 29.000], ["M9", 219.200, 33.000], ["M9", 219.200, 67.000], ["M9", 219.200, 71.000], ["M9", 219.200, 75.000], ["M9", 219.200, 79.000], ["M9", 219.200, 83.000], ["M9", 219.200, 117.000], ["M9", 219.200, 121.000], ["M9", 219.200, 125.000], ["M9", 219.200, 129.000], ["M9", 219.200, 133.000], ["M9", 219.200, 167.000], ["M9", 219.200, 171.000], ["M9", 219.200, 175.000], ["M9", 219.200, 179.000], ["M9", 219.200, 183.000], ["M9", 219.200, 217.000], ["M9", 219.200, 221.000], ["M9", 219.200, 225.000], ["M9", 219.200, 229.000], ["M9", 219.200, 233.000], ["M9", 219.200, 267.000], ["M9", 219.200, 271.000], ["M9", 219.200, 275.000], ["M9", 219.200, 279.000], ["M9", 219.200, 283.000], ["M9", 219.200, 367.000], ["M9", 219.200, 371.000], ["M9", 219.200, 375.000], ["M9", 219.200, 379.000], ["M9", 219.200, 383.000], ["M9", 219.200, 417.000], ["M9", 219.200, 421.000], ["M9", 219.200, 425.000], ["M9", 219.200, 429.000], ["M9", 219.200, 433.000], ["M9", 219.200, 467.000], ["M9", 219.200, 471.000], ["M9", 219.200, 475.000], ["M9", 219.200, 479.000], ["M9", 219.200, 483.000], ["M9", 219.200, 517.000], ["M9", 219.200, 521.000], ["M9", 219.200, 525.000], ["M9", 219.200, 529.000], ["M9", 219.200, 533.000], ["M9", 219.200, 567.000], ["M9", 219.200, 571.000], ["M9", 219.200, 575.000], ["M9", 219.200, 579.000], ["M9", 219.200, 583.000], ["M9", 219.200, 617.000], ["M9", 219.200, 621.000], ["M9", 219.200, 625.000], ["M9", 219.200, 629.000], ["M9", 219.200, 633.000], ["M9", 269.200, 17.000], ["M9", 269.200, 21.000], ["M9", 269.200, 25.000], ["M9", 269.200, 29.000], ["M9", 269.200, 33.000], ["M9", 269.200, 67.000], ["M9", 269.200, 71.000], ["M9", 269.200, 75.000], ["M9", 269.200, 79.000], ["M9", 269.200, 83.000], ["M9", 269.200, 117.000], ["M9", 269.200, 121.000], ["M9", 269.200, 125.000], ["M9", 269.200, 129.000], ["M9", 269.200, 133.000], ["M9", 269.200, 167.000], ["M9", 269.200, 171.000], ["M9", 269.200, 175.000], ["M9", 269.200, 179.000], ["M9", 269.200, 183.000], ["M9", 269.200, 217.000], ["M9", 269.200, 221.000], ["M9", 269.200, 225.000], ["M9", 269.200, 229.000], ["M9", 269.200, 233.000], ["M9", 269.200, 267.000], ["M9", 269.200, 271.000], ["M9", 269.200, 275.000], ["M9", 269.200, 279.000], ["M9", 269.200, 283.000], ["M9", 269.200, 367.000], ["M9", 269.200, 371.000], ["M9", 269.200, 375.000], ["M9", 269.200, 379.000], ["M9", 269.200, 383.000], ["M9", 269.200, 417.000], ["M9", 269.200, 421.000], ["M9", 269.200, 425.000], ["M9", 269.200, 429.000], ["M9", 269.200, 433.000], ["M9", 269.200, 467.000], ["M9", 269.200, 471.000], ["M9", 269.200, 475.000], ["M9", 269.200, 479.000], ["M9", 269.200, 483.000], ["M9", 269.200, 517.000], ["M9", 269.200, 521.000], ["M9", 269.200, 525.000], ["M9", 269.200, 529.000], ["M9", 269.200, 533.000], ["M9", 269.200, 567.000], ["M9", 269.200, 571.000], ["M9", 269.200, 575.000], ["M9", 269.200, 579.000], ["M9", 269.200, 583.000], ["M9", 269.200, 617.000], ["M9", 269.200, 621.000], ["M9", 269.200, 625.000], ["M9", 269.200, 629.000], ["M9", 269.200, 633.000], ["M9", 319.200, 17.000], ["M9", 319.200, 21.000], ["M9", 319.200, 25.000], ["M9", 319.200, 29.000], ["M9", 319.200, 33.000], ["M9", 319.200, 67.000], ["M9", 319.200, 71.000], ["M9", 319.200, 75.000], ["M9", 319.200, 79.000], ["M9", 319.200, 83.000], ["M9", 319.200, 117.000], ["M9", 319.200, 121.000], ["M9", 319.200, 125.000], ["M9", 319.200, 129.000], ["M9", 319.200, 133.000], ["M9", 319.200, 167.000], ["M9", 319.200, 171.000], ["M9", 319.200, 175.000], ["M9", 319.200, 179.000], ["M9", 319.200, 183.000], ["M9", 319.200, 217.000], ["M9", 319.200, 221.000], ["M9", 319.200, 225.000], ["M9", 319.200, 229.000], ["M9", 319.200, 233.000], ["M9", 319.200, 267.000], ["M9", 319.200, 271.000], ["M9", 319.200, 275.000], ["M9", 319.200, 279.000], ["M9", 319.200, 283.000], ["M9", 319.200, 367.000], ["M9", 319.200, 371.000], ["M9", 319.200, 375.000], ["M9", 319.200, 379.000], ["M9", 319.200, 383.000], ["M9", 319.200, 417.000], ["M9", 319.200, 421.000], ["M9", 319.200, 425.000], ["M9", 319.200, 429.000], ["M9", 319.200, 433.000], ["M9", 319.200, 467.000], ["M9", 319.200, 471.000], ["M9", 319.200, 475.000], ["M9", 319.200, 479.000], ["M9", 319.200, 483.000], ["M9", 319.200, 517.000], ["M9", 319.200, 521.000], ["M9", 319.200, 525.000], ["M9", 319.200, 529.000], ["M9", 319.200, 533.000], ["M9", 319.200, 567.000], ["M9", 319.200, 571.000], ["M9", 319.200, 575.000], ["M9", 319.200, 579.000], ["M9", 319.200, 583.000], ["M9", 319.200, 617.000], ["M9", 319.200, 621.000], ["M9", 319.200, 625.000], ["M9", 319.200, 629.000], ["M9", 319.200, 633.000], ["M9", 369.200, 17.000], ["M9", 369.200, 21.000], ["M9", 369.200, 25.000], ["M9", 369.200, 29.000], ["M9", 369.200, 33.000], ["M9", 369.200, 67.000], ["M9", 369.200, 71.000], ["M9", 369.200, 75.000], ["M9", 369.200, 79.000], ["M9", 369.200, 83.000], ["M9", 369.200, 117.000], ["M9", 369.200, 121.000], ["M9", 369.200, 125.000], ["M9", 369.200, 129.000], ["M9", 369.200, 133.000], ["M9", 369.200, 167.000], ["M9", 369.200, 171.000], ["M9", 369.200, 175.000], ["M9", 369.200, 179.000], ["M9", 369.200, 183.000], ["M9", 369.200, 217.000], ["M9", 369.200, 221.000], ["M9", 369.200, 225.000], ["M9", 369.200, 229.000], ["M9", 369.200, 233.000], ["M9", 369.200, 267.000], ["M9", 369.200, 271.000], ["M9", 369.200, 275.000], ["M9", 369.200, 279.000], ["M9", 369.200, 283.000], ["M9", 369.200, 367.000], ["M9", 369.200, 371.000], ["M9", 369.200, 375.000], ["M9", 369.200, 379.000], ["M9", 369.200, 383.000], ["M9", 369.200, 417.000], ["M9", 369.200, 421.000], ["M9", 369.200, 425.000], ["M9", 369.200, 429.000], ["M9", 369.200, 433.000], ["M9", 369.200, 467.000], ["M9", 369.200, 471.000], ["M9", 369.200, 475.000], ["M9", 369.200, 479.000], ["M9", 369.200, 483.000], ["M9", 369.200, 517.000], ["M9", 369.200, 521.000], ["M9", 369.200, 525.000], ["M9", 369.200, 529.000], ["M9", 369.200, 533.000], ["M9", 369.200, 567.000], ["M9", 369.200, 571.000], ["M9", 369.200, 575.000], ["M9", 369.200, 579.000], ["M9", 369.200, 583.000], ["M9", 369.200, 617.000], ["M9", 369.200, 621.000], ["M9", 369.200, 625.000], ["M9", 369.200, 629.000], ["M9", 369.200, 633.000], ["M9", 419.200, 17.000], ["M9", 419.200, 21.000], ["M9", 419.200, 25.000], ["M9", 419.200, 29.000], ["M9", 419.200, 33.000], ["M9", 419.200, 67.000], ["M9", 419.200, 71.000], ["M9", 419.200, 75.000], ["M9", 419.200, 79.000], ["M9", 419.200, 83.000], ["M9", 419.200, 117.000], ["M9", 419.200, 121.000], ["M9", 419.200, 125.000], ["M9", 419.200, 129.000], ["M9", 419.200, 133.000], ["M9", 419.200, 167.000], ["M9", 419.200, 171.000], ["M9", 419.200, 175.000], ["M9", 419.200, 179.000], ["M9", 419.200, 183.000], ["M9", 419.200, 217.000], ["M9", 419.200, 221.000], ["M9", 419.200, 225.000], ["M9", 419.200, 229.000], ["M9", 419.200, 233.000], ["M9", 419.200, 267.000], ["M9", 419.200, 271.000], ["M9", 419.200, 275.000], ["M9", 419.200, 279.000], ["M9", 419.200, 283.000], ["M9", 419.200, 367.000], ["M9", 419.200, 371.000], ["M9", 419.200, 375.000], ["M9", 419.200, 379.000], ["M9", 419.200, 383.000], ["M9", 419.200, 417.000], ["M9", 419.200, 421.000], ["M9", 419.200, 425.000], ["M9", 419.200, 429.000], ["M9", 419.200, 433.000], ["M9", 419.200, 467.000], ["M9", 419.200, 471.000], ["M9", 419.200, 475.000], ["M9", 419.200, 479.000], ["M9", 419.200, 483.000], ["M9", 419.200, 517.000], ["M9", 419.200, 521.000], ["M9", 419.200, 525.000], ["M9", 419.200, 529.000], ["M9", 419.200, 533.000], ["M9", 419.200, 567.000], ["M9", 419.200, 571.000], ["M9", 419.200, 575.000], ["M9", 419.200, 579.000], ["M9", 419.200, 583.000], ["M9", 419.200, 617.000], ["M9", 419.200, 621.000], ["M9", 419.200, 625.000], ["M9", 419.200, 629.000], ["M9", 419.200, 633.000], ["M9", 469.200, 17.000], ["M9", 469.200, 21.000], ["M9", 469.200, 25.000], ["M9", 469.200, 29.000], ["M9", 469.200, 33.000], ["M9", 469.200, 67.000], ["M9", 469.200, 71.000], ["M9", 469.200, 75.000], ["M9", 469.200, 79.000], ["M9", 469.200, 83.000], ["M9", 469.200, 117.000], ["M9", 469.200, 121.000], ["M9", 469.200, 125.000], ["M9", 469.200, 129.000], ["M9", 469.200, 133.000], ["M9", 469.200, 167.000], ["M9", 469.200, 171.000], ["M9", 469.200, 175.000], ["M9", 469.200, 179.000], ["M9", 469.200, 183.000], ["M9", 469.200, 217.000], ["M9", 469.200, 221.000], ["M9", 469.200, 225.000], ["M9", 469.200, 229.000], ["M9", 469.200, 233.000], ["M9", 469.200, 267.000], ["M9", 469.200, 271.000], ["M9", 469.200, 275.000], ["M9", 469.200, 279.000], ["M9", 469.200, 283.000], ["M9", 469.200, 367.000], ["M9", 469.200, 371.000], ["M9", 469.200, 375.000], ["M9", 469.200, 379.000], ["M9", 469.200, 383.000], ["M9", 469.200, 417.000], ["M9", 469.200, 421.000], ["M9", 469.200, 425.000], ["M9", 469.200, 429.000], ["M9", 469.200, 433.000], ["M9", 469.200, 467.000], ["M9", 469.200, 471.000], ["M9", 469.200, 475.000], ["M9", 469.200, 479.000], ["M9", 469.200, 483.000], ["M9", 469.200, 517.000], ["M9", 469.200, 521.000], ["M9", 469.200, 525.000], ["M9", 469.200, 529.000], ["M9", 469.200, 533.000], ["M9", 469.200, 567.000], ["M9", 469.200, 571.000], ["M9", 469.200, 575.000], ["M9", 469.200, 579.000], ["M9", 469.200, 583.000], ["M9", 469.200, 617.000], ["M9", 469.200, 621.000], ["M9", 469.200, 625.000], ["M9", 469.200, 629.000], ["M9", 469.200, 633.000], ["M9", 519.200, 17.000], ["M9", 519.200, 21.000], ["M9", 519.200, 25.000], ["M9", 519.200, 29.000], ["M9", 519.200, 33.000], ["M9", 519.200, 67.000], ["M9", 519.200, 71.000], ["M9", 519.200, 75.000], ["M9", 519.200, 79.000], ["M9", 519.200, 83.000], ["M9", 519.200, 117.000], ["M9", 519.200, 121.000], ["M9", 519.200, 125.000], ["M9", 519.200, 129.000], ["M9", 519.200, 133.000], ["M9", 519.200, 167.000], ["M9", 519.200, 171.000], ["M9", 519.200, 175.000], ["M9", 519.200, 179.000], ["M9", 519.200, 183.000], ["M9", 519.200, 217.000], ["M9", 519.200, 221.000], ["M9", 519.200, 225.000], ["M9", 519.200, 229.000], ["M9", 519.200, 233.000], ["M9", 519.200, 267.000], ["M9", 519.200, 271.000], ["M9", 519.200, 275.000], ["M9", 519.200, 279.000], ["M9", 519.200, 283.000], ["M9", 519.200, 367.000], ["M9", 519.200, 371.000], ["M9", 519.200, 375.000], ["M9", 519.200, 379.000], ["M9", 519.200, 383.000], ["M9", 519.200, 417.000], ["M9", 519.200, 421.000], ["M9", 519.200, 425.000], ["M9", 519.200, 429.000], ["M9", 519.200, 433.000], ["M9", 519.200, 467.000], ["M9", 519.200, 471.000], ["M9", 519.200, 475.000], ["M9", 519.200, 479.000], ["M9", 519.200, 483.000], ["M9", 519.200, 517.000], ["M9", 519.200, 521.000], ["M9", 519.200, 525.000], ["M9", 519.200, 529.000], ["M9", 519.200, 533.000], ["M9", 519.200, 567.000], ["M9", 519.200, 571.000], ["M9", 519.200, 575.000], ["M9", 519.200, 579.000], ["M9", 519.200, 583.000], ["M9", 519.200, 617.000], ["M9", 519.200, 621.000], ["M9", 519.200, 625.000], ["M9", 519.200, 629.000], ["M9", 519.200, 633.000], ["M9", 569.200, 17.000], ["M9", 569.200, 21.000], ["M9", 569.200, 25.000], ["M9", 569.200, 29.000], ["M9", 569.200, 33.000], ["M9", 569.200, 67.000], ["M9", 569.200, 71.000], ["M9", 569.200, 75.000], ["M9", 569.200, 79.000], ["M9", 569.200, 83.000], ["M9", 569.200, 117.000], ["M9", 569.200, 121.000], ["M9", 569.200, 125.000], ["M9", 569.200, 129.000], ["M9", 569.200, 133.000], ["M9", 569.200, 167.000], ["M9", 569.200, 171.000], ["M9", 569.200, 175.000], ["M9", 569.200, 179.000], ["M9", 569.200, 183.000], ["M9", 569.200, 217.000], ["M9", 569.200, 221.000], ["M9", 569.200, 225.000], ["M9", 569.200, 229.000], ["M9", 569.200, 233.000], ["M9", 569.200, 267.000], ["M9", 569.200, 271.000], ["M9", 569.200, 275.000], ["M9", 569.200, 279.000], ["M9", 569.200, 283.000], ["M9", 569.200, 367.000], ["M9", 569.200, 371.000], ["M9", 569.200, 375.000], ["M9", 569.200, 379.000], ["M9", 569.200, 383.000], ["M9", 569.200, 417.000], ["M9", 569.200, 421.000], ["M9", 569.200, 425.000], ["M9", 569.200, 429.000], ["M9", 569.200, 433.000], ["M9", 569.200, 467.000], ["M9", 569.200, 471.000], ["M9", 569.200, 475.000], ["M9", 569.200, 479.000], ["M9", 569.200, 483.000], ["M9", 569.200, 517.000], ["M9", 569.200, 521.000], ["M9", 569.200, 525.000], ["M9", 569.200, 529.000], ["M9", 569.200, 533.000], ["M9", 569.200, 567.000], ["M9", 569.200, 571.000], ["M9", 569.200, 575.000], ["M9", 569.200, 579.000], ["M9", 569.200, 583.000], ["M9", 569.200, 617.000], ["M9", 569.200, 621.000], ["M9", 569.200, 625.000], ["M9", 569.200, 629.000], ["M9", 569.200, 633.000], ["M9", 619.200, 17.000], ["M9", 619.200, 21.000], ["M9", 619.200, 25.000], ["M9", 619.200, 29.000], ["M9", 619.200, 33.000], ["M9", 619.200, 67.000], ["M9", 619.200, 71.000], ["M9", 619.200, 75.000], ["M9", 619.200, 79.000], ["M9", 619.200, 83.000], ["M9", 619.200, 117.000], ["M9", 619.200, 121.000], ["M9", 619.200, 125.000], ["M9", 619.200, 129.000], ["M9", 619.200, 133.000], ["M9", 619.200, 167.000], ["M9", 619.200, 171.000], ["M9", 619.200, 175.000], ["M9", 619.200, 179.000], ["M9", 619.200, 183.000], ["M9", 619.200, 217.000], ["M9", 619.200, 221.000], ["M9", 619.200, 225.000], ["M9", 619.200, 229.000], ["M9", 619.200, 233.000], ["M9", 619.200, 267.000], ["M9", 619.200, 271.000], ["M9", 619.200, 275.000], ["M9", 619.200, 279.000], ["M9", 619.200, 283.000], ["M9", 619.200, 367.000], ["M9", 619.200, 371.000], ["M9", 619.200, 375.000], ["M9", 619.200, 379.000], ["M9", 619.200, 383.000], ["M9", 619.200, 417.000], ["M9", 619.200, 421.000], ["M9", 619.200, 425.000], ["M9", 619.200, 429.000], ["M9", 619.200, 433.000], ["M9", 619.200, 467.000], ["M9", 619.200, 471.000], ["M9", 619.200, 475.000], ["M9", 619.200, 479.000], ["M9", 619.200, 483.000], ["M9", 619.200, 517.000], ["M9", 619.200, 521.000], ["M9", 619.200, 525.000], ["M9", 619.200, 529.000], ["M9", 619.200, 533.000], ["M9", 619.200, 567.000], ["M9", 619.200, 571.000], ["M9", 619.200, 575.000], ["M9", 619.200, 579.000], ["M9", 619.200, 583.000], ["M9", 619.200, 617.000], ["M9", 619.200, 621.000], ["M9", 619.200, 625.000], ["M9", 619.200, 629.000], ["M9", 619.200, 633.000]]
