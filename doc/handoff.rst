@@ -9,8 +9,8 @@ and power intent.
 ``make handoff`` builds whatever is out of date in the flow, up to each level's GDS and views, and copies the
 files into ``build/handoff/niamey_chan/`` and ``build/handoff/niamey/``. Every file is taken from what the flow
 built or from the committed power intent, except the constraints, which are written for the hand-off from the
-committed constraints and the routed database. The copy stops with an error when any file is missing, and a folder is copied again only when the content of one of its sources has
-changed. Each folder ends with ``SHA256SUMS``, the checksums of its files. ``make handoff-chan`` and
+committed constraints and the routed database. The copy stops with an error when any file is missing, and a
+folder is copied again only when the content of one of its sources has changed. Each folder ends with ``SHA256SUMS``, the checksums of its files. ``make handoff-chan`` and
 ``make handoff-top`` collect one level each.
 
 Files
@@ -26,8 +26,8 @@ In the table, ``<level>`` is ``niamey_chan`` or ``niamey`` and ``<corner>`` is `
      - Contents
      - Source and make target
    * - ``<level>.gds``
-     - layout with the pins copied to the drawn datatype; the SRAMs are empty cells, because the kit has no
-       layout for them
+     - layout with the pins copied to the drawn datatype, written without a time stamp, so that a layout rebuilt
+       byte for byte gives the same file; the SRAMs are empty cells, because the kit has no layout for them
      - ``build/flow/<level>/final.gds``, ``chan-finish`` and ``top-finish``
    * - ``<level>.lef``
      - abstract with every occupied layer blocked, written at SS
