@@ -17,7 +17,28 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width $stripe_width -spacing $stripe_spacing -pitch $stripe_pitch \
     -offset $stripe_offset -nets {VDD VSS}
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD VSS}
+# The M6 pair must keep clear of the partitions' long edges, where their own M6 lies: the
+# first offset from 0.513 um, in M6 tracks, that leaves 0.15 um to every row edge.
+set m6_width 0.288
+set m6_pitch 5.4
+set m6_offset 0.513
+set row_edges [list $south_row $spine_bottom $north_row [expr {$north_row + $partition_height}]]
+proc m6_clearance {offset width pitch edges} {
+    set clearance inf
+    foreach edge $edges {
+        foreach centre [list $offset [expr {$offset + $width + 0.096}]] {
+            set distance [expr {fmod($edge - $centre + 1000 * $pitch, $pitch)}]
+            set distance [expr {min($distance, $pitch - $distance) - $width / 2}]
+            set clearance [expr {min($clearance, $distance)}]
+        }
+    }
+    return $clearance
+}
+while {[m6_clearance $m6_offset $m6_width $m6_pitch $row_edges] < 0.15} {
+    set m6_offset [expr {$m6_offset + 0.128}]
+}
+puts [format "pdn: M6 pairs at offset %.3f um" $m6_offset]
+add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset $m6_offset -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 3.0 -pitch [expr {$bump_pitch / 4}] -offset 2.0 \
     -nets {VDD_SNS VSS VDD}
 
