@@ -27,7 +27,7 @@ set global_hold_margin 0
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $global_hold_margin
+repair_timing -hold -hold_margin $global_hold_margin -hold_missed_only
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
