@@ -139,6 +139,16 @@ or partitions. Overflow and DRC are empty until routing is run.
      - 0
      - 73,110
      -
+   * - `011 <011-partition-hold-buffers.rst>`_
+     - niamey_chan
+     - sign-off (slack, electrical)
+     - +26.6
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 60,713
+     - 10,052
    * - `012 <012-partition-clock-tree.rst>`_
      - niamey_chan
      - sign-off (slack, electrical, clocks)
