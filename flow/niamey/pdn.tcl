@@ -18,7 +18,8 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width $stripe_width -spacing $stripe_spacing -pitch $stripe_pitch \
     -offset $stripe_offset -nets {VDD VSS}
 # The M6 pair must keep clear of the partitions' long edges, where their own M6 lies: the
-# first offset from 0.513 um, in M6 tracks, that leaves 0.15 um to every row edge.
+# first offset from 0.513 um, in whole rows so that the spine's pin access stays as it is,
+# that leaves 0.15 um to every partition edge.
 set m6_width 0.288
 set m6_pitch 5.4
 set m6_offset 0.513
@@ -35,7 +36,7 @@ proc m6_clearance {offset width pitch edges} {
     return $clearance
 }
 while {[m6_clearance $m6_offset $m6_width $m6_pitch $row_edges] < 0.15} {
-    set m6_offset [expr {$m6_offset + 0.128}]
+    set m6_offset [expr {$m6_offset + 0.54}]
 }
 puts [format "pdn: M6 pairs at offset %.3f um" $m6_offset]
 add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset $m6_offset -nets {VDD VSS}
