@@ -224,12 +224,13 @@ foreach inst [concat [lindex $trunk end] $branch_buffers] {
 }
 
 # Balance: the partitions' registers are clocked their view's insertion after their pins.
-# The top's groups are padded to the partitions' latest register less half the skew
-# limit, not to the partitions' mean, so that the top's own latest register stays ahead
-# of the partitions' and adds nothing to the insertion. A root takes another delay buffer
-# ahead of it while its registers' mean arrival at SS is short of that by half a buffer or
-# more, or its earliest register is further than the skew limit, less a margin for the
-# extraction, from the partitions' latest.
+# The top's groups are padded to the partitions' mean, since the cell stream's budgets
+# on both sides of the partition edge count from it: padded to the partitions' latest less
+# half the skew limit, the top's reference came earlier than the partitions', and sign-off
+# read the cell inputs' hold 14 ps short at FF against the partitions' views.
+# A root takes another delay buffer ahead of it while its registers' mean arrival at SS is
+# short of that by half a buffer or more, or its earliest register is further than the
+# skew limit, less a margin for the extraction, from the partitions' latest.
 set views [dict create]
 foreach corner {SS FF} {
     dict set views $corner [dict create]
@@ -241,8 +242,10 @@ proc root_means {} {
     global views roots axil_pins gated
     set groups [flat_clock_arrival clk SS [dict get $views SS]]
     set latest -inf
+    set sum 0.0
     for {set index 0} {$index < 8} {incr index} {
         set latest [expr {max($latest, [lindex [dict get $groups u_chan$index/clk] 2])}]
+        set sum [expr {$sum + [lindex [dict get $groups u_chan$index/clk] 3]}]
     }
     set sums {}
     foreach pin [all_registers -clock_pins] {
@@ -258,7 +261,7 @@ proc root_means {} {
         }
         dict lappend sums $group $arrival
     }
-    set means [dict create partitions [list $latest $latest]]
+    set means [dict create partitions [list [expr {$sum / 8}] $latest]]
     dict for {group times} $sums {
         dict set means $group [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
             [tcl::mathfunc::min {*}$times]]
@@ -303,8 +306,7 @@ set skew_margin 20.0
 for {set round 0} {$round < 30} {incr round} {
     set means [root_means]
     puts "clock: mean and earliest arrival at SS: [dict map {group times} $means { format %.1f/%.1f {*}$times }]"
-    set latest [lindex [dict get $means partitions] 0]
-    set target [expr {$latest - $skew_limit / 2}]
+    lassign [dict get $means partitions] target latest
     set floor [expr {$latest - $skew_limit + $skew_margin}]
     set padded 0
     dict for {group root} $roots {
