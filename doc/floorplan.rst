@@ -16,7 +16,9 @@ Partition outline
 
 The outline is sized from the cell area of the synthesized netlist after every
 rising-edge flip-flop has been swapped for its scan twin, with allowances for the clock
-tree and the taps, at 53% utilisation of the core by cells, taps and SRAMs together.
+tree and the taps, at 52% utilisation of the core by cells, taps and SRAMs together. The
+point below the specification's 53% is left for what placement, the clock tree and repair
+add: the routed partition of run 011 came to 53.0% on this outline, with 771 hold cells.
 
 ==========================================  ==============
 Item                                        Area (um²)
@@ -26,15 +28,14 @@ Clock tree: a BUFx8 for 20 of 13,474 sinks  117.9
 Taps: two a row and one every 25 um         215.8
 SRAMs: eight 256x128 and one 256x64         11,938.1
 Total                                       21,569.2
-Core at 53%                                 40,697
+Core at 52%                                 41,479
 ==========================================  ==============
 
 The core is twice as tall as it is wide, rounded to 0.432 um (eight sites and nine M5
-tracks) across and 0.54 um (two rows) up, which gives a core of 142.560 x 285.660 um.
+tracks) across and 0.54 um (two rows) up, which gives a core of 143.856 x 288.360 um.
 The outline stands 0.432 um outside the core at the sides and 0.54 um at the top and
 bottom, so that only the M6 straps reach the edge and become the supply pins: the
-partition is 143.424 x 286.740 um. Its utilisation at the floorplan is 53.0%, and 53.4%
-once placement and repair have added their buffers.
+partition is 144.720 x 289.440 um (41,888 um², within the outline goal of 42,000 um²).
 
 Partition placement
 -------------------
@@ -355,11 +356,13 @@ The tree builder builds each root's tree and each gate's tree, but it does not b
 gated branch against a free one. A gate whose registers are reached sooner after its own
 clock pin than those of the slowest gate gets delay buffers ahead of its clock pin. Each
 root then gets delay buffers ahead of it until its registers' mean arrival is within half
-a buffer of the partitions' latest register (a partition's clock pin plus the latest
-insertion of its timing view) less half the skew limit, and its earliest register is
-within the skew limit, less 20 ps, of that latest register. The top's registers are so
-clocked ahead of the partitions' latest, and add nothing to the insertion. The padding
-cannot be left out, because without it the clock stage reaches the top's plain groups 170
+a buffer of the partitions' mean (a partition's clock pin plus the mean insertion of its
+timing view), and its earliest register is within the skew limit, less 20 ps, of the
+partitions' latest register. The mean is the reference of the cell stream's budgets on
+both sides of the partition edge. Run 014 padded the top to the partitions' latest less
+half the skew limit, which set the top's reference ahead of the partitions', and sign-off
+read the cell inputs' hold 14 ps short at FF on such a top (run 016). The padding cannot
+be left out, because without it the clock stage reaches the top's plain groups 170
 to 210 ps before the partitions' latest register. The power store's SRAMs are hung on the
 register tree once the roots are padded, on the leaf nearest in arrival to the top's
 mean. Before the gates had roots of their own and the strips had separate roots, the
