@@ -9,6 +9,21 @@ read_wire_values
 set_layers $signal_top
 dont_use_cells
 
+# The strips' clock feeds are 0.16 um wide on M6 and M7, and one laid on the last track
+# along the north edge stood 8 nm outside the die. Those layers keep 0.3 um from the
+# north and south edges while the signals are routed.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set edge [ord::microns_to_dbu 0.3]
+set edge_keepouts {}
+foreach name {M6 M7} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    lappend edge_keepouts [odb::dbObstruction_create $block $layer \
+        [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + $edge}]]
+    lappend edge_keepouts [odb::dbObstruction_create $block $layer \
+        [$die xMin] [expr {[$die yMax] - $edge}] [$die xMax] [$die yMax]]
+}
+
 # The spine's M2 keeps a reserve for pin access. Over the partitions only M6 and M7 are
 # free, and the trunk there takes two tracks a wire.
 set_route_reserves $signal_top
@@ -43,6 +58,9 @@ set extraction [list -ext_model_file $platform/rcx_patterns.rules]
 repair_routed_timing -rounds 5 -hold_margin $hold_margin -extract_args $extraction \
     -route_args [list -top_routing_layer $signal_top -output_drc build/flow/$level/route_drc.rpt]
 set routed_markers [drc_markers build/flow/$level/route_drc.rpt]
+foreach keepout $edge_keepouts {
+    odb::dbObstruction_destroy $keepout
+}
 save_stage $level detailed_route
 
 # decap first, plain filler where decap adds markers
