@@ -32,10 +32,13 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set boundary 470
 
-# cell stream from the outer edge
+# Cell stream from the outer edge. The top's reference registers are reached through
+# cells that the trunk's wire is not, so they match the partition's mean at SS but run
+# about 90 ps ahead of it at FF, and the die pin's data passes only a strip buffer: the
+# stream may come 40 ps before the partition's mean, which its hold repair absorbs.
 set cell_inputs [get_ports {cell_tdata[*] cell_tvalid cell_tlast cell_tuser}]
 set_input_delay {*}$outside -max $boundary $cell_inputs
-set_input_delay {*}$outside -min 0 $cell_inputs
+set_input_delay {*}$outside -min -40 $cell_inputs
 set_output_delay {*}$outside -max $boundary [get_ports cell_tready]
 set_output_delay {*}$outside -min 0 [get_ports cell_tready]
 
