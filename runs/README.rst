@@ -199,3 +199,13 @@ or partitions. Overflow and DRC are empty until routing is run.
      -
      -
      -
+   * - `016 <016-first-clean-signoff.rst>`_
+     - both
+     - make signoff, stopped at the top's sign-off
+     - +8.2 (top)
+     - 0
+     - −17.7 (top, cell inputs at FF)
+     -
+     - 0 after the fixes
+     -
+     -
