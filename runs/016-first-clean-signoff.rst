@@ -55,11 +55,49 @@ the partition pin at 379 ps, and meets setup by 8.2 ps: the trunk to the partiti
 wire and barely changes between corners (347 and 379 ps), while the top's register tree,
 with its 110 padding buffers, changes by half.
 
+Fourth attempt
+--------------
+
+The fourth attempt (commit ``3c713b9``) ran the partition and its sign-off to the end,
+and the top's flow to its views, with no router marker left after the top's ECO stages.
+The partition's sign-off::
+
+  PASS  slack        36 of 36 items passed, 337 s
+  PASS  rtl          7 of 7 items passed, 1376 s
+  FAIL  ir           1 of 2 items passed, 1644 s
+          fail drop/VSS: 0.90686 % (at most 0.8), 6.35 mV at
+          u_grid/g_sram[2].u_sram/clock_u_grid_g_sram2.u_sram_u_macro9414 (53.028, 164.16)
+  PASS  drc          3 of 3 items passed, 1817 s
+  PASS  mutants      2 of 2 items passed, 1856 s
+  PASS  goals        1 of 1 items passed, 0 s
+  SIGNOFF FAIL niamey_chan (not signed off): 27 passed; failed: ir
+
+==============================  ==============  ==============
+Partition                       Run 008         Run 016
+==============================  ==============  ==============
+Outline                         41,125 um²      41,888 um²
+Cell area                       10,748.6 um²    9,965.7 um²
+Setup at SS                     +13.4 ps        +6.5 ps
+Hold at FF                      +11.7 ps        +11.4 ps
+Power over its window           70.45 mW        69.82 mW
+Static drop, VSS                0.70%           0.91% (fail)
+==============================  ==============  ==============
+
+The drop on ``VSS`` gathers at a grid SRAM's clock buffer, which stands at the end of a
+row cut short by the SRAM's keep-out, past the last M5 strap, so that its current runs
+along the M1 and M2 rails alone. The new tree (run 012) put the buffer there; the cell
+area fell by 783 um² with the hold cells of run 011. An M5 strap at each SRAM's pin edge,
+or the buffer kept under a strap, is the next step, and was not built in this session.
+The top's sign-off was started after the partition's and had not ended when this record
+was written.
+
+CI (``.ci/run`` from a clean clone with an empty ``HOME``, commit ``3c713b9``) passed its
+7 steps in 1,718 s, beside the attempt above.
+
 Not run
 -------
 
-No attempt reached the top's sign-off, DRC of the new grid, the IR check on the final
-outline, or the own checks on the final build. A fourth attempt was started on commit
-``3c713b9``. The partition's power under ``power.macro_mw`` now comes from the
+The top's DRC on the new grid, its IR check on the final outline and the own checks on
+the final build had not ended when this record was written. The partition's power under ``power.macro_mw`` now comes from the
 partition's own run of the same build (the run 013 trial counted 70.45 mW a partition this
 way, as the stated figure had).
