@@ -176,17 +176,24 @@ solution gives one figure for each partition, and the drop inside a partition co
      - Result
    * - Partition
      - ``VDD`` (``VDD_SNS`` at the top)
-     - 008
-     - 4.37 mV (0.62%)
-     - 0.78%
-     - SRAM 6's clock buffer, (123.7, 161.7) um
+     - 016
+     - 5.18 mV (0.74%)
+     - 0.93%
+     - SRAM 2's clock buffer, (53.0, 164.4) um
      - pass
    * - Partition
      - ``VSS``
+     - 016
+     - 6.35 mV (0.91%)
+     - 1.13%
+     - SRAM 2's clock buffer, (53.0, 164.2) um
+     - fail
+   * - Partition, earlier outline
+     - ``VDD`` / ``VSS``
      - 008
-     - 4.90 mV (0.70%)
-     - 0.88%
-     - SRAM 6's clock buffer, (123.7, 162.0) um
+     - 4.37 / 4.90 mV (0.62 / 0.70%)
+     - 0.78 / 0.88%
+     - SRAM 6's clock buffer, (123.7, 161.7) um
      - pass
    * - Top
      - ``VDD``
@@ -271,11 +278,11 @@ drop-maps CHAN_RUN="run NNN" TOP_RUN="run NNN"`` draws every rail of both levels
 
 .. image:: images/drop_niamey_chan_VDD.png
    :width: 240
-   :alt: static drop on the partition's VDD in run 008, under 1.5 mV almost everywhere, worst at SRAM 6's clock buffer on the east column
+   :alt: static drop on the partition's VDD in run 016, worst at SRAM 2's clock buffer at the central SRAM column's west edge
 
 .. image:: images/drop_niamey_chan_VSS.png
    :width: 240
-   :alt: static drop on the partition's VSS in run 008, the same pattern as VDD, worst at the same buffer
+   :alt: static drop on the partition's VSS in run 016, the same pattern as VDD, worst at the same buffer
 
 The top's maps are not drawn yet. The IR results of run 010's last top run were not kept, and the only top results
 at hand come from its first run, whose sources fed every second bump at a single point. The top's maps come with its
@@ -291,8 +298,8 @@ What the figures rest on
   ``VDD_SNS`` window was not measured, so the top's run adds two figures that are not known to occur together.
 * The drop is static. Dynamic drop and current density were not judged, although ``ir/NET.current.csv`` holds the
   current of every grid segment.
-* The top's partitions draw the power of run 008, which the top's configuration states, and not the power of a
-  partition run of the same build.
+* The top's partitions draw the power of the partition's own sign-off run of the same build (69.82 mW in run
+  016), which ``make signoff`` runs first.
 
 Isolation
 ---------
