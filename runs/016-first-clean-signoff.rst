@@ -91,6 +91,42 @@ or the buffer kept under a strap, is the next step, and was not built in this se
 The top's sign-off was started after the partition's and had not ended when this record
 was written.
 
+The top's sign-off of the same build, as far as it had come when this record was
+written (the partitions at their own run's 69.82 mW)::
+
+  PASS  equiv        6 of 6 items passed, 266 s
+  PASS  bench        13 of 13 items passed, 604 s
+  PASS  electrical   13 of 13 items passed, 700 s
+  PASS  slack        42 of 42 items passed, 703 s
+  PASS  macros       11 of 11 items passed, 724 s
+
+The cell inputs' hold at FF, which failed every trial top before, now passes: the
+partition's own hold repair padded its short input paths once its constraints let the
+stream come 40 ps early. The own checks, run beside it:
+
+=================================  ==========================================  ======
+Check                              Figure                                      Result
+=================================  ==========================================  ======
+Flat timing, func, SS setup        +9.9 ps                                     pass
+Flat timing, scan_shift, SS setup  +717.1 ps                                   pass
+Flat timing, func, FF hold         +6.5 ps                                     pass
+Flat timing, scan_shift, FF hold   +6.5 ps                                     pass
+Clock tree, flat, SS               insertion 555.0 ps, skew 107.7 ps           fail
+Clock tree, flat, FF               insertion 371.0 ps, skew 70.1 ps            pass
+Clock tree, partition alone        215.8 ps / 32.1 ps (SS), 154.4 / 30.7 (FF)  pass
+Utilisation, partition             53.2% (53% when rounded)                    pass
+SLVT share, block                  19.5% (partition 19.7%, top 18.0%)          pass
+Scan flush                         4 and 36 chains                             pass
+Isolation, RTL and netlists        no unknown                                  pass
+X after reset                      none                                        pass
+=================================  ==========================================  ======
+
+Each check's bad input failed as required. The insertion delay now meets both the
+specification's 595 ps and the plan's 575 ps budget, but the skew at SS is 7.7 ps over:
+the top's groups, padded to the partitions' mean, hold their earliest register within the
+limit less 20 ps of the partitions' latest only by the clock stage's estimate, which reads
+the tap and branches about 45 ps fast (run 014).
+
 CI (``.ci/run`` from a clean clone with an empty ``HOME``, commit ``3c713b9``) passed its
 7 steps in 1,718 s, beside the attempt above.
 
