@@ -267,7 +267,7 @@ Under the committed constraints the same build failed hold in ``scan_shift`` by 
 five AXI4-Lite outputs, because the helper's mean then took in the partitions' registers, which made a
 partition register the reference. Run 015 gives the paths and the figures before and after.
 
-.. list-table:: Clock tree, run 010
+.. list-table:: Clock tree, run 016
    :header-rows: 1
    :widths: 16 10 22 14 14 12
 
@@ -279,33 +279,34 @@ partition register the reference. Run 015 gives the paths and the figures before
      - Result
    * - flat block
      - SS
-     - 122,254 registers and 74 SRAMs
-     - 669.4
-     - 76.8
+     - 122,328
+     - 555.0
+     - 107.7
      - fail
    * - flat block
      - FF
-     - 122,254 registers and 74 SRAMs
-     - 507.0
-     - 81.6
+     - 122,328
+     - 371.0
+     - 70.1
      - pass
    * - partition alone
      - SS
-     - 13,443 registers and 9 SRAMs
-     - 280.8
-     - 61.9
+     - 13,452
+     - 215.8
+     - 32.1
      - pass
    * - partition alone
      - FF
-     - 13,443 registers and 9 SRAMs
-     - 206.0
-     - 57.3
+     - 13,452
+     - 154.4
+     - 30.7
      - pass
 
-The clock tree check fails on the flat block at SS, where the insertion delay of 669.4 ps exceeds the limit of
-595 ps given in *Niamey-SIC interface*, section *Port timing*. The block's registers are clocked between 592.5 and
-669.4 ps there. The skew of 76.8 ps passes. At FF, and for the partition alone at both corners, the check passes.
-The failure is open. The flat runs took 13 and 16 s, and each partition run 2 to 3 s.
+The clock tree check fails on the flat block at SS, where the skew of 107.7 ps exceeds
+the limit of 100 ps; the insertion delay of 555.0 ps meets the 595 ps limit. At FF, and
+for the partition alone at both corners, the check passes. The failure is open
+(``signoff/pending``). Run 010, on the earlier trunk and partition tree, read 669.4 ps of
+insertion and 76.8 ps of skew at SS.
 
 Both checks were also seen to fail on bad inputs that are not kept. Flat timing failed with a slack floor of
 1,000 ps on the passing ``scan_shift`` setup run, on a missing top SPEF, and on a partition netlist without the
