@@ -114,11 +114,11 @@ so the figure fails when it rounds to more than 53.
 Results
 -------
 
-The figures below are from run 010, the top's first sign-off, and were taken on the routed levels of the build
-at commit ``552309d``. Run times are wall-clock times at eight threads. Earlier figures, taken on the placed
-databases, were estimates and are superseded.
+The figures below are from run 016, the first ``make signoff`` from a clean checkout, on
+the routed levels of commit ``3c713b9``. Run times are wall-clock times at eight threads,
+beside the top's sign-off.
 
-.. list-table:: Results of run 010
+.. list-table:: Results of run 016
    :header-rows: 1
    :widths: 18 46 12 10
 
@@ -127,47 +127,39 @@ databases, were estimates and are superseded.
      - Result
      - Time
    * - Scan shift, partition
-     - 4 chains of 3,360 and 3,361 flops, 6,850 cycles, every bit as expected
+     - 4 chains, 6,850 cycles, every bit as expected
      - pass
-     - 4 s
+     - 2 s
    * - Scan shift, top
-     - 36 chains (32 through the partitions, 4 of 3,672 flops in the top), 7,472 cycles
+     - 36 chains (32 through the partitions, 4 in the top), 7,472 cycles
      - pass
-     - 13 s
+     - 12 s
    * - Isolation, RTL
-     - 22,250 cycles with every output and 14,710 register bits checked, 28 rounds of register reads while off,
-       no X
+     - 22,250 cycles with every output and 14,710 register bits checked, no X
      - pass
      - 1 s
    * - Isolation, routed netlists
-     - 22,250 cycles with every output and 14,710 flip-flops checked, no X
+     - the same cycles with every output and the top's flip-flops checked, no X
      - pass
-     - 112 s
+     - 49 s
    * - X after reset
-     - 3,121 cycles of the block's and the partitions' control outputs, no X
+     - the block's and the partitions' control outputs, no X
      - pass
      - 1 s
    * - SLVT share
-     - partition 6,957 of 70,959 cells (9.8%), top 16,257 of 73,110 (22.2%), whole block 71,913 of 640,782
-       (11.2%)
+     - partition 11,905 of 60,389 cells (19.7%), top 11,592 of 64,242 (18.0%), whole block 106,832 of
+       547,354 (19.5%)
      - pass
-     - 3 s
+     -
    * - Partition utilisation
-     - 56.1% (10,894.7 um² of cells and taps, 11,938.1 um² of SRAMs, core 142.560 x 285.660 um)
-     - fail
-     - 3 s
+     - 53.2% (10,115.6 um² of cells and taps, 11,938.1 um² of SRAMs, core 143.856 x 288.360 um), 53% when
+       rounded
+     - pass
+     -
 
-The partition's utilisation fails at 56.1% against its target of 53%. The floorplan is sized at 53%, and the
-clock tree, a buffer at every signal port and the hold buffers add the rest. The hold repairs of the clock and
-route stages insert about 11,450 buffers, most of them on the shift paths into the flops' scan inputs. The
-failure is open.
-
-Each check was also seen to fail on bad inputs that are not kept. The scan check failed on the chain whose
-middle flop took its scan input from the flop two places up, at either level. The isolation check failed at
-both levels when the clamp of partition 3's ``res_tvalid`` was held open, which put X into ``chan_held`` and on
-``res_out3_tvalid``. The X check failed when the reset of the register file's ``bvalid`` was removed, and again
-for the input stage's ``cell_tready``. The cell check failed on a partition DEF whose RVT cells were renamed SLVT
-(78.6%).
+Run 010, on the earlier outline, read 56.1% of utilisation with about 11,450 hold
+buffers; run 011 gives the cause and the fix. Each check's bad input, run by the same
+target, failed with the line that the section *Bad inputs* gives.
 
 Flat timing
 -----------
@@ -216,7 +208,7 @@ Results of the flat checks
 
 The flat timing figures are from run 015, on the routed top (``final.v`` and its extracted SPEF, with its own
 tree) that the flow of commit ``ebc1712`` built on the routed partition of run 008, with the partition in its
-eight places. The clock tree figures are from run 010. No loaded net was left without parasitics. Paths to and
+eight places. The clock tree figures are from run 016. No loaded net was left without parasitics. Paths to and
 from the SRAMs rest on their typical-only models with the derate, so their slacks are estimates. Each timing
 session took 23 to 35 s at two threads.
 
