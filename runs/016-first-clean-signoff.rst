@@ -99,8 +99,21 @@ written (the partitions at their own run's 69.82 mW)::
   PASS  electrical   13 of 13 items passed, 700 s
   PASS  slack        42 of 42 items passed, 703 s
   PASS  macros       11 of 11 items passed, 724 s
+  PASS  power        3 of 3 items passed, 1101 s
+  PASS  rtl          7 of 7 items passed, 1191 s
+  PASS  gatesim      20 of 20 items passed, 1200 s
+  PASS  lvs          7 of 7 items passed, 1481 s
+  FAIL  clocks       11 of 13 items passed, 1553 s
+          fail port_skew/func/TT/clk: 0.050078 ns (at most 0.04705), cell_tready_port[1]$_DFF_P_/CLK
+               at 0.5217, mean 0.4716; 1 of 336 port registers over
+          fail port_skew/func/FF/clk: 0.053916 ns (at most 0.04705), cell_tready_port[1]$_DFF_P_/CLK
+               at 0.4715, mean 0.4176; 3 of 336 port registers over
 
-The cell inputs' hold at FF, which failed every trial top before, now passes: the
+The port skew fails at TT and FF on a north strip's ``cell_tready`` register, clocked
+about 50 ps after the port registers' mean: the strips' roots are padded with the other
+groups at SS, at the far end of their feed across a partition, and the padding's cells
+and the feed's wire scale apart between corners. The cell inputs' hold at FF, which
+failed every trial top before, now passes: the
 partition's own hold repair padded its short input paths once its constraints let the
 stream come 40 ps early. The own checks, run beside it:
 
