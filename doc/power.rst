@@ -197,24 +197,31 @@ solution gives one figure for each partition, and the drop inside a partition co
      - pass
    * - Top
      - ``VDD``
-     - 010
-     - 10.5 mV (1.50%)
-     - 1.88%
-     - not recorded
+     - 016
+     - 10.1 mV (1.44%)
+     - 1.80%
+     - ``u_txref``, west end of the spine, (50.4, 323.2) um
      - pass
    * - Top
      - ``VDD_SNS``
-     - 010
-     - 25.1 mV (3.58%)
-     - 4.47%
+     - 016
+     - 7.36 mV (1.05%)
+     - 1.31%
      - the pins of ``u_chan7``
-     - fail
+     - pass
    * - Top
      - ``VSS``
+     - 016
+     - 10.5 mV (1.51%)
+     - 1.88%
+     - a clock buffer at the west end of the spine, (50.4, 322.9) um
+     - pass
+   * - Top, old grid
+     - ``VDD_SNS`` / ``VSS``
      - 010
-     - 24.2 mV (3.46%)
-     - 4.33%
-     - the pins of ``u_chan3``
+     - 25.1 / 24.2 mV (3.58 / 3.46%)
+     - 4.47 / 4.33%
+     - the pins of ``u_chan7`` and ``u_chan3``
      - fail
 
 Inside the partition the drop is 0.47 mV on average, and 99% of the pins stay under 1.4 mV. Every pin over 3 mV (39
@@ -226,13 +233,11 @@ SRAM's own clock buffer (a ``BUFx12f`` drawing 22 uW) stands at that end. Its cu
 rails alone. SRAM 0's clock buffer (4.08 mV) and a clock tree buffer near the inner end of bank 0's channel (3.99
 mV) sit at such row ends too.
 
-At the top, the partitions take ``VDD_SNS`` and return ``VSS`` through the top's M7 straps (0.544 um wide, one of
-each of the three nets every 12.5 um) onto their M6 pins, fed from the M8 bands every 25 um. Both failing rails peak
-at the east partitions (``u_chan7`` and ``u_chan3``), whose east edge stands 34 um beyond the last bump column over
-them, the largest overhang of any partition. The drop stays open in ``signoff/pending``, which gives the widening of
-the top's grid over the partitions as the next step. ``VDD`` meets its share since its M8 bands cover the rows as
-well as the spine, which feeds the west column's cells beside the rows from the west column's bumps. Run 010's last
-top run recorded the ``VDD`` figure without its place.
+At the top, the partitions take ``VDD_SNS`` and return ``VSS`` through a grid of their own: over each partition
+M7 and M8 carry those two nets alone, with an M7 strap of each every 2.5 um and the M8 bands beside their own net's
+pins (*Niamey-SIC floorplan and clocking*, section *Top power grid*; run 013). Run 010's grid, with one strap of
+each of the three nets every 12.5 um, read 3.58% and 3.46% there. In run 016 every rail meets the top's share, the
+worst ``VDD`` and ``VSS`` points standing at the west end of the spine, beside the west column.
 
 .. list-table:: The rails against the specification's limit, at 1.25 times peak
    :header-rows: 1
@@ -245,26 +250,27 @@ top run recorded the ``VDD`` figure without its place.
      - Result
    * - ``VDD``
      -
-     - 1.88%
-     - 1.88% (13.1 mV)
+     - 1.80%
+     - 1.80% (12.6 mV)
      - 3.0% (21.0 mV)
      - pass
    * - ``VDD_SNS``
-     - 0.78%
-     - 4.47%
-     - 5.25% (36.8 mV)
+     - 0.93%
+     - 1.31%
+     - 2.24% (15.7 mV)
      - 3.0% (21.0 mV)
-     - fail
+     - pass
    * - ``VSS``
-     - 0.88%
-     - 4.33%
-     - 5.21% (36.4 mV)
+     - 1.13%
+     - 1.88%
+     - 3.02% (21.1 mV)
      - 3.0% (21.0 mV)
      - fail
 
 The specification names ``VDD`` and ``VDD_SNS``, and the sign-off command holds ``VSS`` to the same shares at both
 levels. The total adds each level's worst figure, as the shares do. ``VDD`` passes through no partition, so its
-total is the top's alone.
+total is the top's alone. The figures are those of run 016; ``VSS`` misses by the partition's share, whose
+worst point is a grid SRAM's clock buffer past the last M5 strap (``signoff/pending``).
 
 Drop maps
 ~~~~~~~~~
@@ -284,10 +290,20 @@ drop-maps CHAN_RUN="run NNN" TOP_RUN="run NNN"`` draws every rail of both levels
    :width: 240
    :alt: static drop on the partition's VSS in run 016, the same pattern as VDD, worst at the same buffer
 
-The top's maps are not drawn yet. The IR results of run 010's last top run were not kept, and the only top results
-at hand come from its first run, whose sources fed every second bump at a single point. The top's maps come with its
-next sign-off run. The top's ``VDD_SNS`` results hold one figure for each partition, which the map shows as the
-partition's filled outline.
+The top's maps of run 016 follow. The ``VDD_SNS`` map shows each partition as its filled
+outline, since the top's results hold one figure a partition.
+
+.. image:: images/drop_niamey_VDD.png
+   :width: 320
+   :alt: static drop on the top's VDD in run 016, worst at the west end of the spine
+
+.. image:: images/drop_niamey_VDD_SNS.png
+   :width: 320
+   :alt: static drop on the top's VDD_SNS in run 016, one figure a partition, worst at u_chan7
+
+.. image:: images/drop_niamey_VSS.png
+   :width: 320
+   :alt: static drop on the top's VSS in run 016, worst at the west end of the spine
 
 What the figures rest on
 ~~~~~~~~~~~~~~~~~~~~~~~~
