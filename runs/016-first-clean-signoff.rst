@@ -108,8 +108,11 @@ written (the partitions at their own run's 69.82 mW)::
                at 0.5217, mean 0.4716; 1 of 336 port registers over
           fail port_skew/func/FF/clk: 0.053916 ns (at most 0.04705), cell_tready_port[1]$_DFF_P_/CLK
                at 0.4715, mean 0.4176; 3 of 336 port registers over
+  PASS  ir           3 of 3 items passed, 1917 s
 
-The port skew fails at TT and FF on a north strip's ``cell_tready`` register, clocked
+The top's static drop passes on every rail: ``VDD`` 1.44%, ``VDD_SNS`` 1.05% (at
+``u_chan7``) and ``VSS`` 1.51%, against the 1.6% share, the partitions at their own
+run's 69.82 mW. The port skew fails at TT and FF on a north strip's ``cell_tready`` register, clocked
 about 50 ps after the port registers' mean: the strips' roots are padded with the other
 groups at SS, at the far end of their feed across a partition, and the padding's cells
 and the feed's wire scale apart between corners. The cell inputs' hold at FF, which
