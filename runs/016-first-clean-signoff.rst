@@ -109,6 +109,7 @@ written (the partitions at their own run's 69.82 mW)::
           fail port_skew/func/FF/clk: 0.053916 ns (at most 0.04705), cell_tready_port[1]$_DFF_P_/CLK
                at 0.4715, mean 0.4176; 3 of 336 port registers over
   PASS  ir           3 of 3 items passed, 1917 s
+  PASS  routing      6 of 6 items passed, 2233 s
 
 The top's static drop passes on every rail: ``VDD`` 1.44%, ``VDD_SNS`` 1.05% (at
 ``u_chan7``) and ``VSS`` 1.51%, against the 1.6% share, the partitions at their own
