@@ -110,6 +110,7 @@ written (the partitions at their own run's 69.82 mW)::
                at 0.4715, mean 0.4176; 3 of 336 port registers over
   PASS  ir           3 of 3 items passed, 1917 s
   PASS  routing      6 of 6 items passed, 2233 s
+  PASS  mutants      2 of 2 items passed, 3113 s
 
 The top's static drop passes on every rail: ``VDD`` 1.44%, ``VDD_SNS`` 1.05% (at
 ``u_chan7``) and ``VSS`` 1.51%, against the 1.6% share, the partitions at their own
@@ -150,7 +151,7 @@ CI (``.ci/run`` from a clean clone with an empty ``HOME``, commit ``3c713b9``) p
 Not run
 -------
 
-The top's DRC on the new grid, its IR check on the final outline and the own checks on
-the final build had not ended when this record was written. The partition's power under ``power.macro_mw`` now comes from the
+The top's DRC on the new grid had run 158 of its sampled windows, about a fifth, when the
+session ended, so its result, and with it the top's verdict, is not known. The partition's power under ``power.macro_mw`` now comes from the
 partition's own run of the same build (the run 013 trial counted 70.45 mW a partition this
 way, as the stated figure had).
