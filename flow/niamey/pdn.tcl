@@ -21,13 +21,14 @@ add_pdn_stripe -grid top -layer M5 -width $stripe_width -spacing $stripe_spacing
 # first offset from 0.513 um, in whole rows so that the spine's pin access stays as it is,
 # that leaves 0.15 um to every partition edge.
 set m6_width 0.288
+set m6_spacing 0.096
 set m6_pitch 5.4
 set m6_offset 0.513
 set row_edges [list $south_row $spine_bottom $north_row [expr {$north_row + $partition_height}]]
-proc m6_clearance {offset width pitch edges} {
+proc m6_clearance {offset width spacing pitch edges} {
     set clearance inf
     foreach edge $edges {
-        foreach centre [list $offset [expr {$offset + $width + 0.096}]] {
+        foreach centre [list $offset [expr {$offset + $width + $spacing}]] {
             set distance [expr {fmod($edge - $centre + 1000 * $pitch, $pitch)}]
             set distance [expr {min($distance, $pitch - $distance) - $width / 2}]
             set clearance [expr {min($clearance, $distance)}]
@@ -35,11 +36,13 @@ proc m6_clearance {offset width pitch edges} {
     }
     return $clearance
 }
-while {[m6_clearance $m6_offset $m6_width $m6_pitch $row_edges] < 0.15} {
+set m6_steps 0
+while {[m6_clearance $m6_offset $m6_width $m6_spacing $m6_pitch $row_edges] < 0.15} {
+    if {[incr m6_steps] * 0.54 >= $m6_pitch} { error "pdn: no M6 offset leaves 0.15 um to the partitions' edges" }
     set m6_offset [expr {$m6_offset + 0.54}]
 }
 puts [format "pdn: M6 pairs at offset %.3f um" $m6_offset]
-add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset $m6_offset -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 3.0 -pitch [expr {$bump_pitch / 4}] -offset 2.0 \
     -nets {VDD_SNS VSS VDD}
 
