@@ -242,21 +242,28 @@ foreach inst [$block getInsts] {
 if {[llength $plain]} {
     fail "[llength $plain] plain flops outside the chains, such as [lindex $plain 0]"
 }
+# the nets that the buffers and inverters on a net drive, which repair may have added
+proc passed_nets {net} {
+    set nets {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} continue
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+        }
+    }
+    return $nets
+}
+
 # the next scan input on a net, through the buffers and inverters that repair added
 proc next_scan_input {net depth} {
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getName] eq "SI"} { return [$iterm getInst] }
     }
     if {$depth == 0} { return "NULL" }
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} continue
-        foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                set found [next_scan_input [$output getNet] [expr {$depth - 1}]]
-                if {$found ne "NULL"} { return $found }
-            }
-        }
+    foreach next [passed_nets $net] {
+        set found [next_scan_input $next [expr {$depth - 1}]]
+        if {$found ne "NULL"} { return $found }
     }
     return "NULL"
 }
@@ -265,14 +272,8 @@ proc next_scan_input {net depth} {
 proc reaches_port {net name depth} {
     if {$name in [lmap bterm [$net getBTerms] { $bterm getName }]} { return 1 }
     if {$depth == 0} { return 0 }
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} continue
-        foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [reaches_port [$output getNet] $name [expr {$depth - 1}]]} {
-                return 1
-            }
-        }
+    foreach next [passed_nets $net] {
+        if {[reaches_port $next $name [expr {$depth - 1}]]} { return 1 }
     }
     return 0
 }
