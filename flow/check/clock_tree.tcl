@@ -46,6 +46,7 @@ foreach pin [all_registers -clock_pins] {
 
 set unclocked {}
 set times [dict create]
+set names [dict create]
 foreach group {registers srams} {
     foreach pin [set $group] {
         set time [pin_arrival $pin]
@@ -53,6 +54,7 @@ foreach group {registers srams} {
             lappend unclocked [get_full_name $pin]
         } else {
             dict lappend times $group $time
+            dict lappend names $group [get_full_name $pin]
         }
     }
 }
@@ -69,6 +71,14 @@ dict for {group values} $times {
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     puts $report [format "%-10s %7d %12.1f %10.1f %9.1f %10.1f" $group [llength $values] $low $high $mean [expr {$high - $low}]]
     lappend all {*}$values
+}
+# the earliest and latest pin of each group, where the skew comes from
+dict for {group values} $times {
+    set order [lsort -real -indices $values]
+    foreach {end index} [list earliest [lindex $order 0] latest [lindex $order end]] {
+        puts $report [format "%-10s %-8s %8.1f  %s" $group $end [lindex $values $index] \
+            [lindex [dict get $names $group] $index]]
+    }
 }
 set insertion [tcl::mathfunc::max {*}$all]
 set skew [expr {$insertion - [tcl::mathfunc::min {*}$all]}]
