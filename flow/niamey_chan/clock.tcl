@@ -27,6 +27,66 @@ set detached [detach_macro_clocks]
 clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] \
     -max_skew $clock_skew -max_slew $clock_slew -clone_clock_gates
 attach_macro_clocks $detached SS
+
+# Each SRAM's clock buffer goes under the nearest M5 supply strap pair that stands over a
+# row, rather than at the SRAM's pin. At the pin it stood at a row's end by the keep-out,
+# up to a strap pitch from the nearest strap, and drew its current along the M1 and M2
+# rails alone: 0.91% static drop on VSS against the 0.8% share (run 016). A strap pair at
+# each keep-out instead took M5 tracks from the SRAMs' pin channels, and the global routes
+# overflowed on 6,734 tracks against 3,876 before.
+proc straps_over_rows {block} {
+    set m5 [[$block getTech] findLayer M5]
+    set pairs {}
+    foreach swire [[$block findNet VSS] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $m5 || [$box getWireShapeType] ne "STRIPE"} continue
+            lappend pairs [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+    }
+    lsort -integer -unique $pairs
+}
+proc row_at {block x y} {
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} { return 1 }
+    }
+    return 0
+}
+set block [ord::get_db_block]
+set strap_x [straps_over_rows $block]
+set pair_centre [ord::microns_to_dbu 0.096]
+set moved [dict create]
+foreach entry $detached {
+    lassign $entry inst pin
+    set driver ""
+    foreach iterm [[[$inst findITerm $pin] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { error "no clock buffer drives [$inst getName]/$pin" }
+    lassign [$driver getLocation] x y
+    set width [[$driver getMaster] getWidth]
+    set height [[$driver getMaster] getHeight]
+    set best ""
+    foreach strap $strap_x {
+        set centre [expr {$strap + $pair_centre}]
+        set left [expr {$centre - $width / 2}]
+        if {![row_at $block $left [expr {$y + $height / 2}]] ||
+            ![row_at $block [expr {$left + $width}] [expr {$y + $height / 2}]]} continue
+        if {$best eq "" || abs($centre - $x) < abs($best - $x)} { set best $centre }
+    }
+    if {$best eq ""} { error "no strap over a row near [$driver getName]" }
+    $driver setLocation [expr {$best - $width / 2}] $y
+    dict set moved [$driver getName] $best
+    puts [format "clock: %s to the strap pair at %.3f um, %.1f um from its SRAM's pin" [$driver getName] \
+        [ord::dbu_to_microns $best] [ord::dbu_to_microns [expr {abs($best - $x)}]]]
+}
+detailed_placement
+dict for {name centre} $moved {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    set offset [expr {$x + [[$inst getMaster] getWidth] / 2 - $centre}]
+    puts [format "clock: %s legal %.3f um from the pair's centre" $name [ord::dbu_to_microns $offset]]
+}
 estimate_parasitics -placement
 report_clock_arrival build/flow/$level/clock_tree_arrival.tsv clk {SS FF}
 report_corners build/flow/$level/clock_tree_report.txt "$level clock, tree built, before repair"
