@@ -28,6 +28,10 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $global_hold_margin -hold_missed_only
+# A hold buffer goes in at the driver of a net: on a write-data net to four SRAMs, a BUFx2
+# drove all four across the partition at 674 ps of slew (the limit is 320), and setup read
+# -271 ps there. Slew is mended once more after hold.
+repair_design
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
