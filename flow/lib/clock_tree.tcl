@@ -22,7 +22,9 @@ proc is_tree_cell {inst} {
 }
 
 # The buffers and inverters of the tree below a net, and those among them that drive
-# register clock pins. Clock gates end the walk, so the leaves found are ungated.
+# register clock pins. Clock gates end the walk, so the leaves found are ungated. A delay
+# buffer ahead of a gate's clock pin is no leaf: an SRAM hung beside one got a copy of that
+# weak buffer and was clocked 53 ps after the top's register mean at SS.
 proc ungated_leaves {net} {
     set leaves {}
     set todo [list $net]
@@ -38,7 +40,8 @@ proc ungated_leaves {net} {
                 lappend todo $below
                 foreach sink [$below getITerms] {
                     set master [[$sink getInst] getMaster]
-                    if {[$sink isInputSignal] && [$master isSequential] && ![$master isBlock]} {
+                    if {[$sink isInputSignal] && [$master isSequential] && ![$master isBlock]
+                            && ![string match ICG* [$master getName]]} {
                         lappend leaves $inst
                         break
                     }
