@@ -299,19 +299,28 @@ dict for {gate insertion} $insertions {
 }
 estimate_parasitics -placement
 puts [format "clock: %d delay buffers ahead of clock gates, up to %.1f ps below a gate" $gate_delays $slowest]
+# The strips' registers are padded to stand strip_lead ahead of that mean. Their feed is
+# a long wide wire across a partition with a via stack at each end, which the estimate
+# here reads fast and which scales less between corners than the delay buffers of the
+# other groups: padded level with them here, sign-off read the strip registers 32 ps
+# (mean of eight) after the register mean at SS, 40 ps at TT and 44 ps at FF, against a
+# port skew limit of 47 ps (run 016).
 set delay_step 12.0
 set delays 0
 set skew_limit 100.0
 set skew_margin 20.0
+set strip_lead 40.0
 for {set round 0} {$round < 30} {incr round} {
     set means [root_means]
-    puts "clock: mean and earliest arrival at SS: [dict map {group times} $means { format %.1f/%.1f {*}$times }]"
+    puts "clock: arrival at SS, mean/earliest of each group and mean/latest of the partitions:\
+        [dict map {group times} $means { format %.1f/%.1f {*}$times }]"
     lassign [dict get $means partitions] target latest
     set floor [expr {$latest - $skew_limit + $skew_margin}]
     set padded 0
     dict for {group root} $roots {
         lassign [dict get $means $group] mean earliest
-        if {$target - $mean < $delay_step / 2 && $floor - $earliest < $delay_step / 2} continue
+        set goal [expr {[regexp {^(north|south)_} $group] ? $target - $strip_lead : $target}]
+        if {$goal - $mean < $delay_step / 2 && $floor - $earliest < $delay_step / 2} continue
         lassign [$root getLocation] x y
         place_clock_buffer $delay_buffer [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
             clock_delay_$group -load_pins [input_pin $root]
