@@ -152,6 +152,15 @@ Not run
 -------
 
 The top's DRC on the new grid had run 158 of its sampled windows, about a fifth, when the
-session ended, so its result, and with it the top's verdict, is not known. The partition's power under ``power.macro_mw`` now comes from the
+session ended, so its result, and with it the top's verdict, was not known then. It was run
+again on the same build in the next session (``signoff run signoff/niamey.toml --only drc
+-j 5``, its own output folder)::
+
+  PASS  drc          3 of 3 items passed, 8713 s
+          note: the deck ran on 884 of the die's 4420 windows; --seed draws others
+          note: 1411945 markers lie in 17 rules that stock blocks break too, and are not judged
+
+So the top of run 016 failed sign-off only on its port skew at TT and FF and on the
+partition's levels. The partition's power under ``power.macro_mw`` now comes from the
 partition's own run of the same build (the run 013 trial counted 70.45 mW a partition this
 way, as the stated figure had).
