@@ -50,6 +50,33 @@ foreach inst $partitions {
     }
 }
 set centre_line [expr {($spine_low + $spine_high) / 2}]
+# The trunk and branches run on M6 along the centre line, where a VDD and VSS pair of the
+# top's M6 grid can stand: the routed tap net then left M6 for M4 and M5 at about fifteen
+# places, and the east branch reached its partitions 25 ps after the west once extracted
+# (run 017). The line moves to the middle of the nearest band between M6 supply shapes.
+set m6 [[ord::get_db_tech] findLayer M6]
+set shapes {}
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $m6 || [$box getWireShapeType] ne "STRIPE"} continue
+            lappend shapes [list [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
+        }
+    }
+}
+set line ""
+set previous ""
+foreach shape [lsort -real -index 0 $shapes] {
+    lassign $shape low high
+    if {$previous ne "" && $low - $previous >= 1.0} {
+        set middle [expr {($low + $previous) / 2}]
+        if {$line eq "" || abs($middle - $centre_line) < abs($line - $centre_line)} { set line $middle }
+    }
+    set previous [expr {$previous eq "" ? $high : max($previous, $high)}]
+}
+if {$line eq ""} { error "clock: no band between the M6 supply shapes near the centre line" }
+puts [format "clock: centre line moved from %.3f to %.3f um, between M6 supply shapes" $centre_line $line]
+set centre_line $line
 set column_line [expr {$west_column / 2}]
 lassign [box_centre [[$block findBTerm clk] getBBox]] pin_x pin_y
 set columns {}
