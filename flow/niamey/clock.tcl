@@ -223,6 +223,38 @@ set axil_root [place_clock_buffer $tree_buffer [list [lindex $columns 0] $centre
 [$axil_root findITerm A] connect [dict get $column_feed 0]
 dict set roots axil $axil_root
 
+# Below the divider's gate, clk_axil reaches its registers and the register file's byte
+# gates, whose registers the tree builder then clocked a gate and a tree later: the
+# clk_axil registers spread 69 ps at SS once extracted (run 017). The byte gates get a
+# root of their own and the free registers another, which is padded below to the gated
+# registers' mean.
+proc centroid {pins} {
+    set sx 0.0
+    set sy 0.0
+    foreach pin $pins {
+        lassign [centre [[ord::get_db_block] findInst [get_full_name [$pin instance]]]] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+    }
+    list [ord::dbu_to_microns [expr {round($sx / [llength $pins])}]] [ord::dbu_to_microns [expr {round($sy / [llength $pins])}]]
+}
+set axil_gclk [[[$block findInst u_divider/u_gate/u_icg] findITerm GCLK] getNet]
+set axil_gates {}
+set axil_free {}
+foreach iterm [$axil_gclk getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    if {[string match ICG* [[$inst getMaster] getName]]} { lappend axil_gates $pin } else { lappend axil_free $pin }
+}
+set axil_subroots {}
+if {[llength $axil_gates] && [llength $axil_free]} {
+    set axil_gate_root [place_clock_buffer $tree_buffer [centroid $axil_gates] clock_axil_gates -load_pins $axil_gates]
+    set axil_free_root [place_clock_buffer $tree_buffer [centroid $axil_free] clock_axil_free -load_pins $axil_free]
+    set axil_subroots [list $axil_gate_root $axil_free_root]
+    puts "clock: clk_axil below its gate: [llength $axil_gates] gates and [llength $axil_free] registers on roots of their own"
+}
+
 # Trunk and branches are routed on M6 and M7 at 0.16 um, the narrowest wide width that
 # the layers' width tables allow, with the wide-metal spacing. At twice the default width,
 # which the tables lack, the router kept the default width and spacing, and the trunk
@@ -238,7 +270,7 @@ set_net_routing -layers M6-M7 [lmap net $trunk_nets { $net getName }]
 
 # Trees below the register root, the clk_axil branch and every clock gate. The builder
 # balances the gated branches against the free ones under the register root.
-set tree_nets [lmap root [dict values $roots] { [driven_net $root] getName }]
+set tree_nets [lmap root [concat [dict values $roots] $axil_subroots] { [driven_net $root] getName }]
 foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
     lappend tree_nets [get_full_name [get_nets -of_objects [get_pins -of_objects $gate -filter "name == GCLK"]]]
 }
@@ -326,6 +358,38 @@ dict for {gate insertion} $insertions {
 }
 estimate_parasitics -placement
 puts [format "clock: %d delay buffers ahead of clock gates, up to %.1f ps below a gate" $gate_delays $slowest]
+
+# the free clk_axil registers padded to the byte gates' registers' mean
+proc mean_arrival {pins} {
+    set times [lmap pin $pins { pin_arrival $pin SS }]
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+if {[llength $axil_subroots]} {
+    set gated_pins {}
+    foreach gate $axil_gates {
+        set gclk [get_nets -of_objects [get_pins [get_full_name [$gate instance]]/GCLK]]
+        foreach net [concat [list [$block findNet [get_full_name $gclk]]] [lmap inst [ungated_leaves [$block findNet [get_full_name $gclk]]] { driven_net $inst }]] {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]
+                        && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                    lappend gated_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                }
+            }
+        }
+    }
+    set axil_padding 0
+    for {set round 0} {$round < 20} {incr round} {
+        set gap [expr {[mean_arrival $gated_pins] - [mean_arrival $axil_free]}]
+        if {$gap < 12.0 / 2} break
+        lassign [$axil_free_root getLocation] x y
+        place_clock_buffer $delay_buffer [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            clock_delay_axil_free -load_pins [input_pin $axil_free_root]
+        incr axil_padding
+        estimate_parasitics -placement
+    }
+    puts [format "clock: %d delay buffers ahead of the free clk_axil registers, %d gated registers, %.1f ps apart after" \
+        $axil_padding [llength $gated_pins] [expr {[mean_arrival $gated_pins] - [mean_arrival $axil_free]}]]
+}
 # The strips' registers are padded to stand strip_lead ahead of that mean. Their feed is
 # a long wide wire across a partition with a via stack at each end, which the estimate
 # here reads fast and which scales less between corners than the delay buffers of the
