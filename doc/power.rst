@@ -176,18 +176,25 @@ solution gives one figure for each partition, and the drop inside a partition co
      - Result
    * - Partition
      - ``VDD`` (``VDD_SNS`` at the top)
-     - 016
-     - 5.18 mV (0.74%)
-     - 0.93%
-     - SRAM 2's clock buffer, (53.0, 164.4) um
+     - 017
+     - 3.62 mV (0.52%)
+     - 0.65%
+     - a register of lane 1 at a row end beside SRAM 2
      - pass
    * - Partition
      - ``VSS``
+     - 017
+     - 3.91 mV (0.56%)
+     - 0.70%
+     - the same register, (52.8, 122.0) um
+     - pass
+   * - Partition, before the clock buffers moved
+     - ``VDD`` / ``VSS``
      - 016
-     - 6.35 mV (0.91%)
-     - 1.13%
+     - 5.18 / 6.35 mV (0.74 / 0.91%)
+     - 0.93 / 1.13%
      - SRAM 2's clock buffer, (53.0, 164.2) um
-     - fail
+     - pass / fail
    * - Partition, earlier outline
      - ``VDD`` / ``VSS``
      - 008
@@ -197,24 +204,24 @@ solution gives one figure for each partition, and the drop inside a partition co
      - pass
    * - Top
      - ``VDD``
-     - 016
-     - 10.1 mV (1.44%)
-     - 1.80%
-     - ``u_txref``, west end of the spine, (50.4, 323.2) um
+     - 017
+     - 8.36 mV (1.19%)
+     - 1.49%
+     - a leaf buffer of the west register tree
      - pass
    * - Top
      - ``VDD_SNS``
-     - 016
-     - 7.36 mV (1.05%)
-     - 1.31%
+     - 017
+     - 7.22 mV (1.03%)
+     - 1.29%
      - the pins of ``u_chan7``
      - pass
    * - Top
      - ``VSS``
-     - 016
-     - 10.5 mV (1.51%)
-     - 1.88%
-     - a clock buffer at the west end of the spine, (50.4, 322.9) um
+     - 017
+     - 10.6 mV (1.51%)
+     - 1.89%
+     - the trunk's node of partition column 1 on the spine
      - pass
    * - Top, old grid
      - ``VDD_SNS`` / ``VSS``
@@ -224,20 +231,20 @@ solution gives one figure for each partition, and the drop inside a partition co
      - the pins of ``u_chan7`` and ``u_chan3``
      - fail
 
-Inside the partition the drop is 0.47 mV on average, and 99% of the pins stay under 1.4 mV. Every pin over 3 mV (39
-on ``VDD``, 55 on ``VSS``) lies within 4.6 um of an SRAM, at the end of a row that stops at the SRAM's 2 um
-keep-out. The rails there reach the grid only through the last M5 strap before the keep-out, because the next strap
-runs over the keep-out, where no rail is left to join. At the worst point, beside SRAM 6's clock pin at the gap
-between the two SRAMs of the east column, the row ends at 124.2 um, 4.5 um past the strap at 119.7 um, and the
-SRAM's own clock buffer (a ``BUFx12f`` drawing 22 uW) stands at that end. Its current runs along the 18 nm M1 and M2
-rails alone. SRAM 0's clock buffer (4.08 mV) and a clock tree buffer near the inner end of bank 0's channel (3.99
-mV) sit at such row ends too.
+In runs 008 and 016 the partition's worst pins stood at the ends of rows that stop at an SRAM's 2 um keep-out
+(in run 008 every pin over 3 mV lay within 4.6 um of an SRAM). The rails there reach the grid only through the last M5 strap before the keep-out,
+because the next strap runs over the keep-out, where no rail is left to join. Each SRAM's own clock buffer (a
+``BUFx12f``) stood at such a row end, beside the SRAM's clock pin, and drew its current along the 18 nm M1 and M2
+rails alone; at SRAM 2 it read 0.91% on ``VSS``. Since run 017 the clock stage moves each of those buffers under
+the nearest M5 strap pair over a row, 2.6 to 6.2 um from its SRAM's pin, and the worst point is an ordinary
+register at 0.56%. A strap pair at each keep-out instead was tried and dropped: it took M5 tracks from the SRAMs'
+pin channels, and the global routes overflowed on 6,734 tracks against 3,876 (run 017).
 
 At the top, the partitions take ``VDD_SNS`` and return ``VSS`` through a grid of their own: over each partition
 M7 and M8 carry those two nets alone, with an M7 strap of each every 2.5 um and the M8 bands beside their own net's
 pins (*Niamey-SIC floorplan and clocking*, section *Top power grid*; run 013). Run 010's grid, with one strap of
-each of the three nets every 12.5 um, read 3.58% and 3.46% there. In run 016 every rail meets the top's share, the
-worst ``VDD`` and ``VSS`` points standing at the west end of the spine, beside the west column.
+each of the three nets every 12.5 um, read 3.58% and 3.46% there. In run 017 every rail meets the top's share, the
+worst ``VDD`` and ``VSS`` points standing at clock buffers on the west half of the spine.
 
 .. list-table:: The rails against the specification's limit, at 1.25 times peak
    :header-rows: 1
@@ -250,27 +257,27 @@ worst ``VDD`` and ``VSS`` points standing at the west end of the spine, beside t
      - Result
    * - ``VDD``
      -
-     - 1.80%
-     - 1.80% (12.6 mV)
+     - 1.49%
+     - 1.49% (10.5 mV)
      - 3.0% (21.0 mV)
      - pass
    * - ``VDD_SNS``
-     - 0.93%
-     - 1.31%
-     - 2.24% (15.7 mV)
+     - 0.65%
+     - 1.29%
+     - 1.94% (13.5 mV)
      - 3.0% (21.0 mV)
      - pass
    * - ``VSS``
-     - 1.13%
-     - 1.88%
-     - 3.02% (21.1 mV)
+     - 0.70%
+     - 1.89%
+     - 2.59% (18.1 mV)
      - 3.0% (21.0 mV)
-     - fail
+     - pass
 
 The specification names ``VDD`` and ``VDD_SNS``, and the sign-off command holds ``VSS`` to the same shares at both
 levels. The total adds each level's worst figure, as the shares do. ``VDD`` passes through no partition, so its
-total is the top's alone. The figures are those of run 016; ``VSS`` misses by the partition's share, whose
-worst point is a grid SRAM's clock buffer past the last M5 strap (``signoff/pending``).
+total is the top's alone. The figures are those of run 017; in run 016 ``VSS`` missed by the partition's share
+(3.02%), at a grid SRAM's clock buffer past the last M5 strap.
 
 Drop maps
 ~~~~~~~~~
@@ -284,26 +291,26 @@ drop-maps CHAN_RUN="run NNN" TOP_RUN="run NNN"`` draws every rail of both levels
 
 .. image:: images/drop_niamey_chan_VDD.png
    :width: 240
-   :alt: static drop on the partition's VDD in run 016, worst at SRAM 2's clock buffer at the central SRAM column's west edge
+   :alt: static drop on the partition's VDD in run 017, worst at a register at a row end beside SRAM 2
 
 .. image:: images/drop_niamey_chan_VSS.png
    :width: 240
-   :alt: static drop on the partition's VSS in run 016, the same pattern as VDD, worst at the same buffer
+   :alt: static drop on the partition's VSS in run 017, the same pattern as VDD, worst at the same register
 
-The top's maps of run 016 follow. The ``VDD_SNS`` map shows each partition as its filled
+The top's maps of run 017 follow. The ``VDD_SNS`` map shows each partition as its filled
 outline, since the top's results hold one figure a partition.
 
 .. image:: images/drop_niamey_VDD.png
    :width: 320
-   :alt: static drop on the top's VDD in run 016, worst at the west end of the spine
+   :alt: static drop on the top's VDD in run 017, worst at a leaf buffer of the west register tree
 
 .. image:: images/drop_niamey_VDD_SNS.png
    :width: 320
-   :alt: static drop on the top's VDD_SNS in run 016, one figure a partition, worst at u_chan7
+   :alt: static drop on the top's VDD_SNS in run 017, one figure a partition, worst at u_chan7
 
 .. image:: images/drop_niamey_VSS.png
    :width: 320
-   :alt: static drop on the top's VSS in run 016, worst at the west end of the spine
+   :alt: static drop on the top's VSS in run 017, worst at the trunk's node of column 1
 
 What the figures rest on
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -314,8 +321,8 @@ What the figures rest on
   ``VDD_SNS`` window was not measured, so the top's run adds two figures that are not known to occur together.
 * The drop is static. Dynamic drop and current density were not judged, although ``ir/NET.current.csv`` holds the
   current of every grid segment.
-* The top's partitions draw the power of the partition's own sign-off run of the same build (69.82 mW in run
-  016), which ``make signoff`` runs first.
+* The top's partitions draw the power of the partition's own sign-off run of the same build (68.51 mW in run
+  017), which ``make signoff`` runs first.
 
 Isolation
 ---------
