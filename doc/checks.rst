@@ -114,11 +114,11 @@ so the figure fails when it rounds to more than 53.
 Results
 -------
 
-The figures below are from run 016, the first ``make signoff`` from a clean checkout, on
-the routed levels of commit ``3c713b9``. Run times are wall-clock times at eight threads,
+The figures below are from run 017, a ``make signoff`` from a clean checkout, on the
+routed levels of commit ``ebb0ffa``. Run times are wall-clock times at eight threads,
 beside the top's sign-off.
 
-.. list-table:: Results of run 016
+.. list-table:: Results of run 017
    :header-rows: 1
    :widths: 18 46 12 10
 
@@ -133,7 +133,7 @@ beside the top's sign-off.
    * - Scan shift, top
      - 36 chains (32 through the partitions, 4 in the top), 7,472 cycles
      - pass
-     - 12 s
+     - 18 s
    * - Isolation, RTL
      - 22,250 cycles with every output and 14,710 register bits checked, no X
      - pass
@@ -141,18 +141,18 @@ beside the top's sign-off.
    * - Isolation, routed netlists
      - the same cycles with every output and the top's flip-flops checked, no X
      - pass
-     - 49 s
+     - 73 s
    * - X after reset
      - the block's and the partitions' control outputs, no X
      - pass
      - 1 s
    * - SLVT share
-     - partition 11,905 of 60,389 cells (19.7%), top 11,592 of 64,242 (18.0%), whole block 106,832 of
-       547,354 (19.5%)
+     - partition 5,947 of 60,597 cells (9.8%), top 16,627 of 63,981 (26.0%), whole block 64,203 of
+       548,757 (11.7%)
      - pass
      -
    * - Partition utilisation
-     - 53.2% (10,115.6 um² of cells and taps, 11,938.1 um² of SRAMs, core 143.856 x 288.360 um), 53% when
+     - 53.0% (10,040.9 um² of cells and taps, 11,938.1 um² of SRAMs, core 143.856 x 288.360 um), 53% when
        rounded
      - pass
      -
@@ -208,7 +208,7 @@ Results of the flat checks
 
 The flat timing figures are from run 015, on the routed top (``final.v`` and its extracted SPEF, with its own
 tree) that the flow of commit ``ebc1712`` built on the routed partition of run 008, with the partition in its
-eight places. The clock tree figures are from run 016. No loaded net was left without parasitics. Paths to and
+eight places. The clock tree figures are from runs 017 and 018. No loaded net was left without parasitics. Paths to and
 from the SRAMs rest on their typical-only models with the derate, so their slacks are estimates. Each timing
 session took 23 to 35 s at two threads.
 
@@ -255,11 +255,16 @@ The worst setup path is in lane 1 of the projection, from ``twiddle_re[10]`` to
 the top from ``txref_tvalid`` in ``func`` (12.6 ps) and ``s_axil_rready`` in ``scan_shift`` (12.5 ps). Within the top the worst hold path ends
 at a scan input in ``u_txref`` (9.8 ps), and within a partition at a scan input in the regenerator (15.1 ps).
 
-Under the committed constraints the same build failed hold in ``scan_shift`` by 5.5 ps (−22.0 ps in all) on
+Run 017 read, on its own routed levels, ``func`` setup +4.0 ps and ``scan_shift`` setup +683.2 ps at SS,
+and hold +6.9 ps in both modes at FF, the worst hold path within the top, from
+``u_regfile/hold_count[7]`` to the scan input of ``u_regfile/hold_count[11]``; its split by
+direction was not tabulated.
+
+Under the committed constraints the build of run 015 failed hold in ``scan_shift`` by 5.5 ps (−22.0 ps in all) on
 five AXI4-Lite outputs, because the helper's mean then took in the partitions' registers, which made a
 partition register the reference. Run 015 gives the paths and the figures before and after.
 
-.. list-table:: Clock tree, run 016
+.. list-table:: Clock tree, run 017 and the trial build of run 018
    :header-rows: 1
    :widths: 16 10 22 14 14 12
 
@@ -269,34 +274,51 @@ partition register the reference. Run 015 gives the paths and the figures before
      - Insertion (ps)
      - Skew (ps)
      - Result
-   * - flat block
+   * - flat block, run 017
      - SS
      - 122,328
-     - 555.0
-     - 107.7
+     - 543.7
+     - 113.6
      - fail
-   * - flat block
+   * - flat block, run 017
      - FF
      - 122,328
-     - 371.0
-     - 70.1
+     - 390.1
+     - 103.4
+     - fail
+   * - flat block, run 018 (trial)
+     - SS
+     - 122,328
+     - 525.3
+     - 65.3
      - pass
-   * - partition alone
+   * - flat block, run 018 (trial)
+     - FF
+     - 122,328
+     - 369.5
+     - 66.4
+     - pass
+   * - partition alone, run 017
      - SS
      - 13,452
-     - 215.8
-     - 32.1
+     - 218.8
+     - 34.8
      - pass
-   * - partition alone
+   * - partition alone, run 017
      - FF
      - 13,452
-     - 154.4
-     - 30.7
+     - 155.5
+     - 31.4
      - pass
 
-The clock tree check fails on the flat block at SS, where the skew of 107.7 ps exceeds
-the limit of 100 ps; the insertion delay of 555.0 ps meets the 595 ps limit. At FF, and
-for the partition alone at both corners, the check passes. The failure is open
+In run 017 the clock tree check fails on the flat block at both corners, with the top's own
+registers at both ends: at SS the earliest is a clk_axil register of the register file
+(430.2 ps) and the latest one under the solver's clock gates (543.7 ps). The insertion delay
+meets the 595 ps limit. Run 016 read 107.7 ps at SS and 70.1 ps at FF. The report now names
+each group's earliest and latest pin. Run 018 found two causes, a supply pair of the top's
+M6 grid on the trunk's centre line and clk_axil's byte-gated registers clocked a gate and a
+tree behind its free ones, and on a trial build with both mended the check passes at both
+corners; that build was not a ``make signoff``, so the failure stays open
 (``signoff/pending``). Run 010, on the earlier trunk and partition tree, read 669.4 ps of
 insertion and 76.8 ps of skew at SS.
 
