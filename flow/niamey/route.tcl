@@ -24,6 +24,44 @@ foreach name {M6 M7} {
         [$die xMin] [expr {[$die yMax] - $edge}] [$die xMax] [$die yMax]]
 }
 
+# A signal net that crosses a partition runs some 300 um on M6 and M7 with no room for a
+# buffer, and at the default width its wire alone is about 4 kohm: sign-off read two of
+# them at 393 and 406 ps of slew against 320 ps (run 017). Such nets take the trunk's wide
+# rule, before the global routes and again for those that repair makes.
+proc partition_rows {block} {
+    set rows {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "niamey_chan"} continue
+        set box [$inst getBBox]
+        lappend rows [list [$box yMin] [$box yMax]]
+    }
+    lsort -unique $rows
+}
+proc widen_crossing_nets {block rows} {
+    set widened 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"} continue
+        set heights {}
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            lappend heights [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        if {[llength $heights] < 2} continue
+        set low [tcl::mathfunc::min {*}$heights]
+        set high [tcl::mathfunc::max {*}$heights]
+        foreach row $rows {
+            if {$low < [lindex $row 0] && $high > [lindex $row 1]} {
+                assign_ndr -ndr clock_trunk -net [$net getName]
+                incr widened
+                break
+            }
+        }
+    }
+    return $widened
+}
+set rows [partition_rows $block]
+puts "route: [widen_crossing_nets $block $rows] signal nets across a partition take the wide rule"
+
 # The spine's M2 keeps a reserve for pin access. Over the partitions only M6 and M7 are
 # free, and the trunk there takes two tracks a wire.
 set_route_reserves $signal_top
@@ -40,6 +78,7 @@ repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 regroup_by_fences
 detailed_placement
+puts "route: [widen_crossing_nets $block $rows] nets that repair made across a partition take the wide rule"
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_corners build/flow/$level/global_route_repaired.txt "$level global route, repaired"
