@@ -209,3 +209,23 @@ or partitions. Overflow and DRC are empty until routing is run.
      - 0 after the fixes
      -
      -
+   * - `017 <017-drop-and-port-skew.rst>`_
+     - both
+     - make signoff
+     - +5.8 (partition), +2.1 (top)
+     - 0
+     - +12.8 (partition), +2.7 (top)
+     -
+     - 0
+     - 60,597 / 63,981 placed
+     - 9,891 / 10,936
+   * - `018 <018-flat-skew.rst>`_
+     - top
+     - trial build, routed
+     - +7.1 (sign-off, wide rule)
+     - 0
+     - +4.9 (sign-off, wide rule)
+     -
+     - 0 (router)
+     -
+     -

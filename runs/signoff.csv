@@ -7,19 +7,19 @@ niamey,bench_vdd_peak_end_ns,26400
 niamey,bench_vdd_peak_start_ns,24600
 niamey,bench_vdd_sns_peak_end_ns,24600
 niamey,bench_vdd_sns_peak_start_ns,23303
-niamey,cell_area_um2,11722.4
-niamey,core_area_um2,429220
-niamey,die_area_um2,429220
+niamey,cell_area_um2,10936.4
+niamey,core_area_um2,436466
+niamey,die_area_um2,436466
 niamey,excepted_endpoints,92
 niamey,exceptions,12
-niamey,hold_slack_ns,0.004323
+niamey,hold_slack_ns,0.00268
 niamey,max_delays_ns,0.941
 niamey,period_ns,0.941
-niamey,power_mw,37.9926
-niamey,setup_slack_ns,0.000351
-niamey,synth_cells,49874
+niamey,power_mw,585.597
+niamey,setup_slack_ns,0.002106
+niamey,synth_cells,49681
 niamey,timed_endpoints,64108
-niamey,wire_length_um,781700
+niamey,wire_length_um,763280
 niamey_chan,bench_cpi_cycles,8192
 niamey_chan,bench_iso_ack_cycles,11341
 niamey_chan,bench_residual_gaps,0
@@ -28,15 +28,15 @@ niamey_chan,bench_vdd_peak_end_ns,26400
 niamey_chan,bench_vdd_peak_start_ns,24600
 niamey_chan,bench_vdd_sns_peak_end_ns,24600
 niamey_chan,bench_vdd_sns_peak_start_ns,23303
-niamey_chan,cell_area_um2,9965.71
+niamey_chan,cell_area_um2,9891.07
 niamey_chan,core_area_um2,41482.3
 niamey_chan,die_area_um2,41887.8
 niamey_chan,excepted_endpoints,0
 niamey_chan,exceptions,2
-niamey_chan,hold_slack_ns,0.01139
+niamey_chan,hold_slack_ns,0.012806
 niamey_chan,period_ns,0.941
-niamey_chan,power_mw,69.8175
-niamey_chan,setup_slack_ns,0.006464
+niamey_chan,power_mw,68.5133
+niamey_chan,setup_slack_ns,0.005794
 niamey_chan,synth_cells,54545
 niamey_chan,timed_endpoints,56538
-niamey_chan,wire_length_um,619358
+niamey_chan,wire_length_um,620981
