@@ -393,6 +393,26 @@ At FF the insertion is 432.4 ps and the skew 95.0 ps. The trunk meets its 360 ps
 595 ps limit but 17.7 ps over the 575 ps budget, because the partition's own tree still
 takes about 285 ps to its latest register against its share of 200 ps.
 
+Since run 017 the strips' registers are padded to stand 40 ps ahead of the partitions'
+mean: their feed, a long wide wire across a partition, scales less between corners than
+the other groups' delay buffers, and sign-off read them 32 to 44 ps after the register mean
+when they were padded level (run 016), against a port skew limit of 47 ps. Run 017's
+extraction showed the rest of the flat skew's causes. A VDD and VSS pair of the top's M6
+grid stood on the centre line, the routed tap net left M6 at about fifteen places, and the
+east branch reached its partitions 25 ps after the west. Below the divider's gate, the
+tree builder clocked the register file's 28 byte gates with the free clk_axil registers,
+so the gated registers came a gate and a tree later and clk_axil spread 69 ps. The clock
+stage now moves the centre line to the middle of the band between the M6 supply shapes
+nearest it, gives the byte gates and the free clk_axil registers roots of their own, and
+pads the free root to the gated registers' mean. On the trial build of run 018 the flat
+skew reads 65.3 ps at SS and 66.4 ps at FF; these changes have not yet run as a ``make
+signoff``. The route stage gives the signal nets that cross a partition the trunk's wide
+rule too (run 018).
+
+In the partition, each SRAM's clock buffer is moved under the nearest M5 strap pair over a
+row, since at the SRAM's pin it stood at a row end past the last strap, where its current
+ran along the M1 and M2 rails alone (*Niamey-SIC power*, section *Static drop*).
+
 Scan chains
 -----------
 
