@@ -364,23 +364,21 @@ proc mean_arrival {pins} {
     set times [lmap pin $pins { pin_arrival $pin SS }]
     expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
+set delay_step 12.0
 if {[llength $axil_subroots]} {
+    # the clk_axil registers that are not on the free root are the byte gates'
+    set free_names {}
+    foreach pin $axil_free { dict set free_names [get_full_name $pin] 1 }
     set gated_pins {}
-    foreach gate $axil_gates {
-        set gclk [get_nets -of_objects [get_pins [get_full_name [$gate instance]]/GCLK]]
-        foreach net [concat [list [$block findNet [get_full_name $gclk]]] [lmap inst [ungated_leaves [$block findNet [get_full_name $gclk]]] { driven_net $inst }]] {
-            foreach iterm [$net getITerms] {
-                if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]
-                        && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-                    lappend gated_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-                }
-            }
-        }
+    foreach pin [all_registers -clock clk_axil -clock_pins] {
+        if {[dict exists $free_names [get_full_name $pin]] || [is_macro_pin $pin]} continue
+        if {[string match ICG* [get_property [get_property $pin instance] ref_name]]} continue
+        lappend gated_pins $pin
     }
     set axil_padding 0
     for {set round 0} {$round < 20} {incr round} {
         set gap [expr {[mean_arrival $gated_pins] - [mean_arrival $axil_free]}]
-        if {$gap < 12.0 / 2} break
+        if {$gap < $delay_step / 2} break
         lassign [$axil_free_root getLocation] x y
         place_clock_buffer $delay_buffer [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
             clock_delay_axil_free -load_pins [input_pin $axil_free_root]
@@ -396,7 +394,6 @@ if {[llength $axil_subroots]} {
 # other groups: padded level with them here, sign-off read the strip registers 32 ps
 # (mean of eight) after the register mean at SS, 40 ps at TT and 44 ps at FF, against a
 # port skew limit of 47 ps (run 016).
-set delay_step 12.0
 set delays 0
 set skew_limit 100.0
 set skew_margin 20.0
