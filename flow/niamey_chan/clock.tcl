@@ -34,7 +34,7 @@ attach_macro_clocks $detached SS
 # rails alone: 0.91% static drop on VSS against the 0.8% share (run 016). A strap pair at
 # each keep-out instead took M5 tracks from the SRAMs' pin channels, and the global routes
 # overflowed on 6,734 tracks against 3,876 before.
-proc straps_over_rows {block} {
+proc vss_strap_centres {block} {
     set m5 [[$block getTech] findLayer M5]
     set pairs {}
     foreach swire [[$block findNet VSS] getSWires] {
@@ -53,7 +53,7 @@ proc row_at {block x y} {
     return 0
 }
 set block [ord::get_db_block]
-set strap_x [straps_over_rows $block]
+set strap_x [vss_strap_centres $block]
 set pair_centre [ord::microns_to_dbu 0.096]
 set moved [dict create]
 foreach entry $detached {
