@@ -229,3 +229,13 @@ or partitions. Overflow and DRC are empty until routing is run.
      - 0 (router)
      -
      -
+   * - `019 <019-release-signoff.rst>`_
+     - both
+     - make signoff, then signoff run --release
+     - +5.8 (partition), +7.1 (top)
+     - 0
+     - +12.8 (partition), +4.9 (top)
+     -
+     - 0
+     - 60,597 / 64,745 placed
+     - 9,891 / 11,088
