@@ -114,11 +114,11 @@ so the figure fails when it rounds to more than 53.
 Results
 -------
 
-The figures below are from run 017, a ``make signoff`` from a clean checkout, on the
-routed levels of commit ``ebb0ffa``. Run times are wall-clock times at eight threads,
+The figures below are from run 019, a ``make signoff`` from a clean checkout, on the
+routed levels of commit ``c13ff9f``. Run times are wall-clock times at eight threads,
 beside the top's sign-off.
 
-.. list-table:: Results of run 017
+.. list-table:: Results of run 019
    :header-rows: 1
    :widths: 18 46 12 10
 
@@ -129,26 +129,26 @@ beside the top's sign-off.
    * - Scan shift, partition
      - 4 chains, 6,850 cycles, every bit as expected
      - pass
-     - 2 s
+     - 5 s
    * - Scan shift, top
      - 36 chains (32 through the partitions, 4 in the top), 7,472 cycles
      - pass
-     - 18 s
+     - 20 s
    * - Isolation, RTL
      - 22,250 cycles with every output and 14,710 register bits checked, no X
      - pass
-     - 1 s
+     - 2 s
    * - Isolation, routed netlists
      - the same cycles with every output and the top's flip-flops checked, no X
      - pass
-     - 73 s
+     - 61 s
    * - X after reset
      - the block's and the partitions' control outputs, no X
      - pass
-     - 1 s
+     - 0 s
    * - SLVT share
-     - partition 5,947 of 60,597 cells (9.8%), top 16,627 of 63,981 (26.0%), whole block 64,203 of
-       548,757 (11.7%)
+     - partition 5,947 of 60,597 cells (9.8%), top 12,262 of 64,745 (18.9%), whole block 59,838 of
+       549,521 (10.9%)
      - pass
      -
    * - Partition utilisation
@@ -208,7 +208,7 @@ Results of the flat checks
 
 The flat timing figures are from run 015, on the routed top (``final.v`` and its extracted SPEF, with its own
 tree) that the flow of commit ``ebc1712`` built on the routed partition of run 008, with the partition in its
-eight places. The clock tree figures are from runs 017 and 018. No loaded net was left without parasitics. Paths to and
+eight places. The clock tree figures are from runs 017, 018 and 019. No loaded net was left without parasitics. Paths to and
 from the SRAMs rest on their typical-only models with the derate, so their slacks are estimates. Each timing
 session took 23 to 35 s at two threads.
 
@@ -258,13 +258,49 @@ at a scan input in ``u_txref`` (9.8 ps), and within a partition at a scan input 
 Run 017 read, on its own routed levels, ``func`` setup +4.0 ps and ``scan_shift`` setup +683.2 ps at SS,
 and hold +6.9 ps in both modes at FF, the worst hold path within the top, from
 ``u_regfile/hold_count[7]`` to the scan input of ``u_regfile/hold_count[11]``; its split by
-direction was not tabulated.
+direction was not tabulated. Run 019 reads, on its own routed levels:
+
+.. list-table:: Flat timing, run 019, worst slack by direction (ps)
+   :header-rows: 1
+
+   * - Paths
+     - ``func`` setup, SS
+     - ``func`` hold, FF
+     - ``scan_shift`` hold, FF
+   * - all
+     - +4.0
+     - +6.6
+     - +6.6
+   * - top to partitions
+     - +15.1
+     - +14.8
+     - +14.0
+   * - partitions to top
+     - +78.6
+     - +35.7
+     - +35.7
+   * - within the top
+     - +23.8
+     - +6.6
+     - +6.6
+   * - within a partition
+     - +4.0
+     - +15.1
+     - +15.1
+   * - at the block's ports
+     - +27.9
+     - +48.3
+     - no path listed
+
+``scan_shift`` setup at SS reads +683.1 ps, at ``sns_iso_ack``. The worst setup path is in lane 1 of
+partition 3's projection, from ``twiddle_re[3]`` to ``u_multiplier_rr/low[26]``, and the worst hold path
+runs within the top from ``u_solver/u_mac/op_sum[0][14]`` to the scan input of ``u_solver/vector_held[8]``.
 
 Under the committed constraints the build of run 015 failed hold in ``scan_shift`` by 5.5 ps (−22.0 ps in all) on
 five AXI4-Lite outputs, because the helper's mean then took in the partitions' registers, which made a
 partition register the reference. Run 015 gives the paths and the figures before and after.
 
-.. list-table:: Clock tree, run 017 and the trial build of run 018
+.. list-table:: Clock tree, runs 017 and 019 and the trial build of run 018
    :header-rows: 1
    :widths: 16 10 22 14 14 12
 
@@ -298,6 +334,18 @@ partition register the reference. Run 015 gives the paths and the figures before
      - 369.5
      - 66.4
      - pass
+   * - flat block, run 019
+     - SS
+     - 122,328
+     - 553.3
+     - 77.0
+     - pass
+   * - flat block, run 019
+     - FF
+     - 122,328
+     - 396.5
+     - 80.0
+     - pass
    * - partition alone, run 017
      - SS
      - 13,452
@@ -317,10 +365,15 @@ registers at both ends: at SS the earliest is a clk_axil register of the registe
 meets the 595 ps limit. Run 016 read 107.7 ps at SS and 70.1 ps at FF. The report now names
 each group's earliest and latest pin. Run 018 found two causes, a supply pair of the top's
 M6 grid on the trunk's centre line and clk_axil's byte-gated registers clocked a gate and a
-tree behind its free ones, and on a trial build with both mended the check passes at both
-corners; that build was not a ``make signoff``, so the failure stays open
-(``signoff/pending``). Run 010, on the earlier trunk and partition tree, read 669.4 ps of
-insertion and 76.8 ps of skew at SS.
+tree behind its free ones, and on a trial build with both mended the check passed at both
+corners. Run 019, the ``make signoff`` of commit ``c13ff9f`` with both mended and the route
+stage's wide rule on the nets that cross a partition, passes at both corners: at SS the
+earliest pin is the strip register ``cell_tready_port[0]`` (476.2 ps), padded 40 ps ahead of
+the partitions' mean for the port skew, and the latest a register under the solver's clock
+gates (``u_solver/u_scale/g_root[5].u_word/held_n[13]``, 553.3 ps); at FF the earliest is a
+register of the solver's inputs (316.5 ps) and the latest a partition's statistics register
+(392.5 ps). Run 010, on the earlier trunk and partition tree, read 669.4 ps of insertion and
+76.8 ps of skew at SS.
 
 Both checks were also seen to fail on bad inputs that are not kept. Flat timing failed with a slack floor of
 1,000 ps on the passing ``scan_shift`` setup run, on a missing top SPEF, and on a partition netlist without the

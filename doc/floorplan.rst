@@ -183,6 +183,13 @@ wire values gives them M6 and M7, the layers that they must take over a partitio
 the average of all layers doubles their delay (a 290 um crossing behind a BUFx2 took 331 ps
 at the average and 160 ps on M7).
 
+Two such single-load nets, about 300 um each, read 393 and 406 ps of slew against 320 ps in
+sign-off's extraction of run 017, while the flow's own extraction read the first at 249 ps:
+both gave the net the same resistance and capacitance, but sign-off's lumps it into fewer
+segments. The route stage therefore gives each signal net that crosses a partition the
+trunk's wide rule (0.16 um on M6 and M7, 0.072 um spacing) before global routing, 17 nets in
+runs 018 and 019. In run 019 the top's slew passes at every corner and in both modes.
+
 The legalizer keeps a group's cells inside its fence and every other cell outside it. Repair
 gives each new buffer the group of the cell that it serves, wherever the buffer stands, so
 before legalizing every cell that stands outside its group's fence leaves the group and
@@ -405,9 +412,10 @@ so the gated registers came a gate and a tree later and clk_axil spread 69 ps. T
 stage now moves the centre line to the middle of the band between the M6 supply shapes
 nearest it, gives the byte gates and the free clk_axil registers roots of their own, and
 pads the free root to the gated registers' mean. On the trial build of run 018 the flat
-skew reads 65.3 ps at SS and 66.4 ps at FF; these changes have not yet run as a ``make
-signoff``. The route stage gives the signal nets that cross a partition the trunk's wide
-rule too (run 018).
+skew read 65.3 ps at SS and 66.4 ps at FF. The route stage gives the signal nets that cross
+a partition the trunk's wide rule too (run 018), and with it the flat skew reads 77.0 ps at
+SS and 80.0 ps at FF in run 019, the ``make signoff`` of commit ``c13ff9f``, with an
+insertion of 553.3 and 396.5 ps.
 
 In the partition, each SRAM's clock buffer is moved under the nearest M5 strap pair over a
 row, since at the SRAM's pin it stood at a row end past the last strap, where its current

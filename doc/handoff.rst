@@ -139,6 +139,153 @@ lists and every ``-isolation_signal`` of ``flow/upf/niamey.upf`` in the RTL, wit
 range, and must find the four wrong names of ``tests/cases/upf/wrong_names.upf``. The syntax and meaning of the
 commands themselves are not checked.
 
+Release 1.0
+-----------
+
+The files of release 1.0 were built by run 019, ``make signoff`` from a clean checkout of commit ``c13ff9f``, whose
+``handoff`` step runs ``make handoff``; both levels of that build pass sign-off and ``signoff run --release``. The
+release commit changes nothing that the build reads. Each file below is in ``build/handoff/``, with the first 16
+digits of its SHA-256 from the folder's ``SHA256SUMS``. Each level's GDS is the one that its sign-off judged (the
+same SHA-256 as ``build/flow/<level>/final.gds``). The three SPEF files of a level are one extraction, so they have
+one checksum.
+
+.. list-table:: Hand-off files of release 1.0, run 019
+   :header-rows: 1
+   :widths: 40 16 22 22
+
+   * - File
+     - Bytes
+     - SHA-256, first 16 digits
+     - Make target
+   * - ``niamey_chan/niamey_chan.gds``
+     - 103,737,502
+     - ``8f000178712651d1``
+     - ``make handoff-chan``
+   * - ``niamey_chan/niamey_chan.lef``
+     - 51,907
+     - ``ac9f90fa9ddf15ae``
+     - ``make handoff-chan``
+   * - ``niamey_chan/niamey_chan.upf``
+     - 904
+     - ``19d4ac957950d82a``
+     - ``make handoff-chan``
+   * - ``niamey_chan/niamey_chan.v``
+     - 14,230,946
+     - ``0b9c5e72a54e8833``
+     - ``make handoff-chan``
+   * - ``niamey_chan/niamey_chan_FF.lib``
+     - 798,030
+     - ``c009445c54fd37a2``
+     - ``make handoff-chan``
+   * - ``niamey_chan/niamey_chan_FF.spef``
+     - 115,926,770
+     - ``1280f380f55a6601``
+     - ``make handoff-chan``
+   * - ``niamey_chan/niamey_chan_SS.lib``
+     - 811,525
+     - ``a15b423b19be2a78``
+     - ``make handoff-chan``
+   * - ``niamey_chan/niamey_chan_SS.spef``
+     - 115,926,770
+     - ``1280f380f55a6601``
+     - ``make handoff-chan``
+   * - ``niamey_chan/niamey_chan_TT.lib``
+     - 808,938
+     - ``6a3a6049bda3a769``
+     - ``make handoff-chan``
+   * - ``niamey_chan/niamey_chan_TT.spef``
+     - 115,926,770
+     - ``1280f380f55a6601``
+     - ``make handoff-chan``
+   * - ``niamey_chan/niamey_chan_func_FF.sdc``
+     - 4,571
+     - ``acc713926b78a12b``
+     - ``make handoff-chan``
+   * - ``niamey_chan/niamey_chan_func_SS.sdc``
+     - 4,571
+     - ``d04967ed8f29a03a``
+     - ``make handoff-chan``
+   * - ``niamey_chan/niamey_chan_func_TT.sdc``
+     - 4,571
+     - ``0f9ad6eed4f125c9``
+     - ``make handoff-chan``
+   * - ``niamey_chan/niamey_chan_scan_shift_FF.sdc``
+     - 2,655
+     - ``6f773305403339a1``
+     - ``make handoff-chan``
+   * - ``niamey_chan/niamey_chan_scan_shift_SS.sdc``
+     - 2,626
+     - ``72598356c70432ca``
+     - ``make handoff-chan``
+   * - ``niamey_chan/niamey_chan_scan_shift_TT.sdc``
+     - 2,656
+     - ``20669efdc8d775b5``
+     - ``make handoff-chan``
+   * - ``niamey/niamey.gds``
+     - 254,654,148
+     - ``c9d23318f8fa7892``
+     - ``make handoff-top``
+   * - ``niamey/niamey.lef``
+     - 577,104
+     - ``0df8760e875a6ffc``
+     - ``make handoff-top``
+   * - ``niamey/niamey.upf``
+     - 5,772
+     - ``99bf4dcd006a7c45``
+     - ``make handoff-top``
+   * - ``niamey/niamey.v``
+     - 13,458,844
+     - ``9ee7a7de220b9eb3``
+     - ``make handoff-top``
+   * - ``niamey/niamey_FF.lib``
+     - 2,027,378
+     - ``c72a1aafa866c221``
+     - ``make handoff-top``
+   * - ``niamey/niamey_FF.spef``
+     - 114,796,462
+     - ``e458efc9f8c7ea4e``
+     - ``make handoff-top``
+   * - ``niamey/niamey_SS.lib``
+     - 2,043,357
+     - ``e2d026c60d5ec474``
+     - ``make handoff-top``
+   * - ``niamey/niamey_SS.spef``
+     - 114,796,462
+     - ``e458efc9f8c7ea4e``
+     - ``make handoff-top``
+   * - ``niamey/niamey_TT.lib``
+     - 2,025,413
+     - ``74fc1bb6b81c551f``
+     - ``make handoff-top``
+   * - ``niamey/niamey_TT.spef``
+     - 114,796,462
+     - ``e458efc9f8c7ea4e``
+     - ``make handoff-top``
+   * - ``niamey/niamey_func_FF.sdc``
+     - 5,879
+     - ``d4d2a6d2fdbe77bf``
+     - ``make handoff-top``
+   * - ``niamey/niamey_func_SS.sdc``
+     - 5,872
+     - ``037427b37fb96874``
+     - ``make handoff-top``
+   * - ``niamey/niamey_func_TT.sdc``
+     - 5,869
+     - ``dbb52f39a98d82d8``
+     - ``make handoff-top``
+   * - ``niamey/niamey_scan_shift_FF.sdc``
+     - 3,607
+     - ``d82f9a48bc4f3fb7``
+     - ``make handoff-top``
+   * - ``niamey/niamey_scan_shift_SS.sdc``
+     - 3,626
+     - ``ddaf3009fac9c1db``
+     - ``make handoff-top``
+   * - ``niamey/niamey_scan_shift_TT.sdc``
+     - 3,628
+     - ``c5ec241badca7dd3``
+     - ``make handoff-top``
+
 Sign-off
 --------
 

@@ -20,34 +20,34 @@ Outline and placements
      - Area
      - Routing layers
    * - ``niamey``
-     - 671.328 um
-     - 639.360 um
-     - 429,220 um²
+     - 676.944 um
+     - 644.760 um
+     - 436,466 um²
      - signals up to M7, supply straps up to M9
    * - ``niamey_chan``
-     - 143.424 um
-     - 286.740 um
-     - 41,125 um²
+     - 144.720 um
+     - 289.440 um
+     - 41,888 um²
      - signals on M1 to M5, supplies on M1, M2, M5 and M6
 
 The partitions' inner edges face the spine, so the north row is placed R0 and the south row MX. Their origins lie on
 a 0.192 um grid, which keeps the partitions' pins on the top's routing tracks. The channels between partitions are
-11.904 um wide.
+11.952 um wide, and the spine between the two rows is 49.824 um high.
 
-.. list-table:: Partition placements in the routed top, run 010
+.. list-table:: Partition placements in the routed top, run 019
    :header-rows: 1
 
    * - Instance
      - Channel
-     - Origin (um)
+     - Lower left corner (um)
      - Orientation
    * - ``u_chan0`` to ``u_chan3``
      - 0 to 3, north row, west to east
-     - (49.920, 344.448), (205.248, 344.448), (360.576, 344.448), (515.904, 344.448)
+     - (49.920, 347.136), (206.592, 347.136), (363.264, 347.136), (519.936, 347.136)
      - R0
    * - ``u_chan4`` to ``u_chan7``
      - 4 to 7, south row, west to east
-     - (49.920, 7.872), (205.248, 7.872), (360.576, 7.872), (515.904, 7.872)
+     - (49.920, 7.872), (206.592, 7.872), (363.264, 7.872), (519.936, 7.872)
      - MX
 
 *Niamey-SIC floorplan and clocking* derives these sizes in its sections *Partition outline* and *Top die*.
@@ -57,9 +57,9 @@ Pins
 
 The block has 796 signal pins and three supply nets. Each cell input and its ``tready`` stand within the span of
 their own partition on the north or south edge. The residuals leave on the east edge and everything else on the west
-edge, both between the middles of the two rows (151.2 to 487.8 um).
+edge, both between the middles of the two rows (152.6 to 491.8 um).
 
-.. list-table:: Signal pins of ``niamey``, as placed in the routed top of run 010
+.. list-table:: Signal pins of ``niamey``, as placed in the routed top of run 019
    :header-rows: 1
    :widths: 10 8 40 10 32
 
@@ -72,7 +72,7 @@ edge, both between the middles of the two rows (151.2 to 487.8 um).
      - M3
      - ``cell_in0_*`` to ``cell_in3_*``, 36 each
      - 144
-     - x 86.2 to 98.8, 241.7 to 254.0, 397.1 to 409.4 and 552.4 to 564.3
+     - x 85.5 to 98.0, 242.2 to 254.6, 398.9 to 411.2 and 555.5 to 567.2
    * - South
      - M3
      - ``cell_in4_*`` to ``cell_in7_*``, 36 each
@@ -82,24 +82,26 @@ edge, both between the middles of the two rows (151.2 to 487.8 um).
      - M4
      - ``res_out0_*`` to ``res_out7_*``, 35 each
      - 280
-     - y 151.3 to 487.7
+     - y 152.6 to 491.8
    * - West
      - M4
      - ``txref_*`` (43), ``s_axil_*`` (106), ``axil_phase``, ``rst_n``, ``sns_iso_en``, ``sns_pgood``,
        ``sns_iso_ack``, ``scan_en``, ``scan_in`` and ``scan_out`` (36 each)
      - 227
-     - y 151.3 to 487.7
+     - y 152.6 to 491.8
    * - West
      - M4
      - ``clk``
      - 1
      - y 4.0, at the southwest corner
 
-The supply pins are straps on M9, 14 for each net, 1.6 um wide and the full height of the die, on a 50 um pitch from
-x = 4.0 um (``VDD``), 11.6 um (``VSS``) and 19.2 um (``VDD_SNS``) in run 010. The block has no pads of its own. The
+The supply pins are straps on M9, the full height of the die, in run 019: 14 of ``VDD_SNS`` (1.6 um wide, from
+x = 18.4 um on a 50 um pitch), 29 of ``VDD`` (1.6 um wide, two in each 50 um column, at x = 3.2 and 24.2 um from
+the column's start, and one at 514.52 um) and 16 of ``VSS`` (1.6 um wide from x = 10.8 um on a 50 um pitch, with
+one more at 198.12 um and a 0.8 um strap at 665.96 um by the east edge). The block has no pads of its own. The
 package fixes the bump map on a 50 um grid from the die's origin: a supply bump at the centre of each grid square,
-``VDD_SNS`` over a partition and ``VDD`` over the spine, the west column and the edges, and a ``VSS`` bump at each
-corner of the grid. Sign-off feeds each bump on the nearest M9 strap of its net, at five points over the 16 um of
+``VDD_SNS`` over a partition and ``VDD`` over the spine, the west column and the east column, and a ``VSS`` bump at
+each corner of the grid. Sign-off feeds each bump on the nearest M9 strap of its net, at five points over the 16 um of
 its pad. *Niamey-SIC floorplan and clocking*, section *Top power grid*, describes the grid below the straps.
 
 .. list-table:: Bumps on the die
@@ -109,8 +111,8 @@ its pad. *Niamey-SIC floorplan and clocking*, section *Top power grid*, describe
      - Bumps
      - Where
    * - ``VDD``
-     - 25
-     - the west column (x = 25 um) and the spine (y = 325 um)
+     - 38
+     - the west column (x = 25 um), the east column (x = 675 um) and the spine (y = 325 um)
    * - ``VDD_SNS``
      - 144
      - over the partitions, 18 over each
@@ -119,7 +121,7 @@ its pad. *Niamey-SIC floorplan and clocking*, section *Top power grid*, describe
      - at the grid's corners
 
 Within a partition, the signal pins are on M5: the 36 pins of the cell stream on the outer edge and the other 272 on
-the inner edge, with ``clk`` 60.8 um from the inner edge's west end. The partition's supply pins are 53 M6 straps of
+the inner edge, with ``clk`` 61.4 um from the inner edge's west end. The partition's supply pins are 54 M6 straps of
 ``VDD`` and of ``VSS`` across its full width, every 5.4 um, which the top's M7 straps join from above. The
 partition's ``VDD`` is ``VDD_SNS`` at the top.
 
@@ -136,11 +138,11 @@ Supplies
    * - ``VDD``
      - 0.7 V, always on
      - the top's own cells and the power store's SRAMs
-     - 38.0 mW (run 010)
+     - 38.0 mW (run 019)
    * - ``VDD_SNS``
      - 0.7 V, switched off outside the block
      - the eight partitions
-     - 563.6 mW (eight times run 008)
+     - 548.1 mW (eight times 68.51 mW, run 019)
    * - ``VSS``
      - 0 V
      - both
@@ -163,6 +165,40 @@ Every port budget counts from the mean arrival of ``clk`` at the block's registe
 block's neighbours must therefore see their clock delayed by the block's insertion delay at each corner, within the
 block's skew. *Niamey-SIC interface*, section *Port timing*, gives the port budgets, and the insertion delay that
 the neighbours must match at each corner comes with the hand-off constraints, as that section says.
+
+.. list-table:: Clock latency at the reference register, from the hand-off constraints of run 019 (ps, early / late)
+   :header-rows: 1
+
+   * - Level and mode
+     - Clock
+     - SS
+     - TT
+     - FF
+   * - ``niamey``, ``func``
+     - ``clk``
+     - 492.0 / 562.7
+     - 386.4 / 440.3
+     - 331.0 / 375.6
+   * - ``niamey``, ``func``
+     - ``clk_axil``
+     - 476.1 / 550.4
+     - 370.1 / 425.5
+     - 313.6 / 358.9
+   * - ``niamey``, ``scan_shift``
+     - ``clk``
+     - 486.0 / 555.4
+     - 384.3 / 437.4
+     - 330.2 / 375.3
+   * - ``niamey_chan``, ``func``
+     - ``clk``
+     - 211.5 / 247.1
+     - 162.0 / 188.7
+     - 138.0 / 159.2
+
+The early and late figures are the arrival with the 5% derate each way. ``clk_axil`` also has its divider gate's
+latency (350.1 / 398.6 ps at SS), which the constraints take off a delay against ``clk_axil``, since the timer adds
+it to the generated clock itself. The partition's figures serve only its use alone; inside ``niamey`` the top
+balances its own tree to them.
 
 Reset and power
 ---------------
@@ -213,40 +249,31 @@ latency that they give. *Niamey-SIC hand-off*, section *Files*, lists the views 
 Status
 ------
 
-The partition is signed off (SIGNOFF PASS, run 008). The block is not. The following are open, each with its cause
-in ``signoff/pending``:
+Both levels are signed off: run 019, one ``make signoff`` from a clean checkout of commit ``c13ff9f``, gives
+SIGNOFF PASS for ``niamey_chan`` and for ``niamey``, and ``signoff run --release`` passes on the same build at both
+levels. The hand-off files come from that build. No item is open in ``signoff/pending``.
 
-.. list-table:: Open items
+.. list-table:: Main figures of run 019
    :header-rows: 1
 
-   * - Item
-     - Figure
-     - Target
-     - Run
-   * - Static drop of the top on ``VDD_SNS``
-     - 3.58%
-     - 1.6%
-     - 010
-   * - Static drop of the top on ``VSS``
-     - 3.46%
-     - 1.6%
-     - 010
-   * - The top's sign-off found no partition run that had judged the same partition GDS
-     - failed
-     - passed
-     - 010
-   * - Insertion delay from the clock pin at SS, flat block
-     - 669.4 ps
-     - at most 595 ps
-     - 010
-   * - Hold in ``scan_shift`` at FF at the block's ports, flat block
-     - −5.5 ps
-     - at least 0
-     - 010
-   * - Partition utilisation
-     - 56.1%
-     - 53%
-     - 010
+   * - Figure
+     - ``niamey_chan``
+     - ``niamey``
+   * - Setup slack at SS, ``func``
+     - +5.8 ps
+     - +7.1 ps (flat block +4.0 ps)
+   * - Hold slack at FF
+     - +12.8 ps
+     - +4.9 ps in ``scan_shift`` (flat block +6.6 ps)
+   * - Static drop at the measured peak, worst rail
+     - 0.56% (``VSS``)
+     - 1.43% (``VSS``)
+   * - Power at the peak, TT
+     - 68.51 mW
+     - 586.1 mW, partitions included
+   * - Flat block's clock insertion and skew
+     -
+     - 553.3 / 77.0 ps at SS, 396.5 / 80.0 ps at FF
 
 Some results are estimates, and some checks covered only part of the design:
 
@@ -264,14 +291,16 @@ Some results are estimates, and some checks covered only part of the design:
      - the partitions are timed by their views, and the flat block by the project's own check (*Niamey-SIC checks
        beside sign-off*, section *Flat timing*)
    * - Design rules
-     - checked on a sample of windows, 871 of 4,352 at the top (run 010) and 87 of 435 in the partition (run 008)
+     - checked on a sample of windows, 884 of 4,420 at the top and 87 of 435 in the partition (run 019)
    * - Layout against netlist
      - the metal and vias are traced to the cells' pins and no device is extracted, since ASAP7 has no LVS deck
    * - SRAM layout
      - the SRAMs are empty cells in the GDS, because the kit has no layout for them
    * - Equivalence of the routed netlist with the RTL
-     - 660 of 46,516 compare points at the top (run 010) and 1,630 of 42,126 in the partition (run 008) rest on
-       20,000 random cycles rather than a proof
+     - 669 of 46,516 compare points at the top and 1,614 of 42,123 in the partition rest on 20,000 random cycles
+       rather than a proof, and the scan outputs are compared with ``scan_en`` = 0 only (run 019)
+   * - The top's own LEF and timing views
+     - written for integration and read by no run of the project
 
 Rebuilding the hand-off
 -----------------------

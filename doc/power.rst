@@ -80,12 +80,12 @@ taken over its own window:
      - 23,303 ns
      - 24,600 ns
      - 1,297 ns (1,378 cycles)
-     - 008, 010
+     - 008, 010, 017, 019
    * - ``VDD`` (``vdd_peak_start_ns``, ``vdd_peak_end_ns``)
      - 24,600 ns
      - 26,400 ns
      - 1,800 ns (1,913 cycles)
-     - 008, 010
+     - 008, 010, 017, 019
 
 Power at the peak
 -----------------
@@ -107,47 +107,52 @@ states, so the top's ``VDD_SNS`` load is eight partitions, each at its own peak.
    * - One partition
      - ``VDD_SNS``
      - ``VDD_SNS``
-     - 70.45 mW
-     - 100.6 mA
-     - 88.06 mW
-     - 008
+     - 68.51 mW
+     - 97.9 mA
+     - 85.64 mW
+     - 019
    * - Eight partitions
      - ``VDD_SNS``
      - ``VDD_SNS``
-     - 563.6 mW
-     - 805.1 mA
-     - 704.5 mW
-     - 008
-   * - The top's own cells
+     - 548.1 mW
+     - 783.0 mA
+     - 685.1 mW
+     - 019
+   * - The top's own cells and the power store's two SRAMs
      - ``VDD``
      - ``VDD``
      - 38.0 mW
      - 54.3 mA
      - 47.5 mW
-     - 010
+     - 019
    * - The whole block
      - ``VSS``
      - both
-     - 601.6 mW
-     - 859.4 mA
-     - 752.0 mW
-     - 010
+     - 586.1 mW
+     - 837.3 mA
+     - 732.6 mW
+     - 019
 
-.. list-table:: Partition power by kind, run 008
+The top's own 38.0 mW are 24.0 mW internal, 13.5 mW switching and 0.5 mW leakage of its cells (6.5 mW of it in
+the clock tree) and about 6.0 mW of the power store's two SRAMs; the sign-off run gives the block 586.1 mW, of
+which 554.1 mW are in macros, the eight partitions at 68.51 mW each among them. Run 008, on the partition's
+earlier outline, read 70.45 mW for a partition and run 010 38.0 mW for the top's own cells.
+
+.. list-table:: Partition power by kind, run 019
    :header-rows: 1
 
    * - Part
      - Power
    * - Nine SRAMs
-     - 27.39 mW
+     - 27.35 mW
    * - Registers
-     - 20.03 mW
+     - 19.89 mW
    * - Combinational cells
-     - 16.78 mW
+     - 15.20 mW
    * - Clock tree
-     - 6.25 mW
-   * - Total (internal 52.01 mW, switching 17.17 mW, leakage 1.27 mW)
-     - 70.45 mW
+     - 6.07 mW
+   * - Total (internal 50.56 mW, switching 16.70 mW, leakage 1.25 mW)
+     - 68.51 mW
 
 The SRAMs' models are typical only, and they charge each SRAM about 3.0 mW at this clock whether it is accessed or
 not, since almost all of it is internal power of the clock pin. The specification estimates 1.6 mW for a 256x128 and
@@ -158,8 +163,8 @@ Static drop
 -----------
 
 The sign-off command solves the grid of each level for the static drop at every cell pin, with ideal sources. The
-partition is fed over the full length of its 53 M6 pin shapes of each net. The top is fed at its bumps, five points
-along the nearest M9 strap over each bump's pad (125 points of ``VDD``, 720 of ``VDD_SNS`` and 882 of ``VSS``),
+partition is fed over the full length of its 54 M6 pin shapes of each net. The top is fed at its bumps, five points
+along the nearest M9 strap over each bump's pad (190 points of ``VDD`` at 38 bumps, 720 of ``VDD_SNS`` at 144 and 882 of ``VSS`` at 182),
 which ``flow/lib/bump_sources.py`` writes into the top's sign-off configuration from the floorplan. The top's
 solution gives one figure for each partition, and the drop inside a partition comes from the partition's own run.
 
@@ -176,14 +181,14 @@ solution gives one figure for each partition, and the drop inside a partition co
      - Result
    * - Partition
      - ``VDD`` (``VDD_SNS`` at the top)
-     - 017
-     - 3.62 mV (0.52%)
+     - 019
+     - 3.61 mV (0.52%)
      - 0.65%
-     - a register of lane 1 at a row end beside SRAM 2
+     - a register of lane 1 at a row end beside SRAM 2, (52.8, 122.3) um
      - pass
    * - Partition
      - ``VSS``
-     - 017
+     - 019
      - 3.91 mV (0.56%)
      - 0.70%
      - the same register, (52.8, 122.0) um
@@ -204,24 +209,31 @@ solution gives one figure for each partition, and the drop inside a partition co
      - pass
    * - Top
      - ``VDD``
-     - 017
-     - 8.36 mV (1.19%)
-     - 1.49%
-     - a leaf buffer of the west register tree
+     - 019
+     - 8.38 mV (1.20%)
+     - 1.50%
+     - a leaf buffer of the west register tree, (50.4, 306.5) um
      - pass
    * - Top
      - ``VDD_SNS``
-     - 017
+     - 019
      - 7.22 mV (1.03%)
      - 1.29%
      - the pins of ``u_chan7``
      - pass
    * - Top
      - ``VSS``
+     - 019
+     - 10.0 mV (1.43%)
+     - 1.79%
+     - a clock buffer of the strips' tree on the spine, (268.3, 325.1) um
+     - pass
+   * - Top, before the wide rule and the clock roots
+     - ``VDD`` / ``VDD_SNS`` / ``VSS``
      - 017
-     - 10.6 mV (1.51%)
-     - 1.89%
-     - the trunk's node of partition column 1 on the spine
+     - 8.36 / 7.22 / 10.6 mV (1.19 / 1.03 / 1.51%)
+     - 1.49 / 1.29 / 1.89%
+     - a leaf buffer of the west register tree, ``u_chan7``, the trunk's node of column 1
      - pass
    * - Top, old grid
      - ``VDD_SNS`` / ``VSS``
@@ -243,8 +255,9 @@ pin channels, and the global routes overflowed on 6,734 tracks against 3,876 (ru
 At the top, the partitions take ``VDD_SNS`` and return ``VSS`` through a grid of their own: over each partition
 M7 and M8 carry those two nets alone, with an M7 strap of each every 2.5 um and the M8 bands beside their own net's
 pins (*Niamey-SIC floorplan and clocking*, section *Top power grid*; run 013). Run 010's grid, with one strap of
-each of the three nets every 12.5 um, read 3.58% and 3.46% there. In run 017 every rail meets the top's share, the
-worst ``VDD`` and ``VSS`` points standing at clock buffers on the west half of the spine.
+each of the three nets every 12.5 um, read 3.58% and 3.46% there. In runs 017 and 019 every rail meets the top's
+share, the worst ``VDD`` and ``VSS`` points standing at clock buffers on the spine, where the trunk and the
+strips' tree put strong buffers beside one another.
 
 .. list-table:: The rails against the specification's limit, at 1.25 times peak
    :header-rows: 1
@@ -257,26 +270,26 @@ worst ``VDD`` and ``VSS`` points standing at clock buffers on the west half of t
      - Result
    * - ``VDD``
      -
-     - 1.49%
-     - 1.49% (10.5 mV)
+     - 1.50%
+     - 1.50% (10.5 mV)
      - 3.0% (21.0 mV)
      - pass
    * - ``VDD_SNS``
      - 0.65%
      - 1.29%
-     - 1.94% (13.5 mV)
+     - 1.93% (13.5 mV)
      - 3.0% (21.0 mV)
      - pass
    * - ``VSS``
      - 0.70%
-     - 1.89%
-     - 2.59% (18.1 mV)
+     - 1.79%
+     - 2.49% (17.4 mV)
      - 3.0% (21.0 mV)
      - pass
 
 The specification names ``VDD`` and ``VDD_SNS``, and the sign-off command holds ``VSS`` to the same shares at both
 levels. The total adds each level's worst figure, as the shares do. ``VDD`` passes through no partition, so its
-total is the top's alone. The figures are those of run 017; in run 016 ``VSS`` missed by the partition's share
+total is the top's alone. The figures are those of run 019; in run 016 ``VSS`` missed by the partition's share
 (3.02%), at a grid SRAM's clock buffer past the last M5 strap.
 
 Drop maps
@@ -291,26 +304,26 @@ drop-maps CHAN_RUN="run NNN" TOP_RUN="run NNN"`` draws every rail of both levels
 
 .. image:: images/drop_niamey_chan_VDD.png
    :width: 240
-   :alt: static drop on the partition's VDD in run 017, worst at a register at a row end beside SRAM 2
+   :alt: static drop on the partition's VDD in run 019, worst at a register at a row end beside SRAM 2
 
 .. image:: images/drop_niamey_chan_VSS.png
    :width: 240
-   :alt: static drop on the partition's VSS in run 017, the same pattern as VDD, worst at the same register
+   :alt: static drop on the partition's VSS in run 019, the same pattern as VDD, worst at the same register
 
-The top's maps of run 017 follow. The ``VDD_SNS`` map shows each partition as its filled
+The top's maps of run 019 follow. The ``VDD_SNS`` map shows each partition as its filled
 outline, since the top's results hold one figure a partition.
 
 .. image:: images/drop_niamey_VDD.png
    :width: 320
-   :alt: static drop on the top's VDD in run 017, worst at a leaf buffer of the west register tree
+   :alt: static drop on the top's VDD in run 019, worst at a leaf buffer of the west register tree
 
 .. image:: images/drop_niamey_VDD_SNS.png
    :width: 320
-   :alt: static drop on the top's VDD_SNS in run 017, one figure a partition, worst at u_chan7
+   :alt: static drop on the top's VDD_SNS in run 019, one figure a partition, worst at u_chan7
 
 .. image:: images/drop_niamey_VSS.png
    :width: 320
-   :alt: static drop on the top's VSS in run 017, worst at the trunk's node of column 1
+   :alt: static drop on the top's VSS in run 019, worst at a clock buffer of the strips' tree on the spine in column 1
 
 What the figures rest on
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -322,7 +335,7 @@ What the figures rest on
 * The drop is static. Dynamic drop and current density were not judged, although ``ir/NET.current.csv`` holds the
   current of every grid segment.
 * The top's partitions draw the power of the partition's own sign-off run of the same build (68.51 mW in run
-  017), which ``make signoff`` runs first.
+  019), which ``make signoff`` runs first.
 
 Isolation
 ---------
@@ -344,7 +357,7 @@ netlist, in the other. While the rail is off, every output of the partition and 
 is X, so the partition also wakes with its state lost. Every register starts at 0, so any X in the run comes from a
 partition.
 
-.. list-table:: Sequence of the isolation check, cycles of run 010
+.. list-table:: Sequence of the isolation check, cycles of run 019
    :header-rows: 1
 
    * - Cycle
@@ -375,7 +388,7 @@ the rail is off, ``POWER`` must read ``OFF`` with the clamps closed and the part
 transfer may be accepted. After the clamps open only the control outputs are checked, because the partitions'
 datapath registers have no reset and may hold X, which the chains also bring to ``scan_out``.
 
-.. list-table:: Isolation check, run 010
+.. list-table:: Isolation check, run 019
    :header-rows: 1
 
    * - Design
@@ -386,15 +399,16 @@ datapath registers have no reset and may hold X, which the chains also bring to 
      - 22,250 cycles of every output and 14,710 register bits, 28 rounds of register reads while off, then 3,144
        cycles of control outputs
      - no X, pass
-     - 1 s
+     - 2 s
    * - Routed netlists of both levels
      - 22,250 cycles of every output and 14,710 flip-flops, then 3,144 cycles of control outputs
      - no X, pass
-     - 112 s
+     - 61 s
 
-The check was seen to fail at both levels with the clamp of partition 3's ``res_tvalid`` held open, which put X into
-the top's register of that output and on ``res_out3_tvalid``. That faulty input was made by hand and is not kept in
-``tests/`` or the Makefile, so the failure cannot be repeated from the checkout. The sign-off command's testbench
+The check fails with the clamp of partition 3's ``res_tvalid`` held open (``tests/cases/isolation/open_clamp.sv``),
+which puts X on the block's output ``res_out3_tvalid`` at cycle 18,169, the first cycle with ``VDD_SNS`` off. ``make
+check-isolation`` runs that case on the RTL after each good run and fails unless it fails with that message; in
+run 019 it did. The netlist run has no bad input of its own. The sign-off command's testbench
 never switches ``VDD_SNS`` off, and two clamp faults survived its mutants in run 010 (the enable of one clamp of
 partition 5 stuck open, and ``clamp_open[2]`` stuck at 1). The isolation check is the project's test for such
 faults.
