@@ -102,3 +102,26 @@ Release runs
 ``signoff run --release`` then ran on the same build at each level, into folders of their
 own (``build/signoff-release/niamey_chan`` and ``build/signoff-release/niamey``), with the
 pending list empty (commit ``8342152``) and ``runs/signoff.csv`` as this run wrote it.
+
+Both pass (``build/release-chan.log`` and ``build/release-top.log`` of the run's clone)::
+
+  niamey_chan:
+  PASS  slack        36 of 36 items passed, 761 s
+  PASS  drc          3 of 3 items passed, 2803 s
+  PASS  mutants      2 of 2 items passed, 2856 s
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS niamey_chan: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+  niamey:
+  PASS  slack        42 of 42 items passed, 611 s
+  PASS  mutants      2 of 2 items passed, 3623 s
+  PASS  drc          3 of 3 items passed, 8412 s
+          note: the deck ran on 884 of the die's 4420 windows; --seed draws others
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  record       23 of 23 items passed, 0 s
+  SIGNOFF PASS niamey: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The release runs give the same figures as the sign-off runs, and their ``record`` check
+finds every main figure within its bound of ``runs/signoff.csv``. The partition's release
+run took 2,856 s at four cores and the top's 8,412 s at five, beside the end of the
+top's sign-off. The same three mutants survive in the top's release run.
