@@ -404,6 +404,10 @@ output of each bad run is kept in a folder of its own under ``build/checks``, na
    * - ``check-isolation``
      - the RTL with the clamp of partition 3's ``res_tvalid`` held open (``tests/cases/isolation/open_clamp.sv``)
      - a ``FAIL cycle`` line of ``X on outputs`` with ``res_tvalid 0000x000``
+   * - ``check-isolation``
+     - the RTL with the enable of clamp 7 of partition 5 held at 1, as the sign-off command's surviving mutant 11
+       of run 019 holds it (``tests/cases/isolation/open_clamp_enable.sv``)
+     - ``FAIL cycle`` with ``X in 1 registers of the top`` (the top's ``chan_held``)
    * - ``check-xprop``
      - the register file's ``bvalid_q`` held unknown through its reset and then left to its own logic, as if it
        had no reset (``tests/cases/xprop/bvalid_reset.sv``)
