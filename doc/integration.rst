@@ -195,7 +195,8 @@ the neighbours must match at each corner comes with the hand-off constraints, as
      - 162.0 / 188.7
      - 138.0 / 159.2
 
-The early and late figures are the arrival with the 5% derate each way. ``clk_axil`` also has its divider gate's
+The early and late figures are the reference register's early and late arrival under the constraints'
+on-chip-variation derates, as the hand-off constraints' generator reads them. ``clk_axil`` also has its divider gate's
 latency (350.1 / 398.6 ps at SS), which the constraints take off a delay against ``clk_axil``, since the timer adds
 it to the generated clock itself. The partition's figures serve only its use alone; inside ``niamey`` the top
 balances its own tree to them.

@@ -133,9 +133,10 @@ states, so the top's ``VDD_SNS`` load is eight partitions, each at its own peak.
      - 732.6 mW
      - 019
 
-The top's own 38.0 mW are 24.0 mW internal, 13.5 mW switching and 0.5 mW leakage of its cells (6.5 mW of it in
-the clock tree) and about 6.0 mW of the power store's two SRAMs; the sign-off run gives the block 586.1 mW, of
-which 554.1 mW are in macros, the eight partitions at 68.51 mW each among them. Run 008, on the partition's
+The top's own 38.0 mW are 24.0 mW internal, 13.5 mW switching and 0.5 mW leakage; by kind, 6.5 mW in the clock
+tree, 11.4 mW in registers, 14.1 mW in combinational cells and 6.0 mW in the power store's two SRAMs. The sign-off
+run gives the block 586.1 mW, of which 554.1 mW are in macros: the eight partitions at 68.51 mW each and those two
+SRAMs. Run 008, on the partition's
 earlier outline, read 70.45 mW for a partition and run 010 38.0 mW for the top's own cells.
 
 .. list-table:: Partition power by kind, run 019
@@ -256,8 +257,7 @@ At the top, the partitions take ``VDD_SNS`` and return ``VSS`` through a grid of
 M7 and M8 carry those two nets alone, with an M7 strap of each every 2.5 um and the M8 bands beside their own net's
 pins (*Niamey-SIC floorplan and clocking*, section *Top power grid*; run 013). Run 010's grid, with one strap of
 each of the three nets every 12.5 um, read 3.58% and 3.46% there. In runs 017 and 019 every rail meets the top's
-share, the worst ``VDD`` and ``VSS`` points standing at clock buffers on the spine, where the trunk and the
-strips' tree put strong buffers beside one another.
+share, the worst ``VDD`` and ``VSS`` points standing at clock buffers on the spine.
 
 .. list-table:: The rails against the specification's limit, at 1.25 times peak
    :header-rows: 1

@@ -237,5 +237,5 @@ or partitions. Overflow and DRC are empty until routing is run.
      - +12.8 (partition), +4.9 (top)
      -
      - 0
-     - 60,597 / 64,745 placed
-     - 9,891 / 11,088
+     - 60,597 / 64,745 routed
+     - 9,891 / 11,088 (routed)
