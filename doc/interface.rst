@@ -175,8 +175,8 @@ core cycles of the write response.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4E53_0100
-     - identification
+     - 0x4E53_0101
+     - identification (0x4E53_0100 in release 1.0)
    * - 0x004
      - ``CHAN_ENABLE``
      - RW
@@ -224,11 +224,47 @@ core cycles of the write response.
      - see text
      - [0] ``sns_iso_ack``, [1] clamps closed, [2] partitions in reset, [6:4] sequencer state (0 ``RUN``,
        1 ``DRAIN``, 2 ``CLAMP``, 3 ``OFF``, 4 ``WAKE``, 5 ``OPEN``)
+   * - 0x028
+     - ``TURNAROUND``
+     - RO, cleared by a write (31:16)
+     - 0
+     - [15:0] ``LAST``, turnaround of the most recent CPI whose last residual has left, [31:16] ``LARGEST``,
+       the largest such figure since reset or since the last write to 0x028; both saturate at 0xFFFF. Not
+       present in release 1.0, where 0x028 reads 0
    * - 0x040 + 4c
      - ``LOAD<c>``
      - RW
      - 0
      - [23:0] diagonal loading of channel c
+
+Turnaround register
+~~~~~~~~~~~~~~~~~~~
+
+The turnaround of a CPI is counted in ``clk`` cycles from its start event to its end event, as the cycle number of
+the end event minus that of the start event.
+
+- The end event is the cycle in which the CPI's last residual is presented (``res_out<c>_tvalid`` and
+  ``res_out<c>_tlast`` high). The bursts of all member channels start in the same cycle, so they end together.
+- The start event is the later of two transfers: the reference's ``tlast`` symbol of the CPI, and the earliest
+  ``tlast`` cell among the CPI's member channels. A member's ``tlast`` cell of the CPI is its last ``tlast``
+  transfer before the CPI closes.
+
+This is the largest figure, over the member channels, of the time from the later of the channel's own last cell
+and the reference's last symbol to the channel's last residual, which is how the workload counts
+``turnaround_cycles``. Only the CPI's members count, however few they are. A channel that is disabled, waiting or
+discarding, or that left the join before the CPI closed, is not a member. A figure above 65,535 cycles is taken
+as 0xFFFF.
+
+``LAST`` takes a CPI's figure, and ``LARGEST`` the larger of its own value and that figure, at the ``clk`` edge
+that ends the cycle after the end event. A read returns the register as it stands before the edge at which its
+data is taken, so a read whose data is taken at any later edge returns the new figures. A CPI that never sends its last residual gives no figure: one dropped by a framing error, by
+the join closing in ``DRAIN``, or by a reset. A write to 0x028 clears ``LARGEST`` within four core cycles of its
+write response, whatever its data and byte strobes, and leaves ``LAST`` as it is. ``rst_n`` clears both fields. The
+power sequence does not: the CPIs closed before ``DRAIN`` send their last residuals and give their figures, the
+partial CPIs are dropped, and both fields keep their values through ``OFF``, ``WAKE`` and ``OPEN``.
+
+The reference model computes residuals only and does not model the registers. The testbench takes the expected
+figures from its own record of the port events, by the rule above.
 
 Meeting requests
 ~~~~~~~~~~~~~~~~
@@ -256,6 +292,20 @@ Meeting requests
      - a CPI whose cell 4,095 was issued before the join closed is processed; any other is dropped
    * - ``sns_iso_en`` falling before ``sns_iso_ack`` rises
      - the drain completes, the ack rises, and recovery follows at once if ``sns_pgood`` is high
+   * - A write to 0x028 whose clear acts in the core cycle in which a CPI's figure is taken
+     - the clear acts first: ``LARGEST`` takes that CPI's figure and ``LAST`` takes it as usual
+   * - A read of 0x028 whose data is taken at the edge at which a CPI's figure is taken
+     - both fields are returned from before that CPI; the two fields of a read always come from the same cycle
+   * - Two CPIs in flight at once (the turnaround is longer than the 8,192-cycle CPI interval)
+     - each is counted from its own start event, and their figures are taken in CPI order
+   * - A member channel that leaves the join after the CPI's close
+     - it stays a member of that CPI, and its ``tlast`` cell counts for the start event
+   * - A channel that leaves the join before the CPI's close, or rejoins at the next boundary
+     - it is not a member of that CPI, and its cells do not count for it
+   * - ``rst_n`` while CPIs are counted
+     - both fields read 0 after the reset; the CPIs in flight give no figure
+   * - A power sequence while CPIs are counted
+     - the CPIs closed before ``DRAIN`` give their figures; partial CPIs give none; both fields are kept
 
 Partition interface
 -------------------

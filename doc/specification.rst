@@ -110,6 +110,13 @@ Register file
    An AXI4-Lite slave on ``clk_axil`` holds the channel enables, the loading of each channel, ``PWR_SHIFT``, the
    stall limit, sticky status and CPI counters.
 
+Turnaround monitor
+   Added in release 1.1. It watches the stream ports and the closes, counts each CPI's turnaround by the rule in
+   *Niamey-SIC interface* (section *Turnaround register*), and gives the register file the last and the largest
+   figure. It counts the cycles since each channel's and the reference's last ``tlast`` transfer, and at a CPI's
+   close starts a count for the CPI from the later of the reference's and the earliest member's. Two CPIs can be in flight, so it keeps two
+   such counts.
+
 Power sequencer and clamps
    The sequencer drives the clamp enable, the partitions' reset ``chan_rst_n`` and ``sns_iso_ack``. Every
    partition output passes an AND gate with the inverted clamp enable in the always-on region.
