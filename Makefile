@@ -376,3 +376,4 @@ check-clock-tree: $(FLAT_TOP_INPUT) $(CHAN)/final.gds
 	exit $$status
 include flow/backend.mk
 include flow/handoff.mk
+include eco/turnaround/eco.mk

@@ -1,0 +1,33 @@
+# The turnaround register of release 1.1, as an ECO on release 1.0's routed top. The patches
+# apply to a copy of rtl/ and tb/; the released RTL, bench and flow scripts are not edited.
+
+ECO := build/eco/turnaround
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := eco/turnaround/rtl.patch $(wildcard eco/turnaround/bench.patch)
+
+.PHONY: eco-source eco-synth
+
+eco-source: $(ECO)/src.done
+eco-synth: $(ECO)/synth/synth.v $(ECO)/monitor/synth.v
+
+$(ECO)/src.sum: FORCE
+	@$(call fingerprint,$@,$(sort $(wildcard rtl/*/*.sv rtl/lib/sim/*.v tb/*.sv tb/*.svh)) $(ECO_PATCHES))
+$(ECO)/src.done: $(ECO)/src.sum
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 < $$patch || exit 1; done
+	touch $@
+
+# the patched top as synthesis makes it from scratch, which equivalence compares the ECO with
+$(ECO)/synth.sum: FORCE $(ECO)/src.done $(CHAN)/abstract.done
+	@$(call fingerprint,$@,$(sort $(wildcard $(ECO_SRC)/rtl/*/*.sv)) tools/synth.tcl flow/sdc/niamey_func.sdc \
+		$(CHAN)/niamey_chan_SS.lib $(CHAN)/niamey_chan.lef)
+$(ECO)/synth/synth.v: $(ECO)/synth.sum
+	RTL_DIR=$(ECO_SRC)/rtl $(SYNTHESIZE) niamey $(ECO)/synth > $(ECO)/synth.log 2>&1 || { tail -n 20 $(ECO)/synth.log; exit 1; }
+
+# the new unit alone, whose cells the ECO adds
+$(ECO)/monitor.sum: FORCE $(ECO)/src.done
+	@$(call fingerprint,$@,$(ECO_SRC)/rtl/top/niamey_turnaround.sv tools/eco_synth.tcl eco/turnaround/monitor.sdc)
+$(ECO)/monitor/synth.v: $(ECO)/monitor.sum
+	$(ECO_SYNTHESIZE) niamey_turnaround $(ECO_SRC)/rtl $(ECO)/monitor eco/turnaround/monitor.sdc \
+		> $(ECO)/monitor.log 2>&1 || { tail -n 20 $(ECO)/monitor.log; exit 1; }

@@ -1,0 +1,280 @@
+--- a/rtl/top/niamey.sv
++++ b/rtl/top/niamey.sv
+@@ -362,6 +362,9 @@
+   logic         hold_event;
+   logic         cpi_in_event;
+   logic         cpi_out_event;
++  logic [15:0]  turnaround_last;
++  logic [15:0]  turnaround_largest;
++  logic         turnaround_clear;
+ 
+   niamey_regfile u_regfile (
+     .clk(clk),
+@@ -399,6 +402,9 @@
+     .hold_event(hold_event),
+     .cpi_in_event(cpi_in_event),
+     .cpi_out_event(cpi_out_event),
++    .turnaround_last(turnaround_last),
++    .turnaround_largest(turnaround_largest),
++    .turnaround_clear(turnaround_clear),
+     .power_ack(sns_iso_ack),
+     .clamps_closed(clamps_closed),
+     .chan_in_reset(!chan_rst_n),
+@@ -418,6 +424,8 @@
+   logic [7:0]      code_write_code;
+   logic            code_write_last;
+   logic            code_write_busy;
++  logic            ref_take_valid;
++  logic            ref_take_last;
+   logic            close_valid;
+   logic [7:0]      close_cpi;
+   logic [7:0]      close_members;
+@@ -457,6 +465,8 @@
+     .code_write_code(code_write_code),
+     .code_write_last(code_write_last),
+     .code_write_busy(code_write_busy),
++    .ref_take_valid(ref_take_valid),
++    .ref_take_last(ref_take_last),
+     .close_valid(close_valid),
+     .close_cpi(close_cpi),
+     .close_members(close_members),
+@@ -555,6 +565,24 @@
+     .pivot_event(pivot_event)
+   );
+ 
++  // turnaround monitor
++  niamey_turnaround u_turnaround (
++    .clk(clk),
++    .rst_n(core_rst_n),
++    .lockstep_rst(lockstep_rst),
++    .axil_phase(axil_phase),
++    .take_last(take_last),
++    .ref_take_valid(ref_take_valid),
++    .ref_take_last(ref_take_last),
++    .close_valid(close_valid),
++    .close_members(close_members),
++    .res_tvalid(res_tvalid),
++    .res_tlast(res_tlast),
++    .clear(turnaround_clear),
++    .last(turnaround_last),
++    .largest(turnaround_largest)
++  );
++
+   // power store
+   logic        stat_code_valid;
+   logic [31:0] stat_code;
+--- a/rtl/top/niamey_regfile.sv
++++ b/rtl/top/niamey_regfile.sv
+@@ -41,6 +41,11 @@
+   input  logic         cpi_in_event,
+   input  logic         cpi_out_event,
+ 
++  // turnaround monitor
++  input  logic [15:0]  turnaround_last,
++  input  logic [15:0]  turnaround_largest,
++  output logic         turnaround_clear,
++
+   // power status
+   input  logic         power_ack,
+   input  logic         clamps_closed,
+@@ -48,7 +53,7 @@
+   input  logic [2:0]   power_state
+ );
+ 
+-  localparam logic [31:0] ID_VALUE = 32'h4E53_0100;
++  localparam logic [31:0] ID_VALUE = 32'h4E53_0101;
+ 
+   // core side: events wait until the next clk_axil edge takes them
+   localparam int EVENTS = 27;
+@@ -229,8 +234,10 @@
+       pivot_status <= '0;
+       overrun      <= '0;
+       count_clear  <= 1'b0;
++      turnaround_clear <= 1'b0;
+     end else begin
+       count_clear <= 1'b0;
++      turnaround_clear <= write_now && (write_word == 10'h00A);
+       if (write_now) begin
+         case (write_word)
+           10'h001: chan_enable <= 8'(merge(32'(chan_enable), write_data, strobe_mask));
+@@ -288,6 +295,7 @@
+       10'h007: read_value = {cpi_in_high, cpi_in_low};
+       10'h008: read_value = {cpi_out_high, cpi_out_low};
+       10'h009: read_value = {25'b0, power_state, 1'b0, chan_in_reset, clamps_closed, power_ack};
++      10'h00A: read_value = {turnaround_largest, turnaround_last};
+       default: begin
+         for (int c = 0; c < 8; c++) begin
+           if (read_word == 10'(16 + c)) begin
+--- a/rtl/top/niamey_turnaround.sv
++++ b/rtl/top/niamey_turnaround.sv
+@@ -0,0 +1,147 @@
++module niamey_turnaround (
++  input  logic        clk,
++  input  logic        rst_n,
++  input  logic        lockstep_rst,
++  input  logic        axil_phase,
++
++  // port events, each one register after the port
++  input  logic [7:0]  take_last,
++  input  logic        ref_take_valid,
++  input  logic        ref_take_last,
++  input  logic        close_valid,
++  input  logic [7:0]  close_members,
++  input  logic [7:0]  res_tvalid,
++  input  logic [7:0]  res_tlast,
++
++  // register file
++  input  logic        clear,
++  output logic [15:0] last,
++  output logic [15:0] largest
++);
++
++  localparam logic [15:0] FULL = 16'hFFFF;
++
++  // A channel's tlast reaches take_last two cycles after its port transfer, the reference's
++  // one cycle after, so each age restarts at the cycles already gone by.
++  localparam logic [15:0] CHAN_START = 16'd3;
++  localparam logic [15:0] REF_START = 16'd2;
++
++  function automatic logic [15:0] step(input logic [15:0] value);
++    return (value == FULL) ? FULL : value + 16'd1;
++  endfunction
++
++  // cycles since each stream's last tlast
++  logic [7:0][15:0] chan_age;
++  logic [15:0]      ref_age;
++
++  always_ff @(posedge clk) begin
++    for (int c = 0; c < 8; c++) begin
++      chan_age[c] <= take_last[c] ? CHAN_START : step(chan_age[c]);
++    end
++    ref_age <= (ref_take_valid && ref_take_last) ? REF_START : step(ref_age);
++  end
++
++  // At a close the members are taken one a cycle, keeping the oldest member's age; all ages
++  // advance together, so the comparison holds while the scan runs.
++  logic        scanning;
++  logic [2:0]  scan_chan;
++  logic [7:0]  scan_members;
++  logic [15:0] scan_oldest;
++  logic [15:0] scan_age;
++  logic        scan_done;
++
++  assign scan_age = scan_members[scan_chan] ? chan_age[scan_chan] : 16'd0;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n || lockstep_rst) begin
++      scanning  <= 1'b0;
++      scan_done <= 1'b0;
++      scan_chan <= '0;
++    end else begin
++      scan_done <= scanning && (scan_chan == 3'd7);
++      if (close_valid) begin
++        scanning  <= 1'b1;
++        scan_chan <= '0;
++      end else if (scanning) begin
++        scanning  <= (scan_chan != 3'd7);
++        scan_chan <= scan_chan + 3'd1;
++      end
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (close_valid) begin
++      scan_members <= close_members;
++      scan_oldest  <= '0;
++    end else if (scanning) begin
++      scan_oldest <= step((scan_age > scan_oldest) ? scan_age : scan_oldest);
++    end else begin
++      scan_oldest <= step(scan_oldest);
++    end
++  end
++
++  // the start is the later of the reference's tlast and the oldest member's
++  logic [15:0] start_age;
++
++  assign start_age = (ref_age < scan_oldest) ? ref_age : scan_oldest;
++
++  // two CPIs in flight, counted from their starts and finished in order
++  logic [1:0]       flight_valid;
++  logic [1:0][15:0] flight_age;
++  logic             write_slot;
++  logic             read_slot;
++  logic             burst_end;
++  logic             finish;
++  logic [15:0]      figure;
++
++  assign burst_end = |(res_tvalid & res_tlast);
++
++  always_ff @(posedge clk) begin
++    if (!rst_n || lockstep_rst) begin
++      flight_valid <= '0;
++      write_slot   <= 1'b0;
++      read_slot    <= 1'b0;
++      finish       <= 1'b0;
++    end else begin
++      finish <= burst_end && flight_valid[read_slot];
++      for (int s = 0; s < 2; s++) begin
++        if (scan_done && (write_slot == 1'(s))) begin
++          flight_valid[s] <= 1'b1;
++        end else if (burst_end && (read_slot == 1'(s))) begin
++          flight_valid[s] <= 1'b0;
++        end
++      end
++      if (scan_done) begin
++        write_slot <= !write_slot;
++      end
++      if (burst_end && flight_valid[read_slot]) begin
++        read_slot <= !read_slot;
++      end
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    for (int s = 0; s < 2; s++) begin
++      flight_age[s] <= (scan_done && (write_slot == 1'(s))) ? step(start_age) : step(flight_age[s]);
++    end
++    figure <= flight_age[read_slot];
++  end
++
++  // the clear is held for a whole clk_axil cycle, so act in its first core cycle only
++  logic clear_now;
++
++  assign clear_now = clear && !axil_phase;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      last    <= '0;
++      largest <= '0;
++    end else if (finish) begin
++      last    <= figure;
++      largest <= (clear_now || (figure > largest)) ? figure : largest;
++    end else if (clear_now) begin
++      largest <= '0;
++    end
++  end
++
++endmodule
+--- a/rtl/top/niamey_txref.sv
++++ b/rtl/top/niamey_txref.sv
+@@ -37,6 +37,10 @@
+   output logic              code_write_last,
+   input  logic              code_write_busy,
+ 
++  // the reference's accepted symbols, one cycle after the port
++  output logic              ref_take_valid,
++  output logic              ref_take_last,
++
+   // closes to the sequencer
+   output logic              close_valid,
+   output logic [7:0]        close_cpi,
+@@ -97,6 +101,9 @@
+   // intake takes at most one symbol every two cycles
+   assign reserved_next = reserved + 4'(accept) - 4'(issue);
+ 
++  assign ref_take_valid = intake_valid;
++  assign ref_take_last  = intake_last;
++
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       reserved     <= '0;
