@@ -31,3 +31,31 @@ $(ECO)/monitor.sum: FORCE $(ECO)/src.done
 $(ECO)/monitor/synth.v: $(ECO)/monitor.sum
 	$(ECO_SYNTHESIZE) niamey_turnaround $(ECO_SRC)/rtl $(ECO)/monitor eco/turnaround/monitor.sdc \
 		> $(ECO)/monitor.log 2>&1 || { tail -n 20 $(ECO)/monitor.log; exit 1; }
+
+# The ECO on the released top's routed database: the new cells and the released nets they
+# join, routed, then hold in each mode at FF, then the views that sign-off reads.
+ECO_FLOW := $(ECO)/flow
+ECO_SCRIPTS := eco/turnaround/edits.tcl $(FLOW_LIB) flow/niamey/setup.tcl
+.PHONY: eco-layout
+eco-layout: $(ECO_FLOW)/final.gds
+
+$(ECO_FLOW)/route.sum: FORCE $(TOP)/final.gds $(ECO)/synth/synth.v $(ECO)/monitor/synth.v
+	@$(call fingerprint,$@,$(TOP)/final.odb $(TOP)/scan_chains.tsv $(ECO)/monitor/synth.v \
+		$(ECO)/monitor/synth_registers.tsv $(ECO)/synth/synth_registers.tsv flow/sdc/niamey_flow.sdc \
+		eco/turnaround/layout.tcl eco/turnaround/regfile.tcl $(ECO_SCRIPTS))
+$(ECO_FLOW)/route.odb: $(ECO_FLOW)/route.sum
+	$(LAYOUT) -log $(ECO_FLOW)/layout.log eco/turnaround/layout.tcl
+
+$(ECO_FLOW)/hold.sum: FORCE $(ECO_FLOW)/route.odb
+	@$(call fingerprint,$@,$(ECO_FLOW)/route.odb eco/turnaround/hold.tcl $(ECO_SCRIPTS) \
+		flow/sdc/niamey_func.sdc flow/sdc/niamey_scan_shift.sdc)
+$(ECO_FLOW)/hold_scan_shift.odb: $(ECO_FLOW)/hold.sum
+	FLOW_MODE=func $(LAYOUT) -log $(ECO_FLOW)/hold_func.log eco/turnaround/hold.tcl
+	FLOW_MODE=scan_shift $(LAYOUT) -log $(ECO_FLOW)/hold_scan_shift.log eco/turnaround/hold.tcl
+
+$(ECO_FLOW)/final.sum: FORCE $(ECO_FLOW)/hold_scan_shift.odb $(CHAN)/final.gds
+	@$(call fingerprint,$@,$(ECO_FLOW)/hold_scan_shift.odb $(CHAN)/final.gds eco/turnaround/finish.tcl \
+		flow/lib/gds_pins.py $(FLOW_LIB) flow/niamey/setup.tcl flow/sdc/niamey_func.sdc)
+$(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.sum
+	$(LAYOUT) -log $(ECO_FLOW)/finish.log eco/turnaround/finish.tcl
+	$(PYTHON_EXE) flow/lib/gds_pins.py $(ECO_FLOW)/final_unpinned.gds $@ niamey
