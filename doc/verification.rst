@@ -101,6 +101,83 @@ cells of consecutive CPIs) and ``residual_gaps``. It also prints the two peak wi
 (the statistics pass and projection) after CPI 2's last cell, or at CPI 1's last residual if that comes first.
 The ``VDD`` window runs from there to CPI 1's last residual. The power run prints ``iso_ack_cycles``.
 
+Turnaround register (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds ``TURNAROUND`` as an ECO, and its bench is the bench above with a patch that the ECO applies to a
+copy, beside the patched RTL. The bench counts every figure itself, by the rule in *Niamey-SIC interface* (section
+*Turnaround register*), from the port events that it already records. The members of a CPI are the channels whose
+bursts end in its end event. For each member and for the reference, the CPI's ``tlast`` is taken as the latest
+``tlast`` transfer before the bursts start. That holds because the bursts start about 7,400 cycles after the close
+and a member's next ``tlast`` comes at least about 8,180 cycles after it, at the join's rate.
+
+From these figures the bench predicts the register: the figure is held from the second cycle after the end event,
+``LARGEST`` keeps the running maximum and ``rst_n`` clears both. A read is taken to return the register as it
+stood at some ``clk_axil`` edge from its acceptance to the cycle before ``rvalid``. When a figure is taken inside
+that span, either side is accepted, but never a mix of the two. A clear is taken to act between the write's
+handshake and the fourth cycle after its response. When a figure is taken inside that span, ``LARGEST`` may be the
+figure or 0, the next read settles which, and every later read must agree with it.
+
+.. list-table:: ``TURNAROUND`` checks by run
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - ``workload``
+     - 0 before the first CPI, both fields after each of the five CPIs (two CPIs are in flight throughout), and a
+       clear with no byte strobes between the first two figures, which reads ``LARGEST`` 0 with ``LAST`` kept
+   * - ``registers``
+     - ``ID`` 0x4E53_0101, 0 after reset and after a write of ones, then a sweep over eight CPIs after a reset, in
+       which channel 3 holds its ``tlast`` for 0 to 96 cycles so that the figures differ (11,481 to 11,578 cycles)
+   * - ``reset``
+     - ``ID`` 0x4E53_0101, and 0 in the first read after every reset, including the first from a random state,
+       the resets during accesses, a reset with figures held and the mid-traffic reset, which meets two CPIs in
+       flight. No figure follows until CPI 0 of the next run, whose figure must be exact.
+   * - ``power``
+     - the figures of CPIs 0 and 1 read in ``OFF``, both fields kept through the recovery, CPI 3's figure after a
+       withdrawn request, kept after an acknowledged one, and CPI 5's at the end
+   * - ``stall``
+     - both fields after each CPI: CPI 1 counts channel 2, which leaves after its close, and not the timed-out
+       channel 5 (10,799 cycles), CPI 2 counts neither (10,117 cycles), and CPI 3 counts both again (11,481 cycles)
+   * - ``framing``, ``reference``, ``fast``, ``pivot``
+     - both fields after the last CPI, and in ``pivot`` 0 after each case's reset
+
+The sweep in the registers run places one trial on each CPI's update edge, taken as the bursts start 4,095 cycles
+before their end. Reads go where that edge is a ``clk_axil`` edge and the figure is a new maximum, so that a mix
+would show in both fields. Clears use a different data word and byte strobes each time. The run fails when no read
+spans the update edge, when ``LARGEST`` is kept by a later clear than one that dropped it, or when the clears do
+not include both outcomes. On the patched RTL the results were:
+
+.. list-table:: Sweep results on the patched RTL
+   :header-rows: 1
+
+   * - Access
+     - Offset from the update edge (cycles)
+     - Result
+   * - read, by acceptance
+     - -2
+     - the value before the figure
+   * - read, by acceptance
+     - 0
+     - the figure
+   * - clear, by response
+     - -5, +1
+     - ``LARGEST`` takes the figure
+   * - clear, by response
+     - +2, +5, +6
+     - ``LARGEST`` is 0
+
+The read accepted two cycles early has its data taken at the update edge at the latest, and it returns the value
+from before the figure, as the specification requires. The cycle in which a clear acts cannot be seen at the ports.
+A clear that acts in the cycle of a figure, which the specification resolves in favour of the figure, therefore
+cannot be told apart from one that acts a cycle earlier. The bench checks the order of the outcomes and the bounds
+above, not that cycle.
+
+The ten runs take 564,215 cycles against 486,007 in release 1.0. In Verilator they took 20.6 s and 25.5 s together
+in two sign-off runs on a loaded machine, where release 1.0's took 16.2 s. On release 1.0's RTL the patched bench
+fails in the workload run with ``TURNAROUND after workload CPI 0: read LAST 0 LARGEST 0, expected LAST 11481
+LARGEST 11481`` and in the registers run with the ``ID`` and every figure.
+
 Not covered
 -----------
 
