@@ -644,3 +644,10 @@ datatype (251) to the drawn one (0), which the DRC deck and the top's wires read
 timing views are written from the routed database with its tree and extracted wires,
 one corner in each session, so that the top balances to the partition's own clock
 latency (244 to 264 ps from the clock pin at SS in the slow view).
+
+The top's final stage writes the same files from the database that its hold ECO left, with
+the partition's GDS in each of its eight places. Its timing report
+(``build/flow/niamey/final_report.txt``) is made last, once every file is written, under the
+flow's constraints with the clocks propagated and the extraction read back from its SPEF, so
+reading them cannot change what the stage hands on. On run 019's database the report reads
+setup +6.4 ps at SS, hold +6.6 ps at FF and hold +22.8 ps at SS.

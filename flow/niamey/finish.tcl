@@ -20,4 +20,9 @@ foreach flavour {R L SL} {
 lappend cell_layouts build/flow/niamey_chan/final.gds
 write_gds -tech $platform/KLayout/asap7.lyt -cells $cell_layouts -allow_empty {fakeram.*} \
     build/flow/$level/final_unpinned.gds
+
+# The report times the layout under the flow's constraints, read only once every file is
+# written. The extraction counts only once it is read back from its SPEF.
+read_built_constraints flow/sdc/${level}_flow.sdc
+read_spef build/flow/$level/final_SS.spef
 report_corners build/flow/$level/final_report.txt "$level final, extracted"
