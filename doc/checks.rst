@@ -408,6 +408,11 @@ output of each bad run is kept in a folder of its own under ``build/checks``, na
      - the RTL with the enable of clamp 7 of partition 5 held at 1, as the sign-off command's surviving mutant 11
        of run 019 holds it (``tests/cases/isolation/open_clamp_enable.sv``)
      - ``FAIL cycle`` with ``X in 1 registers of the top`` (the top's ``chan_held``)
+   * - ``check-isolation``
+     - the routed netlists with the output of the clamp gate of partition 3's ``res_tvalid``
+       (``g_edge[3].g_clamp[79].u_clamp/u_and``) forced to follow the gate's input from the partition, as an
+       enable held at 1 would (``tests/cases/isolation/open_clamp_netlist.sv``)
+     - a ``FAIL cycle`` line of ``X on outputs`` with ``res_tvalid 0000x000``
    * - ``check-xprop``
      - the register file's ``bvalid_q`` held unknown through its reset and then left to its own logic, as if it
        had no reset (``tests/cases/xprop/bvalid_reset.sv``)

@@ -411,7 +411,9 @@ check-isolation`` runs that case on the RTL after each good run and fails unless
 run 019 it did. A second case holds the enable of clamp 7 of partition 5 at 1, the fault of the sign-off
 command's surviving mutant 11 of run 019, and the check fails on it at cycle 18,169 with X in the top's
 ``chan_held`` (``tests/cases/isolation/open_clamp_enable.sv``, run on the build of run 019 after the release). The
-netlist run has no bad input of its own. The sign-off command's testbench
+netlist run has its own case, in which the output of the clamp gate of partition 3's ``res_tvalid`` in the routed top
+follows the partition's side (``tests/cases/isolation/open_clamp_netlist.sv``). On run 019's build it fails at
+cycle 18,170 with X on ``res_out3_tvalid`` and in the top's ``chan_held[321]``. The sign-off command's testbench
 never switches ``VDD_SNS`` off, and two clamp faults survived its mutants in run 010 (the enable of one clamp of
 partition 5 stuck open, and ``clamp_open[2]`` stuck at 1), and one in run 019 (the enable of clamp 7 of
 partition 5 held at 1). The isolation check is the project's test for such faults.
