@@ -96,11 +96,41 @@ $(HANDOFF)/niamey/SHA256SUMS: $(FLOW)/handoff_niamey.sum
 	tclsh tests/upf/names.tcl flow/upf/niamey.upf niamey $(RTL_DIR)
 	$(call handoff_copy,niamey)
 
+# The top's hand-off views against the routed block: each corner's Liberty against flat
+# timing of the same netlist and extraction, and the LEF's pins against the GDS and the
+# netlist. The bad inputs are copies with one setup table moved and one pin moved.
+VIEWS := $(CHECKS)/views
+VIEW_ENV = VIEW_OUT=$(VIEWS) VIEW_NETLIST=$(HANDOFF)/niamey/niamey.v FLAT_TOP_NETLIST=$(HANDOFF)/niamey/niamey.v \
+	FLAT_TOP_SPEF=$(HANDOFF)/niamey/niamey_CORNER.spef
+VIEW_PINS = $(PYTHON_EXE) flow/check/view_pins.py $(1) $(HANDOFF)/niamey/niamey.gds $(HANDOFF)/niamey/niamey.v \
+	$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt niamey
+.PHONY: check-views
+
+check-views: $(HANDOFF)/niamey/SHA256SUMS $(CHAN)/final.gds
+	mkdir -p $(VIEWS)
+	status=0; \
+	for corner in $(CORNERS); do \
+		timeout 1800 env $(VIEW_ENV) VIEW_SIDE=flat VIEW_CORNER=$$corner \
+			$(LAYOUT) -log $(VIEWS)/flat_$$corner.log flow/check/view_timing.tcl || status=1; \
+		timeout 600 env $(VIEW_ENV) VIEW_SIDE=view VIEW_CORNER=$$corner VIEW_LIBERTY=$(HANDOFF)/niamey/niamey_$$corner.lib \
+			$(LAYOUT) -log $(VIEWS)/view_$$corner.log flow/check/view_timing.tcl || status=1; \
+	done; \
+	$(call VIEW_PINS,$(HANDOFF)/niamey/niamey.lef) || status=1; \
+	tclsh tests/views/change_arc.tcl tests/cases/views/changed_arc.tsv $(HANDOFF)/niamey/niamey_SS.lib \
+		$(VIEWS)/changed_arc/niamey_SS.lib && \
+	$(call expect_failure,$(VIEWS)/changed_arc,$(VIEWS)/changed_arc/output.log,^FAIL cell_in0_tlast setup rise at .* over,\
+		timeout 600 env $(VIEW_ENV) VIEW_OUT=$(VIEWS)/changed_arc VIEW_REFERENCE=$(VIEWS)/flat_SS.tsv VIEW_SIDE=view \
+			VIEW_CORNER=SS VIEW_LIBERTY=$(VIEWS)/changed_arc/niamey_SS.lib $(LAYOUT) flow/check/view_timing.tcl) || status=1; \
+	tclsh tests/views/move_pin.tcl tests/cases/views/moved_pin.tsv $(HANDOFF)/niamey/niamey.lef $(VIEWS)/moved_pin/niamey.lef && \
+	$(call expect_failure,$(VIEWS)/moved_pin,$(VIEWS)/moved_pin/output.log,^FAIL M4: pin res_out0_tdata\[16\] is ,\
+		$(call VIEW_PINS,$(VIEWS)/moved_pin/niamey.lef)) || status=1; \
+	exit $$status
+
 # Sign-off from a clean build: every step runs, also after a failure, each into its own
 # log, and the target fails when any step failed. Steps joined by + run side by side:
 # the partition's sign-off beside the top's flow, the own checks beside the top's sign-off.
 SIGNOFF_STEPS := signoff-clean chan-views signoff-chan+top-views handoff \
-	signoff-top+checks+check-flat+check-clock-tree+check-upf
+	signoff-top+checks+check-flat+check-clock-tree+check-upf+check-views
 
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)/steps && rm -f $(SIGNOFF_OUT)/steps/*; \
