@@ -2,8 +2,9 @@ Niamey-SIC checks beside sign-off
 =================================
 
 The sign-off command does not shift the scan chains, switch ``VDD_SNS`` off, start the design from an unknown state
-or count threshold flavours, and it times the top with the partition as a timing view. Four checks of the project's
-own cover the first four, and two more time the block flat and measure its clock tree. Each runs from make, exits
+or count threshold flavours, and it times the top with the partition as a timing view and reads none of the top's
+hand-off views. Four checks of the project's own cover the first four, two more time the block flat and measure its
+clock tree, and one holds the top's views to its layout. Each runs from make, exits
 with 1 when its figure misses or when it cannot run (a missing file, a compile error, a crash, a time-out or a log
 without its result line), and leaves its log under ``build/checks``. Each target also runs its check on a bad
 input and fails unless that input fails too, as described under *Bad inputs* below. The simulations are four-state and use the
@@ -43,6 +44,11 @@ simulator's command line is kept in ``tools/``.
      - ``final.v`` and ``final_SS.spef`` or ``final_FF.spef`` of both levels
      - every register and SRAM clock pin is clocked, insertion delay is at most 595 ps and skew at most 100 ps,
        at SS and FF
+   * - ``check-views``
+     - the top's hand-off LEF and Liberty of each corner
+     - the top's hand-off folder, and ``final.v`` and the SPEF of each corner of the partition
+     - every port arc of each Liberty is within 8 ps of flat timing, and the LEF's pins match the GDS and the
+       netlist
 
 Scan shift
 ----------
@@ -381,6 +387,17 @@ leaf clock buffer ``clkbuf_leaf_66_clk`` (392 register clock pins without a cloc
 on the partition with a skew limit of 20 ps and on the same netlist without the leaf buffer (49 clock pins
 without a clock).
 
+Hand-off views
+--------------
+
+``flow/check/view_timing.tcl`` runs twice for each corner. Its flat session reads the block as the flat timing
+check does, with the constraints that the views were written with, and records every port arc. Its view session
+times the Liberty as a single cell under the same conditions and compares. ``flow/check/view_pins.py`` compares
+the LEF with the GDS and the netlist. *Niamey-SIC hand-off*, section *Checks of the top's views*, gives the
+conditions, the bound of 8 ps and how it is derived, and the results on run 019's hand-off (worst 6.0 ps at SS,
+4.4 ps at TT and 4.0 ps at FF, every pin as in the GDS and the netlist). The target takes about 70 s at four
+threads.
+
 Bad inputs
 ----------
 
@@ -431,6 +448,14 @@ output of each bad run is kept in a folder of its own under ``build/checks``, na
    * - ``check-clock-tree``
      - the routed partition alone at SS against an insertion limit of 100 ps (``CLOCK_INSERTION_LIMIT=100``)
      - ``insertion`` and the delay, then ``ps over 100.0 ps``
+   * - ``check-views``
+     - a copy of the top's SS Liberty whose setup table for a rising ``cell_in0_tlast`` is 20 ps longer
+       (``tests/cases/views/changed_arc.tsv``, applied by ``tests/views/change_arc.tcl``)
+     - ``FAIL cell_in0_tlast setup rise at`` and the figures, ending ``over 8.0 ps``
+   * - ``check-views``
+     - a copy of the top's LEF with the pin of ``res_out0_tdata[16]`` moved 0.048 um north, one M4 track
+       (``tests/cases/views/moved_pin.tsv``, applied by ``tests/views/move_pin.tcl``)
+     - ``FAIL M4: pin res_out0_tdata[16] is`` and both shapes
    * - ``check-chan``
      - the placed partition against a utilisation tolerance of 0 points (``FLOORPLAN_UTILISATION_TOLERANCE=0``)
      - ``FAIL utilisation`` and the figure

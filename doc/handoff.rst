@@ -57,8 +57,96 @@ corners loaded the fast view would get the slow corner's clock-to-output. The vi
 functional constraints less the inputs' driving cell, which would otherwise add the slow library's buffer to
 every arc of every corner (``flow/sdc/niamey_chan_view.sdc`` and ``flow/sdc/niamey_view.sdc``).
 
-The top's flow and its sign-off read the partition's LEF, timing views and GDS. No run of the project reads the
-top's own LEF and timing views, which are written for chip integration alone, so they are unchecked.
+The top's flow and its sign-off read the partition's LEF, timing views and GDS. The top's own LEF and timing views
+are written for chip integration, and ``make check-views`` holds them to the routed top, as the next section
+describes.
+
+Checks of the top's views
+-------------------------
+
+``make check-views`` reads the top's files from ``build/handoff/niamey/``, as ``make handoff`` delivers them. It
+fails when an arc of a timing view differs from flat timing by more than the bound below, when a port has an arc on
+one side only, or when a pin of the LEF differs from the GDS or the netlist.
+
+Each corner's Liberty is read as a single cell wired to the netlist's ports and timed as an integrator's timer
+reads it. The clock is at the ``clk`` pin, every input changes 0 ps after its rising edge, and no uncertainty is
+set. The same arcs are timed flat on the routed top's netlist and the SPEF of that corner, with the routed partition
+and its SPEF in each of the eight places, under the constraints that the views were written with and with the
+clocks propagated. An input's setup is the period less its setup slack and its hold is its hold slack negated, each
+for a rising and a falling input. An output's clock-to-output is its late and its early arrival, rising and
+falling. Both sides are timed at two conditions:
+
+* clock and data slews of 0 ps with 10 fF on every output, as the views were written and as the constraints load
+  the outputs
+* slews of 40 ps with 40 fF, which lies between the points of every table
+
+The views follow two conventions, which the flat side keeps. The clock-to-output arcs are written without the
+on-chip-variation derates, because a timer derates a cell's delay arcs itself, so they are compared with flat
+timing without derates. Setup and hold are written with the derates, because no timer adds them to a cell's
+checks, so they are compared with derates. ``rst_n``, ``sns_iso_en`` and ``sns_pgood`` are bounded by a path
+delay of one period that Liberty cannot hold. The views give them a plain setup to their synchronisers, and the
+flat side drops the path delay to time the same check. The integrator must keep that bound (*Niamey-SIC
+integration*, section *Reset and power*).
+
+A view and flat timing differ for two reasons:
+
+* The timer interpolates linearly between the points of a view's tables, where the delay bends. Between two points
+  a distance h apart the error is at most h²/8 times the curvature. The top's clock-to-output tables bend most
+  below 23 fF, which gives about 1.4 ps at SS between 5.76 and 23.04 fF, and the setup and hold tables have their
+  points at the slews compared. Ports whose paths stay in the top differ by at most 1.5 ps.
+* The top's views were written with the partition as its own views. A path that enters or leaves a partition (the
+  cell inputs, which go straight into a partition, and ``scan_out``, whose chains pass the partitions) takes one
+  arc of the partition's view, read at the slews that the top gives the partition's pins. The view also takes the
+  top's wire at a partition pin as a lumped load, where flat timing sees its resistance. The same boundary makes
+  hold inside a partition read 4 to 6 ps worse in flat timing than in the partition alone, which is why the
+  partition's clock stage repairs hold with 10 ps of margin (*Niamey-SIC floorplan and clocking*, section
+  *Partition clock tree*).
+
+The bound is the sum of the two, 2 ps for the top's tables and 6 ps for one partition boundary, so 8 ps at every
+corner. Every port of the partition is registered inside it, so no port arc of the top crosses a partition boundary
+twice. A larger difference means that a view no longer stands
+for the layout.
+
+.. list-table:: Worst difference of the top's views from flat timing, view less flat, run 019's hand-off (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Setup
+     - Hold
+     - Clock to output, late
+     - Clock to output, early
+     - Arcs compared
+   * - SS
+     - −6.0 (``cell_in3_tvalid``)
+     - +2.4 (``cell_in7_tdata[21]``)
+     - +5.7 (``scan_out[30]``)
+     - +2.4 (``scan_out[29]``)
+     - 5,914
+   * - TT
+     - −3.7 (``cell_in0_tdata[16]``)
+     - +1.8 (``cell_in7_tdata[9]``)
+     - +4.4 (``scan_out[12]``)
+     - +1.7 (``scan_out[29]``)
+     - 5,914
+   * - FF
+     - −4.0 (``cell_in3_tvalid``)
+     - +1.4 (``cell_in7_tdata[21]``)
+     - +3.5 (``scan_out[13]``)
+     - +1.2 (``scan_out[11]``)
+     - 5,914
+
+Every worst difference is at a port whose path crosses a partition boundary. The views read the cell inputs' setup
+up to 6.0 ps shorter than flat timing does, which is optimistic, and their hold and the clock-to-output of
+``scan_out`` longer, which is pessimistic. Ports without an arc in the views have none in flat timing either:
+``scan_in`` and ``scan_en``, which the functional constraints cut or hold, the inputs that no register reads, and
+the constant ``bresp`` and ``rresp``.
+
+The LEF is compared with the GDS through the kit's layer map. Every signal pin of the LEF must have, on its layer,
+exactly the GDS pin shapes under the labels of its name, and every labelled or unlabelled GDS pin shape must belong
+to a LEF pin. Supply pins have one label for each net and layer, so their shapes are compared layer by layer for all
+three nets, with each label on a shape of its own net. The LEF's size must be the GDS outline, and the LEF's signal
+pins must be the netlist's ports, with the same names and directions. On run 019's hand-off all 796 signal pins and
+11,009 pin shapes on seven layers match the GDS, and the 796 ports match the netlist.
 
 Constraints
 -----------
@@ -317,6 +405,8 @@ step, and the target fails when any step failed. The whole run takes hours.
      - flat timing and the clock tree of the whole block
    * - ``check-upf``
      - the UPF's names against the RTL
+   * - ``check-views``
+     - the top's hand-off LEF and Liberty against the routed top, as section *Checks of the top's views* describes
 
 The static IR drop of each rail is judged by the sign-off command and reported in ``report.json`` of each level's
 folder. The four-state isolation results are in ``build/checks/isolation`` and

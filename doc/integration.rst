@@ -301,7 +301,9 @@ Some results are estimates, and some checks covered only part of the design:
      - 669 of 46,516 compare points at the top and 1,614 of 42,123 in the partition rest on 20,000 random cycles
        rather than a proof, and the scan outputs are compared with ``scan_en`` = 0 only (run 019)
    * - The top's own LEF and timing views
-     - written for integration and read by no run of the project
+     - timed against flat timing of the routed block at two conditions of slew and load, within 8 ps (worst 6.0 ps
+       at SS), and the LEF's pins compared with the GDS and the netlist (*Niamey-SIC hand-off*, section *Checks of
+       the top's views*)
 
 Rebuilding the hand-off
 -----------------------
