@@ -419,7 +419,9 @@ insertion of 553.3 and 396.5 ps.
 
 In the partition, each SRAM's clock buffer is moved under the nearest M5 strap pair over a
 row, since at the SRAM's pin it stood at a row end past the last strap, where its current
-ran along the M1 and M2 rails alone (*Niamey-SIC power*, section *Static drop*).
+ran along the M1 and M2 rails alone (*Niamey-SIC power*, section *Static drop*). The pairs'
+centres are read from the grid in the database, midway between each VSS strap and the VDD
+strap beside it, so they follow any change of the straps' width, spacing or pitch.
 
 Scan chains
 -----------

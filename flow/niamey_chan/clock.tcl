@@ -34,16 +34,31 @@ attach_macro_clocks $detached SS
 # rails alone: 0.91% static drop on VSS against the 0.8% share (run 016). A strap pair at
 # each keep-out instead took M5 tracks from the SRAMs' pin channels, and the global routes
 # overflowed on 6,734 tracks against 3,876 before.
-proc vss_strap_centres {block} {
+# Each pair's centre is taken from the straps as built, midway between a VSS strap and the
+# VDD strap nearest it.
+proc strap_centres {block net} {
     set m5 [[$block getTech] findLayer M5]
-    set pairs {}
-    foreach swire [[$block findNet VSS] getSWires] {
+    set centres {}
+    foreach swire [[$block findNet $net] getSWires] {
         foreach box [$swire getWires] {
             if {[$box isVia] || [$box getTechLayer] ne $m5 || [$box getWireShapeType] ne "STRIPE"} continue
-            lappend pairs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend centres [expr {([$box xMin] + [$box xMax]) / 2}]
         }
     }
-    lsort -integer -unique $pairs
+    lsort -integer -unique $centres
+}
+proc strap_pair_centres {block} {
+    set power [strap_centres $block VDD]
+    set pairs {}
+    foreach ground [strap_centres $block VSS] {
+        set nearest ""
+        foreach strap $power {
+            if {$nearest eq "" || abs($strap - $ground) < abs($nearest - $ground)} { set nearest $strap }
+        }
+        if {$nearest eq ""} { error "no VDD strap on M5 beside the VSS strap at $ground" }
+        lappend pairs [expr {($ground + $nearest) / 2}]
+    }
+    return $pairs
 }
 proc row_at {block x y} {
     foreach row [$block getRows] {
@@ -53,8 +68,7 @@ proc row_at {block x y} {
     return 0
 }
 set block [ord::get_db_block]
-set strap_x [vss_strap_centres $block]
-set pair_centre [ord::microns_to_dbu 0.096]
+set pair_centres [strap_pair_centres $block]
 set moved [dict create]
 foreach entry $detached {
     lassign $entry inst pin
@@ -67,8 +81,7 @@ foreach entry $detached {
     set width [[$driver getMaster] getWidth]
     set height [[$driver getMaster] getHeight]
     set best ""
-    foreach strap $strap_x {
-        set centre [expr {$strap + $pair_centre}]
+    foreach centre $pair_centres {
         set left [expr {$centre - $width / 2}]
         if {![row_at $block $left [expr {$y + $height / 2}]] ||
             ![row_at $block [expr {$left + $width}] [expr {$y + $height / 2}]]} continue
