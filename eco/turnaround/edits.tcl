@@ -7,7 +7,7 @@ set ::eco_released_nets [dict create]
 
 proc note_released {} {
     foreach inst [[ord::get_db_block] getInsts] {
-        dict set ::eco_released [$inst getName] 1
+        dict set ::eco_released [plain [$inst getName]] 1
     }
     foreach net [[ord::get_db_block] getNets] {
         dict set ::eco_released_nets [$net getName] 1
@@ -15,15 +15,21 @@ proc note_released {} {
 }
 
 proc is_released {inst} {
-    dict exists $::eco_released [$inst getName]
+    dict exists $::eco_released [plain [$inst getName]]
 }
 
 proc is_released_net {net} {
     dict exists $::eco_released_nets [$net getName]
 }
 
+# Names are compared without escapes: the timer escapes brackets that the database may
+# keep plain.
+proc plain {name} {
+    string map {\\ ""} $name
+}
+
 proc is_added_name {name} {
-    expr {$name ne "" && ![dict exists $::eco_released $name]}
+    expr {$name ne "" && ![dict exists $::eco_released [plain $name]]}
 }
 
 # the ECO's own cells, by name, so that a later stage tells them from the released ones
@@ -44,7 +50,7 @@ proc read_added {file} {
     close $handle
     set ::eco_released [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![dict exists $added [$inst getName]]} { dict set ::eco_released [$inst getName] 1 }
+        if {![dict exists $added [$inst getName]]} { dict set ::eco_released [plain [$inst getName]] 1 }
     }
 }
 

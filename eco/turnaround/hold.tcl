@@ -16,12 +16,15 @@ read_extraction $out/hold_${mode}_FF.spef
 read_built_constraints flow/sdc/niamey_$mode.sdc
 set before [worst_slack -min]
 
-# The session read the new scan links up to 12 ps better than sign-off did, so the new
-# paths keep 10 ps in hand; a buffer costs them no setup.
+# The session read the new paths up to 18 ps better than sign-off did, most on scan links
+# between clock leaves, so those keep 25 ps in hand, where a buffer costs no setup, and the
+# functional paths 10 ps.
 set margin 10.0
+set scan_margin 25.0
 set endpoints {}
-foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay min -slack_max $scan_margin -group_path_count 1000 -endpoint_path_count 1] {
     set end [get_property $path endpoint]
+    if {[get_property $path slack] >= $margin && ![string match */SI [get_full_name $end]]} continue
     set start [get_property $path startpoint]
     if {[llength [get_pins -quiet [get_full_name $end]]] == 0} continue
     set end_cell [get_full_name [[get_pins [get_full_name $end]] instance]]

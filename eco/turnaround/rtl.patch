@@ -107,7 +107,7 @@
            if (read_word == 10'(16 + c)) begin
 --- a/rtl/top/niamey_turnaround.sv
 +++ b/rtl/top/niamey_turnaround.sv
-@@ -0,0 +1,147 @@
+@@ -0,0 +1,153 @@
 +module niamey_turnaround (
 +  input  logic        clk,
 +  input  logic        rst_n,
@@ -152,23 +152,27 @@
 +  end
 +
 +  // At a close the members are taken one a cycle, keeping the oldest member's age; all ages
-+  // advance together, so the comparison holds while the scan runs.
++  // advance together, so the comparison holds while the scan runs. The member's age is taken
++  // a cycle before it is compared, so the oldest is a cycle old too, and so is the
++  // reference's age that the start takes.
 +  logic        scanning;
++  logic        comparing;
 +  logic [2:0]  scan_chan;
 +  logic [7:0]  scan_members;
-+  logic [15:0] scan_oldest;
 +  logic [15:0] scan_age;
++  logic [15:0] scan_oldest;
++  logic [15:0] ref_age_before;
 +  logic        scan_done;
-+
-+  assign scan_age = scan_members[scan_chan] ? chan_age[scan_chan] : 16'd0;
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n || lockstep_rst) begin
 +      scanning  <= 1'b0;
++      comparing <= 1'b0;
 +      scan_done <= 1'b0;
 +      scan_chan <= '0;
 +    end else begin
-+      scan_done <= scanning && (scan_chan == 3'd7);
++      comparing <= scanning;
++      scan_done <= comparing && !scanning;
 +      if (close_valid) begin
 +        scanning  <= 1'b1;
 +        scan_chan <= '0;
@@ -180,10 +184,12 @@
 +  end
 +
 +  always_ff @(posedge clk) begin
++    scan_age       <= scan_members[scan_chan] ? chan_age[scan_chan] : 16'd0;
++    ref_age_before <= ref_age;
 +    if (close_valid) begin
 +      scan_members <= close_members;
 +      scan_oldest  <= '0;
-+    end else if (scanning) begin
++    end else if (comparing) begin
 +      scan_oldest <= step((scan_age > scan_oldest) ? scan_age : scan_oldest);
 +    end else begin
 +      scan_oldest <= step(scan_oldest);
@@ -191,9 +197,9 @@
 +  end
 +
 +  // the start is the later of the reference's tlast and the oldest member's
-+  logic [15:0] start_age;
++  logic [15:0] start_before;
 +
-+  assign start_age = (ref_age < scan_oldest) ? ref_age : scan_oldest;
++  assign start_before = (ref_age_before < scan_oldest) ? ref_age_before : scan_oldest;
 +
 +  // two CPIs in flight, counted from their starts and finished in order
 +  logic [1:0]       flight_valid;
@@ -232,7 +238,7 @@
 +
 +  always_ff @(posedge clk) begin
 +    for (int s = 0; s < 2; s++) begin
-+      flight_age[s] <= (scan_done && (write_slot == 1'(s))) ? step(start_age) : step(flight_age[s]);
++      flight_age[s] <= (scan_done && (write_slot == 1'(s))) ? step(step(start_before)) : step(flight_age[s]);
 +    end
 +    figure <= flight_age[read_slot];
 +  end
