@@ -55,7 +55,7 @@ $(ECO_FLOW)/hold_scan_shift.odb: $(ECO_FLOW)/hold.sum
 
 $(ECO_FLOW)/final.sum: FORCE $(ECO_FLOW)/hold_scan_shift.odb $(CHAN)/final.gds
 	@$(call fingerprint,$@,$(ECO_FLOW)/hold_scan_shift.odb $(CHAN)/final.gds eco/turnaround/finish.tcl \
-		flow/lib/gds_pins.py $(FLOW_LIB) flow/niamey/setup.tcl flow/sdc/niamey_func.sdc)
+		flow/lib/gds_pins.py $(FLOW_LIB) flow/niamey/setup.tcl flow/sdc/niamey_flow.sdc)
 $(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.sum
 	$(LAYOUT) -log $(ECO_FLOW)/finish.log eco/turnaround/finish.tcl
 	$(PYTHON_EXE) flow/lib/gds_pins.py $(ECO_FLOW)/final_unpinned.gds $@ niamey

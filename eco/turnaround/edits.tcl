@@ -42,6 +42,9 @@ proc write_added {file} {
 }
 
 proc read_added {file} {
+    foreach net [[ord::get_db_block] getNets] {
+        dict set ::eco_released_nets [$net getName] 1
+    }
     set handle [open $file]
     set added [dict create]
     foreach name [split [string trim [read $handle]] \n] {
@@ -103,8 +106,10 @@ proc new_cell {master name location} {
     if {$cell eq "NULL"} { error "eco: no master $master" }
     if {[$block findInst $name] ne "NULL"} { error "eco: instance $name exists" }
     set inst [odb::dbInst_create $block $cell $name]
+    # a cell given a place stays by the released cell it joins
     if {$location ne ""} {
         $inst setLocation {*}$location
+        $inst setPlacementStatus PLACED
     }
     lappend ::eco_added $inst
     return $inst
@@ -209,9 +214,9 @@ proc unplaced {inst} {
 }
 
 # Unplaced new cells start at the mean of the pins they share a net with, released pins
-# fixed, a few rounds over; the legaliser then takes them to free sites with every
-# released cell locked.
-proc place_new_cells {rounds} {
+# fixed, a few rounds over, and no further west than the given edge; the legaliser then
+# takes them to free sites with every released cell locked.
+proc place_new_cells {rounds west_edge} {
     set fresh [lsearch -all -inline -not -exact [lmap inst $::eco_added { expr {[unplaced $inst] ? $inst : ""} }] ""]
     set where [dict create]
     foreach inst $::eco_added {
@@ -238,7 +243,9 @@ proc place_new_cells {rounds} {
                     incr count
                 }
             }
-            if {$count} { dict set where $inst [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] }
+            if {$count} {
+                dict set where $inst [list [expr {max($sum_x / $count, $west_edge)}] [expr {$sum_y / $count}]]
+            }
         }
     }
     foreach inst $fresh {
@@ -247,6 +254,10 @@ proc place_new_cells {rounds} {
         $inst setLocation [expr {int($x)}] [expr {int($y)}]
         $inst setPlacementStatus PLACED
     }
+
+    # Spread by the placer over the free room, the released cells fixed: drawn together
+    # the cells piled up and the route failed in that spot (1,380 markers).
+    global_placement -incremental -routability_driven -density $::place_density
     legalise_new_cells
     return [llength $fresh]
 }
@@ -257,6 +268,18 @@ proc lock_released {} {
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[is_released $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    return $locked
+}
+
+# every placed cell, the ECO's own ones too, for a later round that only adds cells
+proc lock_placed {} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -297,9 +320,8 @@ proc free_released {} {
     }
 }
 
-# Each new register takes the clock leaf, and the scan enable net, of the nearest released
-# register on an ungated leaf of its clock, at most a few new ones a leaf.
-proc hang_on_leaves {registers leaves per_leaf} {
+# The registers on the given leaves, as {instance leaf_net x y}
+proc leaf_sinks {leaves} {
     set sinks {}
     foreach leaf $leaves {
         set net NULL
@@ -309,13 +331,63 @@ proc hang_on_leaves {registers leaves per_leaf} {
         if {$net eq "NULL"} continue
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [string match SDFH* [[$inst getMaster] getName]]
-                    && [lsearch -exact $::eco_added $inst] < 0} {
+            if {[$iterm isInputSignal] && [string match SDFH* [[$inst getMaster] getName]] && [is_released $inst]} {
                 lappend sinks [list $inst $net {*}[centre $inst]]
             }
         }
     }
-    if {![llength $sinks]} { error "eco: no registers on the leaves given" }
+    return $sinks
+}
+
+# the released register on the given leaves nearest the registers' centre
+proc nearest_sink {sinks registers} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $registers {
+        lassign [centre $inst] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {$sum_x / [llength $registers]}]
+    set y [expr {$sum_y / [llength $registers]}]
+    set best ""
+    set best_distance inf
+    foreach sink $sinks {
+        set distance [expr {abs([lindex $sink 2] - $x) + abs([lindex $sink 3] - $y)}]
+        if {$distance < $best_distance} {
+            set best [lindex $sink 0]
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# Of the sinks within reach of a point, those clocked within a window around their median
+# arrival at the corner: the new registers time paths among themselves and with their
+# neighbours.
+proc sinks_in_window {sinks x y reach window corner} {
+    set near {}
+    foreach sink $sinks {
+        lassign $sink inst net sx sy
+        if {abs($sx - $x) + abs($sy - $y) > [ord::microns_to_dbu $reach]} continue
+        lappend near [list {*}$sink [pin_arrival [get_pins [get_full_name $inst]/CLK] $corner]]
+    }
+    if {![llength $near]} { error "eco: no register on the leaves within $reach um" }
+    set times [lsort -real [lmap sink $near { lindex $sink 4 }]]
+    set median [lindex $times [expr {[llength $times] / 2}]]
+    set kept {}
+    foreach sink $near {
+        if {abs([lindex $sink 4] - $median) <= $window} { lappend kept $sink }
+    }
+    puts [format "eco: %d of %d registers within %.0f um clocked %.1f ps, %.0f ps either side" \
+        [llength $kept] [llength $near] $reach $median $window]
+    return $kept
+}
+
+# Each new register takes the clock leaf of the nearest sink, at most a few new ones a
+# leaf, so that no leaf gains more than a short stub and a few pins. Eight to a leaf, the
+# new registers were clocked up to 70 ps apart.
+proc hang_on_leaves {registers sinks per_leaf} {
     set load [dict create]
     foreach register $registers {
         lassign [centre $register] x y
@@ -333,61 +405,53 @@ proc hang_on_leaves {registers leaves per_leaf} {
         if {$best eq ""} { error "eco: no leaf left for [$register getName]" }
         lassign $best inst net
         [$register findITerm CLK] connect $net
-        [$register findITerm SE] connect [pin_net $inst SE]
         touch $net
-        touch [pin_net $inst SE]
         dict incr load $net
     }
+    puts "eco: [llength $registers] registers on [dict size $load] leaves"
     return [dict size $load]
 }
 
-# The new registers go into the released chain between the two linked registers nearest
-# to them, in a path that visits them nearest first.
+# Scan enable for the new registers through a buffer of their own beside a released
+# register near them, whose enable net gains that one pin; repair then builds the new net's
+# tree. A buffer from each neighbour's net took long stubs onto 88 released nets, and
+# their slew to 454 ps.
+proc buffer_scan_enable {registers anchor name} {
+    set enable [pin_net $anchor SE]
+    touch $enable
+    set output [add_gate BUFx4_ASAP7_75t_R $name [corner_of $anchor] [list A $enable]]
+    foreach register $registers {
+        [$register findITerm SE] connect $output
+    }
+    return $output
+}
+
+# The new registers go into the released chains, in a path that visits them nearest first.
 proc stitch_new_flops {registers chains_in chains_out} {
-    set block [ord::get_db_block]
-    set links {}
+    set links [dict create]
     set handle [open $chains_in]
     gets $handle
     set previous {}
     while {[gets $handle line] >= 0} {
         lassign [split $line \t] chain position name
         if {[llength $previous] && [lindex $previous 0] == $chain} {
-            lappend links [list $chain [lindex $previous 1] $name]
+            dict lappend links $chain [list [lindex $previous 1] $name]
         }
         set previous [list $chain $name]
     }
     close $handle
 
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach register $registers {
-        lassign [centre $register] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-    }
-    set mean_x [expr {$sum_x / [llength $registers]}]
-    set mean_y [expr {$sum_y / [llength $registers]}]
-    set best ""
-    set best_distance inf
-    foreach link $links {
-        lassign [centre [released [lindex $link 1]]] x y
-        set distance [expr {abs($x - $mean_x) + abs($y - $mean_y)}]
-        if {$distance < $best_distance} {
-            set best $link
-            set best_distance $distance
-        }
-    }
-    lassign $best chain from to
-    set from [released $from]
-    set to [released $to]
-
     # a link between registers on one clock leaf sees no skew, so the path takes every
     # register of a leaf before it moves on to the nearest other leaf
     set order {}
-    set left $registers
-    lassign [centre $from] here_x here_y
-    set here_clock [pin_net $from CLK]
+    set left [lsort -integer -index 1 [lmap register $registers { list $register {*}[centre $register] }]]
+    set left [lmap entry $left { lindex $entry 0 }]
+    set next [lindex $left 0]
     while {[llength $left]} {
+        lappend order $next
+        set left [lsearch -all -inline -not -exact $left $next]
+        lassign [centre $next] here_x here_y
+        set here_clock [pin_net $next CLK]
         set next ""
         set next_distance inf
         foreach register $left {
@@ -399,24 +463,46 @@ proc stitch_new_flops {registers chains_in chains_out} {
                 set next_distance $distance
             }
         }
-        lappend order $next
-        set left [lsearch -all -inline -not -exact $left $next]
-        lassign [centre $next] here_x here_y
-        set here_clock [pin_net $next CLK]
     }
 
-    set previous [pin_net $from QN]
-    touch $previous
-    foreach register $order {
-        [$register findITerm SI] connect $previous
-        set previous [pin_net $register QN]
+    # The path is cut into one part for each chain, so the chains stay equal in length;
+    # each part goes between the two linked registers of its chain nearest to it.
+    set chains [lsort -integer [dict keys $links]]
+    set inserted [dict create]
+    set count [llength $order]
+    for {set index 0} {$index < [llength $chains]} {incr index} {
+        set chain [lindex $chains $index]
+        set part [lrange $order [expr {$index * $count / [llength $chains]}] [expr {($index + 1) * $count / [llength $chains] - 1}]]
+        lassign [centre [lindex $part 0]] first_x first_y
+        lassign [centre [lindex $part end]] last_x last_y
+        set best ""
+        set best_distance inf
+        foreach link [dict get $links $chain] {
+            lassign [centre [released [lindex $link 0]]] fx fy
+            lassign [centre [released [lindex $link 1]]] tx ty
+            set distance [expr {abs($fx - $first_x) + abs($fy - $first_y) + abs($tx - $last_x) + abs($ty - $last_y)}]
+            if {$distance < $best_distance} {
+                set best $link
+                set best_distance $distance
+            }
+        }
+        lassign $best from to
+        set from [released $from]
+        set to [released $to]
+        set previous [pin_net $from QN]
+        touch $previous
+        foreach register $part {
+            [$register findITerm SI] connect $previous
+            set previous [pin_net $register QN]
+        }
+        set input [$to findITerm SI]
+        touch [$input getNet]
+        $input disconnect
+        $input connect $previous
+        dict set inserted [$from getName] [lmap register $part { escaped [$register getName] }]
+        puts "eco: [llength $part] registers into chain $chain between [$from getName] and [$to getName]"
     }
-    set input [$to findITerm SI]
-    touch [$input getNet]
-    $input disconnect
-    $input connect $previous
 
-    set names [lmap register $order { escaped [$register getName] }]
     set handle [open $chains_in]
     set output [open $chains_out w]
     puts $output [gets $handle]
@@ -430,29 +516,65 @@ proc stitch_new_flops {registers chains_in chains_out} {
         }
         puts $output "$line_chain\t$position\t$name"
         incr position
-        if {$line_chain == $chain && $name eq [$from getName]} {
-            foreach new $names {
-                puts $output "$chain\t$position\t$new"
+        if {[dict exists $inserted $name]} {
+            foreach new [dict get $inserted $name] {
+                puts $output "$line_chain\t$position\t$new"
                 incr position
             }
         }
     }
     close $handle
     close $output
-    puts "eco: [llength $order] registers into chain $chain between [$from getName] and [$to getName]"
-    return $chain
 }
 
 # Nets held against the router: each wire is taken off its net and its shapes stand in as
 # special wiring, which the routers route around and never move; afterwards the wire goes
 # back. The router otherwise moves sound wires to make way, the clock trunk's among them.
+# A net with wire on the lower layers over a new cell is left free, so that the router can
+# make way for the cell's pins.
+proc new_cell_buckets {} {
+    set buckets [dict create]
+    set step [ord::microns_to_dbu 5.0]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[is_released $inst]} continue
+        set box [$inst getBBox]
+        for {set x [expr {[$box xMin] / $step}]} {$x <= [$box xMax] / $step} {incr x} {
+            for {set y [expr {[$box yMin] / $step}]} {$y <= [$box yMax] / $step} {incr y} {
+                dict set buckets $x,$y 1
+            }
+        }
+    }
+    return $buckets
+}
+
+proc over_new_cell {buckets shape} {
+    if {[[$shape getTechLayer] getName] ni {M1 M2 M3}} { return 0 }
+    set step [ord::microns_to_dbu 5.0]
+    for {set x [expr {[$shape xMin] / $step - 1}]} {$x <= [$shape xMax] / $step + 1} {incr x} {
+        for {set y [expr {[$shape yMin] / $step - 1}]} {$y <= [$shape yMax] / $step + 1} {incr y} {
+            if {[dict exists $buckets $x,$y]} { return 1 }
+        }
+    }
+    return 0
+}
+
 proc hold_wires {nets} {
     set held {}
     set shape [odb::new_dbShape]
     set walk [odb::new_dbWireShapeItr]
+    set buckets [new_cell_buckets]
     foreach net $nets {
         set wire [$net getWire]
         if {$wire eq "NULL"} continue
+        set free 0
+        $walk begin $wire
+        while {[$walk next $shape]} {
+            if {![$shape isVia] && [over_new_cell $buckets $shape]} {
+                set free 1
+                break
+            }
+        }
+        if {$free} continue
         set special [odb::dbSWire_create $net ROUTED]
         $walk begin $wire
         while {[$walk next $shape]} {
@@ -481,4 +603,29 @@ proc release_wires {held} {
         $net clearSpecial
         $wire attach $net
     }
+}
+
+# Global routing keeps every released route and only adds the new nets' guides; with its
+# usual rounds against overflow it moved released nets, whose wires the router then laid
+# anew. The router still moves sound wires to make way, which took the partitions' clock
+# 8 ps earlier through the trunk, so the released clock nets (and the trunk's nets, which
+# have their own rule) are held.
+proc route_eco {drc_file top_layer} {
+    set clock_nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        set clock_like [expr {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"}]
+        if {$clock_like && [is_released_net $net] && [lsearch -exact $::eco_touched $net] < 0} {
+            lappend clock_nets $net
+        }
+    }
+    set held [hold_wires $clock_nets]
+    puts "eco: [llength $held] released clock and trunk nets held"
+    detailed_placement
+    global_route -end_incremental -congestion_iterations 0 -allow_congestion
+    detailed_route -output_drc $drc_file -top_routing_layer $top_layer
+    release_wires $held
+    filler_placement [concat [fill_masters decap] [fill_masters filler]]
+    global_connect
+    check_placement
+    check_supplies
 }

@@ -21,5 +21,7 @@ foreach flavour {R L SL} {
 lappend cell_layouts build/flow/niamey_chan/final.gds
 write_gds -tech $platform/KLayout/asap7.lyt -cells $cell_layouts -allow_empty {fakeram.*} $out/final_unpinned.gds
 
-read_built_constraints flow/sdc/${level}_func.sdc
+# the report times the layout as the released top's does, once every file is written
+read_built_constraints flow/sdc/${level}_flow.sdc
+read_spef $out/final_SS.spef
 report_corners $out/final_report.txt "$level with the turnaround ECO, extracted"

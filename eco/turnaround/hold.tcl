@@ -15,43 +15,50 @@ read_added $out/added.txt
 read_extraction $out/hold_${mode}_FF.spef
 read_built_constraints flow/sdc/niamey_$mode.sdc
 set before [worst_slack -min]
+set_layers $signal_top
+dont_use_cells
 
 # The session read the new paths up to 18 ps better than sign-off did, most on scan links
 # between clock leaves, so those keep 25 ps in hand, where a buffer costs no setup, and the
-# functional paths 10 ps.
+# functional paths 10 ps. A link between distant leaves needs more than one buffer, so the
+# search runs again on the new routes, at most three rounds.
 set margin 10.0
 set scan_margin 25.0
-set endpoints {}
-foreach path [find_timing_paths -path_delay min -slack_max $scan_margin -group_path_count 1000 -endpoint_path_count 1] {
-    set end [get_property $path endpoint]
-    if {[get_property $path slack] >= $margin && ![string match */SI [get_full_name $end]]} continue
-    set start [get_property $path startpoint]
-    if {[llength [get_pins -quiet [get_full_name $end]]] == 0} continue
-    set end_cell [get_full_name [[get_pins [get_full_name $end]] instance]]
-    set start_cell [expr {[llength [get_pins -quiet [get_full_name $start]]] ? [get_full_name [[get_pins [get_full_name $start]] instance]] : ""}]
-    if {![is_added_name $end_cell] && ![is_added_name $start_cell]} continue
-    lappend endpoints [get_full_name $end]
-}
-set endpoints [lsort -unique $endpoints]
+set buffers 0
+for {set round 0} {$round < 3} {incr round} {
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay min -slack_max $scan_margin -group_path_count 1000 -endpoint_path_count 1] {
+        set end [get_property $path endpoint]
+        set start [get_property $path startpoint]
+        if {[get_property $path slack] >= $margin && ![string match */SI [get_full_name $end]]} continue
+        if {[llength [get_pins -quiet [get_full_name $end]]] == 0} continue
+        set end_cell [get_full_name [[get_pins [get_full_name $end]] instance]]
+        set start_cell [expr {[llength [get_pins -quiet [get_full_name $start]]] ? [get_full_name [[get_pins [get_full_name $start]] instance]] : ""}]
+        if {![is_added_name $end_cell] && ![is_added_name $start_cell]} continue
+        lappend endpoints [get_full_name $end]
+    }
+    set endpoints [lsort -unique $endpoints]
+    if {![llength $endpoints]} break
 
-set_layers $signal_top
-dont_use_cells
-set locked [lock_released]
-begin_eco_route $signal_top
-foreach name $endpoints {
-    set pin [get_pins $name]
-    lassign [centre [[ord::get_db_block] findInst [get_full_name [$pin instance]]]] x y
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_hold_$mode -net_name eco_hold_$mode
+    begin_eco_route $signal_top
+    set locked [lock_placed]
+    foreach name $endpoints {
+        set pin [get_pins $name]
+        lassign [centre [[ord::get_db_block] findInst [get_full_name [$pin instance]]]] x y
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name eco_hold_$mode -net_name eco_hold_$mode
+    }
+    puts "eco: round $round, [llength $endpoints] hold buffers in $mode"
+    incr buffers [llength $endpoints]
+    route_eco $out/hold_${mode}_drc.rpt $signal_top
+    unlock $locked
+    read_extraction $out/hold_${mode}_FF.spef
 }
-puts "eco: [llength $endpoints] hold buffers in $mode"
-end_eco_route $out/hold_${mode}_drc.rpt $signal_top
-unlock $locked
 write_added $out/added.txt
 write_db $out/hold_$mode.odb
 
-read_extraction $out/hold_${mode}_FF.spef
 sta::redirect_file_begin $out/hold_$mode.txt
-puts [format "hold FF, %s mode: before %.1f ps, after %.1f ps, %d buffers" $mode $before [worst_slack -min] [llength $endpoints]]
+puts [format "hold FF, %s mode: before %.1f ps, after %.1f ps, %d buffers" $mode $before [worst_slack -min] $buffers]
 report_checks -path_delay min -group_path_count 5 -format end
 sta::redirect_file_end

@@ -3,7 +3,7 @@ source flow/lib/corners.tcl
 source flow/lib/routing.tcl
 source flow/lib/clock_tree.tcl
 source eco/turnaround/edits.tcl
-read_platform SS $macros $blocks
+read_platform_corners {SS} $macros $blocks
 read_db build/flow/niamey/final.odb
 
 set out build/eco/turnaround/flow
@@ -12,6 +12,10 @@ set block [ord::get_db_block]
 
 note_released
 read_flow_constraints $level
+
+# the released clock arrivals, from the released extraction, to choose leaves by
+set_propagated_clock [all_clocks]
+read_spef build/flow/niamey/final_SS.spef
 set_layers $signal_top
 dont_use_cells
 begin_eco_route $signal_top
@@ -59,7 +63,10 @@ source eco/turnaround/regfile.tcl
 
 # scan twins, places, clock leaves and the scan chain
 set registers [swap_new_flops $::eco_added]
-place_new_cells 20
+# The west column's ports and register file leave no room for the monitor: drawn to the
+# inputs tapped there, it filled the column and the route failed with 6,894 markers. It
+# stands in the spine beside the column instead, as the released top's own logic does.
+place_new_cells 20 [ord::microns_to_dbu [expr {$west_column + 30.0}]]
 set clock_net [[$block findBTerm clk] getNet]
 set axil_root [pin_net [released u_divider/u_gate/u_icg] GCLK]
 set core_registers {}
@@ -67,9 +74,21 @@ set axil_insts {}
 foreach inst $registers {
     if {[string match u_regfile/* [$inst getName]]} { lappend axil_insts $inst } else { lappend core_registers $inst }
 }
-set core_leaves [hang_on_leaves $core_registers [ungated_leaves $clock_net] 8]
-set axil_leaves [hang_on_leaves $axil_insts [ungated_leaves $axil_root] 8]
-puts "eco: [llength $core_registers] registers on $core_leaves clk leaves, [llength $axil_insts] on $axil_leaves clk_axil leaves"
+set axil_sinks [leaf_sinks [ungated_leaves $axil_root]]
+set x 0.0
+set y 0.0
+foreach inst $core_registers {
+    lassign [centre $inst] register_x register_y
+    set x [expr {$x + double($register_x) / [llength $core_registers]}]
+    set y [expr {$y + double($register_y) / [llength $core_registers]}]
+}
+set core_sinks [sinks_in_window [leaf_sinks [ungated_leaves $clock_net]] $x $y 200.0 10.0 SS]
+hang_on_leaves $core_registers $core_sinks 5
+set axil_sink [nearest_sink $axil_sinks $axil_insts]
+[[lindex $axil_insts 0] findITerm CLK] connect [pin_net $axil_sink CLK]
+touch [pin_net $axil_sink CLK]
+buffer_scan_enable $core_registers [nearest_sink $core_sinks $core_registers] u_turnaround/eco_scan_enable
+buffer_scan_enable $axil_insts $axil_sink u_regfile/eco_scan_enable
 stitch_new_flops $registers build/flow/niamey/scan_chains.tsv $out/scan_chains.tsv
 global_connect
 write_db $out/edited.odb
@@ -78,6 +97,7 @@ puts "eco: [llength $::eco_added] cells added, [llength $::eco_touched] released
 # buffers and sizes on the new nets alone, at SS with estimated wires; hold at FF is the
 # next stage's
 hold_released
+unset_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 30
@@ -88,28 +108,7 @@ free_released
 # The released nets that gained or lost a pin keep their wires, and the router goes on
 # from them: routing them anew moved 2,132 released nets, the clock trunk's branches among
 # them, and made the partitions' clock 8 ps earlier.
-# Global routing keeps every released route and only adds the new nets' guides; with its
-# usual rounds against overflow it moved released nets, whose wires the router then laid
-# anew. The router still moves sound wires to make way, which took the partitions' clock
-# 8 ps earlier through the trunk, so the released clock nets (and the trunk's nets, which
-# have their own rule) are held.
-set clock_nets {}
-foreach net [$block getNets] {
-    set clock_like [expr {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"}]
-    if {$clock_like && [is_released_net $net] && [lsearch -exact $::eco_touched $net] < 0} {
-        lappend clock_nets $net
-    }
-}
-set held [hold_wires $clock_nets]
-puts "eco: [llength $held] released clock and trunk nets held"
-detailed_placement
-global_route -end_incremental -congestion_iterations 0 -allow_congestion
-detailed_route -output_drc $out/route_drc.rpt -top_routing_layer $signal_top
-release_wires $held
-filler_placement [concat [fill_masters decap] [fill_masters filler]]
-global_connect
-check_placement
-check_supplies
+route_eco $out/route_drc.rpt $signal_top
 unlock $locked
 report_antennas $out/route_antennas.txt
 write_added $out/added.txt
