@@ -113,7 +113,30 @@ def case_excluded():
     return pwr_shift, loads, [(symbols, channels)], notes
 
 
-CASES = {"workload": case_workload, "qpsk": case_qpsk, "excluded": case_excluded}
+def case_sparse():
+    rng = random.Random(4106)
+    pwr_shift = 24
+    loads = [0] * CHANNELS
+    rates = [0.10, 0.25, 0.40, 0.05, 0.15, 0.20, 0.30, 0.35]
+    leaks = [Leakage(rng, rng.uniform(4000, 12000), rng.uniform(0.1, 0.3), rng.uniform(1.0, 8.0), pwr_shift)
+             for _ in range(CHANNELS)]
+    cpis = []
+    for cpi in range(2):
+        symbols = workload_symbols(rng, set(rng.sample(range(CELLS), 3)))
+        channels = []
+        for c in range(CHANNELS):
+            overranged = set(rng.sample(range(CELLS), int(rates[c] * CELLS)))
+            channels.append(leaks[c].cells(rng, cpi, symbols, overranged))
+        cpis.append((symbols, channels))
+    notes = ["Two CPIs of workload-like traffic in which each channel has 5 to 40% of its cells",
+             "overranged at random places (10, 25, 40, 5, 15, 20, 30 and 35% on channels 0 to 7). The",
+             "count of cells differs from subcarrier to subcarrier, so every lag of g0 is nonzero, the",
+             "linear block of the Gram matrix is not diagonal and its factor entries take every value of",
+             "their low bits. No loading."]
+    return pwr_shift, loads, cpis, notes
+
+
+CASES = {"workload": case_workload, "qpsk": case_qpsk, "excluded": case_excluded, "sparse": case_sparse}
 
 
 def solver_identity():
