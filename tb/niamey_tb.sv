@@ -1050,6 +1050,7 @@ module niamey_tb;
       "reference": test_reference();
       "fast": test_fast();
       "pivot": test_pivot();
+      "sparse": test_sparse();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

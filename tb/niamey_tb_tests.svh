@@ -983,3 +983,50 @@
     pivot_case("qpsk");
     pivot_case("excluded");
   endtask
+
+  // excluded cells at 5 to 40% per channel, a subset of members, and a late tlast on channel 5
+
+  task automatic test_sparse();
+    longint took;
+
+    load_case(case_argument("sparse"));
+
+    // channels 0 to 2 alone, so channel 2 is solved last and its table is the last that the subtraction waits for
+    reset_and_wake();
+    configure(8'h07);
+    start_sources(1, 8'h07);
+    expect_all(0, 8'h07);
+    gate_reference(0, 8'h07);
+    wait_outputs(8192 + 16000, "sparse, channels 0 to 2");
+    check_idle_status("sparse, channels 0 to 2");
+    check_pivots(expected_pivots(0, 1) & 8'h07, "sparse, channels 0 to 2");
+    check_counters(1, "sparse, channels 0 to 2");
+
+    // after a power cycle every channel drops its first CPI and joins at the next boundary, and a later
+    // late tlast on channel 5 is still a framing error
+    reset_and_wake();
+    configure(8'hFF);
+    power_request(90);
+    wait_ack(1'b1, 400, "sparse, request with nothing closed", took);
+    inputs_closed = 1'b0;
+    wait_cycles(100);
+    sns_iso_en = 1'b0;
+    wait_open("sparse, recovery");
+    start_sources(3);
+    for (int s = 0; s < STREAMS; s++) begin
+      src_list[s][1] = 0;
+      src_list[s][2] = 1;
+    end
+    src_fault_kind[5][2] = FAULT_EXTRA;
+    expect_all(0);
+    expect_all(1, 8'hDF);
+    gate_reference(0, 8'hFF);
+    gate_reference(1, 8'hFF);
+    check_reg(STATUS, 32'h0, '1, "STATUS after the recovery");
+    gate_reference(2, 8'hFF);
+    wait_outputs(2 * 8192 + 16000, "sparse");
+    check_reg(STATUS, 32'h0000_0020, '1, "STATUS after a late tlast on channel 5 after a power cycle");
+    check_reg(OVERRUN, 32'h0, '1, "sparse OVERRUN");
+    check_pivots(expected_pivots(0, 2), "sparse");
+    check_counters(2, "sparse");
+  endtask
