@@ -71,6 +71,11 @@ Runs
    * - ``+test=pivot``
      - the ``qpsk`` and ``excluded`` cases: failed pivots, ``PIVOT_STATUS`` and its clear, and the channels that
        solve
+   * - ``+test=sparse``
+     - the ``sparse`` case (5 to 40% of the cells excluded): channels 0 to 2 alone, where channel 2 is solved
+       last and its table ends the wait for the subtraction; then, after a power cycle with nothing in flight,
+       every channel, which drops its first CPI and joins at the next boundary, and a late ``tlast`` on
+       channel 5 that must set ``STATUS[5]``; every residual, ``PIVOT_STATUS``, ``CPI_IN`` and ``CPI_OUT``
 
 ``+verbose`` prints each stream's ``tlast`` and each residual burst. ``+watchdog=N`` changes the limit of
 200,000 cycles, and ``+cases=DIR`` the folder of the cases.
@@ -87,8 +92,8 @@ list, include folder, top and timescale are taken from ``design.json``, and each
 simulator exits 0 within 600 s and the log holds ``BENCH PASS`` and no ``error:`` line. The Verilator plusargs
 reach the bench unread, so the reset runs start from X in this simulator. Afterwards the target runs the workload
 on a copy of its case with one expected residual changed (channel 0, CPI 0, cell 999), which must fail as listed
-under *Bad inputs* in *Niamey-SIC checks beside sign-off*. CI runs ``make bench`` after the sign-off checks. At two
-threads (``FLOW_THREADS=2``) the ten runs and the bad input took 14 s. The simulator's command line is kept in
+under *Bad inputs* in *Niamey-SIC checks beside sign-off*. CI runs ``make bench`` after the sign-off checks. At four
+threads (``FLOW_THREADS=4``) the eleven runs and the bad input took 21 s. The simulator's command line is kept in
 ``tools/``.
 
 Figures
@@ -100,6 +105,135 @@ cells of consecutive CPIs) and ``residual_gaps``. It also prints the two peak wi
 ``VDD_SNS`` window starts at the later of CPI 3's first cell and CPI 1's first residual, and ends 1,376 cycles
 (the statistics pass and projection) after CPI 2's last cell, or at CPI 1's last residual if that comes first.
 The ``VDD`` window runs from there to CPI 1's last residual. The power run prints ``iso_ack_cycles``.
+
+Mutants
+-------
+
+The sign-off command's mutant check draws 30 mutants over all modules and 20 more in control logic at each level,
+and the runs must catch 26 and 14 of them. A survivor is answered with a test wherever a port can show it. The
+``sparse`` run was added for three survivors of the top's second draw (``--seed 2``): it needs channel 2 to be
+the last member solved, factor entries of the linear block with nonzero low bits, and a framing error after a
+power cycle, which no earlier run gave.
+
+.. list-table:: Mutant draws (``signoff run ... --only bench,mutants -j 4``)
+   :header-rows: 1
+
+   * - Level, draw
+     - Bench
+     - All
+     - Control
+   * - top, default draw
+     - ten runs (run 019)
+     - 28 of 30
+     - 19 of 20
+   * - top, default draw
+     - with ``sparse``
+     - 28 of 30
+     - 19 of 20
+   * - top, ``--seed 2``
+     - ten runs
+     - 24 of 30
+     - 18 of 20
+   * - top, ``--seed 2``
+     - with ``sparse``
+     - 26 of 30
+     - 19 of 20
+   * - partition, ``--seed 2``
+     - ten runs
+     - 28 of 30
+     - 18 of 20
+   * - partition, ``--seed 2``
+     - with ``sparse``
+     - 28 of 30
+     - 18 of 20
+
+.. list-table:: Survivors of the top's second draw caught by ``+test=sparse``
+   :header-rows: 1
+
+   * - Mutant
+     - Fault
+     - What the run sees
+   * - 0, all
+     - the sequencer takes channel 2's table as always built
+     - with channels 0 to 2 alone, the subtraction starts before channel 2's table is built, and 233 of its
+       residuals are wrong
+   * - 15, all
+     - bit 18 of word 0 of the factor store's row 4 (the last bit of L_4,0's imaginary part) reads 0
+     - the excluded cells set that bit in CPI 0 of channels 1 and 2, and 1,158 and 812 of their residuals are
+       wrong
+   * - 106, control
+     - channel 5's framing state ignores its cells
+     - after the power cycle the late ``tlast`` on channel 5 is not seen: ``STATUS[5]`` stays 0 and a burst
+       comes that is not expected
+
+The survivors below change nothing that the specification states at a port, for the reason given, so no run of
+this bench can catch them.
+
+.. list-table:: Surviving mutants
+   :header-rows: 1
+
+   * - Draw, mutant
+     - Fault
+     - Why no test of the ports catches it
+   * - top, default, 11
+     - the enable of clamp 7 of partition 5 held at 1
+     - A clamp acts only while ``VDD_SNS`` is off, which the bench never does. The isolation check does, and
+       fails on this fault (*Niamey-SIC checks beside sign-off*, *Bad inputs*).
+   * - top, default, 21
+     - bit 6 of the first partial product of the scaler's imaginary multiplier (``u_solver.u_scale.u_im``) reads 0
+     - The low nine bits of the product come from that partial product alone, so the fault clears bit 6 of the
+       product without a carry. The scaler rounds every product at bit ``amount - 1``, and ``amount`` is 23 or
+       8 plus a 4-bit exponent, loaded in every cycle, so bit 6 never reaches ``out_re``, ``out_im`` or
+       ``out_word``.
+   * - top, default, 94
+     - partition 6's divider sets ``shifted_valid`` in reset instead of clearing it
+     - With ``shifted_second`` clear, ``shifted_valid`` alone loads only ``first_half``, in reset and in the cycle
+       after. The second half of every cell follows its own first half by one cycle, so ``first_half`` is
+       rewritten before a word takes it, and no grid write, address or close changes. The same draw proves equivalent
+       a mutant that loads ``first_half`` in every cycle (105, partition 3).
+   * - top, ``--seed 2``, 2
+     - bit 11 set in every increment of the hold count in ``OVERRUN``
+     - The count moves only when an interlock holds the join. No traffic reaches the interlocks, because the join
+       keeps consecutive CPIs 8,192 cycles apart (*Niamey-SIC specification*, *Timeline and turnaround*).
+   * - top, ``--seed 2``, 9
+     - the solver inputs' ``lag_valid`` set in reset and at the start of a solve
+     - For one cycle after the start it rewrites the lag word of the last beat with the previous solve's value
+       and marks the lags complete. The beat itself arrives 14 cycles after beat 65, which starts column 0, and
+       columns 0 to 7 take more than 100 cycles, so the word and the flag are right before column 8 reads them.
+   * - top, ``--seed 2``, 17
+     - partition 2's registered ``coef_valid`` set in reset
+     - It loads coefficient registers only while the partition's own reset, one cycle behind ``chan_rst_n``, clears
+       the record of received coefficients. A table is built only after all 16 coefficients of a solve have
+       arrived, which rewrites every register.
+   * - top, ``--seed 2``, 22
+     - partition 4's clamps ignore the sequencer's request and stay open in ``CLAMP``, ``OFF``, ``WAKE`` and
+       ``OPEN``
+     - ``rst_n`` still closes them. In those states partition 4 is idle or in reset with ``VDD_SNS`` on, so its
+       outputs are zero or held off by the closed join. Only the isolation check, with the rail off, would see
+       it, and it has no bad input for this fault.
+   * - top, ``--seed 2``, 108
+     - the sequencer's ``stat_read_valid`` cleared by ``lockstep_rst`` alone, not by ``rst_n``
+     - ``lockstep_rst`` follows ``rst_n`` one cycle later and holds until 32 cycles after it, so the read lasts
+       one cycle longer into a reset in which the power store and the partitions are already in reset.
+   * - partition, ``--seed 2``, 8
+     - the clock of coefficient 9's clock gate inverted
+     - The register takes the coefficient at the falling edge of the cycle that returns it rather than at the
+       next rising edge, with the same data. No coefficient is returned during a build, because the statistics
+       of the next CPI wait for the last build, so the half cycle is never read. Only timing would see it.
+   * - partition, ``--seed 2``, 24
+     - the regenerator's ``subtracting`` inverted
+     - After a subtraction the register toggles, so the next build may start one cycle later. Some bursts then
+       start one cycle later (workload turnaround 11,482 cycles instead of 11,481), which the specification
+       allows: it bounds the turnaround and fixes no cycle.
+   * - partition, ``--seed 2``, 90
+     - one grid SRAM's statistics hit ignores the word index
+     - That SRAM is read beside the addressed one while the statistics read its bank. Its data is not selected,
+       and the read never meets a write or a subtraction read of that bank (the grid's own assertions), so it is
+       a read that no output uses.
+   * - partition, ``--seed 2``, 95
+     - ``pregen_valid_q`` not cleared by ``chan_rst_n``
+     - It differs only in a cycle after ``chan_rst_n`` was low, when the partition's reset register is high and
+       takes priority in the regenerator. The grid read that it starts belongs to a CPI that the reset drops.
 
 Not covered
 -----------
