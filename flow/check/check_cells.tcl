@@ -1,15 +1,15 @@
 # Threshold flavours of a level's cells, and the partition's utilisation, from its DEF.
 # FLOW_LEVEL names the level, FLOW_STAGE the flow's stage (final unless given), and
 # FLOW_CHECK_DEF may name another DEF of it to judge. The counts of the flow's own DEF are
-# written to build/checks/cells/LEVEL.tsv, and the top's check adds the eight partitions
-# from the partition's file. CELLS_SLVT_LIMIT may tighten the SLVT limit for the check's
-# bad case. Exits 1 on any failure.
+# written to CELLS_OUT/LEVEL.tsv (build/checks/cells unless given), and the top's check adds
+# the eight partitions from the partition's file there. CELLS_SLVT_LIMIT may tighten the
+# SLVT limit for the check's bad case. Exits 1 on any failure.
 set level $env(FLOW_LEVEL)
 set stage [expr {[info exists env(FLOW_STAGE)] ? $env(FLOW_STAGE) : "final"}]
 set def build/flow/$level/$stage.def
 set own [expr {![info exists env(FLOW_CHECK_DEF)]}]
 if {!$own} { set def $env(FLOW_CHECK_DEF) }
-set out build/checks/cells
+set out [expr {[info exists env(CELLS_OUT)] ? $env(CELLS_OUT) : "build/checks/cells"}]
 set platform $env(FLOW_HOME)/platforms/asap7
 
 # the specification's limits
