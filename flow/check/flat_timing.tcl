@@ -1,6 +1,7 @@
 # FLAT_CORNER (SS or FF) and FLAT_MODE name the session's one corner and mode, FLAT_OUT the
 # folder of its report. Setup is judged at SS and hold at FF, against FLAT_SLACK_FLOOR
-# (ps, default 0).
+# (ps, default 0). FLAT_CONSTRAINTS may name other hand-off constraints of the routed top,
+# with MODE and CORNER in the name standing for the session's.
 set corner $env(FLAT_CORNER)
 set mode $env(FLAT_MODE)
 set out $env(FLAT_OUT)
@@ -25,7 +26,9 @@ if {$estimate} {
     set ::clock_tree_built 1
     set constraints flow/sdc/niamey_$mode.sdc
 } else {
-    set constraints build/flow/niamey/handoff/niamey_${mode}_$corner.sdc
+    set constraints build/flow/niamey/handoff/niamey_MODE_CORNER.sdc
+    if {[info exists env(FLAT_CONSTRAINTS)]} { set constraints $env(FLAT_CONSTRAINTS) }
+    set constraints [string map [list MODE $mode CORNER $corner] $constraints]
 }
 read_checked_sdc [require_file $constraints]
 set_propagated_clock [all_clocks]
