@@ -13,6 +13,10 @@ module isolation_tb;
   int recovery_cycles = 3000;
   int ack_limit = 20000;
 
+  // the release's ID and its last register below LOAD0
+  logic [31:0] id_value = 32'h4E53_0100;
+  int last_address = 'h024;
+
   // 941 ps clock; inputs change 200 ps after the rising edge and outputs are sampled at the falling edge
   localparam realtime HALF = 0.4705ns;
   localparam realtime INPUT_DELAY = 0.2ns;
@@ -157,11 +161,11 @@ module isolation_tb;
     else if (rresp_mid !== 2'b00) fail($sformatf("read of %03h: rresp %b", address, rresp_mid));
   endtask
 
-  // every register: ID to POWER, then LOAD0 to LOAD7
+  // every register: ID to POWER (or to last_address), then LOAD0 to LOAD7
   task automatic read_every_register(output logic [31:0] power);
     logic [31:0] data;
     for (int address = 'h000; address <= 'h05C; address += 4) begin
-      if (address > 'h024 && address < 'h040) continue;
+      if (address > last_address && address < 'h040) continue;
       axil_read(12'(address), data);
       if (address == 'h024) power = data;
     end
@@ -247,6 +251,8 @@ module isolation_tb;
   initial begin
     void'($value$plusargs("traffic=%d", traffic_cycles));
     void'($value$plusargs("off=%d", off_cycles));
+    void'($value$plusargs("id=%h", id_value));
+    void'($value$plusargs("last_address=%h", last_address));
 
     // first reset
     repeat (20) @(posedge clk);
@@ -256,7 +262,7 @@ module isolation_tb;
     check_all = 1'b1;
 
     axil_read(12'h000, data);
-    if (data !== 32'h4E53_0100) fail($sformatf("ID reads %h", data));
+    if (data !== id_value) fail($sformatf("ID reads %h", data));
     axil_write(12'h004, 32'h0000_00FF);
 
     // normal traffic

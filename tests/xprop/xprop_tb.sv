@@ -17,6 +17,9 @@ module xprop_tb;
 
   int traffic_cycles = 3000;
 
+  // a register that must read 0 after the reset (+zero_address=ADDRESS), none unless given
+  int zero_address = -1;
+
   always #(HALF) clk = !clk;
 
   longint cycle = 0;
@@ -147,12 +150,18 @@ module xprop_tb;
   logic awready_mid;
   logic wready_mid;
   logic bvalid_mid;
+  logic arready_mid;
+  logic rvalid_mid;
+  logic [31:0] rdata_mid;
 
   always @(negedge clk) begin
     phase_mid = axil_phase;
     awready_mid = s_axil_awready;
     wready_mid = s_axil_wready;
     bvalid_mid = s_axil_bvalid;
+    arready_mid = s_axil_arready;
+    rvalid_mid = s_axil_rvalid;
+    rdata_mid = s_axil_rdata;
   end
 
   task automatic axil_edge();
@@ -183,8 +192,31 @@ module xprop_tb;
     if (edges >= 200) fail($sformatf("write of %03h not completed", address));
   endtask
 
+  task automatic axil_read(input logic [11:0] address, output logic [31:0] data);
+    int edges = 0;
+    axil_edge();
+    s_axil_araddr = address;
+    s_axil_arvalid = 1'b1;
+    do begin
+      axil_edge();
+      edges++;
+    end while (arready_mid !== 1'b1 && edges < 100);
+    s_axil_arvalid = 1'b0;
+    s_axil_rready = 1'b1;
+    while (rvalid_mid !== 1'b1 && edges < 200) begin
+      axil_edge();
+      edges++;
+    end
+    s_axil_rready = 1'b0;
+    data = rdata_mid;
+    if (edges >= 200) fail($sformatf("read of %03h not completed", address));
+  endtask
+
+  logic [31:0] data;
+
   initial begin
     void'($value$plusargs("traffic=%d", traffic_cycles));
+    void'($value$plusargs("zero_address=%h", zero_address));
 
     // from the unknown state of power-up, rst_n at its minimum length
     rst_n = 1'b1;
@@ -197,9 +229,19 @@ module xprop_tb;
 
     // idle, then every channel enabled with both streams running
     repeat (100) @(posedge clk);
+    if (zero_address >= 0) begin
+      axil_read(12'(zero_address), data);
+      if (data !== 32'd0) fail($sformatf("register %03h reads %h after reset, not 0", zero_address, data));
+      else $display("cycle %0d: register %03h reads %h after reset", cycle, zero_address, data);
+    end
     axil_write(12'h004, 32'h0000_00FF);
     streams_on = 1'b1;
     repeat (traffic_cycles) @(posedge clk);
+    if (zero_address >= 0) begin
+      axil_read(12'(zero_address), data);
+      if ($isunknown(data)) fail($sformatf("register %03h reads %h after traffic", zero_address, data));
+      else $display("cycle %0d: register %03h reads %h after traffic", cycle, zero_address, data);
+    end
 
     if (block_checked == 0 || partition_checked == 0) fail("the resets never acted");
     $display("%0d cycles with the block's control outputs checked, %0d with the partitions'", block_checked,
