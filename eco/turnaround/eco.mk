@@ -59,3 +59,32 @@ $(ECO_FLOW)/final.sum: FORCE $(ECO_FLOW)/hold_scan_shift.odb $(CHAN)/final.gds
 $(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.sum
 	$(LAYOUT) -log $(ECO_FLOW)/finish.log eco/turnaround/finish.tcl
 	$(PYTHON_EXE) flow/lib/gds_pins.py $(ECO_FLOW)/final_unpinned.gds $@ niamey
+
+# The ECO'd top's views and hand-off constraints, written as the released top's are, from
+# the ECO's routed database as it stands (make eco-layout builds it).
+.PHONY: eco-views
+eco-views: $(ECO_FLOW)/views.done $(ECO_FLOW)/handoff_sdc.done
+
+$(ECO_FLOW)/views.sum: FORCE
+	@$(call fingerprint,$@,$(ECO_FLOW)/final.odb $(foreach corner,$(CORNERS),$(ECO_FLOW)/final_$(corner).spef) \
+		eco/turnaround/views.tcl flow/sdc/niamey_view.sdc flow/sdc/niamey_func.sdc $(FLOW_LIB) flow/niamey/setup.tcl \
+		$(foreach corner,$(CORNERS),$(CHAN)/views/niamey_chan_$(corner).lib))
+$(ECO_FLOW)/views.done: $(ECO_FLOW)/views.sum
+	for corner in $(CORNERS); do \
+		FLOW_CORNER=$$corner $(LAYOUT) -log $(ECO_FLOW)/views_$$corner.log eco/turnaround/views.tcl || exit 1; \
+	done
+	touch $@
+
+$(ECO_FLOW)/handoff_sdc.sum: FORCE
+	@$(call fingerprint,$@,$(ECO_FLOW)/final.v $(foreach corner,$(CORNERS),$(ECO_FLOW)/final_$(corner).spef) \
+		$(foreach corner,$(CORNERS),$(CHAN)/views/niamey_chan_$(corner).lib) $(CHAN)/views/niamey_chan.lef \
+		flow/handoff_sdc.tcl flow/niamey/setup.tcl $(FLOW_LIB) $(foreach mode,$(MODES),flow/sdc/niamey_$(mode).sdc))
+$(ECO_FLOW)/handoff_sdc.done: $(ECO_FLOW)/handoff_sdc.sum
+	mkdir -p $(ECO_FLOW)/handoff
+	for mode in $(MODES); do for corner in $(CORNERS); do \
+		HANDOFF_LEVEL=niamey HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_NETLIST=$(ECO_FLOW)/final.v \
+			HANDOFF_SPEF=$(ECO_FLOW)/final_CORNER.spef HANDOFF_OUT=$(ECO_FLOW)/handoff \
+			openroad -threads $(FLOW_THREADS) -no_splash -exit -log $(ECO_FLOW)/handoff/niamey_$${mode}_$$corner.log \
+			flow/handoff_sdc.tcl || exit 1; \
+	done; done
+	touch $@
