@@ -88,3 +88,5 @@ $(ECO_FLOW)/handoff_sdc.done: $(ECO_FLOW)/handoff_sdc.sum
 			flow/handoff_sdc.tcl || exit 1; \
 	done; done
 	touch $@
+
+include eco/turnaround/checks.mk

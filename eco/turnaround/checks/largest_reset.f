@@ -1,0 +1,2 @@
+-f eco/turnaround/checks/xprop.f
+tests/cases/xprop/largest_reset.sv
