@@ -11,6 +11,31 @@ gds = "build/eco/turnaround/flow/final.gds"
 start = "build/flow/niamey/final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
 
+# The ECO's own figures. The netlist gives 1,627 cells: 1,544 of the new unit as synthesis
+# makes it, 38 inverters that tap released registers and 45 of the register file's edits;
+# repair, scan-enable and hold buffers are allowed 15% on top. No released cell moves,
+# goes or changes size. The released nets that the edits join number 169, and the router
+# moves neighbours of the new wires to make way: the development routes moved about 1,150.
+[[goal]]
+figure = "cells_added"
+max = 1900
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1500
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/lib/sim/fakeram_256x128.v"]

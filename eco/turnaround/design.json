@@ -75,7 +75,8 @@
       "+test=framing",
       "+test=reference",
       "+test=fast",
-      "+test=pivot"
+      "+test=pivot",
+      "+test=sparse"
     ],
     "timescale": "1ns/1ps"
   },

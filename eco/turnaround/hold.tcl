@@ -18,11 +18,11 @@ set before [worst_slack -min]
 set_layers $signal_top
 dont_use_cells
 
-# The session read the new paths up to 18 ps better than sign-off did, most on scan links
-# between clock leaves, so those keep 25 ps in hand, where a buffer costs no setup, and the
-# functional paths 10 ps. A link between distant leaves needs more than one buffer, so the
+# The session read the new paths up to 18 ps better than sign-off did, on scan links
+# between clock leaves and on functional paths alike, so scan links keep 25 ps in hand,
+# where a buffer costs no setup, and functional paths 20 ps. A link between distant leaves needs more than one buffer, so the
 # search runs again on the new routes, at most three rounds.
-set margin 10.0
+set margin 20.0
 set scan_margin 25.0
 set buffers 0
 for {set round 0} {$round < 3} {incr round} {
