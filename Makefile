@@ -240,11 +240,19 @@ ci-model:
 	python3 model/solver.py --selftest
 	python3 -m model.gen_cases --check
 
-# both levels run, also when the first fails
-ci-bench:
+# Both levels and the turnaround ECO's patched design run side by side, each into its own
+# log, and every one runs also when another fails.
+CI_SIDE_JOBS ?= 5
+ci-bench: $(ECO)/src.done
+	signoff run signoff/niamey_chan.toml -j $(CI_SIDE_JOBS) --only $(CI_CHECKS) --out $(CI)/signoff_chan \
+		> $(CI)/signoff_chan.log 2>&1 & chan=$$!; \
+	signoff run signoff/niamey.toml -j $(CI_SIDE_JOBS) --only $(CI_CHECKS) --out $(CI)/signoff_top \
+		> $(CI)/signoff_top.log 2>&1 & top=$$!; \
+	signoff run signoff/niamey_turnaround.toml -j $(CI_SIDE_JOBS) --only $(CI_CHECKS) --out $(CI)/signoff_eco \
+		> $(CI)/signoff_eco.log 2>&1 & eco=$$!; \
 	status=0; \
-	signoff run signoff/niamey_chan.toml -j $(CI_JOBS) --only $(CI_CHECKS) --out $(CI)/signoff_chan || status=1; \
-	signoff run signoff/niamey.toml -j $(CI_JOBS) --only $(CI_CHECKS) --out $(CI)/signoff_top || status=1; \
+	wait $$chan || status=1; wait $$top || status=1; wait $$eco || status=1; \
+	tail -n 8 $(CI)/signoff_chan.log $(CI)/signoff_top.log $(CI)/signoff_eco.log; \
 	exit $$status
 
 # the partition from a clean build through global placement, held to its constraints

@@ -129,8 +129,10 @@ check-views: $(HANDOFF)/niamey/SHA256SUMS $(CHAN)/final.gds
 # Sign-off from a clean build: every step runs, also after a failure, each into its own
 # log, and the target fails when any step failed. Steps joined by + run side by side:
 # the partition's sign-off beside the top's flow, the own checks beside the top's sign-off.
-SIGNOFF_STEPS := signoff-clean chan-views signoff-chan+top-views handoff \
-	signoff-top+checks+check-flat+check-clock-tree+check-upf+check-views
+# Release 1.0 is rebuilt, the turnaround ECO is applied to its routed top, and sign-off
+# judges the partition and the ECO'd top; make signoff-top still judges release 1.0's top.
+SIGNOFF_STEPS := signoff-clean chan-views signoff-chan+top-views handoff eco-layout eco-views handoff-eco \
+	signoff-eco+checks+check-flat+check-clock-tree+check-upf+check-views+eco-checks
 
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)/steps && rm -f $(SIGNOFF_OUT)/steps/*; \

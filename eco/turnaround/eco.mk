@@ -90,3 +90,31 @@ $(ECO_FLOW)/handoff_sdc.done: $(ECO_FLOW)/handoff_sdc.sum
 	touch $@
 
 include eco/turnaround/checks.mk
+
+# Hand-off of release 1.1: the ECO'd top, as the released top's hand-off is made, beside
+# the partition's views of release 1.0. The released top's hand-off stays make handoff-top.
+ECO_HANDOFF := $(HANDOFF)/niamey_turnaround
+eco_handoff_sources = $(ECO_FLOW)/final.gds $(ECO_FLOW)/views/niamey.lef \
+	$(foreach corner,$(CORNERS),$(ECO_FLOW)/views/niamey_$(corner).lib) $(ECO_FLOW)/final.v \
+	$(foreach corner,$(CORNERS),$(ECO_FLOW)/final_$(corner).spef) \
+	$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(ECO_FLOW)/handoff/niamey_$(mode)_$(corner).sdc)) \
+	flow/upf/niamey.upf
+
+.PHONY: handoff-eco signoff-eco
+handoff-eco: $(ECO_HANDOFF)/SHA256SUMS
+$(ECO)/handoff.sum: FORCE $(ECO_FLOW)/views.done $(ECO_FLOW)/handoff_sdc.done
+	@$(call fingerprint,$@,$(eco_handoff_sources) tests/upf/names.tcl $(sort $(wildcard $(ECO_SRC)/rtl/*/*.sv)))
+$(ECO_HANDOFF)/SHA256SUMS: $(ECO)/handoff.sum
+	tclsh tests/upf/names.tcl flow/upf/niamey.upf niamey $(ECO_SRC)/rtl
+	rm -rf $(ECO_HANDOFF) $(ECO_HANDOFF).partial && mkdir -p $(ECO_HANDOFF).partial
+	for source in $(eco_handoff_sources); do \
+		test -f $$source || { echo "hand-off of the ECO'd top: $$source was not built"; exit 1; }; \
+		name=$$(basename $$source); \
+		case $$name in final.*) name=niamey.$${name#final.};; final_*) name=niamey_$${name#final_};; esac; \
+		cp $$source $(ECO_HANDOFF).partial/$$name || exit 1; \
+	done
+	cd $(ECO_HANDOFF).partial && sha256sum * > ../niamey_turnaround.sums && mv ../niamey_turnaround.sums SHA256SUMS
+	mv $(ECO_HANDOFF).partial $(ECO_HANDOFF)
+
+signoff-eco:
+	signoff run signoff/niamey_turnaround.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/niamey_turnaround
