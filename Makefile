@@ -243,7 +243,8 @@ ci-model:
 # Both levels and the turnaround ECO's patched design run side by side, each into its own
 # log, and every one runs also when another fails.
 CI_SIDE_JOBS ?= 5
-ci-bench: $(ECO)/src.done
+ci-bench:
+	$(MAKE) --no-print-directory eco-source
 	signoff run signoff/niamey_chan.toml -j $(CI_SIDE_JOBS) --only $(CI_CHECKS) --out $(CI)/signoff_chan \
 		> $(CI)/signoff_chan.log 2>&1 & chan=$$!; \
 	signoff run signoff/niamey.toml -j $(CI_SIDE_JOBS) --only $(CI_CHECKS) --out $(CI)/signoff_top \

@@ -1,0 +1,113 @@
+Niamey-SIC turnaround ECO
+=========================
+
+Release 1.1 adds the ``TURNAROUND`` register (*Niamey-SIC interface*, section *Turnaround register*) and changes
+``ID`` to 0x4E53_0101. The change is made as an ECO on release 1.0's routed top. Release 1.0's RTL, bench and flow
+scripts are not edited for it, so ``make`` still rebuilds release 1.0's databases, and the partition is not
+touched: its GDS and views are release 1.0's.
+
+Sources
+-------
+
+The change to the RTL and to the bench stands as two patches, ``eco/turnaround/rtl.patch`` and
+``eco/turnaround/bench.patch``, which ``make eco-source`` applies to a copy of ``rtl/`` and ``tb/`` under
+``build/eco/turnaround/src``. The patched design is described by ``eco/turnaround/design.json``.
+
+.. list-table:: RTL changes
+   :header-rows: 1
+
+   * - Unit
+     - Change
+   * - ``niamey_turnaround`` (new)
+     - the turnaround monitor: an age for each stream's last ``tlast``, a scan of the members at each close, two
+       counts in flight, ``LAST`` and ``LARGEST``
+   * - ``niamey_regfile``
+     - ``TURNAROUND`` read at word 0x00A, a clear register on ``clk_axil`` for a write to it, ``ID`` bit 0
+   * - ``niamey_txref``
+     - the intake's accepted-symbol registers are brought out as ``ref_take_valid`` and ``ref_take_last``
+   * - ``niamey``
+     - the monitor's instance and its connections
+
+Every input of the monitor is a register of release 1.0 (``chan_held``, the intake, the close, the reset
+synchroniser, the sequencer's ``lockstep_rst`` and the divider's ``axil_phase``), and the monitor registers each
+start event before any logic reads it. Its member scan takes two cycles a member in three stages, so no cycle holds
+more than one 16-bit compare or increment. The latencies are fixed, and the monitor counts them in, so the
+figures are exact by the interface's rule. The end event is read from the ports' own registers without a stage,
+so that ``LAST`` takes a CPI's figure in the cycle after its last residual.
+
+Netlist edits
+-------------
+
+Synthesis makes two netlists from the patched sources: the whole top (``build/eco/turnaround/synth``), which
+equivalence compares the ECO with, and the monitor alone (``build/eco/turnaround/monitor``), whose cells the ECO
+adds. The ECO (``eco/turnaround/layout.tcl``) reads release 1.0's ``final.odb`` and writes these edits by script:
+
+- the monitor's cells, its registers named as the patched top's synthesis names them;
+- an inverter beside each released register that the monitor reads, on its ``QN`` net, so that the released net
+  gains a short stub and the long wire is the ECO's own;
+- in the register file (``eco/turnaround/regfile.tcl``), a decode of word 0x00A and of word 0 from the read
+  address registers, an ``AO21`` ahead of each read data register's ``D`` that ORs in the field's bit (word 0x00A
+  read 0 before), ``ID`` bit 0 ORed in at word 0, and the clear register with its write decode;
+- each new register as its scan twin, ``SE`` through one new buffer from a released neighbour's enable net.
+
+Placement, clock and scan
+-------------------------
+
+Every released cell is locked from the start. The new cells start at the mean of the pins they share a net with,
+no further west than 30 um east of the west column, and the placer spreads them over the free room with the
+released cells fixed. Drawn together, they piled up and the route failed there. The legaliser then takes them to
+free sites. Fill and decap are removed and placed again around them.
+
+Each new register is hung on an ungated leaf of ``clk`` of the released tree, at most five to a leaf, taken from
+the leaves whose registers within 200 um of the monitor are clocked within 10 ps of their median at SS. At eight to
+a leaf the new registers were clocked up to 70 ps apart. A branch of new leaf buffers under the tree's third level
+was tried and clocked them up to 80 ps apart, because one branch buffer fed leaves spread over the monitor. The
+clear register hangs on the ``clk_axil`` leaf of its nearest neighbour.
+
+The new registers are cut into four equal parts of one path, which visits every register of a leaf before the
+next leaf, and each part goes between the two linked registers of one of the top's four chains nearest to it, so
+the chains stay equal in length. The chain record is ``build/eco/turnaround/flow/scan_chains.tsv``.
+
+Routing and repair
+------------------
+
+Repair buffers and sizes the new cells and nets alone, with every released cell and net held. Global routing only
+adds the new nets' guides: with its usual rounds against overflow it moved released nets, whose wires the router
+then laid anew. The router still moves sound wires to make way, and in a trial that took the partitions' clock
+8 ps earlier through the trunk, so the released clock nets and the trunk's nets are held as special wiring while
+it runs, and given back their wires after. A held net whose lower-layer wire lies over a new cell is left free.
+
+Hold is mended at FF in each mode (``eco/turnaround/hold.tcl``), on the extraction read back, for paths that start
+or end in the ECO's cells only, in up to three rounds, with a delay buffer ahead of each endpoint. The stage read
+the new paths up to 18 ps better than sign-off did, so scan links keep 25 ps and functional paths 20 ps.
+``eco/turnaround/finish.tcl`` then writes the netlist, the extraction of every corner and the GDS with the
+released partition's.
+
+Sign-off
+--------
+
+``signoff/niamey_turnaround.toml`` includes the top's locked limits unchanged. Its ``[frozen]`` table starts from
+release 1.0's routed top and keeps pins, their order, the outline and the placement. Its targets are on the frozen
+figures:
+
+.. list-table:: ECO targets
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - ``cells_added``
+     - 1,900
+     - 1,627 cells from the netlists (1,544 of the monitor, 38 tap inverters, 45 of the register file), and 15%
+       for repair, scan-enable and hold buffers
+   * - ``cells_moved``, ``cells_removed``, ``cells_resized``
+     - 0
+     - no released cell moves, goes or changes size
+   * - ``nets_rerouted``
+     - 1,500
+     - 169 released nets joined by the edits, and the neighbours that the router moves to make way (about 1,150
+       in the development routes)
+
+Equivalence compares the ECO's netlist with the patched top's synthesis, and the bench, coverage and mutants run on
+the patched RTL. The project's own checks run on the ECO'd top with ``make eco-checks`` (*Niamey-SIC checks
+beside sign-off*).
