@@ -239,3 +239,13 @@ or partitions. Overflow and DRC are empty until routing is run.
      - 0
      - 60,597 / 64,745 routed
      - 9,891 / 11,088 (routed)
+   * - `020 <020-turnaround-eco.rst>`_
+     - niamey (ECO)
+     - ECO routed
+     - +1.9
+     - 0
+     - +0.5
+     -
+     - not run
+     - 51,450 (patched, synthesized)
+     - 11,339
