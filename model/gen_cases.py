@@ -54,21 +54,24 @@ def workload_symbols(rng, zero_cells):
     return symbols
 
 
+# CPIs of workload-like traffic, each channel with its own leakage and the cells that
+# overranged(c) draws for it in every CPI
+def workload_cpis(rng, pwr_shift, count, overranged):
+    leaks = [Leakage(rng, rng.uniform(4000, 12000), rng.uniform(0.1, 0.3), rng.uniform(1.0, 8.0), pwr_shift)
+             for _ in range(CHANNELS)]
+    cpis = []
+    for cpi in range(count):
+        symbols = workload_symbols(rng, set(rng.sample(range(CELLS), 3)))
+        channels = [leaks[c].cells(rng, cpi, symbols, set(overranged(c))) for c in range(CHANNELS)]
+        cpis.append((symbols, channels))
+    return cpis
+
+
 def case_workload():
     rng = random.Random(4101)
     pwr_shift = 24
     loads = [0, 0, 0, 0, 0, 4, 0, 16]
-    leaks = [Leakage(rng, rng.uniform(4000, 12000), rng.uniform(0.1, 0.3), rng.uniform(1.0, 8.0), pwr_shift)
-             for _ in range(CHANNELS)]
-    cpis = []
-    for cpi in range(5):
-        zero_cells = set(rng.sample(range(CELLS), 3))
-        symbols = workload_symbols(rng, zero_cells)
-        channels = []
-        for c in range(CHANNELS):
-            overranged = set(rng.sample(range(CELLS), rng.randrange(2, 12)))
-            channels.append(leaks[c].cells(rng, cpi, symbols, overranged))
-        cpis.append((symbols, channels))
+    cpis = workload_cpis(rng, pwr_shift, 5, lambda c: rng.sample(range(CELLS), rng.randrange(2, 12)))
     notes = ["Five CPIs on all eight channels. Symbols are 16-QAM (even symbols) and 64-QAM (odd",
              "symbols) with a power that varies over about 21 dB, so p spans most of 0..255 and",
              "saturates on a few cells. Each channel has its own eight-tap linear leakage, a third-order",
@@ -118,16 +121,7 @@ def case_sparse():
     pwr_shift = 24
     loads = [0] * CHANNELS
     rates = [0.10, 0.25, 0.40, 0.05, 0.15, 0.20, 0.30, 0.35]
-    leaks = [Leakage(rng, rng.uniform(4000, 12000), rng.uniform(0.1, 0.3), rng.uniform(1.0, 8.0), pwr_shift)
-             for _ in range(CHANNELS)]
-    cpis = []
-    for cpi in range(2):
-        symbols = workload_symbols(rng, set(rng.sample(range(CELLS), 3)))
-        channels = []
-        for c in range(CHANNELS):
-            overranged = set(rng.sample(range(CELLS), int(rates[c] * CELLS)))
-            channels.append(leaks[c].cells(rng, cpi, symbols, overranged))
-        cpis.append((symbols, channels))
+    cpis = workload_cpis(rng, pwr_shift, 2, lambda c: rng.sample(range(CELLS), int(rates[c] * CELLS)))
     notes = ["Two CPIs of workload-like traffic in which each channel has 5 to 40% of its cells",
              "overranged at random places (10, 25, 40, 5, 15, 20, 30 and 35% on channels 0 to 7). The",
              "count of cells differs from subcarrier to subcarrier, so every lag of g0 is nonzero, the",
