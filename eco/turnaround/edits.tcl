@@ -339,17 +339,20 @@ proc leaf_sinks {leaves} {
     return $sinks
 }
 
-# the released register on the given leaves nearest the registers' centre
-proc nearest_sink {sinks registers} {
+proc centroid {insts} {
     set sum_x 0.0
     set sum_y 0.0
-    foreach inst $registers {
+    foreach inst $insts {
         lassign [centre $inst] x y
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
     }
-    set x [expr {$sum_x / [llength $registers]}]
-    set y [expr {$sum_y / [llength $registers]}]
+    list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]
+}
+
+# the released register on the given leaves nearest the registers' centre
+proc nearest_sink {sinks registers} {
+    lassign [centroid $registers] x y
     set best ""
     set best_distance inf
     foreach sink $sinks {

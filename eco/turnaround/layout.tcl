@@ -75,13 +75,7 @@ foreach inst $registers {
     if {[string match u_regfile/* [$inst getName]]} { lappend axil_insts $inst } else { lappend core_registers $inst }
 }
 set axil_sinks [leaf_sinks [ungated_leaves $axil_root]]
-set x 0.0
-set y 0.0
-foreach inst $core_registers {
-    lassign [centre $inst] register_x register_y
-    set x [expr {$x + double($register_x) / [llength $core_registers]}]
-    set y [expr {$y + double($register_y) / [llength $core_registers]}]
-}
+lassign [centroid $core_registers] x y
 set core_sinks [sinks_in_window [leaf_sinks [ungated_leaves $clock_net]] $x $y 200.0 10.0 SS]
 hang_on_leaves $core_registers $core_sinks 5
 set axil_sink [nearest_sink $axil_sinks $axil_insts]
