@@ -89,19 +89,23 @@ proc register_names {file prefix} {
     return $names
 }
 
-# brackets escaped, as the scan chain lists of the flow write names
+# Brackets escaped, as the database keeps the flat netlist's names and the scan chain
+# lists write them. A new name with plain brackets reads as a bus bit in the DEF, so the
+# extraction and the netlist named its nets differently (run 020).
 proc escaped {name} {
-    string map {[ \\[ ] \\]} $name
+    string map {[ \\[ ] \\]} [plain $name]
 }
 
 proc new_net {name} {
     set block [ord::get_db_block]
+    set name [escaped $name]
     if {[$block findNet $name] ne "NULL"} { error "eco: net $name exists" }
     return [odb::dbNet_create $block $name]
 }
 
 proc new_cell {master name location} {
     set block [ord::get_db_block]
+    set name [escaped $name]
     set cell [[ord::get_db] findMaster $master]
     if {$cell eq "NULL"} { error "eco: no master $master" }
     if {[$block findInst $name] ne "NULL"} { error "eco: instance $name exists" }
@@ -387,32 +391,68 @@ proc sinks_in_window {sinks x y reach window corner} {
     return $kept
 }
 
-# Each new register takes the clock leaf of the nearest sink, at most a few new ones a
-# leaf, so that no leaf gains more than a short stub and a few pins. Eight to a leaf, the
-# new registers were clocked up to 70 ps apart.
-proc hang_on_leaves {registers sinks per_leaf} {
-    set load [dict create]
-    foreach register $registers {
-        lassign [centre $register] x y
-        set best ""
-        set best_distance inf
-        foreach sink $sinks {
-            lassign $sink inst net sx sy
-            if {[dict exists $load $net] && [dict get $load $net] >= $per_leaf} continue
-            set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-            if {$distance < $best_distance} {
-                set best $sink
-                set best_distance $distance
+# The monitor's registers sit where the released leaves are few and full: hung five to a
+# leaf, they took leaves up to 200 um away and 154 ps of clock slew (run 020). They get
+# leaves of their own instead, one for each group of nearby registers, each a twin of the
+# nearest released leaf clocked within the window and driven from that leaf's input net,
+# so that it sees the same arrival. Groups come from a few rounds of k-means on location.
+proc new_leaves {registers sinks per_leaf prefix} {
+    set count [expr {([llength $registers] + $per_leaf - 1) / $per_leaf}]
+    set by_x [lsort -real -index 1 [lmap register $registers { list $register {*}[centre $register] }]]
+    set centres {}
+    for {set group 0} {$group < $count} {incr group} {
+        set part [lrange $by_x [expr {$group * [llength $by_x] / $count}] [expr {($group + 1) * [llength $by_x] / $count - 1}]]
+        lappend centres [centroid [lmap entry $part { lindex $entry 0 }]]
+    }
+    for {set round 0} {$round < 20} {incr round} {
+        set groups [dict create]
+        foreach entry $by_x {
+            lassign $entry register x y
+            set best 0
+            set best_distance inf
+            for {set group 0} {$group < [llength $centres]} {incr group} {
+                lassign [lindex $centres $group] cx cy
+                set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+                if {$distance < $best_distance} {
+                    set best $group
+                    set best_distance $distance
+                }
+            }
+            dict lappend groups $best $register
+        }
+        set centres [lmap group [lsort -integer [dict keys $groups]] { centroid [dict get $groups $group] }]
+    }
+
+    set leaves [lsort -unique [lmap sink $sinks { [[lindex $sink 1] getFirstOutput] getInst }]]
+    set index 0
+    foreach group [lsort -integer [dict keys $groups]] {
+        set members [dict get $groups $group]
+        lassign [centroid $members] x y
+        set twin ""
+        set twin_distance inf
+        foreach leaf $leaves {
+            lassign [centre $leaf] lx ly
+            set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+            if {$distance < $twin_distance} {
+                set twin $leaf
+                set twin_distance $distance
             }
         }
-        if {$best eq ""} { error "eco: no leaf left for [$register getName]" }
-        lassign $best inst net
-        [$register findITerm CLK] connect $net
-        touch $net
-        dict incr load $net
+        set parent [pin_net $twin A]
+        touch $parent
+        set buffer [new_cell [[$twin getMaster] getName] ${prefix}_$index [list [expr {int($x)}] [expr {int($y)}]]]
+        [$buffer findITerm A] connect $parent
+        set net [new_net clknet_${prefix}_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        foreach register $members {
+            [$register findITerm CLK] connect $net
+        }
+        puts [format "eco: leaf %s, %d registers, twin of %s %.1f um away" [$buffer getName] \
+            [llength $members] [$twin getName] [ord::dbu_to_microns [expr {int($twin_distance)}]]]
+        incr index
     }
-    puts "eco: [llength $registers] registers on [dict size $load] leaves"
-    return [dict size $load]
+    return $index
 }
 
 # Scan enable for the new registers through a buffer of their own beside a released

@@ -20,8 +20,9 @@ dont_use_cells
 
 # The session read the new paths up to 18 ps better than sign-off did, on scan links
 # between clock leaves and on functional paths alike, so scan links keep 25 ps in hand,
-# where a buffer costs no setup, and functional paths 20 ps. A link between distant leaves needs more than one buffer, so the
-# search runs again on the new routes, at most three rounds.
+# where a buffer costs no setup, and functional paths 20 ps. A link between distant
+# leaves needs more than one buffer, so the search runs again on the new routes, at most
+# three rounds.
 set margin 20.0
 set scan_margin 25.0
 set buffers 0

@@ -77,7 +77,7 @@ foreach inst $registers {
 set axil_sinks [leaf_sinks [ungated_leaves $axil_root]]
 lassign [centroid $core_registers] x y
 set core_sinks [sinks_in_window [leaf_sinks [ungated_leaves $clock_net]] $x $y 200.0 10.0 SS]
-hang_on_leaves $core_registers $core_sinks 5
+new_leaves $core_registers $core_sinks 40 clkbuf_eco_turnaround
 set axil_sink [nearest_sink $axil_sinks $axil_insts]
 [[lindex $axil_insts 0] findITerm CLK] connect [pin_net $axil_sink CLK]
 touch [pin_net $axil_sink CLK]

@@ -28,10 +28,10 @@ for {set bit 0} {$bit < 32} {incr bit} {
     if {$field_net eq "NULL"} { error "eco: no net $field" }
     set inputs [list A1 $read_turnaround A2 $field_net B $data]
     if {$bit == 0} {
-        set read_data [add_gate AO211x2_ASAP7_75t_R "u_regfile/eco_read_data\[$bit\]" [corner_of $flop] \
+        set read_data [add_gate AO211x2_ASAP7_75t_R u_regfile/eco_read_data_$bit [corner_of $flop] \
             [concat $inputs [list C $read_zero]]]
     } else {
-        set read_data [add_gate AO21x1_ASAP7_75t_R "u_regfile/eco_read_data\[$bit\]" [corner_of $flop] $inputs]
+        set read_data [add_gate AO21x1_ASAP7_75t_R u_regfile/eco_read_data_$bit [corner_of $flop] $inputs]
     }
     set input [$flop findITerm D]
     $input disconnect
