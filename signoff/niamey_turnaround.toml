@@ -13,9 +13,12 @@ keep = ["pins", "pin_order", "outline", "placement"]
 
 # The ECO's own figures. The netlist gives 1,627 cells: 1,544 of the new unit as synthesis
 # makes it, 38 inverters that tap released registers and 45 of the register file's edits;
-# repair, scan-enable and hold buffers are allowed 15% on top. No released cell moves,
-# goes or changes size. The released nets that the edits join number 169, and the router
-# moves neighbours of the new wires to make way: the development routes moved about 1,150.
+# repair, scan-enable, clock and hold buffers are allowed 15% on top. No released cell
+# moves, goes or changes size. Rerouted nets count the new cells' own nets too, one for
+# each new cell (at most 1,900), besides the released nets: 169 that the edits joined and
+# the neighbours that the router moves to make way, about 1,150 in the development routes,
+# which gave 1,500. That bound alone was first set here and missed in runs 020 and 021,
+# whose figures held the new nets (run 021: 2,604 with 1,744 new cells).
 [[goal]]
 figure = "cells_added"
 max = 1900
@@ -34,7 +37,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1500
+max = 3400
 
 [[macro]]
 name = "fakeram_256x128"
