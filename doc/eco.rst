@@ -50,6 +50,10 @@ adds. The ECO (``eco/turnaround/layout.tcl``) reads release 1.0's ``final.odb`` 
   read 0 before), ``ID`` bit 0 ORed in at word 0, and the clear register with its write decode;
 - each new register as its scan twin, ``SE`` through one new buffer from a released neighbour's enable net.
 
+New cells and nets are named as the database keeps the flat netlist's names, with their brackets escaped. Named
+with plain brackets, they read as bus bits in the DEF, so the extraction and the netlist named 860 nets
+differently and the power analysis found no net of the register file's edits (run 020).
+
 Placement, clock and scan
 -------------------------
 
@@ -58,11 +62,16 @@ no further west than 30 um east of the west column, and the placer spreads them 
 released cells fixed. Drawn together, they piled up and the route failed there. The legaliser then takes them to
 free sites. Fill and decap are removed and placed again around them.
 
-Each new register is hung on an ungated leaf of ``clk`` of the released tree, at most five to a leaf, taken from
-the leaves whose registers within 200 um of the monitor are clocked within 10 ps of their median at SS. At eight to
-a leaf the new registers were clocked up to 70 ps apart. A branch of new leaf buffers under the tree's third level
-was tried and clocked them up to 80 ps apart, because one branch buffer fed leaves spread over the monitor. The
-clear register hangs on the ``clk_axil`` leaf of its nearest neighbour.
+The monitor's registers get leaf buffers of their own on ``clk``. They are grouped by place into nine groups
+(twenty rounds of k-means, one group for each 40 registers), and each group's buffer is a twin of the nearest
+released leaf among those whose registers within 200 um of the monitor are clocked within 10 ps of their median at
+SS. It is driven from that leaf's input net and placed at its group's centre, so that it sees the leaf's arrival,
+and the released tree gains nine short stubs on its leaves' input nets. The new registers were first hung on the
+released leaves themselves, at most five to a leaf: the leaves near the monitor were soon full, the registers
+took leaves up to 200 um away, and their clock slew reached 153.9 ps at TT against 60 ps (run 020). At eight to a
+leaf they were clocked up to 70 ps apart, and a branch of new leaves under one new buffer at the tree's third
+level clocked them up to 80 ps apart, because that buffer fed leaves spread over the monitor. The clear register
+hangs on the ``clk_axil`` leaf of its nearest neighbour.
 
 The new registers are cut into four equal parts of one path, which visits every register of a leaf before the
 next leaf, and each part goes between the two linked registers of one of the top's four chains nearest to it, so

@@ -1,5 +1,6 @@
 # FLOW_LEVEL names the level, FLOW_IMAGE the picture and FLOW_IMAGE_WIDTH its pixels, FLOW_STAGE
-# the DEF (place). Cells show only at about 0.2 um a pixel, so the picture is drawn large.
+# the DEF (place), or FLOW_DEF a DEF elsewhere. Cells show only at about 0.2 um a pixel, so
+# the picture is drawn large.
 set level $env(FLOW_LEVEL)
 set platform $env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -13,7 +14,8 @@ if {$level eq "niamey"} {
     read_lef build/flow/niamey_chan/views/niamey_chan.lef
 }
 set stage [expr {[info exists env(FLOW_STAGE)] ? $env(FLOW_STAGE) : "place"}]
-read_def build/flow/$level/$stage.def
+set def [expr {[info exists env(FLOW_DEF)] ? $env(FLOW_DEF) : "build/flow/$level/$stage.def"}]
+read_def $def
 
 # cells and macros over the grid, without the straps that would hide them
 save_image -width $env(FLOW_IMAGE_WIDTH) \
