@@ -249,3 +249,13 @@ or partitions. Overflow and DRC are empty until routing is run.
      - not run
      - 51,450 (patched, synthesized)
      - 11,339
+   * - `021 <021-eco-names-and-leaves.rst>`_
+     - niamey (ECO)
+     - ECO routed, sign-off without function checks and DRC
+     - +3.4
+     - 0
+     - +8.1
+     -
+     - not run
+     - 1,744 added
+     - 11,337
