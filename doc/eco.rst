@@ -108,14 +108,19 @@ figures:
    * - ``cells_added``
      - 1,900
      - 1,627 cells from the netlists (1,544 of the monitor, 38 tap inverters, 45 of the register file), and 15%
-       for repair, scan-enable and hold buffers
+       for repair, scan-enable, clock and hold buffers
    * - ``cells_moved``, ``cells_removed``, ``cells_resized``
      - 0
      - no released cell moves, goes or changes size
    * - ``nets_rerouted``
-     - 1,500
-     - 169 released nets joined by the edits, and the neighbours that the router moves to make way (about 1,150
-       in the development routes)
+     - 3,400
+     - one net for each new cell (at most 1,900), the 169 released nets joined by the edits, and the neighbours
+       that the router moves to make way (about 1,150 in the development routes)
+
+The figure ``nets_rerouted`` counts every net whose wiring differs from the start, the new cells' own nets
+included. The first bound, 1,500, was derived for the released nets alone, and no ECO of this size could meet
+it: run 020 gave 2,848 and run 021 2,604, of which 1,744 were the new cells' nets. The bound was derived again
+after run 021, with the released part unchanged.
 
 Equivalence compares the ECO's netlist with the patched top's synthesis, and the bench, coverage and mutants run on
 the patched RTL. The project's own checks run on the ECO'd top with ``make eco-checks`` (*Niamey-SIC checks

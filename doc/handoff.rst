@@ -6,12 +6,15 @@ placed eight times, and the top ``niamey`` contains the partition's layout in ea
 top's GDS is complete. Each level comes with its abstract, timing views, netlist, parasitics, constraints by mode
 and power intent.
 
-``make handoff`` builds whatever is out of date in the flow, up to each level's GDS and views, and copies the
-files into ``build/handoff/niamey_chan/`` and ``build/handoff/niamey/``. Every file is taken from what the flow
+``make handoff`` delivers release 1.1: it builds whatever is out of date in the flow and the ECO, up to each
+level's GDS and views, and copies the files of the partition into ``build/handoff/niamey_chan/`` and those of the
+top with the turnaround ECO into ``build/handoff/niamey_turnaround/``. ``make handoff-1.0`` delivers release 1.0,
+the partition and the top without the ECO (``build/handoff/niamey/``). Every file is taken from what the flow
 built or from the committed power intent, except the constraints, which are written for the hand-off from the
 committed constraints and the routed database. The copy stops with an error when any file is missing, and a
-folder is copied again only when the content of one of its sources has changed. Each folder ends with ``SHA256SUMS``, the checksums of its files. ``make handoff-chan`` and
-``make handoff-top`` collect one level each.
+folder is copied again only when the content of one of its sources has changed. Each folder ends with
+``SHA256SUMS``, the checksums of its files. ``make handoff-chan``, ``make handoff-top`` and ``make handoff-eco``
+collect one folder each.
 
 Files
 -----
@@ -374,16 +377,79 @@ one checksum.
      - ``c5ec241badca7dd3``
      - ``make handoff-top``
 
+Release 1.1
+-----------
+
+The files of release 1.1 below were built by ``make signoff`` from a clean checkout of commit ``37e3f94``, whose
+``handoff`` step runs ``make handoff``; that run was stopped by a restart of the machine before the top's sign-off
+ended, and run 022 builds them again. The partition's folder is byte for byte release 1.0's (the same
+``SHA256SUMS`` as run 019's), and so is release 1.0's top, which the same run rebuilt on its way to the ECO. The
+top with the ECO is below, with the first 16 digits of each SHA-256. Against release 1.0's top, the GDS, netlist,
+SPEF, LEF and Liberty change with the ECO's cells and wires, and the UPF and the constraints are the same apart
+from the clock latencies written into the constraints. *Niamey-SIC integration*, section *Changes since release
+1.0*, lists what changed at the ports and registers, and the timing, power and drop before and after.
+
+.. list-table:: Hand-off files of the top in release 1.1, from commit 37e3f94
+   :header-rows: 1
+   :widths: 46 16 22
+
+   * - File
+     - Bytes
+     - SHA-256, first 16 digits
+   * - ``niamey_turnaround/niamey.gds``
+     - 258,276,482
+     - ``ae66914b697bc4c9``
+   * - ``niamey_turnaround/niamey.lef``
+     - 577,104
+     - ``0df8760e875a6ffc``
+   * - ``niamey_turnaround/niamey.upf``
+     - 5,772
+     - ``99bf4dcd006a7c45``
+   * - ``niamey_turnaround/niamey.v``
+     - 13,809,201
+     - ``f4d5a5bf94688a4b``
+   * - ``niamey_turnaround/niamey_SS.lib``
+     - 2,047,109
+     - ``6ec59743043c3743``
+   * - ``niamey_turnaround/niamey_TT.lib``
+     - 2,026,091
+     - ``8bcb5765e6f4a259``
+   * - ``niamey_turnaround/niamey_FF.lib``
+     - 2,035,577
+     - ``0255b4be1b3cd181``
+   * - ``niamey_turnaround/niamey_SS.spef``, ``niamey_turnaround/niamey_TT.spef``, ``niamey_turnaround/niamey_FF.spef``
+     - 118,740,335
+     - ``1d03a6e9021f54bd``
+   * - ``niamey_turnaround/niamey_func_SS.sdc``
+     - 5,885
+     - ``390369127c9e07af``
+   * - ``niamey_turnaround/niamey_func_TT.sdc``
+     - 5,894
+     - ``d30d4bbb73af544f``
+   * - ``niamey_turnaround/niamey_func_FF.sdc``
+     - 5,896
+     - ``dbfe6f701d6ab88a``
+   * - ``niamey_turnaround/niamey_scan_shift_SS.sdc``
+     - 3,626
+     - ``a05078e771a8dfa7``
+   * - ``niamey_turnaround/niamey_scan_shift_TT.sdc``
+     - 3,609
+     - ``45642f55cb1e7ddf``
+   * - ``niamey_turnaround/niamey_scan_shift_FF.sdc``
+     - 3,607
+     - ``bc1d8892c7b543d1``
+
 Sign-off
 --------
 
-``make signoff`` rebuilds both levels from an empty ``build/flow`` and judges them. Every step runs, also after
-one has failed, into its own log in ``build/signoff/steps/``. A line with ``pass`` or ``FAIL`` is printed for each
-step, and the target fails when any step failed. The whole run takes hours.
+``make signoff`` rebuilds release 1.0 from an empty ``build/flow``, applies the turnaround ECO to its routed top,
+and judges the partition and the top with the ECO. Every step runs, also after one has failed, into its own log
+in ``build/signoff/steps/``. A line with ``pass`` or ``FAIL`` is printed for each step, and the target fails when
+any step failed. Steps in one row of the table run side by side. The whole run takes about three hours.
 
 .. list-table:: Steps of ``make signoff``
    :header-rows: 1
-   :widths: 22 78
+   :widths: 30 70
 
    * - Step
      - Runs
@@ -391,22 +457,22 @@ step, and the target fails when any step failed. The whole run takes hours.
      - removes ``build/flow``
    * - ``chan-views``
      - the partition from synthesis to its GDS and views
-   * - ``top-views``
-     - the top from synthesis to its GDS and views
-   * - ``handoff``
-     - the hand-off folders of both levels
-   * - ``signoff-chan``, ``signoff-top``
-     - the sign-off command on ``signoff/niamey_chan.toml`` and ``signoff/niamey.toml``, into
-       ``build/signoff/niamey_chan`` and ``build/signoff/niamey``
-   * - ``checks``
-     - scan shift, isolation with ``VDD_SNS`` off, X after reset and cell counts, as *Niamey-SIC checks beside
-       sign-off* describes
-   * - ``check-flat``, ``check-clock-tree``
-     - flat timing and the clock tree of the whole block
-   * - ``check-upf``
-     - the UPF's names against the RTL
-   * - ``check-views``
-     - the top's hand-off LEF and Liberty against the routed top, as section *Checks of the top's views* describes
+   * - ``signoff-chan``, ``top-views``
+     - the sign-off command on ``signoff/niamey_chan.toml`` into ``build/signoff/niamey_chan``, beside release
+       1.0's top from synthesis to its GDS and views
+   * - ``handoff-1.0``
+     - the hand-off folders of release 1.0
+   * - ``eco-layout``, ``eco-views``, ``handoff``
+     - the ECO on release 1.0's routed top, the views of the top with the ECO, and the hand-off of release 1.1
+   * - ``signoff-eco``, ``checks``, ``check-flat``, ``check-clock-tree``, ``check-upf``, ``check-views``,
+       ``eco-checks``
+     - the sign-off command on ``signoff/niamey_turnaround.toml`` into ``build/signoff/niamey_turnaround``,
+       beside the project's own checks of release 1.0 (scan shift, isolation with ``VDD_SNS`` off, X after reset
+       and cell counts, flat timing and the clock tree of the whole block, the UPF's names, the top's views, as
+       *Niamey-SIC checks beside sign-off* describes) and the same checks on the top with the ECO
+
+``make signoff-top`` runs the sign-off command on release 1.0's top, whose configuration ``signoff/niamey.toml``
+stays as it was released.
 
 The static IR drop of each rail is judged by the sign-off command and reported in ``report.json`` of each level's
 folder. The four-state isolation results are in ``build/checks/isolation`` and

@@ -220,6 +220,67 @@ Registers
 The register map, its access rules and the outcome where requests meet are in *Niamey-SIC interface*, section
 *Registers*.
 
+Changes since release 1.0
+-------------------------
+
+Release 1.1 is release 1.0's routed top with the turnaround ECO (*Niamey-SIC turnaround ECO*). The partition,
+its GDS and its views are release 1.0's, and the top's outline, pins, pin order and placement of every released
+cell are unchanged, so the block drops into a floorplan made for release 1.0.
+
+.. list-table:: What changed at the ports and registers
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - ``ID`` (0x000)
+     - 0x4E53_0100
+     - 0x4E53_0101
+   * - ``TURNAROUND`` (0x028)
+     - not present, reads 0 and ignores writes
+     - ``LAST`` [15:0] and ``LARGEST`` [31:16], read-only; a write clears ``LARGEST``
+   * - Pins, outline, supplies
+     - as listed above
+     - unchanged
+   * - Scan chains of the top
+     - 4 chains of 3,672 registers
+     - 4 chains of 3,754 registers, the new registers included
+
+.. list-table:: The top before and after the ECO
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run 019)
+     - Release 1.1 (run 021)
+   * - Cells added by the ECO
+     -
+     - 1,744 (none moved, removed or resized)
+   * - Nets whose wiring changed
+     -
+     - 2,604, of which 1,744 are the new cells' own
+   * - Setup slack at SS, ``func``
+     - +7.1 ps
+     - +3.4 ps (``cell_in2_tvalid`` to ``u_chan2``)
+   * - Hold slack at FF
+     - +4.9 ps
+     - +8.1 ps
+   * - Flat block's setup at SS and hold at FF
+     - +4.0 ps and +6.6 ps
+     - +4.0 ps and +8.5 ps
+   * - Flat block's clock insertion and skew at SS
+     - 553.3 / 77.0 ps
+     - 540.4 / 65.2 ps
+   * - Power at the peak, TT
+     - 586.1 mW
+     - 587.0 mW
+   * - Static drop, top's share: ``VDD``, ``VDD_SNS``, ``VSS``
+     - 1.20%, 1.03%, 1.43%
+     - 1.24%, 1.03%, 1.45%
+   * - Cell area of the top, partitions aside
+     - 11,088 um2
+     - 11,337 um2
+
 What the views assume
 ---------------------
 
