@@ -380,16 +380,16 @@ one checksum.
 Release 1.1
 -----------
 
-The files of release 1.1 below were built by ``make signoff`` from a clean checkout of commit ``37e3f94``, whose
-``handoff`` step runs ``make handoff``; that run was stopped by a restart of the machine before the top's sign-off
-ended, and run 022 builds them again. The partition's folder is byte for byte release 1.0's (the same
+The files of release 1.1 were built by run 022, ``make signoff`` from a clean checkout of commit ``82712b6``, whose
+``handoff`` step runs ``make handoff``. A run of the same command at ``37e3f94``, stopped by a restart of the
+machine, had written the same files. The partition's folder is byte for byte release 1.0's (the same
 ``SHA256SUMS`` as run 019's), and so is release 1.0's top, which the same run rebuilt on its way to the ECO. The
 top with the ECO is below, with the first 16 digits of each SHA-256. Against release 1.0's top, the GDS, netlist,
 SPEF, LEF and Liberty change with the ECO's cells and wires, and the UPF and the constraints are the same apart
 from the clock latencies written into the constraints. *Niamey-SIC integration*, section *Changes since release
 1.0*, lists what changed at the ports and registers, and the timing, power and drop before and after.
 
-.. list-table:: Hand-off files of the top in release 1.1, from commit 37e3f94
+.. list-table:: Hand-off files of the top in release 1.1, run 022
    :header-rows: 1
    :widths: 46 16 22
 

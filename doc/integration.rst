@@ -252,7 +252,7 @@ cell are unchanged, so the block drops into a floorplan made for release 1.0.
 
    * - Figure
      - Release 1.0 (run 019)
-     - Release 1.1 (run 021)
+     - Release 1.1 (run 022)
    * - Cells added by the ECO
      -
      - 1,744 (none moved, removed or resized)
@@ -311,31 +311,32 @@ latency that they give. *Niamey-SIC hand-off*, section *Files*, lists the views 
 Status
 ------
 
-Both levels are signed off: run 019, one ``make signoff`` from a clean checkout of commit ``c13ff9f``, gives
-SIGNOFF PASS for ``niamey_chan`` and for ``niamey``, and ``signoff run --release`` passes on the same build at both
-levels. The hand-off files come from that build. No item is open in ``signoff/pending``.
+Release 1.1 is signed off: run 022, ``make signoff`` from a clean checkout of commit ``82712b6``, gives SIGNOFF
+PASS for ``niamey_chan``, and its last step, run again on the same build after the kernel had ended it for want of
+memory, gives SIGNOFF PASS for the ECO'd top ``niamey_turnaround``. The hand-off files come from that build. No
+item is open in ``signoff/pending``. Release 1.0 was signed off by run 019, and its files are rebuilt exactly.
 
-.. list-table:: Main figures of run 019
+.. list-table:: Main figures of run 022
    :header-rows: 1
 
    * - Figure
      - ``niamey_chan``
-     - ``niamey``
+     - ``niamey`` with the ECO
    * - Setup slack at SS, ``func``
      - +5.8 ps
-     - +7.1 ps (flat block +4.0 ps)
+     - +3.4 ps (flat block +4.0 ps)
    * - Hold slack at FF
      - +12.8 ps
-     - +4.9 ps in ``scan_shift`` (flat block +6.6 ps)
+     - +8.1 ps (flat block +8.5 ps)
    * - Static drop at the measured peak, worst rail
      - 0.56% (``VSS``)
-     - 1.43% (``VSS``)
+     - 1.45% (``VSS``)
    * - Power at the peak, TT
      - 68.51 mW
-     - 586.1 mW, partitions included
+     - 587.0 mW, partitions included
    * - Flat block's clock insertion and skew
      -
-     - 553.3 / 77.0 ps at SS, 396.5 / 80.0 ps at FF
+     - 540.4 / 65.2 ps at SS, 384.5 / 68.8 ps at FF
 
 Some results are estimates, and some checks covered only part of the design:
 
@@ -353,14 +354,14 @@ Some results are estimates, and some checks covered only part of the design:
      - the partitions are timed by their views, and the flat block by the project's own check (*Niamey-SIC checks
        beside sign-off*, section *Flat timing*)
    * - Design rules
-     - checked on a sample of windows, 884 of 4,420 at the top and 87 of 435 in the partition (run 019)
+     - checked on a sample of windows: two draws of 884 of 4,420 at the top with the ECO and two of 87 of 435 in the partition (run 022)
    * - Layout against netlist
      - the metal and vias are traced to the cells' pins and no device is extracted, since ASAP7 has no LVS deck
    * - SRAM layout
      - the SRAMs are empty cells in the GDS, because the kit has no layout for them
    * - Equivalence of the routed netlist with the RTL
-     - 669 of 46,516 compare points at the top and 1,614 of 42,123 in the partition rest on 20,000 random cycles
-       rather than a proof, and the scan outputs are compared with ``scan_en`` = 0 only (run 019)
+     - 670 of 47,500 compare points at the top with the ECO and 1,614 of 42,123 in the partition rest on 20,000
+       random cycles rather than a proof, and the scan outputs are compared with ``scan_en`` = 0 only (run 022)
    * - The top's own LEF and timing views
      - timed against flat timing of the routed block at two conditions of slew and load, within 8 ps (worst 6.0 ps
        at SS), and the LEF's pins compared with the GDS and the netlist (*Niamey-SIC hand-off*, section *Checks of

@@ -259,3 +259,13 @@ or partitions. Overflow and DRC are empty until routing is run.
      - not run
      - 1,744 added
      - 11,337
+   * - `022 <022-release-1.1-signoff.rst>`_
+     - both (ECO'd top)
+     - make signoff of release 1.1, the top's sign-off step run again after an out-of-memory kill
+     - +5.8 (partition), +3.4 (top)
+     - 0
+     - +12.8 (partition), +8.1 (top)
+     -
+     - 0
+     - 60,597 / 66,489 routed
+     - 9,891 / 11,337 (routed)

@@ -40,3 +40,24 @@ niamey_chan,setup_slack_ns,0.005794
 niamey_chan,synth_cells,54545
 niamey_chan,timed_endpoints,56538
 niamey_chan,wire_length_um,620981
+niamey_turnaround,bench_cpi_cycles,8192
+niamey_turnaround,bench_iso_ack_cycles,11341
+niamey_turnaround,bench_residual_gaps,0
+niamey_turnaround,bench_turnaround_cycles,11481
+niamey_turnaround,bench_vdd_peak_end_ns,26400
+niamey_turnaround,bench_vdd_peak_start_ns,24600
+niamey_turnaround,bench_vdd_sns_peak_end_ns,24600
+niamey_turnaround,bench_vdd_sns_peak_start_ns,23303
+niamey_turnaround,cell_area_um2,11337.5
+niamey_turnaround,core_area_um2,436466
+niamey_turnaround,die_area_um2,436466
+niamey_turnaround,excepted_endpoints,92
+niamey_turnaround,exceptions,12
+niamey_turnaround,hold_slack_ns,0.008096
+niamey_turnaround,max_delays_ns,0.941
+niamey_turnaround,period_ns,0.941
+niamey_turnaround,power_mw,587.02
+niamey_turnaround,setup_slack_ns,0.003448
+niamey_turnaround,synth_cells,51450
+niamey_turnaround,timed_endpoints,65420
+niamey_turnaround,wire_length_um,791100
