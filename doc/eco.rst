@@ -125,3 +125,8 @@ after run 021, with the released part unchanged.
 Equivalence compares the ECO's netlist with the patched top's synthesis, and the bench, coverage and mutants run on
 the patched RTL. The project's own checks run on the ECO'd top with ``make eco-checks`` (*Niamey-SIC checks
 beside sign-off*).
+
+In run 022, on the ECO built from a clean checkout, the ECO'd top signed off with all nine goals met: 1,744 cells
+added, none moved, removed or resized, and 2,604 nets rerouted, 1,744 of them the new cells' own and 860 released
+nets. Setup is +3.4 ps at SS (+7.1 ps in release 1.0), hold +8.1 ps at FF (+4.9 ps), the clock slew 41.5 ps at a
+monitor register, and the top's drop share 1.45% on ``VSS`` (1.43%). Every ``make eco-checks`` step passed.
