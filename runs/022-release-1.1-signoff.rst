@@ -220,8 +220,11 @@ Release run and what was not run
 --------------------------------
 
 ``signoff run signoff/niamey_turnaround.toml --release -j 14 --out build/signoff-release/niamey_turnaround`` was
-started on this build at the end of the ECO'd top's sign-off, with ``runs/signoff.csv`` as that run wrote it. Its
-result is not in this record.
+started on this build at the end of the ECO'd top's sign-off, with ``runs/signoff.csv`` as that run wrote it. It was stopped
+unfinished, about 27 minutes in, when the time left for the work ran out: lock, size, structure, placement, bench,
+design, equiv, coverage, crossings, grid, parasitics, electrical, slack, macros, corners, frozen and gatesim had
+passed, and DRC had not started its windows. Release 1.1 therefore has no release run; the ECO'd top's plain
+sign-off is its verdict.
 
 Not run in this run: the mutants' second draw (``--seed 2``) on the patched top (the second draws of *Niamey-SIC
 verification*, section *Mutants*, ran on release 1.0's top and on the partition, whose RTL release 1.1 keeps), and
