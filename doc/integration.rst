@@ -354,7 +354,8 @@ Some results are estimates, and some checks covered only part of the design:
      - the partitions are timed by their views, and the flat block by the project's own check (*Niamey-SIC checks
        beside sign-off*, section *Flat timing*)
    * - Design rules
-     - checked on a sample of windows: two draws of 884 of 4,420 at the top with the ECO and two of 87 of 435 in the partition (run 022)
+     - checked on a sample of windows: two draws of 884 of 4,420 at the top with the ECO and two of 87 of 435 in
+       the partition (run 022)
    * - Layout against netlist
      - the metal and vias are traced to the cells' pins and no device is extracted, since ASAP7 has no LVS deck
    * - SRAM layout

@@ -103,7 +103,8 @@ The rerun of ``signoff-eco`` (``build/signoff/steps/signoff-eco-rerun.log`` of t
 Every check passed: lock, size, structure, placement, design, grid, parasitics, electrical, slack, corners,
 coverage, frozen, crossings, equiv, bench, macros, gatesim, power, exceptions, constrained, clocks, sdc, rtl,
 mutants, lvs, ir, routing, drc, levels and goals. The figures equal run 021's on the same ECO, built there at four
-threads (its ``final.def`` and ``final.gds`` have the same SHA-256 as this run's).
+threads. This run's hand-off GDS equals that of the run at ``37e3f94``, whose ECO ``final.def`` and ``final.gds``
+had the same SHA-256 as run 021's.
 
 .. list-table:: Release 1.0's top (run 019) and the ECO'd top (run 022)
    :header-rows: 1
@@ -213,26 +214,24 @@ the second at 852 of the 4,420 windows (it cannot tell some window layouts apart
 are counted once), sharing 382: the two draws cover about 1,314 windows, 30% of the die. No draw at either level
 found a marker in a judged rule, so there was no marker to fix.
 
-The mutants' second draw (``--seed 2``) was not run on the patched top in this run; the draws of *Niamey-SIC
-verification*, section *Mutants*, were run on release 1.0's top and the partition (whose RTL release 1.1 keeps).
-
 Release run and what was not run
 --------------------------------
 
 ``signoff run signoff/niamey_turnaround.toml --release -j 14 --out build/signoff-release/niamey_turnaround`` was
-started on this build at the end of the ECO'd top's sign-off, with ``runs/signoff.csv`` as that run wrote it. It was stopped
-unfinished, about 27 minutes in, when the time left for the work ran out: lock, size, structure, placement, bench,
-design, equiv, coverage, crossings, grid, parasitics, electrical, slack, macros, corners, frozen and gatesim had
-passed, and DRC had not started its windows. Release 1.1 therefore has no release run; the ECO'd top's plain
-sign-off is its verdict.
+started on this build at the end of the ECO'd top's sign-off, with ``runs/signoff.csv`` as that run wrote it. It
+was stopped unfinished, about 27 minutes in, when the time left for the work ran out: lock, size, structure,
+placement, bench, design, equiv, coverage, crossings, grid, parasitics, electrical, slack, macros, corners, frozen
+and gatesim had passed, and DRC had not started its windows. Release 1.1 therefore has no release run; the ECO'd
+top's plain sign-off is its verdict.
 
 Not run in this run: the mutants' second draw (``--seed 2``) on the patched top (the second draws of *Niamey-SIC
 verification*, section *Mutants*, ran on release 1.0's top and on the partition, whose RTL release 1.1 keeps), and
 the release run of release 1.0's top configuration, which release 1.0's run 019 passed. CI ran from a clean clone
 of commit ``cd3f025`` (which builds as ``82712b6``) with an empty ``HOME``, beside this run: 7 steps passed in
-2,213 s. Its bench step, which runs three function sign-offs at once, is the job that left the sign-off of the
-ECO'd top without memory.
+2,213 s. Its bench step, which runs three function sign-offs at once, was running beside the top's second DRC draw
+when the sign-off of the ECO'd top was killed.
 
 The machine has 47 GB; the sign-off command's own process held 18.1 GB at the top when it was killed, and the
-memory in use peaked at 42.6 GB during the rerun while the two DRC draws and CI ran beside it. A top's sign-off
+memory in use peaked at 42.6 GB during the rerun, with the two second-draw DRC runs beside it (CI had ended), by a
+log of ``free`` taken each minute. A top's sign-off
 needs the machine to itself but for light jobs.
