@@ -213,6 +213,14 @@ diff -ruN a/tb/niamey_tb.sv b/tb/niamey_tb.sv
    // test helpers
  
    int seed = 1;
+@@ -1051,6 +1228,7 @@
+       "fast": test_fast();
+       "pivot": test_pivot();
+       "sparse": test_sparse();
++      "late": test_late();
+       default: fail($sformatf("unknown test %s", test_name));
+     endcase
+     finish_run();
 diff -ruN a/tb/niamey_tb_tests.svh b/tb/niamey_tb_tests.svh
 --- a/tb/niamey_tb_tests.svh
 +++ b/tb/niamey_tb_tests.svh
@@ -589,3 +597,77 @@ diff -ruN a/tb/niamey_tb_tests.svh b/tb/niamey_tb_tests.svh
    endtask
  
    task automatic test_pivot();
+@@ -1030,3 +1192,73 @@
+     check_pivots(expected_pivots(0, 2), "sparse");
+     check_counters(2, "sparse");
+   endtask
++
++  // The two ends of the start rule and the saturation of TURNAROUND (Niamey-SIC interface, Turnaround
++  // register), with the time-out off. In CPI 0 the reference's tlast symbol waits until every member's
++  // tlast cell has been taken, so the CPI starts at the reference. In CPI 1 channel 3 holds its tlast
++  // cell for LATE_HOLD cycles, so the first member's tlast comes more than 65,535 cycles before the
++  // CPI's last residual and both fields saturate. CPI 2 is plain, and a write then clears LARGEST.
++
++  localparam int REFERENCE_LATE = 300;
++  localparam int LATE_HOLD = 70000;
++
++  task automatic test_late();
++    longint members_last;
++    longint held;
++
++    load_case(case_argument("workload"));
++    reset_and_wake();
++    configure(8'hFF);
++    axil_write(STALL_LIMIT, 32'h0);
++    start_sources(3);
++    for (int i = 0; i < 3; i++)
++      expect_all(i % case_cpis);
++
++    // CPI 0: the reference's last symbol after the members' last cells
++    gate_reference(0, 8'hFF);
++    src_hold_seq[REFERENCE] = 0;
++    src_hold_index[REFERENCE] = CELLS - 1;
++    src_hold[REFERENCE] = 1'b1;
++    for (int c = 0; c < CHANNELS; c++)
++      wait_taken(c, 0, CELLS - 1, 20000, "a member's tlast cell while the reference holds its tlast symbol");
++    wait_cycles(REFERENCE_LATE);
++    src_hold[REFERENCE] = 1'b0;
++    wait_taken(REFERENCE, 0, CELLS - 1, 1000, "the reference's tlast symbol after its hold");
++    members_last = -1;
++    for (int c = 0; c < CHANNELS; c++)
++      if (last_count[c] < 1)
++        fail($sformatf("late: no tlast cell of CPI 0 on channel %0d", c));
++      else if (last_in[c][0] > members_last)
++        members_last = last_in[c][0];
++    if (last_count[REFERENCE] < 1)
++      fail("late: no tlast symbol of CPI 0 on the reference");
++    else if (last_in[REFERENCE][0] < members_last + REFERENCE_LATE)
++      fail($sformatf("late: the reference's tlast of CPI 0 at cycle %0d does not follow the members' last at %0d by %0d cycles",
++                     last_in[REFERENCE][0], members_last, REFERENCE_LATE));
++
++    // CPI 1: channel 3's tlast cell held past the register's range
++    gate_reference(1, 8'hFF);
++    src_hold_seq[3] = 1;
++    src_hold_index[3] = CELLS - 1;
++    src_hold[3] = 1'b1;
++    held = cycle;
++    while (!src_at_hold(3) && cycle - held < 20000)
++      @(posedge clk);
++    if (!src_at_hold(3))
++      fail("late: channel 3 did not reach its tlast cell of CPI 1");
++    held = cycle;
++    check_figures(1, "after CPI 0, whose reference tlast came last");
++    wait_until(held + LATE_HOLD);
++    src_hold[3] = 1'b0;
++
++    gate_reference(2, 8'hFF);
++    check_figures(2, "after CPI 1, whose first member's tlast came over 65,535 cycles before its end");
++    if (turnaround_model !== 32'hFFFF_FFFF)
++      fail($sformatf("late: CPI 1 gives %s, not a saturated figure", turnaround_text(turnaround_model)));
++    check_figures(3, "after CPI 2, below the saturated LARGEST");
++    clear_turnaround(32'h0, 4'hF);
++    check_figures(3, "after a write to TURNAROUND that clears a saturated LARGEST");
++    wait_outputs(8192 + 16000, "late");
++    check_idle_status("late");
++    check_counters(3, "late");
++  endtask

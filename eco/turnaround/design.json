@@ -76,7 +76,8 @@
       "+test=reference",
       "+test=fast",
       "+test=pivot",
-      "+test=sparse"
+      "+test=sparse",
+      "+test=late"
     ],
     "timescale": "1ns/1ps"
   },
