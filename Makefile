@@ -321,6 +321,8 @@ check-isolation: $(TOP)/synth.v $(NETLISTS)/niamey_chan.v $(NETLISTS)/niamey.v $
 		$(SIMULATE) tests/cases/isolation/open_clamp.f isolation_tb $(CHECKS)/isolation/open_clamp/isolation.log 900 zero-start)
 	@$(call expect_failure,$(CHECKS)/isolation/open_clamp_enable,$(CHECKS)/isolation/open_clamp_enable/isolation.log,^FAIL cycle [0-9]+: X in 1 registers of the top,\
 		$(SIMULATE) tests/cases/isolation/open_clamp_enable.f isolation_tb $(CHECKS)/isolation/open_clamp_enable/isolation.log 900 zero-start)
+	@$(call expect_failure,$(CHECKS)/isolation/open_clamp_request,$(CHECKS)/isolation/open_clamp_request/isolation.log,^FAIL cycle [0-9]+: X on outputs: .*res_tvalid 000x0000,\
+		$(SIMULATE) tests/cases/isolation/open_clamp_request.f isolation_tb $(CHECKS)/isolation/open_clamp_request/isolation.log 900 zero-start)
 	tclsh tests/isolation/netlist.tcl $(NETLISTS)/niamey.v $(NETLISTS)/niamey_chan.v $(CHECKS)/isolation_netlist
 	$(SIMULATE) tests/isolation/niamey_netlist.f isolation_tb $(CHECKS)/isolation_netlist/isolation.log 1800 zero-start
 	@$(call expect_failure,$(CHECKS)/isolation_netlist/open_clamp,$(CHECKS)/isolation_netlist/open_clamp/isolation.log,^FAIL cycle [0-9]+: X on outputs: .*res_tvalid 0000x000,\

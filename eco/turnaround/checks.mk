@@ -61,6 +61,8 @@ eco-check-isolation: $(ECO)/src.done $(ECO_NETLISTS)/niamey.v $(ECO_NETLISTS)/ni
 		$(SIMULATE) $(ECO_LISTS)/open_clamp.f isolation_tb $(ECO_ISOLATION)/open_clamp/isolation.log 900 zero-start $(ECO_REGISTERS)) || status=1; \
 	$(call expect_failure,$(ECO_ISOLATION)/open_clamp_enable,$(ECO_ISOLATION)/open_clamp_enable/isolation.log,^FAIL cycle [0-9]+: X in 1 registers of the top,\
 		$(SIMULATE) $(ECO_LISTS)/open_clamp_enable.f isolation_tb $(ECO_ISOLATION)/open_clamp_enable/isolation.log 900 zero-start $(ECO_REGISTERS)) || status=1; \
+	$(call expect_failure,$(ECO_ISOLATION)/open_clamp_request,$(ECO_ISOLATION)/open_clamp_request/isolation.log,^FAIL cycle [0-9]+: X on outputs: .*res_tvalid 000x0000,\
+		$(SIMULATE) $(ECO_LISTS)/open_clamp_request.f isolation_tb $(ECO_ISOLATION)/open_clamp_request/isolation.log 900 zero-start $(ECO_REGISTERS)) || status=1; \
 	tclsh tests/isolation/netlist.tcl $(ECO_NETLISTS)/niamey.v $(ECO_NETLISTS)/niamey_chan.v $(ECO_ISOLATION_NETLIST) && \
 	$(SIMULATE) $(ECO_LISTS)/isolation_netlist.f isolation_tb $(ECO_ISOLATION_NETLIST)/isolation.log 1800 zero-start $(ECO_REGISTERS) || status=1; \
 	$(call expect_failure,$(ECO_ISOLATION_NETLIST)/open_clamp,$(ECO_ISOLATION_NETLIST)/open_clamp/isolation.log,^FAIL cycle [0-9]+: X on outputs: .*res_tvalid 0000x000,\

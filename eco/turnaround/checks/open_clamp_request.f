@@ -1,0 +1,2 @@
+-f eco/turnaround/checks/isolation.f
+tests/cases/isolation/open_clamp_request.sv

@@ -1,0 +1,2 @@
+-f tests/isolation/niamey.f
+tests/cases/isolation/open_clamp_request.sv
