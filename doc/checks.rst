@@ -589,6 +589,11 @@ output of each bad run is kept in a folder of its own under ``build/checks``, na
        of run 019 holds it (``tests/cases/isolation/open_clamp_enable.sv``)
      - ``FAIL cycle`` with ``X in 1 registers of the top`` (the top's ``chan_held``)
    * - ``check-isolation``
+     - the RTL with every clamp of partition 4 open whenever the top is out of reset, whatever the sequencer
+       requests, as the surviving mutant of the second draw (``--seed 2``) that reads ``clamp_request`` as 0 in
+       ``clamp_open`` holds them at both tops (``tests/cases/isolation/open_clamp_request.sv``)
+     - a ``FAIL cycle`` line of ``X on outputs`` with ``res_tvalid 000x0000``
+   * - ``check-isolation``
      - the routed netlists with the output of the clamp gate of partition 3's ``res_tvalid``
        (``g_edge[3].g_clamp[79].u_clamp/u_and``) forced to follow the gate's input from the partition, as an
        enable held at 1 would (``tests/cases/isolation/open_clamp_netlist.sv``)
@@ -630,7 +635,7 @@ output of each bad run is kept in a folder of its own under ``build/checks``, na
        wired to the scan input of the flop before it (``tests/cases/scan/skipped_monitor_flop.tsv``)
      - ``FAIL chain on scan_in[34]:``
    * - ``eco-check-isolation``
-     - the three cases of ``check-isolation``, on the patched RTL and the ECO's netlist
+     - the four cases of ``check-isolation``, on the patched RTL and the ECO's netlist
      - the lines of those cases
    * - ``eco-check-xprop``
      - ``bvalid_reset.sv`` on the patched RTL, and the turnaround monitor's ``largest`` held unknown through its

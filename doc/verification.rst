@@ -146,6 +146,13 @@ figure or 0, the next read settles which, and every later read must agree with i
        channel 5 (10,799 cycles), CPI 2 counts neither (10,117 cycles), and CPI 3 counts both again (11,481 cycles)
    * - ``framing``, ``reference``, ``fast``, ``pivot``
      - both fields after the last CPI, and in ``pivot`` 0 after each case's reset
+   * - ``late``
+     - the two ends of the start rule and the saturation, with the time-out off: in CPI 0 the reference holds its
+       ``tlast`` symbol until every member's ``tlast`` cell has been taken and 300 cycles more, so the CPI starts
+       at the reference (11,485 cycles; 11,788 from the first member); in CPI 1 channel 3 holds its ``tlast`` cell
+       for 70,000 cycles, so both fields read 0xFFFF; CPI 2 gives 11,481 cycles below the saturated ``LARGEST``,
+       and a write then clears it. The run fails unless the reference's ``tlast`` came last in CPI 0 and CPI 1's
+       figure saturated.
 
 The sweep in the registers run places one trial on each CPI's update edge, taken as the bursts start 4,095 cycles
 before their end. Reads go where that edge is a ``clk_axil`` edge and the figure is a new maximum, so that a mix
@@ -178,8 +185,9 @@ A clear that acts in the cycle of a figure, which the specification resolves in 
 cannot be told apart from one that acts a cycle earlier. The bench checks the order of the outcomes and the bounds
 above, not that cycle.
 
-The ten runs take 564,215 cycles against 486,007 in release 1.0. In Verilator they took 20.6 s and 25.5 s together
-in two sign-off runs on a loaded machine, where release 1.0's took 16.2 s. On release 1.0's RTL the patched bench
+The ``late`` run was added after the patched top's second mutant draw (below) and takes 106,861 cycles more, 4 s
+in the simulator. The ten runs before it take 564,215 cycles against 486,007 in release 1.0. In Verilator they
+took 20.6 s and 25.5 s together in two sign-off runs on a loaded machine, where release 1.0's took 16.2 s. On release 1.0's RTL the patched bench
 fails in the workload run with ``TURNAROUND after workload CPI 0: read LAST 0 LARGEST 0, expected LAST 11481
 LARGEST 11481`` and in the registers run with the ``ID`` and every figure.
 
@@ -190,9 +198,11 @@ The sign-off command's mutant check draws 30 mutants over all modules and 20 mor
 and the runs must catch 26 and 14 of them. A survivor is answered with a test wherever a port can show it. The
 ``sparse`` run was added for three survivors of the top's second draw (``--seed 2``): it needs channel 2 to be
 the last member solved, factor entries of the linear block with nonzero low bits, and a framing error after a
-power cycle, which no earlier run gave.
+power cycle, which no earlier run gave. The patched bench's ``late`` run was added for two survivors of the
+patched top's second draw, which no run of release 1.0's bench could show: no CPI there had its reference's
+``tlast`` after its members' or a figure past 65,535 cycles.
 
-.. list-table:: Mutant draws (``signoff run ... --only bench,mutants -j 4``)
+.. list-table:: Mutant draws (``signoff run ... --only bench,mutants``, or whole sign-off runs)
    :header-rows: 1
 
    * - Level, draw
@@ -223,6 +233,18 @@ power cycle, which no earlier run gave.
      - with ``sparse``
      - 28 of 30
      - 18 of 20
+   * - top with the ECO, default draw
+     - the patched bench's eleven runs (run 022)
+     - 28 of 30
+     - 19 of 20
+   * - top with the ECO, ``--seed 2``
+     - the patched bench's eleven runs (run 023)
+     - 25 of 30
+     - 17 of 20
+   * - top with the ECO, ``--seed 2``
+     - with ``late`` (run 023)
+     - 25 of 30
+     - 19 of 20
 
 .. list-table:: Survivors of the top's second draw caught by ``+test=sparse``
    :header-rows: 1
@@ -242,6 +264,31 @@ power cycle, which no earlier run gave.
      - channel 5's framing state ignores its cells
      - after the power cycle the late ``tlast`` on channel 5 is not seen: ``STATUS[5]`` stays 0 and a burst
        comes that is not expected
+
+.. list-table:: Survivors of the patched top's second draw caught by ``+test=late``
+   :header-rows: 1
+
+   * - Mutant
+     - Fault
+     - What the run sees
+   * - 100, control
+     - the monitor's oldest member age does not saturate: bit 15 of the constant 0xFFFF in its increment reads 0
+     - CPI 1's first member's ``tlast`` comes over 65,535 cycles before the end; ``TURNAROUND`` reads 44,217
+       (or 44,218) in both fields instead of 65,535
+   * - 103, control
+     - the monitor never sees the reference's ``tlast`` (``ref_take_valid && ref_take_last`` reads 0)
+     - CPI 0 is counted from the first member's ``tlast`` cell, 303 cycles before the reference's: 11,788 instead
+       of 11,485
+
+Both were seen to fail the run on copies of the patched RTL with the fault written in by hand, in the simulator from
+a zero start, as the sign-off command's Verilator runs start; the run passes on the patched RTL. The second draw
+was then run again with the ``late`` run (run 023), and neither survived.
+
+On the patched top the all-modules item of the second draw stays at 25 of 30, under its 85% bar, so that draw
+fails the sign-off command's mutant check; the default draw, which sign-off runs, catches 28 of 30 and 19 of 20.
+Of its five survivors, four are release 1.0's second-draw survivors in the same logic (2, 9, 18 and 23 here; 2, 9,
+17 and 22 there), and 110 of the control draw is 108 there. The fifth, 15, is new and in the monitor; no test of
+the ports can catch it, for the reason given below.
 
 The survivors below change nothing that the specification states at a port, for the reason given, so no run of
 this bench can catch them.
@@ -286,12 +333,26 @@ this bench can catch them.
      - partition 4's clamps ignore the sequencer's request and stay open in ``CLAMP``, ``OFF``, ``WAKE`` and
        ``OPEN``
      - ``rst_n`` still closes them. In those states partition 4 is idle or in reset with ``VDD_SNS`` on, so its
-       outputs are zero or held off by the closed join. Only the isolation check, with the rail off, would see
-       it, and it has no bad input for this fault.
+       outputs are zero or held off by the closed join. Only the isolation check, with the rail off, sees it: its
+       bad input ``open_clamp_request.sv`` holds partition 4's clamps open so, and fails.
    * - top, ``--seed 2``, 108
      - the sequencer's ``stat_read_valid`` cleared by ``lockstep_rst`` alone, not by ``rst_n``
      - ``lockstep_rst`` follows ``rst_n`` one cycle later and holds until 32 cycles after it, so the read lasts
        one cycle longer into a reset in which the power store and the partitions are already in reset.
+   * - top with the ECO, ``--seed 2``, 15
+     - the monitor's end event reads channel 2's ``res_tvalid`` as 1 (``burst_end`` from ``res_tlast[2]`` alone)
+     - Each partition registers ``res_tlast`` as ``term_valid & term_last``, so ``res_tlast`` is never high
+       without ``res_tvalid``: in reset both are cleared, with the rail off both are clamped to 0, and the top's
+       registers after the clamps take them together. Only scan shift, in which the monitor's figures are not
+       defined, could set one without the other.
+   * - top with the ECO, ``--seed 2``, 2, 9, 18 and 110
+     - as release 1.0's second-draw survivors 2, 9, 17 and 108 above
+     - for the reasons given there
+   * - top with the ECO, ``--seed 2``, 23
+     - every clamp of one partition ignores the sequencer's request (``clamp_request`` read as 0 in
+       ``clamp_open``), as release 1.0's second-draw survivor 22
+     - The bench never switches ``VDD_SNS`` off. The isolation check does, and fails on a bad input that holds
+       every clamp of partition 4 open so (*Niamey-SIC checks beside sign-off*, *Bad inputs*), on both tops.
    * - partition, ``--seed 2``, 8
      - the clock of coefficient 9's clock gate inverted
      - The register takes the coefficient at the falling edge of the cycle that returns it rather than at the

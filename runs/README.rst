@@ -269,3 +269,13 @@ or partitions. Overflow and DRC are empty until routing is run.
      - 0
      - 60,597 / 66,489 routed
      - 9,891 / 11,337 (routed)
+   * - `023 <023-release-run-and-second-mutant-draw.rst>`_
+     - niamey (ECO)
+     - second mutant draw on the patched RTL; release run on run 022's build
+     -
+     -
+     -
+     -
+     -
+     -
+     -
