@@ -79,5 +79,44 @@ The routed netlists' isolation simulations passed again (88 s for the ECO's).
 Release run
 -----------
 
-``signoff run signoff/niamey_turnaround.toml --release -j 14 --out build/signoff-release/niamey_turnaround`` was
-started on this build at commit ``4aa5f6b``, alone on the machine. Its result is not yet recorded here.
+``signoff run signoff/niamey_turnaround.toml --release -j 14 --out build/signoff-release/niamey_turnaround`` on
+this build at commit ``4aa5f6b``, alone on the machine, from 01:57 to 04:13 (8,145 s)::
+
+  PASS  bench        15 of 15 items passed, 312 s
+  PASS  equiv        6 of 6 items passed, 744 s
+  PASS  slack        42 of 42 items passed, 852 s
+  PASS  frozen       4 of 4 items passed, 1043 s
+  PASS  gatesim      24 of 24 items passed, 1607 s
+  PASS  power        3 of 3 items passed, 2479 s
+  PASS  mutants      2 of 2 items passed, 2508 s
+  PASS  clocks       13 of 13 items passed, 2547 s
+  PASS  ir           3 of 3 items passed, 3465 s
+  PASS  lvs          7 of 7 items passed, 3500 s
+  PASS  routing      6 of 6 items passed, 4197 s
+  PASS  drc          3 of 3 items passed, 8124 s
+          note: the deck ran on 884 of the die's 4420 windows; --seed draws others
+          note: 1405811 markers lie in 17 rules that stock blocks break too, and are not judged
+  PASS  goals        9 of 9 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       23 of 23 items passed, 0 s
+  SIGNOFF PASS niamey_turnaround: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every check passed: lock, size, structure, design, bench, placement, coverage, grid, equiv, electrical,
+parasitics, macros, slack, corners, crossings, frozen, gatesim, power, mutants, exceptions, constrained, clocks,
+sdc, rtl, ir, lvs, routing, drc, levels, goals and record. Its figures are run 022's: setup +3.4 ps (func, SS),
+hold +8.1 ps (FF), clock slew 41.5 ps, 587.02 mW at TT, drop 1.454% on ``VSS``, 1,744 cells added, none moved,
+removed or resized, 2,604 nets rerouted, 51,450 cells after synthesis. The record check compared 23 figures with
+``runs/signoff.csv`` as run 022 wrote it, within 2%. The default mutant draw, with the ``late`` run now in the
+bench, catches 28 of 30 and 19 of 20 and leaves the same three as release 1.0 (11, 22 and 94). The DRC draw is the
+default one, the same windows as run 022's sign-off.
+
+A ``free`` log taken each minute peaked at 37.2 GB in use, 12 minutes into the run.
+
+What was not run
+----------------
+
+No ``make signoff`` from a clean checkout was run at these commits: the ECO'd top's verdict at them rests on run
+022's ``make signoff`` of ``82712b6`` (with its rerun last step) and on this release run of the same layouts with
+the new bench. ``make eco-checks`` and ``make checks`` were not run again in full; of them only the two isolation
+targets, whose bad inputs changed, were run. The partition's mutant draw was not run again: its RTL and bench are
+release 1.0's, and its second draw is in *Niamey-SIC verification*, section *Mutants*.

@@ -271,11 +271,11 @@ or partitions. Overflow and DRC are empty until routing is run.
      - 9,891 / 11,337 (routed)
    * - `023 <023-release-run-and-second-mutant-draw.rst>`_
      - niamey (ECO)
-     - second mutant draw on the patched RTL; release run on run 022's build
+     - second mutant draw on the patched RTL; signoff run --release on run 022's build
+     - +3.4
+     - 0
+     - +8.1
      -
-     -
-     -
-     -
-     -
-     -
-     -
+     - 0
+     - 66,489 routed
+     - 11,337 (routed)
