@@ -120,3 +120,7 @@ No ``make signoff`` from a clean checkout was run at these commits: the ECO'd to
 the new bench. ``make eco-checks`` and ``make checks`` were not run again in full; of them only the two isolation
 targets, whose bad inputs changed, were run. The partition's mutant draw was not run again: its RTL and bench are
 release 1.0's, and its second draw is in *Niamey-SIC verification*, section *Mutants*.
+
+CI ran from a clean clone of commit ``10e11c6`` with an empty ``HOME``, after the release run and alone on the
+machine: 7 steps passed in 1,526 s (``ci-bench`` 1,056 s, whose ECO sign-off ran the bench's twelve entries, the
+``late`` run among them, and caught 28 of 30 and 19 of 20 mutants).
