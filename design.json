@@ -33,6 +33,7 @@
     "rtl/top/niamey_solver_store.sv",
     "rtl/top/niamey_solver_word.sv",
     "rtl/top/niamey_symbol_power.sv",
+    "rtl/top/niamey_turnaround.sv",
     "rtl/top/niamey_txref.sv"
   ],
   "inc": [],
@@ -75,7 +76,8 @@
       "+test=reference",
       "+test=fast",
       "+test=pivot",
-      "+test=sparse"
+      "+test=sparse",
+      "+test=late"
     ],
     "timescale": "1ns/1ps"
   },

@@ -22,6 +22,7 @@ module niamey_tb;
   localparam logic [11:0] CPI_IN = 12'h01C;
   localparam logic [11:0] CPI_OUT = 12'h020;
   localparam logic [11:0] POWER = 12'h024;
+  localparam logic [11:0] TURNAROUND = 12'h028;
   localparam logic [11:0] LOAD0 = 12'h040;
 
   localparam int FAULT_NONE = 0;
@@ -730,6 +731,8 @@ module niamey_tb;
   endtask
 
   longint axil_write_accept;
+  longint axil_write_done;
+  longint axil_write_response;
   longint axil_read_accept;
 
   task automatic axil_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb = 4'hF,
@@ -762,6 +765,7 @@ module niamey_tb;
         data_done = 1'b1;
         s_axil_wvalid <= 1'b0;
       end
+      axil_write_done = cycle;
       if (edges == 3 && order == 1) begin
         s_axil_wdata <= data;
         s_axil_wstrb <= strb;
@@ -785,6 +789,7 @@ module niamey_tb;
       axil_edge();
       edges++;
     end while (!bvalid_mid && edges < 200);
+    axil_write_response = cycle;
     s_axil_bready <= 1'b0;
     if (!bvalid_mid)
       fail($sformatf("AXI4-Lite write of %03h has no response", addr));
@@ -845,6 +850,178 @@ module niamey_tb;
   function automatic int power_state(logic [31:0] value);
     return int'(value[6:4]);
   endfunction
+
+  // turnaround from the port events
+
+  longint tlast_latest [STREAMS];
+  bit burst_open [CHANNELS];
+  longint start_own [CHANNELS];
+  longint start_reference [CHANNELS];
+  int bursts_begun = 0;
+  longint burst_begun_at = -1;
+
+  // TURNAROUND as the figures predict it, {LARGEST, LAST}
+  logic [31:0] turnaround_model = '0;
+  logic [31:0] turnaround_before = '0;
+  logic [31:0] turnaround_other = '0;
+  bit turnaround_open = 1'b0;
+  longint turnaround_taken = 0;
+  int figures_taken = 0;
+  int figure_pending = -1;
+  longint figure_due = 0;
+
+  function automatic void take_figure(inout logic [31:0] value, input int figure);
+    value[15:0] = 16'(figure);
+    if (16'(figure) > value[31:16])
+      value[31:16] = 16'(figure);
+  endfunction
+
+  always @(negedge clk) begin
+    longint earliest;
+    longint reference;
+    longint figure;
+    string members;
+
+    if (!rst_n) begin
+      for (int s = 0; s < STREAMS; s++)
+        tlast_latest[s] = -1;
+      for (int c = 0; c < CHANNELS; c++)
+        burst_open[c] = 1'b0;
+      turnaround_model = '0;
+      turnaround_before = '0;
+      turnaround_open = 1'b0;
+      turnaround_taken = cycle;
+      figures_taken = 0;
+      figure_pending = -1;
+    end else begin
+      // the register holds a figure from the second cycle after its end event
+      if (figure_pending >= 0 && cycle >= figure_due) begin
+        turnaround_before = turnaround_model;
+        take_figure(turnaround_model, figure_pending);
+        if (turnaround_open)
+          take_figure(turnaround_other, figure_pending);
+        turnaround_taken = cycle;
+        figures_taken++;
+        figure_pending = -1;
+      end
+
+      // A member's tlast of the CPI is taken as its latest one before its burst starts. Its next tlast
+      // comes about 8,180 cycles after the close at the join's rate, later than any burst here starts.
+      earliest = -1;
+      reference = -1;
+      members = "";
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (res_tvalid[c] !== 1'b1) begin
+          burst_open[c] = 1'b0;
+          continue;
+        end
+        if (!burst_open[c]) begin
+          burst_open[c] = 1'b1;
+          start_own[c] = tlast_latest[c];
+          start_reference[c] = tlast_latest[REFERENCE];
+          if (burst_begun_at != cycle) begin
+            bursts_begun++;
+            burst_begun_at = cycle;
+          end
+        end
+        if (res_tlast[c] === 1'b1) begin
+          burst_open[c] = 1'b0;
+          members = {members, $sformatf(" %0d", c)};
+          if (earliest < 0 || start_own[c] < earliest)
+            earliest = start_own[c];
+          if (start_reference[c] > reference)
+            reference = start_reference[c];
+        end
+      end
+
+      // end event
+      if (members != "") begin
+        if (earliest < 0 || reference < 0) begin
+          fail($sformatf("a CPI ends on channels%s with no tlast before its bursts", members));
+        end else begin
+          figure = cycle - (reference > earliest ? reference : earliest);
+          if (figure > 65535)
+            figure = 65535;
+          if (figure_pending >= 0)
+            fail("two CPIs end within two cycles");
+          figure_pending = int'(figure);
+          figure_due = cycle + 2;
+          note($sformatf("a CPI ends on channels%s with a turnaround of %0d cycles (tlast at cycle %0d on the reference, %0d on the first member)",
+                         members, figure, reference, earliest));
+        end
+      end
+
+      for (int c = 0; c < CHANNELS; c++)
+        if (cell_tvalid[c] === 1'b1 && cell_tready[c] === 1'b1 && cell_tlast[c] === 1'b1)
+          tlast_latest[c] = cycle;
+      if (txref_tvalid === 1'b1 && txref_tready === 1'b1 && txref_tlast === 1'b1)
+        tlast_latest[REFERENCE] = cycle;
+    end
+  end
+
+  function automatic string turnaround_text(logic [31:0] value);
+    return $sformatf("LAST %0d LARGEST %0d", value[15:0], value[31:16]);
+  endfunction
+
+  task automatic wait_until(longint at);
+    while (cycle < at)
+      @(posedge clk);
+  endtask
+
+  // A read's data is taken at an edge from its acceptance to the cycle before rvalid, so a figure
+  // taken inside that span allows the value from either side of it, but never a mix.
+  task automatic check_turnaround(string what, output logic [31:0] seen);
+    longint returned;
+    bit may_old;
+    bit may_new;
+    string allowed;
+
+    axil_read(TURNAROUND, seen);
+    returned = cycle;
+    may_old = axil_read_accept < turnaround_taken;
+    may_new = returned - 1 >= turnaround_taken;
+    if (may_new && turnaround_open && seen === turnaround_other) begin
+      turnaround_model = turnaround_other;
+    end else if (!(may_new && seen === turnaround_model) && !(may_old && seen === turnaround_before)) begin
+      allowed = may_new ? turnaround_text(turnaround_model) : "";
+      if (may_new && turnaround_open)
+        allowed = {allowed, " or ", turnaround_text(turnaround_other)};
+      if (may_old)
+        allowed = {allowed, may_new ? " or " : "", turnaround_text(turnaround_before)};
+      fail($sformatf("TURNAROUND %s: read %s, expected %s", what, turnaround_text(seen), allowed));
+    end
+    if (may_new)
+      turnaround_open = 1'b0;
+  endtask
+
+  task automatic check_figures(int count, string what);
+    logic [31:0] seen;
+    longint start;
+    start = cycle;
+    while (figures_taken < count && cycle - start < 40000)
+      @(posedge clk);
+    if (figures_taken != count)
+      fail($sformatf("%s: %0d CPIs have given a turnaround, expected %0d", what, figures_taken, count));
+    check_turnaround(what, seen);
+  endtask
+
+  // The clear acts from the write's handshake to four cycles after its response. A figure taken
+  // in between may come before or after it, and the next read decides which.
+  task automatic clear_turnaround(logic [31:0] data, logic [3:0] strb);
+    axil_write(TURNAROUND, data, strb);
+    wait_until(axil_write_response + 5);
+    if (figure_pending >= 0) begin
+      turnaround_model[31:16] = '0;
+    end else if (turnaround_taken >= axil_write_response + 5) begin
+      turnaround_model[31:16] = turnaround_model[15:0];
+    end else if (turnaround_taken > axil_write_done) begin
+      turnaround_other = {16'h0, turnaround_model[15:0]};
+      turnaround_model[31:16] = turnaround_model[15:0];
+      turnaround_open = 1'b1;
+    end else begin
+      turnaround_model[31:16] = '0;
+    end
+  endtask
 
   // test helpers
 
@@ -1051,6 +1228,7 @@ module niamey_tb;
       "fast": test_fast();
       "pivot": test_pivot();
       "sparse": test_sparse();
+      "late": test_late();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

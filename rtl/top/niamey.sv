@@ -362,6 +362,9 @@ module niamey (
   logic         hold_event;
   logic         cpi_in_event;
   logic         cpi_out_event;
+  logic [15:0]  turnaround_last;
+  logic [15:0]  turnaround_largest;
+  logic         turnaround_clear;
 
   niamey_regfile u_regfile (
     .clk(clk),
@@ -399,6 +402,9 @@ module niamey (
     .hold_event(hold_event),
     .cpi_in_event(cpi_in_event),
     .cpi_out_event(cpi_out_event),
+    .turnaround_last(turnaround_last),
+    .turnaround_largest(turnaround_largest),
+    .turnaround_clear(turnaround_clear),
     .power_ack(sns_iso_ack),
     .clamps_closed(clamps_closed),
     .chan_in_reset(!chan_rst_n),
@@ -418,6 +424,8 @@ module niamey (
   logic [7:0]      code_write_code;
   logic            code_write_last;
   logic            code_write_busy;
+  logic            ref_take_valid;
+  logic            ref_take_last;
   logic            close_valid;
   logic [7:0]      close_cpi;
   logic [7:0]      close_members;
@@ -457,6 +465,8 @@ module niamey (
     .code_write_code(code_write_code),
     .code_write_last(code_write_last),
     .code_write_busy(code_write_busy),
+    .ref_take_valid(ref_take_valid),
+    .ref_take_last(ref_take_last),
     .close_valid(close_valid),
     .close_cpi(close_cpi),
     .close_members(close_members),
@@ -553,6 +563,24 @@ module niamey (
     .cpi_out_event(cpi_out_event),
     .late_close_event(late_close_event),
     .pivot_event(pivot_event)
+  );
+
+  // turnaround monitor
+  niamey_turnaround u_turnaround (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .lockstep_rst(lockstep_rst),
+    .axil_phase(axil_phase),
+    .take_last(take_last),
+    .ref_take_valid(ref_take_valid),
+    .ref_take_last(ref_take_last),
+    .close_valid(close_valid),
+    .close_members(close_members),
+    .res_tvalid(res_tvalid),
+    .res_tlast(res_tlast),
+    .clear(turnaround_clear),
+    .last(turnaround_last),
+    .largest(turnaround_largest)
   );
 
   // power store

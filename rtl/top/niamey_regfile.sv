@@ -41,6 +41,11 @@ module niamey_regfile (
   input  logic         cpi_in_event,
   input  logic         cpi_out_event,
 
+  // turnaround monitor
+  input  logic [15:0]  turnaround_last,
+  input  logic [15:0]  turnaround_largest,
+  output logic         turnaround_clear,
+
   // power status
   input  logic         power_ack,
   input  logic         clamps_closed,
@@ -48,7 +53,7 @@ module niamey_regfile (
   input  logic [2:0]   power_state
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4E53_0100;
+  localparam logic [31:0] ID_VALUE = 32'h4E53_0101;
 
   // core side: events wait until the next clk_axil edge takes them
   localparam int EVENTS = 27;
@@ -229,8 +234,10 @@ module niamey_regfile (
       pivot_status <= '0;
       overrun      <= '0;
       count_clear  <= 1'b0;
+      turnaround_clear <= 1'b0;
     end else begin
       count_clear <= 1'b0;
+      turnaround_clear <= write_now && (write_word == 10'h00A);
       if (write_now) begin
         case (write_word)
           10'h001: chan_enable <= 8'(merge(32'(chan_enable), write_data, strobe_mask));
@@ -288,6 +295,7 @@ module niamey_regfile (
       10'h007: read_value = {cpi_in_high, cpi_in_low};
       10'h008: read_value = {cpi_out_high, cpi_out_low};
       10'h009: read_value = {25'b0, power_state, 1'b0, chan_in_reset, clamps_closed, power_ack};
+      10'h00A: read_value = {turnaround_largest, turnaround_last};
       default: begin
         for (int c = 0; c < 8; c++) begin
           if (read_word == 10'(16 + c)) begin

@@ -37,6 +37,10 @@ module niamey_txref (
   output logic              code_write_last,
   input  logic              code_write_busy,
 
+  // the reference's accepted symbols, one cycle after the port
+  output logic              ref_take_valid,
+  output logic              ref_take_last,
+
   // closes to the sequencer
   output logic              close_valid,
   output logic [7:0]        close_cpi,
@@ -96,6 +100,9 @@ module niamey_txref (
   // every accepted symbol holds a queue entry from intake until it is issued, and the
   // intake takes at most one symbol every two cycles
   assign reserved_next = reserved + 4'(accept) - 4'(issue);
+
+  assign ref_take_valid = intake_valid;
+  assign ref_take_last  = intake_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
