@@ -240,20 +240,16 @@ ci-model:
 	python3 model/solver.py --selftest
 	python3 -m model.gen_cases --check
 
-# Both levels and the turnaround ECO's patched design run side by side, each into its own
-# log, and every one runs also when another fails.
-CI_SIDE_JOBS ?= 5
+# Both levels run side by side, each into its own log, and each runs also when the other fails.
+CI_SIDE_JOBS ?= 7
 ci-bench:
-	$(MAKE) --no-print-directory eco-source
 	signoff run signoff/niamey_chan.toml -j $(CI_SIDE_JOBS) --only $(CI_CHECKS) --out $(CI)/signoff_chan \
 		> $(CI)/signoff_chan.log 2>&1 & chan=$$!; \
 	signoff run signoff/niamey.toml -j $(CI_SIDE_JOBS) --only $(CI_CHECKS) --out $(CI)/signoff_top \
 		> $(CI)/signoff_top.log 2>&1 & top=$$!; \
-	signoff run signoff/niamey_turnaround.toml -j $(CI_SIDE_JOBS) --only $(CI_CHECKS) --out $(CI)/signoff_eco \
-		> $(CI)/signoff_eco.log 2>&1 & eco=$$!; \
 	status=0; \
-	wait $$chan || status=1; wait $$top || status=1; wait $$eco || status=1; \
-	tail -n 8 $(CI)/signoff_chan.log $(CI)/signoff_top.log $(CI)/signoff_eco.log; \
+	wait $$chan || status=1; wait $$top || status=1; \
+	tail -n 8 $(CI)/signoff_chan.log $(CI)/signoff_top.log; \
 	exit $$status
 
 # the partition from a clean build through global placement, held to its constraints
@@ -389,4 +385,3 @@ check-clock-tree: $(FLAT_TOP_INPUT) $(CHAN)/final.gds
 	exit $$status
 include flow/backend.mk
 include flow/handoff.mk
-include eco/turnaround/eco.mk

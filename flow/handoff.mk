@@ -7,7 +7,7 @@ SIGNOFF_JOBS ?= 4
 # --record renews runs/signoff.csv, --release applies the release bars
 SIGNOFF_FLAGS ?=
 
-.PHONY: top-views handoff handoff-1.0 handoff-chan handoff-top check-upf signoff signoff-clean signoff-chan signoff-top
+.PHONY: top-views handoff handoff-chan handoff-top check-upf signoff signoff-clean signoff-chan signoff-top
 
 # top views, one corner a session, so each view keeps its own clock-to-output
 top-views: $(TOP)/views.done
@@ -64,10 +64,8 @@ check-flat: $(TOP)/handoff_sdc.done
 endif
 
 # hand-off: what the flow built for a level, the constraints written from it and the power
-# intent it was built to, copied under the level's name. Release 1.1 is the partition of
-# release 1.0 and the top with the turnaround ECO; handoff-1.0 collects release 1.0.
-handoff: handoff-chan handoff-eco
-handoff-1.0: handoff-chan handoff-top
+# intent it was built to, copied under the level's name.
+handoff: handoff-chan handoff-top
 handoff-chan: $(HANDOFF)/niamey_chan/SHA256SUMS
 handoff-top: $(HANDOFF)/niamey/SHA256SUMS
 
@@ -131,10 +129,8 @@ check-views: $(HANDOFF)/niamey/SHA256SUMS $(CHAN)/final.gds
 # Sign-off from a clean build: every step runs, also after a failure, each into its own
 # log, and the target fails when any step failed. Steps joined by + run side by side:
 # the partition's sign-off beside the top's flow, the own checks beside the top's sign-off.
-# Release 1.0 is rebuilt, the turnaround ECO is applied to its routed top, and sign-off
-# judges the partition and the ECO'd top; make signoff-top still judges release 1.0's top.
-SIGNOFF_STEPS := signoff-clean chan-views signoff-chan+top-views handoff-1.0 eco-layout eco-views handoff \
-	signoff-eco+checks+check-flat+check-clock-tree+check-upf+check-views+eco-checks
+SIGNOFF_STEPS := signoff-clean chan-views signoff-chan+top-views handoff \
+	signoff-top+checks+check-flat+check-clock-tree+check-upf+check-views
 
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)/steps && rm -f $(SIGNOFF_OUT)/steps/*; \
