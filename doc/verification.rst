@@ -60,10 +60,17 @@ Runs
    * - ``+test=stall``
      - a 600-cycle stall with the time-out off, a stall near the end of a CPI past ``STALL_LIMIT`` (the other
        channels keep their rate, the late channel rejoins with the right CPI), a channel disabled after closing a
-       CPI (it still gets that CPI's residuals), and the CPI that two returning channels must not delay
+       CPI (it still gets that CPI's residuals), and the CPI that two returning channels must not delay; then,
+       after a reset and with the reference ungated, a channel whose cell 0 comes 264 cycles after the
+       reference's first symbol, which must join CPI 0, and an enabled channel that never sends, which must time
+       out at CPI 0 with its stall bit (the other streams wait ``STALL_LIMIT``, 1,000 cycles) and not delay CPI 1
    * - ``+test=framing``
      - ``tlast`` early, late and missing on three channels, a channel disabled and enabled in mid-CPI, and the CPIs
-       after
+       after; then, after a reset with every source at a cell a cycle, two misplaced ``tlast`` cells in one FIFO
+       at once (two one-cell CPIs on channel 5, a CPI cut after cell 100 and a one-cell CPI on channel 2), where
+       each channel must join a later boundary cell for cell and ``STATUS`` reads 0x24, and a channel disabled
+       early in CPI 1 that discards ahead of the reference and whose source stops until 300 cycles after the
+       reference's last symbol of CPI 1, which must join CPI 2
    * - ``+test=reference``
      - ``tlast`` early, late and missing on the reference, and the CPI after
    * - ``+test=fast``

@@ -29,6 +29,7 @@ module niamey_tb;
   localparam int FAULT_DROP = 1;
   localparam int FAULT_EXTRA = 2;
   localparam int FAULT_NO_TLAST = 3;
+  localparam int FAULT_CUT = 4;
 
   localparam int STATE_RUN = 0;
   localparam int STATE_DRAIN = 1;
@@ -371,6 +372,8 @@ module niamey_tb;
   function automatic bit src_tlast(int s);
     int kind;
     kind = src_fault(s);
+    if (kind == FAULT_CUT)
+      return src_index[s] == src_fault_index(s);
     if (src_index[s] != CELLS - 1)
       return 1'b0;
     if (kind == FAULT_NO_TLAST)
@@ -391,7 +394,7 @@ module niamey_tb;
     src_index[s]++;
     if (kind == FAULT_DROP && src_index[s] == src_fault_index(s))
       src_index[s]++;
-    if (src_index[s] >= CELLS) begin
+    if (src_index[s] >= CELLS || (kind == FAULT_CUT && src_index[s] > src_fault_index(s))) begin
       src_index[s] = 0;
       src_seq[s]++;
       if (src_fault(s) == FAULT_DROP && src_fault_index(s) == 0)

@@ -932,6 +932,68 @@
 
   // join: stalls, time-outs, leaving and rejoining
 
+  // A waiting channel joins at the reference's boundary whether or not its cell 0 has arrived, and the
+  // join waits for that cell like a stalled member's. Here the reference runs ahead of the channels
+  // after reset, ungated: channel 0 starts 264 cycles after the reference's first symbol and must join
+  // CPI 0, and channel 7 is enabled but never sends, so it must time out at CPI 0 and CPI 1 must not
+  // wait for it.
+
+  localparam int BOUNDARY_LIMIT = 1000;
+  localparam int BOUNDARY_LATE = 264;
+
+  task automatic check_gaps(logic [7:0] mask, int low, int high, string what);
+    longint shortest;
+    longint longest;
+    shortest = gap_worst[REFERENCE];
+    longest = gap_worst[REFERENCE];
+    for (int s = 0; s < STREAMS; s++)
+      if (s == REFERENCE || mask[s]) begin
+        shortest = min2(shortest, gap_worst[s]);
+        longest = max2(longest, gap_worst[s]);
+        if (gap_worst[s] < low || gap_worst[s] > high)
+          fail($sformatf("%s: stream %0d waits %0d cycles, expected %0d to %0d", what, s, gap_worst[s], low, high));
+      end
+    note($sformatf("%s: the streams' longest waits are %0d to %0d cycles", what, shortest, longest));
+  endtask
+
+  task automatic stall_waiting_channels();
+    longint start;
+
+    reset_and_wake();
+    configure(8'hFF);
+    axil_write(STALL_LIMIT, BOUNDARY_LIMIT);
+    start_sources(2, 8'h7F);
+    src_run[0] = 1'b0;
+    expect_all(0, 8'h7F);
+    gap_track = 1'b1;
+    src_hold[REFERENCE] = 1'b0;
+    start = cycle;
+    while (first_count[REFERENCE] == 0 && cycle - start < 1000)
+      @(posedge clk);
+    wait_until(first_in[REFERENCE][0] + BOUNDARY_LATE);
+    src_run[0] = 1'b1;
+    wait_taken(0, 0, 0, 100, "channel 0's late cell 0");
+    if (first_count[0] == 0 || first_count[REFERENCE] == 0
+        || first_in[0][0] - first_in[REFERENCE][0] < BOUNDARY_LATE)
+      fail("stall: the reference's first symbol is not taken ahead of channel 0's cell 0");
+    else
+      note($sformatf("channel 0's cell 0 is taken %0d cycles after the reference's first symbol",
+                     first_in[0][0] - first_in[REFERENCE][0]));
+    wait_taken(REFERENCE, 0, 1000, 4000, "reference after channel 7's time-out");
+    gap_track = 1'b0;
+    check_gaps(8'h7E, BOUNDARY_LIMIT - 40, BOUNDARY_LIMIT + 40, "stall, CPI 0 with channel 0 late and channel 7 silent");
+    check_reg(STATUS, 32'h0080_0000, '1, "STATUS after channel 7 timed out at CPI 0");
+
+    wait_taken(REFERENCE, 0, 4000, 20000, "reference near the end of CPI 0");
+    gap_track = 1'b1;
+    wait_taken(REFERENCE, 1, 100, 1000, "reference in CPI 1");
+    gap_track = 1'b0;
+    check_gaps(8'h7F, 0, 40, "stall, the start of CPI 1 with channel 7 silent");
+    wait_outputs(8192 + 16000, "stall, channel 0 late and channel 7 silent");
+    check_reg(STATUS, 32'h0080_0000, '1, "STATUS after CPI 0 with channel 0 late and channel 7 silent");
+    check_reg(OVERRUN, 32'h0, '1, "OVERRUN after CPI 0 with channel 0 late and channel 7 silent");
+  endtask
+
   task automatic test_stall();
     longint took;
     longint released;
@@ -1014,9 +1076,77 @@
     check_idle_status("after the stalls");
     check_counters(4, "after the stalls");
     check_figures(4, "after CPI 3, which channels 2 and 5 rejoined");
+    stall_waiting_channels();
   endtask
 
   // framing errors on channels, and a channel disabled and enabled in mid-CPI
+
+  // Two misplaced tlasts queued in one channel's FIFO at once, and a channel that discards ahead of the
+  // reference, with every source at a cell a cycle. Channel 5 sends two one-cell CPIs after CPI 0 and,
+  // being ahead of the reference by its FIFO, leaves during CPI 0 and loses it; the reference waits
+  // before CPI 1 until the channel has cell 0 of its next whole CPI. Channel 2 sends a CPI cut after cell
+  // 100 and then a one-cell CPI, and joins CPI 2. Each of the four is a framing error of its own, and
+  // each channel joins cell for cell. Channel 4 is disabled and enabled early in CPI 1, discards to its
+  // tlast ahead of the reference, and its source stops until 300 cycles after the reference's last
+  // symbol of CPI 1; it must still join CPI 2.
+
+  localparam int REJOIN_CHANNEL = 4;
+  localparam int REJOIN_LATE = 300;
+
+  task automatic framing_short_cpis();
+    int items_5 [] = '{0, 1, 1, 1, 2};
+    int items_2 [] = '{0, 1, 1, 2};
+
+    reset_and_wake();
+    configure(8'hFF);
+    axil_write(STALL_LIMIT, BOUNDARY_LIMIT);
+    start_sources(3, 8'hFF, 1);
+    src_items[5] = 0;
+    foreach (items_5[i])
+      src_push(5, items_5[i]);
+    src_items[2] = 0;
+    foreach (items_2[i])
+      src_push(2, items_2[i]);
+    for (int i = 1; i < 3; i++) begin
+      src_fault_kind[5][i] = FAULT_CUT;
+      src_fault_at[5][i] = 0;
+      src_fault_kind[2][i] = FAULT_CUT;
+    end
+    src_fault_at[2][1] = 100;
+    src_fault_at[2][2] = 0;
+    src_hold_seq[REJOIN_CHANNEL] = 2;
+    src_hold_index[REJOIN_CHANNEL] = 0;
+    src_hold[REJOIN_CHANNEL] = 1'b1;
+    for (int i = 0; i < 3; i++)
+      expect_all(i, 8'b1100_1011);
+    expect_cpi(2, 0);
+    expect_cpi(2, 2);
+    expect_cpi(REJOIN_CHANNEL, 0);
+    expect_cpi(REJOIN_CHANNEL, 2);
+    expect_cpi(5, 1);
+    expect_cpi(5, 2);
+
+    gate_reference(0, 8'hFF);
+    arm_gate(1);
+    wait_taken(5, 3, 0, 20000, "channel 5's cell 0 after its one-cell CPIs");
+    open_gate(1, 8'b1101_1111);
+
+    wait_taken(REFERENCE, 1, 100, 20000, "reference in CPI 1");
+    axil_write(CHAN_ENABLE, {24'h0, ~(8'(1) << REJOIN_CHANNEL)});
+    wait_cycles(20);
+    axil_write(CHAN_ENABLE, 32'hFF);
+    wait_taken(REJOIN_CHANNEL, 1, CELLS - 1, 20000, "channel 4's tlast of CPI 1");
+    if (src_seq[REFERENCE] != 1 || src_index[REFERENCE] > CELLS - 1000)
+      fail($sformatf("framing: channel 4 ends CPI 1 with the reference at CPI %0d cell %0d, not well ahead of it",
+                     src_seq[REFERENCE], src_index[REFERENCE]));
+    wait_taken(REFERENCE, 1, CELLS - 1, 20000, "reference's tlast of CPI 1");
+    wait_cycles(REJOIN_LATE);
+    src_hold[REJOIN_CHANNEL] = 1'b0;
+    wait_outputs(2 * 8192 + 16000, "framing, short CPIs");
+    check_reg(STATUS, 32'h0000_0024, '1, "STATUS after the short CPIs on channels 2 and 5");
+    check_reg(OVERRUN, 32'h0, '1, "OVERRUN after the short CPIs");
+    check_counters(3, "framing, short CPIs");
+  endtask
 
   task automatic test_framing();
     load_case(case_argument("workload"));
@@ -1054,6 +1184,7 @@
     check_reg(OVERRUN, 32'h0, '1, "OVERRUN");
     check_counters(4, "framing");
     check_figures(4, "after the framing errors");
+    framing_short_cpis();
   endtask
 
   // framing errors on the reference
