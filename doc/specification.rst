@@ -181,10 +181,12 @@ symbols. A channel's CPI number counts its ``tlast`` cells.
 
 A channel is a member of the join when its ``CHAN_ENABLE`` bit is set and it has joined. A waiting channel joins
 only at a CPI boundary of the reference, before the reference's cell 0 of CPI m is issued, and only if its own next
-cell is its cell 0 of CPI m by its position and number, whether or not that cell has arrived. A member whose cell
-is late holds the join like any stalled member. A waiting, enabled channel whose number is below m discards whole CPIs of its own
-until the numbers match. One whose number is above m holds its cells until the reference reaches its number. A
-disabled channel holds its cells and discards nothing.
+cell is its cell 0 of CPI m by its position and number, whether or not that cell has arrived. Until that cell
+arrives, the channel holds the issue of cell 0 and times out like any stalled member, so an enabled channel whose
+source never sends after reset times out at CPI 0. A member whose cell is late holds the join in the same way. A
+waiting, enabled channel whose number is below m discards whole CPIs of its own until the numbers match. One whose
+number is above m holds its cells until the reference reaches its number. A disabled channel holds its cells and
+discards nothing.
 
 The join issues a symbol, with a pop to every member, when the reference and every member hold a cell, and at most
 once every two cycles. With no member the reference is still accepted at that rate, so CPI numbers stay aligned.
@@ -207,7 +209,8 @@ A channel leaves the join at once, and its partial CPI is dropped, in these case
    * - A ``tlast`` at a position other than 4,095, or position 4,095 without ``tlast``
      - ``STATUS`` framing bit of the channel
      - unknown: it discards through the misplaced ``tlast`` itself, or through the next ``tlast`` when one is
-       missing, then takes the number of the reference's next boundary
+       missing, then takes the number of the reference's next boundary. The join counts the erroneous cells held
+       in the channel's FIFO, and the discard runs through the last of them, so each is an error of its own.
    * - A framing error on the reference
      - ``STATUS`` bit 8
      - every member leaves as after a framing error; the reference's number continues after its ``tlast``

@@ -276,6 +276,8 @@ module niamey_txref (
   logic [7:0][11:0]       take_position;
   logic [7:0]             take_framed;
   logic [7:0][15:0]       stall_count;
+  logic [7:0]             due;
+  logic [7:0][3:0]        error_count;
 
   logic [7:0] member;
   logic [7:0] candidate;
@@ -292,8 +294,7 @@ module niamey_txref (
   always_comb begin
     for (int c = 0; c < 8; c++) begin
       member[c]          = (state[c] == JOINED) && chan_enable[c] && join_open;
-      candidate[c]       = join_open && chan_enable[c] && (state[c] == WAIT) && credit_nonzero[c] && boundary
-                           && (resync[c] || (head_cpi[c] == chan_ref_cpi[c]));
+      candidate[c]       = (state[c] == WAIT) && chan_enable[c] && join_open && due[c];
       drop[c]            = chan_enable[c] && credit_nonzero[c]
                            && ((state[c] == DISCARD) || (state[c] == DISCARD_ERR));
       cell_head_last[c]  = shadow_last[c][shadow_read[c]];
@@ -302,7 +303,7 @@ module niamey_txref (
     end
   end
 
-  assign members_ready = &(~member | credit_nonzero);
+  assign members_ready = &(~(member | candidate) | credit_nonzero);
 
   // interlocks, registered: the next issue is at least two cycles after the last one
   logic       subtraction_hold;
@@ -372,7 +373,7 @@ module niamey_txref (
   always_comb begin
     for (int c = 0; c < 8; c++) begin
       stall_step_reaches[c] = stall_zero_reaches || (stall_count[c] >= stall_before_last);
-      stalling[c]           = member[c] && !credit_nonzero[c] && head_valid;
+      stalling[c]           = (member[c] || candidate[c]) && !credit_nonzero[c] && head_valid;
       timeout[c]            = stalling[c] && stall_timed && stall_reached[c];
     end
   end
@@ -421,6 +422,8 @@ module niamey_txref (
         shadow_read[c]    <= '0;
         stall_count[c]    <= '0;
         stall_reached[c]  <= stall_zero_reaches;
+        due[c]            <= 1'b0;
+        error_count[c]    <= '0;
         take_position[c]  <= '0;
         head_start[c]     <= 1'b1;
         head_cpi[c]       <= '0;
@@ -438,6 +441,13 @@ module niamey_txref (
         credit_nonzero[c] <= (credit[c] + 4'(take_valid[c]) - 4'(popped[c])) != '0;
         stall_count[c]    <= stalling[c] ? stall_count[c] + 16'd1 : '0;
         stall_reached[c]  <= stalling[c] ? stall_step_reaches[c] : stall_zero_reaches;
+        error_count[c]    <= error_count[c] + 4'(take_error[c]) - 4'(popped[c] && cell_head_error[c]);
+
+        // Whether a waiting channel is due at the boundary, its cell 0 arrived or not, is registered to
+        // keep the number compare off the issue path. The flag lags a cycle, but no issue directly
+        // follows an issue, and a channel that has just come to WAIT is due from the next cycle only.
+        due[c] <= join_open && chan_enable[c] && (state[c] == WAIT) && boundary
+                  && (resync[c] || (head_cpi[c] == chan_ref_cpi[c]));
 
         // take side: position and framing
         if (take_valid[c]) begin
@@ -467,7 +477,9 @@ module niamey_txref (
         end else if (issue && ref_error && member[c]) begin
           state[c]  <= DISCARD;
           resync[c] <= 1'b1;
-        end else if ((state[c] == JOINED) && (!chan_enable[c] || !join_open || timeout[c])) begin
+        end else if (timeout[c]) begin
+          state[c] <= DISCARD;
+        end else if ((state[c] == JOINED) && (!chan_enable[c] || !join_open)) begin
           state[c] <= head_start[c] ? WAIT : DISCARD;
         end else if (candidate[c] && issue_members[c]) begin
           state[c]  <= JOINED;
@@ -476,7 +488,7 @@ module niamey_txref (
           state[c] <= DISCARD;
         end else if ((state[c] == DISCARD) && popped[c] && cell_head_last[c]) begin
           state[c] <= WAIT;
-        end else if ((state[c] == DISCARD_ERR) && popped[c] && cell_head_error[c]) begin
+        end else if ((state[c] == DISCARD_ERR) && popped[c] && cell_head_error[c] && (error_count[c] == 4'd1)) begin
           state[c] <= cell_head_last[c] ? WAIT : DISCARD;
         end
       end
