@@ -105,6 +105,8 @@ where (m, x) is the stored value and h_16 = h_r.
    * - i = j
      - imaginary part 0
 
+conj() negates the stored imaginary mantissa before the rounding.
+
 Factorisation
 -------------
 
@@ -145,8 +147,8 @@ y1 = y0 (3 - f y0^2) / 2 follows:
    E  = 3 * 2^18 - P
    RM = round(Y0 * E, 13)
 
-so that r_j = 1 / sqrt(d_j 2^-32) is RM 2^(-8-e). The relative error of r_j is below 3.2e-5 over the whole pivot
-range, set by the 8-bit table index.
+so that r_j = 1 / sqrt(d_j 2^-32) is RM 2^(-8-e). The relative error of r_j, set by the 8-bit table index, is below
+3.5e-5 over the whole pivot range (3.42e-5 at F = 16,501, where the bits of d below F are truncated).
 
 The hardware computes the same RM with two short multiplies. With F = 256 t + f and a third table column
 D[t] = 2^28 - t Y0^2 (311,200 to 2,158,016), F Y0^2 = 2^36 - 256 D + f Y0^2, and since 2^36 and Y0 2^19 are
@@ -154,7 +156,7 @@ multiples of the rounding steps,
 
 ::
 
-   q  = round(f * Y0^2 - 256 * D, 18)         (q = 2^18 - P, from -2,107 to 2,009)
+   q  = round(f * Y0^2 - 256 * D, 18)         (q = P - 2^18, from -2,107 to 2,009)
    RM = round((Y0 << 19) - Y0 * q, 13)
 
 ``python3 model/solver.py --root-check`` compares this form with the Newton step above for all 49,152 fractions and
