@@ -160,9 +160,10 @@ partitions are clamped, and from ``sns_iso_en`` until the recovery has ended.
 Registers
 ---------
 
-The registers are 32 bits wide at word addresses. Unmapped addresses read 0 and ignore writes. Every response is
-OKAY. A write takes the bytes whose ``wstrb`` bit is set. Writable values take effect in the core within four
-core cycles of the write response.
+The registers are 32 bits wide at word addresses. Address bits 1:0 are ignored. Unmapped addresses read 0 and
+ignore writes, and bits outside the fields read 0 and ignore writes. Every response is OKAY. A write takes the
+bytes whose ``wstrb`` bit is set. Writable values take effect in the core within four core cycles of the write
+response.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -186,7 +187,8 @@ core cycles of the write response.
      - ``PWR_SHIFT``
      - RW
      - 16
-     - [5:0] shift of P for the power code
+     - [5:0] shift of P for the power code. A symbol's code takes the ``PWR_SHIFT`` in effect four cycles after
+       the symbol's transfer, even while the join holds the symbol
    * - 0x00C
      - ``STALL_LIMIT``
      - RW
@@ -196,7 +198,8 @@ core cycles of the write response.
      - ``STATUS``
      - W1C
      - 0
-     - [7:0] framing error of channel c, [8] framing error on the reference, [23:16] stall time-out of channel c
+     - [7:0] framing error of channel c, whether or not it is a member, [8] framing error on the reference,
+       [23:16] stall time-out of channel c
    * - 0x014
      - ``PIVOT_STATUS``
      - W1C
@@ -281,7 +284,9 @@ Meeting requests
    * - Write address before write data, or data before address
      - either order is accepted; the write happens when both are held, and ``bvalid`` follows
    * - A second write or read before the first response is taken
-     - not accepted (``awready``, ``wready`` or ``arready`` stays low) until ``bready`` or ``rready`` takes it
+     - not accepted until ``bready`` or ``rready`` takes the response, per direction. ``awready`` and ``wready``
+       stay low while a write response waits and ``arready`` while a read response waits, so a read can be taken
+       while a write response waits
    * - Clearing a ``CHAN_ENABLE`` bit in the cycle in which the channel's time-out is reached
      - the channel leaves once, and the stall bit is set
    * - A time-out and a framing error of one channel in the same cycle
@@ -335,7 +340,8 @@ constraints. All partition outputs are registered inside the partition and pass 
    * - ``cell_tdata``, ``cell_tvalid``, ``cell_tlast``, ``cell_tuser``, ``cell_tready``
      - in, out
      - 32, 1
-     - cell stream
+     - cell stream. ``cell_tvalid`` marks a transfer already made at the block's port, and the top registers
+       ``cell_tready`` once more, so the FIFO keeps room for one cell after ``cell_tready`` falls
    * - ``take_valid``, ``take_last``
      - out
      - 1
@@ -359,7 +365,8 @@ constraints. All partition outputs are registered inside the partition and pass 
    * - ``stat_done``, ``stat_req``, ``stat_valid``, ``stat_data``
      - out, in, out, out
      - 1, 1, 1, 40
-     - results held; stream request; 80 beats
+     - results held; a one-cycle stream request; 80 beats in 80 consecutive cycles, the first three cycles after
+       ``stat_req``
    * - ``coef_valid``, ``coef_chan``, ``coef_index``, ``coef_re``, ``coef_im``
      - in
      - 1, 3, 4, 24, 24
