@@ -401,6 +401,6 @@ least-squares fit of the same quotients Z.
    * - Constant power, no loading
      - the pivot fails
      - fails, coefficients zero
-   * - Constant power, loading 4,096
+   * - Constant power (p = 128), loading 4,096
      - solves, at least 50 dB
      - 73.6 dB

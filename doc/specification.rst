@@ -60,10 +60,12 @@ Grid buffer
    in a one-word buffer, which the write rate of one word every eight cycles always drains.
 
 Statistics pass
-   Started by the top after the CPI closes, it reads one word a cycle in blocks of 16 subcarriers (words b, b+16,
-   b+32 and b+48 of each symbol, for b = 0 to 15) and accumulates S0, S1, Q0, Q1 and Q2 for each subcarrier.
-   The top supplies the power codes of each word in the same cycle. A block is read in 64 cycles and followed by
-   16 idle cycles, so the pass takes 1,280 cycles.
+   Started by the top after the CPI closes, it reads one word a cycle in blocks of 16 subcarriers and accumulates
+   S0, S1, Q0, Q1 and Q2 for each subcarrier. Block b (b = 0 to 15) is read symbol by symbol, words b, b+16, b+32
+   and b+48 of each symbol in that order. The top supplies the power codes of each word in the same cycle,
+   ``pstat_code`` carrying the four cells' codes in bytes 0 to 3 by subcarrier, and raises ``pstat_valid`` for the
+   first word seven cycles after ``stat_start``. A block is read in 64 cycles and followed by 16 idle cycles, so
+   the pass takes 1,280 cycles.
 
 Projection lanes
    ``LANES`` complex multiply-accumulators fold the four quarter-band subcarriers and project each block onto the
@@ -73,8 +75,8 @@ Projection lanes
 Regenerator
    It latches the 16 returned coefficients. Once its own subtraction of the previous CPI has ended it builds the
    leakage responses H1 and H3 of all 256 subcarriers on the lanes' multipliers into its ``fakeram_256x64`` (512
-   cycles at two lanes) and raises ``table_ready``. The subtraction then streams Z - H1[k] - p H3[k] for the 4,096
-   cells, one a cycle, paced by the top's power-code stream.
+   cycles, on two of the lanes whatever ``LANES``) and raises ``table_ready``. The subtraction then streams
+   Z - H1[k] - p H3[k] for the 4,096 cells, one a cycle, paced by the top's power-code stream.
 
 Top units
 ---------
@@ -204,7 +206,9 @@ A channel leaves the join at once, and its partial CPI is dropped, in these case
    * - Its ``CHAN_ENABLE`` bit is cleared
      - none
      - exact
-   * - A ``tlast`` at a position other than 4,095, or position 4,095 without ``tlast``
+   * - A ``tlast`` at a position other than 4,095, or position 4,095 without ``tlast``. The error is found as the
+       cell enters the FIFO, up to eight cells ahead of the join, so the CPI in the join is dropped even when its
+       queued cells complete it
      - ``STATUS`` framing bit of the channel
      - unknown: it discards through the misplaced ``tlast`` itself, or through the next ``tlast`` when one is
        missing, then takes the number of the reference's next boundary
@@ -264,7 +268,8 @@ On entering ``DRAIN`` the join closes at once. Every channel leaves, its partial
 about 12,300 cycles, after which the rail may drop. In ``OFF`` the top's lock-step state is held in reset. The
 recovery is started by levels, so a request that is acknowledged and then withdrawn while the rail stays up
 returns the block to ``RUN``. After recovery the channels rejoin at the next reference boundary, as after a
-framing error. While ``scan_en`` is high the clamp enable is forced low, and scan shift requires ``VDD_SNS`` on.
+framing error. A power sequence sets no status bit. While ``scan_en`` is high the clamp enable is forced low, and
+scan shift requires ``VDD_SNS`` on.
 
 Clocks and resets
 -----------------
