@@ -208,7 +208,8 @@ Top power grid
 
 Bumps stand on a 50 um pitch, ``VDD`` over the spine and the west column, ``VDD_SNS``
 over the partitions and ``VSS`` between them. The supply bumps stand at the centres of the
-50 um grid and the ``VSS`` bumps at its corners. M9 runs north to south. Every 50 um
+50 um grid and the ``VSS`` bumps at its corners, each only where its 16 um pad lies on the
+die. M9 runs north to south. Every 50 um
 column has a 1.6 um strap of each net, ``VDD`` at 4 um, ``VSS`` at 11.6 um and ``VDD_SNS``
 at 19.2 um from the column's west edge, and a second ``VDD`` strap at 25 um, so that a
 strap of its own net passes under the pad of every ``VDD`` and ``VDD_SNS`` bump.
@@ -219,8 +220,8 @@ and straps on M5 and M6 every 5.4 um. M7 carries all three nets, one strap of ea
 over the rows and the always-on strips, so that the west column's bumps reach its cells
 beside the rows as well (without ``VDD`` on M8 there, the west column dropped 3.6% of
 ``VDD`` in run 010). One ``VDD_SNS`` band along the spine joins the partitions' grids into
-one net. The east channel beside the rows holds the residual ports' buffers, 150 um from
-the nearest ``VDD`` bump, and has a ``VDD`` strap of its own on M7 and on M9. The grid
+one net. The east channel beside the rows holds the residual ports' buffers and has no bump.
+It is fed from the spine's ``VDD`` bumps through straps of its own on M7 and on M9. The grid
 builder adds a ``VSS`` strap on M9 in the first and the second channel.
 
 Each partition has a grid of its own in the top, which carries ``VDD_SNS`` and ``VSS``

@@ -100,8 +100,9 @@ x = 18.4 um on a 50 um pitch), 29 of ``VDD`` (1.6 um wide, two in each 50 um col
 the column's start, and one at 514.52 um) and 16 of ``VSS`` (1.6 um wide from x = 10.8 um on a 50 um pitch, with
 one more at 198.12 um and a 0.8 um strap at 665.96 um by the east edge). The block has no pads of its own. The
 package fixes the bump map on a 50 um grid from the die's origin: a supply bump at the centre of each grid square,
-``VDD_SNS`` over a partition and ``VDD`` over the spine, the west column and the east column, and a ``VSS`` bump at
-each corner of the grid. Sign-off feeds each bump on the nearest M9 strap of its net, at five points over the 16 um of
+``VDD_SNS`` over a partition and ``VDD`` over the spine and the west column, and a ``VSS`` bump at each corner of the
+grid. A bump stands only where its 16 um pad lies on the die, and none stands over the channels, the edge strips or
+the east channel. Sign-off feeds each bump on the nearest M9 strap of its net, at five points over the 16 um of
 its pad. *Niamey-SIC floorplan and clocking*, section *Top power grid*, describes the grid below the straps.
 
 .. list-table:: Bumps on the die
@@ -111,14 +112,14 @@ its pad. *Niamey-SIC floorplan and clocking*, section *Top power grid*, describe
      - Bumps
      - Where
    * - ``VDD``
-     - 38
-     - the west column (x = 25 um), the east column (x = 675 um) and the spine (y = 325 um)
+     - 25
+     - the west column (x = 25 um) and the spine (y = 325 um)
    * - ``VDD_SNS``
      - 144
      - over the partitions, 18 over each
    * - ``VSS``
-     - 182
-     - at the grid's corners
+     - 156
+     - at the grid's corners from x = 50 to 650 um and y = 50 to 600 um
 
 Within a partition, the signal pins are on M5: the 36 pins of the cell stream on the outer edge and the other 272 on
 the inner edge, with ``clk`` 61.4 um from the inner edge's west end. The partition's supply pins are 54 M6 straps of

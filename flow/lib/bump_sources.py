@@ -1,9 +1,10 @@
 """Prints the [power] sources of the top's sign-off configuration: the bumps of the 50 um
 map, each fed along its net's nearest M9 strap over the width of its pad.
 
-Supply bumps stand at the centres of a 50 um grid from the die's origin, VDD_SNS over a
-partition and VDD elsewhere (spine, west column and edges). VSS bumps stand between
-them, at the grid's corners.
+Supply bumps stand at the centres of a 50 um grid from the die's origin and VSS bumps at
+its corners, between them. The package has a bump only where its whole pad lies on the
+die. A supply bump is VDD over the spine or the west column and VDD_SNS over a partition;
+the package has none over the channels, the edge strips or the east channel.
 
 Usage: python bump_sources.py FLOORPLAN.def PARTITION.lef
 """
@@ -45,7 +46,22 @@ def over_partition(x, y):
     return any(px <= x <= px + width and py <= y <= py + height for px, py in partitions)
 
 
+rows = sorted(set(py for px, py in partitions))
+if len(rows) != 2:
+    sys.exit("need two rows of partitions")
+spine = (rows[0] + height, rows[1])
+west_column = min(px for px, py in partitions)
+
+
+def over_always_on(x, y):
+    return x < west_column or spine[0] <= y <= spine[1]
+
+
 PAD = 16.0
+
+
+def pad_on_die(x, y):
+    return PAD / 2 <= x <= die[2] - PAD / 2 and PAD / 2 <= y <= die[3] - PAD / 2
 points = {"VDD": [], "VDD_SNS": [], "VSS": []}
 
 
@@ -60,15 +76,15 @@ def add_bump(name, x, y):
             points[name].append((strap, height))
 
 
-columns = int(die[2] // PITCH) + 1
-rows = int(die[3] // PITCH) + 1
-for column in range(columns + 1):
-    for row in range(rows + 1):
+for column in range(int(die[2] // PITCH) + 2):
+    for row in range(int(die[3] // PITCH) + 2):
         x = (column + 0.5) * PITCH
         y = (row + 0.5) * PITCH
-        if x <= die[2] and y <= die[3]:
-            add_bump("VDD_SNS" if over_partition(x, y) else "VDD", x, y)
-        if column * PITCH <= die[2] and row * PITCH <= die[3]:
+        if pad_on_die(x, y) and over_partition(x, y):
+            add_bump("VDD_SNS", x, y)
+        elif pad_on_die(x, y) and over_always_on(x, y):
+            add_bump("VDD", x, y)
+        if pad_on_die(column * PITCH, row * PITCH):
             add_bump("VSS", column * PITCH, row * PITCH)
 
 print("# feed points, five along each bump's pad: written by flow/lib/bump_sources.py from the top's floorplan")
