@@ -50,10 +50,10 @@ Inputs
 Beat b carries quantity b/16 (0 c1, 1 c3, 2 g0, 3 g1, 4 g2), index n = (b mod 16)/2, and the real part for even b,
 the imaginary part for odd b. Each component v is kept as a mantissa and an exponent.
 
-* Exponent of a value: x(v) = max(0, msb(|v|') - 15), where |v|' = v for v >= 0 and -v - 1 otherwise.
+* Exponent of a value: x(v) = max(0, msb(\|v\|') - 15), where \|v\|' = v for v >= 0 and -v - 1 otherwise.
 * A right-hand side component (beats 0 to 31) keeps its own exponent: x = x(v), m = round(v, x), which fits in
   18 bits without saturation.
-* Each lag block g_q takes one block exponent from its real lag-0 value v0, because |g_q[d]| never exceeds
+* Each lag block g_q takes one block exponent from its real lag-0 value v0, because \|g_q[d]\| never exceeds
   g_q[0] when the Q values are not negative. For q = 0 and q = 2, v0 = g_q[0] + LOAD (the loading, LOAD<c> as a
   24-bit unsigned integer in the units of G), and for q = 1, v0 = g1[0]. Then x_q = x(v0) and every component of the
   block is stored as sat18(round(v, x_q)).
@@ -71,7 +71,7 @@ Let DA = g0[0] + LOAD and DC = g2[0] + LOAD (41-bit). If either is zero or negat
    h_a = floor(msb(DA) / 2) + 1        h_c = floor(msb(DC) / 2) + 1        h_i = h_a (i < 8), h_c (8 <= i < 16)
 
 For each right-hand side component with mantissa m and exponent x in block j (h_a for c1, h_c for c3) its extent is
-x + msb(|m|') + 1. With T the largest of (extent - h_j) over all 32 components,
+x + msb(\|m\|') + 1. With T the largest of (extent - h_j) over all 32 components,
 
 ::
 

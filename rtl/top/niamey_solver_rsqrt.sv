@@ -87,7 +87,7 @@ module niamey_solver_rsqrt (
   end
 
   // The Newton step needs F Y0^2 = 2^36 - 256 D + f Y0^2 for F = 256 t + f, so only the low byte is
-  // multiplied. The correction q = round(f Y0^2 - 256 D, 18) is 3 2^18 - E in the step's terms.
+  // multiplied. The correction q = round(f Y0^2 - 256 D, 18) is P - 2^18 for P = round(F Y0^2, 18).
   logic [1:0][31:0] estimate_terms;
   logic             estimate_valid;
   logic [3:0]       estimate_column;
