@@ -112,9 +112,10 @@ Turnaround register (release 1.1)
 Release 1.1 adds ``TURNAROUND`` as an ECO, and its bench is the bench above with a patch that the ECO applies to a
 copy, beside the patched RTL. The bench counts every figure itself, by the rule in *Niamey-SIC interface* (section
 *Turnaround register*), from the port events that it already records. The members of a CPI are the channels whose
-bursts end in its end event. For each member and for the reference, the CPI's ``tlast`` is taken as the latest
-``tlast`` transfer before the bursts start. That holds because the bursts start about 7,400 cycles after the close
-and a member's next ``tlast`` comes at least about 8,180 cycles after it, at the join's rate.
+bursts end in its end event. For each member the CPI's ``tlast`` is taken as the latest ``tlast`` transfer before
+the bursts start, and for the reference as the latest ``tlast`` at position 4,095, because any other ends no CPI.
+That holds because the bursts start about 7,400 cycles after the close and a stream's next ``tlast`` at position
+4,095 comes at least about 8,180 cycles after it, at the join's rate.
 
 From these figures the bench predicts the register: the figure is held from the second cycle after the end event,
 ``LARGEST`` keeps the running maximum and ``rst_n`` clears both. A read is taken to return the register as it
@@ -147,12 +148,15 @@ figure or 0, the next read settles which, and every later read must agree with i
    * - ``framing``, ``reference``, ``fast``, ``pivot``
      - both fields after the last CPI, and in ``pivot`` 0 after each case's reset
    * - ``late``
-     - the two ends of the start rule and the saturation, with the time-out off: in CPI 0 the reference holds its
-       ``tlast`` symbol until every member's ``tlast`` cell has been taken and 300 cycles more, so the CPI starts
-       at the reference (11,485 cycles; 11,788 from the first member); in CPI 1 channel 3 holds its ``tlast`` cell
-       for 70,000 cycles, so both fields read 0xFFFF; CPI 2 gives 11,481 cycles below the saturated ``LARGEST``,
-       and a write then clears it. The run fails unless the reference's ``tlast`` came last in CPI 0 and CPI 1's
-       figure saturated.
+     - the two ends of the start rule and the saturation, with the time-out off: in CPI 0 the members' ``tlast``
+       cells are taken 4 cycles after the reference's, and the reference ends CPI 1 with a ``tlast`` on its
+       symbol 4, taken after them and before CPI 0 closes, so CPI 0 still starts at the members (11,481 cycles),
+       ``STATUS`` reads 0x100 and CPI 1 gives no burst; in CPI 2 the reference holds its ``tlast`` symbol until
+       every member's ``tlast`` cell has been taken and 300 cycles more, so the CPI starts at the reference
+       (11,485 cycles; 11,788 from the first member); in CPI 3 channel 3 holds its ``tlast`` cell for 70,000
+       cycles, so both fields read 0xFFFF; CPI 4 gives 11,481 cycles below the saturated ``LARGEST``, and a write
+       then clears it. The run fails unless the reference's ``tlast`` of CPI 1 followed the members' of CPI 0,
+       the reference's ``tlast`` came last in CPI 2 and CPI 3's figure saturated.
 
 The sweep in the registers run places one trial on each CPI's update edge, taken as the bursts start 4,095 cycles
 before their end. Reads go where that edge is a ``clk_axil`` edge and the figure is a new maximum, so that a mix
@@ -185,8 +189,8 @@ A clear that acts in the cycle of a figure, which the specification resolves in 
 cannot be told apart from one that acts a cycle earlier. The bench checks the order of the outcomes and the bounds
 above, not that cycle.
 
-The ``late`` run was added after the patched top's second mutant draw (below) and takes 106,861 cycles more, 4 s
-in the simulator. The ten runs before it take 564,215 cycles against 486,007 in release 1.0. In Verilator they
+The ``late`` run was added after the patched top's second mutant draw (below) and takes 126,595 cycles, 3 s in
+the simulator. The ten runs before it take 564,215 cycles against 486,007 in release 1.0. In Verilator they
 took 20.6 s and 25.5 s together in two sign-off runs on a loaded machine, where release 1.0's took 16.2 s. On release 1.0's RTL the patched bench
 fails in the workload run with ``TURNAROUND after workload CPI 0: read LAST 0 LARGEST 0, expected LAST 11481
 LARGEST 11481`` and in the registers run with the ``ID`` and every figure.
@@ -273,11 +277,11 @@ patched top's second draw, which no run of release 1.0's bench could show: no CP
      - What the run sees
    * - 100, control
      - the monitor's oldest member age does not saturate: bit 15 of the constant 0xFFFF in its increment reads 0
-     - CPI 1's first member's ``tlast`` comes over 65,535 cycles before the end; ``TURNAROUND`` reads 44,217
+     - CPI 3's first member's ``tlast`` comes over 65,535 cycles before the end; ``TURNAROUND`` reads 44,217
        (or 44,218) in both fields instead of 65,535
    * - 103, control
      - the monitor never sees the reference's ``tlast`` (``ref_take_valid && ref_take_last`` reads 0)
-     - CPI 0 is counted from the first member's ``tlast`` cell, 303 cycles before the reference's: 11,788 instead
+     - CPI 2 is counted from the first member's ``tlast`` cell, 303 cycles before the reference's: 11,788 instead
        of 11,485
 
 Both were seen to fail the run on copies of the patched RTL with the fault written in by hand, in the simulator from

@@ -29,6 +29,7 @@ module niamey_tb;
   localparam int FAULT_DROP = 1;
   localparam int FAULT_EXTRA = 2;
   localparam int FAULT_NO_TLAST = 3;
+  localparam int FAULT_SHORT = 4;
 
   localparam int STATE_RUN = 0;
   localparam int STATE_DRAIN = 1;
@@ -371,6 +372,8 @@ module niamey_tb;
   function automatic bit src_tlast(int s);
     int kind;
     kind = src_fault(s);
+    if (kind == FAULT_SHORT && src_index[s] == src_fault_index(s))
+      return 1'b1;
     if (src_index[s] != CELLS - 1)
       return 1'b0;
     if (kind == FAULT_NO_TLAST)
@@ -388,6 +391,8 @@ module niamey_tb;
       return;
     end
     src_repeat[s] = 1'b0;
+    if (kind == FAULT_SHORT && src_index[s] == src_fault_index(s))
+      src_index[s] = CELLS - 1;
     src_index[s]++;
     if (kind == FAULT_DROP && src_index[s] == src_fault_index(s))
       src_index[s]++;
@@ -854,6 +859,7 @@ module niamey_tb;
   // turnaround from the port events
 
   longint tlast_latest [STREAMS];
+  int reference_position;
   bit burst_open [CHANNELS];
   longint start_own [CHANNELS];
   longint start_reference [CHANNELS];
@@ -885,6 +891,7 @@ module niamey_tb;
     if (!rst_n) begin
       for (int s = 0; s < STREAMS; s++)
         tlast_latest[s] = -1;
+      reference_position = 0;
       for (int c = 0; c < CHANNELS; c++)
         burst_open[c] = 1'b0;
       turnaround_model = '0;
@@ -954,8 +961,14 @@ module niamey_tb;
       for (int c = 0; c < CHANNELS; c++)
         if (cell_tvalid[c] === 1'b1 && cell_tready[c] === 1'b1 && cell_tlast[c] === 1'b1)
           tlast_latest[c] = cycle;
-      if (txref_tvalid === 1'b1 && txref_tready === 1'b1 && txref_tlast === 1'b1)
-        tlast_latest[REFERENCE] = cycle;
+
+      // Only a reference tlast at position 4,095 ends a CPI. Any other is a framing error, and the
+      // CPI that it ends is dropped.
+      if (txref_tvalid === 1'b1 && txref_tready === 1'b1) begin
+        if (txref_tlast === 1'b1 && reference_position == CELLS - 1)
+          tlast_latest[REFERENCE] = cycle;
+        reference_position = txref_tlast === 1'b1 ? 0 : reference_position + 1;
+      end
     end
   end
 

@@ -1194,15 +1194,20 @@
   endtask
 
   // The two ends of the start rule and the saturation of TURNAROUND (Niamey-SIC interface, Turnaround
-  // register), with the time-out off. In CPI 0 the reference's tlast symbol waits until every member's
-  // tlast cell has been taken, so the CPI starts at the reference. In CPI 1 channel 3 holds its tlast
+  // register), with the time-out off. The reference ends its CPI 1 with a tlast on symbol
+  // OVERLAP_SYMBOL, taken after the members' tlast cells of CPI 0 and before CPI 0 closes, so CPI 0
+  // must still start at the members. That framing error drops CPI 1 in every channel, and the
+  // channels join again at CPI 2. In CPI 2 the reference's tlast symbol waits until every member's
+  // tlast cell has been taken, so the CPI starts at the reference. In CPI 3 channel 3 holds its tlast
   // cell for LATE_HOLD cycles, so the first member's tlast comes more than 65,535 cycles before the
-  // CPI's last residual and both fields saturate. CPI 2 is plain, and a write then clears LARGEST.
+  // CPI's last residual and both fields saturate. CPI 4 is plain, and a write then clears LARGEST.
 
+  localparam int OVERLAP_SYMBOL = 4;
   localparam int REFERENCE_LATE = 300;
   localparam int LATE_HOLD = 70000;
 
   task automatic test_late();
+    longint members_first;
     longint members_last;
     longint held;
 
@@ -1210,55 +1215,85 @@
     reset_and_wake();
     configure(8'hFF);
     axil_write(STALL_LIMIT, 32'h0);
-    start_sources(3);
-    for (int i = 0; i < 3; i++)
-      expect_all(i % case_cpis);
+    start_sources(5);
+    src_fault_kind[REFERENCE][1] = FAULT_SHORT;
+    src_fault_at[REFERENCE][1] = OVERLAP_SYMBOL;
+    for (int i = 0; i < 5; i++)
+      if (i != 1)
+        expect_all(i % case_cpis);
 
-    // CPI 0: the reference's last symbol after the members' last cells
+    // CPI 0: the reference's misplaced tlast of CPI 1 before CPI 0 closes
     gate_reference(0, 8'hFF);
-    src_hold_seq[REFERENCE] = 0;
+    arm_gate(2);
+    wait_taken(REFERENCE, 1, OVERLAP_SYMBOL, 20000, "the reference's misplaced tlast of CPI 1");
+    members_first = -1;
+    members_last = -1;
+    for (int c = 0; c < CHANNELS; c++)
+      if (last_count[c] < 1) begin
+        fail($sformatf("late: no tlast cell of CPI 0 on channel %0d", c));
+      end else begin
+        if (members_first < 0 || last_in[c][0] < members_first)
+          members_first = last_in[c][0];
+        if (last_in[c][0] > members_last)
+          members_last = last_in[c][0];
+      end
+    if (last_count[REFERENCE] != 2)
+      fail($sformatf("late: the reference has taken %0d tlast symbols, expected 2", last_count[REFERENCE]));
+    else if (last_in[REFERENCE][1] <= members_last)
+      fail($sformatf("late: the reference's tlast of CPI 1 at cycle %0d does not follow the members' last of CPI 0 at %0d",
+                     last_in[REFERENCE][1], members_last));
+    else
+      note($sformatf("tlast of CPI 0 at cycle %0d on the reference, %0d to %0d on the members; the reference's of CPI 1 at %0d",
+                     last_in[REFERENCE][0], members_first, members_last, last_in[REFERENCE][1]));
+    check_figures(1, "after CPI 0, whose close follows the reference's tlast of CPI 1");
+    check_reg(STATUS, 32'h0000_0100, '1, "STATUS after a misplaced tlast on the reference");
+
+    // CPI 2: the reference's last symbol after the members' last cells
+    open_gate(2, 8'hFF);
+    src_hold_seq[REFERENCE] = 2;
     src_hold_index[REFERENCE] = CELLS - 1;
     src_hold[REFERENCE] = 1'b1;
     for (int c = 0; c < CHANNELS; c++)
-      wait_taken(c, 0, CELLS - 1, 20000, "a member's tlast cell while the reference holds its tlast symbol");
+      wait_taken(c, 2, CELLS - 1, 20000, "a member's tlast cell while the reference holds its tlast symbol");
     wait_cycles(REFERENCE_LATE);
     src_hold[REFERENCE] = 1'b0;
-    wait_taken(REFERENCE, 0, CELLS - 1, 1000, "the reference's tlast symbol after its hold");
+    wait_taken(REFERENCE, 2, CELLS - 1, 1000, "the reference's tlast symbol after its hold");
     members_last = -1;
     for (int c = 0; c < CHANNELS; c++)
-      if (last_count[c] < 1)
-        fail($sformatf("late: no tlast cell of CPI 0 on channel %0d", c));
-      else if (last_in[c][0] > members_last)
-        members_last = last_in[c][0];
-    if (last_count[REFERENCE] < 1)
-      fail("late: no tlast symbol of CPI 0 on the reference");
-    else if (last_in[REFERENCE][0] < members_last + REFERENCE_LATE)
-      fail($sformatf("late: the reference's tlast of CPI 0 at cycle %0d does not follow the members' last at %0d by %0d cycles",
-                     last_in[REFERENCE][0], members_last, REFERENCE_LATE));
+      if (last_count[c] < 3)
+        fail($sformatf("late: no tlast cell of CPI 2 on channel %0d", c));
+      else if (last_in[c][2] > members_last)
+        members_last = last_in[c][2];
+    if (last_count[REFERENCE] < 3)
+      fail("late: no tlast symbol of CPI 2 on the reference");
+    else if (last_in[REFERENCE][2] < members_last + REFERENCE_LATE)
+      fail($sformatf("late: the reference's tlast of CPI 2 at cycle %0d does not follow the members' last at %0d by %0d cycles",
+                     last_in[REFERENCE][2], members_last, REFERENCE_LATE));
 
-    // CPI 1: channel 3's tlast cell held past the register's range
-    gate_reference(1, 8'hFF);
-    src_hold_seq[3] = 1;
+    // CPI 3: channel 3's tlast cell held past the register's range
+    gate_reference(3, 8'hFF);
+    src_hold_seq[3] = 3;
     src_hold_index[3] = CELLS - 1;
     src_hold[3] = 1'b1;
     held = cycle;
     while (!src_at_hold(3) && cycle - held < 20000)
       @(posedge clk);
     if (!src_at_hold(3))
-      fail("late: channel 3 did not reach its tlast cell of CPI 1");
+      fail("late: channel 3 did not reach its tlast cell of CPI 3");
     held = cycle;
-    check_figures(1, "after CPI 0, whose reference tlast came last");
+    check_figures(2, "after CPI 2, whose reference tlast came last");
     wait_until(held + LATE_HOLD);
     src_hold[3] = 1'b0;
 
-    gate_reference(2, 8'hFF);
-    check_figures(2, "after CPI 1, whose first member's tlast came over 65,535 cycles before its end");
+    gate_reference(4, 8'hFF);
+    check_figures(3, "after CPI 3, whose first member's tlast came over 65,535 cycles before its end");
     if (turnaround_model !== 32'hFFFF_FFFF)
-      fail($sformatf("late: CPI 1 gives %s, not a saturated figure", turnaround_text(turnaround_model)));
-    check_figures(3, "after CPI 2, below the saturated LARGEST");
+      fail($sformatf("late: CPI 3 gives %s, not a saturated figure", turnaround_text(turnaround_model)));
+    check_figures(4, "after CPI 4, below the saturated LARGEST");
     clear_turnaround(32'h0, 4'hF);
-    check_figures(3, "after a write to TURNAROUND that clears a saturated LARGEST");
+    check_figures(4, "after a write to TURNAROUND that clears a saturated LARGEST");
     wait_outputs(8192 + 16000, "late");
-    check_idle_status("late");
-    check_counters(3, "late");
+    check_reg(STATUS, 32'h0000_0100, '1, "STATUS at the end of the late run");
+    check_reg(OVERRUN, 32'h0, '1, "OVERRUN at the end of the late run");
+    check_counters(4, "late");
   endtask
