@@ -113,9 +113,12 @@ Register file
 Turnaround monitor
    Added in release 1.1. It watches the stream ports and the closes, counts each CPI's turnaround by the rule in
    *Niamey-SIC interface* (section *Turnaround register*), and gives the register file the last and the largest
-   figure. It counts the cycles since each channel's and the reference's last ``tlast`` transfer, and at a CPI's
-   close starts a count for the CPI from the later of the reference's and the earliest member's. Two CPIs can be in flight, so it keeps two
-   such counts.
+   figure. It counts the cycles since each channel's last ``tlast`` transfer and since the reference's last
+   ``tlast`` at position 4,095, the only one that ends a CPI, and at a CPI's close starts a count for the CPI from
+   the later of the reference's and the earliest member's. The reference's position is counted as it is taken.
+   The reference's intake holds at most eight symbols that have not been issued, so its next ``tlast`` at
+   position 4,095 is taken at least 4,089 symbols after the close, and one count serves the reference. Two CPIs can be in flight, so it keeps
+   two counts for them.
 
 Power sequencer and clamps
    The sequencer drives the clamp enable, the partitions' reset ``chan_rst_n`` and ``sns_iso_ack``. Every

@@ -30,21 +30,45 @@ module niamey_turnaround (
   endfunction
 
   // The start events come from registers across the die, so each is registered here before
-  // any logic reads it. A channel's tlast then reaches the age three cycles after its port
-  // transfer, the reference's two cycles after, so each age restarts at the cycles already
-  // gone by.
-  localparam logic [15:0] CHAN_START = 16'd4;
-  localparam logic [15:0] REF_START = 16'd3;
+  // any logic reads it. Every tlast then reaches its age three cycles after its port transfer,
+  // so the age restarts at the cycles already gone by.
+  localparam logic [15:0] START = 16'd4;
+  localparam logic [11:0] LAST_CELL = 12'd4095;
 
   logic [7:0] chan_last;
-  logic       ref_last;
+  logic       ref_taken;
+  logic       ref_taken_last;
   logic       close_seen;
   logic [7:0] close_seen_members;
 
   always_ff @(posedge clk) begin
     chan_last          <= take_last;
-    ref_last           <= ref_take_valid && ref_take_last;
+    ref_taken          <= ref_take_valid;
+    ref_taken_last     <= ref_take_last;
     close_seen_members <= close_members;
+  end
+
+  // Only a reference tlast at position 4,095 ends a CPI, so only that one restarts the
+  // reference's age. A misplaced tlast can be taken before the CPI before it closes. The
+  // position follows the join's count at the issue, so lockstep_rst leaves it. One age is
+  // enough because the intake holds at most eight symbols not yet issued, so at a close the
+  // next tlast at position 4,095 is still at least 4,089 symbols away.
+  logic [11:0] ref_position;
+  logic        ref_unframed;
+  logic        ref_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ref_position <= '0;
+      ref_unframed <= 1'b0;
+    end else if (ref_taken) begin
+      ref_position <= ref_taken_last ? '0 : ref_position + 12'd1;
+      ref_unframed <= !ref_taken_last && (ref_unframed || (ref_position == LAST_CELL));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ref_last <= ref_taken && ref_taken_last && !ref_unframed && (ref_position == LAST_CELL);
   end
 
   always_ff @(posedge clk) begin
@@ -55,15 +79,15 @@ module niamey_turnaround (
     end
   end
 
-  // cycles since each stream's last tlast
+  // cycles since each channel's last tlast and the reference's last tlast at position 4,095
   logic [7:0][15:0] chan_age;
   logic [15:0]      ref_age;
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 8; c++) begin
-      chan_age[c] <= chan_last[c] ? CHAN_START : step(chan_age[c]);
+      chan_age[c] <= chan_last[c] ? START : step(chan_age[c]);
     end
-    ref_age <= ref_last ? REF_START : step(ref_age);
+    ref_age <= ref_last ? START : step(ref_age);
   end
 
   // At a close the members are taken in turn, two cycles apart, through three stages: the
