@@ -857,6 +857,7 @@ module niamey_tb;
   // turnaround from the port events
 
   longint tlast_latest [STREAMS];
+  int reference_position;
   bit burst_open [CHANNELS];
   longint start_own [CHANNELS];
   longint start_reference [CHANNELS];
@@ -888,6 +889,7 @@ module niamey_tb;
     if (!rst_n) begin
       for (int s = 0; s < STREAMS; s++)
         tlast_latest[s] = -1;
+      reference_position = 0;
       for (int c = 0; c < CHANNELS; c++)
         burst_open[c] = 1'b0;
       turnaround_model = '0;
@@ -957,8 +959,14 @@ module niamey_tb;
       for (int c = 0; c < CHANNELS; c++)
         if (cell_tvalid[c] === 1'b1 && cell_tready[c] === 1'b1 && cell_tlast[c] === 1'b1)
           tlast_latest[c] = cycle;
-      if (txref_tvalid === 1'b1 && txref_tready === 1'b1 && txref_tlast === 1'b1)
-        tlast_latest[REFERENCE] = cycle;
+
+      // Only a reference tlast at position 4,095 ends a CPI. Any other is a framing error, and the
+      // CPI that it ends is dropped.
+      if (txref_tvalid === 1'b1 && txref_tready === 1'b1) begin
+        if (txref_tlast === 1'b1 && reference_position == CELLS - 1)
+          tlast_latest[REFERENCE] = cycle;
+        reference_position = txref_tlast === 1'b1 ? 0 : reference_position + 1;
+      end
     end
   end
 
