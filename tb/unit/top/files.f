@@ -34,5 +34,6 @@ rtl/top/niamey_solver_seed.sv
 rtl/top/niamey_solver_store.sv
 rtl/top/niamey_solver_word.sv
 rtl/top/niamey_symbol_power.sv
+rtl/top/niamey_turnaround.sv
 rtl/top/niamey_txref.sv
 tb/unit/top/niamey_top_tb.sv

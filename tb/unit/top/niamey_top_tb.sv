@@ -533,7 +533,7 @@ module niamey_top_tb;
 
     $display("cycle %0d: register file", cycle);
     // register file
-    expect_register(12'h000, 32'hFFFF_FFFF, 32'h4E53_0100, "ID");
+    expect_register(12'h000, 32'hFFFF_FFFF, 32'h4E53_0101, "ID");
     expect_register(12'h004, 32'hFFFF_FFFF, 32'h0, "CHAN_ENABLE reset");
     expect_register(12'h008, 32'hFFFF_FFFF, 32'd16, "PWR_SHIFT reset");
     expect_register(12'h00C, 32'hFFFF_FFFF, 32'd256, "STALL_LIMIT reset");
