@@ -1042,6 +1042,16 @@ module niamey_tb;
     rst_n = 1'b1;
   endtask
 
+  // offset_ps after the clk edge that makes cycle equal to at, which must lie ahead
+  task automatic after_edge(longint at, int offset_ps);
+    if (cycle >= at)
+      fail($sformatf("after_edge: edge %0d has passed", at));
+    while (cycle < at - 1)
+      @(negedge clk);
+    @(posedge clk);
+    #(offset_ps * 1ps);
+  endtask
+
   task automatic wait_ack(bit level, int limit, string what, output longint took);
     longint start;
     start = cycle;
@@ -1222,6 +1232,7 @@ module niamey_tb;
       "registers": test_registers();
       "reset": test_reset();
       "power": test_power();
+      "open_request": test_open_request();
       "stall": test_stall();
       "framing": test_framing();
       "reference": test_reference();

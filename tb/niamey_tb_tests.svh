@@ -930,6 +930,112 @@
     check_figures(4, "after the power cycles");
   endtask
 
+  // requests that meet the sequencer while it opens the clamps
+
+  localparam int RAIL_OFF = 200;
+
+  // From the edge at which the second synchroniser stage takes the request raised after edge
+  // raised, an ack that is high stays high while the request holds.
+  task automatic ack_holds(longint raised, string what);
+    bit high;
+    while (cycle < raised + 2)
+      @(negedge clk);
+    high = sns_iso_ack === 1'b1;
+    repeat (RAIL_OFF) begin
+      @(negedge clk);
+      if (high && sns_iso_ack !== 1'b1) begin
+        fail($sformatf("%s: sns_iso_ack falls %0d cycles after the request, which it had acknowledged", what,
+                       cycle - raised));
+        high = 1'b0;
+      end
+    end
+  endtask
+
+  // The rail drops two cycles after the request, as in the failing case, or, where the power
+  // manager keeps to its guarantee, on the first ack that it sees four cycles or more after it.
+  task automatic drop_rail(longint raised, bit keeps_guarantee, string what);
+    longint dropped;
+    bit fallen;
+    fallen = 1'b0;
+    if (!keeps_guarantee) begin
+      after_edge(raised + 2, 150);
+      sns_pgood = 1'b0;
+      return;
+    end
+    while ((cycle < raised + 5 || sns_iso_ack !== 1'b1) && cycle < raised + 14000)
+      @(negedge clk);
+    if (sns_iso_ack !== 1'b1) begin
+      fail($sformatf("%s: no sns_iso_ack", what));
+      return;
+    end
+    #(150ps);
+    sns_pgood = 1'b0;
+    dropped = cycle;
+    repeat (RAIL_OFF) begin
+      @(negedge clk);
+      if (sns_iso_ack !== 1'b1 && !fallen) begin
+        fail($sformatf("%s: sns_iso_ack falls %0d cycles after the rail dropped", what, cycle - dropped));
+        fallen = 1'b1;
+      end
+    end
+  endtask
+
+  // a request delay cycles after sns_iso_en falls at the end of a power cycle, or after rst_n rises
+  task automatic request_while_opening(bit after_reset, int delay, bit keeps_guarantee);
+    longint level;
+    longint raised;
+    longint took;
+    string what;
+
+    what = $sformatf("a request %0d cycles after %s", delay, after_reset ? "rst_n rose" : "sns_iso_en fell");
+    if (after_reset) begin
+      drive_reset(20);
+    end else begin
+      power_request(300);
+      wait_ack(1'b1, 400, {what, ": power-down"}, took);
+      inputs_closed = 1'b0;
+      after_edge(cycle + 1, 170);
+      sns_pgood = 1'b0;
+      after_edge(cycle + RAIL_OFF, 230);
+      sns_pgood = 1'b1;
+      after_edge(cycle + 3, 410);
+      sns_iso_en = 1'b0;
+    end
+    level = cycle;
+
+    after_edge(level + delay, 300);
+    sns_iso_en = 1'b1;
+    raised = cycle;
+    fork
+      ack_holds(raised, what);
+      drop_rail(raised, keeps_guarantee, what);
+    join
+    check_reg(POWER, 32'h0000_0037, 32'h0000_0077, {what, ": POWER with the rail off"});
+
+    after_edge(cycle + 1, 230);
+    sns_pgood = 1'b1;
+    after_edge(cycle + 3, 410);
+    sns_iso_en = 1'b0;
+    wait_open({what, ": recovery"});
+    check_reg(POWER, 32'h0, '1, {what, ": POWER after recovery"});
+  endtask
+
+  task automatic test_open_request();
+    reset_and_wake();
+
+    // the requests of the failing cases, with the rail dropped two cycles later
+    for (int delay = 34; delay <= 36; delay++)
+      request_while_opening(1'b0, delay, 1'b0);
+    for (int delay = 33; delay <= 36; delay++)
+      request_while_opening(1'b1, delay, 1'b0);
+
+    // every request around the opening, with a manager that keeps to its guarantee
+    for (int delay = 30; delay <= 42; delay++)
+      request_while_opening(1'b0, delay, 1'b1);
+    for (int delay = 30; delay <= 42; delay++)
+      request_while_opening(1'b1, delay, 1'b1);
+  endtask
+
   // join: stalls, time-outs, leaving and rejoining
 
   task automatic test_stall();
