@@ -62,7 +62,7 @@ module niamey_power (
       CLAMP:   state_next = OFF;
       OFF:     state_next = wake_allowed ? WAKE : OFF;
       WAKE:    state_next = (count == 6'(WAKE_CYCLES - 1)) ? (wake_allowed ? OPEN : OFF) : WAKE;
-      OPEN:    state_next = (count == 6'(OPEN_CYCLES - 1)) ? RUN : OPEN;
+      OPEN:    state_next = iso_request ? OFF : ((count == 6'(OPEN_CYCLES - 1)) ? RUN : OPEN);
       default: state_next = OFF;
     endcase
   end
@@ -79,16 +79,16 @@ module niamey_power (
     end
   end
 
-  // The clamp enable is copied into a register beside each partition, so the request leads the
-  // state by one cycle: it rises in the last DRAIN cycle and falls in the last OPEN cycle, and
-  // the copies close and open the clamps as CLAMP and RUN begin.
+  // The clamp enable is copied into a register beside each partition, which lags the request by
+  // one cycle. The request rises in the last DRAIN cycle, so the clamps close as CLAMP begins. It
+  // falls only as RUN begins, so that a request seen in any OPEN cycle returns to OFF with the
+  // clamps still closed, and the clamps open one cycle into RUN.
   logic clamp_request_next;
 
   always_comb begin
     case (state_next)
       RUN:     clamp_request_next = 1'b0;
       DRAIN:   clamp_request_next = (state == DRAIN) && drained;
-      OPEN:    clamp_request_next = !((state == OPEN) && (count == 6'(OPEN_CYCLES - 2)));
       default: clamp_request_next = 1'b1;
     endcase
   end

@@ -192,7 +192,7 @@ module isolation_tb;
     return count;
   endfunction
 
-  // The clamps open in the cycle in which sns_iso_ack falls, which ends the window.
+  // The clamps open one cycle after sns_iso_ack falls, and the fall ends the window.
   bit waking = 1'b0;
 
   always @(negedge clk) begin

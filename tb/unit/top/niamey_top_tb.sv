@@ -143,8 +143,10 @@ module niamey_top_tb;
   end
 
   // every partition's clamp register follows the sequencer's status in the same cycle, the clamps
-  // are closed while a partition is in reset or acknowledged off, and they open as the ack falls
+  // are closed while a partition is in reset or acknowledged off, and they open one cycle after the
+  // ack falls
   logic ack_before;
+  logic ack_earlier;
 
   always @(posedge clk) begin
     #(PERIOD / 4.0);
@@ -155,10 +157,14 @@ module niamey_top_tb;
       if (!scan_en && (!dut.chan_rst_n || sns_iso_ack) && (dut.clamp_n != '0)) begin
         fail("clamps open while a partition is in reset or acknowledged off");
       end
-      if (!scan_en && ack_before && !sns_iso_ack && (dut.clamp_n != '1)) begin
-        fail("clamps still closed as the ack falls");
+      if (!scan_en && ack_before && !sns_iso_ack && (dut.clamp_n != '0)) begin
+        fail("clamps open as the ack falls");
+      end
+      if (!scan_en && ack_earlier && !ack_before && !sns_iso_ack && (dut.clamp_n != '1)) begin
+        fail("clamps still closed a cycle after the ack falls");
       end
     end
+    ack_earlier = ack_before;
     ack_before = sns_iso_ack;
   end
 
