@@ -72,6 +72,7 @@
       "+test=reset +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
       "+test=power",
       "+test=open_request",
+      "+test=wake",
       "+test=stall",
       "+test=framing",
       "+test=reference",

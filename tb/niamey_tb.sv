@@ -1233,6 +1233,7 @@ module niamey_tb;
       "reset": test_reset();
       "power": test_power();
       "open_request": test_open_request();
+      "wake": test_wake();
       "stall": test_stall();
       "framing": test_framing();
       "reference": test_reference();

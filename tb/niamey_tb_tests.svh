@@ -1036,6 +1036,85 @@
       request_while_opening(1'b1, delay, 1'b1);
   endtask
 
+  // the partitions' reset with the rail good
+
+  // Runs the sequence of levels against the ack. The ack must stay high until the clamps open at
+  // least 38 cycles after the edge that samples the later waking level, set after edge rose.
+  longint wake_rose;
+
+  task automatic check_wake(string what);
+    longint fell;
+    while (sns_iso_ack === 1'b1 && cycle < wake_rose + 400)
+      @(negedge clk);
+    fell = cycle;
+    if (sns_iso_ack === 1'b1)
+      fail($sformatf("%s: sns_iso_ack still high 400 cycles after the rail is good", what));
+    else if (fell - wake_rose - 1 < 38)
+      fail($sformatf("%s: sns_iso_ack falls %0d cycles after the edge that samples the later waking level, expected at least 38",
+                     what, fell - wake_rose - 1));
+    check_reg(POWER, 32'h0, '1, {what, ": POWER after the wake"});
+  endtask
+
+  task automatic test_wake();
+    longint took;
+    longint released;
+    longint fell;
+    string what;
+
+    reset_and_wake();
+
+    // sns_pgood low through rst_n, rising after the release
+    for (int delay = 8; delay <= 27; delay++) begin
+      what = $sformatf("sns_pgood rising %0d cycles after rst_n", delay);
+      wake_rose = cycle + 1000;
+      after_edge(cycle + 1, 200);
+      rst_n = 1'b0;
+      monitors_flush();
+      sns_pgood = 1'b0;
+      after_edge(cycle + 16, 200);
+      rst_n = 1'b1;
+      released = cycle;
+      fork
+        check_wake(what);
+        begin
+          after_edge(released + delay, 230);
+          sns_pgood = 1'b1;
+          wake_rose = cycle;
+        end
+      join
+    end
+
+    // a request and a rail drop 2 to 13 cycles into WAKE, then both levels back
+    for (int into = 2; into <= 13; into++) begin
+      what = $sformatf("a request %0d cycles into WAKE", into);
+      power_request(300);
+      wait_ack(1'b1, 400, {what, ": power-down"}, took);
+      inputs_closed = 1'b0;
+      after_edge(cycle + 1, 170);
+      sns_pgood = 1'b0;
+      after_edge(cycle + 100, 230);
+      sns_pgood = 1'b1;
+      after_edge(cycle + 3, 410);
+      sns_iso_en = 1'b0;
+      fell = cycle;
+      wake_rose = cycle + 1000;
+      fork
+        check_wake(what);
+        begin
+          after_edge(fell + 3 + into, 300);
+          sns_iso_en = 1'b1;
+          after_edge(cycle + 3, 170);
+          sns_pgood = 1'b0;
+          after_edge(cycle + 3, 410);
+          sns_iso_en = 1'b0;
+          after_edge(cycle + 3, 230);
+          sns_pgood = 1'b1;
+          wake_rose = cycle;
+        end
+      join
+    end
+  endtask
+
   // join: stalls, time-outs, leaving and rejoining
 
   task automatic test_stall();
