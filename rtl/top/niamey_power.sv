@@ -61,7 +61,7 @@ module niamey_power (
       DRAIN:   state_next = clamp_request ? CLAMP : DRAIN;
       CLAMP:   state_next = OFF;
       OFF:     state_next = wake_allowed ? WAKE : OFF;
-      WAKE:    state_next = (count == 6'(WAKE_CYCLES - 1)) ? (wake_allowed ? OPEN : OFF) : WAKE;
+      WAKE:    state_next = !wake_allowed ? OFF : ((count == 6'(WAKE_CYCLES - 1)) ? OPEN : WAKE);
       OPEN:    state_next = iso_request ? OFF : ((count == 6'(OPEN_CYCLES - 1)) ? RUN : OPEN);
       default: state_next = OFF;
     endcase
