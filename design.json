@@ -73,6 +73,7 @@
       "+test=power",
       "+test=open_request",
       "+test=wake",
+      "+test=ready",
       "+test=stall",
       "+test=framing",
       "+test=reference",

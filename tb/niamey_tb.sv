@@ -604,14 +604,12 @@ module niamey_tb;
                      src_index[s]);
         end
       end
-      if (tready_mid[s] === 1'b1 && rst_low_cycles != 1
-          && (!rst_n || rst_high_cycles <= 2 || ack_mid === 1'b1 || inputs_closed))
+      if (tready_mid[s] === 1'b1 && (!rst_n || rst_high_cycles <= 2 || ack_mid === 1'b1 || inputs_closed))
         fail($sformatf("%s_tready is high in reset, while clamped or while the join is closed",
                        s == REFERENCE ? "txref" : $sformatf("cell_in%0d", s)));
     end
 
-    // the register file takes its reset at the next clk_axil edge, up to two cycles after rst_n falls
-    if ((!rst_n || rst_high_cycles <= 2) && (rst_low_cycles == 0 || rst_low_cycles > 2)
+    if ((!rst_n || rst_high_cycles <= 2)
         && (s_axil_awready === 1'b1 || s_axil_wready === 1'b1 || s_axil_arready === 1'b1))
       fail($sformatf("an AXI4-Lite ready is high in reset (%0d cycles low, %0d high)", rst_low_cycles,
                      rst_high_cycles));
@@ -640,6 +638,22 @@ module niamey_tb;
       end else if (res_tvalid[c] !== 1'b0) begin
         fail($sformatf("res_out%0d_tvalid is %b", c, res_tvalid[c]));
       end
+    end
+  end
+
+  // the readies as the edge takes them
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      for (int c = 0; c < CHANNELS; c++)
+        if (cell_tready[c] === 1'b1)
+          fail($sformatf("cell_in%0d_tready is high at a clk edge with rst_n low%s", c,
+                         cell_tvalid_port[c] === 1'b1 ? ", so a cell is taken" : ""));
+      if (txref_tready === 1'b1)
+        fail($sformatf("txref_tready is high at a clk edge with rst_n low%s",
+                       txref_tvalid_port === 1'b1 ? ", so a symbol is taken" : ""));
+      if (s_axil_awready === 1'b1 || s_axil_wready === 1'b1 || s_axil_arready === 1'b1)
+        fail($sformatf("an AXI4-Lite ready is high at a clk edge with rst_n low (awready %b, wready %b, arready %b)",
+                       s_axil_awready, s_axil_wready, s_axil_arready));
     end
   end
 
@@ -1234,6 +1248,7 @@ module niamey_tb;
       "power": test_power();
       "open_request": test_open_request();
       "wake": test_wake();
+      "ready": test_ready();
       "stall": test_stall();
       "framing": test_framing();
       "reference": test_reference();

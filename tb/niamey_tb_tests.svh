@@ -1115,6 +1115,140 @@
     end
   endtask
 
+  // readies from the moment rst_n falls
+
+  function automatic void taken_late(string what, string part, longint edge_at, longint released);
+    if (released < 0)
+      fail($sformatf("%s: the %s is taken at an edge with rst_n low", what, part));
+    else if (edge_at > released + 8)
+      fail($sformatf("%s: the %s is taken %0d cycles after rst_n rose, expected at most 8", what, part,
+                     edge_at - released));
+  endfunction
+
+  // A master that is not reset with the block raises a write of PWR_SHIFT and a read of
+  // STALL_LIMIT after a clk_axil edge, and rst_n falls before the next one. The master holds its
+  // requests, and takes each handshake at a clk_axil edge from the values just before it.
+  task automatic ready_held_request(int cycles_after, int offset_ps);
+    logic [31:0] written;
+    logic [31:0] read_data;
+    longint released;
+    longint edge_at;
+    bit write_answered;
+    bit read_answered;
+    string what;
+
+    what = $sformatf("rst_n %0d cycles and %0d ps after an AXI4-Lite request", cycles_after, offset_ps);
+    written = 32'(offset_ps % 64);
+    write_answered = 1'b0;
+    read_answered = 1'b0;
+    released = -1;
+
+    axil_edge();
+    s_axil_awaddr <= PWR_SHIFT;
+    s_axil_awvalid <= 1'b1;
+    s_axil_wdata <= written;
+    s_axil_wstrb <= 4'hF;
+    s_axil_wvalid <= 1'b1;
+    s_axil_araddr <= STALL_LIMIT;
+    s_axil_arvalid <= 1'b1;
+    s_axil_bready <= 1'b1;
+    s_axil_rready <= 1'b1;
+    fork
+      begin
+        #(cycles_after * period_ns * 1ns + offset_ps * 1ps);
+        rst_n = 1'b0;
+        repeat (16) @(posedge clk);
+        #(200ps);
+        rst_n = 1'b1;
+        released = cycle;
+      end
+      repeat (200) begin
+        @(posedge clk);
+        edge_at = cycle + 1;
+        if (axil_phase === 1'b1) begin
+          if (awvalid_port === 1'b1 && s_axil_awready === 1'b1) begin
+            s_axil_awvalid <= 1'b0;
+            taken_late(what, "write address", edge_at, released);
+          end
+          if (wvalid_port === 1'b1 && s_axil_wready === 1'b1) begin
+            s_axil_wvalid <= 1'b0;
+            taken_late(what, "write data", edge_at, released);
+          end
+          if (arvalid_port === 1'b1 && s_axil_arready === 1'b1) begin
+            s_axil_arvalid <= 1'b0;
+            taken_late(what, "read address", edge_at, released);
+          end
+          if (bready_port === 1'b1 && s_axil_bvalid === 1'b1 && !write_answered) begin
+            write_answered = 1'b1;
+            s_axil_bready <= 1'b0;
+          end
+          if (rready_port === 1'b1 && s_axil_rvalid === 1'b1 && !read_answered) begin
+            read_answered = 1'b1;
+            read_data = s_axil_rdata;
+            s_axil_rready <= 1'b0;
+          end
+        end
+      end
+    join
+    s_axil_awvalid <= 1'b0;
+    s_axil_wvalid <= 1'b0;
+    s_axil_arvalid <= 1'b0;
+    s_axil_bready <= 1'b0;
+    s_axil_rready <= 1'b0;
+
+    if (!write_answered)
+      fail($sformatf("%s: the write has no response", what));
+    if (!read_answered)
+      fail($sformatf("%s: the read has no response", what));
+    else if (read_data !== 32'd256)
+      fail($sformatf("%s: STALL_LIMIT reads %08h, expected its reset value 00000100", what, read_data));
+    check_reg(PWR_SHIFT, written, '1, {what, ": PWR_SHIFT"});
+    wait_ack(1'b0, 200, {what, ": wake"}, edge_at);
+  endtask
+
+  // rst_n falls between two edges while every source offers an item in every cycle; the edge
+  // check above fails on any ready that the next edge sees high
+  task automatic ready_in_traffic(int offset_ps);
+    longint taken [STREAMS];
+    longint took;
+
+    reset_and_wake();
+    configure(8'hFF);
+    start_sources(2, 8'hFF, 1);
+    gate_reference(0, 8'hFF);
+    wait_cycles(100);
+    for (int s = 0; s < STREAMS; s++)
+      taken[s] = src_taken[s];
+    wait_cycles(100 + offset_ps / 200);
+    for (int s = 0; s < STREAMS; s++)
+      if (src_taken[s] - taken[s] < 40)
+        fail($sformatf("stream %0d takes %0d items in 100 cycles before the reset", s, src_taken[s] - taken[s]));
+
+    @(posedge clk);
+    #(offset_ps * 1ps);
+    rst_n = 1'b0;
+    monitors_flush();
+    stop_sources();
+    wait_cycles(2);
+    for (int s = 0; s < STREAMS; s++)
+      src_valid[s] = 1'b0;
+    wait_cycles(14);
+    #(200ps);
+    rst_n = 1'b1;
+    wait_ack(1'b0, 200, $sformatf("wake after rst_n %0d ps after an edge in traffic", offset_ps), took);
+  endtask
+
+  task automatic test_ready();
+    load_case(case_argument("workload"));
+    reset_and_wake();
+    for (int cycles_after = 0; cycles_after <= 1; cycles_after++)
+      for (int offset_ps = 100; offset_ps <= 900; offset_ps += 200)
+        if (cycles_after == 1 || offset_ps > 200)
+          ready_held_request(cycles_after, offset_ps);
+    for (int offset_ps = 100; offset_ps <= 900; offset_ps += 200)
+      ready_in_traffic(offset_ps);
+  endtask
+
   // join: stalls, time-outs, leaving and rejoining
 
   task automatic test_stall();
