@@ -151,6 +151,7 @@ module niamey (
   logic [7:0]       cell_tlast;
   logic [7:0]       cell_tuser;
   logic [7:0]       cell_tready_port;
+  logic [7:0]       cell_tready;
   logic [7:0]       cell_transfer;
   logic [7:0][31:0] res_tdata;
   logic [7:0]       res_tvalid;
@@ -161,42 +162,42 @@ module niamey (
   assign cell_tvalid[0] = cell_in0_tvalid;
   assign cell_tlast[0]  = cell_in0_tlast;
   assign cell_tuser[0]  = cell_in0_tuser;
-  assign cell_in0_tready = cell_tready_port[0];
+  assign cell_in0_tready = cell_tready[0];
   assign cell_tdata[1]  = cell_in1_tdata;
   assign cell_tvalid[1] = cell_in1_tvalid;
   assign cell_tlast[1]  = cell_in1_tlast;
   assign cell_tuser[1]  = cell_in1_tuser;
-  assign cell_in1_tready = cell_tready_port[1];
+  assign cell_in1_tready = cell_tready[1];
   assign cell_tdata[2]  = cell_in2_tdata;
   assign cell_tvalid[2] = cell_in2_tvalid;
   assign cell_tlast[2]  = cell_in2_tlast;
   assign cell_tuser[2]  = cell_in2_tuser;
-  assign cell_in2_tready = cell_tready_port[2];
+  assign cell_in2_tready = cell_tready[2];
   assign cell_tdata[3]  = cell_in3_tdata;
   assign cell_tvalid[3] = cell_in3_tvalid;
   assign cell_tlast[3]  = cell_in3_tlast;
   assign cell_tuser[3]  = cell_in3_tuser;
-  assign cell_in3_tready = cell_tready_port[3];
+  assign cell_in3_tready = cell_tready[3];
   assign cell_tdata[4]  = cell_in4_tdata;
   assign cell_tvalid[4] = cell_in4_tvalid;
   assign cell_tlast[4]  = cell_in4_tlast;
   assign cell_tuser[4]  = cell_in4_tuser;
-  assign cell_in4_tready = cell_tready_port[4];
+  assign cell_in4_tready = cell_tready[4];
   assign cell_tdata[5]  = cell_in5_tdata;
   assign cell_tvalid[5] = cell_in5_tvalid;
   assign cell_tlast[5]  = cell_in5_tlast;
   assign cell_tuser[5]  = cell_in5_tuser;
-  assign cell_in5_tready = cell_tready_port[5];
+  assign cell_in5_tready = cell_tready[5];
   assign cell_tdata[6]  = cell_in6_tdata;
   assign cell_tvalid[6] = cell_in6_tvalid;
   assign cell_tlast[6]  = cell_in6_tlast;
   assign cell_tuser[6]  = cell_in6_tuser;
-  assign cell_in6_tready = cell_tready_port[6];
+  assign cell_in6_tready = cell_tready[6];
   assign cell_tdata[7]  = cell_in7_tdata;
   assign cell_tvalid[7] = cell_in7_tvalid;
   assign cell_tlast[7]  = cell_in7_tlast;
   assign cell_tuser[7]  = cell_in7_tuser;
-  assign cell_in7_tready = cell_tready_port[7];
+  assign cell_in7_tready = cell_tready[7];
 
   assign res_out0_tdata  = res_tdata[0];
   assign res_out0_tvalid = res_tvalid[0];
@@ -232,7 +233,7 @@ module niamey (
   assign res_out7_tuser  = res_tuser[7];
 
   // the partition sees exactly the transfers made at the port
-  assign cell_transfer = cell_tvalid & cell_tready_port;
+  assign cell_transfer = cell_tvalid & cell_tready;
 
   // power sequencer
   logic       clamp_request;
@@ -337,7 +338,8 @@ module niamey (
             closed[c], take_last[c], take_valid[c]} = chan_held[c];
   end
 
-  // the partition's cell_tready leaves room for the cell that this register lets through after it falls
+  // The partition's cell_tready leaves room for the cell that this register lets through after it
+  // falls. The register clears only at the next edge, so the reset gates it at the port.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       cell_tready_port <= '0;
@@ -345,6 +347,8 @@ module niamey (
       cell_tready_port <= {8{join_open}} & clamped_tready;
     end
   end
+
+  assign cell_tready = cell_tready_port & {8{core_rst_n}};
 
   assign scan_out = {4'b0000, clamped_scan_out};
 

@@ -106,8 +106,9 @@ module niamey_regfile (
     end
   end
 
-  // AXI4-Lite handshakes, each output straight from a clk_axil register. The divider runs clk_axil
-  // at the core rate while rst_n is low, so the synchronous reset clears them within two clk cycles.
+  // AXI4-Lite handshakes. The readies and valids come from clk_axil registers through a gate
+  // with the reset, whose fall is asynchronous, because the registers clear only at the next
+  // clk_axil edge and a master must not complete a handshake into the reset.
   logic        address_held;
   logic [9:0]  write_word;
   logic        data_held;
@@ -129,11 +130,11 @@ module niamey_regfile (
   logic        bvalid_q;
   logic        rvalid_q;
 
-  assign s_axil_awready = awready_q;
-  assign s_axil_wready  = wready_q;
-  assign s_axil_arready = arready_q;
-  assign s_axil_bvalid  = bvalid_q;
-  assign s_axil_rvalid  = rvalid_q;
+  assign s_axil_awready = awready_q && rst_n;
+  assign s_axil_wready  = wready_q && rst_n;
+  assign s_axil_arready = arready_q && rst_n;
+  assign s_axil_bvalid  = bvalid_q && rst_n;
+  assign s_axil_rvalid  = rvalid_q && rst_n;
   assign s_axil_bresp   = 2'b00;
   assign s_axil_rresp   = 2'b00;
 

@@ -82,7 +82,11 @@ module niamey_txref (
   logic [3:0]  reserved_next;
   logic        issue;
 
-  assign accept = txref_tvalid && txref_tready;
+  // the ready's register clears only at the next edge, so the reset gates it at the port
+  logic tready_q;
+
+  assign txref_tready = tready_q && rst_n;
+  assign accept       = txref_tvalid && txref_tready;
 
   always_ff @(posedge clk) begin
     intake_data <= txref_tdata;
@@ -106,11 +110,11 @@ module niamey_txref (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reserved     <= '0;
-      txref_tready <= 1'b0;
+      reserved <= '0;
+      tready_q <= 1'b0;
     end else begin
-      reserved     <= reserved_next;
-      txref_tready <= join_open && (reserved_next < 4'(QUEUE_DEPTH)) && !accept;
+      reserved <= reserved_next;
+      tready_q <= join_open && (reserved_next < 4'(QUEUE_DEPTH)) && !accept;
     end
   end
 

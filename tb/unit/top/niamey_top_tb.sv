@@ -768,8 +768,7 @@ module niamey_top_tb;
     end
 
     $display("cycle %0d: reset with clk_axil idle at the next edge", cycle);
-    // the AXI4-Lite readies and valids are low within two clk cycles of rst_n falling, also where
-    // clk_axil has no edge in the next cycle
+    // the AXI4-Lite readies fall with rst_n, also where clk_axil has no edge in the next cycle
     axil_write(12'h04C, 32'h0012_3456, 4'hF, 0);
     do begin
       @(negedge clk);
@@ -778,13 +777,10 @@ module niamey_top_tb;
       fail("the AXI4-Lite port is not ready while idle");
     end
     rst_n = 1'b0;
-    repeat (2) begin
-      @(posedge clk);
-    end
     #(PERIOD / 8.0);
-    repeat (14) begin
+    repeat (16) begin
       if (awready || wready || arready || bvalid || rvalid) begin
-        fail("an AXI4-Lite ready or valid is high two clk cycles after rst_n fell");
+        fail("an AXI4-Lite ready or valid is high while rst_n is low");
       end
       @(negedge clk);
     end
