@@ -71,9 +71,6 @@
       "+test=reset +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
       "+test=reset +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
       "+test=power",
-      "+test=open_request",
-      "+test=wake",
-      "+test=ready",
       "+test=stall",
       "+test=framing",
       "+test=reference",

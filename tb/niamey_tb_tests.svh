@@ -805,6 +805,8 @@
     // rst_n clears the figures
     drive_reset(16);
     check_turnaround("after a reset with figures held", seen);
+
+    reset_ready();
   endtask
 
   // power sequence
@@ -928,6 +930,9 @@
     check_idle_status("after the power cycles");
     check_counters(4, "after the power cycles");
     check_figures(4, "after the power cycles");
+
+    power_open_requests();
+    power_wake();
   endtask
 
   // requests that meet the sequencer while it opens the clamps
@@ -1020,7 +1025,7 @@
     check_reg(POWER, 32'h0, '1, {what, ": POWER after recovery"});
   endtask
 
-  task automatic test_open_request();
+  task automatic power_open_requests();
     reset_and_wake();
 
     // the requests of the failing cases, with the rail dropped two cycles later
@@ -1055,7 +1060,7 @@
     check_reg(POWER, 32'h0, '1, {what, ": POWER after the wake"});
   endtask
 
-  task automatic test_wake();
+  task automatic power_wake();
     longint took;
     longint released;
     longint fell;
@@ -1238,8 +1243,7 @@
     wait_ack(1'b0, 200, $sformatf("wake after rst_n %0d ps after an edge in traffic", offset_ps), took);
   endtask
 
-  task automatic test_ready();
-    load_case(case_argument("workload"));
+  task automatic reset_ready();
     reset_and_wake();
     for (int cycles_after = 0; cycles_after <= 1; cycles_after++)
       for (int offset_ps = 100; offset_ps <= 900; offset_ps += 200)
