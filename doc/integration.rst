@@ -205,8 +205,10 @@ Reset and power
 ---------------
 
 ``rst_n`` is asserted asynchronously and released through a two-flop synchroniser in the top. It must be held low
-for at least 16 ``clk`` cycles, and the outputs take their reset values within two cycles of its fall. The
-partitions have their own synchronous reset from the power sequencer, which the integrator does not drive.
+for at least 16 ``clk`` cycles. Every ready, ``s_axil_bvalid`` and ``s_axil_rvalid`` fall as it falls, through the
+synchroniser's asynchronous clear and a gate at each port, and the other outputs take their reset values within two
+cycles of its fall. The delay from ``rst_n`` to those gates is not timed. The partitions have their own synchronous
+reset from the power sequencer, which the integrator does not drive.
 
 ``sns_iso_en`` and ``sns_pgood`` come from the radio unit's power manager as asynchronous levels, and
 ``sns_iso_ack`` goes back to it as a level that it must synchronise itself. The wires of ``rst_n``, ``sns_iso_en``,

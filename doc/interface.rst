@@ -151,8 +151,10 @@ A residual burst is 4,096 cells in index order with ``tvalid`` high in every cyc
 bursts of all member channels of a CPI start in the same cycle. An excluded cell leaves as zero with ``tuser``
 high.
 
-Outputs take their reset values within two ``clk`` cycles of ``rst_n`` falling, because only the reset
-synchroniser is reset asynchronously.
+Every ``tready``, ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and
+``s_axil_rvalid`` falls as ``rst_n`` falls, without waiting for a clock edge, so no transfer is taken into the
+reset. The other outputs take their reset values within two ``clk`` cycles of ``rst_n`` falling, because only the
+reset synchroniser is reset asynchronously.
 
 ``cell_in<c>_tready`` and ``txref_tready`` are low while ``rst_n`` or the channel's partition is in reset, while the
 partitions are clamped, and from ``sns_iso_en`` until the recovery has ended.

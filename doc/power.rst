@@ -451,22 +451,52 @@ changes. *Niamey-SIC specification*, section *Power sequence*, gives its states.
        with the rail good.
      - 32 cycles
    * - Open
-     - ``chan_rst_n`` rises with the clamps still closed. The clamps then open and ``sns_iso_ack`` falls.
-     - 4 cycles
+     - ``chan_rst_n`` rises with the clamps still closed. Then ``sns_iso_ack`` falls, and the clamps open one
+       cycle later.
+     - 4 cycles, then 1
    * - Run
      - The channels rejoin at the next CPI boundary of the reference, as after a framing error.
      -
 
-The clamps open and the ack falls 38 cycles after the first clock edge that samples the later of the two waking
-levels (two synchroniser stages, 32 cycles of reset and 4 with the clamps closed). The isolation check measured 40
-cycles from ``sns_iso_en`` falling to ``sns_iso_ack`` falling, with ``sns_pgood`` already high. The drain's bound
-comes from the turnaround of 12,288 cycles (11.6 us at 941 ps). The workload's power test measured 11,341 cycles
-from a request 200 cycles after a CPI closed to the ack (``iso_ack_cycles``, runs 008 and 010), and the testbench
-checks that every residual of the closed CPIs has left before the ack.
+The ack falls 38 cycles after the first clock edge that samples the later of the two waking levels (two
+synchroniser stages, 32 cycles of reset and 4 with the clamps closed). The clamps open one cycle after the ack
+falls, because each partition's clamps take the sequencer's request through a register of their own. The
+isolation check measured 40 cycles from ``sns_iso_en`` falling to ``sns_iso_ack`` falling, with ``sns_pgood``
+already high. The drain's bound comes from the turnaround of 12,288 cycles (11.6 us at 941 ps). The workload's power
+test measured 11,341 cycles from a request 200 cycles after a CPI closed to the ack (``iso_ack_cycles``, runs 008
+and 010), and the testbench checks that every residual of the closed CPIs has left before the ack.
+
+In any cycle of Wake in which the synchronised ``sns_pgood`` is low or ``sns_iso_en`` is high, and in any cycle
+of Open in which ``sns_iso_en`` is high, the sequencer returns to Off with the clamps closed, the partitions in
+reset and the ack high. The 32 cycles of reset therefore always count from the edge that samples the later waking
+level, and a request that the sequencer has seen never opens the clamps.
+
+An ack that was already high when ``sns_iso_en`` rose can still fall once, because the sequencer leaves Open for
+Run on the synchroniser's output of the previous cycle. The last edge at which it can fall is the one at which the
+second synchroniser stage takes the request, and from the next edge on the ack stays high until ``sns_iso_en``
+falls. Counted from the rise of ``sns_iso_en`` at the pin, such an ack is gone from the pin within four cycles:
+
+.. list-table:: Latest fall of an old ack after ``sns_iso_en`` rises
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - The wire from the pin to the first synchroniser stage, within its bound of one period with setup
+     - 1
+   * - The first edge at which that stage takes the level
+     - less than 1
+   * - The second stage's edge, the last at which the ack register can fall
+     - 1
+   * - The wire from the ack register to the pin, within its bound of one period
+     - 1
+   * - In all
+     - less than 4 (3.8 ns)
 
 The power manager must guarantee the following:
 
-* ``VDD_SNS`` stays up, with ``sns_pgood`` high, from the rise of ``sns_iso_en`` until ``sns_iso_ack`` is high.
+* ``VDD_SNS`` stays up, with ``sns_pgood`` high, from the rise of ``sns_iso_en`` until the manager sees
+  ``sns_iso_ack`` high four ``clk`` cycles (3.8 ns) or more after that rise. An ack seen earlier may be the
+  previous one.
 * The rail drops only while both ``sns_iso_en`` and ``sns_iso_ack`` are high.
 * ``sns_pgood`` is low whenever ``VDD_SNS`` is outside its operating range, and rises only once the rail has
   settled, because the partitions' reset of 32 cycles starts when the block sees it.
@@ -478,5 +508,5 @@ The block needs no minimum time off. The order of ``sns_pgood`` rising and ``sns
 request that is acknowledged and then withdrawn with the rail still up returns the block to ``RUN`` (``sns_pgood``
 must then still be high). A request withdrawn before the ack still completes its drain, and recovery follows the ack
 at once if ``sns_pgood`` is high. After ``rst_n`` the sequencer starts in its wake state with the ack high, and it
-stays off with the clamps closed if ``sns_pgood`` is low or ``sns_iso_en`` is high when its 32 cycles end. Scan
+goes off with the clamps closed in the first cycle in which ``sns_pgood`` is low or ``sns_iso_en`` is high. Scan
 shift requires ``VDD_SNS`` on, because ``scan_en`` opens the clamps.

@@ -252,15 +252,16 @@ Power sequence
      - closed
      - low
      - high
-     - after 32 cycles, to ``OPEN``
+     - after 32 cycles, to ``OPEN``, or at once to ``OFF`` when ``sns_pgood`` is low or ``sns_iso_en`` is high
    * - ``OPEN``
      - closed
      - high
      - high
-     - after 4 cycles the clamps open and the ack falls, to ``RUN``
+     - after 4 cycles the ack falls, to ``RUN``, or at once to ``OFF`` when ``sns_iso_en`` is high
 
-On entering ``DRAIN`` the join closes at once. Every channel leaves, its partial CPI is dropped and
-``txref_tready`` falls. The closed CPIs are processed to their last residual, so the ack follows the request within
+The clamps take the sequencer's request through a register beside each partition, so they close as ``CLAMP``
+begins and open one cycle after ``RUN`` begins. On entering ``DRAIN`` the join closes at once. Every channel
+leaves, its partial CPI is dropped and ``txref_tready`` falls. The closed CPIs are processed to their last residual, so the ack follows the request within
 about 12,300 cycles, after which the rail may drop. In ``OFF`` the top's lock-step state is held in reset. The
 recovery is started by levels, so a request that is acknowledged and then withdrawn while the rail stays up
 returns the block to ``RUN``. After recovery the channels rejoin at the next reference boundary, as after a
@@ -295,9 +296,10 @@ The minimum of ``rst_n`` covers the synchroniser (2 cycles), the divider (2 cycl
 ``chan_rst_n`` (32 cycles, which it counts after ``rst_n`` is released) and the deepest pipeline the reset must
 flush; datapath registers have no reset and are qualified by reset valid bits. ``chan_rst_n`` alone resets the
 partitions only. It is asserted by the sequencer in ``OFF`` and ``WAKE``, and for 32 cycles after ``rst_n``. The
-top's lock-step state is reset with it, and the clamps stay closed until 4 cycles after it ends.
+top's lock-step state is reset with it, and the clamps stay closed until 5 cycles after it ends.
 
-No port accepts a transfer while the logic behind it is in reset or clamped: ``cell_in<c>_tready`` and
+No port accepts a transfer while the logic behind it is in reset or clamped. Every ready falls as ``rst_n`` is
+asserted, through a gate with the reset at its port, without waiting for a clock edge. ``cell_in<c>_tready`` and
 ``txref_tready`` are low in reset, in ``DRAIN`` and while the clamps are closed; ``s_axil_awready``,
 ``s_axil_wready`` and ``s_axil_arready`` are low while ``rst_n`` is asserted or its synchroniser has not released.
 

@@ -26,8 +26,8 @@ Checks that run all the time:
 
 - no ``tready`` is high while ``rst_n`` is low or its synchroniser holds, while ``sns_iso_ack`` is high, or while
   a power request has closed the join;
-- no AXI4-Lite ready is high while ``rst_n`` is low or its synchroniser holds, after the first ``clk_axil`` edge
-  of the reset;
+- no AXI4-Lite ready is high while ``rst_n`` is low or its synchroniser holds;
+- no ``tready`` or AXI4-Lite ready is high just before a ``clk`` edge at which ``rst_n`` is low;
 - no ``res_out<c>_tvalid`` is high in reset more than two cycles after ``rst_n`` falls, no burst has a gap, and
   the bursts of one CPI start in the same cycle;
 - from the fourth cycle after each reset, ``axil_phase`` toggles every cycle and the AXI4-Lite outputs change
@@ -52,11 +52,19 @@ Runs
      - from a random state: the first reset at 16 cycles with a read and both streams waiting, ``rst_n`` in each of
        eight cycles of a write and of a read, ``rst_n`` during the partitions' reset and while a power request
        holds, ``rst_n`` in mid-traffic during the residual bursts and in the first half of a cycle (so that the
-       outputs' bound of two cycles is met with no edge to spare), and a channel that starts late after reset
+       outputs' bound of two cycles is met with no edge to spare), a channel that starts late after reset, an
+       AXI4-Lite write and read held by the master through a reset that falls 0 or 1 cycles after them (both
+       answered within 8 cycles of the release), and ``rst_n`` falling between two edges while every source offers
+       an item in every cycle
    * - ``+test=power``
      - a power request 200 cycles after a CPI ends (closed CPIs drain before the ack, the ack latency), the rail
        dropped and restored, a request withdrawn before the ack, one acknowledged and withdrawn with the rail up,
-       and the CPIs after each recovery
+       and the CPIs after each recovery; then requests 30 to 42 cycles after the level that lets the sequencer open
+       (``sns_iso_en`` falling after a power cycle, or ``rst_n`` rising), with the rail dropped two cycles later or
+       by a manager that waits for an ack four cycles after its request (an ack that is high once the second
+       synchroniser stage has taken the request stays high); ``sns_pgood`` rising 8 to 27 cycles after ``rst_n``,
+       and a request with a rail drop 2 to 13 cycles into ``WAKE`` (the ack falls at least 38 cycles after the edge
+       that samples the later waking level)
    * - ``+test=stall``
      - a 600-cycle stall with the time-out off, a stall near the end of a CPI past ``STALL_LIMIT`` (the other
        channels keep their rate, the late channel rejoins with the right CPI), a channel disabled after closing a
@@ -92,8 +100,8 @@ list, include folder, top and timescale are taken from ``design.json``, and each
 simulator exits 0 within 600 s and the log holds ``BENCH PASS`` and no ``error:`` line. The Verilator plusargs
 reach the bench unread, so the reset runs start from X in this simulator. Afterwards the target runs the workload
 on a copy of its case with one expected residual changed (channel 0, CPI 0, cell 999), which must fail as listed
-under *Bad inputs* in *Niamey-SIC checks beside sign-off*. CI runs ``make bench`` after the sign-off checks. At four
-threads (``FLOW_THREADS=4``) the eleven runs and the bad input took 21 s. The simulator's command line is kept in
+under *Bad inputs* in *Niamey-SIC checks beside sign-off*. CI runs ``make bench`` after the sign-off checks. At three
+threads (``FLOW_THREADS=3``) the twelve runs and the bad input took 41 s. The simulator's command line is kept in
 ``tools/``.
 
 Figures
