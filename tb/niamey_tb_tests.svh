@@ -939,7 +939,7 @@
 
   localparam int RAIL_OFF = 200;
 
-  // From the edge at which the second synchroniser stage takes the request raised after edge
+  // From the edge at which the second synchroniser stage takes a request made just after edge
   // raised, an ack that is high stays high while the request holds.
   task automatic ack_holds(longint raised, string what);
     bit high;
@@ -956,8 +956,8 @@
     end
   endtask
 
-  // The rail drops two cycles after the request, as in the failing case, or, where the power
-  // manager keeps to its guarantee, on the first ack that it sees four cycles or more after it.
+  // The rail drops two cycles after the request, or, where the power manager keeps to its
+  // guarantee, on the first ack that it sees four cycles or more after the request.
   task automatic drop_rail(longint raised, bit keeps_guarantee, string what);
     longint dropped;
     bit fallen;
@@ -1028,13 +1028,13 @@
   task automatic power_open_requests();
     reset_and_wake();
 
-    // the requests of the failing cases, with the rail dropped two cycles later
+    // the rail dropped two cycles after the request
     for (int delay = 34; delay <= 36; delay++)
       request_while_opening(1'b0, delay, 1'b0);
     for (int delay = 33; delay <= 36; delay++)
       request_while_opening(1'b1, delay, 1'b0);
 
-    // every request around the opening, with a manager that keeps to its guarantee
+    // a manager that keeps to its guarantee
     for (int delay = 30; delay <= 42; delay++)
       request_while_opening(1'b0, delay, 1'b1);
     for (int delay = 30; delay <= 42; delay++)
@@ -1043,10 +1043,10 @@
 
   // the partitions' reset with the rail good
 
-  // Runs the sequence of levels against the ack. The ack must stay high until the clamps open at
-  // least 38 cycles after the edge that samples the later waking level, set after edge rose.
+  // the edge just before the later waking level is set
   longint wake_rose;
 
+  // the ack stays high until at least 38 cycles after the edge that samples that level
   task automatic check_wake(string what);
     longint fell;
     while (sns_iso_ack === 1'b1 && cycle < wake_rose + 400)
