@@ -805,6 +805,8 @@
     // rst_n clears the figures
     drive_reset(16);
     check_turnaround("after a reset with figures held", seen);
+
+    reset_ready();
   endtask
 
   // power sequence
@@ -928,6 +930,327 @@
     check_idle_status("after the power cycles");
     check_counters(4, "after the power cycles");
     check_figures(4, "after the power cycles");
+
+    power_open_requests();
+    power_wake();
+  endtask
+
+  // requests that meet the sequencer while it opens the clamps
+
+  localparam int RAIL_OFF = 200;
+
+  // From the edge at which the second synchroniser stage takes a request made just after edge
+  // raised, an ack that is high stays high while the request holds.
+  task automatic ack_holds(longint raised, string what);
+    bit high;
+    while (cycle < raised + 2)
+      @(negedge clk);
+    high = sns_iso_ack === 1'b1;
+    repeat (RAIL_OFF) begin
+      @(negedge clk);
+      if (high && sns_iso_ack !== 1'b1) begin
+        fail($sformatf("%s: sns_iso_ack falls %0d cycles after the request, which it had acknowledged", what,
+                       cycle - raised));
+        high = 1'b0;
+      end
+    end
+  endtask
+
+  // The rail drops two cycles after the request, or, where the power manager keeps to its
+  // guarantee, on the first ack that it sees four cycles or more after the request.
+  task automatic drop_rail(longint raised, bit keeps_guarantee, string what);
+    longint dropped;
+    bit fallen;
+    fallen = 1'b0;
+    if (!keeps_guarantee) begin
+      after_edge(raised + 2, 150);
+      sns_pgood = 1'b0;
+      return;
+    end
+    while ((cycle < raised + 5 || sns_iso_ack !== 1'b1) && cycle < raised + 14000)
+      @(negedge clk);
+    if (sns_iso_ack !== 1'b1) begin
+      fail($sformatf("%s: no sns_iso_ack", what));
+      return;
+    end
+    #(150ps);
+    sns_pgood = 1'b0;
+    dropped = cycle;
+    repeat (RAIL_OFF) begin
+      @(negedge clk);
+      if (sns_iso_ack !== 1'b1 && !fallen) begin
+        fail($sformatf("%s: sns_iso_ack falls %0d cycles after the rail dropped", what, cycle - dropped));
+        fallen = 1'b1;
+      end
+    end
+  endtask
+
+  // a request delay cycles after sns_iso_en falls at the end of a power cycle, or after rst_n rises
+  task automatic request_while_opening(bit after_reset, int delay, bit keeps_guarantee);
+    longint level;
+    longint raised;
+    longint took;
+    string what;
+
+    what = $sformatf("a request %0d cycles after %s", delay, after_reset ? "rst_n rose" : "sns_iso_en fell");
+    if (after_reset) begin
+      drive_reset(20);
+    end else begin
+      power_request(300);
+      wait_ack(1'b1, 400, {what, ": power-down"}, took);
+      inputs_closed = 1'b0;
+      after_edge(cycle + 1, 170);
+      sns_pgood = 1'b0;
+      after_edge(cycle + RAIL_OFF, 230);
+      sns_pgood = 1'b1;
+      after_edge(cycle + 3, 410);
+      sns_iso_en = 1'b0;
+    end
+    level = cycle;
+
+    after_edge(level + delay, 300);
+    sns_iso_en = 1'b1;
+    raised = cycle;
+    fork
+      ack_holds(raised, what);
+      drop_rail(raised, keeps_guarantee, what);
+    join
+    check_reg(POWER, 32'h0000_0037, 32'h0000_0077, {what, ": POWER with the rail off"});
+
+    after_edge(cycle + 1, 230);
+    sns_pgood = 1'b1;
+    after_edge(cycle + 3, 410);
+    sns_iso_en = 1'b0;
+    wait_open({what, ": recovery"});
+    check_reg(POWER, 32'h0, '1, {what, ": POWER after recovery"});
+  endtask
+
+  task automatic power_open_requests();
+    reset_and_wake();
+
+    // the rail dropped two cycles after the request
+    for (int delay = 34; delay <= 36; delay++)
+      request_while_opening(1'b0, delay, 1'b0);
+    for (int delay = 33; delay <= 36; delay++)
+      request_while_opening(1'b1, delay, 1'b0);
+
+    // a manager that keeps to its guarantee
+    for (int delay = 30; delay <= 42; delay++)
+      request_while_opening(1'b0, delay, 1'b1);
+    for (int delay = 30; delay <= 42; delay++)
+      request_while_opening(1'b1, delay, 1'b1);
+  endtask
+
+  // the partitions' reset with the rail good
+
+  // the edge just before the later waking level is set
+  longint wake_rose;
+
+  // the ack stays high until at least 38 cycles after the edge that samples that level
+  task automatic check_wake(string what);
+    longint fell;
+    while (sns_iso_ack === 1'b1 && cycle < wake_rose + 400)
+      @(negedge clk);
+    fell = cycle;
+    if (sns_iso_ack === 1'b1)
+      fail($sformatf("%s: sns_iso_ack still high 400 cycles after the rail is good", what));
+    else if (fell - wake_rose - 1 < 38)
+      fail($sformatf("%s: sns_iso_ack falls %0d cycles after the edge that samples the later waking level, expected at least 38",
+                     what, fell - wake_rose - 1));
+    check_reg(POWER, 32'h0, '1, {what, ": POWER after the wake"});
+  endtask
+
+  task automatic power_wake();
+    longint took;
+    longint released;
+    longint fell;
+    string what;
+
+    reset_and_wake();
+
+    // sns_pgood low through rst_n, rising after the release
+    for (int delay = 8; delay <= 27; delay++) begin
+      what = $sformatf("sns_pgood rising %0d cycles after rst_n", delay);
+      wake_rose = cycle + 1000;
+      after_edge(cycle + 1, 200);
+      rst_n = 1'b0;
+      monitors_flush();
+      sns_pgood = 1'b0;
+      after_edge(cycle + 16, 200);
+      rst_n = 1'b1;
+      released = cycle;
+      fork
+        check_wake(what);
+        begin
+          after_edge(released + delay, 230);
+          sns_pgood = 1'b1;
+          wake_rose = cycle;
+        end
+      join
+    end
+
+    // a request and a rail drop 2 to 13 cycles into WAKE, then both levels back
+    for (int into = 2; into <= 13; into++) begin
+      what = $sformatf("a request %0d cycles into WAKE", into);
+      power_request(300);
+      wait_ack(1'b1, 400, {what, ": power-down"}, took);
+      inputs_closed = 1'b0;
+      after_edge(cycle + 1, 170);
+      sns_pgood = 1'b0;
+      after_edge(cycle + 100, 230);
+      sns_pgood = 1'b1;
+      after_edge(cycle + 3, 410);
+      sns_iso_en = 1'b0;
+      fell = cycle;
+      wake_rose = cycle + 1000;
+      fork
+        check_wake(what);
+        begin
+          after_edge(fell + 3 + into, 300);
+          sns_iso_en = 1'b1;
+          after_edge(cycle + 3, 170);
+          sns_pgood = 1'b0;
+          after_edge(cycle + 3, 410);
+          sns_iso_en = 1'b0;
+          after_edge(cycle + 3, 230);
+          sns_pgood = 1'b1;
+          wake_rose = cycle;
+        end
+      join
+    end
+  endtask
+
+  // readies from the moment rst_n falls
+
+  function automatic void taken_late(string what, string part, longint edge_at, longint released);
+    if (released < 0)
+      fail($sformatf("%s: the %s is taken at an edge with rst_n low", what, part));
+    else if (edge_at > released + 8)
+      fail($sformatf("%s: the %s is taken %0d cycles after rst_n rose, expected at most 8", what, part,
+                     edge_at - released));
+  endfunction
+
+  // A master that is not reset with the block raises a write of PWR_SHIFT and a read of
+  // STALL_LIMIT after a clk_axil edge, and rst_n falls before the next one. The master holds its
+  // requests, and takes each handshake at a clk_axil edge from the values just before it.
+  task automatic ready_held_request(int cycles_after, int offset_ps);
+    logic [31:0] written;
+    logic [31:0] read_data;
+    longint released;
+    longint edge_at;
+    bit write_answered;
+    bit read_answered;
+    string what;
+
+    what = $sformatf("rst_n %0d cycles and %0d ps after an AXI4-Lite request", cycles_after, offset_ps);
+    written = 32'(offset_ps % 64);
+    write_answered = 1'b0;
+    read_answered = 1'b0;
+    released = -1;
+
+    axil_edge();
+    s_axil_awaddr <= PWR_SHIFT;
+    s_axil_awvalid <= 1'b1;
+    s_axil_wdata <= written;
+    s_axil_wstrb <= 4'hF;
+    s_axil_wvalid <= 1'b1;
+    s_axil_araddr <= STALL_LIMIT;
+    s_axil_arvalid <= 1'b1;
+    s_axil_bready <= 1'b1;
+    s_axil_rready <= 1'b1;
+    fork
+      begin
+        #(cycles_after * period_ns * 1ns + offset_ps * 1ps);
+        rst_n = 1'b0;
+        repeat (16) @(posedge clk);
+        #(200ps);
+        rst_n = 1'b1;
+        released = cycle;
+      end
+      repeat (200) begin
+        @(posedge clk);
+        edge_at = cycle + 1;
+        if (axil_phase === 1'b1) begin
+          if (awvalid_port === 1'b1 && s_axil_awready === 1'b1) begin
+            s_axil_awvalid <= 1'b0;
+            taken_late(what, "write address", edge_at, released);
+          end
+          if (wvalid_port === 1'b1 && s_axil_wready === 1'b1) begin
+            s_axil_wvalid <= 1'b0;
+            taken_late(what, "write data", edge_at, released);
+          end
+          if (arvalid_port === 1'b1 && s_axil_arready === 1'b1) begin
+            s_axil_arvalid <= 1'b0;
+            taken_late(what, "read address", edge_at, released);
+          end
+          if (bready_port === 1'b1 && s_axil_bvalid === 1'b1 && !write_answered) begin
+            write_answered = 1'b1;
+            s_axil_bready <= 1'b0;
+          end
+          if (rready_port === 1'b1 && s_axil_rvalid === 1'b1 && !read_answered) begin
+            read_answered = 1'b1;
+            read_data = s_axil_rdata;
+            s_axil_rready <= 1'b0;
+          end
+        end
+      end
+    join
+    s_axil_awvalid <= 1'b0;
+    s_axil_wvalid <= 1'b0;
+    s_axil_arvalid <= 1'b0;
+    s_axil_bready <= 1'b0;
+    s_axil_rready <= 1'b0;
+
+    if (!write_answered)
+      fail($sformatf("%s: the write has no response", what));
+    if (!read_answered)
+      fail($sformatf("%s: the read has no response", what));
+    else if (read_data !== 32'd256)
+      fail($sformatf("%s: STALL_LIMIT reads %08h, expected its reset value 00000100", what, read_data));
+    check_reg(PWR_SHIFT, written, '1, {what, ": PWR_SHIFT"});
+    wait_ack(1'b0, 200, {what, ": wake"}, edge_at);
+  endtask
+
+  // rst_n falls between two edges while every source offers an item in every cycle; the edge
+  // check above fails on any ready that the next edge sees high
+  task automatic ready_in_traffic(int offset_ps);
+    longint taken [STREAMS];
+    longint took;
+
+    reset_and_wake();
+    configure(8'hFF);
+    start_sources(2, 8'hFF, 1);
+    gate_reference(0, 8'hFF);
+    wait_cycles(100);
+    for (int s = 0; s < STREAMS; s++)
+      taken[s] = src_taken[s];
+    wait_cycles(100 + offset_ps / 200);
+    for (int s = 0; s < STREAMS; s++)
+      if (src_taken[s] - taken[s] < 40)
+        fail($sformatf("stream %0d takes %0d items in 100 cycles before the reset", s, src_taken[s] - taken[s]));
+
+    @(posedge clk);
+    #(offset_ps * 1ps);
+    rst_n = 1'b0;
+    monitors_flush();
+    stop_sources();
+    wait_cycles(2);
+    for (int s = 0; s < STREAMS; s++)
+      src_valid[s] = 1'b0;
+    wait_cycles(14);
+    #(200ps);
+    rst_n = 1'b1;
+    wait_ack(1'b0, 200, $sformatf("wake after rst_n %0d ps after an edge in traffic", offset_ps), took);
+  endtask
+
+  task automatic reset_ready();
+    reset_and_wake();
+    for (int cycles_after = 0; cycles_after <= 1; cycles_after++)
+      for (int offset_ps = 100; offset_ps <= 900; offset_ps += 200)
+        if (cycles_after == 1 || offset_ps > 200)
+          ready_held_request(cycles_after, offset_ps);
+    for (int offset_ps = 100; offset_ps <= 900; offset_ps += 200)
+      ready_in_traffic(offset_ps);
   endtask
 
   // join: stalls, time-outs, leaving and rejoining

@@ -143,8 +143,10 @@ module niamey_top_tb;
   end
 
   // every partition's clamp register follows the sequencer's status in the same cycle, the clamps
-  // are closed while a partition is in reset or acknowledged off, and they open as the ack falls
+  // are closed while a partition is in reset or acknowledged off, and they open one cycle after the
+  // ack falls
   logic ack_before;
+  logic ack_earlier;
 
   always @(posedge clk) begin
     #(PERIOD / 4.0);
@@ -155,10 +157,14 @@ module niamey_top_tb;
       if (!scan_en && (!dut.chan_rst_n || sns_iso_ack) && (dut.clamp_n != '0)) begin
         fail("clamps open while a partition is in reset or acknowledged off");
       end
-      if (!scan_en && ack_before && !sns_iso_ack && (dut.clamp_n != '1)) begin
-        fail("clamps still closed as the ack falls");
+      if (!scan_en && ack_before && !sns_iso_ack && (dut.clamp_n != '0)) begin
+        fail("clamps open as the ack falls");
+      end
+      if (!scan_en && ack_earlier && !ack_before && !sns_iso_ack && (dut.clamp_n != '1)) begin
+        fail("clamps still closed a cycle after the ack falls");
       end
     end
+    ack_earlier = ack_before;
     ack_before = sns_iso_ack;
   end
 
@@ -533,7 +539,7 @@ module niamey_top_tb;
 
     $display("cycle %0d: register file", cycle);
     // register file
-    expect_register(12'h000, 32'hFFFF_FFFF, 32'h4E53_0100, "ID");
+    expect_register(12'h000, 32'hFFFF_FFFF, 32'h4E53_0101, "ID");
     expect_register(12'h004, 32'hFFFF_FFFF, 32'h0, "CHAN_ENABLE reset");
     expect_register(12'h008, 32'hFFFF_FFFF, 32'd16, "PWR_SHIFT reset");
     expect_register(12'h00C, 32'hFFFF_FFFF, 32'd256, "STALL_LIMIT reset");
@@ -762,8 +768,7 @@ module niamey_top_tb;
     end
 
     $display("cycle %0d: reset with clk_axil idle at the next edge", cycle);
-    // the AXI4-Lite readies and valids are low within two clk cycles of rst_n falling, also where
-    // clk_axil has no edge in the next cycle
+    // the AXI4-Lite readies fall with rst_n, also where clk_axil has no edge in the next cycle
     axil_write(12'h04C, 32'h0012_3456, 4'hF, 0);
     do begin
       @(negedge clk);
@@ -772,13 +777,10 @@ module niamey_top_tb;
       fail("the AXI4-Lite port is not ready while idle");
     end
     rst_n = 1'b0;
-    repeat (2) begin
-      @(posedge clk);
-    end
     #(PERIOD / 8.0);
-    repeat (14) begin
+    repeat (16) begin
       if (awready || wready || arready || bvalid || rvalid) begin
-        fail("an AXI4-Lite ready or valid is high two clk cycles after rst_n fell");
+        fail("an AXI4-Lite ready or valid is high while rst_n is low");
       end
       @(negedge clk);
     end
