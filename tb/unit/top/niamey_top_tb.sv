@@ -95,6 +95,7 @@ module niamey_top_tb;
   );
 
   int errors = 0;
+  int releases = 0;
   longint cycle = 0;
 
   always @(posedge clk) cycle <= cycle + 1;
@@ -138,6 +139,20 @@ module niamey_top_tb;
       end
       if (axil_phase === phase_before) begin
         fail("axil_phase does not toggle");
+      end
+    end
+  end
+
+  // The release of the core reset is a false path to the gated readies and valids, so every
+  // register behind those gates must be clear in the cycle that the release begins.
+  always @(posedge clk) begin
+    #(PERIOD / 4.0);
+    if (dut.core_rst_n && !running_before) begin
+      releases++;
+      if ((dut.cell_tready_port != '0) || dut.u_txref.tready_q || dut.u_regfile.awready_q
+          || dut.u_regfile.wready_q || dut.u_regfile.arready_q || dut.u_regfile.bvalid_q
+          || dut.u_regfile.rvalid_q) begin
+        fail("a register behind a reset gate is set as the core reset releases");
       end
     end
   end
@@ -788,6 +803,9 @@ module niamey_top_tb;
     wait_cycles(50);
     expect_register(12'h04C, 32'hFFFF_FFFF, 32'h0, "LOAD3 after a reset");
 
+    if (releases < 2) begin
+      fail($sformatf("the core reset released %0d times, fewer than the bench's two resets", releases));
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
