@@ -37,10 +37,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after the floorplan; scan_en is low in functional mode"
 
-[[retimed]]
-registers = ["u_regenerator.result*"]
-reason = "the register check found no partner for three of the regenerator's result bits in a layout whose synthesized netlist it had matched in full before; synthesis and layout keep their names, and the equivalence check proves the final netlist against the synthesized one"
-
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/niamey_chan_func.sdc"]
