@@ -6,14 +6,12 @@ placed eight times, and the top ``niamey`` contains the partition's layout in ea
 top's GDS is complete. Each level comes with its abstract, timing views, netlist, parasitics, constraints by mode
 and power intent.
 
-``make handoff`` delivers release 1.1: it builds whatever is out of date in the flow and the ECO, up to each
-level's GDS and views, and copies the files of the partition into ``build/handoff/niamey_chan/`` and those of the
-top with the turnaround ECO into ``build/handoff/niamey_turnaround/``. ``make handoff-1.0`` delivers release 1.0,
-the partition and the top without the ECO (``build/handoff/niamey/``). Every file is taken from what the flow
-built or from the committed power intent, except the constraints, which are written for the hand-off from the
-committed constraints and the routed database. The copy stops with an error when any file is missing, and a
-folder is copied again only when the content of one of its sources has changed. Each folder ends with
-``SHA256SUMS``, the checksums of its files. ``make handoff-chan``, ``make handoff-top`` and ``make handoff-eco``
+``make handoff`` builds whatever is out of date in the flow, up to each level's GDS and views, and copies the
+files of the partition into ``build/handoff/niamey_chan/`` and those of the top into ``build/handoff/niamey/``.
+Every file is taken from what the flow built or from the committed power intent, except the constraints, which are
+written for the hand-off from the committed constraints and the routed database. The copy stops with an error when
+any file is missing, and a folder is copied again only when the content of one of its sources has changed. Each
+folder ends with ``SHA256SUMS``, the checksums of its files. ``make handoff-chan`` and ``make handoff-top``
 collect one folder each.
 
 Files
@@ -233,12 +231,13 @@ commands themselves are not checked.
 Release 1.0
 -----------
 
-The files of release 1.0 were built by run 019, ``make signoff`` from a clean checkout of commit ``c13ff9f``, whose
-``handoff`` step runs ``make handoff``; both levels of that build pass sign-off and ``signoff run --release``. The
-release commit changes nothing that the build reads. Each file below is in ``build/handoff/``, with the first 16
-digits of its SHA-256 from the folder's ``SHA256SUMS``. Each level's GDS is the one that its sign-off judged (the
-same SHA-256 as ``build/flow/<level>/final.gds``). The three SPEF files of a level are one extraction, so they have
-one checksum.
+The files of release 1.0 (tag ``v1.0``, commit ``4bcdb0c``) were built at that release's commits, before the top
+held the turnaround register, and ``make handoff`` no longer builds them. They come from run 019, ``make signoff``
+from a clean checkout of commit ``c13ff9f``, whose ``handoff`` step ran ``make handoff``. Both levels of that build
+passed sign-off and ``signoff run --release``, and the release commit changes nothing that the build reads. Each
+file below is in ``build/handoff/``, with the first 16 digits of its SHA-256 from the folder's ``SHA256SUMS``. Each
+level's GDS is the one that its sign-off judged (the same SHA-256 as ``build/flow/<level>/final.gds``). The three
+SPEF files of a level are one extraction, so they have one checksum.
 
 .. list-table:: Hand-off files of release 1.0, run 019
    :header-rows: 1
@@ -380,14 +379,16 @@ one checksum.
 Release 1.1
 -----------
 
-The files of release 1.1 were built by run 022, ``make signoff`` from a clean checkout of commit ``82712b6``, whose
-``handoff`` step runs ``make handoff``. A run of the same command at ``37e3f94``, stopped by a restart of the
-machine, had written the same files. The partition's folder is byte for byte release 1.0's (the same
-``SHA256SUMS`` as run 019's), and so is release 1.0's top, which the same run rebuilt on its way to the ECO. The
-top with the ECO is below, with the first 16 digits of each SHA-256. Against release 1.0's top, the GDS, netlist,
-SPEF, LEF and Liberty change with the ECO's cells and wires, and the UPF and the constraints are the same apart
-from the clock latencies written into the constraints. *Niamey-SIC integration*, section *Changes since release
-1.0*, lists what changed at the ports and registers, and the timing, power and drop before and after.
+The files of release 1.1 (tag ``v1.1``, commit ``4da657f``) were built at that release's commits, with the
+turnaround ECO applied to release 1.0's routed top, and ``make handoff`` no longer builds them. They come from run
+022, ``make signoff`` from a clean checkout of commit ``82712b6``, whose ``handoff`` step put the top with the ECO
+into ``build/handoff/niamey_turnaround/``. A run of the same command at ``37e3f94``, stopped by a restart of the
+machine, had written the same files. The partition's folder was byte for byte release 1.0's (the same ``SHA256SUMS``
+as run 019's), and so was release 1.0's top, which the same run rebuilt on its way to the ECO. The top with the ECO
+is below, with the first 16 digits of each SHA-256. Against release 1.0's top, the GDS, netlist, SPEF, LEF and
+Liberty change with the ECO's cells and wires, and the UPF and the constraints are the same apart from the clock
+latencies written into the constraints. *Niamey-SIC integration*, section *Changes since release 1.0*, lists what
+changed at the ports and registers, and the timing, power and drop before and after.
 
 .. list-table:: Hand-off files of the top in release 1.1, run 022
    :header-rows: 1
@@ -442,10 +443,10 @@ from the clock latencies written into the constraints. *Niamey-SIC integration*,
 Sign-off
 --------
 
-``make signoff`` rebuilds release 1.0 from an empty ``build/flow``, applies the turnaround ECO to its routed top,
-and judges the partition and the top with the ECO. Every step runs, also after one has failed, into its own log
-in ``build/signoff/steps/``. A line with ``pass`` or ``FAIL`` is printed for each step, and the target fails when
-any step failed. Steps in one row of the table run side by side. The whole run takes about three hours.
+``make signoff`` builds the partition and the top from an empty ``build/flow``, from the RTL in ``rtl/``, and
+judges both levels with ``signoff/niamey_chan.toml`` and ``signoff/niamey.toml``. Every step runs, also after one
+has failed, into its own log in ``build/signoff/steps/``. A line with ``pass`` or ``FAIL`` is printed for each
+step, and the target fails when any step failed. Steps in one row of the table run side by side.
 
 .. list-table:: Steps of ``make signoff``
    :header-rows: 1
@@ -458,21 +459,17 @@ any step failed. Steps in one row of the table run side by side. The whole run t
    * - ``chan-views``
      - the partition from synthesis to its GDS and views
    * - ``signoff-chan``, ``top-views``
-     - the sign-off command on ``signoff/niamey_chan.toml`` into ``build/signoff/niamey_chan``, beside release
-       1.0's top from synthesis to its GDS and views
-   * - ``handoff-1.0``
-     - the hand-off folders of release 1.0
-   * - ``eco-layout``, ``eco-views``, ``handoff``
-     - the ECO on release 1.0's routed top, the views of the top with the ECO, and the hand-off of release 1.1
-   * - ``signoff-eco``, ``checks``, ``check-flat``, ``check-clock-tree``, ``check-upf``, ``check-views``,
-       ``eco-checks``
-     - the sign-off command on ``signoff/niamey_turnaround.toml`` into ``build/signoff/niamey_turnaround``,
-       beside the project's own checks of release 1.0 (scan shift, isolation with ``VDD_SNS`` off, X after reset
-       and cell counts, flat timing and the clock tree of the whole block, the UPF's names, the top's views, as
-       *Niamey-SIC checks beside sign-off* describes) and the same checks on the top with the ECO
+     - the sign-off command on ``signoff/niamey_chan.toml`` into ``build/signoff/niamey_chan``, beside the top from
+       synthesis to its GDS and views
+   * - ``handoff``
+     - the hand-off folders of both levels
+   * - ``signoff-top``, ``checks``, ``check-flat``, ``check-clock-tree``, ``check-upf``, ``check-views``
+     - the sign-off command on ``signoff/niamey.toml`` into ``build/signoff/niamey``, beside the project's own
+       checks (scan shift, isolation with ``VDD_SNS`` off, X after reset and cell counts, flat timing and the clock
+       tree of the whole block, the UPF's names, the top's views, as *Niamey-SIC checks beside sign-off* describes)
 
-``make signoff-top`` runs the sign-off command on release 1.0's top, whose configuration ``signoff/niamey.toml``
-stays as it was released.
+``make signoff-chan`` and ``make signoff-top`` run the sign-off command alone on the partition and on the top that
+the flow built.
 
 The static IR drop of each rail is judged by the sign-off command and reported in ``report.json`` of each level's
 folder. The four-state isolation results are in ``build/checks/isolation`` and
