@@ -84,13 +84,12 @@ still offered and every register is read over AXI4-Lite (``POWER`` must read ``O
 the partitions in reset). The rail returns, ``sns_pgood`` rises, ``sns_iso_en`` falls, and 3,000 cycles of
 recovery follow, in which both streams must move again.
 
-From the first reset until the clamps open again, every output of the block and every register of the top is
-checked for X or Z at each falling edge of ``clk``. The registers of the RTL are taken from synthesis's register
-record of the top (``synth_registers.tsv``). Each kept register bit names its RTL variable, and the bench checks
-each of the 656 variables (14,710 bits) through its hierarchical name. In the netlist run the bench checks the
-output of each of the 14,710 flip-flops. After the clamps open only the control outputs are checked, because the
-partitions' datapath registers have no reset and hold X after the rail returns. The same holds for
-``scan_out``, which the stitched chains drive.
+From the first reset until the clamps open again, every output of the block and every register of the top is checked
+for X or Z at each falling edge of ``clk``. The registers of the RTL are taken from synthesis's register record of
+the top (``synth_registers.tsv``). Each kept register bit names its RTL variable, and the bench checks each variable
+through its hierarchical name. In the netlist run the bench checks the output of every flip-flop. After the clamps
+open only the control outputs are checked, because the partitions' datapath registers have no reset and hold X after
+the rail returns. The same holds for ``scan_out``, which the stitched chains drive.
 
 X after reset
 -------------
@@ -141,7 +140,7 @@ beside the top's sign-off.
      - pass
      - 20 s
    * - Isolation, RTL
-     - 22,250 cycles with every output and 14,710 register bits checked, no X
+     - 22,250 cycles with every output and 14,710 register bits (656 variables) checked, no X
      - pass
      - 2 s
    * - Isolation, routed netlists
@@ -149,7 +148,7 @@ beside the top's sign-off.
      - pass
      - 61 s
    * - X after reset
-     - the block's and the partitions' control outputs, no X
+     - the block's and the partitions' control outputs over 3,121 cycles, no X
      - pass
      - 0 s
    * - SLVT share
@@ -160,6 +159,10 @@ beside the top's sign-off.
    * - Partition utilisation
      - 53.0% (10,040.9 um² of cells and taps, 11,938.1 um² of SRAMs, core 143.856 x 288.360 um), 53% when
        rounded
+     - pass
+     -
+   * - UPF names
+     - 120 named, none missing
      - pass
      -
 
@@ -401,165 +404,11 @@ threads.
 Release 1.1 with the turnaround ECO
 -----------------------------------
 
-Release 1.1 is the released top with the turnaround ECO (``eco/turnaround``). ``make eco-checks`` runs the checks
-above on the ECO'd top, with the released partition in its eight places, and on the sources that ``make
-eco-source`` patches. The checks read the ECO's build as it stands under ``build/eco/turnaround``, so ``make
-eco-layout`` must come first, and a missing file fails the check. Each check is also a target of its own, and
-``eco-checks`` runs all of them, also after a failure, with each log and run time under
-``build/eco/turnaround/checks/steps``. The file lists of the ECO's simulations are kept in
-``eco/turnaround/checks``.
-
-.. list-table:: Checks of the ECO'd top
-   :header-rows: 1
-   :widths: 22 78
-
-   * - Target
-     - Design under test and what differs from the released check
-   * - ``eco-check-scan``
-     - the ECO's ``final.v`` with the released partition's netlist and the ECO's chain record
-       (``flow/scan_chains.tsv``), the partitions' chains shifted through the top
-   * - ``eco-check-isolation``
-     - the patched RTL with the register record of the patched top's synthesis, and the ECO's routed netlist, with
-       ID 0x4E53_0101 expected and every register up to ``TURNAROUND`` read (``+id``, ``+last_address``)
-   * - ``eco-check-xprop``
-     - the patched RTL, with ``TURNAROUND`` read 100 cycles after the reset, where both fields must read 0, and
-       again after the traffic, where no bit may be X (``+zero_address``)
-   * - ``eco-check-cells``
-     - the ECO's ``final.def``, with the released partition's counts
-   * - ``eco-check-flat``
-     - the ECO's ``final.v`` and SPEF, under the hand-off constraints that ``make eco-views`` writes from the ECO's
-       own clock latencies (``FLAT_CONSTRAINTS``)
-   * - ``eco-check-clock-tree``
-     - the flat block only, because the partition is the released one
-   * - ``eco-check-floorplan``
-     - ``flow/check/check_floorplan.tcl`` on the ECO's ``final.def``, because the ECO has no placed DEF
-   * - ``eco-check-views``
-     - the Liberty and LEF that ``make eco-views`` writes, against the ECO's netlist, SPEF and GDS
-   * - ``eco-check-upf``
-     - the power intent's names in the patched RTL
-
-The figures below are from the ECO's layout scripts of commit ``39afa4b`` on release 1.0's routed levels, whose
-released checks read as in run 019. The release 1.0 column gives those checks. The views and the floorplan check on
-the routed DEF were run for this table with the released scripts, because run 019 ran them on the hand-off copy and
-on the placed DEF. Every bad input of the ECO's checks failed with the line expected.
-
-.. list-table:: Release 1.0 and the turnaround ECO
-   :header-rows: 1
-   :widths: 24 26 26 12 12
-
-   * - Figure
-     - Release 1.0
-     - Turnaround ECO
-     - Limit
-     - Result
-   * - Scan flush
-     - 36 chains, 7,472 cycles
-     - 36 chains, 7,990 cycles
-     -
-     - pass
-   * - Isolation, RTL
-     - 22,250 cycles, 14,710 register bits
-     - 22,322 cycles, 14,969 register bits
-     - no X
-     - pass
-   * - Isolation, routed netlists
-     - 14,710 flip-flops
-     - 14,969 flip-flops
-     - no X
-     - pass
-   * - X after reset
-     - 3,121 cycles
-     - 3,137 cycles, ``TURNAROUND`` 0 after reset
-     - no X
-     - pass
-   * - SLVT share, top
-     - 12,262 of 64,745 (18.9%)
-     - 12,659 of 66,249 (19.1%)
-     - 32%
-     - pass
-   * - SLVT share, whole block
-     - 59,838 of 549,521 (10.9%)
-     - 60,235 of 551,025 (10.9%)
-     - 32%
-     - pass
-   * - Partition utilisation
-     - 53.0%
-     - 53.0% (released partition)
-     - 53%
-     - pass
-   * - ``func`` setup at SS
-     - +4.0 ps
-     - −73.4 ps (TNS −1,430.1 ps)
-     - 0 ps
-     - fail
-   * - ``scan_shift`` setup at SS
-     - +683.1 ps
-     - +679.3 ps
-     - 0 ps
-     - pass
-   * - ``func`` hold at FF
-     - +6.6 ps
-     - +10.3 ps
-     - 0 ps
-     - pass
-   * - ``scan_shift`` hold at FF
-     - +6.6 ps
-     - +10.3 ps
-     - 0 ps
-     - pass
-   * - Clock insertion, SS and FF
-     - 553.3 ps, 396.5 ps
-     - 542.3 ps, 380.0 ps
-     - 595 ps
-     - pass
-   * - Clock skew, SS and FF
-     - 77.0 ps, 80.0 ps
-     - 64.6 ps, 59.7 ps
-     - 100 ps
-     - pass
-   * - Clock pins
-     - 122,328
-     - 122,587
-     -
-     -
-   * - Top's scan chains
-     - 3,672 flops each
-     - 3,672, 3,672, 3,931 and 3,672 flops
-     - within 1 flop
-     - fail
-   * - Views, worst arc at SS, TT, FF
-     - 6.0, 4.4, 4.0 ps
-     - 6.0, 4.4, 4.0 ps
-     - 8 ps
-     - pass
-   * - UPF names
-     - 120, none missing
-     - 120, none missing
-     -
-     - pass
-
-The setup miss lies within the turnaround monitor. The worst path runs from ``u_turnaround/scan_chan[2]`` to
-``u_turnaround/scan_oldest[12]`` and has 867 ps of data path at SS, because the member scan selects one of eight
-16-bit ages, compares it and steps the result in one cycle, and ``scan_chan`` drives 65 loads through one buffer.
-The clock reaches the launch register at 571.6 ps (late, on a leaf that the ECO took from 56 to 64 loads) and the
-capture register at 494.3 ps (early), of which reconvergence pessimism gives back 57.7 ps. The top alone
-under the flow's constraints and its own SPEF reads −67.4 ps on the same path. The ECO's ``final_report.txt``
-reads +60.1 ps because ``eco/turnaround/finish.tcl`` does not read its extraction back, as the released finish
-stage does, and the repair in the layout step read +39.3 ps on estimated wires.
-
-The chain miss comes from the stitching. All 259 new registers go into the one link of chain 34 nearest to their
-mean position, so that chain is 259 flops longer than the others. The flush passes, and a shift takes 259 cycles
-more.
-
-The clock tree passes, but the partitions' clock is earlier than in release 1.0 (the latest SRAM at 534.5 ps
-against 551.4 ps at SS). The route step of the ECO holds the released clock and trunk wiring, but the hold steps
-route again without holding it, and the trunk net ``clock_trunk_010364`` differs from the released one in
-``final.def``. The ECO's hand-off constraints therefore carry other latencies (``clk`` late 559.4 ps against
-562.7 ps, ``clk_axil`` late 558.9 ps against 550.4 ps).
-
-``make eco-checks`` took 778 s at four threads, 462 s of it in ``eco-check-flat``, which writes the six hand-off
-constraint files first. The ECO's hand-off copy (``make handoff``) is not built, and the partition's own checks
-are not repeated, because the ECO does not change the partition.
+Release 1.1's top, release 1.0's routed top with the turnaround ECO, was checked by ``make eco-checks`` at commit
+``4da657f`` (tag ``v1.1``). These are the ECO's own checks, kept in ``eco/turnaround/checks.mk``, which ran the
+checks above on the ECO's patched sources and routed top with release 1.0's partition in its eight places. Their
+figures are in run records 020 to 023. The checks above now run on the top that the flow builds from ``rtl/``,
+which holds the turnaround register.
 
 Bad inputs
 ----------
@@ -591,7 +440,8 @@ output of each bad run is kept in a folder of its own under ``build/checks``, na
    * - ``check-isolation``
      - the RTL with every clamp of partition 4 open whenever the top is out of reset, whatever the sequencer
        requests, as the surviving mutant of the second draw (``--seed 2``) that reads ``clamp_request`` as 0 in
-       ``clamp_open`` holds them at both tops (``tests/cases/isolation/open_clamp_request.sv``)
+       ``clamp_open`` holds them in the tops of releases 1.0 and 1.1
+       (``tests/cases/isolation/open_clamp_request.sv``)
      - a ``FAIL cycle`` line of ``X on outputs`` with ``res_tvalid 000x0000``
    * - ``check-isolation``
      - the routed netlists with the output of the clamp gate of partition 3's ``res_tvalid``
@@ -630,36 +480,6 @@ output of each bad run is kept in a folder of its own under ``build/checks``, na
    * - ``check-upf``
      - the power intent with four names that the RTL lacks (``tests/cases/upf/wrong_names.upf``)
      - ``upf names: 11 named, 4 missing``
-   * - ``eco-check-scan``
-     - the ECO'd top's netlist with the flop at position 640 of chain 34, a register of the turnaround monitor,
-       wired to the scan input of the flop before it (``tests/cases/scan/skipped_monitor_flop.tsv``)
-     - ``FAIL chain on scan_in[34]:``
-   * - ``eco-check-isolation``
-     - the four cases of ``check-isolation``, on the patched RTL and the ECO's netlist
-     - the lines of those cases
-   * - ``eco-check-xprop``
-     - ``bvalid_reset.sv`` on the patched RTL, and the turnaround monitor's ``largest`` held unknown through its
-       reset (``tests/cases/xprop/largest_reset.sv``)
-     - the line of ``check-xprop``, and a ``FAIL cycle`` line with ``register 028 reads xxxx0000 after reset``
-   * - ``eco-check-cells``
-     - the ECO'd top's DEF against an SLVT share of 1%
-     - ``FAIL niamey:`` and the counts, ending ``above 1.0%``
-   * - ``eco-check-flat``
-     - the slack floor of ``check-flat``, on the ECO'd block
-     - the line of ``check-flat``
-   * - ``eco-check-clock-tree``
-     - the flat ECO'd block at SS against an insertion limit of 100 ps
-     - the line of ``check-clock-tree``
-   * - ``eco-check-floorplan``
-     - a copy of the ECO's DEF with ``u_turnaround/eco_rst_n`` placed 1.08 um below partition 0
-       (``tests/cases/floorplan/cell_in_keepout.tsv``, applied by ``tests/floorplan/move_cell.tcl``)
-     - ``FAIL u_turnaround/eco_rst_n inside the keep-out of u_chan0``
-   * - ``eco-check-views``
-     - the two cases of ``check-views``, on the ECO'd top's views
-     - the lines of those cases
-   * - ``eco-check-upf``
-     - the case of ``check-upf``, against the patched RTL
-     - the line of ``check-upf``
 
 The bad input of the scan check breaks the netlist and leaves the chain record as the flow wrote it, because the
 bench takes only each chain's length and polarity from the record. A record with two flops of a chain swapped
