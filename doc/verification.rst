@@ -91,6 +91,8 @@ Runs
        last and its table ends the wait for the subtraction; then, after a power cycle with nothing in flight,
        every channel, which drops its first CPI and joins at the next boundary, and a late ``tlast`` on
        channel 5 that must set ``STATUS[5]``; every residual, ``PIVOT_STATUS``, ``CPI_IN`` and ``CPI_OUT``
+   * - ``+test=late``
+     - the start rule and the saturation of ``TURNAROUND``, as listed under *Turnaround register* below
 
 ``+verbose`` prints each stream's ``tlast`` and each residual burst. ``+watchdog=N`` changes the limit of
 200,000 cycles, and ``+cases=DIR`` the folder of the cases.
@@ -107,9 +109,9 @@ list, include folder, top and timescale are taken from ``design.json``, and each
 simulator exits 0 within 600 s and the log holds ``BENCH PASS`` and no ``error:`` line. The Verilator plusargs
 reach the bench unread, so the reset runs start from X in this simulator. Afterwards the target runs the workload
 on a copy of its case with one expected residual changed (channel 0, CPI 0, cell 999), which must fail as listed
-under *Bad inputs* in *Niamey-SIC checks beside sign-off*. CI runs ``make bench`` after the sign-off checks. At three
-threads (``FLOW_THREADS=3``) the twelve runs and the bad input took 41 s. The simulator's command line is kept in
-``tools/``.
+under *Bad inputs* in *Niamey-SIC checks beside sign-off*. CI runs ``make bench`` after the sign-off checks. At
+three threads (``FLOW_THREADS=3``) the twelve runs and the bad input took 41 s. The sign-off command's bench check
+took 46 s in Verilator for the twelve runs, on a loaded machine. The simulator's command line is kept in ``tools/``.
 
 Figures
 ~~~~~~~
@@ -121,16 +123,15 @@ cells of consecutive CPIs) and ``residual_gaps``. It also prints the two peak wi
 (the statistics pass and projection) after CPI 2's last cell, or at CPI 1's last residual if that comes first.
 The ``VDD`` window runs from there to CPI 1's last residual. The power run prints ``iso_ack_cycles``.
 
-Turnaround register (release 1.1)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Turnaround register
+~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 adds ``TURNAROUND`` as an ECO, and its bench is the bench above with a patch that the ECO applies to a
-copy, beside the patched RTL. The bench counts every figure itself, by the rule in *Niamey-SIC interface* (section
-*Turnaround register*), from the port events that it already records. The members of a CPI are the channels whose
-bursts end in its end event. For each member the CPI's ``tlast`` is taken as the latest ``tlast`` transfer before
-the bursts start, and for the reference as the latest ``tlast`` at position 4,095, because any other ends no CPI.
-That holds because the bursts start about 7,400 cycles after the close and a stream's next ``tlast`` at position
-4,095 comes at least about 8,180 cycles after it, at the join's rate.
+The bench checks ``TURNAROUND`` in the runs listed below, and it counts every figure itself, by the rule in
+*Niamey-SIC interface* (section *Turnaround register*), from the port events that it already records. The members of
+a CPI are the channels whose bursts end in its end event. For each member the CPI's ``tlast`` is taken as the latest
+``tlast`` transfer before the bursts start, and for the reference as the latest ``tlast`` at position 4,095, because
+any other ends no CPI. That holds because the bursts start about 7,400 cycles after the close and a stream's next
+``tlast`` at position 4,095 comes at least about 8,180 cycles after it, at the join's rate.
 
 From these figures the bench predicts the register: the figure is held from the second cycle after the end event,
 ``LARGEST`` keeps the running maximum and ``rst_n`` clears both. A read is taken to return the register as it
@@ -177,9 +178,9 @@ The sweep in the registers run places one trial on each CPI's update edge, taken
 before their end. Reads go where that edge is a ``clk_axil`` edge and the figure is a new maximum, so that a mix
 would show in both fields. Clears use a different data word and byte strobes each time. The run fails when no read
 spans the update edge, when ``LARGEST`` is kept by a later clear than one that dropped it, or when the clears do
-not include both outcomes. On the patched RTL the results were:
+not include both outcomes. On the RTL of release 1.1 the results were:
 
-.. list-table:: Sweep results on the patched RTL
+.. list-table:: Sweep results on release 1.1's RTL
    :header-rows: 1
 
    * - Access
@@ -204,22 +205,19 @@ A clear that acts in the cycle of a figure, which the specification resolves in 
 cannot be told apart from one that acts a cycle earlier. The bench checks the order of the outcomes and the bounds
 above, not that cycle.
 
-The ``late`` run was added after the patched top's second mutant draw (below) and takes 126,595 cycles, 3 s in
-the simulator. The ten runs before it take 564,215 cycles against 486,007 in release 1.0. In Verilator they
-took 20.6 s and 25.5 s together in two sign-off runs on a loaded machine, where release 1.0's took 16.2 s. On release 1.0's RTL the patched bench
-fails in the workload run with ``TURNAROUND after workload CPI 0: read LAST 0 LARGEST 0, expected LAST 11481
-LARGEST 11481`` and in the registers run with the ``ID`` and every figure.
-
 Mutants
 -------
 
 The sign-off command's mutant check draws 30 mutants over all modules and 20 more in control logic at each level,
 and the runs must catch 26 and 14 of them. A survivor is answered with a test wherever a port can show it. The
-``sparse`` run was added for three survivors of the top's second draw (``--seed 2``): it needs channel 2 to be
-the last member solved, factor entries of the linear block with nonzero low bits, and a framing error after a
-power cycle, which no earlier run gave. The patched bench's ``late`` run was added for two survivors of the
-patched top's second draw, which no run of release 1.0's bench could show: no CPI there had its reference's
+``sparse`` run was added for three survivors of the second draw (``--seed 2``) on release 1.0's top: it needs
+channel 2 to be the last member solved, factor entries of the linear block with nonzero low bits, and a framing
+error after a power cycle, which no earlier run gave. The ``late`` run was added for two survivors of the second
+draw on release 1.1's top, which no run of release 1.0's bench could show: no CPI there had its reference's
 ``tlast`` after its members' or a figure past 65,535 cycles.
+
+The draws below ran on release 1.0's partition and top and on release 1.1's top with the turnaround ECO (runs 022
+and 023). They were not run on the top that the flow now builds from ``rtl/``.
 
 .. list-table:: Mutant draws (``signoff run ... --only bench,mutants``, or whole sign-off runs)
    :header-rows: 1
@@ -228,19 +226,19 @@ patched top's second draw, which no run of release 1.0's bench could show: no CP
      - Bench
      - All
      - Control
-   * - top, default draw
+   * - release 1.0 top, default draw
      - ten runs (run 019)
      - 28 of 30
      - 19 of 20
-   * - top, default draw
+   * - release 1.0 top, default draw
      - with ``sparse``
      - 28 of 30
      - 19 of 20
-   * - top, ``--seed 2``
+   * - release 1.0 top, ``--seed 2``
      - ten runs
      - 24 of 30
      - 18 of 20
-   * - top, ``--seed 2``
+   * - release 1.0 top, ``--seed 2``
      - with ``sparse``
      - 26 of 30
      - 19 of 20
@@ -252,20 +250,20 @@ patched top's second draw, which no run of release 1.0's bench could show: no CP
      - with ``sparse``
      - 28 of 30
      - 18 of 20
-   * - top with the ECO, default draw
-     - the patched bench's eleven runs (run 022)
+   * - release 1.1 top with the ECO, default draw
+     - release 1.1's bench, eleven runs (run 022)
      - 28 of 30
      - 19 of 20
-   * - top with the ECO, ``--seed 2``
-     - the patched bench's eleven runs (run 023)
+   * - release 1.1 top with the ECO, ``--seed 2``
+     - release 1.1's bench, eleven runs (run 023)
      - 25 of 30
      - 17 of 20
-   * - top with the ECO, ``--seed 2``
+   * - release 1.1 top with the ECO, ``--seed 2``
      - with ``late`` (run 023)
      - 25 of 30
      - 19 of 20
 
-.. list-table:: Survivors of the top's second draw caught by ``+test=sparse``
+.. list-table:: Survivors of release 1.0's top, second draw, caught by ``+test=sparse``
    :header-rows: 1
 
    * - Mutant
@@ -284,7 +282,7 @@ patched top's second draw, which no run of release 1.0's bench could show: no CP
      - after the power cycle the late ``tlast`` on channel 5 is not seen: ``STATUS[5]`` stays 0 and a burst
        comes that is not expected
 
-.. list-table:: Survivors of the patched top's second draw caught by ``+test=late``
+.. list-table:: Survivors of release 1.1's top, second draw, caught by ``+test=late``
    :header-rows: 1
 
    * - Mutant
@@ -299,12 +297,12 @@ patched top's second draw, which no run of release 1.0's bench could show: no CP
      - CPI 2 is counted from the first member's ``tlast`` cell, 303 cycles before the reference's: 11,788 instead
        of 11,485
 
-Both were seen to fail the run on copies of the patched RTL with the fault written in by hand, in the simulator from
-a zero start, as the sign-off command's Verilator runs start; the run passes on the patched RTL. The second draw
-was then run again with the ``late`` run (run 023), and neither survived.
+Both were seen to fail the run on copies of the RTL with the fault written in by hand, in the simulator from a zero
+start, as the sign-off command's Verilator runs start, and the run passes on the RTL. The second draw on release
+1.1's top was then run again with the ``late`` run (run 023), and neither survived.
 
-On the patched top the all-modules item of the second draw stays at 25 of 30, under its 85% bar, so that draw
-fails the sign-off command's mutant check; the default draw, which sign-off runs, catches 28 of 30 and 19 of 20.
+On release 1.1's top the all-modules item of the second draw stayed at 25 of 30, under its 85% bar, so that draw
+failed the sign-off command's mutant check. The default draw, which sign-off runs, caught 28 of 30 and 19 of 20.
 Of its five survivors, four are release 1.0's second-draw survivors in the same logic (2, 9, 18 and 23 here; 2, 9,
 17 and 22 there), and 110 of the control draw is 108 there. The fifth, 15, is new and in the monitor; no test of
 the ports can catch it, for the reason given below.
@@ -318,60 +316,61 @@ this bench can catch them.
    * - Draw, mutant
      - Fault
      - Why no test of the ports catches it
-   * - top, default, 11
+   * - release 1.0 top, default, 11
      - the enable of clamp 7 of partition 5 held at 1
      - A clamp acts only while ``VDD_SNS`` is off, which the bench never does. The isolation check does, and
        fails on this fault (*Niamey-SIC checks beside sign-off*, *Bad inputs*).
-   * - top, default, 21
+   * - release 1.0 top, default, 21
      - bit 6 of the first partial product of the scaler's imaginary multiplier (``u_solver.u_scale.u_im``) reads 0
      - The low nine bits of the product come from that partial product alone, so the fault clears bit 6 of the
        product without a carry. The scaler rounds every product at bit ``amount - 1``, and ``amount`` is 23 or
        8 plus a 4-bit exponent, loaded in every cycle, so bit 6 never reaches ``out_re``, ``out_im`` or
        ``out_word``.
-   * - top, default, 94
+   * - release 1.0 top, default, 94
      - partition 6's divider sets ``shifted_valid`` in reset instead of clearing it
      - With ``shifted_second`` clear, ``shifted_valid`` alone loads only ``first_half``, in reset and in the cycle
        after. The second half of every cell follows its own first half by one cycle, so ``first_half`` is
        rewritten before a word takes it, and no grid write, address or close changes. The same draw proves equivalent
        a mutant that loads ``first_half`` in every cycle (105, partition 3).
-   * - top, ``--seed 2``, 2
+   * - release 1.0 top, ``--seed 2``, 2
      - bit 11 set in every increment of the hold count in ``OVERRUN``
      - The count moves only when an interlock holds the join. No traffic reaches the interlocks, because the join
        keeps consecutive CPIs 8,192 cycles apart (*Niamey-SIC specification*, *Timeline and turnaround*).
-   * - top, ``--seed 2``, 9
+   * - release 1.0 top, ``--seed 2``, 9
      - the solver inputs' ``lag_valid`` set in reset and at the start of a solve
      - For one cycle after the start it rewrites the lag word of the last beat with the previous solve's value
        and marks the lags complete. The beat itself arrives 14 cycles after beat 65, which starts column 0, and
        columns 0 to 7 take more than 100 cycles, so the word and the flag are right before column 8 reads them.
-   * - top, ``--seed 2``, 17
+   * - release 1.0 top, ``--seed 2``, 17
      - partition 2's registered ``coef_valid`` set in reset
      - It loads coefficient registers only while the partition's own reset, one cycle behind ``chan_rst_n``, clears
        the record of received coefficients. A table is built only after all 16 coefficients of a solve have
        arrived, which rewrites every register.
-   * - top, ``--seed 2``, 22
+   * - release 1.0 top, ``--seed 2``, 22
      - partition 4's clamps ignore the sequencer's request and stay open in ``CLAMP``, ``OFF``, ``WAKE`` and
        ``OPEN``
      - ``rst_n`` still closes them. In those states partition 4 is idle or in reset with ``VDD_SNS`` on, so its
        outputs are zero or held off by the closed join. Only the isolation check, with the rail off, sees it: its
        bad input ``open_clamp_request.sv`` holds partition 4's clamps open so, and fails.
-   * - top, ``--seed 2``, 108
+   * - release 1.0 top, ``--seed 2``, 108
      - the sequencer's ``stat_read_valid`` cleared by ``lockstep_rst`` alone, not by ``rst_n``
      - ``lockstep_rst`` follows ``rst_n`` one cycle later and holds until 32 cycles after it, so the read lasts
        one cycle longer into a reset in which the power store and the partitions are already in reset.
-   * - top with the ECO, ``--seed 2``, 15
+   * - release 1.1 top with the ECO, ``--seed 2``, 15
      - the monitor's end event reads channel 2's ``res_tvalid`` as 1 (``burst_end`` from ``res_tlast[2]`` alone)
      - Each partition registers ``res_tlast`` as ``term_valid & term_last``, so ``res_tlast`` is never high
        without ``res_tvalid``: in reset both are cleared, with the rail off both are clamped to 0, and the top's
        registers after the clamps take them together. Only scan shift, in which the monitor's figures are not
        defined, could set one without the other.
-   * - top with the ECO, ``--seed 2``, 2, 9, 18 and 110
+   * - release 1.1 top with the ECO, ``--seed 2``, 2, 9, 18 and 110
      - as release 1.0's second-draw survivors 2, 9, 17 and 108 above
      - for the reasons given there
-   * - top with the ECO, ``--seed 2``, 23
+   * - release 1.1 top with the ECO, ``--seed 2``, 23
      - every clamp of one partition ignores the sequencer's request (``clamp_request`` read as 0 in
        ``clamp_open``), as release 1.0's second-draw survivor 22
      - The bench never switches ``VDD_SNS`` off. The isolation check does, and fails on a bad input that holds
-       every clamp of partition 4 open so (*Niamey-SIC checks beside sign-off*, *Bad inputs*), on both tops.
+       every clamp of partition 4 open so (*Niamey-SIC checks beside sign-off*, *Bad inputs*), on the RTL of
+       releases 1.0 and 1.1.
    * - partition, ``--seed 2``, 8
      - the clock of coefficient 9's clock gate inverted
      - The register takes the coefficient at the falling edge of the cycle that returns it rather than at the
