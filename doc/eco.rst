@@ -1,10 +1,15 @@
 Niamey-SIC turnaround ECO
 =========================
 
+Release 1.1 (tag ``v1.1``, commit ``4da657f``) was made by this ECO on release 1.0's routed top. From release 1.2
+the top is laid out in full from ``rtl/``, which holds the turnaround register. The ECO's patches and scripts stay
+in ``eco/turnaround``, outside the build and CI, with its sign-off configuration
+``signoff/niamey_turnaround.toml``, and they run at commit ``4da657f`` (tag ``v1.1``).
+
 Release 1.1 adds the ``TURNAROUND`` register (*Niamey-SIC interface*, section *Turnaround register*) and changes
 ``ID`` to 0x4E53_0101. The change is made as an ECO on release 1.0's routed top. Release 1.0's RTL, bench and flow
-scripts are not edited for it, so ``make`` still rebuilds release 1.0's databases, and the partition is not
-touched: its GDS and views are release 1.0's.
+scripts were not edited for it, so ``make`` at release 1.1 still rebuilt release 1.0's databases, and the partition
+was not touched: its GDS and views were release 1.0's.
 
 Sources
 -------
@@ -124,7 +129,7 @@ after run 021, with the released part unchanged.
 
 Equivalence compares the ECO's netlist with the patched top's synthesis, and the bench, coverage and mutants run on
 the patched RTL. The project's own checks run on the ECO'd top with ``make eco-checks`` (*Niamey-SIC checks
-beside sign-off*).
+beside sign-off*, section *Release 1.1 with the turnaround ECO*).
 
 In run 022, on the ECO built from a clean checkout, the ECO'd top signed off with all nine goals met: 1,744 cells
 added, none moved, removed or resized, and 2,604 nets rerouted, 1,744 of them the new cells' own and 860 released
