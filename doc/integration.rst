@@ -226,9 +226,12 @@ The register map, its access rules and the outcome where requests meet are in *N
 Changes since release 1.0
 -------------------------
 
-Release 1.1 is release 1.0's routed top with the turnaround ECO (*Niamey-SIC turnaround ECO*). The partition,
-its GDS and its views are release 1.0's, and the top's outline, pins, pin order and placement of every released
-cell are unchanged, so the block drops into a floorplan made for release 1.0.
+Release 1.1 (tag ``v1.1``) was release 1.0's routed top with the turnaround ECO (*Niamey-SIC turnaround ECO*).
+Its partition, GDS and views were release 1.0's, and the top's outline, pins, pin order and the placement of every
+cell of release 1.0 were kept, so release 1.1 dropped into a floorplan made for release 1.0. From release 1.2 the
+top is laid out in full from the RTL, which holds the turnaround register. ``ID`` and ``TURNAROUND`` are as in
+release 1.1, and the top's placement, wiring and scan chains come from the flow rather than from release 1.0's
+database.
 
 .. list-table:: What changed at the ports and registers
    :header-rows: 1
@@ -250,7 +253,7 @@ cell are unchanged, so the block drops into a floorplan made for release 1.0.
      - 4 chains of 3,672 registers
      - 4 chains of 3,754 registers, the new registers included
 
-.. list-table:: The top before and after the ECO
+.. list-table:: The top of release 1.0 and of release 1.1 with the ECO
    :header-rows: 1
 
    * - Figure
@@ -314,12 +317,14 @@ latency that they give. *Niamey-SIC hand-off*, section *Files*, lists the views 
 Status
 ------
 
-Release 1.1 is signed off: run 022, ``make signoff`` from a clean checkout of commit ``82712b6``, gives SIGNOFF
+Release 1.1 was signed off: run 022, ``make signoff`` from a clean checkout of commit ``82712b6``, gave SIGNOFF
 PASS for ``niamey_chan``, and its last step, run again on the same build after the kernel had ended it for want of
-memory, gives SIGNOFF PASS for the ECO'd top ``niamey_turnaround``. The hand-off files come from that build. No
-item is open in ``signoff/pending``. Release 1.0 was signed off by run 019, and its files are rebuilt exactly.
+memory, gave SIGNOFF PASS for the ECO'd top ``niamey_turnaround``, with no item open in ``signoff/pending``.
+Release 1.1's hand-off files come from that build. Release 1.0 was signed off by run 019. The top that the flow
+now builds from ``rtl/`` is judged by ``make signoff`` (*Niamey-SIC hand-off*, section *Sign-off*), and the items
+still open stand in ``signoff/pending``.
 
-.. list-table:: Main figures of run 022
+.. list-table:: Main figures of release 1.1, run 022
    :header-rows: 1
 
    * - Figure
