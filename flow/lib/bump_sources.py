@@ -1,5 +1,6 @@
 """Prints the [power] sources of the top's sign-off configuration: the bumps of the 50 um
-map, each fed along its net's nearest M9 strap over the width of its pad.
+map, each fed along the M9 strap of its net nearest its centre under its pad, over the
+width of the pad.
 
 Supply bumps stand at the centres of a 50 um grid from the die's origin and VSS bumps at
 its corners, between them. The package has a bump only where its whole pad lies on the
@@ -66,10 +67,10 @@ points = {"VDD": [], "VDD_SNS": [], "VSS": []}
 
 
 def add_bump(name, x, y):
-    near = [strap for strap in straps[name] if abs(strap - x) <= PITCH / 2]
-    if not near:
-        return
-    strap = min(near, key=lambda s: abs(s - x))
+    under = [strap for strap in straps[name] if abs(strap - x) <= PAD / 2]
+    if not under:
+        sys.exit(f"no M9 strap of {name} under the bump at ({x:.1f}, {y:.1f})")
+    strap = min(under, key=lambda s: abs(s - x))
     for step in (-0.5, -0.25, 0.0, 0.25, 0.5):
         height = y + step * PAD
         if 0.0 <= height <= die[3]:

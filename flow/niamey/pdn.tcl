@@ -64,6 +64,11 @@ add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch $bump_pitch -offset [expr {
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 6.0 -pitch $bump_pitch -offset 4.0 -nets {VDD VSS VDD_SNS}
 add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch $bump_pitch -offset [expr {$bump_pitch / 2}] -nets {VDD}
 
+# The VSS bumps stand at the grid's corners, where no strap above passes under their pads, and
+# the package has none on the die's edges. A VSS strap 4 um west of each corner takes their
+# current, and the first of them, in the west column, feeds its cells.
+add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch $bump_pitch -offset [expr {$bump_pitch - 4.0}] -nets {VSS}
+
 # The east channel beside the rows holds the residual ports' buffers, 150 um from the
 # spine's bumps, and gets a VDD strap on M7 and on M9 of its own.
 set east_left [expr {[lindex $columns 3] + $partition_width}]
