@@ -210,11 +210,12 @@ Bumps stand on a 50 um pitch, ``VDD`` over the spine and the west column, ``VDD_
 over the partitions and ``VSS`` between them. The supply bumps stand at the centres of the
 50 um grid and the ``VSS`` bumps at its corners, each only where its 16 um pad lies on the
 die. M9 runs north to south. Every 50 um
-column has a 1.6 um strap of each net, ``VDD`` at 4 um, ``VSS`` at 11.6 um and ``VDD_SNS``
+column has a 1.6 um strap of each net, ``VSS`` at 4 um, ``VDD`` at 11.6 um and ``VDD_SNS``
 at 19.2 um from the column's west edge, a second ``VDD`` strap at 25 um and a second ``VSS``
-strap at 46 um, so that a strap of its own net passes under the pad of every bump. The
-``VSS`` strap at 46 um in the west column carries that column's ground current to the
-bumps on its east edge, since the package has no bumps on the die's west edge.
+strap at 46 um. A strap of its own net thus passes under the pad of every bump, and two
+under each ``VSS`` bump, 4 um to each side of its centre. The package has no bumps on the
+die's west edge, so the ``VSS`` strap at 46 um in the west column carries that column's
+ground current to the bumps on its east edge.
 
 Outside the partitions the grid serves the top's own cells. They have rails on M1 and M2
 and straps on M5 and M6 every 5.4 um. M7 carries all three nets, one strap of each every
@@ -287,7 +288,7 @@ its 0.064 um tracks in each gap, about 900 over each partition. The nets between
 always-on strips and the spine, 33 over all eight partitions, cross on M7.
 
 Sign-off feeds each supply at its bumps, not over whole straps. Each bump is fed at five
-points along the strap of its net nearest its centre under its pad, over the 16 um of its
+points along each strap of its net under its pad, over the 16 um of its
 pad. ``flow/lib/bump_sources.py`` writes these points into ``signoff/niamey.toml`` from the
 floorplan. With one point for every second bump the spine had only 12 ``VDD`` feeds and
 dropped 96% (run 010).

@@ -102,8 +102,8 @@ one more at 198.12 um and a 0.8 um strap at 665.96 um by the east edge). The blo
 package fixes the bump map on a 50 um grid from the die's origin: a supply bump at the centre of each grid square,
 ``VDD_SNS`` over a partition and ``VDD`` over the spine and the west column, and a ``VSS`` bump at each corner of the
 grid. A bump stands only where its 16 um pad lies on the die, and none stands over the channels, the edge strips or
-the east channel. Sign-off feeds each bump on the M9 strap of its net under its pad nearest its centre, at five
-points over the 16 um of its pad. *Niamey-SIC floorplan and clocking*, section *Top power grid*, describes the grid below the straps.
+the east channel. Sign-off feeds each bump on every M9 strap of its net under its pad, at five points over
+the 16 um of the pad. *Niamey-SIC floorplan and clocking*, section *Top power grid*, describes the grid below the straps.
 
 .. list-table:: Bumps on the die
    :header-rows: 1

@@ -1,6 +1,5 @@
 """Prints the [power] sources of the top's sign-off configuration: the bumps of the 50 um
-map, each fed along the M9 strap of its net nearest its centre under its pad, over the
-width of the pad.
+map, each fed along every M9 strap of its net under its pad, over the width of the pad.
 
 Supply bumps stand at the centres of a 50 um grid from the die's origin and VSS bumps at
 its corners, between them. The package has a bump only where its whole pad lies on the
@@ -67,14 +66,12 @@ points = {"VDD": [], "VDD_SNS": [], "VSS": []}
 
 
 def add_bump(name, x, y):
-    under = [strap for strap in straps[name] if abs(strap - x) <= PAD / 2]
+    under = sorted(strap for strap in straps[name] if abs(strap - x) <= PAD / 2)
     if not under:
         sys.exit(f"no M9 strap of {name} under the bump at ({x:.1f}, {y:.1f})")
-    strap = min(under, key=lambda s: abs(s - x))
-    for step in (-0.5, -0.25, 0.0, 0.25, 0.5):
-        height = y + step * PAD
-        if 0.0 <= height <= die[3]:
-            points[name].append((strap, height))
+    for strap in under:
+        for step in (-0.5, -0.25, 0.0, 0.25, 0.5):
+            points[name].append((strap, y + step * PAD))
 
 
 for column in range(int(die[2] // PITCH) + 2):

@@ -61,12 +61,11 @@ band [expr {$north_row + $partition_height}] $die_height [expr {$bump_pitch / 2}
 add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch $bump_pitch -offset [expr {$spine_bottom + 9.0}] \
     -number_of_straps 1 -nets {VDD_SNS}
 
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 6.0 -pitch $bump_pitch -offset 4.0 -nets {VDD VSS VDD_SNS}
+# The VSS bumps stand at the grid's corners, so a VSS strap passes 4 um to each side of a corner,
+# under the bump's pad. The package has no bumps on the die's edges, and the west column's
+# cells reach the bumps on its east edge through the strap at 46 um.
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 6.0 -pitch $bump_pitch -offset 4.0 -nets {VSS VDD VDD_SNS}
 add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch $bump_pitch -offset [expr {$bump_pitch / 2}] -nets {VDD}
-
-# The VSS bumps stand at the grid's corners, where no strap above passes under their pads, and
-# the package has none on the die's edges. A VSS strap 4 um west of each corner takes their
-# current, and the first of them, in the west column, feeds its cells.
 add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch $bump_pitch -offset [expr {$bump_pitch - 4.0}] -nets {VSS}
 
 # The east channel beside the rows holds the residual ports' buffers, 150 um from the
