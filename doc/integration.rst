@@ -223,8 +223,44 @@ Registers
 The register map, its access rules and the outcome where requests meet are in *Niamey-SIC interface*, section
 *Registers*.
 
-Changes since release 1.0
--------------------------
+Changes in release 1.2
+----------------------
+
+Release 1.2 mends six faults of release 1.1's top, each with a run of the top-level testbench that failed before
+the mend (*Niamey-SIC verification*). Its pins, outline, supplies, register map and ``ID`` are release 1.1's. The
+top is laid out in full from the RTL, and its M9 grid has a second ``VSS`` strap in each 50 um column, so that
+``VSS`` straps pass under the pads of the ``VSS`` bumps (*Niamey-SIC floorplan and clocking*, section *Top power
+grid*). The partition is release 1.0's, GDS and views unchanged.
+
+.. list-table:: What changed at the ports and registers in release 1.2
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - A waiting channel whose cell 0 of the CPI has not arrived at the reference's boundary
+     - not taken in, and its CPI is discarded
+     - joins, and the join waits for its cell 0 up to ``STALL_LIMIT``, as for a stalled member
+   * - An enabled channel whose source never sends after reset
+     - never taken in, never times out
+     - times out at CPI 0 with its stall bit
+   * - Two misplaced ``tlast`` cells queued in one channel's FIFO
+     - the second is taken as cell 0, and the channel stays one cell out of step
+     - each is a framing error, and the channel discards through the last of them
+   * - ``TURNAROUND`` when the next CPI's reference ``tlast`` comes before a CPI closes
+     - counted from the later ``tlast``
+     - counted from the CPI's own reference ``tlast`` at position 4,095
+   * - A new ``sns_iso_en`` request in ``OPEN``, or a falling waking level in ``WAKE``
+     - ``OPEN`` still opens the clamps; ``WAKE`` counts from its entry
+     - the sequencer returns to ``OFF`` with the clamps closed; the 32 cycles of reset count from the edge that
+       samples the later waking level
+   * - Readies and AXI4-Lite valids when ``rst_n`` falls
+     - low at the next ``clk`` or ``clk_axil`` edge, so a transfer could be taken into the reset
+     - low from the moment ``rst_n`` is asserted
+
+Changes in release 1.1
+----------------------
 
 Release 1.1 (tag ``v1.1``) was release 1.0's routed top with the turnaround ECO (*Niamey-SIC turnaround ECO*).
 Its partition, GDS and views were release 1.0's, and the top's outline, pins, pin order and the placement of every
