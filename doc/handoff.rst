@@ -387,7 +387,7 @@ machine, had written the same files. The partition's folder was byte for byte re
 as run 019's), and so was release 1.0's top, which the same run rebuilt on its way to the ECO. The top with the ECO
 is below, with the first 16 digits of each SHA-256. Against release 1.0's top, the GDS, netlist, SPEF, LEF and
 Liberty change with the ECO's cells and wires, and the UPF and the constraints are the same apart from the clock
-latencies written into the constraints. *Niamey-SIC integration*, section *Changes since release 1.0*, lists what
+latencies written into the constraints. *Niamey-SIC integration*, section *Changes in release 1.1*, lists what
 changed at the ports and registers, and the timing, power and drop before and after.
 
 .. list-table:: Hand-off files of the top in release 1.1, run 022
