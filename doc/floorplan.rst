@@ -450,7 +450,7 @@ chain crosses from a partition into the top, so none crosses rails.
 Level       Chains    Flops a chain
 ==========  ========  ==================================
 Partition   4         3,360 or 3,361
-Top         4         3,672
+Top         4         3,767 or 3,768
 ==========  ========  ==================================
 
 The chain order as stitched is written to ``scan_chains.tsv`` beside the placed database.

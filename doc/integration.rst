@@ -95,10 +95,10 @@ edge, both between the middles of the two rows (152.6 to 491.8 um).
      - 1
      - y 4.0, at the southwest corner
 
-The supply pins are straps on M9, the full height of the die, in run 019: 14 of ``VDD_SNS`` (1.6 um wide, from
-x = 18.4 um on a 50 um pitch), 29 of ``VDD`` (1.6 um wide, two in each 50 um column, at x = 3.2 and 24.2 um from
-the column's start, and one at 514.52 um) and 16 of ``VSS`` (1.6 um wide from x = 10.8 um on a 50 um pitch, with
-one more at 198.12 um and a 0.8 um strap at 665.96 um by the east edge). The block has no pads of its own. The
+The supply pins are straps on M9, 1.6 um wide and the full height of the die, given here by their centres in
+release 1.2: 14 of ``VDD_SNS`` (at 19.2 um from each 50 um column's start), 29 of ``VDD`` (at 11.6 and 25 um
+from each column's start, and one at 200.036 um) and 29 of ``VSS`` (at 4 and 46 um from each column's start, one
+more at 515.316 um and a 0.8 um strap at 666.356 um by the east edge). The block has no pads of its own. The
 package fixes the bump map on a 50 um grid from the die's origin: a supply bump at the centre of each grid square,
 ``VDD_SNS`` over a partition and ``VDD`` over the spine and the west column, and a ``VSS`` bump at each corner of the
 grid. A bump stands only where its 16 um pad lies on the die, and none stands over the channels, the edge strips or
