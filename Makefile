@@ -25,7 +25,7 @@ fingerprint = mkdir -p $(dir $(1)) && sha256sum $(2) | sha256sum > $(1).$$$$ && 
 
 .PHONY: all chan chan-synth chan-floorplan chan-global-place chan-constraints chan-equiv chan-place chan-timing \
 	chan-abstract top top-synth top-floorplan top-global-place top-constraints top-place top-timing images check \
-	check-chan check-top rtl-head clean-flow ci ci-model ci-bench ci-flow ci-equiv ci-early ci-floorplan FORCE
+	check-chan check-top rtl-head clean-flow ci ci-model ci-bench ci-unit ci-flow ci-equiv ci-early ci-floorplan FORCE
 
 all: chan top images check
 
@@ -216,7 +216,7 @@ CI := build/ci
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_JOBS ?= 8
 CI_STEP_SECONDS ?= 1800
-CI_STEPS := ci-model ci-bench bench ci-flow ci-equiv ci-early ci-floorplan
+CI_STEPS := ci-model ci-bench bench ci-unit ci-flow ci-equiv ci-early ci-floorplan
 
 ci:
 	@rm -rf $(CI) && mkdir -p $(CI); \
@@ -251,6 +251,11 @@ ci-bench:
 	wait $$chan || status=1; wait $$top || status=1; \
 	tail -n 8 $(CI)/signoff_chan.log $(CI)/signoff_top.log; \
 	exit $$status
+
+# The top's unit bench asserts that the registers behind the reset gates are clear at every
+# release of the core reset, on which the gates' false path rests.
+ci-unit:
+	$(SIMULATE) tb/unit/top/files.f niamey_top_tb $(CI)/unit_top.log 900
 
 # the partition from a clean build through global placement, held to its constraints
 ci-flow:

@@ -5,7 +5,10 @@ The block is verified by a self-checking top-level testbench (``tb/niamey_tb.sv`
 specification, and by unit benches of the partition (``tb/unit/chan``), the top (``tb/unit/top``) and the solver
 (``tb/unit/solver``), each against the reference model or its own computation. The top-level bench runs in two
 simulators, as described under *Simulators* below. The partition is tested where it stands, as ``dut.u_chan0`` to
-``dut.u_chan7``.
+``dut.u_chan7``. CI runs the top's unit bench (``make ci-unit``), which asserts at every release of the core reset
+that the ready, ``txref_tready`` and AXI4-Lite registers behind the reset gates are clear, because the constraints
+take the release's path to those ports as false. A copy whose AXI4-Lite address ready sets in reset fails that
+assertion at both of the bench's releases.
 
 Top-level testbench
 -------------------
