@@ -119,8 +119,8 @@ Turnaround monitor
    ``tlast`` at position 4,095, the only one that ends a CPI, and at a CPI's close starts a count for the CPI from
    the later of the reference's and the earliest member's. The reference's position is counted as it is taken.
    The reference's intake holds at most eight symbols that have not been issued, so its next ``tlast`` at
-   position 4,095 is taken at least 4,089 symbols after the close, and one count serves the reference. Two CPIs can be in flight, so it keeps
-   two counts for them.
+   position 4,095 is taken at least 4,089 symbols after the close, and one count serves the reference. Two CPIs
+   can be in flight, so it keeps two counts for them.
 
 Power sequencer and clamps
    The sequencer drives the clamp enable, the partitions' reset ``chan_rst_n`` and ``sns_iso_ack``. Every
@@ -271,8 +271,8 @@ Power sequence
 
 The clamps take the sequencer's request through a register beside each partition, so they close as ``CLAMP``
 begins and open one cycle after ``RUN`` begins. On entering ``DRAIN`` the join closes at once. Every channel
-leaves, its partial CPI is dropped and ``txref_tready`` falls. The closed CPIs are processed to their last residual, so the ack follows the request within
-about 12,300 cycles, after which the rail may drop. In ``OFF`` the top's lock-step state is held in reset. The
+leaves, its partial CPI is dropped and ``txref_tready`` falls. The closed CPIs are processed to their last
+residual, so the ack follows the request within about 12,300 cycles, after which the rail may drop. In ``OFF`` the top's lock-step state is held in reset. The
 recovery is started by levels, so a request that is acknowledged and then withdrawn while the rail stays up
 returns the block to ``RUN``. After recovery the channels rejoin at the next reference boundary, as after a
 framing error. A power sequence sets no status bit. While ``scan_en`` is high the clamp enable is forced low, and
