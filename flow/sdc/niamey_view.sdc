@@ -2,3 +2,8 @@
 # buffer into every arc of every corner.
 set skip_driving_cell 1
 source [file join [file dirname [info script]] niamey_func.sdc]
+
+# The release of the reset synchroniser is a false path to the gated readies and valids, which
+# a Liberty view cannot hold, so its clock arc is cut here. Its asynchronous clear still
+# reaches the ports.
+set_disable_timing -from CLK -to QN [get_cells {u_reset_sync/stages[1]*}]

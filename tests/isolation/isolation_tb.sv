@@ -14,8 +14,8 @@ module isolation_tb;
   int ack_limit = 20000;
 
   // the release's ID and its last register below LOAD0
-  logic [31:0] id_value = 32'h4E53_0100;
-  int last_address = 'h024;
+  logic [31:0] id_value = 32'h4E53_0101;
+  int last_address = 'h028;
 
   // 941 ps clock; inputs change 200 ps after the rising edge and outputs are sampled at the falling edge
   localparam realtime HALF = 0.4705ns;
@@ -161,7 +161,7 @@ module isolation_tb;
     else if (rresp_mid !== 2'b00) fail($sformatf("read of %03h: rresp %b", address, rresp_mid));
   endtask
 
-  // every register: ID to POWER (or to last_address), then LOAD0 to LOAD7
+  // every register: ID to last_address (TURNAROUND), then LOAD0 to LOAD7
   task automatic read_every_register(output logic [31:0] power);
     logic [31:0] data;
     for (int address = 'h000; address <= 'h05C; address += 4) begin
