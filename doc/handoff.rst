@@ -56,7 +56,11 @@ views are written from the routed database with its clock tree and extracted par
 its tree to the partition's own clock latency. Each corner is written in its own session, because with several
 corners loaded the fast view would get the slow corner's clock-to-output. The views are written with the
 functional constraints less the inputs' driving cell, which would otherwise add the slow library's buffer to
-every arc of every corner (``flow/sdc/niamey_chan_view.sdc`` and ``flow/sdc/niamey_view.sdc``).
+every arc of every corner (``flow/sdc/niamey_chan_view.sdc`` and ``flow/sdc/niamey_view.sdc``). The top's view
+constraints also cut the clock arc of the reset synchroniser's last stage. Its release is a false path to the gated
+readies and AXI4-Lite valids, which a Liberty model cannot hold, and left in it gave the five AXI4-Lite outputs an
+early clock-to-output 106 to 134 ps later than flat timing at FF. The synchroniser's asynchronous clear still
+reaches the ports, and the flat side of the check below reads the same constraints.
 
 The top's flow and its sign-off read the partition's LEF, timing views and GDS. The top's own LEF and timing views
 are written for chip integration, and ``make check-views`` holds them to the routed top, as the next section
