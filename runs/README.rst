@@ -279,3 +279,23 @@ or partitions. Overflow and DRC are empty until routing is run.
      - 0
      - 66,489 routed
      - 11,337 (routed)
+   * - `024 <024-release-1.2-development.rst>`_
+     - both
+     - the mended top laid out in full; top sign-off without DRC and function checks; drop from the package's bumps
+     - +5.8 (partition), +18.2 (top)
+     - 0
+     - +12.8 (partition), +8.6 (top)
+     -
+     - not run
+     - 51,725 (top, synthesized)
+     -
+   * - `025 <025-release-1.2-signoff.rst>`_
+     - both
+     - make signoff of release 1.2; both levels SIGNOFF OPEN on the partition's rtl item (a fault of the command); two own checks mended and run again on its build
+     - +5.8 (partition), +21.2 (top)
+     - 0
+     - +12.8 (partition), +8.6 (top)
+     -
+     - 0
+     - 60,597 / 64,791 routed
+     - 9,891 / 11,031 (routed)
