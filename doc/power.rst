@@ -256,8 +256,11 @@ pin channels, and the global routes overflowed on 6,734 tracks against 3,876 (ru
 At the top, the partitions take ``VDD_SNS`` and return ``VSS`` through a grid of their own: over each partition
 M7 and M8 carry those two nets alone, with an M7 strap of each every 2.5 um and the M8 bands beside their own net's
 pins (*Niamey-SIC floorplan and clocking*, section *Top power grid*; run 013). Run 010's grid, with one strap of
-each of the three nets every 12.5 um, read 3.58% and 3.46% there. In runs 017 and 019 every rail meets the top's
-share, the worst ``VDD`` and ``VSS`` points standing at clock buffers on the spine.
+each of the three nets every 12.5 um, read 3.58% and 3.46% there. The top is fed only at the package's bumps,
+and a ``VSS`` strap passes 4 um to each side of every ``VSS`` bump (run 024). Fed from the bumps on its east edge,
+the west column's ground read 4.36% at the spine before the strap at 46 um was added. In run 025 every rail meets
+the top's share, the worst ``VDD`` point at a clock buffer on the spine and the worst ``VSS`` point at a clock
+buffer in the west column.
 
 .. list-table:: The rails against the specification's limit, at 1.25 times peak
    :header-rows: 1
@@ -270,8 +273,8 @@ share, the worst ``VDD`` and ``VSS`` points standing at clock buffers on the spi
      - Result
    * - ``VDD``
      -
-     - 1.50%
-     - 1.50% (10.5 mV)
+     - 1.53%
+     - 1.53% (10.7 mV)
      - 3.0% (21.0 mV)
      - pass
    * - ``VDD_SNS``
@@ -282,14 +285,14 @@ share, the worst ``VDD`` and ``VSS`` points standing at clock buffers on the spi
      - pass
    * - ``VSS``
      - 0.70%
-     - 1.79%
-     - 2.49% (17.4 mV)
+     - 1.78%
+     - 2.48% (17.4 mV)
      - 3.0% (21.0 mV)
      - pass
 
 The specification names ``VDD`` and ``VDD_SNS``, and the sign-off command holds ``VSS`` to the same shares at both
 levels. The total adds each level's worst figure, as the shares do. ``VDD`` passes through no partition, so its
-total is the top's alone. The figures are those of run 019; in run 016 ``VSS`` missed by the partition's share
+total is the top's alone. The figures are those of run 025; in run 016 ``VSS`` missed by the partition's share
 (3.02%), at a grid SRAM's clock buffer past the last M5 strap.
 
 Drop maps
@@ -304,26 +307,26 @@ drop-maps CHAN_RUN="run NNN" TOP_RUN="run NNN"`` draws every rail of both levels
 
 .. image:: images/drop_niamey_chan_VDD.png
    :width: 240
-   :alt: static drop on the partition's VDD in run 019, worst at a register at a row end beside SRAM 2
+   :alt: static drop on the partition's VDD in run 025, worst at a register at a row end beside SRAM 2
 
 .. image:: images/drop_niamey_chan_VSS.png
    :width: 240
-   :alt: static drop on the partition's VSS in run 019, the same pattern as VDD, worst at the same register
+   :alt: static drop on the partition's VSS in run 025, the same pattern as VDD, worst at the same register
 
-The top's maps of run 019 follow. The ``VDD_SNS`` map shows each partition as its filled
+The top's maps of run 025 follow. The ``VDD_SNS`` map shows each partition as its filled
 outline, since the top's results hold one figure a partition.
 
 .. image:: images/drop_niamey_VDD.png
    :width: 320
-   :alt: static drop on the top's VDD in run 019, worst at a leaf buffer of the west register tree
+   :alt: static drop on the top's VDD in run 025, worst at a clock buffer of the strips' tree on the spine
 
 .. image:: images/drop_niamey_VDD_SNS.png
    :width: 320
-   :alt: static drop on the top's VDD_SNS in run 019, one figure a partition, worst at u_chan7
+   :alt: static drop on the top's VDD_SNS in run 025, one figure a partition, worst at u_chan7
 
 .. image:: images/drop_niamey_VSS.png
    :width: 320
-   :alt: static drop on the top's VSS in run 019, worst at a clock buffer of the strips' tree on the spine in column 1
+   :alt: static drop on the top's VSS in run 025, worst at a leaf clock buffer in the west column
 
 What the figures rest on
 ~~~~~~~~~~~~~~~~~~~~~~~~
