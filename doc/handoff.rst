@@ -444,6 +444,65 @@ changed at the ports and registers, and the timing, power and drop before and af
      - 3,607
      - ``bc1d8892c7b543d1``
 
+Release 1.2
+-----------
+
+The files of release 1.2 come from run 025, ``make signoff`` from a clean checkout of commit ``9a2e41d``, whose
+``handoff`` step ran ``make handoff``. The top's views were then written again on that build at commit ``3f77eb1``,
+whose view constraints cut the reset synchroniser's clock arc, and ``make check-views`` passed on them; the other
+files are the run's own. The partition's folder is byte for byte release 1.0's, all 16 files with the checksums of
+the release 1.0 table above. The top's folder, ``build/handoff/niamey/``, is below.
+
+.. list-table:: Hand-off files of the top in release 1.2, run 025
+   :header-rows: 1
+   :widths: 46 16 22
+
+   * - File
+     - Bytes
+     - SHA-256, first 16 digits
+   * - ``niamey/niamey.gds``
+     - 254,064,594
+     - ``a7844a748c3c0658``
+   * - ``niamey/niamey.lef``
+     - 577,677
+     - ``53876729e4953689``
+   * - ``niamey/niamey.upf``
+     - 5,772
+     - ``99bf4dcd006a7c45``
+   * - ``niamey/niamey.v``
+     - 13,626,613
+     - ``36f12f40c5b6b8a9``
+   * - ``niamey/niamey_SS.lib``
+     - 2,069,816
+     - ``3e5ad9653454b91c``
+   * - ``niamey/niamey_TT.lib``
+     - 2,082,011
+     - ``962f612ddea3c26c``
+   * - ``niamey/niamey_FF.lib``
+     - 2,053,715
+     - ``bbabd0d10cb9ccdc``
+   * - ``niamey/niamey_SS.spef``, ``niamey/niamey_TT.spef``, ``niamey/niamey_FF.spef``
+     - 115,712,984
+     - ``b581a4183b601feb``
+   * - ``niamey/niamey_func_SS.sdc``
+     - 6,640
+     - ``6e3a6b4cef3f4b56``
+   * - ``niamey/niamey_func_TT.sdc``
+     - 6,668
+     - ``049fa5e8cc1f58c1``
+   * - ``niamey/niamey_func_FF.sdc``
+     - 6,680
+     - ``814b3643384cc0f9``
+   * - ``niamey/niamey_scan_shift_SS.sdc``
+     - 3,608
+     - ``1f9d3e94681545f2``
+   * - ``niamey/niamey_scan_shift_TT.sdc``
+     - 3,607
+     - ``0a05ef43783c69d4``
+   * - ``niamey/niamey_scan_shift_FF.sdc``
+     - 3,628
+     - ``508a68c0b0099dfe``
+
 Sign-off
 --------
 
