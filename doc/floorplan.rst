@@ -225,7 +225,8 @@ beside the rows as well (without ``VDD`` on M8 there, the west column dropped 3.
 ``VDD`` in run 010). One ``VDD_SNS`` band along the spine joins the partitions' grids into
 one net. The east channel beside the rows holds the residual ports' buffers and has no bump.
 It is fed from the spine's ``VDD`` bumps through straps of its own on M7 and on M9. The grid
-builder adds a ``VSS`` strap on M9 in the first and the second channel.
+builder adds one more M9 strap in two of the channels between partitions, ``VDD`` at
+200.036 um in the first and ``VSS`` at 515.316 um in the third (run 025).
 
 Each partition has a grid of its own in the top, which carries ``VDD_SNS`` and ``VSS``
 alone, since no top cell stands over a partition:
