@@ -422,6 +422,7 @@ module niamey (
   logic [7:0]      sub_cpi;
   logic [12:0]     sub_position;
   logic            close_waiting;
+  logic [7:0]      take_end;
   logic            code_write_valid;
   logic [11:0]     code_write_cell;
   logic            code_write_bank;
@@ -457,6 +458,7 @@ module niamey (
     .stall_limit(stall_limit),
     .take_valid(take_valid),
     .take_last(take_last),
+    .take_end(take_end),
     .pending_valid(pending_valid),
     .pending_cpi(pending_cpi),
     .sub_valid(sub_valid),
@@ -575,7 +577,7 @@ module niamey (
     .rst_n(core_rst_n),
     .lockstep_rst(lockstep_rst),
     .axil_phase(axil_phase),
-    .take_last(take_last),
+    .take_end(take_end),
     .ref_take_valid(ref_take_valid),
     .ref_take_last(ref_take_last),
     .close_valid(close_valid),

@@ -4,8 +4,8 @@ module niamey_turnaround (
   input  logic        lockstep_rst,
   input  logic        axil_phase,
 
-  // port events, each one register after the port
-  input  logic [7:0]  take_last,
+  // port events, each one register after the port, and the join's framed tlast cells
+  input  logic [7:0]  take_end,
   input  logic        ref_take_valid,
   input  logic        ref_take_last,
   input  logic        close_valid,
@@ -30,9 +30,11 @@ module niamey_turnaround (
   endfunction
 
   // The start events come from registers across the die, so each is registered here before
-  // any logic reads it. Every tlast then reaches its age three cycles after its port transfer,
-  // so the age restarts at the cycles already gone by.
+  // any logic reads it. A reference tlast then reaches its age three cycles after its port
+  // transfer, and a channel's four, since the join decodes its position first, so each age
+  // restarts at the cycles already gone by.
   localparam logic [15:0] START = 16'd4;
+  localparam logic [15:0] CHAN_START = 16'd5;
   localparam logic [11:0] LAST_CELL = 12'd4095;
 
   logic [7:0] chan_last;
@@ -42,15 +44,16 @@ module niamey_turnaround (
   logic [7:0] close_seen_members;
 
   always_ff @(posedge clk) begin
-    chan_last          <= take_last;
+    chan_last          <= take_end;
     ref_taken          <= ref_take_valid;
     ref_taken_last     <= ref_take_last;
     close_seen_members <= close_members;
   end
 
-  // Only a reference tlast at position 4,095 ends a CPI, so only that one restarts the
-  // reference's age. A misplaced tlast can be taken before the CPI before it closes. The
-  // position follows the join's count at the issue, so lockstep_rst leaves it. One age is
+  // Only a tlast at position 4,095 ends a CPI, so only that one restarts an age. A misplaced
+  // tlast can be taken before the CPI before it closes, or on a channel before the scan has
+  // read the channel's age. The join decodes the channels' positions. The reference's position
+  // follows the join's count at the issue, so lockstep_rst leaves it. One reference age is
   // enough because the intake holds at most eight symbols not yet issued, so at a close the
   // next tlast at position 4,095 is still at least 4,089 symbols away.
   logic [11:0] ref_position;
@@ -79,13 +82,13 @@ module niamey_turnaround (
     end
   end
 
-  // cycles since each channel's last tlast and the reference's last tlast at position 4,095
+  // cycles since the last tlast at position 4,095 of each channel and of the reference
   logic [7:0][15:0] chan_age;
   logic [15:0]      ref_age;
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 8; c++) begin
-      chan_age[c] <= chan_last[c] ? START : step(chan_age[c]);
+      chan_age[c] <= chan_last[c] ? CHAN_START : step(chan_age[c]);
     end
     ref_age <= ref_last ? START : step(ref_age);
   end

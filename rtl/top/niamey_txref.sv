@@ -20,6 +20,7 @@ module niamey_txref (
   // take reports
   input  logic [7:0]        take_valid,
   input  logic [7:0]        take_last,
+  output logic [7:0]        take_end,
 
   // unfinished CPIs, for the interlocks
   input  logic [2:0]        pending_valid,
@@ -291,6 +292,7 @@ module niamey_txref (
   logic [7:0] cell_head_last;
   logic [7:0] cell_head_error;
   logic [7:0] take_error;
+  logic [7:0] take_cpi_last;
   logic [7:0] stalling;
   logic [7:0] timeout;
   logic       members_ready;
@@ -304,6 +306,7 @@ module niamey_txref (
       cell_head_last[c]  = shadow_last[c][shadow_read[c]];
       cell_head_error[c] = shadow_error[c][shadow_read[c]];
       take_error[c]      = take_valid[c] && take_framed[c] && (take_last[c] != (take_position[c] == LAST_CELL));
+      take_cpi_last[c]   = take_valid[c] && take_framed[c] && take_last[c] && (take_position[c] == LAST_CELL);
     end
   end
 
@@ -561,12 +564,14 @@ module niamey_txref (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       framing_event     <= '0;
+      take_end          <= '0;
       ref_framing_event <= 1'b0;
       stall_event       <= '0;
       hold_event        <= 1'b0;
       write_hold_event  <= 1'b0;
     end else begin
       framing_event     <= take_error & ~{8{lockstep_rst}};
+      take_end          <= take_cpi_last & ~{8{lockstep_rst}};
       ref_framing_event <= issue && ref_error;
       stall_event       <= timeout & ~{8{lockstep_rst}};
       hold_event        <= held && !held_last;
