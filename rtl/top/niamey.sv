@@ -421,7 +421,7 @@ module niamey (
   logic            sub_valid;
   logic [7:0]      sub_cpi;
   logic [12:0]     sub_position;
-  logic            close_waiting;
+  logic            close_waiting_next;
   logic [7:0]      take_end;
   logic            code_write_valid;
   logic [11:0]     code_write_cell;
@@ -464,7 +464,7 @@ module niamey (
     .sub_valid(sub_valid),
     .sub_cpi(sub_cpi),
     .sub_position(sub_position),
-    .close_waiting(close_waiting),
+    .close_waiting_next(close_waiting_next),
     .code_write_valid(code_write_valid),
     .code_write_cell(code_write_cell),
     .code_write_bank(code_write_bank),
@@ -563,7 +563,7 @@ module niamey (
     .pending_cpi(pending_cpi),
     .sub_valid(sub_valid),
     .sub_cpi(sub_cpi),
-    .close_waiting(close_waiting),
+    .close_waiting_next(close_waiting_next),
     .idle(drain_idle),
     .cpi_in_event(cpi_in_event),
     .cpi_out_event(cpi_out_event),

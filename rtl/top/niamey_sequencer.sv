@@ -52,7 +52,7 @@ module niamey_sequencer (
   output logic [2:0][7:0]  pending_cpi,
   output logic             sub_valid,
   output logic [7:0]       sub_cpi,
-  output logic             close_waiting,
+  output logic             close_waiting_next,
   output logic             idle,
 
   // events
@@ -152,45 +152,64 @@ module niamey_sequencer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || lockstep_rst) begin
-      queue_valid <= '0;
-      queue_seen  <= '0;
-    end else begin
-      queue_seen[0] <= queue_seen[0] | closed_to_first;
-      queue_seen[1] <= queue_seen[1] | closed_to_second;
-      if (queue_pop) begin
-        queue_valid[0] <= queue_valid[1];
-        queue_seen[0]  <= queue_seen[1] | closed_to_second;
-        queue_valid[1] <= 1'b0;
-        queue_seen[1]  <= '0;
-      end
-      if (close_valid) begin
-        if (queue_pop ? !queue_valid[1] : !queue_valid[0]) begin
-          queue_valid[0] <= 1'b1;
-          queue_seen[0]  <= '0;
-        end else begin
-          queue_valid[1] <= 1'b1;
-          queue_seen[1]  <= '0;
-        end
+  // queue and statistics start, next state
+  logic [1:0]      queue_valid_next;
+  logic [1:0][7:0] queue_cpi_next;
+  logic [1:0][7:0] queue_members_next;
+  logic [1:0][7:0] queue_seen_next;
+  logic [1:0]      queue_closed_next;
+  logic            p_valid_next;
+  logic            stats_begin_next;
+
+  always_comb begin
+    queue_valid_next      = queue_valid;
+    queue_cpi_next        = queue_cpi;
+    queue_members_next    = queue_members;
+    queue_seen_next[0]    = queue_seen[0] | closed_to_first;
+    queue_seen_next[1]    = queue_seen[1] | closed_to_second;
+    if (queue_pop) begin
+      queue_valid_next      = {1'b0, queue_valid[1]};
+      queue_cpi_next[0]     = queue_cpi[1];
+      queue_members_next[0] = queue_members[1];
+      queue_seen_next[0]    = queue_seen[1] | closed_to_second;
+      queue_seen_next[1]    = '0;
+    end
+    if (close_valid) begin
+      if (queue_pop ? !queue_valid[1] : !queue_valid[0]) begin
+        queue_valid_next[0]   = 1'b1;
+        queue_cpi_next[0]     = close_cpi;
+        queue_members_next[0] = close_members;
+        queue_seen_next[0]    = '0;
+      end else begin
+        queue_valid_next[1]   = 1'b1;
+        queue_cpi_next[1]     = close_cpi;
+        queue_members_next[1] = close_members;
+        queue_seen_next[1]    = '0;
       end
     end
+    if (!rst_n || lockstep_rst) begin
+      queue_valid_next = '0;
+      queue_seen_next  = '0;
+    end
+
+    for (int k = 0; k < 2; k++) begin
+      queue_closed_next[k] = queue_valid_next[k]
+                             && ((queue_seen_next[k] & queue_members_next[k]) == queue_members_next[k]);
+    end
+
+    if (!rst_n || lockstep_rst || move_to_sub) begin
+      p_valid_next = 1'b0;
+    end else begin
+      p_valid_next = p_valid || stats_begin;
+    end
+    stats_begin_next = queue_closed_next[0] && !p_valid_next;
   end
 
   always_ff @(posedge clk) begin
-    if (queue_pop) begin
-      queue_cpi[0]     <= queue_cpi[1];
-      queue_members[0] <= queue_members[1];
-    end
-    if (close_valid) begin
-      if ((queue_pop ? !queue_valid[1] : !queue_valid[0])) begin
-        queue_cpi[0]     <= close_cpi;
-        queue_members[0] <= close_members;
-      end else begin
-        queue_cpi[1]     <= close_cpi;
-        queue_members[1] <= close_members;
-      end
-    end
+    queue_valid   <= queue_valid_next;
+    queue_seen    <= queue_seen_next;
+    queue_cpi     <= queue_cpi_next;
+    queue_members <= queue_members_next;
   end
 
   // statistics schedule, solves, builds
@@ -349,7 +368,12 @@ module niamey_sequencer (
   // interlock view
   assign pending_valid = {p_valid, queue_valid[1], queue_valid[0]};
   assign pending_cpi   = {p_cpi, queue_cpi[1], queue_cpi[0]};
-  assign close_waiting = queue_closed[0] || queue_closed[1] || (queue_valid == 2'b11);
+
+  // The join registers the cell-0 hold, so it gets the hold's next value: a CPI closed whose
+  // statistics do not start in that cycle, or a full queue. The statistics start in the cycle
+  // in which they pop their CPI, and that cycle holds nothing.
+  assign close_waiting_next = (queue_closed_next[0] && !stats_begin_next) || queue_closed_next[1]
+                              || ((queue_valid_next == 2'b11) && !stats_begin_next);
   assign idle          = (queue_valid == '0) && !p_valid && !sub_valid;
 
   // events

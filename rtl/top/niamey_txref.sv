@@ -28,7 +28,7 @@ module niamey_txref (
   input  logic              sub_valid,
   input  logic [7:0]        sub_cpi,
   input  logic [12:0]       sub_position,
-  input  logic              close_waiting,
+  input  logic              close_waiting_next,
 
   // power store writes
   output logic              code_write_valid,
@@ -346,7 +346,7 @@ module niamey_txref (
       close_hold       <= 1'b0;
     end else begin
       subtraction_hold <= subtraction_hold_next;
-      close_hold       <= close_waiting;
+      close_hold       <= close_waiting_next;
     end
   end
 
