@@ -115,12 +115,13 @@ Register file
 Turnaround monitor
    Added in release 1.1. It watches the stream ports and the closes, counts each CPI's turnaround by the rule in
    *Niamey-SIC interface* (section *Turnaround register*), and gives the register file the last and the largest
-   figure. It counts the cycles since each channel's last ``tlast`` transfer and since the reference's last
-   ``tlast`` at position 4,095, the only one that ends a CPI, and at a CPI's close starts a count for the CPI from
-   the later of the reference's and the earliest member's. The reference's position is counted as it is taken.
-   The reference's intake holds at most eight symbols that have not been issued, so its next ``tlast`` at
-   position 4,095 is taken at least 4,089 symbols after the close, and one count serves the reference. Two CPIs
-   can be in flight, so it keeps two counts for them.
+   figure. It counts the cycles since the last ``tlast`` at position 4,095, the only one that ends a CPI, of each
+   channel and of the reference, and at a CPI's close starts a count for the CPI from the later of the
+   reference's and the earliest member's. Positions are counted as the cells and symbols are taken, and a
+   ``tlast`` elsewhere, such as a one-cell CPI taken just after the close, leaves the count. The reference's
+   intake holds at most eight symbols that have not been issued, so its next ``tlast`` at position 4,095 is taken
+   at least 4,089 symbols after the close, and one count serves the reference. A channel's next one is 4,096
+   cells away. Two CPIs can be in flight, so it keeps two counts for them.
 
 Power sequencer and clamps
    The sequencer drives the clamp enable, the partitions' reset ``chan_rst_n`` and ``sns_iso_ack``. Every
@@ -167,7 +168,9 @@ interlocks. They remain as backstops, and each hold is counted in ``OVERRUN`` wi
 
 - cell i of reference CPI m is not issued while CPI m-2 is not fully subtracted and its subtraction has not passed
   cell i + 16;
-- cell 0 of CPI m+1 is not issued while CPI m is closed but its statistics have not started.
+- cell 0 of CPI m+1 is not issued while every member of CPI m has reported its close but CPI m's statistics have
+  not started, or while CPI m and CPI m-1 both wait for their statistics. The statistics start in the cycle in
+  which the sequencer takes the CPI, and from that cycle on cell 0 is not held for it.
 
 Peak activity
 ~~~~~~~~~~~~~
