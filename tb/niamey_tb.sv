@@ -871,7 +871,7 @@ module niamey_tb;
   // turnaround from the port events
 
   longint tlast_latest [STREAMS];
-  int reference_position;
+  int stream_position [STREAMS];
   bit burst_open [CHANNELS];
   longint start_own [CHANNELS];
   longint start_reference [CHANNELS];
@@ -901,9 +901,10 @@ module niamey_tb;
     string members;
 
     if (!rst_n) begin
-      for (int s = 0; s < STREAMS; s++)
+      for (int s = 0; s < STREAMS; s++) begin
         tlast_latest[s] = -1;
-      reference_position = 0;
+        stream_position[s] = 0;
+      end
       for (int c = 0; c < CHANNELS; c++)
         burst_open[c] = 1'b0;
       turnaround_model = '0;
@@ -924,8 +925,10 @@ module niamey_tb;
         figure_pending = -1;
       end
 
-      // A member's tlast of the CPI is taken as its latest one before its burst starts. Its next tlast
-      // comes about 8,180 cycles after the close at the join's rate, later than any burst here starts.
+      // A member's tlast of the CPI is its latest at position 4,095 before its burst starts. A misplaced
+      // tlast can follow it within a few cycles, but one taken before the close makes the channel leave,
+      // and one taken after it belongs to the next CPI. The next tlast at position 4,095 comes about
+      // 8,180 cycles after the close at the join's rate, later than any burst here starts.
       earliest = -1;
       reference = -1;
       members = "";
@@ -970,16 +973,23 @@ module niamey_tb;
         end
       end
 
-      for (int c = 0; c < CHANNELS; c++)
-        if (cell_tvalid[c] === 1'b1 && cell_tready[c] === 1'b1 && cell_tlast[c] === 1'b1)
-          tlast_latest[c] = cycle;
-
-      // Only a reference tlast at position 4,095 ends a CPI. Any other is a framing error, and the
-      // CPI that it ends is dropped.
-      if (txref_tvalid === 1'b1 && txref_tready === 1'b1) begin
-        if (txref_tlast === 1'b1 && reference_position == CELLS - 1)
-          tlast_latest[REFERENCE] = cycle;
-        reference_position = txref_tlast === 1'b1 ? 0 : reference_position + 1;
+      // Only a tlast at position 4,095 ends a CPI. Any other is a framing error, and the CPI that it
+      // ends is dropped.
+      for (int s = 0; s < STREAMS; s++) begin
+        bit taken;
+        bit last;
+        if (s == REFERENCE) begin
+          taken = txref_tvalid === 1'b1 && txref_tready === 1'b1;
+          last = txref_tlast === 1'b1;
+        end else begin
+          taken = cell_tvalid[s] === 1'b1 && cell_tready[s] === 1'b1;
+          last = cell_tlast[s] === 1'b1;
+        end
+        if (taken) begin
+          if (last && stream_position[s] == CELLS - 1)
+            tlast_latest[s] = cycle;
+          stream_position[s] = last ? 0 : stream_position[s] + 1;
+        end
       end
     end
   end
