@@ -330,6 +330,7 @@ module niamey_tb;
   int src_fault_kind [STREAMS][16];
   int src_fault_at [STREAMS][16];
   bit src_hold [STREAMS];
+  bit src_paced [STREAMS];
   int src_hold_seq [STREAMS];
   int src_hold_index [STREAMS];
   logic src_valid [STREAMS];
@@ -416,11 +417,14 @@ module niamey_tb;
       src_fault_at[s][i] = -1;
     end
     src_hold[s] = 1'b0;
+    src_paced[s] = 1'b0;
     first_count[s] = 0;
     last_count[s] = 0;
   endtask
 
   // streams change only at the rising edge, from the handshakes seen at the falling edge
+  // a paced source keeps earning credit while it is held, so it catches up afterwards at up to a
+  // cell a cycle
   always @(posedge clk) begin
     for (int s = 0; s < STREAMS; s++) begin
       if (fire_mid[s]) begin
@@ -429,7 +433,7 @@ module niamey_tb;
         src_valid[s] = 1'b0;
       end
 
-      if (src_run[s] && src_has_data(s) && !src_at_hold(s)) begin
+      if (src_run[s] && src_has_data(s) && (src_paced[s] || !src_at_hold(s))) begin
         src_phase[s]++;
         if (src_phase[s] >= src_period[s]) begin
           src_phase[s] = 0;

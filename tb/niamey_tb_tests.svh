@@ -1750,4 +1750,107 @@
     check_reg(STATUS, 32'h0000_0100, '1, "STATUS at the end of the late run");
     check_reg(OVERRUN, 32'h0, '1, "OVERRUN at the end of the late run");
     check_counters(4, "late");
+    late_single_after_close();
+  endtask
+
+  // A member's misplaced tlast taken just after the close. Channels 0 to 6 pause for PAUSE_CYCLES
+  // before their last four cells of CPI 0 while channel 7 goes on, so channel 7's tlast is the
+  // earliest member's and follows the reference's. Channel 7's next CPI is a single cell with tlast,
+  // offered SINGLE_DELAY cycles after the others resume, which is after CPI 0 closes. Channel 7 stays a
+  // member of CPI 0, and CPI 0 must start at its tlast of CPI 0, not at the single cell's.
+  //
+  // The single cell is found while the reference waits at its boundary of CPI 1 for channel 7, and the
+  // specification leaves open whether the channel rejoins at that boundary or the next. CPIs 1 and 2
+  // carry the same data, so either is accepted.
+
+  localparam int SINGLE_CHANNEL = 7;
+  localparam int PAUSE_CELL = CELLS - 4;
+  localparam int PAUSE_CYCLES = 30;
+  localparam int SINGLE_DELAY = 12;
+
+  task automatic late_single_after_close();
+    int items [] = '{0, 1, 1};
+    longint resumed;
+    longint others_first;
+    longint others_last;
+    longint figure;
+
+    reset_and_wake();
+    configure(8'hFF);
+    start_sources(3);
+    for (int s = 0; s < STREAMS; s++) begin
+      src_items[s] = 0;
+      foreach (items[i])
+        src_push(s, items[i] % case_cpis);
+    end
+    src_push(SINGLE_CHANNEL, 1 % case_cpis);
+    src_fault_kind[SINGLE_CHANNEL][1] = FAULT_CUT;
+    src_fault_at[SINGLE_CHANNEL][1] = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      src_paced[c] = 1'b1;
+      src_hold_seq[c] = c == SINGLE_CHANNEL ? 1 : 0;
+      src_hold_index[c] = c == SINGLE_CHANNEL ? 0 : PAUSE_CELL;
+      src_hold[c] = 1'b1;
+    end
+    expect_all(0);
+    expect_all(1 % case_cpis);
+    expect_all(1 % case_cpis, ~(8'(1) << SINGLE_CHANNEL));
+
+    // the pause, then the single cell
+    gate_reference(0, 8'hFF);
+    for (int c = 0; c < CHANNELS; c++)
+      if (c != SINGLE_CHANNEL)
+        wait_taken(c, 0, PAUSE_CELL - 1, 20000, "a channel's last cell before its pause");
+    after_edge(cycle + PAUSE_CYCLES, 300);
+    resumed = cycle + 1;
+    for (int c = 0; c < CHANNELS; c++)
+      if (c != SINGLE_CHANNEL)
+        src_hold[c] = 1'b0;
+    after_edge(resumed + SINGLE_DELAY - 1, 300);
+    src_hold[SINGLE_CHANNEL] = 1'b0;
+    wait_taken(SINGLE_CHANNEL, 1, 0, 1000, "channel 7's single cell");
+
+    others_first = -1;
+    others_last = -1;
+    for (int c = 0; c < CHANNELS; c++)
+      if (c != SINGLE_CHANNEL && last_count[c] > 0) begin
+        if (others_first < 0 || last_in[c][0] < others_first)
+          others_first = last_in[c][0];
+        others_last = max2(others_last, last_in[c][0]);
+      end
+    if (others_first < 0 || last_count[SINGLE_CHANNEL] != 2 || last_count[REFERENCE] < 1)
+      fail("late: a tlast of CPI 0 or channel 7's single cell is missing");
+    else if (!(last_in[REFERENCE][0] < last_in[SINGLE_CHANNEL][0] && last_in[SINGLE_CHANNEL][0] < others_first
+               && others_last < last_in[SINGLE_CHANNEL][1]))
+      fail($sformatf("late: tlast of CPI 0 at cycle %0d on the reference, %0d on channel 7, %0d to %0d on the others, and channel 7's single cell at %0d, not in that order",
+                     last_in[REFERENCE][0], last_in[SINGLE_CHANNEL][0], others_first, others_last,
+                     last_in[SINGLE_CHANNEL][1]));
+    else
+      note($sformatf("tlast of CPI 0 at cycle %0d on the reference, %0d on channel 7, %0d to %0d on the others after they resumed at %0d; channel 7's single cell at %0d",
+                     last_in[REFERENCE][0], last_in[SINGLE_CHANNEL][0], others_first, others_last, resumed,
+                     last_in[SINGLE_CHANNEL][1]));
+
+    check_figures(1, "after CPI 0, whose earliest member tlast is channel 7's before its single cell");
+    if (burst_count[SINGLE_CHANNEL] > 0 && last_count[SINGLE_CHANNEL] > 0) begin
+      figure = burst_last[SINGLE_CHANNEL][0] - last_in[SINGLE_CHANNEL][0];
+      if (turnaround_model[15:0] != 16'(figure))
+        fail($sformatf("late: CPI 0 gives %0d cycles, not the %0d from channel 7's tlast of CPI 0",
+                       turnaround_model[15:0], figure));
+    end
+
+    // channel 7 rejoins at CPI 1 or CPI 2
+    while (burst_count[0] < 2 && cycle < others_last + 3 * 8192)
+      @(posedge clk);
+    if (burst_count[SINGLE_CHANNEL] == 2) begin
+      expect_cpi(SINGLE_CHANNEL, 1 % case_cpis);
+      note("channel 7 rejoins at CPI 1");
+    end else begin
+      note("channel 7 rejoins at CPI 2");
+    end
+    check_figures(2, "after CPI 1, without channel 7 or with it rejoined");
+    wait_outputs(8192 + 16000, "late, a single cell after the close");
+    check_figures(3, "after CPI 2 of the run with a single cell after the close");
+    check_reg(STATUS, 32'h0000_0080, '1, "STATUS after channel 7's single cell");
+    check_reg(OVERRUN, 32'h0, '1, "OVERRUN after channel 7's single cell");
+    check_counters(3, "late, a single cell after the close");
   endtask
