@@ -1566,6 +1566,76 @@
     check_pivots(expected_pivots(0, 3), "fast sources");
     check_counters(3, "fast sources");
     check_figures(3, "fast sources");
+    fast_boundary_waits();
+  endtask
+
+  // Channels that wait at every boundary. Each channel stops after its tlast, every channel offers
+  // cell 0 of the next CPI a set number of cycles after the last channel's tlast, and they then catch
+  // up at up to a cell a cycle while the reference runs on. The wait steps through WAIT_FIRST to
+  // WAIT_LAST, one value a boundary, so that some cell 0 reaches the join just as the statistics of
+  // the CPI before it start. The traffic is legal, so no hold may be counted in OVERRUN.
+
+  localparam int WAIT_FIRST = 20;
+  localparam int WAIT_LAST = 28;
+
+  task automatic fast_boundary_waits();
+    int cpis;
+    int delay;
+    longint tlast_at;
+    longint taken_at;
+    logic [31:0] overrun;
+    logic [31:0] previous;
+
+    cpis = WAIT_LAST - WAIT_FIRST + 2;
+    reset_and_wake();
+    configure(8'hFF);
+    start_sources(cpis);
+    for (int c = 0; c < CHANNELS; c++)
+      src_paced[c] = 1'b1;
+    for (int i = 0; i < cpis; i++)
+      expect_all(i % case_cpis);
+    gate_reference(0, 8'hFF);
+
+    previous = '0;
+    for (int m = 0; m + 1 < cpis; m++) begin
+      delay = WAIT_FIRST + m;
+      for (int c = 0; c < CHANNELS; c++) begin
+        wait_taken(c, m, 0, 20000, "a channel's cell 0 before its next boundary");
+        src_hold_seq[c] = m + 1;
+        src_hold_index[c] = 0;
+        src_hold[c] = 1'b1;
+      end
+
+      // cell 0 offered delay cycles after the last tlast
+      tlast_at = -1;
+      for (int c = 0; c < CHANNELS; c++) begin
+        wait_item_end(c, m + 1, 20000, "boundary waits");
+        tlast_at = max2(tlast_at, last_in[c][m]);
+      end
+      after_edge(tlast_at + delay - 1, 300);
+      for (int c = 0; c < CHANNELS; c++)
+        src_hold[c] = 1'b0;
+
+      taken_at = -1;
+      for (int c = 0; c < CHANNELS; c++) begin
+        wait_taken(c, m + 1, 0, 1000, "a channel's cell 0 after its wait");
+        taken_at = max2(taken_at, first_in[c][m + 1]);
+      end
+      wait_cycles(200);
+      axil_read(OVERRUN, overrun);
+      note($sformatf("last tlast of CPI %0d at cycle %0d, cell 0 of CPI %0d offered %0d cycles later and taken on every channel by %0d, OVERRUN %08h",
+                     m, tlast_at, m + 1, delay, taken_at, overrun));
+      if (overrun !== previous)
+        fail($sformatf("OVERRUN reads %08h after the channels offered cell 0 of CPI %0d %0d cycles after the last tlast of CPI %0d, and %08h before",
+                       overrun, m + 1, delay, m, previous));
+      previous = overrun;
+    end
+
+    wait_outputs(8192 + 16000, "boundary waits");
+    check_idle_status("boundary waits");
+    check_pivots(expected_pivots(0, cpis), "boundary waits");
+    check_counters(cpis, "boundary waits");
+    check_figures(cpis, "boundary waits");
   endtask
 
   // failed pivots
