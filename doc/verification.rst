@@ -21,6 +21,8 @@ rising edges of ``clk_axil``.
 
 Each channel source offers one cell every two cycles (one a cycle in the rate run) with a backlog of up to 16
 cells, and the reference is held before chosen CPIs until the channels in question have handed over their cell 0.
+A source can also be held at a chosen cell. A paced source keeps earning its backlog while held, so it catches up
+at up to a cell a cycle once released.
 The monitors compare every residual (``tdata``, ``tuser`` and ``tlast``) with ``res<c>.hex`` for the CPIs that a
 test expects on each channel, in order. Where the specification allows two outcomes, the test lists the first as
 optional and accepts either.
@@ -85,7 +87,12 @@ Runs
    * - ``+test=reference``
      - ``tlast`` early, late and missing on the reference, and the CPI after
    * - ``+test=fast``
-     - sources offering a cell every cycle: the accepted rate, the CPI spacing, the status and every residual
+     - sources offering a cell every cycle: the accepted rate, the CPI spacing, the status and every residual;
+       then, after a reset, ten CPIs at one cell every two cycles in which the channels stop after each
+       ``tlast`` and offer cell 0 of the next CPI 20 to 28 cycles (one value a boundary) after the last
+       channel's ``tlast``, catching up at a cell a cycle while the reference runs on. One of these waits
+       brings cell 0 to the join as the statistics of the CPI before it start. The traffic is legal, so
+       ``OVERRUN``, read after every boundary and at the end, must stay 0
    * - ``+test=pivot``
      - the ``qpsk`` and ``excluded`` cases: failed pivots, ``PIVOT_STATUS`` and its clear, and the channels that
        solve
@@ -113,7 +120,7 @@ simulator exits 0 within 600 s and the log holds ``BENCH PASS`` and no ``error:`
 reach the bench unread, so the reset runs start from X in this simulator. Afterwards the target runs the workload
 on a copy of its case with one expected residual changed (channel 0, CPI 0, cell 999), which must fail as listed
 under *Bad inputs* in *Niamey-SIC checks beside sign-off*. CI runs ``make bench`` after the sign-off checks. At
-three threads (``FLOW_THREADS=3``) the twelve runs and the bad input took 41 s. The sign-off command's bench check
+three threads (``FLOW_THREADS=3``) the twelve runs and the bad input took 32 s. The sign-off command's bench check
 took 46 s in Verilator for the twelve runs, on a loaded machine. The simulator's command line is kept in ``tools/``.
 
 Figures
@@ -131,10 +138,13 @@ Turnaround register
 
 The bench checks ``TURNAROUND`` in the runs listed below, and it counts every figure itself, by the rule in
 *Niamey-SIC interface* (section *Turnaround register*), from the port events that it already records. The members of
-a CPI are the channels whose bursts end in its end event. For each member the CPI's ``tlast`` is taken as the latest
-``tlast`` transfer before the bursts start, and for the reference as the latest ``tlast`` at position 4,095, because
-any other ends no CPI. That holds because the bursts start about 7,400 cycles after the close and a stream's next
-``tlast`` at position 4,095 comes at least about 8,180 cycles after it, at the join's rate.
+a CPI are the channels whose bursts end in its end event. For each member and for the reference, the CPI's
+``tlast`` is taken as the stream's latest ``tlast`` at position 4,095 before the bursts start, because any other
+ends no CPI. The position is counted from the stream's own transfers and restarts after every ``tlast``. A
+misplaced ``tlast`` can follow a member's within a few cycles, but taken before the close it makes the channel
+leave, and taken after it, it belongs to the next CPI. The rule holds because the bursts start about 7,400 cycles
+after the close and a stream's next ``tlast`` at position 4,095 comes at least about 8,180 cycles after it, at the
+join's rate.
 
 From these figures the bench predicts the register: the figure is held from the second cycle after the end event,
 ``LARGEST`` keeps the running maximum and ``rst_n`` clears both. A read is taken to return the register as it
@@ -175,7 +185,13 @@ figure or 0, the next read settles which, and every later read must agree with i
        (11,485 cycles; 11,788 from the first member); in CPI 3 channel 3 holds its ``tlast`` cell for 70,000
        cycles, so both fields read 0xFFFF; CPI 4 gives 11,481 cycles below the saturated ``LARGEST``, and a write
        then clears it. The run fails unless the reference's ``tlast`` of CPI 1 followed the members' of CPI 0,
-       the reference's ``tlast`` came last in CPI 2 and CPI 3's figure saturated.
+       the reference's ``tlast`` came last in CPI 2 and CPI 3's figure saturated. After a reset, channels 0 to 6
+       pause for 30 cycles before their last four cells of CPI 0 while channel 7 goes on, so channel 7's
+       ``tlast`` is the earliest member's and follows the reference's. Channel 7's next CPI is a single cell,
+       offered 12 cycles after the others resume and taken after the close, so the channel stays a member of
+       CPI 0. CPI 0 must count from channel 7's ``tlast`` of CPI 0 (11,504 cycles), and ``STATUS`` reads 0x80.
+       Because the single cell is found while the reference waits at its boundary of CPI 1, channel 7 may rejoin
+       at CPI 1 or CPI 2, which carry the same data. The run fails unless the ``tlast`` cells came in that order.
 
 The sweep in the registers run places one trial on each CPI's update edge, taken as the bursts start 4,095 cycles
 before their end. Reads go where that edge is a ``clk_axil`` edge and the figure is a new maximum, so that a mix
