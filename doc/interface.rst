@@ -251,8 +251,8 @@ the end event minus that of the start event.
 - The end event is the cycle in which the CPI's last residual is presented (``res_out<c>_tvalid`` and
   ``res_out<c>_tlast`` high). The bursts of all member channels start in the same cycle, so they end together.
 - The start event is the later of two transfers: the reference's ``tlast`` symbol of the CPI, and the earliest
-  ``tlast`` cell among the CPI's member channels. A member's ``tlast`` cell of the CPI is its last ``tlast``
-  transfer before the CPI closes.
+  ``tlast`` cell among the CPI's member channels. Each is the transfer at position 4,095 that ends the CPI on
+  its stream. A misplaced ``tlast`` that is taken later, even in the cycles after the close, does not replace it.
 
 This is the largest figure, over the member channels, of the time from the later of the channel's own last cell
 and the reference's last symbol to the channel's last residual, which is how the workload counts
