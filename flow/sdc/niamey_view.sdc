@@ -6,4 +6,5 @@ source [file join [file dirname [info script]] niamey_func.sdc]
 # The release of the reset synchroniser is a false path to the gated readies and valids, which
 # a Liberty view cannot hold, so its clock arc is cut here. Its asynchronous clear still
 # reaches the ports.
-set_disable_timing -from CLK -to QN [get_cells {u_reset_sync/stages[1]*}]
+# The flop is found by its clock pin, since synthesis names its tie cells after it.
+set_disable_timing -from CLK -to QN [get_cells -of_objects [get_pins {u_reset_sync/stages[1]*/CLK}]]
