@@ -102,8 +102,11 @@ set_false_path -hold -to [get_ports sns_iso_ack]
 # through the reset synchroniser's asynchronous clear. Its one clocked change is the release,
 # and by then the synchronous reset has cleared every register behind these gates, because
 # rst_n is held for at least 16 cycles and each register clears within two. The release
-# therefore never changes these ports, and its path from the synchroniser is false. The top's
-# unit bench asserts at every release that the registers behind the gates are clear.
+# therefore never changes these ports, and its path from the synchroniser is false. The same
+# gated readies make the transfers that each partition sees on cell_tvalid, so the path through
+# those pins is false for the same reason. The top's unit bench asserts at every release that
+# the registers behind the gates are clear.
 set reset_gated_outputs [get_ports {cell_in*_tready txref_tready s_axil_awready s_axil_wready s_axil_arready
     s_axil_bvalid s_axil_rvalid}]
 set_false_path -from [get_cells {u_reset_sync/stages*}] -to $reset_gated_outputs
+set_false_path -from [get_cells {u_reset_sync/stages*}] -through [get_pins {u_chan*/cell_tvalid}]
