@@ -536,9 +536,10 @@ at the clamps were these crossing wires too. Repair itself stopped after five se
 ``scan_en`` to ``scan_out[14]`` at −524 ps, which left 532 of the 573 failing endpoints in
 the solver unrepaired. The AXI4-Lite readies and valids were gated by the core reset launched on
 ``clk``, which left 94 ps before the 847 ps ``clk_axil`` output budget (−49 ps). The gate stays,
-so that they fall with ``rst_n``, and the path from the reset synchroniser to these ports and
-to every ``tready`` is false in the functional constraints, because the reset's release finds
-every register behind the gates already cleared.
+so that they fall with ``rst_n``, and the path from the reset synchroniser to these ports, to
+every ``tready`` and through each partition's ``cell_tvalid``, which the gated ``tready`` makes,
+is false in the functional constraints, because the reset's release finds every register behind
+the gates already cleared.
 
 The remaining near paths are in the solver and are set by logic, not wire. The worst runs
 from ``u_solver/u_mac/w_re_n[1][10]`` to ``u_solver/u_mac/g_half[1].u_re_re/high_part_n[25]``
