@@ -53,8 +53,40 @@ for {set round 0} {$round < 5} {incr round} {
     incr swapped [dict size $changes]
     puts "eco: round $round swapped [dict size $changes] cells to SLVT"
 }
-foreach inst [get_cells port_*] { set_dont_touch $inst }
 puts "eco: $swapped cells swapped"
+
+# A port's own buffer stays where it is, but on a path that still fails it takes the SLVT
+# buffer that gives the path its best slack. The cell inputs' buffers drive a few microns to
+# the gate at the partition's pin, and there BUFx6f took 13 ps off BUFx4 (run 026).
+set port_buffers {BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+    BUFx12f_ASAP7_75t_SL}
+proc slack_through {pin} {
+    set paths [find_timing_paths -path_delay max -through $pin]
+    if {![llength $paths]} { return inf }
+    get_property [lindex $paths 0] slack
+}
+set resized 0
+foreach inst [get_cells port_*] {
+    set output [get_pins -of_objects $inst -filter "direction == output"]
+    set best [slack_through $output]
+    if {$best >= $margin} continue
+    set original [get_name [get_property $inst liberty_cell]]
+    set choice $original
+    unset_dont_touch $inst
+    foreach master $port_buffers {
+        replace_cell $inst $master
+        set slack [slack_through $output]
+        if {$slack > $best} {
+            set best $slack
+            set choice $master
+        }
+    }
+    replace_cell $inst $choice
+    puts [format "eco: %s %s to %s, %.1f ps" [get_full_name $inst] $original $choice $best]
+    if {$choice ne $original} { incr resized }
+}
+foreach inst [get_cells port_*] { set_dont_touch $inst }
+puts "eco: $resized port buffers resized"
 
 # What the swaps leave is mended by sizing, and hold at SS by buffers, since sign-off read
 # a scan input 6.5 ps short there; the touched nets are routed again.
