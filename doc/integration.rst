@@ -223,6 +223,31 @@ Registers
 The register map, its access rules and the outcome where requests meet are in *Niamey-SIC interface*, section
 *Registers*.
 
+Changes in release 1.3
+----------------------
+
+Release 1.3 mends two faults of release 1.2's top, each with a case of the top-level testbench that failed before
+the mend (*Niamey-SIC verification*). Its pins, outline, supplies, grid, register map and ``ID`` are release 1.2's,
+and the top is laid out in full from the RTL. The partition is release 1.0's, GDS and views unchanged.
+
+.. list-table:: What changed at the ports and registers in release 1.3
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Item
+     - Release 1.2
+     - Release 1.3
+   * - ``TURNAROUND`` when a member's misplaced ``tlast`` is taken in the cycles after a CPI closes
+     - counted from the misplaced ``tlast`` where it came before the monitor read the channel
+     - counted from the member's ``tlast`` at position 4,095 that ended the CPI
+   * - Cell 0 of a CPI offered in the cycle after the previous CPI's statistics started
+     - held for one cycle, and the hold counted in ``OVERRUN`` [31:16]
+     - issued, and nothing counted
+   * - Cell 0 of a CPI offered in the cycle in which every member of the previous CPI has reported its close, while
+       the previous CPI's statistics cannot start
+     - issued
+     - held, and the hold counted
+
 Changes in release 1.2
 ----------------------
 

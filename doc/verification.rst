@@ -235,8 +235,8 @@ error after a power cycle, which no earlier run gave. The ``late`` run was added
 draw on release 1.1's top, which no run of release 1.0's bench could show: no CPI there had its reference's
 ``tlast`` after its members' or a figure past 65,535 cycles.
 
-The draws below ran on release 1.0's partition and top and on release 1.1's top with the turnaround ECO (runs 022
-and 023). They were not run on the top that the flow now builds from ``rtl/``.
+The draws below ran on release 1.0's partition and top, on release 1.1's top with the turnaround ECO (runs 022
+and 023) and on release 1.3's top, which the flow builds from ``rtl/`` (runs 026 and 027).
 
 .. list-table:: Mutant draws (``signoff run ... --only bench,mutants``, or whole sign-off runs)
    :header-rows: 1
@@ -279,6 +279,10 @@ and 023). They were not run on the top that the flow now builds from ``rtl/``.
      - 17 of 20
    * - release 1.1 top with the ECO, ``--seed 2``
      - with ``late`` (run 023)
+     - 25 of 30
+     - 19 of 20
+   * - release 1.3 top, ``--seed 2``
+     - twelve runs (run 026)
      - 25 of 30
      - 19 of 20
 
@@ -325,6 +329,11 @@ failed the sign-off command's mutant check. The default draw, which sign-off run
 Of its five survivors, four are release 1.0's second-draw survivors in the same logic (2, 9, 18 and 23 here; 2, 9,
 17 and 22 there), and 110 of the control draw is 108 there. The fifth, 15, is new and in the monitor; no test of
 the ports can catch it, for the reason given below.
+
+Release 1.3's top gives the second draw the same count. Its five survivors of all modules are release 1.1's in the
+same logic (2, 9, 15, 17 and 22 here; 2, 9, 15, 18 and 23 there), and 103 of the control draw is new, in the
+sequencer's next-state copy of ``p_valid``. None can be caught at the ports, for the reasons given below, so this
+draw still fails the 85% bar.
 
 The survivors below change nothing that the specification states at a port, for the reason given, so no run of
 this bench can catch them.
@@ -390,6 +399,16 @@ this bench can catch them.
      - The bench never switches ``VDD_SNS`` off. The isolation check does, and fails on a bad input that holds
        every clamp of partition 4 open so (*Niamey-SIC checks beside sign-off*, *Bad inputs*), on the RTL of
        releases 1.0 and 1.1.
+   * - release 1.3 top, ``--seed 2``, 2, 9, 15, 17 and 22
+     - as release 1.1's second-draw survivors 2, 9, 15, 18 and 23 above
+     - for the reasons given there
+   * - release 1.3 top, ``--seed 2``, 103
+     - the sequencer's next-state copy of ``p_valid`` held at 0 (``lockstep_rst`` read as 1 in its clear), so the
+       cell-0 hold takes a closed CPI's statistics as starting at once
+     - The copy decides only the cell-0 hold while a closed CPI's statistics cannot start, which needs a CPI to be
+       closed while the one before it is still in its statistics, solves or build. The join keeps consecutive CPIs
+       8,192 cycles apart and a CPI's last build ends within 7,504 cycles of its close (*Niamey-SIC
+       specification*, *Timeline and turnaround*), so no traffic reaches that state.
    * - partition, ``--seed 2``, 8
      - the clock of coefficient 9's clock gate inverted
      - The register takes the coefficient at the falling edge of the cycle that returns it rather than at the

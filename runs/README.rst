@@ -299,3 +299,13 @@ or partitions. Overflow and DRC are empty until routing is run.
      - 0
      - 60,597 / 64,791 routed
      - 9,891 / 11,031 (routed)
+   * - `026 <026-release-1.3-development.rst>`_
+     - both
+     - the turnaround and cell-0 hold mends laid out in full; reset path through cell_tvalid false; port buffers sized and hold rounds in the ECO; top timing sign-off; second mutant draw
+     - +9.4 (top)
+     - 0
+     - +2.5 (top)
+     -
+     - not run
+     - 51,752 (top, synthesized)
+     -
