@@ -660,3 +660,37 @@ the partition's GDS in each of its eight places. Its timing report
 flow's constraints with the clocks propagated and the extraction read back from its SPEF, so
 reading them cannot change what the stage hands on. On run 019's database the report reads
 setup +6.4 ps at SS, hold +6.6 ps at FF and hold +22.8 ps at SS.
+
+Top routing and ECO
+-------------------
+
+``flow/niamey/route.tcl`` routes the top's signals on M2 to M7. A net that crosses a
+partition has no room for a buffer over it, so it takes the trunk's wide rule. Setup and
+hold are repaired on the global routes and again after the detailed route. Two ECO stages
+then work on the routed database, each timed alone at one corner on an extraction read back,
+as sign-off times it, and each routes only the nets that it touched.
+
+``flow/niamey/eco.tcl`` times the functional mode at SS. Every cell of a path within 25 ps of
+failing takes its SLVT twin, which has the same footprint and pins, in up to five rounds. A
+port's own buffer on a path that still fails then takes the SLVT buffer, from ``BUFx4`` to
+``BUFx12f``, that gives its paths the best slack. The cell inputs' paths end at the
+partition's ``cell_tvalid``, ``cell_tdata`` and the rest through one gate at the partition's
+pin and the partition's setup of about 161 ps in its view, so the port buffer is most of
+what can change there. Sizing mends what is left.
+
+``flow/niamey/eco_hold.tcl`` times the shift mode at FF. An endpoint within 5 ps of failing
+hold, or within 20 ps on a path from an input port, gets a ``BUFx2`` right ahead of its pin,
+and the search is repeated after each round, up to four. Sign-off counts the port budgets
+from another reference register than the flow's sessions and read such paths up to 17 ps
+worse, so they keep the wider margin.
+
+===============================================================  ==========  ==========
+Run 026, last top (``c4ce363``)                                  Setup SS    Hold FF
+===============================================================  ==========  ==========
+Flow's final report, flow constraints with the scan enable free  +8.2 ps     +5.6 ps
+Sign-off, ``func``                                               +9.4 ps     +2.8 ps
+Sign-off, ``scan_shift``                                         +720.3 ps   +2.5 ps
+===============================================================  ==========  ==========
+
+The worst setup path at sign-off runs from ``u_chan4`` to ``chan_held[404]``, and the worst
+hold paths from ``txref_tdata[30]`` and ``scan_in[33]`` to their first registers.
