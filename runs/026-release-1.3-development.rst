@@ -121,6 +121,29 @@ hold only while a closed CPI's statistics cannot start, a state that the join's 
 from. *Niamey-SIC verification*, section *Mutants*, gives each reason. The draw fails the 85% bar, as it did on
 release 1.1's top.
 
+Clock skew over the flat block
+------------------------------
+
+Run 027's ``check-clock-tree`` read a skew of 117.1 ps at SS over every register of the flat block, against the
+specification's 100 ps (78.7 ps at FF). The latest registers were the solver's gated words of ``u_scale`` and the
+upper words of ``u_store`` (up to 545.6 ps), whose gates the clock stage pads with up to three ``BUFx2`` delay
+buffers to the slowest gate's insertion at placement; the partitions' latest register stood at 525.0 ps. The
+earliest were two cell-ready strip registers, which stand ahead of the mean by design (``cell_tready_port[4]`` at
+428.6 ps and ``[5]`` at 441.5 ps). Release 1.2's placement had read 81.0 ps with the same scripts.
+
+One fix was tried on this build and not kept. At the start of the functional ECO, every word gate with a register
+later than the partitions' latest took SLVT twins of its delay buffers and gate (176 cells), and the strips more
+than 85 ps before the latest took RVT twins of their own delay buffers (2 cells). The twins keep footprints, so no
+wire moved. The flat check then read 83.5 ps at SS (insertion 525.0 ps) and 78.7 ps at FF, and setup stayed at
++9.4 ps, but sign-off's hold at FF fell to −0.14 ps in ``func``, from ``txref_tvalid`` to
+``u_txref/reserved[0]``, with four more transmit-reference inputs within 0.6 ps. Moving some 3,000 registers
+earlier moved the registers' mean, from which the port budgets count, and sign-off's reference register (a
+``u_store`` lower word at 386.2 ps early at FF) gave these inputs 2.5 ps less than before. The hold ECO's session
+did not see them even with a margin of 30 ps for paths from ports, because its own choice of reference register
+lies more than 30 ps later at FF. The hold ECO needs sign-off's reference before the skew can be mended so, and a
+full sign-off of the top would not have fitted after it, so the release keeps the layout of D and the miss stands
+in ``signoff/pending``.
+
 Not done here
 -------------
 
