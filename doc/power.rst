@@ -121,23 +121,23 @@ states, so the top's ``VDD_SNS`` load is eight partitions, each at its own peak.
    * - The top's own cells and the power store's two SRAMs
      - ``VDD``
      - ``VDD``
-     - 38.0 mW
-     - 54.3 mA
-     - 47.5 mW
-     - 019
+     - 37.2 mW
+     - 53.2 mA
+     - 46.5 mW
+     - 027
    * - The whole block
      - ``VSS``
      - both
-     - 586.1 mW
-     - 837.3 mA
-     - 732.6 mW
-     - 019
+     - 585.3 mW
+     - 836.2 mA
+     - 731.6 mW
+     - 027
 
-The top's own 38.0 mW are 24.0 mW internal, 13.5 mW switching and 0.5 mW leakage; by kind, 6.5 mW in the clock
-tree, 11.4 mW in registers, 14.1 mW in combinational cells and 6.0 mW in the power store's two SRAMs. The sign-off
-run gives the block 586.1 mW, of which 554.1 mW are in macros: the eight partitions at 68.51 mW each and those two
-SRAMs. Run 008, on the partition's
-earlier outline, read 70.45 mW for a partition and run 010 38.0 mW for the top's own cells.
+The top's own 37.2 mW are 23.2 mW internal, 13.6 mW switching and 0.5 mW leakage; by kind, 6.7 mW in the clock
+tree, 11.0 mW in registers, 13.6 mW in combinational cells and 6.0 mW in the power store's two SRAMs. The sign-off
+run gives the block 585.3 mW, of which 554.1 mW are in macros: the eight partitions at 68.51 mW each and those two
+SRAMs. Release 1.0's top (run 019) read 38.0 mW for its own cells. Run 008, on the partition's earlier outline, read
+70.45 mW for a partition.
 
 .. list-table:: Partition power by kind, run 019
    :header-rows: 1
@@ -258,9 +258,10 @@ M7 and M8 carry those two nets alone, with an M7 strap of each every 2.5 um and 
 pins (*Niamey-SIC floorplan and clocking*, section *Top power grid*; run 013). Run 010's grid, with one strap of
 each of the three nets every 12.5 um, read 3.58% and 3.46% there. The top is fed only at the package's bumps,
 and a ``VSS`` strap passes 4 um to each side of every ``VSS`` bump (run 024). Fed from the bumps on its east edge,
-the west column's ground read 4.36% at the spine before the strap at 46 um was added. In run 025 every rail meets
-the top's share, the worst ``VDD`` point at a clock buffer on the spine and the worst ``VSS`` point at a clock
-buffer in the west column.
+the west column's ground read 4.36% at the spine before the strap at 46 um was added. In run 027 every rail meets
+the top's share, the worst ``VDD`` and ``VSS`` points at leaf clock buffers of the west column's registers. The
+``VSS`` figure (1.56% at the measured peak, against 1.6%) rose from run 025's 1.43% with release 1.3's placement
+of that column, which holds the transmit reference's intake and its hold buffers.
 
 .. list-table:: The rails against the specification's limit, at 1.25 times peak
    :header-rows: 1
@@ -273,8 +274,8 @@ buffer in the west column.
      - Result
    * - ``VDD``
      -
-     - 1.53%
-     - 1.53% (10.7 mV)
+     - 1.60%
+     - 1.60% (11.2 mV)
      - 3.0% (21.0 mV)
      - pass
    * - ``VDD_SNS``
@@ -285,14 +286,14 @@ buffer in the west column.
      - pass
    * - ``VSS``
      - 0.70%
-     - 1.78%
-     - 2.48% (17.4 mV)
+     - 1.95%
+     - 2.65% (18.5 mV)
      - 3.0% (21.0 mV)
      - pass
 
 The specification names ``VDD`` and ``VDD_SNS``, and the sign-off command holds ``VSS`` to the same shares at both
 levels. The total adds each level's worst figure, as the shares do. ``VDD`` passes through no partition, so its
-total is the top's alone. The figures are those of run 025; in run 016 ``VSS`` missed by the partition's share
+total is the top's alone. The figures are those of run 027; in run 016 ``VSS`` missed by the partition's share
 (3.02%), at a grid SRAM's clock buffer past the last M5 strap.
 
 Drop maps
@@ -307,26 +308,26 @@ drop-maps CHAN_RUN="run NNN" TOP_RUN="run NNN"`` draws every rail of both levels
 
 .. image:: images/drop_niamey_chan_VDD.png
    :width: 240
-   :alt: static drop on the partition's VDD in run 025, worst at a register at a row end beside SRAM 2
+   :alt: static drop on the partition's VDD in run 027, worst at a register at a row end beside SRAM 2
 
 .. image:: images/drop_niamey_chan_VSS.png
    :width: 240
-   :alt: static drop on the partition's VSS in run 025, the same pattern as VDD, worst at the same register
+   :alt: static drop on the partition's VSS in run 027, the same pattern as VDD, worst at the same register
 
-The top's maps of run 025 follow. The ``VDD_SNS`` map shows each partition as its filled
+The top's maps of run 027 follow. The ``VDD_SNS`` map shows each partition as its filled
 outline, since the top's results hold one figure a partition.
 
 .. image:: images/drop_niamey_VDD.png
    :width: 320
-   :alt: static drop on the top's VDD in run 025, worst at a clock buffer of the strips' tree on the spine
+   :alt: static drop on the top's VDD in run 027, worst at a leaf clock buffer in the west column
 
 .. image:: images/drop_niamey_VDD_SNS.png
    :width: 320
-   :alt: static drop on the top's VDD_SNS in run 025, one figure a partition, worst at u_chan7
+   :alt: static drop on the top's VDD_SNS in run 027, one figure a partition, worst at u_chan7
 
 .. image:: images/drop_niamey_VSS.png
    :width: 320
-   :alt: static drop on the top's VSS in run 025, worst at a leaf clock buffer in the west column
+   :alt: static drop on the top's VSS in run 027, worst at a leaf clock buffer in the west column
 
 What the figures rest on
 ~~~~~~~~~~~~~~~~~~~~~~~~
