@@ -503,6 +503,64 @@ the release 1.0 table above. The top's folder, ``build/handoff/niamey/``, is bel
      - 3,628
      - ``508a68c0b0099dfe``
 
+Release 1.3
+-----------
+
+The files of release 1.3 come from run 027, ``make signoff`` from a clean checkout of commit ``c4ce363``, whose
+``handoff`` step ran ``make handoff``, and the views check passed on them in the same run. The partition's folder
+is byte for byte release 1.0's, all 16 files with the checksums of the release 1.0 table above. The top's folder,
+``build/handoff/niamey/``, is below.
+
+.. list-table:: Hand-off files of the top in release 1.3, run 027
+   :header-rows: 1
+   :widths: 46 16 22
+
+   * - File
+     - Bytes
+     - SHA-256, first 16 digits
+   * - ``niamey/niamey.gds``
+     - 265,176,796
+     - ``1861dd0d11d030b0``
+   * - ``niamey/niamey.lef``
+     - 577,672
+     - ``df92ca36a853d2ed``
+   * - ``niamey/niamey.upf``
+     - 5,772
+     - ``99bf4dcd006a7c45``
+   * - ``niamey/niamey.v``
+     - 13,788,872
+     - ``f82520498df05039``
+   * - ``niamey/niamey_SS.lib``
+     - 2,061,151
+     - ``26ea510de83878b8``
+   * - ``niamey/niamey_TT.lib``
+     - 2,056,713
+     - ``83a339c43ea60d63``
+   * - ``niamey/niamey_FF.lib``
+     - 2,058,377
+     - ``d26f5e73d9370b72``
+   * - ``niamey/niamey_SS.spef``, ``niamey/niamey_TT.spef``, ``niamey/niamey_FF.spef``
+     - 119,217,416
+     - ``3ebedc8487f56008``
+   * - ``niamey/niamey_func_SS.sdc``
+     - 6,913
+     - ``e369ff6dfebf29b0``
+   * - ``niamey/niamey_func_TT.sdc``
+     - 6,912
+     - ``7949f5b085fc00be``
+   * - ``niamey/niamey_func_FF.sdc``
+     - 6,883
+     - ``50d72e15d91666c6``
+   * - ``niamey/niamey_scan_shift_SS.sdc``
+     - 3,594
+     - ``a0a6138086827c4c``
+   * - ``niamey/niamey_scan_shift_TT.sdc``
+     - 3,608
+     - ``9ec59889871298ae``
+   * - ``niamey/niamey_scan_shift_FF.sdc``
+     - 3,606
+     - ``aebc90fbe9b7daac``
+
 Sign-off
 --------
 
