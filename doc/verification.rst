@@ -281,6 +281,10 @@ and 023) and on release 1.3's top, which the flow builds from ``rtl/`` (runs 026
      - with ``late`` (run 023)
      - 25 of 30
      - 19 of 20
+   * - release 1.3 top, default draw
+     - twelve runs (runs 026 and 027)
+     - 28 of 30
+     - 19 of 20
    * - release 1.3 top, ``--seed 2``
      - twelve runs (run 026)
      - 25 of 30
@@ -330,7 +334,9 @@ Of its five survivors, four are release 1.0's second-draw survivors in the same 
 17 and 22 there), and 110 of the control draw is 108 there. The fifth, 15, is new and in the monitor; no test of
 the ports can catch it, for the reason given below.
 
-Release 1.3's top gives the second draw the same count. Its five survivors of all modules are release 1.1's in the
+Release 1.3's top gives the default draw the same count as releases 1.0 to 1.2, its survivors in the same logic as
+release 1.0's default draw (11, 22 and 94 here; 11, 21 and 94 there, for the reasons given below), and the second
+draw the same count as release 1.1's. Its five survivors of all modules are release 1.1's in the
 same logic (2, 9, 15, 17 and 22 here; 2, 9, 15, 18 and 23 there), and 103 of the control draw is new, in the
 sequencer's next-state copy of ``p_valid``. None can be caught at the ports, for the reasons given below, so this
 draw still fails the 85% bar.
