@@ -309,3 +309,13 @@ or partitions. Overflow and DRC are empty until routing is run.
      - not run
      - 51,752 (top, synthesized)
      -
+   * - `027 <027-release-1.3-signoff.rst>`_
+     - both
+     - make signoff of release 1.3; both levels SIGNOFF OPEN on the partition's rtl item (a fault of the command); the flat clock skew misses at SS (117.1 ps), the other own checks pass
+     - +5.8 (partition), +9.4 (top)
+     - 0
+     - +12.8 (partition), +2.5 (top)
+     -
+     - 0
+     - 60,597 / 67,000 routed
+     - 9,891 / 11,152 (routed)
