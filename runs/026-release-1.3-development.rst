@@ -144,6 +144,14 @@ lies more than 30 ps later at FF. The hold ECO needs sign-off's reference before
 full sign-off of the top would not have fitted after it, so the release keeps the layout of D and the miss stands
 in ``signoff/pending``.
 
+A second trial, after run 027, kept the skew fix and had the hold ECO count the inputs' hold budgets from the
+register clocked nearest the mean of the top's registers in its own session, with 10 ps of margin for paths from
+ports. The session read that mean at 337.2 ps at FF, where sign-off reads the clock arrival at 416.5 ps, and it
+gave 14 hold buffers where D's stage gave 30. Sign-off then missed hold at FF by 7.1 ps in ``func`` on the transmit
+reference's data inputs (14 endpoints) and by 9.0 ps in ``scan_shift`` on ``scan_in`` into the partitions
+(19 endpoints). The session's arrivals do not match sign-off's, so the hold ECO cannot yet stand on them, and this
+trial was not kept either.
+
 Not done here
 -------------
 
