@@ -53,22 +53,45 @@ $(TOP)/route.sum: FORCE $(TOP)/clock.odb
 $(TOP)/route.odb: $(TOP)/route.sum
 	$(LAYOUT) -log $(TOP)/route.log flow/niamey/route.tcl
 
-# the last setup misses mended on the routed database: threshold swaps, then sizing
+# The ECO stages time on the sign-off extractor's parasitics of the stage before them
+# (flow/niamey/extract.tcl), which the router's own extraction does not match on the
+# clock trunk's wide wires.
+EXTRACT = openroad -no_splash -no_init -threads $(FLOW_THREADS) -exit
+.PRECIOUS: $(TOP)/%_rcx.spef
+$(TOP)/%_rcx.spef: $(TOP)/%.odb flow/niamey/extract.tcl
+	FLOW_STAGE=$* $(EXTRACT) flow/niamey/extract.tcl > $(TOP)/$*_rcx.log 2>&1 || (tail -20 $(TOP)/$*_rcx.log; exit 1)
+
+# the flat block's clock skew mended on the routed database: threshold twins of the late
+# gates and the early strips' delay buffers
+top-skew: $(TOP)/skew.odb
+$(TOP)/skew.sum: FORCE $(TOP)/route.odb
+	@$(call fingerprint,$@,$(TOP)/route.odb $(FLOW_LIB) flow/sdc/niamey_func.sdc flow/niamey/setup.tcl flow/niamey/skew.tcl)
+$(TOP)/skew.odb: $(TOP)/skew.sum
+	$(LAYOUT) -log $(TOP)/skew.log flow/niamey/skew.tcl
+
+# the last setup misses mended: threshold swaps, port buffers, then sizing
 top-eco: $(TOP)/eco.odb
-$(TOP)/eco.sum: FORCE $(TOP)/route.odb
-	@$(call fingerprint,$@,$(TOP)/route.odb $(FLOW_LIB) flow/sdc/niamey_func.sdc flow/niamey/setup.tcl flow/niamey/eco.tcl)
+$(TOP)/eco.sum: FORCE $(TOP)/skew.odb $(TOP)/skew_rcx.spef
+	@$(call fingerprint,$@,$(TOP)/skew.odb $(TOP)/skew_rcx.spef $(FLOW_LIB) flow/sdc/niamey_func.sdc \
+		flow/niamey/setup.tcl flow/niamey/eco.tcl)
 $(TOP)/eco.odb: $(TOP)/eco.sum
 	$(LAYOUT) -log $(TOP)/eco.log flow/niamey/eco.tcl
 
-# hold in the shift mode at the fast corner, in a session of its own
-top-eco-hold: $(TOP)/eco_hold.odb
-$(TOP)/eco_hold.sum: FORCE $(TOP)/eco.odb
-	@$(call fingerprint,$@,$(TOP)/eco.odb $(FLOW_LIB) flow/sdc/niamey_scan_shift.sdc flow/niamey/setup.tcl flow/niamey/eco_hold.tcl)
+# hold at the fast corner, one sign-off mode a session: func, then scan_shift
+top-eco-hold: $(TOP)/eco_shift.odb
+$(TOP)/eco_hold.sum: FORCE $(TOP)/eco.odb $(TOP)/eco_rcx.spef
+	@$(call fingerprint,$@,$(TOP)/eco.odb $(TOP)/eco_rcx.spef $(FLOW_LIB) flow/sdc/niamey_func.sdc \
+		flow/niamey/setup.tcl flow/niamey/eco_hold.tcl)
 $(TOP)/eco_hold.odb: $(TOP)/eco_hold.sum
-	$(LAYOUT) -log $(TOP)/eco_hold.log flow/niamey/eco_hold.tcl
+	FLOW_MODE=func $(LAYOUT) -log $(TOP)/eco_hold.log flow/niamey/eco_hold.tcl
+$(TOP)/eco_shift.sum: FORCE $(TOP)/eco_hold.odb $(TOP)/eco_hold_rcx.spef
+	@$(call fingerprint,$@,$(TOP)/eco_hold.odb $(TOP)/eco_hold_rcx.spef $(FLOW_LIB) flow/sdc/niamey_scan_shift.sdc \
+		flow/niamey/setup.tcl flow/niamey/eco_hold.tcl)
+$(TOP)/eco_shift.odb: $(TOP)/eco_shift.sum
+	FLOW_MODE=scan_shift $(LAYOUT) -log $(TOP)/eco_shift.log flow/niamey/eco_hold.tcl
 
-$(TOP)/final.sum: FORCE $(TOP)/eco_hold.odb $(CHAN)/final.gds
-	@$(call fingerprint,$@,$(TOP)/eco_hold.odb $(CHAN)/final.gds $(FLOW_LIB) flow/lib/gds_pins.py \
+$(TOP)/final.sum: FORCE $(TOP)/eco_shift.odb $(CHAN)/final.gds
+	@$(call fingerprint,$@,$(TOP)/eco_shift.odb $(CHAN)/final.gds $(FLOW_LIB) flow/lib/gds_pins.py \
 		flow/niamey/setup.tcl flow/niamey/finish.tcl)
 $(TOP)/final.gds: $(TOP)/final.sum
 	$(LAYOUT) -log $(TOP)/finish.log flow/niamey/finish.tcl

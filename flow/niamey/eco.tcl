@@ -2,12 +2,12 @@ source flow/niamey/setup.tcl
 source flow/lib/corners.tcl
 source flow/lib/routing.tcl
 read_platform SS $macros $blocks
-load_stage $level route
+load_stage $level skew
 
-# Sign-off's functional constraints on the extracted routes, at SS alone, as sign-off
-# times them: with the fast corner loaded too, the port budgets' reference register moved
-# and the session read +40 ps where sign-off read -27 ps.
-read_extraction build/flow/$level/eco_SS.spef
+# Timing on sign-off's extraction of the routes (extract.tcl), at SS alone as sign-off
+# times it, so that the port budgets count from the reference register that sign-off
+# chooses.
+read_spef build/flow/$level/skew_rcx.spef
 read_built_constraints flow/sdc/${level}_func.sdc
 proc report_setup {file title} {
     sta::redirect_file_begin $file
@@ -16,19 +16,19 @@ proc report_setup {file title} {
     report_checks -path_delay max -group_path_count 10 -format end
     sta::redirect_file_end
 }
-report_setup build/flow/$level/eco_before.txt "$level before the ECO"
+report_setup build/flow/$level/eco_before.txt "$level before the ECO, on sign-off's extraction"
 
 # Each cell on a failing setup path at SS takes its SLVT twin, which has the same
-# footprint and pins, so no wire moves. Hold at FF is left to sign-off: the cells swapped
-# lie on paths that miss setup.
+# footprint and pins, so no wire moves. Hold at FF is left to the hold stages: the cells
+# swapped lie on paths that miss setup.
 proc faster_twin {cell} {
     if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $cell -> stem]} { return "" }
     set twin [get_lib_cells -quiet */${stem}SL]
     if {![llength $twin]} { return "" }
     return [get_name [lindex $twin 0]]
 }
-# The session read these paths 6 to 14 ps better than sign-off, so the swaps and the
-# sizing aim at 25 ps.
+# The swaps and the sizing aim at 25 ps, a margin for the nets that sizing routes again,
+# whose wires only the next extraction knows; sign-off read +25.4 ps after them (run 028).
 set margin 25.0
 set swapped 0
 for {set round 0} {$round < 5} {incr round} {
@@ -98,8 +98,12 @@ repair_timing -hold -hold_margin 10
 end_eco_route build/flow/$level/eco_drc.rpt $signal_top
 save_stage $level eco
 
+# The new nets' wires are known only after the next extraction, which the hold stages read.
+# This session's own extraction gives a first look.
 read_extraction build/flow/$level/eco_SS.spef
-report_setup build/flow/$level/eco_after.txt "$level after the ECO"
-sta::redirect_file_begin build/flow/$level/eco_hold.txt
-puts [format "hold SS: worst %.1f ps" [worst_slack -min]]
+sta::redirect_file_begin build/flow/$level/eco_after.txt
+puts "$level after the ECO, on this session's extraction"
+puts [format "setup SS: worst %.1f ps, total %.1f ps; hold SS: worst %.1f ps" \
+    [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+report_checks -path_delay max -group_path_count 10 -format end
 sta::redirect_file_end

@@ -1,7 +1,7 @@
 source flow/niamey/setup.tcl
 source flow/lib/corners.tcl
 read_platform_corners {SS FF} $macros $blocks
-load_stage $level eco_hold
+load_stage $level eco_shift
 save_stage $level final
 
 write_logic_netlist build/flow/$level/final.v
