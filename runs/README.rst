@@ -319,3 +319,13 @@ or partitions. Overflow and DRC are empty until routing is run.
      - 0
      - 60,597 / 67,000 routed
      - 9,891 / 11,152 (routed)
+   * - `028 <028-release-1.4-development.rst>`_
+     - top
+     - the flat clock skew mended on the routes (skew stage) and the ECO stages timed on sign-off's extraction, one hold mode a session; flat clock check and top timing sign-off on the development build
+     - +25.4 (top)
+     - 0
+     - +5.2 (top)
+     -
+     - not run
+     - 51,752 (top, synthesized)
+     -
