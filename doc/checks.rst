@@ -309,7 +309,7 @@ Under the committed constraints the build of run 015 failed hold in ``scan_shift
 five AXI4-Lite outputs, because the helper's mean then took in the partitions' registers, which made a
 partition register the reference. Run 015 gives the paths and the figures before and after.
 
-.. list-table:: Clock tree, runs 017, 019 and 027 and the trial build of run 018
+.. list-table:: Clock tree, runs 017, 019 and 029 and the trial build of run 018
    :header-rows: 1
    :widths: 16 10 22 14 14 12
 
@@ -355,17 +355,17 @@ partition register the reference. Run 015 gives the paths and the figures before
      - 396.5
      - 80.0
      - pass
-   * - flat block, run 027
+   * - flat block, run 029
      - SS
      - 122,719
-     - 545.6
-     - 117.1
-     - fail
-   * - flat block, run 027
+     - 525.0
+     - 83.5
+     - pass
+   * - flat block, run 029
      - FF
      - 122,719
      - 371.8
-     - 78.7
+     - 73.1
      - pass
    * - partition alone, run 017
      - SS
@@ -396,11 +396,13 @@ register of the solver's inputs (316.5 ps) and the latest a partition's statisti
 (392.5 ps). Run 010, on the earlier trunk and partition tree, read 669.4 ps of insertion and
 76.8 ps of skew at SS.
 
-Run 027, release 1.3's ``make signoff``, fails at SS again with the top's registers at both ends: the earliest
-is the strip register ``cell_tready_port[4]`` (428.6 ps) and the latest a register under the solver's clock gates
-(``u_solver/u_scale/g_root[12].u_word/held_n[6]``, 545.6 ps), while the partitions span 468.9 to 525.0 ps. Run 026
-gives the diagnosis and a fix that was tried and not kept, and the miss stands in ``signoff/pending``. The
-partition alone reads the same as in run 017.
+Run 029, release 1.4's ``make signoff``, passes at both corners. At SS the earliest pin is the strip register
+``cell_tready_port[5]`` (441.5 ps) and the latest a partition's statistics register
+(``u_chan6/u_grid/statistics_word[75]``, 525.0 ps); at FF the earliest is a register of the solver's inputs
+(``u_solver/u_inputs/g_rhs[25].u_word/held_n[7]``, 298.7 ps) and the latest the same partition register
+(367.8 ps). The top's skew stage takes the registers under the solver's clock gates, which the clock stage leaves
+after the partitions' latest on the routes, back to it (*Niamey-SIC floorplan and clocking*, section *Top routing
+and ECO*). The partition alone reads the same as in run 017.
 
 Both checks were also seen to fail on bad inputs that are not kept. Flat timing failed with a slack floor of
 1,000 ps on the passing ``scan_shift`` setup run, on a missing top SPEF, and on a partition netlist without the

@@ -420,7 +420,10 @@ pads the free root to the gated registers' mean. On the trial build of run 018 t
 skew read 65.3 ps at SS and 66.4 ps at FF. The route stage gives the signal nets that cross
 a partition the trunk's wide rule too (run 018), and with it the flat skew reads 77.0 ps at
 SS and 80.0 ps at FF in run 019, the ``make signoff`` of commit ``c13ff9f``, with an
-insertion of 553.3 and 396.5 ps.
+insertion of 553.3 and 396.5 ps. On the routes, the registers under the solver's clock
+gates come after the partitions' latest, which the skew stage mends with faster twins of
+their gates and gate delay buffers (section *Top routing and ECO*); in run 029 the flat
+skew reads 83.5 ps at SS and 73.1 ps at FF, with an insertion of 525.0 and 371.8 ps.
 
 In the partition, each SRAM's clock buffer is moved under the nearest M5 strap pair over a
 row, since at the SRAM's pin it stood at a row end past the last strap, where its current
@@ -666,9 +669,26 @@ Top routing and ECO
 
 ``flow/niamey/route.tcl`` routes the top's signals on M2 to M7. A net that crosses a
 partition has no room for a buffer over it, so it takes the trunk's wide rule. Setup and
-hold are repaired on the global routes and again after the detailed route. Two ECO stages
-then work on the routed database, each timed alone at one corner on an extraction read back,
-as sign-off times it, and each routes only the nets that it touched.
+hold are repaired on the global routes and again after the detailed route. Four stages
+then work on the routed database, and each routes again only the nets that it touched.
+
+``flow/niamey/skew.tcl`` balances the flat block's clock on the routes, on the router's own
+extraction at SS, which the flat clock check reads too. The clock stage pads each clock gate
+to the slowest gate's insertion at placement, and on the routes the registers of some solver
+word gates come after the partitions' latest register. Every gate with a register later
+than that takes the SLVT twins of itself and of the delay buffers that only it loads. A strip
+root with a register more than 85 ps before the latest takes the RVT twins of its own delay
+buffers. The twins keep footprints and pins, so no wire moves. The 15 ps left of the
+specification's 100 ps cover the partitions' own registers, which the flat check reads
+where this stage reads their views.
+
+The ECO stages time on OpenROAD's extraction of the stage before them
+(``flow/niamey/extract.tcl``), with the platform's rules and via resistance, as sign-off
+extracts. The router's own extraction gives the trunk's 0.16 um wires on M6 and M7 about a
+quarter of that resistance. It then reads the mean clock arrival at the top's registers, from
+which the port budgets count, some 80 ps earlier at FF than sign-off, and chooses another
+reference register. Each ECO session is alone at one corner and in one mode, as sign-off
+times them, so that its port budgets count from sign-off's reference register.
 
 ``flow/niamey/eco.tcl`` times the functional mode at SS. Every cell of a path within 25 ps of
 failing takes its SLVT twin, which has the same footprint and pins, in up to five rounds. A
@@ -678,19 +698,20 @@ partition's ``cell_tvalid``, ``cell_tdata`` and the rest through one gate at the
 pin and the partition's setup of about 161 ps in its view, so the port buffer is most of
 what can change there. Sizing mends what is left.
 
-``flow/niamey/eco_hold.tcl`` times the shift mode at FF. An endpoint within 5 ps of failing
-hold, or within 20 ps on a path from an input port, gets a ``BUFx2`` right ahead of its pin,
-and the search is repeated after each round, up to four. Sign-off counts the port budgets
-from another reference register than the flow's sessions and read such paths up to 17 ps
-worse, so they keep the wider margin.
+``flow/niamey/eco_hold.tcl`` times hold at FF, first in ``func`` (stage ``eco_hold``), then in
+``scan_shift`` on the next extraction (stage ``eco_shift``). An endpoint within 5 ps of failing
+hold gets a ``BUFx2`` right ahead of its pin, and the search is repeated after each round,
+up to four.
 
 ===============================================================  ==========  ==========
-Run 026, last top (``c4ce363``)                                  Setup SS    Hold FF
+Run 029, top of release 1.4                                      Setup SS    Hold FF
 ===============================================================  ==========  ==========
-Flow's final report, flow constraints with the scan enable free  +8.2 ps     +5.6 ps
-Sign-off, ``func``                                               +9.4 ps     +2.8 ps
-Sign-off, ``scan_shift``                                         +720.3 ps   +2.5 ps
+Flow's final report, flow constraints, the router's extraction   +2.2 ps     +5.8 ps
+Sign-off, ``func``                                               +25.4 ps    +5.4 ps
+Sign-off, ``scan_shift``                                         +720.5 ps   +5.2 ps
 ===============================================================  ==========  ==========
 
-The worst setup path at sign-off runs from ``u_chan4`` to ``chan_held[404]``, and the worst
-hold paths from ``txref_tdata[30]`` and ``scan_in[33]`` to their first registers.
+The worst setup path at sign-off runs from ``u_solver/u_scale/head_root[9]`` to
+``u_solver/u_scale/u_im/part_n[1][25]``, and the worst hold paths from
+``u_solver/u_mac/result_im[37]`` to ``result_im[39]`` (``func``) and from ``txref_tdata[37]`` to its
+first register (``scan_shift``).

@@ -561,6 +561,64 @@ is byte for byte release 1.0's, all 16 files with the checksums of the release 1
      - 3,606
      - ``aebc90fbe9b7daac``
 
+Release 1.4
+-----------
+
+The files of release 1.4 come from run 029, ``make signoff`` from a clean checkout of commit ``9dfff2d``, whose
+``handoff`` step ran ``make handoff``, and the views check passed on them in the same run. The partition's folder
+is byte for byte release 1.0's, all 16 files with the checksums of the release 1.0 table above. The top's folder,
+``build/handoff/niamey/``, is below; its LEF and UPF are release 1.3's.
+
+.. list-table:: Hand-off files of the top in release 1.4, run 029
+   :header-rows: 1
+   :widths: 46 16 22
+
+   * - File
+     - Bytes
+     - SHA-256, first 16 digits
+   * - ``niamey/niamey.gds``
+     - 265,238,060
+     - ``551e1ec523671c3b``
+   * - ``niamey/niamey.lef``
+     - 577,672
+     - ``df92ca36a853d2ed``
+   * - ``niamey/niamey.upf``
+     - 5,772
+     - ``99bf4dcd006a7c45``
+   * - ``niamey/niamey.v``
+     - 13,793,150
+     - ``d9e3d52784114ab5``
+   * - ``niamey/niamey_SS.lib``
+     - 2,061,516
+     - ``a9f5c26ea8066e85``
+   * - ``niamey/niamey_TT.lib``
+     - 2,056,234
+     - ``f8e45a3728267ae0``
+   * - ``niamey/niamey_FF.lib``
+     - 2,057,773
+     - ``900853d948ef0bdc``
+   * - ``niamey/niamey_SS.spef``, ``niamey/niamey_TT.spef``, ``niamey/niamey_FF.spef``
+     - 119,232,077
+     - ``e95723d7ec7b5520``
+   * - ``niamey/niamey_func_SS.sdc``
+     - 6,879
+     - ``579ef032b85f508f``
+   * - ``niamey/niamey_func_TT.sdc``
+     - 6,913
+     - ``7e06b53ff70f3bb5``
+   * - ``niamey/niamey_func_FF.sdc``
+     - 6,891
+     - ``3acdcecf768268b9``
+   * - ``niamey/niamey_scan_shift_SS.sdc``
+     - 3,594
+     - ``2e9580673e228903``
+   * - ``niamey/niamey_scan_shift_TT.sdc``
+     - 3,599
+     - ``6b4ff24c563b2017``
+   * - ``niamey/niamey_scan_shift_FF.sdc``
+     - 3,606
+     - ``aebc90fbe9b7daac``
+
 Sign-off
 --------
 

@@ -223,6 +223,14 @@ Registers
 The register map, its access rules and the outcome where requests meet are in *Niamey-SIC interface*, section
 *Registers*.
 
+Changes in release 1.4
+----------------------
+
+Release 1.4 lays release 1.3's top out again with a flow whose clock meets the flat block's skew target at SS
+(*Niamey-SIC floorplan and clocking*, section *Top routing and ECO*). Its RTL, pins, outline, supplies, grid,
+register map, ``ID`` and behaviour are release 1.3's; the top's GDS, LEF, netlist, views and SPEF are new. The
+partition is release 1.0's, GDS and views unchanged.
+
 Changes in release 1.3
 ----------------------
 

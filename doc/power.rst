@@ -124,14 +124,14 @@ states, so the top's ``VDD_SNS`` load is eight partitions, each at its own peak.
      - 37.2 mW
      - 53.2 mA
      - 46.5 mW
-     - 027
+     - 029
    * - The whole block
      - ``VSS``
      - both
      - 585.3 mW
      - 836.2 mA
      - 731.6 mW
-     - 027
+     - 029
 
 The top's own 37.2 mW are 23.2 mW internal, 13.6 mW switching and 0.5 mW leakage; by kind, 6.7 mW in the clock
 tree, 11.0 mW in registers, 13.6 mW in combinational cells and 6.0 mW in the power store's two SRAMs. The sign-off
@@ -258,9 +258,9 @@ M7 and M8 carry those two nets alone, with an M7 strap of each every 2.5 um and 
 pins (*Niamey-SIC floorplan and clocking*, section *Top power grid*; run 013). Run 010's grid, with one strap of
 each of the three nets every 12.5 um, read 3.58% and 3.46% there. The top is fed only at the package's bumps,
 and a ``VSS`` strap passes 4 um to each side of every ``VSS`` bump (run 024). Fed from the bumps on its east edge,
-the west column's ground read 4.36% at the spine before the strap at 46 um was added. In run 027 every rail meets
+the west column's ground read 4.36% at the spine before the strap at 46 um was added. In run 029 every rail meets
 the top's share, the worst ``VDD`` and ``VSS`` points at leaf clock buffers of the west column's registers. The
-``VSS`` figure (1.56% at the measured peak, against 1.6%) rose from run 025's 1.43% with release 1.3's placement
+``VSS`` figure (1.56% at the measured peak, against 1.6%) rose from run 025's 1.43% with the placement, since release 1.3,
 of that column, which holds the transmit reference's intake and its hold buffers.
 
 .. list-table:: The rails against the specification's limit, at 1.25 times peak
@@ -293,7 +293,7 @@ of that column, which holds the transmit reference's intake and its hold buffers
 
 The specification names ``VDD`` and ``VDD_SNS``, and the sign-off command holds ``VSS`` to the same shares at both
 levels. The total adds each level's worst figure, as the shares do. ``VDD`` passes through no partition, so its
-total is the top's alone. The figures are those of run 027; in run 016 ``VSS`` missed by the partition's share
+total is the top's alone. The figures are those of run 029; in run 016 ``VSS`` missed by the partition's share
 (3.02%), at a grid SRAM's clock buffer past the last M5 strap.
 
 Drop maps
@@ -314,20 +314,20 @@ drop-maps CHAN_RUN="run NNN" TOP_RUN="run NNN"`` draws every rail of both levels
    :width: 240
    :alt: static drop on the partition's VSS in run 027, the same pattern as VDD, worst at the same register
 
-The top's maps of run 027 follow. The ``VDD_SNS`` map shows each partition as its filled
+The top's maps of run 029 follow. The ``VDD_SNS`` map shows each partition as its filled
 outline, since the top's results hold one figure a partition.
 
 .. image:: images/drop_niamey_VDD.png
    :width: 320
-   :alt: static drop on the top's VDD in run 027, worst at a leaf clock buffer in the west column
+   :alt: static drop on the top's VDD in run 029, worst at a leaf clock buffer in the west column
 
 .. image:: images/drop_niamey_VDD_SNS.png
    :width: 320
-   :alt: static drop on the top's VDD_SNS in run 027, one figure a partition, worst at u_chan7
+   :alt: static drop on the top's VDD_SNS in run 029, one figure a partition, worst at u_chan7
 
 .. image:: images/drop_niamey_VSS.png
    :width: 320
-   :alt: static drop on the top's VSS in run 027, worst at a leaf clock buffer in the west column
+   :alt: static drop on the top's VSS in run 029, worst at a leaf clock buffer in the west column
 
 What the figures rest on
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -236,7 +236,8 @@ draw on release 1.1's top, which no run of release 1.0's bench could show: no CP
 ``tlast`` after its members' or a figure past 65,535 cycles.
 
 The draws below ran on release 1.0's partition and top, on release 1.1's top with the turnaround ECO (runs 022
-and 023) and on release 1.3's top, which the flow builds from ``rtl/`` (runs 026 and 027).
+and 023) and on release 1.3's top, which the flow builds from ``rtl/`` (runs 026 and 027), whose RTL release 1.4
+keeps (run 029).
 
 .. list-table:: Mutant draws (``signoff run ... --only bench,mutants``, or whole sign-off runs)
    :header-rows: 1
@@ -281,8 +282,8 @@ and 023) and on release 1.3's top, which the flow builds from ``rtl/`` (runs 026
      - with ``late`` (run 023)
      - 25 of 30
      - 19 of 20
-   * - release 1.3 top, default draw
-     - twelve runs (runs 026 and 027)
+   * - release 1.3 and 1.4 top, default draw
+     - twelve runs (runs 026, 027 and 029)
      - 28 of 30
      - 19 of 20
    * - release 1.3 top, ``--seed 2``

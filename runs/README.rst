@@ -329,3 +329,13 @@ or partitions. Overflow and DRC are empty until routing is run.
      - not run
      - 51,752 (top, synthesized)
      -
+   * - `029 <029-release-1.4-signoff.rst>`_
+     - both
+     - make signoff of release 1.4; both levels SIGNOFF OPEN on the partition's rtl item (a fault of the command); every own check passes, the flat clock skew 83.5 ps at SS
+     - +5.8 (partition), +25.4 (top)
+     - 0
+     - +12.8 (partition), +5.2 (top)
+     -
+     - 0
+     - 60,597 / 67,050 routed
+     - 9,891 / 11,155 (routed)

@@ -7,19 +7,19 @@ niamey,bench_vdd_peak_end_ns,26400
 niamey,bench_vdd_peak_start_ns,24600
 niamey,bench_vdd_sns_peak_end_ns,24600
 niamey,bench_vdd_sns_peak_start_ns,23303
-niamey,cell_area_um2,11151.7
+niamey,cell_area_um2,11155
 niamey,core_area_um2,436466
 niamey,die_area_um2,436466
 niamey,excepted_endpoints,114
 niamey,exceptions,14
-niamey,hold_slack_ns,0.002482
+niamey,hold_slack_ns,0.00519
 niamey,max_delays_ns,0.941
 niamey,period_ns,0.941
-niamey,power_mw,585.307
-niamey,setup_slack_ns,0.009367
+niamey,power_mw,585.305
+niamey,setup_slack_ns,0.025434
 niamey,synth_cells,51742
 niamey,timed_endpoints,65672
-niamey,wire_length_um,796555
+niamey,wire_length_um,796718
 niamey_chan,bench_cpi_cycles,8192
 niamey_chan,bench_iso_ack_cycles,11341
 niamey_chan,bench_residual_gaps,0
