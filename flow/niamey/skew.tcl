@@ -1,8 +1,9 @@
 source flow/niamey/setup.tcl
 source flow/lib/corners.tcl
 source flow/lib/routing.tcl
+source flow/lib/clock_tree.tcl
 source flow/lib/clock_trunk.tcl
-read_platform SS $macros $blocks
+read_platform_corners {SS} $macros $blocks
 load_stage $level route
 read_extraction build/flow/$level/skew_SS.spef
 read_built_constraints flow/sdc/${level}_func.sdc
@@ -18,24 +19,11 @@ read_built_constraints flow/sdc/${level}_func.sdc
 # flat check reads them without derates. skew_budget keeps 15 ps of the specification's
 # 100 ps for the flat check, which reads the partitions' own registers where this session
 # reads their views.
-proc clock_arrival {pin} {
-    with_output_to_variable text [list report_arrival -digits 3 $pin]
-    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "no rising arrival at [get_full_name $pin]:\n$text"
-    }
-    expr {($early + $late) / 2.0}
-}
-proc clock_slew {pin} {
-    with_output_to_variable text [list report_slews $pin]
-    set slews [regexp -all -inline {[0-9]+\.[0-9]+} $text]
-    if {![llength $slews]} { error "no slew at [get_full_name $pin]" }
-    tcl::mathfunc::max {*}$slews
-}
 proc partitions_latest {} {
     set latest -inf
     foreach pin [get_pins u_chan*/clk] {
-        lassign [block_insertion build/flow/niamey_chan/views/niamey_chan_SS.lib [clock_slew $pin]] inside_early inside_late
-        set latest [expr {max($latest, [clock_arrival $pin] + $inside_late / 1.05)}]
+        lassign [block_insertion build/flow/niamey_chan/views/niamey_chan_SS.lib [pin_slew $pin SS]] inside_early inside_late
+        set latest [expr {max($latest, [pin_arrival $pin SS] + $inside_late / 1.05)}]
     }
     return $latest
 }
@@ -44,7 +32,7 @@ proc top_register_arrivals {} {
     foreach pin [all_registers -clock clk -clock_pins] {
         set cell [get_property [get_property $pin instance] ref_name]
         if {[string match ICG* $cell] || [string match fakeram* $cell] || $cell eq "niamey_chan"} continue
-        lappend arrivals [list [clock_arrival $pin] [get_full_name $pin]]
+        lappend arrivals [list [pin_arrival $pin SS] [get_full_name $pin]]
     }
     lsort -real -index 0 $arrivals
 }
