@@ -104,6 +104,16 @@ worst holds are ``u_solver/u_mac/result_im[37]`` to ``result_im[39]`` (``func``)
 The flow's own final report, under the flow's constraints on the router's extraction, reads setup +2.2 ps at SS;
 sign-off, on its own extraction, reads +25.4 ps.
 
+After the release
+-----------------
+
+At ``4d6d1a5`` the skew stage reads its one corner as ``SS`` and calls the flow library's ``pin_arrival`` and
+``pin_slew`` in place of its own copies of them. ``make top-finish`` on this build ran the skew, ECO and both hold
+stages again: the skew stage reported the same figures (69 gates, 176 SLVT twins, one strip, 2 RVT twins, top
+registers 450.7 to 530.7 ps), and the last hold stage's database came out byte for byte as before, so the final
+stage's fingerprint did not change. The flat clock check read 83.5 and 73.1 ps and flat timing setup +2.2 ps and
+hold +5.8 ps again, each bad input failing as expected.
+
 Not run here
 ------------
 
