@@ -56,7 +56,10 @@ The development build
 ---------------------
 
 Build folder ``/var/cache/niamey/w028``, from release 1.3's build of run 027; the stages up to ``route`` were
-unchanged and not run again. From ``route`` on, at eight threads (about six minutes):
+unchanged and not run again. Two first starts of the skew stage, before ``ab0daef``, were stopped by
+script faults and are not counted: one named the corner ``SS`` in a session that had read its one corner unnamed
+(``STA-0102``), and one looked for the strip roots by a pattern that missed their numbered names, so it found no
+early strip. From ``route`` on, at eight threads (about six minutes):
 
 * Skew stage at SS: top registers 437.7 to 556.0 ps, the partitions' latest 530.5 ps. 69 gates took 176 SLVT
   twins, and one strip 2 RVT twins; the top's registers then read 450.7 to 530.7 ps.
